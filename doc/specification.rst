@@ -1,0 +1,914 @@
+Martin-DMD specification
+========================
+
+Martin-DMD is a single-channel direct-sequence spread-spectrum demodulator. It
+takes complex samples from a dual 10-bit ADC at 28.8 MS/s, strips the carrier,
+searches code phase and Doppler with a segmented matched filter, tracks the
+signal with a code loop and a carrier loop, and sends one soft symbol per
+coherent window to the host on a 12-pin port. A 10 MHz SPI slave sets the
+registers and loads the code and pilot memories. The chip is built flat as one
+level, ``dmd_chip``, in IHP SG13G2 with a core clock of 115.2 MHz.
+
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. The externally visible behaviour is restated, with the
+ordering rules, in the interface specification (``doc/interface.rst``).
+
+Parameters and rates
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``MF_TAPS`` (T)
+     - 128
+     - matched filter length in chips and coherent window in chips; a
+       multiple of 8 from 96 to 160
+   * - ``clk``
+     - 115.2 MHz (8.68 ns)
+     - core clock, four cycles per ADC sample
+   * - ``adc_clk``
+     - 28.8 MHz (34.72 ns)
+     - ADC sample clock, from the same board reference as ``clk``
+   * - chip rate
+     - 7.2 Mchip/s
+     - four ADC samples, two decimated samples, eight core cycles per chip
+       slot pair
+   * - code length (L)
+     - 2\ :sup:`CODE_LOG2` chips
+     - 65,536 chips at reset; 128 to 65,536 by ``CODE_LOG2``
+   * - symbols per code period (S)
+     - floor(L / T)
+     - 512 at L = 65,536 and T = 128
+   * - frame
+     - 8 code periods
+     - the span of the pilot pattern
+
+The core runs on a fixed timeline. A sample strobe rises every fourth core
+cycle and a decimated strobe every eighth. The strobes never stop while
+``rst_n`` is released, so every unit that counts samples stays aligned with
+real time through front-end resets and FIFO errors. A strobe whose sample is
+missing carries the sample value zero and the flag ``invalid``.
+
+Signal format
+-------------
+
+The transmitted chip sequence is the code c[0..L-1] repeated without gaps. The
+code is loaded by the host into the code memory, one bit per chip; bit value 0
+is the chip +1 and bit value 1 is the chip -1.
+
+Symbols start at each code epoch (chip 0). Symbol k of a code period covers
+chips kT to kT + T - 1 for k = 0 to S - 1. The last L mod T chips of a period
+carry no symbol and are skipped by the correlators. With T = 128 no chip is
+skipped.
+
+A frame is eight code periods. Symbol k of period p of a frame is a pilot
+symbol when k mod ``PILOT_SPACING`` is 0, and a data symbol otherwise. Pilot
+symbols of a frame are numbered i = 0, 1, 2, ... in order of transmission, and
+pilot i carries the known bit ``pilot[i mod 4096]`` from the pilot memory
+(bit 0 is +1, bit 1 is -1). The number of pilots in one period is
+P\ :sub:`p` = ceil(S / ``PILOT_SPACING``), so pilot i of the frame is pilot
+i mod P\ :sub:`p` of period floor(i / P\ :sub:`p`).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - input
+     - output
+   * - ADC capture
+     - ``adc_capture``
+     - ``adc_i``, ``adc_q`` (offset binary) on ``adc_clk``
+     - 10-bit two's complement I and Q
+   * - sample FIFO
+     - ``sample_fifo``
+     - one sample per ``adc_clk``
+     - one sample per 4 core cycles, with ``invalid``
+   * - carrier NCO
+     - ``carrier_nco``
+     - sample strobe, ``carrier_rate``
+     - 8-bit cosine and sine
+   * - complex mixer
+     - ``complex_mixer``
+     - sample, cosine, sine
+     - 11-bit I and Q
+   * - decimator
+     - ``decimator``
+     - two mixer samples
+     - 8-bit tracking sample, 4-bit acquisition sample, every 8 cycles
+   * - matched filter
+     - ``matched_filter``
+     - acquisition samples, code segments
+     - eight complex partial sums (9 bits) per decimated sample
+   * - Doppler combiner
+     - ``doppler_combiner``
+     - partial sums
+     - one squared magnitude (24 bits) per cycle, bins 0 to 7
+   * - integrator
+     - ``integrator``
+     - squared magnitudes
+     - accumulated bin values (32 bits), read-add-write in four SRAMs
+   * - peak search
+     - ``peak_search``
+     - bin values of the last segment of a dwell
+     - peak, second peak, mean, peak position
+   * - code memory
+     - ``code_memory``
+     - requests from tracker, matched filter, SPI
+     - 64-bit code words
+   * - code NCO
+     - ``code_nco``
+     - ``code_rate``
+     - code phase (chip index and fraction)
+   * - code generator
+     - ``code_generator``
+     - code phase, code words
+     - early, prompt and late chips, window marks
+   * - correlators
+     - ``correlators``
+     - tracking samples, chips
+     - E, P, L and half-window prompt sums per window
+   * - code loop
+     - ``code_loop``
+     - E, L, ``carrier_adjust``
+     - ``code_rate``
+   * - carrier loop
+     - ``costas_loop``
+     - prompt sums, pilot bits
+     - ``carrier_adjust``
+   * - pilot memory
+     - ``pilot_memory``
+     - requests from lock control and SPI
+     - 16-bit pilot words
+   * - lock control
+     - ``lock_control``
+     - dwell results, loop results
+     - state, ``lock``, search and tracking controls
+   * - symbol port
+     - ``symbol_port``
+     - soft symbols
+     - ``sym_clk``, ``sym_valid``, ``sym_data``
+   * - SPI slave
+     - ``spi_slave``
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - register accesses, ``spi_miso``
+   * - register file
+     - ``register_file``
+     - register accesses
+     - control fields, status, ``irq``
+   * - memory BIST
+     - ``memory_bist``
+     - ``bist_en``
+     - ``bist_done``, ``bist_fail``
+   * - clock and reset
+     - ``clock_reset``
+     - ``rst_n``, ``test_mode``, ``scan_en``, clocks
+     - domain resets, test clocks
+
+Front end
+---------
+
+ADC capture
+~~~~~~~~~~~
+
+``adc_i`` and ``adc_q`` are registered on the rising edge of ``adc_clk`` and
+converted from offset binary to two's complement by inverting bit 9. Each
+captured pair is written to the sample FIFO in the next ``adc_clk`` cycle. No
+sample is written while ``rst_n`` or the front-end reset is asserted.
+
+Sample FIFO
+~~~~~~~~~~~
+
+The FIFO holds 16 samples of 20 bits (I in bits 19:10, Q in bits 9:0). Write
+and read pointers are 5-bit binary counters, passed to the other side as Gray
+code through two-stage synchronizers. The write side drops a sample when it
+sees the FIFO full.
+
+The read side owns the sample strobe, a 2-bit counter that wraps every four
+core cycles and is reset only by the core reset. At each strobe:
+
+1. While the FIFO has not started, the strobe carries ``invalid``. The FIFO
+   starts at the first strobe at which the synchronized fill level is 8 or more.
+2. Once started, a strobe with a fill level of 1 to 11 pops one sample.
+3. A fill level of 0 is an underflow. The strobe carries ``invalid`` and the
+   FIFO stops, so that it starts again at half full.
+4. A fill level of 12 or more is an overflow. The read pointer is advanced so
+   that 8 samples remain, and the strobe carries ``invalid``.
+
+An underflow or overflow raises the pulse ``fifo_error`` for one core cycle and
+sets bit ``FIFO_ERR`` of ``IRQ_STATUS``. Because both clocks come from one
+reference, the fill level stays within one sample of 8 in normal operation. An
+error moves the sample timeline against the signal by about 8 samples (2
+chips), so lock control treats it as a loss of code phase.
+
+Carrier NCO and mixer
+~~~~~~~~~~~~~~~~~~~~~
+
+The carrier NCO is a 32-bit phase accumulator θ that steps by ``carrier_rate``
+at every sample strobe, where ``carrier_rate = CARRIER_FREQ + carrier_adjust``
+(32-bit, modulo 2\ :sup:`32`, one unit is 28.8 MHz / 2\ :sup:`32`). The phase
+used for a sample is the value before the step. The table index is
+p = θ[31:24]. With the quarter table
+``Q[j] = round(127 * sin(2π (j + 0.5) / 256))`` for j = 0 to 63, and
+quadrant h = p[7:6], j = p[5:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - sine
+     - cosine
+   * - 0
+     - Q[j]
+     - Q[63 - j]
+   * - 1
+     - Q[63 - j]
+     - -Q[j]
+   * - 2
+     - -Q[j]
+     - -Q[63 - j]
+   * - 3
+     - -Q[63 - j]
+     - Q[j]
+
+The mixer multiplies the sample by e\ :sup:`-jθ`, with arithmetic right shifts
+(rounding towards minus infinity)::
+
+   mix_i = (x_i * cos + x_q * sin) >>> 7
+   mix_q = (x_q * cos - x_i * sin) >>> 7
+
+Both results fit 11 bits. An invalid sample gives mix_i = mix_q = 0 and stays
+invalid. The NCO phase is reset only by the core reset, so a front-end reset
+leaves the carrier phase untouched.
+
+Decimator
+~~~~~~~~~
+
+The decimator adds mixer samples in pairs, the first of a pair being the one at
+an even sample strobe count (a 1-bit phase reset only by the core reset). With
+the 12-bit sums s_i, s_q and the shift ``DEC_SHIFT`` (0 to 7):
+
+* tracking sample ``t = sat8(s >>> DEC_SHIFT)``, range -128 to 127;
+* acquisition sample ``a = sat4(s >>> (DEC_SHIFT + 2))``, range -8 to 7.
+
+The pair is invalid when either sample is. Each output carries the decimated
+sample index J, a 17-bit counter that counts every decimated strobe from the
+core reset, valid or not.
+
+Acquisition
+-----------
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+The search tests 256 code-phase hypotheses at half-chip steps (a window of 128
+chips) and eight Doppler bins in each dwell. A dwell is ``DWELL_SEGS``
+segments of 256 decimated samples (2,048 core cycles). In segment m of a dwell
+the matched filter holds the T code chips starting at chip K\ :sub:`m`. Within
+a dwell K advances by 128 chips per segment, the same as the signal, so every
+hypothesis keeps its bin and accumulates one coherent result per segment.
+
+At a dwell boundary the matched filter steps K by 256 chips, which moves the
+search to the next window. The window number ``w`` of a dwell is
+(K\ :sub:`0` / 128) of its first segment, modulo L / 128. A search starts at
+window ``SEARCH_START`` with K\ :sub:`0` = 128 * ``SEARCH_START``.
+
+The peak of a dwell is known only after the next dwell has started. When lock
+control finds a detection, it raises ``search_return`` during the first
+segment of the next dwell. At the end of that segment the step is 0 chips,
+which returns the hypotheses to the detected window, and a new dwell (the
+verify dwell) starts there. ``search_return`` is taken at segment sample 32 or
+earlier; one raised later applies at the following segment boundary.
+
+While lock control is in VERIFY, every dwell boundary steps 128 chips, so the
+verify dwells repeat the detected window.
+
+A dwell in which any decimated sample is invalid is discarded: its peak result
+is marked invalid, and the next dwell repeats the same window (step 128 chips
+at its boundary). An acquisition reset abandons the current dwell and starts a
+new dwell at the window that was being searched.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter keeps the last 2T - 1 acquisition samples x[J]. With the code
+segment bits b\ :sub:`k` = c[(K + k) mod L] and chip values
+v\ :sub:`k` = 1 - 2 b\ :sub:`k`, the partial sum of segment s (0 to 7) at
+sample J is::
+
+   P_s(J) = sum over k = sT/8 .. (s+1)T/8 - 1 of  v_k * x[J - 2(T - 1 - k)]
+
+Chip T-1 meets the newest sample. Each P\ :sub:`s` is complex with 9-bit
+signed parts (-128 to 128). The shadow code register is loaded from the code
+memory during the segment, starting at segment sample 32, with the
+ceil(T / 64) + 1 words that hold chips K\ :sub:`m+1` to K\ :sub:`m+1` + T - 1,
+and is copied to the active register on the first sample of segment m + 1.
+Samples before the segment's first sample are those of the previous segment,
+so the filter output is continuous.
+
+Each output carries its tags: segment sample index n (0 to 255), first and
+last segment of the dwell, K of the segment, J of the segment's sample 0 (J0),
+the window number, and ``invalid`` (any of the 2T - 1 samples used).
+
+Doppler combiner
+~~~~~~~~~~~~~~~~
+
+In the eight cycles after a set of partial sums arrives, the combiner forms bin
+d = 0 to 7, one per cycle, at the frequency offset (d - 4) / (T chips)::
+
+   Y_d = sum over s = 0..7 of  P_s * exp(-j 2π s (d - 4) / 8)
+
+A rotation by r = (s (d - 4)) mod 8 eighths of a turn is exact for even r and
+for odd r is::
+
+   u = rotate_even(P_s, r - 1)
+   rotate(u, 1) = ( ((u_i + u_q) * 181) >>> 8 , ((u_q - u_i) * 181) >>> 8 )
+
+where rotate_even by 2 gives (u_q, -u_i), by 4 gives (-u_i, -u_q) and by 6
+gives (-u_q, u_i). The sums Y are 12-bit signed. The bin value is the squared
+magnitude ``mag = Y_i^2 + Y_q^2`` (24 bits). The Doppler offset of bin d in
+carrier NCO units is (d - 4) * 2\ :sup:`30` / T (2\ :sup:`23` at T = 128).
+
+Integrator
+~~~~~~~~~~
+
+Bin (n, d) lives in integration SRAM d mod 4 at address 2n + floor(d / 4). The
+SRAM of bin d is read in the cycle the bin enters the integrator and written
+two cycles later, so a read and a write of one SRAM never fall in one cycle.
+The new value is ``min(old + mag, 2^32 - 1)``; in the first segment of a dwell
+it is ``mag``, without a read. The integrator forwards every written value, with
+its tags, to the peak search.
+
+Peak search
+~~~~~~~~~~~
+
+During the last segment of a dwell, the peak search takes each written value v
+of bin (n, d), in write order, and updates:
+
+* if v > max: when |n - n_max| > 2 the old max becomes the second peak; then
+  max = v, n_max = n, d_max = d;
+* else, when |n - n_max| > 2 and v > second: second = v;
+* sum = sum + v (43 bits).
+
+All three start at zero in each dwell (n_max starts at 0). After the last bin,
+the dwell result is given with ``dwell_done``: max, second, mean = sum >> 11,
+n_max, d_max, K and J0 of the last segment, the window number, and ``invalid``.
+
+Detection
+~~~~~~~~~
+
+A valid dwell result is a detection when ``16 * max > ACQ_THRESH * mean`` and
+``max > second + (second >> 2)`` (the peak is at least 1.25 times the second
+peak outside its lobe).
+
+The code phase found is kept in half chips as
+``H = 2K - J0 - n_max + 2T - 2`` (modulo 2L): at decimated sample J the
+prompt chip position is (H + J) / 2 chips. The carrier offset found is
+(d_max - 4) * 2\ :sup:`30` / T.
+
+Tracking
+--------
+
+Code NCO and replica
+~~~~~~~~~~~~~~~~~~~~
+
+The code phase is a 16-bit chip index ``chip`` and a 32-bit fraction
+``frac``. At each decimated strobe the replica chips of that sample are taken
+from the phase, then ``frac + code_rate`` is formed and its carry advances the
+chip index (modulo L). With the code bits c[]:
+
+* prompt chip = c[chip];
+* early chip = c[chip + frac[31]], half a chip ahead;
+* late chip = c[chip - 1 + frac[31]], half a chip behind.
+
+``code_rate`` is 2\ :sup:`31` (half a chip per sample) plus the loop terms.
+Lock control loads the phase when tracking starts: at decimated sample J,
+chip = ((H + J) >> 1) mod L and frac = ((H + J) mod 2) * 2\ :sup:`31`.
+
+The code generator holds the code words of the previous, current and next 64
+chips and requests the next word from the code memory when the prompt enters a
+new word. The request is served first by the code memory, and the word reaches
+the correlator input registers exactly four cycles after the request.
+
+Correlators
+~~~~~~~~~~~
+
+A window is the T chips of one symbol: it starts on the decimated sample at
+which the prompt chip index enters kT (k = 0 to S - 1) and ends before the
+sample at which it enters (k + 1)T or, for the last symbol, the code epoch.
+Samples whose prompt lies in the skipped tail of a period are not
+accumulated. For each sample x (8-bit tracking sample) the correlators add
+v\ :sub:`E` x, v\ :sub:`P` x and v\ :sub:`L` x to 19-bit complex accumulators
+E, P and L, and v\ :sub:`P` x to P1 while the prompt lies in the first T/2
+chips of the window. At the end of a window they dump E, P, L, P1 and
+P2 = P - P1, with the symbol index k and ``invalid``. A window is invalid when
+any of its samples was invalid, or when the front end was reset during it.
+
+Code loop
+~~~~~~~~~
+
+For a valid window, with the envelope ``env(z) = max(|z_i|, |z_q|) +
+(min(|z_i|, |z_q|) >> 1)``::
+
+   e_E = env(E); e_L = env(L)
+   D = ((e_E - e_L) << 10) / max(e_E + e_L, CODE_FLOOR)    (truncated, 12-bit signed)
+   code_rate = 2^31 + ((carrier_adjust * CODE_AID) >>> 16) + D * DLL_GAIN * 2^8
+
+The division truncates towards zero. An invalid window holds ``code_rate`` and
+``carrier_adjust``. The update completes 15 cycles after the dump (see
+fixed latencies).
+
+Carrier loop
+~~~~~~~~~~~~
+
+``carrier_adjust`` (32-bit signed) is the loop's correction to the carrier NCO
+frequency. Lock control loads it with the carrier offset found by the search
+when tracking starts.
+
+The angle function ``atan2q(y, x)`` returns the angle of (x, y) in units of
+2\ :sup:`-16` turn as a 16-bit value taken modulo 2\ :sup:`16`. Its inputs are
+28-bit signed, and it works on 30-bit signed x and y and a 16-bit angle z:
+
+1. z = 0; if x < 0, then x = -x, y = -y and z = 0x8000.
+2. For i = 0 to 13: if y < 0, then x, y, z = x - (y >>> i), y + (x >>> i),
+   z - A[i]; otherwise x, y, z = x + (y >>> i), y - (x >>> i), z + A[i].
+3. The result is z.
+
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (the
+angles atan(2\ :sup:`-i`) in 2\ :sup:`-16` turn, rounded).
+
+* Frequency pull-in (FLL): with P1 and P2 each shifted right (>>>) by 6 bits,
+  ``cross = P1_i P2_q - P1_q P2_i`` and ``dot = P1_i P2_i + P1_q P2_q``.
+  The error is ``f = atan2q(cross, dot)`` and the update is
+  ``carrier_adjust += f * FLL_GAIN``. One bin of offset turns the prompt by
+  half a turn between the halves, so the range is one bin either way. With
+  ``FLL_GAIN`` = 128 each update removes half of the measured error.
+* Phase tracking (Costas): with the sign s = +1 or -1 of the known pilot bit
+  (pilot symbols, after pilot sync) or of P\ :sub:`i` (all other symbols), the
+  error is ``e = atan2q(s P_q, s P_i)`` and the second-order filter is::
+
+     freq_int += (e * PLL_GAIN2) >>> 1
+     carrier_adjust = freq_int + ((e * PLL_GAIN1) >>> 1)
+
+  A gain G corrects G / 256 of the phase error over one window.
+
+  ``freq_int`` is loaded with ``carrier_adjust`` at the handover from pull-in.
+
+An invalid window holds both rates.
+
+Lock control
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - action
+     - leaves to
+   * - IDLE
+     - 0
+     - nothing
+     - SEARCH when ``CONTROL.RUN`` is 1
+   * - SEARCH
+     - 1
+     - dwells step through the windows
+     - VERIFY on a detection (``search_return`` raised), or PULLIN at once when
+       ``VERIFY_DWELLS`` is 0
+   * - VERIFY
+     - 2
+     - ``VERIFY_DWELLS`` dwells on the detected window
+     - PULLIN when each is a detection at the same n_max within 2 and the same
+       d_max; SEARCH on the first that is not (an invalid dwell is repeated)
+   * - PULLIN
+     - 3
+     - code loop and FLL run
+     - PILOT_SYNC after four successive windows with |f| < ``FLL_THRESH``
+   * - PILOT_SYNC
+     - 4
+     - Costas loop (decision-directed) runs, candidates counted
+     - TRACK after ``SYNC_PILOTS`` pilot symbols
+   * - TRACK
+     - 5
+     - Costas loop pilot-aided, symbols sent
+     - LOST when the lock count reaches 0
+   * - LOST
+     - 6
+     - reacquisition
+     - SEARCH at once, starting at the window of the last detection
+
+Writing ``CONTROL.RUN`` with 0 returns to IDLE from any state. A FIFO error in
+PULLIN, PILOT_SYNC or TRACK goes to LOST, and in SEARCH or VERIFY discards the
+current dwell. The tracker reset returns lock control to IDLE; if ``RUN`` is
+still 1 it goes on to SEARCH at ``SEARCH_START``.
+
+On leaving VERIFY (or SEARCH) for PULLIN the search stops, and at the next
+decimated strobe the code NCO is loaded from H of the last dwell result and
+``carrier_adjust`` from its Doppler bin. The correlators then wait for the
+first window start, so the first dump covers a whole window.
+
+Pilot sync tests the eight candidate code periods of the frame. For each pilot
+symbol in PILOT_SYNC (its index i in the period known from the symbol index k),
+the candidate c counts ``a_c += (sign(P_i) == pilot bit (c P_p + i)) ? +1 : -1``.
+After ``SYNC_PILOTS`` pilots the candidate with the largest |a_c| wins (the
+lowest c on a tie), and the polarity is -1 when its a_c is negative. The pilot
+counter then runs from that candidate, and every soft symbol and pilot
+comparison is multiplied by the polarity.
+
+Lock detection runs in PULLIN, PILOT_SYNC and TRACK. A valid window is good when
+``env(P) > LOCK_THRESH`` and, after the polarity, |P\ :sub:`i`| > 2 |P\ :sub:`q`|
+(in PULLIN only the first condition). The lock count (0 to 15, starting at 8
+when tracking starts) adds 1 for a good window and subtracts 2 for a bad one,
+within its range. ``lock`` rises in TRACK when the lock count reaches 15 and falls on leaving
+TRACK. In PULLIN, PILOT_SYNC and TRACK a lock count of 0 goes to LOST.
+``LOCK_GAINED`` is set when ``lock`` rises and ``LOCK_LOST`` when LOST is
+entered. ``DETECT`` is set on every detection and ``DWELL_DONE`` at every
+valid dwell result.
+
+Symbol output
+~~~~~~~~~~~~~
+
+In TRACK each valid window of a data symbol gives the soft symbol
+``sat10((polarity * P_i) >>> SYM_SHIFT)`` to the symbol port. Pilot symbols and
+invalid windows send nothing.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+     - stages
+   * - code word request to correlator input
+     - 4
+     - address at the SRAM, DOUT register at the SRAM pins, transport
+       register, chip select into the correlator input register
+   * - correlator dump to new ``code_rate`` and ``carrier_adjust``
+     - 15
+     - dump register (1), envelope or product and angle (3 for envelopes and
+       products, CORDIC in the next 5), division and loop filter products (3),
+       carrier aiding product (2), rate register (1)
+
+Both the FLL and the Costas update take exactly 15 cycles from the dump strobe
+to the new rates. RTL assertions check both latencies in every run.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - contents
+   * - ``u_ram_integ0`` to ``u_ram_integ3``
+     - ``sram_512x32``
+     - integration bins
+   * - ``u_ram_code0``, ``u_ram_code1``
+     - ``sram_512x64``
+     - code word w (chips 64w to 64w + 63, chip 64w + b in bit b) in
+       ``u_ram_code0`` at w / 2 for even w and in ``u_ram_code1`` at
+       (w - 1) / 2 for odd w
+   * - ``u_ram_pilot``
+     - ``sram_256x16``
+     - pilot bit i in word i >> 4, bit i mod 16
+
+Every wrapper ties ``A_DLY`` to 1 and the bit masks to all ones, and registers
+``A_DOUT`` directly at the macro pins. ``A_CLK`` and ``A_BIST_CLK`` share one
+clock net.
+
+The code memory serves one request per SRAM per cycle, in the order tracker,
+matched filter, SPI. Because words are interleaved, two neighbouring words can
+be read in one cycle. The pilot memory serves lock control first and SPI
+second.
+
+Registers
+---------
+
+Registers are 16 bits wide and addressed by 7 bits. Reserved bits read 0.
+Reset values apply after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CHIP_ID``
+     - R
+     - 0x4D44
+     - identification
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - bit 0 ``RUN``; bits 1, 2, 3 ``FE_RESET``, ``ACQ_RESET``, ``TRK_RESET``
+       (write 1 to pulse the reset, read 0)
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0x0000
+     - bits 2:0 lock state, bit 3 ``lock``, bit 4 FIFO started, bits 7:5 pilot
+       candidate, bit 8 polarity negative, bits 12:9 lock count
+   * - 0x03
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0x0000
+     - bit 0 ``FIFO_ERR``, bit 1 ``DETECT``, bit 2 ``LOCK_GAINED``, bit 3
+       ``LOCK_LOST``, bit 4 ``DWELL_DONE``
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000
+     - one enable per ``IRQ_STATUS`` bit
+   * - 0x05
+     - ``CODE_LOG2``
+     - RW
+     - 16
+     - bits 4:0, code length 2^n chips, 7 to 16 (values outside are clamped)
+   * - 0x06
+     - ``DWELL_SEGS``
+     - RW
+     - 4
+     - bits 7:0, segments per dwell, 1 to 255 (0 reads as 1)
+   * - 0x07
+     - ``ACQ_THRESH``
+     - RW
+     - 96
+     - bits 7:0, detection ratio max / mean in sixteenths
+   * - 0x08
+     - ``SEARCH_START``
+     - RW
+     - 0
+     - bits 8:0, first window of a search
+   * - 0x09, 0x0A
+     - ``CARRIER_FREQ``
+     - RW
+     - 0
+     - carrier NCO base frequency, low and high half
+   * - 0x0B
+     - ``DEC_SHIFT``
+     - RW
+     - 3
+     - bits 2:0
+   * - 0x0C
+     - ``PILOT_SPACING``
+     - RW
+     - 4
+     - bits 4:0, 1 to 16 (0 reads as 1)
+   * - 0x0D
+     - ``VERIFY_DWELLS``
+     - RW
+     - 1
+     - bits 3:0, 0 to 15
+   * - 0x0E
+     - ``FLL_GAIN``
+     - RW
+     - 128
+     - bits 7:0
+   * - 0x0F
+     - ``PLL_GAIN1``
+     - RW
+     - 64
+     - bits 7:0
+   * - 0x10
+     - ``PLL_GAIN2``
+     - RW
+     - 4
+     - bits 7:0
+   * - 0x11
+     - ``DLL_GAIN``
+     - RW
+     - 16
+     - bits 7:0
+   * - 0x12
+     - ``CODE_AID``
+     - RW
+     - 472
+     - carrier aiding ratio in 2^-16: 2 x 7.2 MHz / carrier frequency
+       (472 for a 2.0 GHz carrier)
+   * - 0x13
+     - ``FLL_THRESH``
+     - RW
+     - 1024
+     - pull-in handover bound on |f|
+   * - 0x14
+     - ``LOCK_THRESH``
+     - RW
+     - 256
+     - envelope threshold of the lock detector
+   * - 0x15
+     - ``CODE_FLOOR``
+     - RW
+     - 64
+     - floor of the code discriminator's normalizer
+   * - 0x16
+     - ``SYNC_PILOTS``
+     - RW
+     - 8
+     - bits 7:0, pilots counted in pilot sync (0 reads as 1)
+   * - 0x17
+     - ``SYM_SHIFT``
+     - RW
+     - 6
+     - bits 3:0
+   * - 0x20, 0x21
+     - ``PEAK_MAX``
+     - R
+     - 0
+     - last valid dwell's max, low and high half
+   * - 0x22, 0x23
+     - ``PEAK_MEAN``
+     - R
+     - 0
+     - its mean, low and high half
+   * - 0x24
+     - ``PEAK_POS``
+     - R
+     - 0
+     - bits 7:0 n_max, bits 10:8 d_max
+   * - 0x25
+     - ``PEAK_WINDOW``
+     - R
+     - 0
+     - bits 8:0 window number of the last valid dwell
+   * - 0x26, 0x27
+     - ``CARRIER_ADJUST``
+     - R
+     - 0
+     - ``carrier_adjust``, low and high half
+   * - 0x28, 0x29
+     - ``HYP_COUNT``
+     - R
+     - 0
+     - hypotheses integrated since the last search start (32 bits)
+   * - 0x2A, 0x2B
+     - ``HYP_CYCLES``
+     - R
+     - 0
+     - core cycles from the first to the last of those hypotheses, inclusive
+   * - 0x2C
+     - ``SYMBOL_COUNT``
+     - R
+     - 0
+     - soft symbols sent, modulo 2^16
+   * - 0x30
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - bit 15 memory (0 code, 1 pilot), bits 9:0 word address
+   * - 0x31
+     - ``MEM_DATA``
+     - RW
+     - 0
+     - memory window, see below
+
+A 32-bit register is read low half first. Reading the low half latches the high
+half, so the pair is consistent.
+
+The memory window moves code words in four 16-bit parts, most significant part
+first, and pilot words in one part. A write of ``MEM_DATA`` stores a part; the
+last part of a word writes the word to the memory at ``MEM_ADDR``, and
+``MEM_ADDR`` then advances by one. A read of ``MEM_DATA`` returns the next part
+of the word at ``MEM_ADDR``, read from the memory when its first part is taken;
+the last part advances ``MEM_ADDR``. Writing ``MEM_ADDR`` restarts the part
+count.
+
+SPI
+---
+
+The SPI slave works in mode 0 (CPOL 0, CPHA 0), most significant bit first, up
+to 10 MHz. A transfer is framed by ``spi_cs_n`` low:
+
+* write: command byte (bit 7 = 0, bits 6:0 address), then 16-bit words, each
+  written to that address;
+* read: command byte (bit 7 = 1, bits 6:0 address), one turnaround byte whose
+  value is ignored, then 16-bit words read from that address, each read as the
+  previous one finishes.
+
+Each complete 16-bit word is handed to the core clock with a toggle through a
+two-stage synchronizer; the toggle and the holding word are reset by ``rst_n``
+alone, so raising ``spi_cs_n`` never looks like a new word. ``spi_cs_n`` high
+holds the bit counter and shift register in reset. After ``rst_n`` is released
+the core ignores every SPI word until it has seen ``spi_cs_n`` high through its
+synchronizer, so no part of a transfer that a reset cut is accepted.
+``spi_miso`` is driven from the falling edge of ``spi_sck`` and is 0 outside
+the data words of a read.
+
+Memory BIST
+-----------
+
+While ``bist_en`` is high the BIST controller owns all seven SRAMs through
+their BIST ports and runs March C- on each in parallel at core rate:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with words
+of all zeros and all ones. ``A_BIST_EN`` rises one cycle after the controller
+has held both BIST enables low for one cycle, and both enables stay low for one
+cycle before ``A_BIST_EN`` falls. ``bist_done`` rises when the last SRAM has
+finished, and ``bist_fail`` is 1 when any read differed. Both hold until
+``bist_en`` falls, and then clear. A BIST run overwrites every memory, so the
+host reloads the code and pilot memories afterwards.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+     - port that refuses transfers meanwhile
+   * - ``rst_n`` low
+     - every flop, the registers to their reset values, the SPI toggle and
+       holding word, the ``sym_clk`` divider
+     - 70 ns (2 ``adc_clk`` periods), asserted asynchronously and released
+       through a two-stage synchronizer in ``clk`` and in ``adc_clk``
+     - all: no sample captured, no SPI word accepted, no symbol sent
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and shift register
+     - one ``spi_sck`` period (100 ns)
+     - SPI
+   * - ``FE_RESET``
+     - ADC capture, sample FIFO, mixer and decimator data; windows that it
+       touches are invalid
+     - exactly 16 core cycles, generated by the register file; crosses into
+       ``adc_clk`` through a reset synchronizer
+     - ADC samples are dropped
+   * - ``ACQ_RESET``
+     - matched filter, Doppler combiner, integrator, peak search; the dwell
+       restarts
+     - exactly 16 core cycles
+     - none outside the chip
+   * - ``TRK_RESET``
+     - code NCO and generator, correlators, loops, lock control, symbol port
+     - exactly 16 core cycles, asserted and released at the symbol port only
+       in the core cycle after ``sym_clk`` rises
+     - the symbol port sends nothing
+
+The sample strobe, the decimation phase, the sample index J and the carrier NCO
+are reset by ``rst_n`` alone.
+
+``test_mode`` selects the test clocks: every ``adc_clk`` and ``spi_sck`` flop
+is clocked from ``clk`` through a test clock multiplexer, and every
+asynchronous reset comes straight from ``rst_n``, bypassing the synchronizers,
+the software resets and ``spi_cs_n``. ``scan_en`` shifts the five scan chains
+and enables every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 8.68 ns, ``adc_clk`` 34.72 ns, ``spi_sck`` 100 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``clk`` 40 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - as ``func``
+
+Symbol port
+-----------
+
+``sym_clk`` is the output of a divide-by-4 register on ``clk``, reset by
+``rst_n`` alone, high for two core cycles and low for two. ``sym_valid`` and
+``sym_data`` (10-bit two's complement) change only at the core clock edge
+after the one at which ``sym_clk`` rises, and hold for one ``sym_clk`` period.
+A symbol is sent with ``sym_valid`` high for exactly one ``sym_clk`` period. The
+host samples on the rising edge of ``sym_clk``. An RTL assertion checks this
+phase in every run; it is the proof of the multicycle constraint on the port.
+
+Status outputs
+--------------
+
+``lock`` is the lock state above and ``irq`` is the OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, both from flops on ``clk``.
+
+Throughput
+----------
+
+During a search every core cycle tests one hypothesis. ``HYP_COUNT`` and
+``HYP_CYCLES`` measure it; the testbench's workload run prints
+``FIGURE hypotheses_per_cycle`` as their quotient, which must be at least 1.0.
