@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked only from the requirements and the plan. Each row below is a fault they
+showed with a failing case. A second reading of the plan and the requirements
+added the rows C1 to C5. The last column names the testbench run
+(``+test=NAME`` of the top-level testbench) or the flow run that covers the
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-word SPI write leaves the handover toggle at 1; if ``spi_cs_n``
+       cleared it, the core would see a second edge and write a zero word.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and shift register; the toggle
+       and holding word are reset by ``rst_n`` alone.
+     - ``spi``: one-word write, odd and even word counts, read-back with no
+       extra access
+   * - R2
+     - Segments advancing 128 chips with no step at dwell boundaries would keep
+       every dwell on one window.
+     - high
+     - The matched filter steps 256 chips at each dwell boundary (next window).
+     - ``workload``: signal detected in window 3 after a search from window 0
+   * - R3
+     - A search leaves up to half a bin (28.1 kHz) of frequency error, twice a
+       Costas loop's range over one window.
+     - high
+     - Pull-in uses a frequency-locked loop on the two half-window prompts
+       (range one bin) and hands over below ``FLL_THRESH``.
+     - ``pullin``: residuals of 0, +20 kHz and -27 kHz
+   * - R4
+     - The pilot pattern spans eight code periods; acquisition fixes time only
+       within one period, so the pilot bits are unknown in 7 of 8 cases.
+     - medium
+     - Pilots are tied to the code epoch; pilot sync tests the eight candidate
+       periods.
+     - ``pilot``: starts in each candidate period of the frame
+   * - R5
+     - With ``spi_cs_n`` idle high the SPI flops would unload constant 0 in
+       scan shift, and a 0 shifted into a reset synchronizer would clear a
+       domain mid-shift.
+     - high
+     - In ``test_mode`` every asynchronous reset is ``rst_n`` itself.
+     - scan shift simulation through every chain with random patterns
+   * - R6
+     - Without a start level the FIFO reads empty after each reset; a clock
+       offset then exhausts the slack.
+     - high
+     - Reading starts at half full; overflow and underflow are flagged,
+       interrupt, invalidate the window and recentre the FIFO.
+     - ``fifo``: reset with no underflow; offset ADC clock flagged and
+       recovered
+   * - R7
+     - A tracker reset could move the symbol port's phase, so ``sym_valid``
+       would change 8.68 ns before ``sym_clk``.
+     - medium
+     - The divider runs from ``rst_n`` alone and the port's reset changes only
+       in the cycle after ``sym_clk`` rises.
+     - ``symreset``: tracker reset in each of the four phases, with the
+       port's phase assertion on in every run
+   * - R8
+     - A front-end reset or an empty input gives E = L = 0 and a 0 / 0
+       discriminator, and the code rate drifts.
+     - medium
+     - Invalid windows hold both rates; the discriminator's normalizer has a
+       floor.
+     - ``invalidwin``: front-end reset for one window in TRACK, lock kept
+   * - R9
+     - A core sized from a netlist without scan flops reads 55.5% once scan is
+       swapped in.
+     - medium
+     - The floorplan counts every flop at its scan flop's area.
+     - floorplan run: utilization after scan insertion
+   * - R10
+     - The locked cell ceiling of 64,000 lets a netlist of twice the
+       estimate pass.
+     - medium
+     - Not changed: the ceiling stays, and ``MF_TAPS`` is set at the first
+       synthesis to the value nearest 32,000 cells.
+     - first synthesis record with the count for each ``MF_TAPS``
+   * - R11
+     - An SPI input limit of 20 ns written against the rising edge would give
+       80 ns of budget.
+     - medium
+     - SPI inputs are written against the rising edge as 50 ns min and 70 ns
+       max.
+     - sign-off ``sdc`` check in ``func`` and ``bist``
+   * - R12
+     - Nothing measured the 3.5 ns insertion or the 0.6 ns skew over flops and
+       SRAM clock pins.
+     - medium
+     - The project's clock report measures both at both corners.
+     - clock report after clock tree synthesis and after routing
+   * - R13
+     - The region table did not hold the macros, and edge macros sat under
+       signal pads.
+     - medium
+     - Regions drawn from the macro widths; a strip of at least 40 um between
+       an edge macro and the core edge under signal pads.
+     - floorplan picture and the floorplan check
+   * - R14
+     - In ``shift`` the ``adc_clk`` and ``spi_sck`` flops hang below the test
+       multiplexers and arrive late against the main tree.
+     - medium
+     - Each test multiplexer is fed from an early trunk tap and balanced
+       through.
+     - clock report in ``shift`` at both corners
+   * - C1
+     - With ``MF_TAPS`` other than 128 the symbols would not line up with the
+       code period, and a window would span two symbols.
+     - medium
+     - Symbols restart at each code epoch; the last L mod T chips carry no
+       symbol and the correlators skip them.
+     - specification, Signal format; reference model; not simulated at 128
+       taps, where no chip is skipped
+   * - C2
+     - The peak of a dwell is known only after the next dwell has started, so
+       a 128-chip step at the next boundary verifies the wrong window.
+     - high
+     - Dwells always move to the next window; after a detection a 0-chip step
+       returns to the detected window, and verify dwells repeat it.
+     - ``workload``: verify on the detected window
+   * - C3
+     - Scan capture was in no timing mode, so hold between the merged
+       domains was never checked.
+     - medium
+     - The ``shift`` mode leaves ``scan_en`` free with the tester's input
+       delay, so shift and capture paths are both timed at both corners.
+     - sign-off timing in ``shift``
+   * - C4
+     - A FIFO error moves the code phase by 2 chips but marks only one window
+       invalid.
+     - medium
+     - The sample timeline never stops, so a front-end reset does not move
+       the code phase; a FIFO error in tracking goes to LOST (lock cleared,
+       no symbols) and reacquires, and in search discards the dwell.
+     - ``fifo``: error during tracking
+   * - C5
+     - After ``rst_n`` in the middle of an SPI transfer the rest of the
+       transfer could write registers.
+     - medium
+     - After ``rst_n`` the core ignores SPI words until ``spi_cs_n`` has been
+       seen high.
+     - ``spi``: ``rst_n`` pulsed mid-byte with the host clocking on
