@@ -276,14 +276,19 @@ hypothesis keeps its bin and accumulates one coherent result per segment.
 
 At a dwell boundary the matched filter steps K by 256 chips, which moves the
 search to the next window. The window number ``w`` of a dwell is
-(K\ :sub:`0` / 128) of its first segment, modulo L / 128. A search starts at
-window ``SEARCH_START`` with K\ :sub:`0` = 128 * ``SEARCH_START``.
+(K\ :sub:`0` / 128) of its first segment, modulo L / 128. It labels the code
+that the dwell starts with; because K also advances within a dwell, normal
+dwells advance the window number by ``DWELL_SEGS`` + 1. A search starts with
+K\ :sub:`0` = 128 * ``SEARCH_START`` at the first decimated sample with
+J mod 256 = 0 at which the shadow code is loaded and the filter holds 2T - 1
+samples taken since the search was enabled.
 
 The peak of a dwell is known only after the next dwell has started. When lock
 control finds a detection, it raises ``search_return`` during the first
 segment of the next dwell. At the end of that segment the step is 0 chips,
 which returns the hypotheses to the detected window, and a new dwell (the
-verify dwell) starts there. ``search_return`` is taken at segment sample 32 or
+verify dwell) starts there. The dwell that the return cuts short gives no
+result. ``search_return`` is taken at segment sample 32 or
 earlier; one raised later applies at the following segment boundary.
 
 While lock control is in VERIFY, every dwell boundary steps 128 chips, so the
@@ -306,9 +311,11 @@ sample J is::
 
 Chip T-1 meets the newest sample. Each P\ :sub:`s` is complex with 9-bit
 signed parts (-128 to 128). The shadow code register is loaded from the code
-memory during the segment, starting at segment sample 32, with the
-ceil(T / 64) + 1 words that hold chips K\ :sub:`m+1` to K\ :sub:`m+1` + T - 1,
-and is copied to the active register on the first sample of segment m + 1.
+memory during the segment, starting at segment sample 32, with the words that
+hold chips K\ :sub:`m` + 128 to K\ :sub:`m` + T + 255, so that both a 128-chip
+and a 256-chip step can be taken at the boundary (a 0-chip step reuses the
+active code). The segment of the step taken is copied to the active register
+on the first sample of segment m + 1.
 Samples before the segment's first sample are those of the previous segment,
 so the filter output is continuous.
 
@@ -501,7 +508,7 @@ Lock control
    * - LOST
      - 6
      - reacquisition
-     - SEARCH at once, starting at the window of the last detection
+     - SEARCH at once, starting at ``SEARCH_START``
 
 Writing ``CONTROL.RUN`` with 0 returns to IDLE from any state. A FIFO error in
 PULLIN, PILOT_SYNC or TRACK goes to LOST, and in SEARCH or VERIFY discards the
