@@ -374,7 +374,8 @@ A valid dwell result is a detection when ``16 * max > ACQ_THRESH * mean`` and
 ``max > second + (second >> 2)`` (the peak is at least 1.25 times the second
 peak outside its lobe).
 
-The code phase found is kept in half chips as
+The Doppler offset (d - 4) * 2\ :sup:`30` / T is truncated towards zero when T
+is not a power of two. The code phase found is kept in half chips as
 ``H = 2K - J0 - n_max + 2T - 2`` (modulo 2L): at decimated sample J the
 prompt chip position is (H + J) / 2 chips. The carrier offset found is
 (d_max - 4) * 2\ :sup:`30` / T.
@@ -455,9 +456,13 @@ angles atan(2\ :sup:`-i`) in 2\ :sup:`-16` turn, rounded).
   The error is ``f = atan2q(cross, dot)`` and the update is
   ``carrier_adjust += f * FLL_GAIN``. One bin of offset turns the prompt by
   half a turn between the halves, so the range is one bin either way. With
-  ``FLL_GAIN`` = 128 each update removes half of the measured error.
+  ``FLL_GAIN`` = 128 each update removes half of the measured error at
+  T = 128; the reset value of 64 removes a quarter, which the reference model
+  found to lock reliably 7 dB below the noise per sample, where the
+  discriminator is noisy.
 * Phase tracking (Costas): with the sign s = +1 or -1 of the known pilot bit
-  (pilot symbols, after pilot sync) or of P\ :sub:`i` (all other symbols), the
+  times the polarity (pilot symbols, after pilot sync) or of P\ :sub:`i` (all
+  other symbols; the sign of 0 is +1), the
   error is ``e = atan2q(s P_q, s P_i)`` and the second-order filter is::
 
      freq_int += (e * PLL_GAIN2) >>> 1
@@ -491,8 +496,9 @@ Lock control
    * - VERIFY
      - 2
      - ``VERIFY_DWELLS`` dwells on the detected window
-     - PULLIN when each is a detection at the same n_max within 2 and the same
-       d_max; SEARCH on the first that is not (an invalid dwell is repeated)
+     - PULLIN when each is a detection with n_max within 2 and d_max within 1
+       of the detection's; SEARCH on the first that is not (an invalid dwell
+       is repeated)
    * - PULLIN
      - 3
      - code loop and FLL run
@@ -510,7 +516,9 @@ Lock control
      - reacquisition
      - SEARCH at once, starting at ``SEARCH_START``
 
-Writing ``CONTROL.RUN`` with 0 returns to IDLE from any state. A FIFO error in
+Entering LOST clears ``carrier_adjust`` and ``freq_int`` and sets
+``code_rate`` to 2\ :sup:`31`. Writing ``CONTROL.RUN`` with 0 returns to IDLE
+from any state. A FIFO error in
 PULLIN, PILOT_SYNC or TRACK goes to LOST, and in SEARCH or VERIFY discards the
 current dwell. The tracker reset returns lock control to IDLE; if ``RUN`` is
 still 1 it goes on to SEARCH at ``SEARCH_START``.
@@ -523,8 +531,11 @@ first window start, so the first dump covers a whole window.
 Pilot sync tests the eight candidate code periods of the frame. For each pilot
 symbol in PILOT_SYNC (its index i in the period known from the symbol index k),
 the candidate c counts ``a_c += (sign(P_i) == pilot bit (c P_p + i)) ? +1 : -1``.
-After ``SYNC_PILOTS`` pilots the candidate with the largest |a_c| wins (the
-lowest c on a tie), and the polarity is -1 when its a_c is negative. The pilot
+Candidate c names the frame period of the first pilot counted; when the count
+runs over a code epoch, the pilots of later periods are compared with the bits
+of period (c + periods elapsed) mod 8. After ``SYNC_PILOTS`` pilots the
+candidate with the largest |a_c| wins (the lowest c on a tie), and the polarity
+is -1 when its a_c is negative. The pilot
 counter then runs from that candidate, and every soft symbol and pilot
 comparison is multiplied by the polarity.
 
@@ -682,17 +693,17 @@ Reset values apply after ``rst_n``.
    * - 0x0E
      - ``FLL_GAIN``
      - RW
-     - 128
+     - 64
      - bits 7:0
    * - 0x0F
      - ``PLL_GAIN1``
      - RW
-     - 64
+     - 128
      - bits 7:0
    * - 0x10
      - ``PLL_GAIN2``
      - RW
-     - 4
+     - 32
      - bits 7:0
    * - 0x11
      - ``DLL_GAIN``
@@ -708,7 +719,7 @@ Reset values apply after ``rst_n``.
    * - 0x13
      - ``FLL_THRESH``
      - RW
-     - 1024
+     - 2048
      - pull-in handover bound on |f|
    * - 0x14
      - ``LOCK_THRESH``
