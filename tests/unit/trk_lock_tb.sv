@@ -1,0 +1,487 @@
+`timescale 1ns / 10ps
+
+module trk_lock_tb;
+
+  localparam MF_TAPS = 128;
+  localparam CODE_LOG2 = 10;
+  localparam SYMBOLS = 8;
+  localparam SPACING = 2;
+  localparam PILOTS = 4;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+
+  always #4.34 clk = ~clk;
+
+  integer passed = 0;
+  integer failed = 0;
+
+  task check(input condition, input [255:0] label);
+    begin
+      if (condition) begin
+        passed = passed + 1;
+      end else begin
+        failed = failed + 1;
+        if (failed < 30) begin
+          $display("FAIL %0s at %0t", label, $time);
+        end
+      end
+    end
+  endtask
+
+  reg         cfg_run = 1'b0;
+  reg  [3:0]  cfg_verify_dwells = 4'd1;
+  reg  [8:0]  cfg_search_start = 9'd5;
+  reg  [7:0]  cfg_sync_pilots = 8'd8;
+  reg         smp_fifo_error = 1'b0;
+  reg         dec_valid = 1'b0;
+  reg  [16:0] dec_index = 17'd0;
+  reg         ps_done = 1'b0;
+  reg  [31:0] ps_max = 32'd0;
+  reg  [31:0] ps_second = 32'd0;
+  reg  [31:0] ps_mean = 32'd0;
+  reg  [7:0]  ps_n = 8'd0;
+  reg  [2:0]  ps_d = 3'd0;
+  reg  [15:0] ps_k = 16'd0;
+  reg  [16:0] ps_j0 = 17'd0;
+  reg  [8:0]  ps_window = 9'd0;
+  reg         ps_invalid = 1'b0;
+  reg         cr_dump = 1'b0;
+  reg  [18:0] cr_p_i = 19'd0;
+  reg  [18:0] cr_p_q = 19'd0;
+  reg  [9:0]  cr_symbol = 10'd0;
+  reg         cr_invalid = 1'b0;
+  reg         pl_update = 1'b0;
+  reg  [15:0] pl_error = 16'd0;
+  reg         reg_pilot_req = 1'b0;
+  reg  [7:0]  reg_pilot_addr = 8'd0;
+  reg  [15:0] reg_pilot_wdata = 16'd0;
+
+  wire        lc_search_enable;
+  wire [8:0]  lc_search_window;
+  wire        lc_search_return;
+  wire        lc_search_repeat;
+  wire        lc_search_start;
+  wire        lc_code_load;
+  wire [15:0] lc_code_chip;
+  wire [31:0] lc_code_frac;
+  wire        lc_tracking;
+  wire        lc_fll_mode;
+  wire        lc_carrier_load;
+  wire [31:0] lc_carrier_value;
+  wire        lc_pilot_known;
+  wire        lc_pilot_bit;
+  wire        lc_polarity;
+  wire        lc_pilot_req;
+  wire [7:0]  lc_pilot_addr;
+  wire        pm_lc_gnt;
+  wire        pm_lc_rvalid;
+  wire [15:0] pm_lc_rdata;
+  wire        lc_symbol_valid;
+  wire [9:0]  lc_symbol;
+  wire [2:0]  lc_state;
+  wire        lc_lock;
+  wire [2:0]  lc_candidate;
+  wire [3:0]  lc_lock_count;
+  wire [15:0] lc_symbol_count;
+  wire        lc_detect;
+  wire        lc_lock_gained;
+  wire        lc_lock_lost;
+  wire        lock;
+
+  lock_control #(.MF_TAPS(MF_TAPS)) u_lock (
+    .clk               (clk),
+    .rst_trk_n         (rst_n),
+    .scan_en           (1'b0),
+    .cfg_run           (cfg_run),
+    .cfg_code_log2     (5'd10),
+    .cfg_dwell_segs    (8'd2),
+    .cfg_acq_thresh    (8'd96),
+    .cfg_search_start  (cfg_search_start),
+    .cfg_pilot_spacing (5'd2),
+    .cfg_verify_dwells (cfg_verify_dwells),
+    .cfg_fll_thresh    (16'd1024),
+    .cfg_lock_thresh   (16'd256),
+    .cfg_sync_pilots   (cfg_sync_pilots),
+    .cfg_sym_shift     (4'd6),
+    .smp_fifo_error    (smp_fifo_error),
+    .dec_valid         (dec_valid),
+    .dec_index         (dec_index),
+    .ps_done           (ps_done),
+    .ps_max            (ps_max),
+    .ps_second         (ps_second),
+    .ps_mean           (ps_mean),
+    .ps_n              (ps_n),
+    .ps_d              (ps_d),
+    .ps_k              (ps_k),
+    .ps_j0             (ps_j0),
+    .ps_window         (ps_window),
+    .ps_invalid        (ps_invalid),
+    .lc_search_enable  (lc_search_enable),
+    .lc_search_window  (lc_search_window),
+    .lc_search_return  (lc_search_return),
+    .lc_search_repeat  (lc_search_repeat),
+    .lc_search_start   (lc_search_start),
+    .lc_code_load      (lc_code_load),
+    .lc_code_chip      (lc_code_chip),
+    .lc_code_frac      (lc_code_frac),
+    .lc_tracking       (lc_tracking),
+    .lc_fll_mode       (lc_fll_mode),
+    .lc_carrier_load   (lc_carrier_load),
+    .lc_carrier_value  (lc_carrier_value),
+    .lc_pilot_known    (lc_pilot_known),
+    .lc_pilot_bit      (lc_pilot_bit),
+    .lc_polarity       (lc_polarity),
+    .cr_dump           (cr_dump),
+    .cr_p_i            (cr_p_i),
+    .cr_p_q            (cr_p_q),
+    .cr_symbol         (cr_symbol),
+    .cr_invalid        (cr_invalid),
+    .pl_update         (pl_update),
+    .pl_error          (pl_error),
+    .lc_pilot_req      (lc_pilot_req),
+    .lc_pilot_addr     (lc_pilot_addr),
+    .pm_lc_gnt         (pm_lc_gnt),
+    .pm_lc_rvalid      (pm_lc_rvalid),
+    .pm_lc_rdata       (pm_lc_rdata),
+    .lc_symbol_valid   (lc_symbol_valid),
+    .lc_symbol         (lc_symbol),
+    .lc_state          (lc_state),
+    .lc_lock           (lc_lock),
+    .lc_candidate      (lc_candidate),
+    .lc_lock_count     (lc_lock_count),
+    .lc_symbol_count   (lc_symbol_count),
+    .lc_detect         (lc_detect),
+    .lc_lock_gained    (lc_lock_gained),
+    .lc_lock_lost      (lc_lock_lost),
+    .lock              (lock)
+  );
+
+  wire        pm_reg_gnt;
+  wire        pm_reg_rvalid;
+  wire [15:0] pm_reg_rdata;
+  wire        pilot_men;
+  wire        pilot_wen;
+  wire        pilot_ren;
+  wire [7:0]  pilot_addr;
+  wire [15:0] pilot_din;
+  wire [15:0] pilot_dout;
+
+  pilot_memory u_pilot (
+    .clk             (clk),
+    .rst_core_n      (rst_n),
+    .scan_en         (1'b0),
+    .lc_pilot_req    (lc_pilot_req),
+    .lc_pilot_addr   (lc_pilot_addr),
+    .pm_lc_gnt       (pm_lc_gnt),
+    .pm_lc_rvalid    (pm_lc_rvalid),
+    .pm_lc_rdata     (pm_lc_rdata),
+    .reg_pilot_req   (reg_pilot_req),
+    .reg_pilot_we    (1'b1),
+    .reg_pilot_addr  (reg_pilot_addr),
+    .reg_pilot_wdata (reg_pilot_wdata),
+    .pm_reg_gnt      (pm_reg_gnt),
+    .pm_reg_rvalid   (pm_reg_rvalid),
+    .pm_reg_rdata    (pm_reg_rdata),
+    .pilot_men       (pilot_men),
+    .pilot_wen       (pilot_wen),
+    .pilot_ren       (pilot_ren),
+    .pilot_addr      (pilot_addr),
+    .pilot_din       (pilot_din),
+    .pilot_dout      (pilot_dout)
+  );
+
+  sram_256x16 u_ram_pilot (
+    .clk       (clk),
+    .men       (pilot_men),
+    .wen       (pilot_wen),
+    .ren       (pilot_ren),
+    .addr      (pilot_addr),
+    .din       (pilot_din),
+    .dout      (pilot_dout),
+    .bist_en   (1'b0),
+    .bist_men  (1'b0),
+    .bist_wen  (1'b0),
+    .bist_ren  (1'b0),
+    .bist_addr (8'd0),
+    .bist_din  (16'd0)
+  );
+
+  // decimated strobe and sample index
+  integer phase = 0;
+
+  always @(negedge clk) begin
+    phase = (phase + 1) % 8;
+    dec_valid <= phase == 0;
+    if (phase == 1) begin
+      dec_index <= dec_index + 17'd1;
+    end
+  end
+
+  // events seen by the bench
+  integer detects = 0;
+  integer returns = 0;
+  integer starts = 0;
+  integer loads = 0;
+  integer gained = 0;
+  integer lost = 0;
+  integer symbols_seen = 0;
+  reg [9:0] last_symbol = 10'd0;
+  reg [15:0] load_chip = 16'd0;
+  reg [31:0] load_frac = 32'd0;
+  reg [16:0] load_index = 17'd0;
+  reg [31:0] carrier_value = 32'd0;
+  reg carrier_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      detects = detects + lc_detect;
+      returns = returns + lc_search_return;
+      starts = starts + lc_search_start;
+      gained = gained + lc_lock_gained;
+      lost = lost + lc_lock_lost;
+      if (lc_code_load) begin
+        check(dec_valid, "code load with the strobe");
+        loads = loads + 1;
+        load_chip = lc_code_chip;
+        load_frac = lc_code_frac;
+        load_index = dec_index;
+      end
+      if (lc_carrier_load) begin
+        carrier_value = lc_carrier_value;
+        carrier_loaded = 1'b1;
+      end
+      if (lc_symbol_valid) begin
+        symbols_seen = symbols_seen + 1;
+        last_symbol = lc_symbol;
+      end
+    end
+  end
+
+  reg [15:0] pilot_words [0:255];
+
+  function pilot_bit(input integer index);
+    pilot_bit = pilot_words[(index % 4096) / 16][index % 16];
+  endfunction
+
+  task dwell_result(input [31:0] maximum, input [31:0] second, input [31:0] mean, input [7:0] n,
+                    input [2:0] d, input [15:0] k, input [16:0] j0, input [8:0] window, input invalid);
+    begin
+      ps_done <= 1'b1;
+      ps_max <= maximum;
+      ps_second <= second;
+      ps_mean <= mean;
+      ps_n <= n;
+      ps_d <= d;
+      ps_k <= k;
+      ps_j0 <= j0;
+      ps_window <= window;
+      ps_invalid <= invalid;
+      @(negedge clk);
+      ps_done <= 1'b0;
+      ps_max <= 32'hx;
+      ps_n <= 8'hx;
+      repeat (12) @(negedge clk);
+    end
+  endtask
+
+  // one correlator window: the dump, the carrier loop update 15 cycles later, then time to decide
+  integer pilot_checks = 0;
+
+  task track_window(input integer k, input integer prompt_i, input integer prompt_q, input invalid,
+                    input [15:0] error, input check_known, input expect_known, input expect_bit);
+    begin
+      cr_symbol <= k;
+      cr_p_i <= prompt_i;
+      cr_p_q <= prompt_q;
+      cr_invalid <= invalid;
+      cr_dump <= 1'b1;
+      #0.5;
+      if (check_known) begin
+        check(lc_pilot_known == expect_known, "pilot known for the dumped window");
+        if (expect_known) begin
+          check(lc_pilot_bit == expect_bit, "pilot bit for the dumped window");
+          pilot_checks = pilot_checks + 1;
+        end
+      end
+      @(negedge clk);
+      cr_dump <= 1'b0;
+      repeat (14) @(negedge clk);
+      pl_update <= 1'b1;
+      pl_error <= error;
+      @(negedge clk);
+      pl_update <= 1'b0;
+      repeat (100) @(negedge clk);
+    end
+  endtask
+
+  integer index;
+  integer window;
+  integer k;
+  integer period;
+  integer first_period;
+  integer frame_period;
+  integer expected_count;
+  integer symbol_value;
+  integer prompt;
+  integer half_chips;
+  integer seed = 9;
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    for (index = 0; index < 256; index = index + 1) begin
+      pilot_words[index] = $random(seed);
+      reg_pilot_req <= 1'b1;
+      reg_pilot_addr <= index;
+      reg_pilot_wdata <= pilot_words[index];
+      @(negedge clk);
+    end
+    reg_pilot_req <= 1'b0;
+    repeat (4) @(negedge clk);
+    check(lc_state == 3'd0 && !lc_search_enable && !lc_tracking && lc_lock_count == 4'd0, "idle after reset");
+
+    // search starts at SEARCH_START
+    cfg_run <= 1'b1;
+    repeat (3) @(negedge clk);
+    check(lc_state == 3'd1 && lc_search_enable && !lc_search_repeat, "search");
+    check(lc_search_window == 9'd5 && starts == 1, "search start pulse at SEARCH_START");
+
+    // no detection: a weak peak, then a peak too close to the second, then an invalid dwell
+    dwell_result(32'd1000, 32'd100, 32'd200, 8'd10, 3'd1, 16'd640, 17'd3000, 9'd5, 1'b0);
+    dwell_result(32'd100000, 32'd81000, 32'd100, 8'd10, 3'd1, 16'd640, 17'd3512, 9'd7, 1'b0);
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd10, 3'd1, 16'd640, 17'd4024, 9'd9, 1'b1);
+    check(lc_state == 3'd1 && detects == 0, "no detection on weak, ambiguous or invalid dwells");
+
+    // a detection that fails verification on its Doppler bin (two bins away)
+    dwell_result(32'd100000, 32'd79000, 32'd100, 8'd100, 3'd6, 16'd1408, 17'd4536, 9'd11, 1'b0);
+    check(lc_state == 3'd2 && lc_search_repeat && returns == 1 && detects == 1, "verify after a detection");
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd100, 3'd4, 16'd1664, 17'd5304, 9'd15, 1'b0);
+    check(lc_state == 3'd1 && detects == 2, "failed verification returns to search");
+
+    // a detection, a stale dwell from before the return, then a passing verify dwell
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd100, 3'd6, 16'd1920, 17'd6000, 9'd17, 1'b0);
+    check(lc_state == 3'd2 && returns == 2, "second verify");
+    dwell_result(32'd1, 32'd1, 32'd100, 8'd3, 3'd0, 16'd2176, 17'd6256, 9'd19, 1'b0);
+    check(lc_state == 3'd2, "dwell started before the return is ignored");
+    // the neighbouring Doppler bin still verifies
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd102, 3'd7, 16'd2432, 17'd6768, 9'd21, 1'b0);
+    check(lc_state == 3'd3 && lc_tracking && lc_fll_mode && !lc_search_enable, "pull-in after verification");
+    check(loads == 1 && lc_lock_count == 4'd8, "code load and lock count 8");
+
+    // the loaded phase is (H + J) in half chips, H = 2K - J0 - n + 2T - 2
+    half_chips = (2 * 2432 - 6768 - 102 + 2 * MF_TAPS - 2 + load_index + 4 * 2048) % 2048;
+    check(load_chip == half_chips / 2 && load_frac == (half_chips % 2) * 32'h80000000, "loaded code phase");
+    check(carrier_loaded && carrier_value == 32'd25165824, "carrier offset of bin 7, from the last verify dwell");
+
+    // pull-in: four windows with a small FLL error, one large in between restarts the count
+    k = 3;
+    track_window(k, 3000, 2000, 1'b0, 16'd500, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    track_window(k, 3000, 2000, 1'b0, 16'hf000, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    for (window = 0; window < 3; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, -2000, 1'b0, -16'sd900, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+      check(lc_state == 3'd3, "still pulling in");
+    end
+    track_window(k % SYMBOLS, 3000, 2000, 1'b0, 16'd1023, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    check(lc_state == 3'd4 && !lc_fll_mode && lc_lock_count == 4'd14, "pilot sync after four small errors");
+
+    // pilot sync: the signal is frame period 5 at the first pilot, inverted
+    period = 0;
+    first_period = -1;
+    for (window = 0; window < 40 && lc_state == 3'd4; window = window + 1) begin
+      if (k % SYMBOLS == 0) begin
+        period = period + 1;
+      end
+      if ((k % SYMBOLS) % SPACING == 0 && first_period < 0) begin
+        first_period = period;
+      end
+      frame_period = (5 + period - first_period) % 8;
+      prompt = 5000;
+      if ((k % SYMBOLS) % SPACING == 0 && pilot_bit(frame_period * PILOTS + (k % SYMBOLS) / SPACING) == 1'b0) begin
+        prompt = -5000;
+      end
+      track_window(k % SYMBOLS, prompt, 100, 1'b0, 16'd10, 1'b1, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd5 && lc_candidate == 3'd5 && lc_polarity, "track with candidate 5 and negative polarity");
+    check(lc_lock_count == 4'd15 && !lock, "lock waits for a window in track");
+
+    // track: pilots known ahead of their dumps, data symbols sent, lock rises
+    expected_count = 0;
+    for (window = 0; window < 24; window = window + 1) begin
+      if (k % SYMBOLS == 0) begin
+        period = period + 1;
+      end
+      frame_period = (5 + period - first_period) % 8;
+      prompt = -3000 - 2000 * window;
+      if ((k % SYMBOLS) % SPACING == 0) begin
+        prompt = pilot_bit(frame_period * PILOTS + (k % SYMBOLS) / SPACING) ? 5000 : -5000;
+      end
+      track_window(k % SYMBOLS, prompt, 100, window == 9,
+                   16'd10, window != 0, (k % SYMBOLS) % SPACING == 0,
+                   pilot_bit(frame_period * PILOTS + (k % SYMBOLS) / SPACING));
+      if ((k % SYMBOLS) % SPACING != 0 && window != 9) begin
+        expected_count = expected_count + 1;
+        symbol_value = (-prompt) >>> 6;
+        symbol_value = symbol_value > 511 ? 511 : symbol_value;
+        check(last_symbol == symbol_value[9:0], "soft symbol value");
+      end
+      check(symbols_seen == expected_count, "one symbol per valid data window");
+      if (window == 0) begin
+        check(lock && lc_lock && gained == 1, "lock rises in track");
+      end
+      k = k + 1;
+    end
+    check(lc_symbol_count == expected_count && pilot_checks > 8, "symbol count and pilot checks");
+
+    // weak windows drain the lock count, then lost and a new search at SEARCH_START
+    starts = 0;
+    for (window = 0; window < 8; window = window + 1) begin
+      track_window(k % SYMBOLS, 100, 50, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lost == 1 && !lock && lc_state == 3'd1 && starts == 1, "lost, then search again");
+    check(lc_search_window == 9'd5 && carrier_value == 32'd0, "search restarts at SEARCH_START");
+
+    // straight to pull-in without verification, then a FIFO error loses the signal
+    cfg_verify_dwells <= 4'd0;
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd2, 16'd640, 17'd9000, 9'd31, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3 && loads == 2 && carrier_value == 32'hff000000, "pull-in at once, carrier of bin 2");
+    smp_fifo_error <= 1'b1;
+    @(negedge clk);
+    smp_fifo_error <= 1'b0;
+    repeat (3) @(negedge clk);
+    check(lost == 2 && lc_state == 3'd1, "FIFO error in tracking goes to lost");
+
+    // one counted pilot ties every candidate at |a_c| = 1, so the lowest candidate wins
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd12000, 9'd33, 1'b0);
+    repeat (10) @(negedge clk);
+    cfg_sync_pilots <= 8'd1;
+    k = 4;
+    for (window = 0; window < 4; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd4, "pilot sync again");
+    prompt = pilot_bit((k % SYMBOLS) / SPACING) ? -3000 : 3000;
+    track_window(k % SYMBOLS, prompt, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+    check(lc_state == 3'd5 && lc_candidate == 3'd0 && !lc_polarity, "a tie goes to the lowest candidate");
+
+    // RUN cleared returns to idle
+    cfg_run <= 1'b0;
+    repeat (3) @(negedge clk);
+    check(lc_state == 3'd0 && !lc_search_enable, "idle when RUN is cleared");
+
+    $display("trk_lock: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "trk_lock failed");
+    end
+    $finish;
+  end
+
+endmodule
