@@ -23,9 +23,11 @@ Parameters and rates
      - value
      - meaning
    * - ``MF_TAPS`` (T)
-     - 128
+     - 96
      - matched filter length in chips and coherent window in chips; a
-       multiple of 8 from 96 to 160
+       multiple of 8 from 96 to 160, set to the value whose netlist is nearest
+       32,000 cells at the first synthesis (see the synthesis record in
+       ``runs/``)
    * - ``clk``
      - 115.2 MHz (8.68 ns)
      - core clock, four cycles per ADC sample
@@ -41,7 +43,7 @@ Parameters and rates
      - 65,536 chips at reset; 128 to 65,536 by ``CODE_LOG2``
    * - symbols per code period (S)
      - floor(L / T)
-     - 512 at L = 65,536 and T = 128
+     - 682 at L = 65,536 and T = 96, with a tail of 64 chips
    * - frame
      - 8 code periods
      - the span of the pilot pattern
@@ -61,8 +63,9 @@ is the chip +1 and bit value 1 is the chip -1.
 
 Symbols start at each code epoch (chip 0). Symbol k of a code period covers
 chips kT to kT + T - 1 for k = 0 to S - 1. The last L mod T chips of a period
-carry no symbol and are skipped by the correlators. With T = 128 no chip is
-skipped.
+carry no symbol and are skipped by the correlators. With T = 96 the last 64
+chips of a 65,536-chip period (and of every shorter power-of-two period) are
+skipped; with T = 128 none would be.
 
 A frame is eight code periods. Symbol k of period p of a frame is a pilot
 symbol when k mod ``PILOT_SPACING`` is 0, and a data symbol otherwise. Pilot

@@ -45,6 +45,7 @@ module dmd_chip (
   wire       core_bist_fail;
 
   // pad ring, listed side by side from the south-west corner
+  // the scan inputs drive nothing until the chains are stitched, so they are kept
   sg13g2_IOPadIn u_pad_clk (.pad(clk), .p2c(core_clk));
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_w1 ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_w1 ();
@@ -52,12 +53,12 @@ module dmd_chip (
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode));
   sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w1 ();
-  sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in[0]), .p2c(core_scan_in[0]));
-  sg13g2_IOPadIn u_pad_scan_in_1 (.pad(scan_in[1]), .p2c(core_scan_in[1]));
-  sg13g2_IOPadIn u_pad_scan_in_2 (.pad(scan_in[2]), .p2c(core_scan_in[2]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in[0]), .p2c(core_scan_in[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_1 (.pad(scan_in[1]), .p2c(core_scan_in[1]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_2 (.pad(scan_in[2]), .p2c(core_scan_in[2]));
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w1 ();
-  sg13g2_IOPadIn u_pad_scan_in_3 (.pad(scan_in[3]), .p2c(core_scan_in[3]));
-  sg13g2_IOPadIn u_pad_scan_in_4 (.pad(scan_in[4]), .p2c(core_scan_in[4]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_3 (.pad(scan_in[3]), .p2c(core_scan_in[3]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_4 (.pad(scan_in[4]), .p2c(core_scan_in[4]));
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_w2 ();
   sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(core_scan_out[0]));
   sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(core_scan_out[1]));

@@ -1,5 +1,5 @@
 module dmd_core #(
-  parameter MF_TAPS = 128
+  parameter MF_TAPS = 96
 ) (
   input  wire       clk,
   input  wire       rst_n,
