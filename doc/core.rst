@@ -321,10 +321,11 @@ Tracking
      - loops, lock_control
      - window sums, held until the next dump
    * - ``cr_symbol``, ``cr_invalid``
-     - 9, 1
+     - 10, 1
      - correlators
      - loops, lock_control
-     - symbol index k in the period, window invalid
+     - symbol index k in the period (up to 682 symbols at T = 96), window
+       invalid
    * - ``cl_code_rate``
      - 32
      - code_loop
@@ -402,7 +403,10 @@ Register file
 The SPI slave hands each word to the register file as ``spi_reg_wr`` or
 ``spi_reg_rd`` (one-cycle pulses) with ``spi_reg_addr[6:0]`` and
 ``spi_reg_wdata[15:0]``; the register file answers a read with
-``reg_rvalid`` and ``reg_rdata[15:0]`` within 40 cycles. Configuration fields
+``reg_rvalid`` and ``reg_rdata[15:0]`` within 40 cycles. Reads run one word
+ahead of the host, so a read has no side effect by itself: ``spi_reg_taken``
+marks the cycle in which the host starts shifting a read word out, and only
+then does the memory window advance or a 32-bit pair latch its high half. Configuration fields
 leave the register file as ``cfg_NAME`` with the register's name in lower
 case (``cfg_code_log2``, ``cfg_dwell_segs`` and so on), already clamped to
 their legal range; ``cfg_run`` is ``CONTROL.RUN``. Status comes in from the

@@ -824,8 +824,10 @@ alone, so raising ``spi_cs_n`` never looks like a new word. ``spi_cs_n`` high
 holds the bit counter and shift register in reset. After ``rst_n`` is released
 the core ignores every SPI word until it has seen ``spi_cs_n`` high through its
 synchronizer, so no part of a transfer that a reset cut is accepted.
-``spi_miso`` is driven from the falling edge of ``spi_sck`` and is 0 outside
-the data words of a read.
+``spi_miso`` is driven from the falling edge of ``spi_sck``. It is 0 during
+the command and turnaround bytes and while ``spi_cs_n`` is high; after each
+data word it shows the first bit of the next word, which the host may leave
+unread by raising ``spi_cs_n``.
 
 Memory BIST
 -----------
