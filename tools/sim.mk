@@ -1,0 +1,34 @@
+# simulation outside sign-off: unit benches on the kit's SRAM models, the
+# top-level bench on the testbench's own SRAM models, both in Poppy
+SIM_DIR    := $(or $(BUILD),build)/sim
+SIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v $(abspath tb/sram_models.v)
+UNIT_MODELS  := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(foreach m,512x32 512x64 256x16,$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v)
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+BENCH_TESTS  ?= workload
+
+.PHONY: unit sim $(addprefix unit-,$(UNIT_BENCHES))
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# a bench passes when Poppy exits 0 and its last count shows no failure
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(SIM_DIR)/$*
+	@cd $(SIM_DIR)/$* && timeout 900 poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $* \
+	  $(abspath tests/unit/$*.sv $(RTL_FILES)) $(UNIT_MODELS) > sim.log 2>&1 \
+	  || { tail -n 20 sim.log; echo "$*: simulator failed"; exit 1; }
+	@grep -E "[0-9]+ passed, 0 failed" $(SIM_DIR)/$*/sim.log | tail -n 1 | sed 's/^/$*: /' | grep . \
+	  || { grep -E "passed|FAIL" $(SIM_DIR)/$*/sim.log | tail -n 5; echo "$*: failed"; exit 1; }
+
+# the top-level bench, one run per test name
+sim:
+	@mkdir -p $(SIM_DIR)/top
+	@for test in $(BENCH_TESTS); do \
+	  (cd $(SIM_DIR)/top && ln -sfn $(abspath tests) tests && timeout 1800 poppy sim --timescale 1ns/1ps --seed 1 --top dmd_tb \
+	    -f $(abspath tb/files.f) $(abspath $(RTL_FILES)) $(SIM_MODELS) +test=$$test +period_ns=8.68 > $$test.log 2>&1); \
+	  tail -n 1 $(SIM_DIR)/top/$$test.log | grep -q "^BENCH PASS" && echo "$$test: BENCH PASS" \
+	    || { echo "$$test: failed"; tail -n 5 $(SIM_DIR)/top/$$test.log; exit 1; }; \
+	done
