@@ -1,0 +1,16 @@
+source constraints/clocks_func.sdc
+
+# mission mode: test clocks, scan shift and memory BIST off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_en]
+
+source constraints/board.sdc
+source constraints/derates.sdc
+source constraints/io_adc.sdc
+source constraints/io_spi.sdc
+source constraints/io_symbol.sdc
+source constraints/io_status.sdc
+source constraints/io_test.sdc
+source constraints/reset.sdc
+source constraints/exceptions.sdc
