@@ -63,9 +63,9 @@ is the chip +1 and bit value 1 is the chip -1.
 
 Symbols start at each code epoch (chip 0). Symbol k of a code period covers
 chips kT to kT + T - 1 for k = 0 to S - 1. The last L mod T chips of a period
-carry no symbol and are skipped by the correlators. With T = 96 the last 64
-chips of a 65,536-chip period (and of every shorter power-of-two period) are
-skipped; with T = 128 none would be.
+carry no symbol and are skipped by the correlators. With T = 96 that is the
+last 64 chips of a period for an even ``CODE_LOG2`` (65,536 chips among them)
+and the last 32 for an odd one; with T = 128 no chip would be skipped.
 
 A frame is eight code periods. Symbol k of period p of a frame is a pilot
 symbol when k mod ``PILOT_SPACING`` is 0, and a data symbol otherwise. Pilot
@@ -458,11 +458,13 @@ angles atan(2\ :sup:`-i`) in 2\ :sup:`-16` turn, rounded).
   ``cross = P1_i P2_q - P1_q P2_i`` and ``dot = P1_i P2_i + P1_q P2_q``.
   The error is ``f = atan2q(cross, dot)`` and the update is
   ``carrier_adjust += f * FLL_GAIN``. One bin of offset turns the prompt by
-  half a turn between the halves, so the range is one bin either way. With
-  ``FLL_GAIN`` = 128 each update removes half of the measured error at
-  T = 128; the reset value of 64 removes a quarter, which the reference model
-  found to lock reliably 7 dB below the noise per sample, where the
-  discriminator is noisy.
+  half a turn between the halves, so the range is one bin either way. A gain
+  of G removes G / 256 x 128 / T of the measured error in one update. The
+  reset values of the loop gains and of ``FLL_THRESH`` are those that the
+  reference model found to lock most reliably at T = 96, 7 dB below the noise
+  per sample: they are the values that locked best at T = 128 (``FLL_GAIN`` 64,
+  ``FLL_THRESH`` 2048, ``PLL_GAIN1`` 128, ``PLL_GAIN2`` 32) scaled by 128 / T,
+  so each update removes the same share of the error per window.
 * Phase tracking (Costas): with the sign s = +1 or -1 of the known pilot bit
   times the polarity (pilot symbols, after pilot sync) or of P\ :sub:`i` (all
   other symbols; the sign of 0 is +1), the
@@ -471,7 +473,7 @@ angles atan(2\ :sup:`-i`) in 2\ :sup:`-16` turn, rounded).
      freq_int += (e * PLL_GAIN2) >>> 1
      carrier_adjust = freq_int + ((e * PLL_GAIN1) >>> 1)
 
-  A gain G corrects G / 256 of the phase error over one window.
+  A gain G corrects G / 256 x 128 / T of the phase error over one window.
 
   ``freq_int`` is loaded with ``carrier_adjust`` at the handover from pull-in.
 
@@ -696,17 +698,17 @@ Reset values apply after ``rst_n``.
    * - 0x0E
      - ``FLL_GAIN``
      - RW
-     - 64
+     - 85
      - bits 7:0
    * - 0x0F
      - ``PLL_GAIN1``
      - RW
-     - 128
+     - 171
      - bits 7:0
    * - 0x10
      - ``PLL_GAIN2``
      - RW
-     - 32
+     - 43
      - bits 7:0
    * - 0x11
      - ``DLL_GAIN``
@@ -722,7 +724,7 @@ Reset values apply after ``rst_n``.
    * - 0x13
      - ``FLL_THRESH``
      - RW
-     - 2048
+     - 1536
      - pull-in handover bound on |f|
    * - 0x14
      - ``LOCK_THRESH``
@@ -737,7 +739,7 @@ Reset values apply after ``rst_n``.
    * - 0x16
      - ``SYNC_PILOTS``
      - RW
-     - 8
+     - 16
      - bits 7:0, pilots counted in pilot sync (0 reads as 1)
    * - 0x17
      - ``SYM_SHIFT``

@@ -99,6 +99,32 @@ def segment_chips(code_bits, k_start, taps):
     return [1 - 2 * code_bits[(k_start + k) % length] for k in range(taps)]
 
 
+def shadow_code(code_bits, k_segment, taps):
+    """Chip values of K + 128 .. K + T + 255, loaded during the segment at K."""
+    return segment_chips(code_bits, k_segment + 128, taps + 128)
+
+
+def step_code(active, shadow, step):
+    """Active chips of the next segment after a step of 0, 128 or 256 chips."""
+    if step == 0:
+        return list(active)
+    first = step - 128
+    return shadow[first:first + len(active)]
+
+
+# search schedule
+
+def search_start_sample(enable_sample, taps):
+    """J0 of the first segment when the search takes samples from enable_sample on.
+
+    The segment must start on J mod 256 = 0 and its first output already
+    uses 2T - 1 samples taken since the enable. The shadow code load takes a
+    few core cycles and never decides the start.
+    """
+    earliest = enable_sample + 2 * taps - 2
+    return -(-earliest // 256) * 256
+
+
 # matched filter
 
 def partial_sums(history_i, history_q, chips):
@@ -231,6 +257,12 @@ class PeakSearch:
 
 def is_detection(maximum, second, mean, acq_thresh):
     return 16 * maximum > acq_thresh * mean and maximum > second + (second >> 2)
+
+
+def verify_match(result, detection):
+    """A verify dwell confirms the detection."""
+    return (result["detect"] and abs(result["n_max"] - detection["n_max"]) <= 2
+            and abs(result["d_max"] - detection["d_max"]) <= 1)
 
 
 def code_phase(k_segment, j0, n_max, taps, length):

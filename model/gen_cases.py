@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import dmd_model as dm  # noqa: E402
 import receiver as rx  # noqa: E402
 
 
@@ -14,18 +15,23 @@ CASE_DIR = ROOT / "tests" / "cases"
 
 CARRIER_UNIT_HZ = 28.8e6 / 2**32
 TARGET_N = 128
+TAPS = 96
 
-# loop settings used for the expected values; with the reset values about
-# half of the noisy runs lose lock in PILOT_SYNC
-REGISTERS = {"FLL_GAIN": 64, "FLL_THRESH": 2048, "PLL_GAIN1": 128, "PLL_GAIN2": 32}
+# Loop settings used for the expected values. The reset values were set at
+# T = 128, and these scale them by 128 / T, so that an update removes the
+# same share of the error per window and the hand-over bound stays at
+# 3.5 kHz. With the reset values about 4 % of the noisy runs at T = 96 lose
+# lock in PILOT_SYNC (model/lock_statistics.py).
+REGISTERS = {"FLL_GAIN": 85, "FLL_THRESH": 1536, "PLL_GAIN1": 171, "PLL_GAIN2": 43}
 
 
 def hertz(frequency):
     return round(frequency / CARRIER_UNIT_HZ)
 
 
-def bins(count, taps=128):
-    return count * (1 << 30) // taps
+def bins(count, taps=TAPS):
+    """Offset of the bin `count` away from bin 4, as the chip loads it."""
+    return dm.bin_offset(count + 4, taps)
 
 
 def place_signal(code_log2, taps, search_start, dwell_segs, detect_dwell, n_target=TARGET_N):
@@ -43,11 +49,12 @@ def random_words(seed, count, bits):
     return [generator.getrandbits(bits) for _ in range(count)]
 
 
-def make_case(name, code_log2, offset, amplitude, noise, detect_dwell=2, taps=128,
+def make_case(name, code_log2, offset, amplitude, noise, detect_dwell=2, taps=TAPS,
               search_start=0, dwell_segs=2, pilot_spacing=2, sync_pilots=8,
-              frame_period=5, acq_thresh=96, seed=None, retries=0):
+              frame_period=5, acq_thresh=96, seed=None, retries=0, content=None):
     length = 1 << code_log2
-    content = sum(ord(letter) * 31**i for i, letter in enumerate(name)) & 0xFFFFFFFF
+    if content is None:
+        content = sum(ord(letter) * 31**i for i, letter in enumerate(name)) & 0xFFFFFFFF
     seed = seed if seed is not None else content or 1
     case = rx.Case(
         code_log2=code_log2,
@@ -74,23 +81,27 @@ def make_case(name, code_log2, offset, amplitude, noise, detect_dwell=2, taps=12
 
 
 def cases():
-    # The near-half-bin cases use picked noise seeds: pullin_m27k is found in
-    # its first dwell, and verify_retry fails its first verification because
-    # d_max flips to the neighbouring bin.
+    # About one empty dwell in ten passes the detection test at ACQ_THRESH 96,
+    # so the noise seeds (and the window of clean) are picked to leave the
+    # dwells before the signal quiet. pullin_p20k starts in frame period 6,
+    # where no data transition falls inside the filter span of its detecting
+    # dwell; with one there the peak moves to the next Doppler bin.
+    # verify_retry fails its first verification because the verify dwell's
+    # peak is less than 1.25 times its second.
     return [
-        make_case("workload", 10, bins(2) + hertz(4000), 28, 80),
+        make_case("workload", 10, bins(2) + hertz(4000), 28, 80, seed=1),
         make_case("pullin_0", 12, bins(-1), 28, 80, detect_dwell=1, search_start=20,
                   pilot_spacing=4),
         make_case("pullin_p20k", 12, bins(1) + hertz(20000), 28, 80, detect_dwell=1,
-                  search_start=7, pilot_spacing=4, frame_period=2),
+                  search_start=7, pilot_spacing=4, frame_period=6),
         make_case("pullin_m27k", 12, bins(3) - hertz(27000), 28, 80, detect_dwell=1,
                   search_start=13, pilot_spacing=4, frame_period=7, seed=15),
         make_case("verify_retry", 12, bins(3) - hertz(27000), 28, 80, detect_dwell=1,
-                  search_start=13, pilot_spacing=4, frame_period=7, seed=5, retries=1),
-        make_case("clean", 10, bins(0) + hertz(1500), 32, 0, detect_dwell=1,
+                  search_start=13, pilot_spacing=4, frame_period=7, seed=17, retries=1),
+        make_case("clean", 10, bins(0) + hertz(1500), 32, 0, detect_dwell=1, search_start=1,
                   pilot_spacing=4, frame_period=0),
-        make_case("taps96", 10, bins(-2, 96) - hertz(6000), 28, 80, taps=96, detect_dwell=1,
-                  pilot_spacing=3, sync_pilots=6, frame_period=3),
+        make_case("taps96", 11, bins(-2) - hertz(6000), 28, 80, detect_dwell=1,
+                  pilot_spacing=3, sync_pilots=6, frame_period=3, seed=1),
         make_case("longcode", 16, bins(-3) + hertz(9000), 28, 80, detect_dwell=1,
                   search_start=301, dwell_segs=3, pilot_spacing=4, sync_pilots=16,
                   frame_period=6),
@@ -128,7 +139,7 @@ def check_result(case, result):
         problems.append(f"d_max {case.expected_d_max}, nearest bin {nearest}")
     if abs(case.expected_n_max - TARGET_N) > 1:
         problems.append(f"n_max {case.expected_n_max}")
-    middle = result["first_pilot_sample"] - case.taps
+    middle = rx.window_middle(case, result["first_pilot_sample"], result["first_pilot_symbol"])
     if rx.truth(case, middle)["frame_period"] != case.expected_candidate:
         problems.append("pilot candidate differs from the frame period of the signal")
     if not result["lock"] or result["final_state"] != "TRACK" or result.get("losses"):

@@ -29,12 +29,12 @@ DEFAULT_REGISTERS = {
     "CARRIER_FREQ": 0,
     "DEC_SHIFT": 3,
     "VERIFY_DWELLS": 1,
-    "FLL_GAIN": 128,
-    "PLL_GAIN1": 64,
-    "PLL_GAIN2": 4,
+    "FLL_GAIN": 64,
+    "PLL_GAIN1": 128,
+    "PLL_GAIN2": 32,
     "DLL_GAIN": 16,
     "CODE_AID": 472,
-    "FLL_THRESH": 1024,
+    "FLL_THRESH": 2048,
     "LOCK_THRESH": 256,
     "CODE_FLOOR": 64,
     "SYM_SHIFT": 6,
@@ -43,8 +43,9 @@ DEFAULT_REGISTERS = {
 # Timeline assumed for the expected values, where the specification leaves it
 # to the RTL. ADC sample 0 is the first one the FIFO pops, at an even sample
 # strobe, so decimated sample J holds ADC samples 2J and 2J + 1, and the
-# carrier NCO phase is 0 at sample 0. The first dwell starts at J =
-# SEARCH_SAMPLE, late enough for a valid filter history.
+# carrier NCO phase is 0 at sample 0. J here equals the chip's J modulo 256.
+# The first dwell starts at J = SEARCH_SAMPLE, which the search start rule
+# gives for a search that takes samples from J = 259 - 2T to J = 514 - 2T on.
 SEARCH_SAMPLE = 512
 
 # A dwell result is known between the strobes of J0 + 256 and J0 + 257 of its
@@ -263,15 +264,14 @@ class FrontEnd:
 
 # search
 
-def dwell_segment(front_end, code_bits, k_start, j0, taps):
+def dwell_segment(front_end, chips, j0):
     """Bin magnitudes (256, 8) of one segment, or None if a sample is invalid."""
-    first = j0 - 2 * taps + 2
+    first = j0 - 2 * len(chips) + 2
     if first < 0:
         return None
     front_end.run_block(j0 + 256)
     if j0 + 256 > front_end.done:
         raise EOFError("ADC stream ends inside a dwell")
-    chips = dm.segment_chips(code_bits, k_start, taps)
     sums = dm.partial_sums_block(front_end.acq_i, front_end.acq_q, j0, 256, chips)
     _, magnitudes = dm.combine(sums)
     return np.stack(magnitudes, axis=1)
@@ -300,6 +300,8 @@ class Receiver:
         self.detection = None
         self.windows = []
         self.symbols_out = []
+        self.syncs = []
+        self.restarts = []
         self.result = {}
 
     def log(self, j, text):
@@ -315,6 +317,7 @@ class Receiver:
         segments = max(reg["DWELL_SEGS"], 1)
         windows_in_code = max(self.length // 128, 1)
         k_start = (128 * window) % self.length
+        active = dm.segment_chips(self.code_bits, k_start, self.taps)
         state = dm.SEARCH
         detection = None
         verified = 0
@@ -326,25 +329,33 @@ class Receiver:
             integrated = None
             cut = False
             for segment in range(segments):
-                magnitudes = dwell_segment(front_end, self.code_bits, k_start, j0, self.taps)
+                magnitudes = dwell_segment(front_end, active, j0)
                 if magnitudes is None:
                     dwell_invalid = True
                     magnitudes = np.zeros((256, 8), dtype=np.int64)
                 integrated = dm.integrate_block(integrated, magnitudes, segment == 0)
                 last_k, last_j0 = k_start, j0
                 j0 += 256
+
                 if return_pending:
                     return_pending = False
                     cut = True
+                    step = 0
+                elif segment < segments - 1:
+                    step = 128
+                elif state == dm.VERIFY or dwell_invalid:
+                    step = 128
+                else:
+                    step = 256
+                shadow = dm.shadow_code(self.code_bits, k_start, self.taps)
+                active = dm.step_code(active, shadow, step)
+                k_start = (k_start + step) % self.length
+                if cut:
                     break
-                if segment < segments - 1:
-                    k_start = (k_start + 128) % self.length
 
             if cut:
                 self.log(last_j0, "search_return: step 0, verify dwell starts")
                 continue
-            repeat = state == dm.VERIFY or dwell_invalid
-            k_start = (k_start + (128 if repeat else 256)) % self.length
 
             peak = dm.PeakSearch().run(integrated)
             result = {
@@ -377,9 +388,7 @@ class Receiver:
                 verified = 0
                 return_pending = True
             elif state == dm.VERIFY:
-                same = (result["detect"] and abs(result["n_max"] - detection["n_max"]) <= 2
-                        and result["d_max"] == detection["d_max"])
-                if not same:
+                if not dm.verify_match(result, detection):
                     state = dm.SEARCH
                     continue
                 verified += 1
@@ -473,6 +482,7 @@ class Receiver:
                 if first_sync_period is None:
                     first_sync_period = period
                     self.result["first_pilot_sample"] = j
+                    self.result["first_pilot_symbol"] = k
                 sync.add(case.pilot_words, period - first_sync_period,
                          k // reg["PILOT_SPACING"], dump["P"][0])
             if state == dm.TRACK and not is_pilot:
@@ -493,6 +503,9 @@ class Receiver:
                 self.result.update(candidate=candidate, polarity=polarity, track_sample=j,
                                    scores=list(sync.scores),
                                    sync_period=first_sync_period)
+                self.syncs.append({"candidate": candidate, "scores": list(sync.scores),
+                                   "first_pilot_sample": self.result["first_pilot_sample"],
+                                   "first_pilot_symbol": self.result["first_pilot_symbol"]})
             elif state == dm.TRACK and lock_count == 15 and not lock:
                 lock = True
                 self.log(j, "lock")
@@ -506,6 +519,9 @@ class Receiver:
             j += 1
         self.result.update(final_state=dm.STATE_NAMES[state], lock=lock,
                            carrier_adjust=carrier_adjust, lock_count=lock_count)
+
+    def restart_window(self):
+        return self.registers["SEARCH_START"]
 
     def run(self, adc_i, adc_q, stop_windows=400, searches=3):
         front_end = FrontEnd(adc_i, adc_q, self.registers["DEC_SHIFT"],
@@ -524,12 +540,17 @@ class Receiver:
             if self.result["final_state"] != "LOST":
                 break
 
-            # carrier_adjust is taken to restart at 0, or the new bin would
-            # be added to the old correction
-            j0 = self.result["lost_sample"] + 1
-            window = self.detection["window"]
-            front_end.set_rate(self.registers["CARRIER_FREQ"], 2 * j0, replace=True)
-            self.log(j0, f"SEARCH from window {window}")
+            # LOST is taken to come with the loop update of the window that
+            # emptied the lock count, and the search to take samples from
+            # the first decimated sample after that update
+            lost = self.result["lost_sample"]
+            front_end.set_rate(self.registers["CARRIER_FREQ"], 2 * lost + CARRIER_RATE_DELAY,
+                               replace=True)
+            enable = lost + CODE_RATE_DELAY
+            j0 = dm.search_start_sample(enable, self.taps)
+            window = self.restart_window()
+            self.restarts.append({"lost": lost, "enable": enable, "j0": j0, "window": window})
+            self.log(j0, f"SEARCH from window {window}, enabled at J {enable}")
         return self.result
 
 
@@ -544,19 +565,33 @@ def truth(case, j):
     }
 
 
+def window_middle(case, j, k):
+    """Decimated sample in the middle of the window of symbol k dumped at J.
+
+    The dump comes at the first sample after the window, and for the last
+    symbol of a period only after the skipped tail.
+    """
+    symbols = case.length // case.taps
+    tail = case.length - symbols * case.taps if k == symbols - 1 else 0
+    return j - case.taps - 2 * tail
+
+
 def symbol_errors(case, symbols):
-    """Compare soft symbols with the data bits they should carry."""
+    """Compare soft symbols with the data bits they should carry.
+
+    A symbol whose window does not hold symbol k of the signal counts as an
+    error too.
+    """
     errors = 0
     checked = 0
     for entry in symbols:
-        j = entry["j"]
-        # the dump comes at the first sample after the window; use its middle
-        middle = j - case.taps
+        middle = window_middle(case, entry["j"], entry["k"])
         chip_count = (case.start + 2 * middle) >> 2
         bits, _ = symbol_bits(case, np.array([chip_count], dtype=np.int64))
         received = 0 if entry["value"] >= 0 else 1
+        aligned = (chip_count % case.length) // case.taps == entry["k"]
         checked += 1
-        errors += int(received != int(bits[0]))
+        errors += int(received != int(bits[0]) or not aligned)
     return errors, checked
 
 
@@ -583,7 +618,7 @@ def parse_registers(items):
 def main():
     parser = argparse.ArgumentParser(description="Run the receiver model on a case file.")
     parser.add_argument("case")
-    parser.add_argument("--samples", type=int, default=300000, help="ADC samples to generate")
+    parser.add_argument("--samples", type=int, default=400000, help="ADC samples to generate")
     parser.add_argument("--windows", type=int, default=400, help="tracking windows to run")
     parser.add_argument("--search-sample", type=int, default=SEARCH_SAMPLE,
                         help="decimated sample J of the first dwell")

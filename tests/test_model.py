@@ -136,13 +136,37 @@ def format_sample(case, t):
     return sample_i + 512, sample_q + 512
 
 
-def test_signal_follows_case_format():
-    case = planned_case("taps96", noise=0, amplitude=600, start=4 * 1024 * 7 + 4 * 950)
-    count = 4 * 1024 + 600
-    adc_i, adc_q = rx.adc_samples(case, count)
-    for t in list(range(0, 40)) + list(range(280, count, 97)) + list(range(count - 40, count)):
+def check_signal(case, samples):
+    adc_i, adc_q = samples(case, case.check_count)
+    for t in list(range(0, 40)) + list(range(280, case.check_count, 97)) + \
+            list(range(case.check_count - 40, case.check_count)):
         assert (adc_i[t], adc_q[t]) == format_sample(case, t), t
+
+
+def tail_case():
+    # starts inside the 32-chip tail of a 2048-chip period and crosses an epoch
+    case = planned_case("taps96", noise=0, amplitude=600, start=4 * (2048 * 7 + 2020))
+    case.check_count = 4 * 2048 + 600
+    return case
+
+
+def test_signal_follows_case_format():
+    case = tail_case()
+    check_signal(case, rx.adc_samples)
+    adc_i, _ = rx.adc_samples(case, case.check_count)
     assert adc_i.min() == 0 and adc_i.max() == 1023
+
+
+def test_signal_check_catches_symbol_in_tail(monkeypatch):
+    original = rx.symbol_bits
+
+    def tail_inverted(case, chip_count):
+        bits, is_pilot = original(case, chip_count)
+        in_tail = chip_count % case.length >= case.length // case.taps * case.taps
+        return np.where(in_tail, 1, bits), is_pilot
+    monkeypatch.setattr(rx, "symbol_bits", tail_inverted)
+    with pytest.raises(AssertionError):
+        check_signal(tail_case(), rx.adc_samples)
 
 
 # CORDIC
@@ -178,9 +202,8 @@ def test_cordic_check_catches_bad_table(monkeypatch):
 
 # matched filter and Doppler combiner
 
-def check_combiner(combine):
+def check_combiner(combine, taps):
     generator = random.Random(3)
-    taps = 128
     acq_i = np.array([generator.randrange(-8, 8) for _ in range(600)], dtype=np.int64)
     acq_q = np.array([generator.randrange(-8, 8) for _ in range(600)], dtype=np.int64)
     code = [generator.getrandbits(1) for _ in range(1024)]
@@ -205,8 +228,9 @@ def check_combiner(combine):
             assert magnitudes[d][n] == bins[d][0][n] ** 2 + bins[d][1][n] ** 2
 
 
-def test_matched_filter_and_combiner_against_correlation():
-    check_combiner(dm.combine)
+@pytest.mark.parametrize("taps", [96, 128])
+def test_matched_filter_and_combiner_against_correlation(taps):
+    check_combiner(dm.combine, taps)
 
 
 def test_combiner_check_catches_wrong_rotation():
@@ -214,7 +238,53 @@ def test_combiner_check_catches_wrong_rotation():
         bins, magnitudes = dm.combine(sums)
         return bins[::-1], magnitudes[::-1]
     with pytest.raises(AssertionError):
-        check_combiner(mirrored)
+        check_combiner(mirrored, 96)
+
+
+# shadow code and search start
+
+def check_shadow(shadow_code):
+    generator = random.Random(5)
+    for taps, length in ((96, 1024), (128, 2048), (96, 128), (160, 256)):
+        code = [generator.getrandbits(1) for _ in range(length)]
+        for k_segment in (0, 384 % length, length - 128):
+            active = dm.segment_chips(code, k_segment, taps)
+            shadow = shadow_code(code, k_segment, taps)
+            assert len(shadow) == taps + 128
+            for step in (0, 128, 256):
+                assert dm.step_code(active, shadow, step) == \
+                    dm.segment_chips(code, k_segment + step, taps), (taps, length, step)
+
+
+def test_shadow_code_serves_every_step():
+    check_shadow(dm.shadow_code)
+
+
+def test_shadow_check_catches_wrong_chips():
+    def from_segment_start(code, k_segment, taps):
+        return dm.segment_chips(code, k_segment, taps + 128)
+    with pytest.raises(AssertionError):
+        check_shadow(from_segment_start)
+
+
+def check_search_start(rule):
+    for enable, taps, start in ((0, 96, 256), (66, 96, 256), (67, 96, 512), (322, 96, 512),
+                                (323, 96, 768), (2, 128, 256), (3, 128, 512), (258, 128, 512),
+                                (8132, 96, 8448)):
+        assert rule(enable, taps) == start, (enable, taps)
+
+
+def test_search_start_rule():
+    check_search_start(dm.search_start_sample)
+    assert dm.search_start_sample(259 - 2 * 96, 96) == rx.SEARCH_SAMPLE
+    assert dm.search_start_sample(514 - 2 * 96, 96) == rx.SEARCH_SAMPLE
+
+
+def test_search_start_check_catches_off_by_one():
+    def one_more(enable, taps):
+        return dm.search_start_sample(enable + 1, taps)
+    with pytest.raises(AssertionError):
+        check_search_start(one_more)
 
 
 # peak search and detection
@@ -251,6 +321,29 @@ def test_detection_rule():
     assert dm.is_detection(1000, 799, 10, 96)
     assert not dm.is_detection(1000, 800, 10, 96)
     assert dm.code_phase(128, 1000, 5, 128, 1024) == 1553
+    assert dm.code_phase(128, 1000, 5, 96, 1024) == 1489
+
+
+def check_verify_rule(match):
+    detection = {"n_max": 128, "d_max": 5}
+    for n_max, d_max, detect, expected in ((128, 5, True, True), (130, 6, True, True),
+                                           (126, 4, True, True), (131, 5, True, False),
+                                           (125, 5, True, False), (128, 7, True, False),
+                                           (128, 3, True, False), (128, 5, False, False)):
+        result = {"detect": detect, "n_max": n_max, "d_max": d_max}
+        assert match(result, detection) == expected, (n_max, d_max, detect)
+
+
+def test_verify_rule():
+    check_verify_rule(dm.verify_match)
+
+
+def test_verify_check_catches_same_bin_rule():
+    def same_bin(result, detection):
+        return (result["detect"] and abs(result["n_max"] - detection["n_max"]) <= 2
+                and result["d_max"] == detection["d_max"])
+    with pytest.raises(AssertionError):
+        check_verify_rule(same_bin)
 
 
 # code loop
@@ -315,6 +408,7 @@ def check_windows(correlator_class, taps, length):
 def test_correlator_windows():
     check_windows(dm.Correlators, 128, 1024)
     check_windows(dm.Correlators, 96, 1024)
+    check_windows(dm.Correlators, 96, 2048)
 
 
 def test_window_check_catches_tail_accumulation():
@@ -339,20 +433,33 @@ def test_code_nco_replica():
 
 # pilot sync
 
-def run_pilot_sync(pilots, candidate):
-    sync = dm.PilotSync(4)
-    for index in range(8):
+def run_pilot_sync(sync_class, pilots, candidate):
+    # twelve pilots over four periods, across the end of the frame
+    sync = sync_class(4)
+    for index in range(2, 14):
         period, pilot = divmod(index, 4)
         bit = dm.pilot_bit(pilots, ((candidate + period) % 8) * 4 + pilot)
         sync.add(pilots, period, pilot, 100 if bit else -100)
     return sync.decide()
 
 
-def test_pilot_sync_picks_candidate_and_polarity():
+def check_pilot_sync(sync_class):
     generator = random.Random(4)
     pilots = [generator.getrandbits(16) for _ in range(256)]
-    assert run_pilot_sync(pilots, 5) == (5, -1)
-    assert run_pilot_sync([0x5555] * 256, 5) == (0, -1)
+    assert run_pilot_sync(sync_class, pilots, 6) == (6, -1)
+    assert run_pilot_sync(sync_class, [0x5555] * 256, 6) == (0, -1)
+
+
+def test_pilot_sync_picks_candidate_and_polarity():
+    check_pilot_sync(dm.PilotSync)
+
+
+def test_pilot_sync_check_catches_fixed_period():
+    class FixedPeriod(dm.PilotSync):
+        def add(self, pilot_words, period, pilot_index, prompt_i):
+            super().add(pilot_words, 0, pilot_index, prompt_i)
+    with pytest.raises(AssertionError):
+        check_pilot_sync(FixedPeriod)
 
 
 # receiver on the cases
@@ -372,6 +479,25 @@ def check_search(case, result):
     assert detection["d_max"] == 4 + round(case.offset * case.taps / 2**30)
 
 
+def check_residuals(planned):
+    for name, residual in (("pullin_0", 0), ("pullin_p20k", 20000), ("pullin_m27k", -27000)):
+        case = planned[name]
+        nearest = 4 + round(case.offset * case.taps / 2**30)
+        offset = case.offset - dm.bin_offset(nearest, case.taps)
+        assert abs(offset * gen_cases.CARRIER_UNIT_HZ - residual) < 1, name
+
+
+def test_pullin_residuals():
+    check_residuals({case.name: case for case in gen_cases.cases()})
+
+
+def test_residual_check_catches_other_offset():
+    planned = {case.name: case for case in gen_cases.cases()}
+    planned["pullin_p20k"].offset += gen_cases.hertz(10000)
+    with pytest.raises(AssertionError):
+        check_residuals(planned)
+
+
 def test_search_finds_planted_signal():
     case = planned_case("workload")
     check_search(case, rx.simulate(case, 8000, gen_cases.REGISTERS, stop_windows=0))
@@ -386,7 +512,7 @@ def test_search_check_catches_missing_signal():
 def check_lock(case, result):
     assert result["lock"] and result["final_state"] == "TRACK", result["final_state"]
     assert not result.get("losses")
-    middle = result["first_pilot_sample"] - case.taps
+    middle = rx.window_middle(case, result["first_pilot_sample"], result["first_pilot_symbol"])
     assert result["candidate"] == rx.truth(case, middle)["frame_period"]
     assert result["symbols_checked"] >= 50
     assert result["symbol_errors"] == 0
@@ -395,34 +521,53 @@ def check_lock(case, result):
 @pytest.mark.parametrize("name", ["clean", "pullin_p20k"])
 def test_loops_lock(name):
     case = planned_case(name)
-    check_lock(case, rx.simulate(case, 120000, gen_cases.REGISTERS, stop_windows=300))
+    check_lock(case, rx.simulate(case, 120000, gen_cases.REGISTERS, stop_windows=250))
 
 
-def check_reacquisition(result):
+def check_reacquisition(case, result):
     receiver = result["receiver"]
     assert result.get("losses", 0) >= 1
-    restarts = [text for _, text in receiver.events if text.startswith("SEARCH from window")]
-    detected = next(dwell for dwell in receiver.dwells
-                    if dwell["detect"] and dwell["state"] == "SEARCH")
-    assert restarts and restarts[0] == f"SEARCH from window {detected['window']}"
+    assert len(receiver.restarts) == result["losses"]
+    segments = max(case.dwell_segs, 1)
+    for restart in receiver.restarts:
+        assert restart["window"] == case.search_start
+        assert restart["j0"] == dm.search_start_sample(restart["enable"], case.taps)
+        first = next(dwell for dwell in receiver.dwells
+                     if dwell["j0"] >= restart["j0"] + 256 * (segments - 1))
+        assert first["window"] == case.search_start
+        assert first["j0"] == restart["j0"] + 256 * (segments - 1)
     assert result["lock"] and result["final_state"] == "TRACK"
 
 
+def lost_case():
+    # with this noise seed the verify dwell peaks in the next Doppler bin, so
+    # pull-in starts one bin off, fails, and the search starts again
+    return planned_case("workload", seed=4)
+
+
 def test_lost_returns_to_search():
-    # with the reset loop gains this noise seed loses lock in PILOT_SYNC once
-    case = planned_case("workload", seed=15838)
-    check_reacquisition(rx.simulate(case, 100000, {}, stop_windows=500))
+    case = lost_case()
+    check_reacquisition(case, rx.simulate(case, 160000, gen_cases.REGISTERS, stop_windows=150))
 
 
 def test_reacquisition_check_catches_clean_run():
     case = planned_case("workload")
     with pytest.raises(AssertionError):
-        check_reacquisition(rx.simulate(case, 60000, gen_cases.REGISTERS, stop_windows=80))
+        check_reacquisition(case, rx.simulate(case, 60000, gen_cases.REGISTERS, stop_windows=80))
+
+
+def test_reacquisition_check_catches_restart_at_detection(monkeypatch):
+    def detected_window(receiver):
+        return receiver.detection["window"]
+    monkeypatch.setattr(rx.Receiver, "restart_window", detected_window)
+    case = lost_case()
+    with pytest.raises(AssertionError):
+        check_reacquisition(case, rx.simulate(case, 160000, gen_cases.REGISTERS, stop_windows=150))
 
 
 def test_lock_check_catches_wrong_pilots():
     case = planned_case("clean")
-    result = rx.simulate(case, 120000, gen_cases.REGISTERS, stop_windows=300)
+    result = rx.simulate(case, 120000, gen_cases.REGISTERS, stop_windows=250)
     shifted = copy.copy(case)
     shifted.frame_period = (case.frame_period + 1) % 8
     with pytest.raises(AssertionError):
