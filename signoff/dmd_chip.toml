@@ -2,6 +2,11 @@ include = "signoff/dmd_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's views: the kit's technology and cell LEFs, its pad LEF and the
+# flow platform's bond pad, which the kit does not ship
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
 synth = "build/syn/dmd_chip.v"
 def = "build/pnr/final.def"
@@ -22,14 +27,17 @@ sdc = ["constraints/dmd_chip_bist.sdc"]
 # the testbench's own SRAM models add fault injection and follow the kit's behaviour
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
 model = ["tb/sram_models.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 model = ["tb/sram_models.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"
 model = ["tb/sram_models.v"]
 
 [[inserted]]
@@ -50,3 +58,48 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in clk and in adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_fifo.write_gray*", "u_core.u_sample_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_fifo.g_slot*"]
+reason = "a FIFO entry is read only after the synchronized write pointer covers it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.word_toggle*", "u_core.u_spi_slave.read_toggle*"]
+reason = "SPI word handover toggles, one per word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.hold_*", "u_core.u_spi_slave.read_word*"]
+reason = "SPI holding words, taken only after their toggle has passed the synchronizer and held until the next word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "bist_en"]
+reason = "chip select and the BIST enable are asynchronous pins, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.g_stretch*"]
+modes = ["func", "bist"]
+reason = "the front-end software reset enters adc_clk through the adc_clk reset synchronizer"
+
+# test modes bypass the synchronizers and clock every domain from clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_clock_reset.g_stretch*"]
+modes = ["shift"]
+reason = "in test_mode every asynchronous reset is rst_n itself, which is held high while shifting"

@@ -1,0 +1,2 @@
+tb/sram_models.v
+tb/dmd_tb.sv
