@@ -8,8 +8,27 @@ if {[llength $unmatched]} {
 with_output_to_variable setup_log {
   check_setup -unconstrained_endpoints -verbose
 }
-if {[regexp {There (is|are) (\d+) unconstrained endpoint} $setup_log -> verb count]} {
-  lappend failures "$count unconstrained endpoints"
+# The port of a forwarded clock is where its generated clock starts, so it is no data endpoint.
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:[ \t]+\S+\n?)*)} $setup_log -> count listed]} {
+  set endpoints [lmap line [split [string trim $listed] \n] {string trim $line}]
+  set open_endpoints [lmap endpoint $endpoints {expr {$endpoint in $clock_ports ? [continue] : $endpoint}}]
+  if {[llength $endpoints] != $count} {
+    lappend failures "$count unconstrained endpoints, of which [llength $endpoints] could be read"
+    puts $setup_log
+  } elseif {[llength $open_endpoints]} {
+    lappend failures "[llength $open_endpoints] unconstrained endpoints, the first: [lindex $open_endpoints 0]"
+    puts $setup_log
+  }
+} elseif {[regexp {unconstrained endpoint} $setup_log]} {
+  lappend failures "unread report of unconstrained endpoints"
   puts $setup_log
 }
 

@@ -13,9 +13,11 @@ set srams {
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach sram $srams {
   lappend cell_lefs $sram_dir/lef/$sram.lef
   lappend slow_libs $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
 
 # core and die
@@ -57,6 +59,7 @@ set sram_stripe_offset 5.0
 # scan
 set scan_chains 5
 set scan_stripe 40.0
+set scan_domains {spi_sck adc_clk clk}
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -70,8 +73,38 @@ set sync_first_stage {*[./]stage1*}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
+set bottom_routing_layer Metal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set droute_end_iter 64
 
 # placement
 set place_density 0.65
 set clock_uncertainty 0.25
 set ocv_derate 0.05
+
+# modes and cells for the stages after placement
+set modes {func shift bist}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# clock tree
+set clock_trunk_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_8
+set clock_trunk_step 250.0
+set cts_cluster_size 8
+set test_tap_back 1
+set insertion_max 3.5
+set skew_max 0.6
+set sram_lead 0.25
+set balance_cell sg13g2_buf_2
+set balance_tolerance 0.08
+
+# repair
+set setup_margin 0.3
+set hold_margin 0.03
+set sram_hold_margin 0.1
+set hold_area_max 0.08
+set route_setup_margin 0.1
+set route_slack_limit 0.05
