@@ -31,7 +31,7 @@ $(PNR_DIR)/2_2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/2_1_macros.odb
 $(PNR_DIR)/2_3_scan.odb: flow/scan.tcl $(PNR_COMMON) $(PNR_DIR)/2_2_pdn.odb
 	$(call pnr_stage,scan,2_3_scan)
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl flow/stitch.tcl flow/checks.tcl $(PNR_COMMON) $(PNR_DIR)/2_3_scan.odb \
+$(PNR_DIR)/3_place.odb: flow/place.tcl flow/stitch.tcl flow/clock_source.tcl flow/checks.tcl $(PNR_COMMON) $(PNR_DIR)/2_3_scan.odb \
                        $(PNR_SDC) $(wildcard constraints/*.sdc)
 	$(call pnr_stage,place,3_place)
 
@@ -41,6 +41,86 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb flow/image.tcl
 	  IMAGE_DEF=$(PNR_DIR)/3_place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/image.tcl > $(PNR_DIR)/3_place_image.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/3_place_image.log; rm -f $@; exit 1; }
+
+# Stages after placement are redone when the content of their inputs changes: each keeps the
+# sha256 sums of its scripts, constraints and the database before it, and the file is
+# rewritten only when a sum differs.
+PNR_SCENES := flow/scenes.tcl $(sort $(wildcard constraints/*.sdc))
+PNR_CTS_INPUTS := flow/cts.tcl flow/clock_source.tcl flow/clock_report.tcl $(PNR_SCENES) $(PNR_COMMON)
+PNR_ROUTE_INPUTS := flow/route.tcl flow/routing.tcl $(PNR_SCENES) $(PNR_COMMON)
+PNR_ECO_INPUTS := flow/eco.tcl flow/routing.tcl $(PNR_SCENES) $(PNR_COMMON)
+PNR_FINAL_INPUTS := flow/final.tcl flow/routing.tcl $(PNR_COMMON)
+PNR_REPORT_INPUTS := flow/report.tcl flow/clock_source.tcl flow/clock_report.tcl flow/routing.tcl $(PNR_SCENES) $(PNR_COMMON)
+
+define pnr_stamp
+	@mkdir -p $(PNR_DIR)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: pnr-always
+pnr-always:
+
+$(PNR_DIR)/4_cts.sums: $(PNR_DIR)/3_place.odb pnr-always
+	$(call pnr_stamp,$(PNR_CTS_INPUTS) $(PNR_DIR)/3_place.odb)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sums
+	$(call pnr_stage,cts,4_cts)
+
+$(PNR_DIR)/5_route.sums: $(PNR_DIR)/4_cts.odb pnr-always
+	$(call pnr_stamp,$(PNR_ROUTE_INPUTS) $(PNR_DIR)/4_cts.odb)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sums
+	$(call pnr_stage,route,5_route)
+
+$(PNR_DIR)/6_eco.sums: $(PNR_DIR)/5_route.odb pnr-always
+	$(call pnr_stamp,$(PNR_ECO_INPUTS) $(PNR_DIR)/5_route.odb)
+
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sums
+	$(call pnr_stage,eco,6_eco)
+
+$(PNR_DIR)/final.sums: $(PNR_DIR)/6_eco.odb pnr-always
+	$(call pnr_stamp,$(PNR_FINAL_INPUTS) $(PNR_DIR)/6_eco.odb)
+
+# the outputs stay when a check fails, so that they can be looked at
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sums
+	@$(PNR_ENV) /usr/bin/time -f 'final %e s' -o $(PNR_DIR)/final.time \
+	  laypnr -exit flow/final.tcl > $(PNR_DIR)/final.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/final.log; rm -f $(PNR_DIR)/final.sums; exit 1; }
+
+$(PNR_DIR)/final_report.sums: $(PNR_DIR)/final.odb pnr-always
+	$(call pnr_stamp,$(PNR_REPORT_INPUTS) $(PNR_DIR)/final.odb)
+
+# timing at each corner in a session of its own, on extracted parasitics
+$(PNR_DIR)/final_slow.rpt $(PNR_DIR)/final_fast.rpt: $(PNR_DIR)/final_%.rpt: $(PNR_DIR)/final_report.sums
+	@$(PNR_ENV) REPORT_STAGE=final REPORT_CORNER=$* /usr/bin/time -f 'final_$* %e s' -o $(PNR_DIR)/final_$*.time \
+	  laypnr -exit flow/report.tcl > $(PNR_DIR)/final_$*.log 2>&1 \
+	  || { grep '^check failed' $(PNR_DIR)/final_$*.log; touch -d @0 $@; exit 1; }
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/image.tcl
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) \
+	  IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/image.tcl > $(PNR_DIR)/final_image.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/final_image.log; rm -f $@; exit 1; }
+
+.PHONY: cts route eco final
+
+cts: $(PNR_DIR)/4_cts.odb
+	@cat $(PNR_DIR)/4_cts.time
+	@sed -n '1,/^checks/p' $(PNR_DIR)/4_cts.rpt
+
+route: $(PNR_DIR)/5_route.odb
+	@cat $(PNR_DIR)/5_route.time
+	@sed -n '1,/^Layer/p' $(PNR_DIR)/5_route.rpt
+
+eco: $(PNR_DIR)/6_eco.odb
+	@cat $(PNR_DIR)/6_eco.time
+	@cat $(PNR_DIR)/6_eco.rpt
+
+final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png $(PNR_DIR)/final_slow.rpt $(PNR_DIR)/final_fast.rpt
+	@cat $(addprefix $(PNR_DIR)/,4_cts.time 5_route.time 6_eco.time final.time final_slow.time final_fast.time)
+	@sed -n '1,/^checks/p' $(PNR_DIR)/final.rpt
+	@for corner in slow fast; do sed -n '4,/^checks/p' $(PNR_DIR)/final_$$corner.rpt; done
 
 .PHONY: place pnr-floorplan pnr-macros pnr-pdn pnr-scan check-floorplan check-floorplan-faults
 
@@ -91,3 +171,36 @@ check-floorplan-faults: $(PNR_DIR)/3_place.odb
 	    || { echo "$$fault: no check failed"; tail -n 5 $(PNR_DIR)/faults/place_$$fault.log; exit 1; }; \
 	  echo "$$fault: $$(grep -m1 '^check failed' $(PNR_DIR)/faults/place_$$fault.log)"; \
 	done
+
+# Every check of the stages after placement must fail on a bad input: tightened clock and
+# hold targets at the tree, a slack limit that no global route meets, moved gates on the
+# routed design, a broken scan chain, and a slew limit that every net breaks.
+PNR_FAULT_DIR := $(PNR_DIR)/faults_pnr
+
+define pnr_fault
+	@rm -rf $(PNR_FAULT_DIR)/$(1) && mkdir -p $(PNR_FAULT_DIR)/$(1)/flow
+	@cp flow/*.tcl $(PNR_FAULT_DIR)/$(1)/flow/
+	@cp $(PNR_DIR)/$(2).odb $(PNR_FAULT_DIR)/$(1)/
+	@cd $(PNR_FAULT_DIR)/$(1)/flow && $(3)
+	@if $(PNR_ENV) RESULTS_DIR=$(PNR_FAULT_DIR)/$(1) FAULT_DIR=$(PNR_FAULT_DIR)/$(1) $(4) \
+	    laypnr -exit $(PNR_FAULT_DIR)/$(1)/flow/$(5).tcl > $(PNR_FAULT_DIR)/$(1)/run.log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; \
+	fi
+	@for expect in $(6); do \
+	  grep -q "$$expect" $(PNR_FAULT_DIR)/$(1)/run.log || { echo "$(1): no '$$expect'"; tail -n 5 $(PNR_FAULT_DIR)/$(1)/run.log; exit 1; }; \
+	done
+	@echo "$(1): failed as it should ($$(grep -m1 -e '^check failed' -e '^route:' $(PNR_FAULT_DIR)/$(1)/run.log))"
+endef
+
+.PHONY: check-pnr-faults
+check-pnr-faults: $(PNR_DIR)/3_place.odb $(PNR_DIR)/4_cts.odb $(PNR_DIR)/6_eco.odb $(PNR_DIR)/final.odb
+	$(call pnr_fault,clock_targets,3_place,sed -i -e 's/^set skew_max .*/set skew_max 0.01/' \
+	  -e 's/^set insertion_max .*/set insertion_max 0.5/' -e 's/^set hold_area_max .*/set hold_area_max 0.0/' config.tcl,,cts,\
+	  'check failed: func_slow insertion' 'check failed: func_fast skew' 'check failed: hold cells take')
+	$(call pnr_fault,route_judge,4_cts,sed -i 's/^set route_slack_limit .*/set route_slack_limit -50/' config.tcl,,route,\
+	  'not met closely enough for detailed routing')
+	$(call pnr_fault,router_drc,final,true,,drc_fault,'check failed: [0-9]* violations of the routing rules')
+	$(call pnr_fault,scan_break,6_eco,sed -i '/^set block/a foreach inst [$$block getInsts] { if {[[$$inst getMaster] findMTerm SCD] ne "NULL"} { [$$inst findITerm SCD] disconnect; break } }' final.tcl,\
+	  ,final,'check failed: chain [0-9]* reaches 0 scan inputs')
+	$(call pnr_fault,slew_limit,final,sed -i '/define_scene .{mode}_.corner/a set_max_transition 0.02 [current_design]' report.tcl,\
+	  REPORT_STAGE=final REPORT_CORNER=fast,report,'check failed: [0-9]* slew.* violations inside the chip')
