@@ -1,0 +1,178 @@
+import argparse
+import multiprocessing
+import sys
+
+import klayout.db as db
+
+EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+WIRING = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}
+FILL_PURPOSE, NO_FILL_PURPOSE, SLIT_PURPOSE = 22, 23, 24
+
+# Activ and GatPoly: one tile, GatPoly over Activ with an end cap of 0.2 um, both under the 5 um width limit
+PITCH = 6.0
+ACTIV_MARGIN = 0.75
+GATPOLY_MARGIN = 0.55
+# keep-out around every cell: the largest filler spacing (Activ:filler to PWell:block)
+CELL_CLEARANCE = 1.5
+SEAL_CLEARANCE = 3.0
+
+# metal: large squares first, small ones in what is left, 0.6 um apart and 0.45 um from any metal
+METAL_SQUARES = [(2.0, 3.0), (1.0, 1.6)]
+METAL_SPACE = 0.6
+METAL_CLEARANCE = 0.45
+TRANS_CLEARANCE = 1.0
+
+# work in squares of 33 tile pitches; metal fill keeps half its spacing from a square's edge
+SQUARE = 33 * PITCH
+
+
+def fail(message):
+    print(f"fill: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def um(value):
+    return round(value / dbu)
+
+
+def shapes(layer, purpose, box):
+    index = layout.find_layer(layer, purpose)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec_overlapping(index, box))
+
+
+def fill_cell(name, boxes):
+    cell = layout.create_cell(name)
+    for (layer, purpose), box in boxes:
+        cell.shapes(layout.layer(layer, purpose)).insert(box)
+    return cell
+
+
+def count(cell):
+    return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=1)
+parser.add_argument("gds")
+args = parser.parse_args()
+
+layout = db.Layout()
+layout.read(args.gds)
+tops = layout.top_cells()
+if len(tops) != 1 or tops[0].name != args.top:
+    fail(f"{args.gds} must have the one top cell {args.top}, not {[cell.name for cell in tops]}")
+top = tops[0]
+dbu = layout.dbu
+
+edge_seal = layout.find_layer(*EDGE_SEAL)
+if edge_seal is None:
+    fail(f"{args.gds} has no seal ring")
+seal = db.Region(top.begin_shapes_rec(edge_seal))
+seal.merge()
+inside = seal.holes().sized(-um(SEAL_CLEARANCE))
+if inside.is_empty():
+    fail("the seal ring encloses nothing")
+
+# wiring cells of the DEF carry only metal and cuts, and the seal ring is left by its own margin
+wiring_layers = {index for index in layout.layer_indexes() if layout.get_info(index).layer in WIRING}
+outlines = db.Region()
+for instance in top.each_inst():
+    cell = instance.cell
+    layers = [index for index in layout.layer_indexes() if not cell.bbox(index).empty()]
+    if all(index in wiring_layers for index in layers) or not cell.bbox(edge_seal).empty():
+        continue
+    outlines.insert(instance.bbox())
+outlines.merge()
+device_area = inside - outlines.sized(um(CELL_CLEARANCE))
+
+pitch = um(PITCH)
+tile = db.Box(0, 0, pitch, pitch)
+device_tile = fill_cell("dmd_fill_activ_gatpoly", [
+    (ACTIV_FILL, tile.enlarged(-um(ACTIV_MARGIN), -um(ACTIV_MARGIN))),
+    (GATPOLY_FILL, tile.enlarged(-um(GATPOLY_MARGIN), -um(GATPOLY_MARGIN))),
+])
+metal_tiles = {}
+for name, layer in METALS.items():
+    metal_tiles[name] = [(fill_cell(f"dmd_fill_{name.lower()}_{str(side).replace('.', 'p')}",
+                                    [((layer, FILL_PURPOSE), db.Box(0, 0, um(side), um(side)))]), side, step)
+                         for side, step in METAL_SQUARES]
+
+box = top.bbox()
+step = um(SQUARE)
+origin = db.Point(box.left - box.left % pitch, box.bottom - box.bottom % pitch)
+edge = um(METAL_SPACE / 2)
+squares = [db.Box(x, y, x + step, y + step)
+           for y in range(origin.y, box.top, step) for x in range(origin.x, box.right, step)]
+fill_cells = {device_tile.cell_index()} | {cell.cell_index() for tiles in metal_tiles.values() for cell, _, _ in tiles}
+
+
+def fill_square(square):
+    reach = square.enlarged(um(TRANS_CLEARANCE) + 1, um(TRANS_CLEARANCE) + 1)
+
+    # Activ and GatPoly on one grid for the whole die, so that no tile is lost at a square's edge
+    part = device_area & db.Region(square)
+    if not part.is_empty():
+        top.fill_region(part, device_tile.cell_index(), tile, db.Point(square.left, square.bottom))
+
+    # metal, each polygon on its own grid
+    blocked = shapes(*TRANS, reach).sized(um(TRANS_CLEARANCE)) + shapes(*NO_METAL_FILL, reach)
+    open_square = (inside & db.Region(square.enlarged(-edge, -edge))) - blocked
+    for name, layer in METALS.items():
+        metal = shapes(layer, 0, reach) + shapes(layer, 2, reach) + shapes(layer, FILL_PURPOSE, reach)
+        keep_out = metal.sized(um(METAL_CLEARANCE)) + shapes(layer, NO_FILL_PURPOSE, reach) \
+            + shapes(layer, SLIT_PURPOSE, reach)
+        part = open_square - keep_out
+        for cell, side, step_size in metal_tiles[name]:
+            if part.is_empty():
+                break
+            left = db.Region()
+            top.fill_region(part, cell.cell_index(), db.Box(0, 0, um(side), um(side)),
+                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)), None,
+                            left, db.Vector(um(METAL_SPACE), um(METAL_SPACE)), None)
+            part = left
+
+
+# Each worker fills its share of the squares in its own copy of the layout and hands back the
+# fill instances as plain numbers.
+def worker(share):
+    for square in squares[share::workers]:
+        fill_square(square)
+    placed = []
+    for instance in top.each_inst():
+        if instance.cell_index in fill_cells:
+            array = instance.cell_inst
+            placed.append((instance.cell_index, array.trans.disp.x, array.trans.disp.y,
+                           array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+    return placed
+
+
+workers = max(1, args.threads)
+with multiprocessing.get_context("fork").Pool(workers) as pool:
+    results = pool.map(worker, range(workers))
+for placed in results:
+    for index, x, y, ax, ay, bx, by, na, nb in placed:
+        top.insert(db.CellInstArray(index, db.Trans(db.Vector(x, y)), db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+
+placed = count(device_tile)
+if placed == 0:
+    fail("no Activ and GatPoly fill fits")
+report = [f"activ_gatpoly {placed} tiles of {PITCH} um"]
+for name, tiles in metal_tiles.items():
+    numbers = [count(cell) for cell, _, _ in tiles]
+    if sum(numbers) == 0:
+        fail(f"no {name} fill fits")
+    report.append(f"{name} " + ", ".join(f"{number} of {side} um" for number, (_, side, _) in zip(numbers, tiles)))
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(args.out, options)
+print("fill: " + "; ".join(report))
