@@ -60,6 +60,21 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # clock-domain crossings
+# spi_sck runs only during transfers, so the SPI domain has no reset
+# synchronizer; the clk side ignores SPI words until spi_cs_n has been high
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.bit_count*", "u_core.u_spi_slave.reading*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.spi_miso*", "u_core.u_spi_slave.stage*", "u_core.u_spi_slave.hold_*", "u_core.u_spi_slave.word_toggle*", "u_core.u_spi_slave.read_seen*", "u_core.u_spi_slave.read_data*", "u_core.u_spi_slave.u_read_sync*"]
+reason = "the SPI domain is reset asynchronously by rst_n while spi_sck is idle; a transfer clocked across the release is discarded, because the core accepts no word until spi_cs_n has been seen high after reset"
+
+# spi_cs_n frames every transfer
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.bit_count*", "u_core.u_spi_slave.reading*", "u_core.u_spi_slave.shift_in*", "u_core.u_spi_slave.shift_out*", "u_core.u_spi_slave.spi_miso*", "u_core.u_spi_slave.stage*"]
+reason = "spi_cs_n high holds the SPI bit counter and shift register in reset; in mode 0 it falls half an spi_sck period before the first rising edge, so the release never meets a clock edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -100,6 +115,12 @@ reason = "the front-end software reset enters adc_clk through the adc_clk reset 
 # test modes bypass the synchronizers and clock every domain from clk
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_clock_reset.g_stretch*"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in test_mode every asynchronous reset is rst_n itself, which is held high while shifting"
+
+# the output pads' Liberty limits lie below the 10 pF board load that their
+# own delay tables cover; the pad pin is held to the tables' range
+[[timing.macro_pin]]
+name = ["u_pad_scan_out_*/pad", "u_pad_sym_clk/pad", "u_pad_sym_valid/pad", "u_pad_sym_data_*/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "board load of 10 pF on every output, inside the pad's delay tables (10 to 30 pF) but above its max_capacitance"
