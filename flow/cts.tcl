@@ -15,6 +15,7 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a netlist may not give a cell and a net one name, so callers name cells apart
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set width [[$inst getMaster] getWidth]
@@ -82,7 +83,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   lassign [along $path [expr {$length * $stage / $stages}]] x y
   set next [odb::dbNet_create $block [expr {$stage == $stages ? "clock_tap_core" : "clock_trunk_$stage"}]]
   $next setSigType CLOCK
-  lappend trunk_cells [add_buffer clock_trunk_$stage $clock_trunk_cell $x $y $net $next]
+  lappend trunk_cells [add_buffer clock_trunk_buf_$stage $clock_trunk_cell $x $y $net $next]
   lappend trunk_nets $next
   set net $next
 }
@@ -99,7 +100,7 @@ foreach mux $test_muxes {
   set tap [odb::dbNet_create $block $name]
   $tap setSigType CLOCK
   set y [expr {$y + round(2 * $row_height * $dbu)}]
-  lappend test_drivers [add_buffer $name $clock_tap_cell $x $y $test_source $tap]
+  lappend test_drivers [add_buffer ${name}_buf $clock_tap_cell $x $y $test_source $tap]
   lappend test_taps $tap
 }
 
