@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on ``dmd_chip`` with ``MF_TAPS`` = 96, at the
+commit named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and
+0.25 ns setup uncertainty, hold at the fast corner (1.32 V, -40 C); area is
+standard-cell area without fill. A record of each run that decided something
+follows the table in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis sweep
+     - 4ae4509
+     - synthesis
+     - +0.12 (estimate)
+     - 0
+     -
+     -
+     -
+     - 708,955
+     - ``synthesis.rst``
+   * - first placement
+     - 68453bb
+     - placement, stopped by its checks
+     - -6.53
+     - -35.7
+     - not timed
+     - not routed
+     - not routed
+     - 847,457
+     - ``placement.rst``
+   * - first full pass
+     - 37d5c11
+     - routed, ECO, final
+     - +0.029
+     - 0
+     - +0.106
+     - 0
+     - 0 (router)
+     - 909,851
+     - ``routing.rst``
+   * - first sign-off subset
+     - 2d5816c
+     - sign-off of logic, timing and layout
+     - +0.029
+     - 0
+     - +0.039
+     - 0
+     - 0 (router)
+     - 909,851
+     - ``routing.rst``
+
+The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
+first full pass by ``flow/image.tcl`` (OpenROAD, 560 pixels wide).
