@@ -914,6 +914,85 @@ and enables every clock gate.
      - 1
      - as ``func``
 
+Floorplan and clocking
+----------------------
+
+The die is square and set by the pad ring. Each side carries 20 pads in the
+package order, each an 80 um I/O cell 180 um deep with a 70 um bond pad outside
+it, between 180 um corner cells, with 70 um left for the seal ring. The core is
+square and sized from the synthesized netlist so that the standard cells, with
+every flop counted at its scan flop's area, and the seven SRAMs (647,212 um2)
+fill 52% of it. The physical flow's description derives each figure; the
+first full pass (see ``runs/``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 2400 x 2400 um (5.76 mm2)
+   * - core
+     - 1677.1 x 1678.3 um, from (361.4, 359.1) um
+   * - pad pitch
+     - 88 um
+   * - standard cells at scan size, start of placement
+     - 815,607 um2 (utilization 52.0%)
+   * - utilization after routing
+     - 55.3%
+   * - channel between facing SRAM pin edges
+     - 208 um (at least 100 um)
+   * - strip between an edge SRAM and the core edge
+     - 40 um
+   * - clock corridor west of the integration SRAMs
+     - 80 um
+
+The integration SRAMs stand in the south-west: ``u_ram_integ2`` and
+``u_ram_integ3`` (MX) on the south edge and ``u_ram_integ0`` and
+``u_ram_integ1`` (R0) above them, their pin edges facing across a channel that
+holds the read-add-write logic and the peak search. The pilot and code SRAMs
+stand on the north edge at the west: ``u_ram_pilot`` (R0) at the west end,
+``u_ram_code0`` (R0) on the edge and ``u_ram_code1`` (MX) below it, with the
+code word registers in the channel between them. The placer puts the matched
+filter, the front end near the ADC pads, the tracking units near the north
+pads, and the SPI slave, register file and BIST near their pads in the south.
+
+The power grid is a core ring on TopMetal1 and TopMetal2 joined to the six VDD
+and six VSS pads, straps of 4 um every 60.48 um on TopMetal1 (vertical) and
+TopMetal2 (horizontal), the cell rails on Metal1, and over each SRAM a Metal5
+grid that crosses its Metal4 supply pins. Signals are routed on Metal2 to
+Metal5.
+
+The clock enters at the ``clk`` pad at the south end of the west side. A trunk
+of seven ``sg13g2_buf_16`` stages with double-width, double-spacing wires runs
+1,725 um from the pad up the corridor to the core centre, and the tree is built
+from its taps, with at most eight sinks on a leaf. The SRAM clock pins are
+placed 0.25 ns ahead of the mean flop, inside the skew window, to help the
+6.45 ns read paths. In ``shift`` the ``adc_clk`` and ``spi_sck`` flops are
+clocked from ``clk`` through the test clock multiplexers, which take the clock
+from their own taps one stage before the end of the trunk and are balanced
+against the core tree. The ``adc_clk`` and ``spi_sck`` trees stay local to the
+front end and the SPI slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock target
+     - limit
+   * - insertion delay from the ``clk`` pin
+     - 3.5 ns
+   * - skew over flops and SRAM clock pins
+     - 0.6 ns
+   * - hold buffers
+     - 8% of standard-cell area
+
+Every flop is a scan flop in one of five chains of equal length (within one),
+stitched by location after the first global placement. The flops of each clock
+domain follow each other in the chains, in the order ``spi_sck``, ``adc_clk``,
+``clk``, so that only three links cross domains; those links are bounded at
+8.68 ns in ``func`` and ``bist``. No chain ends on the first stage of a
+synchronizer.
+
 Symbol port
 -----------
 
