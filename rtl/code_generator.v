@@ -304,16 +304,30 @@ module code_generator #(
     end
   end
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] trk_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      trk_reset_seen <= {trk_reset_seen[15:0], 1'b1};
+    end else begin
+      trk_reset_seen <= {trk_reset_seen[15:0], trk_reset_seen[0]};
+    end
+  end
+
   // a word whose address is at the macro pins in cycle a is in its word
   // register at a + 3, so the chip select can place it in the correlator
   // input register at a + 4
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     $past(cg_code_req, 3) |-> (cm_trk_rvalid && (fill_previous || fill_current || fill_next)));
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     !(new_word && (fill_previous || fill_current || fill_next)));
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     select_valid |-> (fill_step == 2'd0 && !cm_trk_rvalid));
 
 endmodule

@@ -182,11 +182,25 @@ module code_loop (
     end
   end
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] trk_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      trk_reset_seen <= {trk_reset_seen[15:0], 1'b1};
+    end else begin
+      trk_reset_seen <= {trk_reset_seen[15:0], trk_reset_seen[0]};
+    end
+  end
+
   // the new rate is visible exactly 15 cycles after the dump
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     ($past(cr_dump && lc_tracking, 15) && $past(lc_tracking)) |-> $past(stage[13]));
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     (cl_code_rate != $past(cl_code_rate)) |-> ($past(cr_dump, 15) || !$past(lc_tracking)));
 
 endmodule

@@ -145,18 +145,32 @@ module code_memory (
   assign cm_reg_rvalid = host_read[2];
   assign cm_reg_rdata = host_odd[2] ? code1_dout : code0_dout;
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] core_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_seen <= {core_reset_seen[15:0], 1'b1};
+    end else begin
+      core_reset_seen <= {core_reset_seen[15:0], core_reset_seen[0]};
+    end
+  end
+
   // tracker always reaches its bank, and reads return three cycles after the grant
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     $past(cg_code_req) |-> ($past(cg_code_addr[0]) ? (code1_ren && code1_addr == $past(cg_code_addr[9:1]))
                                               : (code0_ren && code0_addr == $past(cg_code_addr[9:1]))));
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     cm_trk_rvalid == $past(cg_code_req, 3));
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     cm_mf_rvalid == $past(cm_mf_gnt, 3));
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     cm_reg_rvalid == $past(cm_reg_gnt && !reg_code_we, 3));
 
 endmodule

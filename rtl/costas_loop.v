@@ -248,18 +248,32 @@ module costas_loop (
     end
   end
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] trk_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      trk_reset_seen <= {trk_reset_seen[15:0], 1'b1};
+    end else begin
+      trk_reset_seen <= {trk_reset_seen[15:0], trk_reset_seen[0]};
+    end
+  end
+
   // the CORDIC widths hold for inputs below 2^25
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     stage[2] |-> (start_x[26] == start_x[25] && start_y[26] == start_y[25]));
 
   // the update lands exactly 15 cycles after the dump
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     ($past(cr_dump && lc_tracking && !lc_carrier_load, 15) && $past(lc_tracking)) |-> pl_update);
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     pl_update |-> $past(cr_dump, 15));
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     (pl_carrier_adjust != $past(pl_carrier_adjust)) |-> (pl_update || $past(lc_carrier_load)));
 
 endmodule

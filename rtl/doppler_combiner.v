@@ -203,6 +203,20 @@ module doppler_combiner (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_acq_n) mf_valid |-> bin == 3'd0);
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] acq_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      acq_reset_seen <= {acq_reset_seen[15:0], 1'b1};
+    end else begin
+      acq_reset_seen <= {acq_reset_seen[15:0], acq_reset_seen[0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) mf_valid |-> bin == 3'd0);
 
 endmodule

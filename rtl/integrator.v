@@ -76,6 +76,20 @@ module integrator (
     end
   end
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] acq_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      acq_reset_seen <= {acq_reset_seen[15:0], 1'b1};
+    end else begin
+      acq_reset_seen <= {acq_reset_seen[15:0], acq_reset_seen[0]};
+    end
+  end
+
   // SRAM commands
   // bins two cycles apart differ by 2 in d, so a read and the write two
   // cycles behind it always go to different SRAMs. the address register
@@ -108,8 +122,8 @@ module integrator (
         end
       end
 
-      assert property (@(posedge clk) disable iff (!rst_acq_n) !(arrive[ram] && write_due[ram]));
-      assert property (@(posedge clk) disable iff (!rst_acq_n) !(integ_wen[ram] && integ_ren[ram]));
+      assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) !(arrive[ram] && write_due[ram]));
+      assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) !(integ_wen[ram] && integ_ren[ram]));
     end
   endgenerate
 

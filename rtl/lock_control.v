@@ -707,13 +707,27 @@ module lock_control #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] trk_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      trk_reset_seen <= {trk_reset_seen[15:0], 1'b1};
+    end else begin
+      trk_reset_seen <= {trk_reset_seen[15:0], trk_reset_seen[0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     lc_pilot_req |-> pm_lc_gnt);
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     cr_dump |-> step == STEP_IDLE);
 
-  assert property (@(posedge clk) disable iff (!rst_trk_n)
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     lc_code_load |-> dec_valid);
 
 endmodule

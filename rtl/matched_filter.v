@@ -439,13 +439,27 @@ module matched_filter #(
     end
   end
 
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] acq_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      acq_reset_seen <= {acq_reset_seen[15:0], 1'b1};
+    end else begin
+      acq_reset_seen <= {acq_reset_seen[15:0], acq_reset_seen[0]};
+    end
+  end
+
   // a segment that ends before the next code is in stays at sample 255
   // until the code arrives, which breaks the hypothesis timeline
-  assert property (@(posedge clk) disable iff (!rst_acq_n) shift && segment_end |-> armed);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) shift && segment_end |-> armed);
 
   // a fetch is never restarted while words are still due
-  assert property (@(posedge clk) disable iff (!rst_acq_n) launch_next |-> !fetch_busy);
-  assert property (@(posedge clk) disable iff (!rst_acq_n) cm_mf_rvalid |-> fetch_busy);
-  assert property (@(posedge clk) disable iff (!rst_acq_n) cm_mf_gnt |-> mf_code_req);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) launch_next |-> !fetch_busy);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_rvalid |-> fetch_busy);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_gnt |-> mf_code_req);
 
 endmodule

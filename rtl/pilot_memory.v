@@ -85,10 +85,24 @@ module pilot_memory (
   assign pm_reg_rvalid = host_read[2];
   assign pm_reg_rdata = pilot_dout;
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] core_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_seen <= {core_reset_seen[15:0], 1'b1};
+    end else begin
+      core_reset_seen <= {core_reset_seen[15:0], core_reset_seen[0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     pm_lc_rvalid == $past(pm_lc_gnt, 3));
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     !(pm_lc_rvalid && pm_reg_rvalid));
 
 endmodule

@@ -151,15 +151,15 @@ module register_file (
       cfg_dec_shift <= 3'd3;
       cfg_pilot_spacing <= 5'd4;
       cfg_verify_dwells <= 4'd1;
-      cfg_fll_gain <= 8'd64;
-      cfg_pll_gain1 <= 8'd128;
-      cfg_pll_gain2 <= 8'd32;
+      cfg_fll_gain <= 8'd85;
+      cfg_pll_gain1 <= 8'd171;
+      cfg_pll_gain2 <= 8'd43;
       cfg_dll_gain <= 8'd16;
       cfg_code_aid <= 16'd472;
-      cfg_fll_thresh <= 16'd2048;
+      cfg_fll_thresh <= 16'd1536;
       cfg_lock_thresh <= 16'd256;
       cfg_code_floor <= 16'd64;
-      cfg_sync_pilots <= 8'd8;
+      cfg_sync_pilots <= 8'd16;
       cfg_sym_shift <= 4'd6;
     end else begin
       case (spi_reg_addr)

@@ -63,10 +63,34 @@ module symbol_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_core_n)
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of these registers, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the registers, so synthesis drops them with their start values
+  reg [16:0] core_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_seen <= {core_reset_seen[15:0], 1'b1};
+    end else begin
+      core_reset_seen <= {core_reset_seen[15:0], core_reset_seen[0]};
+    end
+  end
+
+  reg [16:0] sym_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_sym_n) begin
+    if (!rst_sym_n) begin
+      sym_reset_seen <= {sym_reset_seen[15:0], 1'b1};
+    end else begin
+      sym_reset_seen <= {sym_reset_seen[15:0], sym_reset_seen[0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_core_n || !core_reset_seen[16])
     !$past(sp_phase) |-> ($stable(sym_valid) && $stable(sym_data)));
 
-  assert property (@(posedge clk) disable iff (!rst_sym_n)
+  assert property (@(posedge clk) disable iff (!rst_sym_n || !sym_reset_seen[16])
     !(lc_symbol_valid && buffer_full && !sp_phase));
 
 endmodule

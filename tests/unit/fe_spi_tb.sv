@@ -347,7 +347,7 @@ module fe_spi_tb;
   // register map
   localparam integer MAP_SIZE = 24;
   int unsigned map_address [MAP_SIZE] = '{8'h01, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h30, 8'h00, 8'h02};
-  int unsigned map_reset [MAP_SIZE] = '{0, 0, 16, 4, 96, 0, 0, 0, 3, 4, 1, 64, 128, 32, 16, 472, 2048, 256, 64, 8, 6, 0, 16'h4d44, 0};
+  int unsigned map_reset [MAP_SIZE] = '{0, 0, 16, 4, 96, 0, 0, 0, 3, 4, 1, 85, 171, 43, 16, 472, 1536, 256, 64, 16, 6, 0, 16'h4d44, 0};
   int unsigned map_mask [MAP_SIZE] = '{16'h0001, 16'h001f, 16'h001f, 16'h00ff, 16'h00ff, 16'h01ff, 16'hffff, 16'hffff, 16'h0007, 16'h001f, 16'h000f, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'hffff, 16'hffff, 16'hffff, 16'hffff, 16'h00ff, 16'h000f, 16'h83ff, 0, 0};
 
   reg [15:0] value;
@@ -590,6 +590,25 @@ module fe_spi_tb;
     spi_write(7'h31, words);
     repeat (20) @(posedge clk);
     check(code_store[10] == 64'h0102_0304_0506_0708, "MEM_ADDR write restarts the part count");
+
+    // one part per transfer, each transfer straight after a MEM_ADDR write
+    write1(7'h30, 16'd12);
+    words = {16'h0c01, 16'h0c02, 16'h0c03, 16'h0c04};
+    spi_write(7'h31, words);
+    read1(7'h30, value);
+    check(value == 16'd13, "MEM_ADDR after a word written straight after MEM_ADDR");
+    write1(7'h30, 16'd12);
+    for (int k = 0; k < 4; k++) begin
+      read1(7'h31, value);
+      check(value == 16'h0c01 + k, $sformatf("part %0d read alone after a MEM_ADDR write is 0x%04x", k, value));
+    end
+    read1(7'h30, value);
+    check(value == 16'd13, "MEM_ADDR after four single-part reads");
+    write1(7'h30, 16'h8000 | 16'd40);
+    write1(7'h31, 16'h2840);
+    write1(7'h30, 16'h8000 | 16'd40);
+    read1(7'h31, value);
+    check(value == 16'h2840 && pilot_store[40] == 16'h2840, "pilot word written and read straight after MEM_ADDR");
 
     // pilot words: one part each
     write1(7'h30, 16'h8000 | 16'd254);
