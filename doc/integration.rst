@@ -38,6 +38,14 @@ Hand-off views
      - ``dmd_chip_func.sdc``, ``dmd_chip_shift.sdc``, ``dmd_chip_bist.sdc``
      - ``constraints/``
 
+The SPEF files leave out the 56 port nets, which the flow times with pin loads
+alone, and the slow and fast files come from the one set of extraction rules
+that the kit gives. The SDC files are written by the timer from
+``constraints/`` for the routed design, with propagated clocks. The Liberty
+views cover ``func`` only and carry no derate; their exceptions with ``-to``
+(the symbol port's multicycle) are left out by the tool, so the symbol outputs
+appear as plain arcs from ``clk``.
+
 The figures that rest on the kit's SRAM models are estimates: their Liberty
 views are the kit's, and the SRAM layout is a black box in DRC and LVS.
 
