@@ -97,7 +97,7 @@ set cts_cluster_size 8
 set test_tap_back 1
 set insertion_max 3.5
 set skew_max 0.6
-set sram_lead 0.25
+set sram_lead 0.1
 set balance_cell sg13g2_buf_2
 set balance_tolerance 0.08
 
