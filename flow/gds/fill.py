@@ -123,7 +123,8 @@ def fill_square(square):
     if not part.is_empty():
         top.fill_region(part, device_tile.cell_index(), tile, db.Point(square.left, square.bottom))
 
-    # metal, each polygon on its own grid
+    # metal on one lattice for the whole die, so that tiles of neighbouring
+    # polygons keep their spacing and every tile lies on the 5 nm grid
     blocked = shapes(*TRANS, reach).sized(um(TRANS_CLEARANCE)) + shapes(*NO_METAL_FILL, reach)
     open_square = (inside & db.Region(square.enlarged(-edge, -edge))) - blocked
     for name, layer in METALS.items():
@@ -136,7 +137,7 @@ def fill_square(square):
                 break
             left = db.Region()
             top.fill_region(part, cell.cell_index(), db.Box(0, 0, um(side), um(side)),
-                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)), None,
+                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)), origin,
                             left, db.Vector(um(METAL_SPACE), um(METAL_SPACE)), None)
             part = left
 
