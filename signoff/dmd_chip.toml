@@ -7,10 +7,13 @@ patience = 3
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/syn/dmd_chip.v"
-def = "build/pnr/final.def"
-gds = "build/gds/dmd_chip.gds"
+synth = "$build/syn/dmd_chip.v"
+def = "$build/pnr/final.def"
+gds = "$build/gds/dmd_chip.gds"
 
 [[mode]]
 name = "func"
