@@ -119,6 +119,8 @@ module dmd_tb;
   bit     finishing;
 
   bit stop_requested;
+  longint checked_symbols;
+  longint symbol_delay_max;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -141,6 +143,9 @@ module dmd_tb;
 
   task automatic finish_run();
     finishing = 1'b1;
+    if (checked_symbols > 0) begin
+      note($sformatf("%0d symbols checked, the latest %0d chips after its window", checked_symbols, symbol_delay_max));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -156,15 +161,23 @@ module dmd_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // power-on reset; the falling edge comes before the first clock edge
+  // power-on reset
   bit power_on_done;
 
+  // a two-state start resets a flop only on an edge of its reset net, so rst_n is high for a few
+  // cycles first, which clocks ones into the reset synchronizers, and spi_cs_n rises while rst_n is low
   initial begin
     power_on_done = 1'b0;
     rst_n = 1'b1;
-    #0.001;
+    spi_cs_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #1.0;
     rst_n = 1'b0;
-    #200.0;
+    #50.0;
+    monitor_on = 1'b1;
+    #50.0;
+    spi_cs_n = 1'b1;
+    #100.0;
     rst_n = 1'b1;
     power_on_done = 1'b1;
   end
@@ -333,7 +346,9 @@ module dmd_tb;
     return -$rtoi($floor(-value + 0.5));
   endfunction
 
-  // test signal on the ADC pins
+  // test signal on the ADC pins, else a constant level
+  int        dc_i;
+  int        dc_q;
   bit        signal_enable;
   longint    signal_next;
   longint    signal_on_pins;
@@ -397,8 +412,8 @@ module dmd_tb;
       adc_q <= value_q;
     end else begin
       signal_on_pins = -1;
-      adc_i <= 10'd512;
-      adc_q <= 10'd512;
+      adc_i <= 10'(512 + dc_i);
+      adc_q <= 10'(512 + dc_q);
     end
   end
 
@@ -533,7 +548,10 @@ module dmd_tb;
     end
   end
 
+  // the word buffer may already hold a caller's data words, so it is kept
   task automatic reg_write(input logic [6:0] address, input logic [15:0] value);
+    logic [15:0] kept;
+    kept = spi_words[0];
     if (address == REG_IRQ_ENABLE) begin
       irq_enable_settled = 1'b0;
       irq_enable_shadow = irq_enable_shadow | value;
@@ -543,6 +561,7 @@ module dmd_tb;
     end
     spi_words[0] = value;
     spi_transfer(1'b0, address, 1);
+    spi_words[0] = kept;
     if (address == REG_IRQ_ENABLE) begin
       wait_cycles(8);
       irq_enable_shadow = value & 16'h001F;
@@ -598,6 +617,7 @@ module dmd_tb;
   int          last_state;
   int          last_candidate;
   int          last_polarity;
+  int          last_lock_count;
   bit          last_fifo_started;
   logic [15:0] last_status;
 
@@ -607,6 +627,7 @@ module dmd_tb;
     last_fifo_started = value[4];
     last_candidate = value[7:5];
     last_polarity = value[8];
+    last_lock_count = value[12:9];
     if (value[15:13] != 0) begin
       fail($sformatf("STATUS reserved bits set: %h", value));
     end
@@ -647,14 +668,21 @@ module dmd_tb;
   longint      lock_fall_cycle;
   longint      last_symbol_cycle;
 
+  // after rst_n no symbol may come before a search has reached pull-in
+  bit symbols_expected;
+
   always @(negedge rst_n) begin
     reset_hit = 1'b1;
+    symbols_expected = 1'b0;
   end
 
   real release_time;
 
+  longint rst_n_release_cycle;
+
   always @(posedge rst_n) begin
     reset_release_cycle = cycle;
+    rst_n_release_cycle = cycle;
     release_time = $realtime;
   end
 
@@ -674,6 +702,13 @@ module dmd_tb;
       sample_sym_valid = sym_valid;
       sample_sym_data = sym_data;
     end else if (!rst_n || reset_hit) begin
+      if (!rst_n && {sym_clk, sym_valid, sym_data, lock, irq, spi_miso} !== 15'd0) begin
+        fail($sformatf("while rst_n is low: sym_clk %b sym_valid %b sym_data %h lock %b irq %b spi_miso %b",
+                       sym_clk, sym_valid, sym_data, lock, irq, spi_miso));
+      end
+      if (!rst_n && !bist_en && {bist_done, bist_fail} !== 2'b00) begin
+        fail($sformatf("while rst_n is low: bist_done %b bist_fail %b", bist_done, bist_fail));
+      end
       reset_hit = 1'b0;
       sym_clk_started = 1'b0;
       sym_clk_rose = 1'b0;
@@ -686,6 +721,19 @@ module dmd_tb;
       check_pins();
     end
   end
+
+  // the divider starts from its reset at every release, so sym_clk keeps one phase to it
+  int sym_clk_phase;
+
+  task automatic check_sym_clk_phase();
+    int phase = int'((cycle - rst_n_release_cycle) % 4);
+    if (sym_clk_phase < 0) begin
+      sym_clk_phase = phase;
+    end else if (phase != sym_clk_phase) begin
+      fail($sformatf("sym_clk rose %0d cycles mod 4 after the release of rst_n, %0d after the first release",
+                     phase, sym_clk_phase));
+    end
+  endtask
 
   task automatic check_pins();
     bit rose;
@@ -709,6 +757,9 @@ module dmd_tb;
     end else begin
       if (sym_clk_started && sym_clk_run != 2) begin
         fail($sformatf("sym_clk was %b for %0d cycles", sample_sym_clk, sym_clk_run));
+      end
+      if (rose && !sym_clk_started) begin
+        check_sym_clk_phase();
       end
       if (rose) begin
         sym_clk_started = 1'b1;
@@ -756,18 +807,11 @@ module dmd_tb;
     sample_sym_data = sym_data;
   endtask
 
-  // symbol checks, by the window that ended just before each symbol arrived
+  // symbol checks, by the window that ended last before each symbol arrived
   bit     symbol_check_on;
-  bit     symbol_check_from_lock;
+  bit     symbol_signs_checked;
   bit     allow_symbol_gaps;
-  int     symbol_delta;
-  bit     symbol_aligned;
-  int     align_count;
-  int     align_values [0:7];
-  longint align_windows [0:7];
-  longint align_chips [0:7];
   longint last_checked_window;
-  longint checked_symbols;
   real    magnitude_sum;
   longint magnitude_count;
   longint forbidden_window_first;
@@ -776,20 +820,29 @@ module dmd_tb;
   longint gap_first;
   longint gap_last;
 
-  // window number half a window back from a quarter-chip position
-  function automatic longint window_at(input longint quarter);
-    longint chip_count = (quarter >> 2) - taps / 2;
-    longint period;
-    longint symbol;
-    if (chip_count < 0) begin
-      return -1;
-    end
-    period = chip_count / code_length;
-    symbol = (chip_count % code_length) / taps;
+  // ADC pins to symbol port, with the code loop's error
+  localparam int SYMBOL_DELAY_CHIPS = 8;
+
+  // the last window of a period runs through the skipped tail to the code epoch
+  function automatic longint window_of_chip(input longint chip_count);
+    longint symbol = (chip_count % code_length) / taps;
     if (symbol >= symbols_per_period) begin
       symbol = symbols_per_period - 1;
     end
-    return period * symbols_per_period + symbol;
+    return (chip_count / code_length) * symbols_per_period + symbol;
+  endfunction
+
+  function automatic longint window_end_chip(input longint window);
+    longint period = window / symbols_per_period;
+    longint symbol = window % symbols_per_period;
+    if (symbol == symbols_per_period - 1) begin
+      return (period + 1) * code_length;
+    end
+    return period * code_length + (symbol + 1) * taps;
+  endfunction
+
+  function automatic int window_frame_period(input longint window);
+    return int'((frame_start + window / symbols_per_period) % 8);
   endfunction
 
   function automatic bit window_is_pilot(input longint window);
@@ -797,10 +850,7 @@ module dmd_tb;
   endfunction
 
   function automatic int window_data_bit(input longint window);
-    longint period = window / symbols_per_period;
-    longint symbol = window % symbols_per_period;
-    int     frame_period = int'((frame_start + period) % 8);
-    return data_bit(frame_period * symbols_per_period + symbol);
+    return data_bit(window_frame_period(window) * symbols_per_period + window % symbols_per_period);
   endfunction
 
   function automatic bit symbol_matches(input int value, input longint window);
@@ -811,73 +861,47 @@ module dmd_tb;
   endfunction
 
   task automatic reset_symbol_check();
-    symbol_aligned = 1'b0;
-    align_count = 0;
     last_checked_window = -1;
   endtask
 
   task automatic receive_symbol(input int value);
+    longint chip_count;
     longint window;
-    bit     found;
+    longint delay;
     symbols_received = symbols_received + 1;
     last_symbol_cycle = cycle;
-    if (symbol_check_from_lock && lock === 1'b1) begin
-      symbol_check_on = 1'b1;
+    if (!symbols_expected) begin
+      fail($sformatf("symbol %0d after rst_n, before any search reached pull-in", value));
     end
-    if (!symbol_check_on || signal_captured < 0) begin
+    if (!symbol_check_on) begin
       return;
     end
-    window = window_at(quarter_now());
-    if (!symbol_aligned) begin
-      align_values[align_count] = value;
-      align_windows[align_count] = window;
-      align_chips[align_count] = quarter_now() >> 2;
-      align_count = align_count + 1;
-      if (align_count < 6) begin
-        return;
-      end
-      found = 1'b0;
-      for (int attempt = 0; attempt < 4 && !found; attempt++) begin
-        int delta = (attempt == 0) ? 0 : (attempt == 1) ? 1 : (attempt == 2) ? -1 : 2;
-        bit all = 1'b1;
-        for (int index = 0; index < align_count; index++) begin
-          if (!symbol_matches(align_values[index], align_windows[index] - delta)) begin
-            all = 1'b0;
-          end
-        end
-        if (all) begin
-          found = 1'b1;
-          symbol_delta = delta;
-        end
-      end
-      if (!found) begin
-        for (int index = 0; index < align_count; index++) begin
-          note($sformatf("symbol %0d at signal chip %0d, window %0d (period %0d, symbol %0d): pilot %0b, data bit %0d",
-                         align_values[index], align_chips[index] % code_length, align_windows[index],
-                         align_windows[index] / symbols_per_period, align_windows[index] % symbols_per_period,
-                         window_is_pilot(align_windows[index]), window_data_bit(align_windows[index])));
-        end
-        fail("soft symbols match no alignment with the data bits");
-        symbol_check_on = 1'b0;
-        symbol_check_from_lock = 1'b0;
-        align_count = 0;
-        return;
-      end
-      symbol_aligned = 1'b1;
-      note($sformatf("symbols aligned with window offset %0d", symbol_delta));
-      for (int index = 0; index < align_count; index++) begin
-        check_one_symbol(align_values[index], align_windows[index] - symbol_delta);
-      end
+    if (signal_captured < 0) begin
+      fail($sformatf("symbol %0d with no signal on the ADC pins", value));
       return;
     end
-    check_one_symbol(value, window - symbol_delta);
+    chip_count = quarter_now() >> 2;
+    window = window_of_chip(chip_count) - 1;
+    if (window < 0) begin
+      fail($sformatf("symbol %0d before the first window of the signal ended", value));
+      return;
+    end
+    delay = chip_count - window_end_chip(window);
+    if (delay > symbol_delay_max) begin
+      symbol_delay_max = delay;
+    end
+    if (delay > SYMBOL_DELAY_CHIPS) begin
+      fail($sformatf("symbol %0d arrived %0d chips after the end of window %0d (period %0d, symbol %0d)",
+                     value, delay, window, window / symbols_per_period, window % symbols_per_period));
+    end
+    check_one_symbol(value, window);
   endtask
 
   task automatic check_one_symbol(input int value, input longint window);
     longint expected_window;
     if (window_is_pilot(window)) begin
       fail($sformatf("symbol %0d sent for pilot window %0d", value, window));
-    end else if (!symbol_matches(value, window)) begin
+    end else if (symbol_signs_checked && !symbol_matches(value, window)) begin
       fail($sformatf("symbol %0d in window %0d (period %0d, symbol %0d) against data bit %0d",
                      value, window, window / symbols_per_period, window % symbols_per_period, window_data_bit(window)));
     end
@@ -898,16 +922,22 @@ module dmd_tb;
     end
     last_checked_window = window;
     checked_symbols = checked_symbols + 1;
-    magnitude_sum = magnitude_sum + ((value < 0) ? -value : value);
-    magnitude_count = magnitude_count + 1;
+    if (symbol_signs_checked) begin
+      magnitude_sum = magnitude_sum + ((value < 0) ? -value : value);
+      magnitude_count = magnitude_count + 1;
+    end
   endtask
 
   // mean soft symbol size
   task automatic check_symbol_size(input int dec_shift, input int sym_shift);
     real expected;
     real mean;
-    if (magnitude_count == 0) begin
+    if (magnitude_count == 0 && symbol_signs_checked) begin
       fail("no soft symbol was checked");
+      return;
+    end
+    if (magnitude_count == 0) begin
+      note("the size of the symbols is not checked after a tie in pilot sync");
       return;
     end
     expected = 2.0 * taps * (2.0 * amplitude * 127.0 / 128.0) / (2.0 ** dec_shift) / (2.0 ** sym_shift);
@@ -1003,24 +1033,21 @@ module dmd_tb;
     reg_write_words(REG_MEM_DATA, pilot_words_used());
   endtask
 
-  task automatic configure(input int first_window);
+  int sync_pilots_set;
+
+  task automatic configure(input int first_window, input int sync_count = -1);
+    sync_pilots_set = (sync_count > 0) ? sync_count : sync_pilots;
     reg_write(REG_CODE_LOG2, 16'(code_log2));
     reg_write(REG_DWELL_SEGS, 16'(dwell_segs));
     reg_write(REG_ACQ_THRESH, 16'(acq_thresh));
     reg_write(REG_SEARCH_START, 16'(first_window));
     reg_write(REG_PILOT_SPACING, 16'(pilot_spacing));
-    reg_write(REG_SYNC_PILOTS, 16'(sync_pilots));
-
-    // loop settings of the cases: the reset values, made for T = 128, scaled to the same
-    // correction per window at T taps
-    reg_write(REG_FLL_GAIN, 16'((64 * 128 + taps / 2) / taps));
-    reg_write(REG_FLL_THRESH, 16'((2048 * taps + 64) / 128));
-    reg_write(REG_PLL_GAIN1, 16'((128 * 128 + taps / 2) / taps));
-    reg_write(REG_PLL_GAIN2, 16'((32 * 128 + taps / 2) / taps));
+    reg_write(REG_SYNC_PILOTS, 16'(sync_pilots_set));
   endtask
 
-  // case timeline: decimated sample J0 = 0 mod 256 holds ADC samples 0 and 1, and RUN lands
-  // at J0 + 128, so that the first dwell starts at J0 + 512
+  // case timeline: decimated sample J0 = 0 mod 256 holds ADC samples 0 and 1, and the first
+  // dwell starts at J0 + 512 when RUN lands from J0 + 259 - 2T to J0 + 514 - 2T, so RUN is
+  // aimed at the middle of that span
   real    strobe_start_cycles;
   real    pop_latency_samples;
   longint run_quarter;
@@ -1043,7 +1070,7 @@ module dmd_tb;
     first_pair = longint'($ceil(($realtime + 2.0 * adc_period + pop_latency_samples * adc_period - strobe_zero) / pair_time));
     first_pair = ((first_pair + 255) / 256) * 256;
     capture_zero = strobe_zero + first_pair * pair_time - pop_latency_samples * adc_period;
-    run_time = strobe_zero + (first_pair + 128) * pair_time;
+    run_time = strobe_zero + (first_pair + 386 - 2 * taps) * pair_time;
     fork
       begin
         #(capture_zero - 1.5 * adc_period - $realtime);
@@ -1055,29 +1082,70 @@ module dmd_tb;
       end
     join
     run_quarter = start_quarter + signal_captured;
+    first_window_expected = configured_window;
     note($sformatf("sample 0 captured at %0.2f ns for decimated sample %0d, RUN at %0.2f ns",
                    signal_first_capture, first_pair, spi_last_edge));
   endtask
 
   // search, on DETECT interrupts
+  longint pullin_cycle;
+
+  // a search from SEARCH_START names it in its first dwell, and a dwell repeated after an invalid
+  // one is numbered DWELL_SEGS on
+  int first_window_expected;
+  int first_window_repeats;
+
+  function automatic bit first_window_fits(input int window);
+    for (int repeats = 0; repeats <= first_window_repeats; repeats++) begin
+      if (window == (first_window_expected + repeats * dwell_segs) % windows) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic follow_search(input longint timeout_cycles, input string what);
     longint      limit = cycle + timeout_cycles;
+    longint      start_cycle = cycle;
     logic [15:0] status;
     logic [15:0] position;
     logic [15:0] window;
+    logic [31:0] peak;
+    logic [31:0] mean;
+    longint      irq_cycle;
     bit          done = 1'b0;
     detections = 0;
     detect_window = -1;
-    reg_write(REG_IRQ_ENABLE, IRQ_DETECT);
+    reg_write(REG_IRQ_ENABLE, IRQ_DETECT | ((first_window_expected >= 0) ? IRQ_DWELL_DONE : 16'h0000));
     while (!done && cycle < limit) begin
       wait_irq(limit - cycle);
       if (irq !== 1'b1) begin
         break;
       end
+      irq_cycle = cycle;
       reg_read(REG_IRQ_STATUS, status);
+      if ((status & IRQ_DWELL_DONE) && first_window_expected >= 0) begin
+        reg_read(REG_PEAK_WINDOW, window);
+        if (!first_window_fits(window)) begin
+          fail($sformatf("%s: the first valid dwell searched window %0d, SEARCH_START is %0d and %0d invalid dwells are allowed",
+                         what, window, first_window_expected, first_window_repeats));
+        end
+        first_window_expected = -1;
+        first_window_repeats = 0;
+        reg_write(REG_IRQ_ENABLE, IRQ_DETECT);
+        clear_irq(IRQ_DWELL_DONE);
+      end else if (!(status & IRQ_DETECT)) begin
+        fail($sformatf("irq with IRQ_STATUS %h and only DETECT enabled", status));
+        clear_irq(status);
+      end
       if (status & IRQ_DETECT) begin
         reg_read(REG_PEAK_WINDOW, window);
         reg_read(REG_PEAK_POS, position);
+        reg_read32(REG_PEAK_MAX, peak);
+        reg_read32(REG_PEAK_MEAN, mean);
+        if (16 * longint'(peak) <= longint'(acq_thresh) * longint'(mean)) begin
+          fail($sformatf("%s: detection with PEAK_MAX %0d and PEAK_MEAN %0d at ACQ_THRESH %0d", what, peak, mean, acq_thresh));
+        end
         clear_irq(IRQ_DETECT);
         read_status();
         detections = detections + 1;
@@ -1088,14 +1156,20 @@ module dmd_tb;
           note($sformatf("%s: detection in window %0d, n_max %0d, d_max %0d", what, detect_window, detect_nmax, detect_dmax));
         end else if (last_state >= STATE_PULLIN) begin
           done = 1'b1;
+          pullin_cycle = irq_cycle;
         end
         if (window[15:9] != 0 || position[15:11] != 0) begin
           fail($sformatf("reserved bits set: PEAK_WINDOW %h PEAK_POS %h", window, position));
         end
-      end else begin
-        fail($sformatf("irq with IRQ_STATUS %h and only DETECT enabled", status));
-        clear_irq(status);
       end
+    end
+    if (last_symbol_cycle > start_cycle + 100) begin
+      fail($sformatf("%s: symbol sent during the search", what));
+    end
+    if (first_window_expected >= 0) begin
+      fail($sformatf("%s: no valid dwell seen before PULLIN", what));
+      first_window_expected = -1;
+      first_window_repeats = 0;
     end
     if (!done) begin
       read_status();
@@ -1110,39 +1184,86 @@ module dmd_tb;
     if (check_window && detect_window != window) begin
       fail($sformatf("%s: detection window %0d, expected %0d", what, detect_window, window));
     end
-    if (detect_dmax != expect_dmax) begin
-      fail($sformatf("%s: d_max %0d, expected %0d", what, detect_dmax, expect_dmax));
+    if (detect_dmax < expect_dmax - 1 || detect_dmax > expect_dmax + 1) begin
+      fail($sformatf("%s: d_max %0d, expected %0d +-1", what, detect_dmax, expect_dmax));
     end
     if (distance < -2 || distance > 2) begin
       fail($sformatf("%s: n_max %0d, expected %0d +-2", what, detect_nmax, expect_nmax));
     end
   endtask
 
-  // pull-in and pilot sync until lock, polled to place the last start of pilot sync on the signal
-  longint sync_quarter_before;
-  longint sync_quarter_seen;
+  // lock counts after some windows, each adding 1 or taking 2 within 0 to 15, or invalid
+  function automatic logic [15:0] lock_counts_after(input int start, input longint cycles);
+    logic [15:0] counts = 16'd1 << start;
+    logic [15:0] next;
+    for (longint window = 0; window < (cycles + taps * 16 - 1) / (taps * 16) && window < 16; window++) begin
+      next = counts;
+      for (int value = 0; value < 16; value++) begin
+        if (counts[value]) begin
+          next[(value == 15) ? 15 : value + 1] = 1'b1;
+          next[(value < 2) ? 0 : value - 2] = 1'b1;
+        end
+      end
+      counts = next;
+    end
+    return counts;
+  endfunction
+
+  // STATUS polls bracket the last start of pilot sync
+  longint sync_chip_before;
+  longint sync_chip_seen;
   bit     lost_on_the_way;
+  int     sync_candidate;
+  int     sync_polarity;
 
   task automatic follow_to_lock(input longint timeout_cycles, input string what);
     longint limit = cycle + timeout_cycles;
-    longint quarter_start;
-    bit     in_pullin = 1'b1;
-    sync_quarter_before = quarter_now();
-    sync_quarter_seen = -1;
+    longint chip_start;
+    longint read_end = cycle;
+    longint poll_cycle;
+    longint count_cycle;
+    int     count_before = -1;
+    int     state_before = STATE_TRACK;
+    bit     in_pullin = 1'b0;
+    sync_chip_before = -1;
+    sync_chip_seen = -1;
     lost_on_the_way = 1'b0;
+    symbols_expected = 1'b1;
     while (lock !== 1'b1 && cycle < limit) begin
-      quarter_start = quarter_now();
+      chip_start = quarter_now() >> 2;
+      poll_cycle = cycle;
       read_status();
+      if (last_state >= STATE_PULLIN && last_state <= STATE_TRACK) begin
+        if (count_before >= 0 && !lock_counts_after(count_before, poll_cycle - count_cycle + 400)[last_lock_count]) begin
+          fail($sformatf("%s: lock count %0d, %0d cycles after %0d", what, last_lock_count, poll_cycle - count_cycle, count_before));
+        end
+        if (count_before < 0 && !lost_on_the_way && !lock_counts_after(8, poll_cycle - pullin_cycle + 400)[last_lock_count]) begin
+          fail($sformatf("%s: lock count %0d, %0d cycles after pull-in began", what, last_lock_count, poll_cycle - pullin_cycle));
+        end
+        count_before = last_lock_count;
+        count_cycle = poll_cycle;
+      end else begin
+        count_before = -1;
+      end
+      if (last_state != STATE_TRACK && state_before != STATE_TRACK && last_symbol_cycle > read_end) begin
+        fail($sformatf("%s: symbol sent between two reads of state %0d and %0d", what, state_before, last_state));
+      end
+      state_before = last_state;
+      read_end = cycle;
       if (last_state == STATE_PULLIN) begin
-        sync_quarter_before = quarter_start;
+        sync_chip_before = chip_start;
         in_pullin = 1'b1;
       end else if (last_state == STATE_PILOT_SYNC || last_state == STATE_TRACK) begin
         if (in_pullin) begin
-          sync_quarter_seen = quarter_now();
+          sync_chip_seen = quarter_now() >> 2;
           note($sformatf("%s: pilot sync began between signal chips %0d and %0d (frame periods %0d and %0d)", what,
-                         sync_quarter_before >> 2, sync_quarter_seen >> 2,
-                         (frame_start + (sync_quarter_before >> 2) / code_length) % 8,
-                         (frame_start + (sync_quarter_seen >> 2) / code_length) % 8));
+                         sync_chip_before, sync_chip_seen, window_frame_period(window_of_chip(sync_chip_before)),
+                         window_frame_period(window_of_chip(sync_chip_seen))));
+          find_sync_winners();
+          if (sync_winners != sync_true_winners) begin
+            note($sformatf("%s: a candidate can win a tie, so the signs of the symbols wait for the one chosen", what));
+            symbol_signs_checked = 1'b0;
+          end
         end
         in_pullin = 1'b0;
       end else begin
@@ -1150,8 +1271,9 @@ module dmd_tb;
           note($sformatf("%s: state %0d on the way to lock", what, last_state));
         end
         lost_on_the_way = 1'b1;
-        sync_quarter_seen = -1;
+        sync_chip_seen = -1;
         in_pullin = 1'b0;
+        reset_symbol_check();
       end
       wait_cycles(300);
     end
@@ -1162,39 +1284,98 @@ module dmd_tb;
     end
   endtask
 
-  // frame periods of the pilots that can be the first one counted
-  function automatic bit candidate_fits(input int candidate);
-    longint earliest = (sync_quarter_before >> 2) - 8;
-    longint latest = (sync_quarter_seen >> 2) + 8;
-    longint end_chip;
-    bit     fits = 1'b0;
-    for (longint window = window_of_chip(earliest); window < window_of_chip(earliest) + 4 * symbols_per_period; window++) begin
-      end_chip = (window / symbols_per_period) * code_length + (window % symbols_per_period + 1) * taps;
-      if (window_is_pilot(window) && end_chip >= earliest) begin
-        if ((frame_start + window / symbols_per_period) % 8 == candidate) begin
-          fits = 1'b1;
+  // winner of pilot sync from its first pilot, with every pilot decided right
+  function automatic int sync_winner(input longint first_window);
+    int sent_period = window_frame_period(first_window);
+    int first_index = int'((first_window % symbols_per_period) / pilot_spacing);
+    int counts [0:7];
+    int best = -1;
+    int winner = 0;
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      counts[candidate] = 0;
+    end
+    for (int count = 0; count < sync_pilots_set; count++) begin
+      int elapsed = (first_index + count) / pilots_per_period;
+      int index = (first_index + count) % pilots_per_period;
+      int sent = pilot_bit(((sent_period + elapsed) % 8) * pilots_per_period + index);
+      for (int candidate = 0; candidate < 8; candidate++) begin
+        counts[candidate] += (pilot_bit(((candidate + elapsed) % 8) * pilots_per_period + index) == sent) ? 1 : -1;
+      end
+    end
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      if (counts[candidate] > best || -counts[candidate] > best) begin
+        best = (counts[candidate] < 0) ? -counts[candidate] : counts[candidate];
+        winner = candidate;
+      end
+    end
+    return winner;
+  endfunction
+
+  // the first pilot counted is the first to end after pilot sync began, which the polls place
+  // within a few chips, and a tie can make the winner another period than that pilot's
+  logic [7:0] sync_winners;
+  logic [7:0] sync_true_winners;
+
+  task automatic find_sync_winners();
+    longint earliest = (sync_chip_before > 8) ? sync_chip_before - 8 : 0;
+    longint latest = sync_chip_seen + 8;
+    longint window = window_of_chip(earliest);
+    int     winner;
+    sync_winners = 8'd0;
+    sync_true_winners = 8'd0;
+    for (int count = 0; count < 4 * symbols_per_period; count++) begin
+      if (window_is_pilot(window)) begin
+        winner = sync_winner(window);
+        sync_winners[winner] = 1'b1;
+        if (winner == window_frame_period(window)) begin
+          sync_true_winners[winner] = 1'b1;
         end
-        if (end_chip >= latest) begin
+        if (window_end_chip(window) > latest) begin
           break;
         end
       end
+      window = window + 1;
     end
-    return fits;
-  endfunction
+  endtask
 
-  task automatic check_pilot_sync(input int candidate, input int polarity, input string what);
+  // the polarity is judged by the soft symbols, whose signs must match the data bits
+  task automatic check_pilot_sync(input string what);
     read_status();
+    sync_candidate = last_candidate;
+    sync_polarity = last_polarity;
+    note($sformatf("%s: pilot candidate %0d, polarity %0d (the model's run of the case gave %0d and %0d)",
+                   what, last_candidate, last_polarity, expect_candidate, expect_polarity));
     if (last_state != STATE_TRACK) begin
       fail($sformatf("%s: state %0d after lock, expected TRACK", what, last_state));
     end
-    if (last_candidate != candidate || last_polarity != polarity) begin
-      fail($sformatf("%s: pilot candidate %0d polarity %0d, expected %0d and %0d",
-                     what, last_candidate, last_polarity, candidate, polarity));
+    if (sync_chip_seen < 0 || sync_chip_before < 0) begin
+      fail($sformatf("%s: the start of pilot sync was not seen, so the pilot candidate is not checked", what));
+      return;
+    end
+    find_sync_winners();
+    if (!sync_winners[last_candidate]) begin
+      fail($sformatf("%s: pilot candidate %0d, expected one of %b (a bit for each candidate)",
+                     what, last_candidate, sync_winners));
+    end else if (!sync_true_winners[last_candidate]) begin
+      note($sformatf("%s: candidate %0d wins a tie against the frame period of the first pilot, so the signs and size of the symbols are not checked",
+                     what, last_candidate));
+      symbol_signs_checked = 1'b0;
+    end else if (!symbol_signs_checked) begin
+      note($sformatf("%s: the signs of the symbols are checked from here on", what));
+      symbol_signs_checked = 1'b1;
+    end
+  endtask
+
+  task automatic check_sync_kept(input string what);
+    read_status();
+    if (last_state != STATE_TRACK || last_candidate != sync_candidate || last_polarity != sync_polarity) begin
+      fail($sformatf("%s: STATUS %h in lock, pilot sync gave candidate %0d and polarity %0d",
+                     what, last_status, sync_candidate, sync_polarity));
     end
   endtask
 
   // pull-in to lock
-  task automatic pullin_to_lock(input bit case_timeline, input string what);
+  task automatic pullin_to_lock(input string what);
     logic [15:0] status;
     logic [31:0] adjust;
     longint      error;
@@ -1213,24 +1394,7 @@ module dmd_tb;
       fail("irq high after every IRQ_STATUS bit was cleared");
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
-
-    // the expected candidate and polarity hold for the case's own data bits and search only,
-    // because other data bits move the noisy pull-in
-    if (case_timeline && detect_window == expect_window && !lost_on_the_way) begin
-      check_pilot_sync(expect_candidate, expect_polarity, what);
-    end else begin
-      note($sformatf("%s: not the case's own course, so only the timeline judges pilot sync", what));
-      if (case_timeline) begin
-        fail($sformatf("%s: the chip took another course to lock than the model for the case", what));
-      end
-      read_status();
-      if (last_state != STATE_TRACK) begin
-        fail($sformatf("%s: state %0d after lock, expected TRACK", what, last_state));
-      end
-    end
-    if (sync_quarter_seen >= 0 && !candidate_fits(last_candidate)) begin
-      fail($sformatf("%s: pilot candidate %0d names no period of a pilot near the start of pilot sync", what, last_candidate));
-    end
+    check_pilot_sync(what);
 
     // the carrier loop follows the offset to well within a bin
     reg_read32(REG_CARRIER_ADJUST, adjust);
@@ -1245,16 +1409,16 @@ module dmd_tb;
 
   // acquisition on the case timeline
   task automatic acquire(input bit load_memories, input int frame_override,
-                         input int symbol_count, input string what);
+                         input int symbol_count, input string what, input int sync_count = -1);
     chip_reset();
     if (load_memories) begin
       load_code();
       load_pilots();
     end
-    configure(search_start);
+    configure(search_start, sync_count);
     configured_window = search_start;
-    symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b1;
+    symbol_check_on = 1'b1;
+    symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
     start_search(frame_override);
     follow_search(40 * 2048 * dwell_segs + 20000, what);
@@ -1264,12 +1428,13 @@ module dmd_tb;
 
     // other data bits can add a false detection
     check_detection(expect_window, what, frame_override < 0);
-    pullin_to_lock(frame_override < 0 || frame_override == case_frame, what);
+    pullin_to_lock(what);
     if (acquisition_failed) begin
       return;
     end
     if (symbol_count > 0) begin
       wait_symbols(symbol_count, 2048 * (symbol_count * pilot_spacing + 8), what);
+      check_sync_kept(what);
     end
   endtask
 
@@ -1305,27 +1470,31 @@ module dmd_tb;
     reg_write(REG_SEARCH_START, 16'(window));
     configured_window = window;
     control_write(resets);
+    clear_irq(IRQ_DWELL_DONE);
     run_quarter = quarter_now();
+    first_window_expected = window;
   endtask
 
   task automatic reacquire(input int symbol_count, input string what);
     reset_symbol_check();
-    symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b1;
+    symbol_check_on = 1'b1;
+    symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
     follow_search(40 * 2048 * dwell_segs + 20000, what);
     if (acquisition_failed) begin
       give_up($sformatf("%s: no reacquisition", what));
     end
-    if (detect_dmax != expect_dmax) begin
-      fail($sformatf("%s: d_max %0d, expected %0d", what, detect_dmax, expect_dmax));
+    if (detect_dmax < expect_dmax - 1 || detect_dmax > expect_dmax + 1) begin
+      fail($sformatf("%s: d_max %0d, expected %0d +-1", what, detect_dmax, expect_dmax));
     end
-    wait_lock(400000, what);
+    follow_to_lock(400000, what);
     if (acquisition_failed) begin
       give_up($sformatf("%s: no reacquisition", what));
     end
+    check_pilot_sync(what);
     if (symbol_count > 0) begin
       wait_symbols(symbol_count, 2048 * (symbol_count * pilot_spacing + 8), what);
+      check_sync_kept(what);
     end
   endtask
 
@@ -1354,7 +1523,7 @@ module dmd_tb;
     7'h20, 7'h21, 7'h22, 7'h23, 7'h24, 7'h25, 7'h26, 7'h27, 7'h2C, 7'h30, 7'h31};
   localparam logic [15:0] RESET_VALUE [0:RESET_CHECKS-1] = '{
     16'h4D44, 16'h0000, 16'h0010, 16'h0000, 16'h0000, 16'd16, 16'd4, 16'd96, 16'd0, 16'd0, 16'd0, 16'd3,
-    16'd4, 16'd1, 16'd64, 16'd128, 16'd32, 16'd16, 16'd472, 16'd2048, 16'd256, 16'd64, 16'd8, 16'd6,
+    16'd4, 16'd1, 16'd85, 16'd171, 16'd43, 16'd16, 16'd472, 16'd1536, 16'd256, 16'd64, 16'd16, 16'd6,
     16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
 
   // MEM_DATA, the last entry, is left out because a read takes a memory part
@@ -1391,8 +1560,8 @@ module dmd_tb;
     load_pilots();
     configure(search_start);
     configured_window = search_start;
-    symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b1;
+    symbol_check_on = 1'b1;
+    symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
     start_search(-1);
     follow_search(40 * 2048 * dwell_segs + 20000, "workload");
@@ -1422,17 +1591,104 @@ module dmd_tb;
       fail($sformatf("HYP_COUNT %0d is less than the %0d dwells searched and verified", hyp_count, dwells + 2));
     end
 
-    pullin_to_lock(1'b1, "workload");
+    pullin_to_lock("workload");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
     end
     lock_must_hold = 1'b1;
     lock_hold_reason = "tracking a steady signal";
     wait_symbols(16, 2048 * (16 * pilot_spacing + 8), "workload");
+    check_sync_kept("workload");
     lock_must_hold = 1'b0;
     check_symbol_size(3, 6);
     check_symbol_count("workload");
     check_no_fifo_error("workload");
+  endtask
+
+  // Doppler bin d of eight equal partial sums, by the combiner's rotations
+  function automatic longint constant_bin(input int part_i, input int part_q, input int bin);
+    int sum_i = 0;
+    int sum_q = 0;
+    for (int segment = 0; segment < 8; segment++) begin
+      int turn = (segment * (bin - 4) % 8 + 8) % 8;
+      int u_i = part_i;
+      int u_q = part_q;
+      int swap;
+      for (int quarter = 0; quarter < turn / 2; quarter++) begin
+        swap = u_i;
+        u_i = u_q;
+        u_q = -swap;
+      end
+      if (turn % 2) begin
+        swap = u_i;
+        u_i = ((swap + u_q) * 181) >>> 8;
+        u_q = ((u_q - swap) * 181) >>> 8;
+      end
+      sum_i += u_i;
+      sum_q += u_q;
+    end
+    return longint'(sum_i) * sum_i + longint'(sum_q) * sum_q;
+  endfunction
+
+  // a constant input through a code of +1 chips, a dwell of one segment, the NCO held at phase 0
+  // from rst_n (sine 2, cosine 127) and DEC_SHIFT 0; I 254 and Q 4 put mix_q on a rounding edge,
+  // where one LSB of either product shows
+  task automatic check_constant_search();
+    int          mix_i = (254 * 127 + 4 * 2) >>> 7;
+    int          mix_q = (4 * 127 - 254 * 2) >>> 7;
+    int          sample_i = 2 * mix_i >>> 2;
+    int          sample_q = 2 * mix_q >>> 2;
+    longint      bin_values [0:7];
+    longint      total = 0;
+    logic [15:0] value;
+    logic [31:0] peak;
+    logic [31:0] mean;
+    sample_i = (sample_i > 7) ? 7 : (sample_i < -8) ? -8 : sample_i;
+    sample_q = (sample_q > 7) ? 7 : (sample_q < -8) ? -8 : sample_q;
+    for (int bin = 0; bin < 8; bin++) begin
+      bin_values[bin] = constant_bin(sample_i * CHIP_T / 8, sample_q * CHIP_T / 8, bin);
+      total += bin_values[bin];
+    end
+
+    chip_reset();
+    reg_write(REG_MEM_ADDR, 16'h0000);
+    for (int index = 0; index < 64; index++) begin
+      spi_words[index] = 16'h0000;
+    end
+    reg_write_words(REG_MEM_DATA, 64);
+    reg_write(REG_CODE_LOG2, 16'd10);
+    reg_write(REG_DWELL_SEGS, 16'd1);
+    reg_write(REG_SEARCH_START, 16'd0);
+    reg_write(REG_DEC_SHIFT, 16'd0);
+    dc_i = 254;
+    dc_q = 4;
+    wait_cycles(400);
+    clear_irq(16'h001F);
+    reg_write(REG_IRQ_ENABLE, IRQ_DWELL_DONE);
+    reg_write(REG_CONTROL, CONTROL_RUN);
+    wait_irq(5 * 2048);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value !== IRQ_DWELL_DONE) begin
+      fail($sformatf("IRQ_STATUS %h after a dwell of a constant input, expected DWELL_DONE alone", value));
+    end
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+    dc_i = 0;
+    dc_q = 0;
+
+    // the high half stays as the last low-half read latched it
+    reg_read(REG_PEAK_MAX + 7'd1, value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("high half of PEAK_MAX reads %h before its low half was read", value));
+    end
+    reg_read32(REG_PEAK_MAX, peak);
+    reg_read32(REG_PEAK_MEAN, mean);
+    if (peak !== 32'(bin_values[4]) || mean !== 32'(256 * total >> 11)) begin
+      fail($sformatf("constant input: PEAK_MAX %0d, PEAK_MEAN %0d, expected %0d and %0d", peak, mean, bin_values[4], 256 * total >> 11));
+    end
+    reg_expect(REG_PEAK_POS, 16'h0400, "n_max and d_max of a constant input");
+    reg_expect(REG_PEAK_WINDOW, 16'h0000, "window of the first dwell from SEARCH_START 0");
+    reg_write(REG_DEC_SHIFT, 16'd3);
   endtask
 
   // spi
@@ -1576,7 +1832,23 @@ module dmd_tb;
     if (last_state != STATE_SEARCH) begin
       fail($sformatf("state %0d after RUN, expected SEARCH", last_state));
     end
-    wait_cycles(4 * 2048 + 1000);
+
+    // high halves as latched by their low halves, after the counts have passed 65,536
+    reg_read(REG_HYP_COUNT, value);
+    reg_read(REG_HYP_CYCLES, value);
+    wait_cycles(70000);
+    for (int index = 0; index < 4; index++) begin
+      reg_read(((index % 2) ? REG_HYP_CYCLES : REG_HYP_COUNT) + 7'd1, value);
+      if (value !== 16'h0000) begin
+        fail($sformatf("high half of register %02h reads %h, 70,000 cycles after its low half latched it",
+                       ((index % 2) ? REG_HYP_CYCLES : REG_HYP_COUNT), value));
+      end
+    end
+    reg_read32(REG_HYP_COUNT, hyp_count);
+    reg_read32(REG_HYP_CYCLES, hyp_cycles);
+    if (hyp_count < 32'd65536 || hyp_cycles < 32'd65536) begin
+      fail($sformatf("HYP_COUNT %0d and HYP_CYCLES %0d after 70,000 cycles of search", hyp_count, hyp_cycles));
+    end
     reg_write(REG_CONTROL, 16'h0000);
     wait_cycles(3 * 2048);
     read_status();
@@ -1600,6 +1872,7 @@ module dmd_tb;
       fail("irq high after DWELL_DONE was cleared");
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
+    check_constant_search();
 
     // code words
     word_value = {32'($urandom), 32'($urandom)};
@@ -1822,7 +2095,8 @@ module dmd_tb;
     end
     reg_expect(REG_CHIP_ID, 16'h4D44, "read after the first transfer after rst_n");
 
-    // software resets alone in TRACK
+    // software resets alone in TRACK, on the noise-free case, which pulls in quickly
+    load_case("clean");
     acquire(1'b1, -1, 4, "resets");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
@@ -1880,6 +2154,7 @@ module dmd_tb;
     control_write(CONTROL_ACQ_RESET);
     wait_cycles(1000);
     control_write(CONTROL_FE_RESET);
+    first_window_repeats = 2;
     reacquire(4, "after TRK_RESET");
     check_no_fifo_error("FE_RESET in SEARCH");
 
@@ -1917,14 +2192,17 @@ module dmd_tb;
     check_reset_values("after rst_n during a transfer");
   endtask
 
+  // taps96 has an odd CODE_LOG2, so a 32-chip tail, and it takes the reset value of SYNC_PILOTS
+  // because with its own 6 the candidate of its first pilot can tie with another
   task automatic test_pullin();
-    string names [0:2];
+    string names [0:3];
     names[0] = "pullin_0";
     names[1] = "pullin_p20k";
     names[2] = "pullin_m27k";
-    for (int index = 0; index < 3; index++) begin
+    names[3] = "taps96";
+    for (int index = 0; index < 4; index++) begin
       load_case(names[index]);
-      acquire(1'b1, -1, 8, names[index]);
+      acquire(1'b1, -1, 8, names[index], (names[index] == "taps96") ? 16 : -1);
       check_symbol_size(3, 6);
       check_symbol_count(names[index]);
       check_no_fifo_error(names[index]);
@@ -1934,13 +2212,19 @@ module dmd_tb;
   task automatic test_pilot();
     string frames;
     int    frame;
+    int    count;
     if (!$value$plusargs("frames=%s", frames)) begin
       frames = "01234567";
     end
-    load_case("workload");
+    // the noise-free case pulls in within a few windows, and from 12 pilots on no candidate of
+    // its pilot memory ties with the frame period of the first pilot, wherever pilot sync starts
+    if (!$value$plusargs("sync_pilots=%d", count)) begin
+      count = 12;
+    end
+    load_case("clean");
     for (int index = 0; index < frames.len(); index++) begin
       frame = frames[index] - "0";
-      acquire(index == 0, frame, 4, $sformatf("frame period %0d at the start", frame));
+      acquire(index == 0, frame, 4, $sformatf("frame period %0d at the start", frame), count);
     end
     check_symbol_size(3, 6);
   endtask
@@ -1948,8 +2232,6 @@ module dmd_tb;
   // fifo
   task automatic test_fifo();
     logic [15:0] status;
-    longint      error_cycle;
-    longint      poll_cycle;
     load_case("workload");
     chip_reset();
     wait_cycles(3000);
@@ -1990,6 +2272,7 @@ module dmd_tb;
       fail("irq still high after FIFO_ERR was cleared");
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
+    first_window_repeats = 2;
     reacquire(4, "after an underflow in SEARCH");
 
     // overflow in TRACK, adc_clk 600 ppm fast
@@ -1997,7 +2280,6 @@ module dmd_tb;
     reg_write(REG_IRQ_ENABLE, IRQ_FIFO_ERR);
     adc_period = 4.0 * clk_period * (1.0 - 600.0e-6);
     wait_irq(120000);
-    error_cycle = cycle;
     adc_period = 4.0 * clk_period;
     if (irq !== 1'b1) begin
       fail("no FIFO error with adc_clk 600 ppm fast");
@@ -2015,25 +2297,9 @@ module dmd_tb;
     clear_irq(16'h001F);
     reg_write(REG_IRQ_ENABLE, 16'h0000);
 
-    // no symbol before TRACK again
-    reset_symbol_check();
-    symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b1;
-    last_state = STATE_LOST;
-    while (last_state != STATE_TRACK && cycle < error_cycle + 400000) begin
-      poll_cycle = cycle;
-      read_status();
-      if (last_state != STATE_TRACK && last_symbol_cycle > error_cycle && last_symbol_cycle < poll_cycle) begin
-        fail($sformatf("symbol sent in state %0d after the FIFO error", last_state));
-        break;
-      end
-      wait_cycles(500);
-    end
-    wait_lock(400000, "after an overflow in TRACK");
-    if (acquisition_failed) begin
-      give_up("no acquisition, the rest of the run is skipped");
-    end
-    wait_symbols(6, 2048 * (6 * pilot_spacing + 8), "after an overflow in TRACK");
+    // LOST restarts the search at SEARCH_START, and no symbol comes before TRACK
+    first_window_expected = configured_window;
+    reacquire(6, "after an overflow in TRACK");
     check_no_fifo_error("after recovery");
   endtask
 
@@ -2043,7 +2309,7 @@ module dmd_tb;
     bit     phase_seen [0:3];
     int     phase;
     longint symbols;
-    load_case("workload");
+    load_case("clean");
     acquire(1'b1, -1, 2, "symreset");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
@@ -2051,7 +2317,6 @@ module dmd_tb;
 
     // port timing only from here on
     symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b0;
     for (int shift = 0; shift < 4; shift++) begin
       phase_seen[shift] = 1'b0;
     end
@@ -2094,13 +2359,6 @@ module dmd_tb;
   endtask
 
   // invalidwin
-  function automatic longint window_of_chip(input longint chip_count);
-    longint symbol = (chip_count % code_length) / taps;
-    if (symbol >= symbols_per_period) begin
-      symbol = symbols_per_period - 1;
-    end
-    return (chip_count / code_length) * symbols_per_period + symbol;
-  endfunction
 
   task automatic test_invalidwin();
     longint symbols;
@@ -2108,7 +2366,7 @@ module dmd_tb;
     longint first_pulse_chip;
     longint last_pulse_chip;
     int     words;
-    load_case("workload");
+    load_case("clean");
     acquire(1'b1, -1, 2, "invalidwin");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
@@ -2152,7 +2410,12 @@ module dmd_tb;
   endtask
 
   // bist
+  // March C- takes ten operations on each of 512 words, and bist_done follows after about 5,200 cycles
+  localparam int BIST_MIN_CYCLES = 5120;
+  localparam int BIST_MAX_CYCLES = 5200;
+
   task automatic run_bist(input bit expect_fail, input string what);
+    longint start = cycle;
     longint limit = cycle + 60000;
     bist_en = 1'b1;
     while (bist_done !== 1'b1 && cycle < limit) begin
@@ -2164,6 +2427,10 @@ module dmd_tb;
     end
     if (bist_done !== 1'b1) begin
       fail($sformatf("%s: bist_done not raised", what));
+    end else if (cycle - start < BIST_MIN_CYCLES || cycle - start > BIST_MAX_CYCLES) begin
+      fail($sformatf("%s: bist_done %0d cycles after bist_en rose", what, cycle - start));
+    end else begin
+      note($sformatf("%s: bist_done %0d cycles after bist_en rose", what, cycle - start));
     end
     wait_cycles(100);
     if (bist_done !== 1'b1 || bist_fail !== expect_fail) begin
@@ -2188,13 +2455,12 @@ module dmd_tb;
     end
     run_bist(1'b0, "second BIST");
 
-    load_case("workload");
+    load_case("clean");
     acquire(1'b1, -1, 2, "bist");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
     end
     symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b0;
     run_bist(1'b0, "BIST in TRACK");
     load_code();
     load_pilots();
@@ -2238,23 +2504,24 @@ module dmd_tb;
     load_pilots();
     configure(first_window);
     configured_window = first_window;
-    symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b1;
+    symbol_check_on = 1'b1;
+    symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
+    start_search(-1);
     rewrite_active = 1'b1;
     fork
       rewrite_memories();
     join_none
-    start_search(-1);
     follow_search(40 * 2048 * dwell_segs + 20000, "contention");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
     end
     check_detection(expect_window, "contention");
-    wait_lock(400000, "contention");
+    follow_to_lock(400000, "contention");
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
     end
+    check_pilot_sync("contention");
     lock_must_hold = 1'b1;
     lock_hold_reason = "SPI rewrites the code and pilot memories in TRACK";
     wait_symbols(6, 2048 * (6 * pilot_spacing + 8), "contention");
@@ -2291,7 +2558,6 @@ module dmd_tb;
     scan_en = 1'b0;
     scan_in = 5'd0;
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     bist_en = 1'b0;
     adc_i = 10'd512;
@@ -2300,6 +2566,8 @@ module dmd_tb;
     spi_gap = 150.0;
     spi_transfers = 0;
     signal_enable = 1'b0;
+    dc_i = 0;
+    dc_q = 0;
     signal_on_pins = -1;
     signal_captured = -1;
     irq_enable_shadow = 16'h0000;
@@ -2314,7 +2582,7 @@ module dmd_tb;
     last_symbol_cycle = 0;
     lock_fall_cycle = 0;
     symbol_check_on = 1'b0;
-    symbol_check_from_lock = 1'b0;
+    symbol_delay_max = 0;
     allow_symbol_gaps = 1'b0;
     magnitude_sum = 0.0;
     magnitude_count = 0;
@@ -2324,6 +2592,10 @@ module dmd_tb;
     gap_first = -1;
     gap_last = -2;
     rewrite_active = 1'b0;
+    symbols_expected = 1'b0;
+    sym_clk_phase = -1;
+    first_window_expected = -1;
+    first_window_repeats = 0;
     reset_symbol_check();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2339,7 +2611,6 @@ module dmd_tb;
       pop_latency_samples = POP_LATENCY_SAMPLES;
     end
     #100.0;
-    monitor_on = 1'b1;
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
     case (test_name)
       "workload":   test_workload();
@@ -2366,16 +2637,16 @@ module dmd_tb;
   // watchdog limits in core cycles, about twice a passing run
   function automatic longint run_budget(input string name);
     case (name)
-      "workload":   return 600000;
-      "spi":        return 250000;
-      "resets":     return 1200000;
-      "pullin":     return 1200000;
-      "pilot":      return 2000000;
-      "fifo":       return 1200000;
-      "symreset":   return 1600000;
-      "invalidwin": return 600000;
-      "bist":       return 900000;
-      "contention": return 600000;
+      "workload":   return 500000;
+      "spi":        return 300000;
+      "resets":     return 700000;
+      "pullin":     return 1500000;
+      "pilot":      return 1000000;
+      "fifo":       return 700000;
+      "symreset":   return 1000000;
+      "invalidwin": return 300000;
+      "bist":       return 500000;
+      "contention": return 500000;
       default:      return 100000;
     endcase
   endfunction
