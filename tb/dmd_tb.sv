@@ -1872,7 +1872,6 @@ module dmd_tb;
       fail("irq high after DWELL_DONE was cleared");
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
-    check_constant_search();
 
     // code words
     word_value = {32'($urandom), 32'($urandom)};
@@ -2006,6 +2005,7 @@ module dmd_tb;
     check_reset_values("after a transfer cut by rst_n");
     write_expect(REG_DEC_SHIFT, 16'd5, 16'd5);
     check_no_fifo_error("spi");
+    check_constant_search();
   endtask
 
   // resets
