@@ -13,11 +13,11 @@ all: gds
 
 include $(sort $(wildcard tools/*.mk))
 
-# the test command: sources, bench, model, unit benches, flow through placement
+# the test command: sources, bench, coverage, mutants, model, unit benches, flow through placement
 check: check-design check-model unit check-flow
 
 check-design:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 check-model:
 	python3 -m pytest -q tests/test_model.py

@@ -61,5 +61,28 @@ follows the table in its own file.
      - 909,851
      - ``routing.rst``
 
+   * - full pass r2
+     - 11c1f71
+     - GDS, own checks
+     - +0.042
+     - 0
+     - -0.043 (shift)
+     - 0
+     - 0 (router)
+     - 912,719
+     - ``signoff.rst``
+   * - full pass r3
+     - 279fcb0
+     - GDS, sign-off of every check
+     - +0.031
+     - 0
+     - -0.048 (shift)
+     - 0
+     - see ``signoff.rst``
+     - 908,149
+     - ``signoff.rst``
+
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-first full pass by ``flow/image.tcl`` (OpenROAD, 560 pixels wide).
+full pass r3 by ``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
+the sign-off runs on r3 are in ``signoff.csv``, written by the sign-off
+command's ``--record``.
