@@ -37,3 +37,12 @@ Fixes:
 The next placement met the clock with +1.154 ns of slack and no TNS, well
 inside the bar of -0.43 ns (5% of the period), with utilization 0.520 at the
 start and 0.531 placed.
+
+The worst path of the placement of the full pass r3 (WNS +0.889 ns, TNS 0,
+slow corner, ideal clocks) runs through one stage of three CORDIC iterations
+in the carrier loop::
+
+   Startpoint: u_core.u_costas_loop.cordic_x[2][21]$_DFF_PN0_
+   Endpoint:   u_core.u_costas_loop.cordic_x[3][20]$_DFF_PN0_
+     7.188 ^ u_core.u_costas_loop.cordic_x[3][20]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+     8.430 ^ u_core.u_costas_loop.cordic_x[3][20]$_DFF_PN0_/CLK, after 0.25 ns uncertainty
