@@ -21,8 +21,9 @@ GATPOLY_MARGIN = 0.55
 CELL_CLEARANCE = 1.5
 SEAL_CLEARANCE = 3.0
 
-# metal: large squares first, small ones in what is left, 0.6 um apart and 0.45 um from any metal
-METAL_SQUARES = [(2.0, 3.0), (1.0, 1.6)]
+# metal: large squares first, small ones in what is left, 0.6 um apart and 0.45 um from any metal;
+# the large squares are 2.4 um on a 3 um lattice, so that every 800 um window keeps 25% of each metal
+METAL_SQUARES = [(2.4, 3.0), (1.0, 1.6)]
 METAL_SPACE = 0.6
 METAL_CLEARANCE = 0.45
 TRANS_CLEARANCE = 1.0
