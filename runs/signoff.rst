@@ -51,7 +51,14 @@ The fill script gave every polygon its own grid; it now fills on one lattice.
    * - lvs
      - pass (23 items; kit macros and pads as black boxes)
    * - drc
-     - see below
+     - **2 markers**, one each of M2Fil.h and M3Fil.h: the 800 um window at
+       (1600, 1200) um holds under 25% of Metal2 and of Metal3 with fill
+
+The DRC window covers the east pad column and the seal ring, where there is
+little Metal2 and Metal3, so the core part of the window must carry more. With
+2.4 um fill tiles in place of 2.0 um the kit's density check (``make
+density``) passes Metal3 there and still misses Metal2; the full DRC was not
+run again on that GDS.
 
 The misses stand in ``signoff/pending`` with their figures and causes. The
 scan input hold miss comes from the tester's 0 ns hold at the ``clk`` pin
