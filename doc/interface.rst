@@ -205,8 +205,8 @@ Symbol port
 ``sym_data`` and ``sym_valid`` change only one core cycle after ``sym_clk``
 rises, so at the pins they are stable for about 26 ns before the next rising
 edge and 8.68 ns after it. A symbol is present for exactly one ``sym_clk``
-period with ``sym_valid`` high. Symbols come once per coherent window (17.8 us
-at 128 taps), data symbols only, in order of transmission.
+period with ``sym_valid`` high. Symbols come once per coherent window (13.3 us
+at 96 taps), data symbols only, in order of transmission.
 
 Memory BIST
 -----------

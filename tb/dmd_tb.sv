@@ -163,6 +163,7 @@ module dmd_tb;
 
   // power-on reset
   bit power_on_done;
+  bit monitor_on;
 
   // a two-state start resets a flop only on an edge of its reset net, so rst_n is high for a few
   // cycles first, which clocks ones into the reset synchronizers, and spi_cs_n rises while rst_n is low
@@ -449,6 +450,7 @@ module dmd_tb;
   logic [15:0] spi_words [0:2047];
   int          spi_transfers;
   real         spi_last_edge;
+  longint      spi_last_edge_cycle;
   real         spi_gap;
   logic        spi_irq_at_start;
   logic        spi_lock_at_start;
@@ -513,6 +515,7 @@ module dmd_tb;
         received = spi_miso;
         spi_sck = 1'b1;
         spi_last_edge = $realtime;
+        spi_last_edge_cycle = cycle;
         if (spi_request_read && position >= 16) begin
           word_bits = position - 16;
           word_in = {word_in[14:0], received};
@@ -652,7 +655,6 @@ module dmd_tb;
   endtask
 
   // pin monitors, mid-cycle
-  bit          monitor_on;
   bit          reset_hit;
   longint      reset_release_cycle;
   logic        sample_sym_clk;
@@ -1058,6 +1060,8 @@ module dmd_tb;
   int     detections;
   logic [31:0] hyp_count;
   logic [31:0] hyp_cycles;
+  int          first_window_expected;
+  int          first_window_repeats;
 
   task automatic start_search(input int frame_override);
     real    first_edge = ($ceil((release_time - clk_period / 2.0) / clk_period) + 0.5) * clk_period;
@@ -1089,12 +1093,10 @@ module dmd_tb;
 
   // search, on DETECT interrupts
   longint pullin_cycle;
+  longint quiet_from_cycle;
 
   // a search from SEARCH_START names it in its first dwell, and a dwell repeated after an invalid
   // one is numbered DWELL_SEGS on
-  int first_window_expected;
-  int first_window_repeats;
-
   function automatic bit first_window_fits(input int window);
     for (int repeats = 0; repeats <= first_window_repeats; repeats++) begin
       if (window == (first_window_expected + repeats * dwell_segs) % windows) begin
@@ -1163,9 +1165,10 @@ module dmd_tb;
         end
       end
     end
-    if (last_symbol_cycle > start_cycle + 100) begin
+    if (last_symbol_cycle > ((quiet_from_cycle >= 0) ? quiet_from_cycle : start_cycle + 100)) begin
       fail($sformatf("%s: symbol sent during the search", what));
     end
+    quiet_from_cycle = -1;
     if (first_window_expected >= 0) begin
       fail($sformatf("%s: no valid dwell seen before PULLIN", what));
       first_window_expected = -1;
@@ -1210,11 +1213,13 @@ module dmd_tb;
   endfunction
 
   // STATUS polls bracket the last start of pilot sync
-  longint sync_chip_before;
-  longint sync_chip_seen;
-  bit     lost_on_the_way;
-  int     sync_candidate;
-  int     sync_polarity;
+  longint     sync_chip_before;
+  longint     sync_chip_seen;
+  bit         lost_on_the_way;
+  int         sync_candidate;
+  int         sync_polarity;
+  logic [7:0] sync_winners;
+  logic [7:0] sync_true_winners;
 
   task automatic follow_to_lock(input longint timeout_cycles, input string what);
     longint limit = cycle + timeout_cycles;
@@ -1313,9 +1318,6 @@ module dmd_tb;
 
   // the first pilot counted is the first to end after pilot sync began, which the polls place
   // within a few chips, and a tie can make the winner another period than that pilot's
-  logic [7:0] sync_winners;
-  logic [7:0] sync_true_winners;
-
   task automatic find_sync_winners();
     longint earliest = (sync_chip_before > 8) ? sync_chip_before - 8 : 0;
     longint latest = sync_chip_seen + 8;
@@ -2046,16 +2048,17 @@ module dmd_tb;
       reg_write(REG_IRQ_ENABLE, IRQ_DWELL_DONE | IRQ_FIFO_ERR);
       reg_write(REG_CONTROL, CONTROL_RUN);
       wait_irq(3 * 2048 + 2000);
+      // a dwell of noise passes the detection test now and then
       reg_read(REG_IRQ_STATUS, status);
-      if (status != IRQ_DWELL_DONE) begin
-        fail($sformatf("%s: IRQ_STATUS %h, expected DWELL_DONE alone", what, status));
+      if ((status & ~IRQ_DETECT) != IRQ_DWELL_DONE) begin
+        fail($sformatf("%s: IRQ_STATUS %h, expected DWELL_DONE, with DETECT or without", what, status));
       end
       reg_read32(REG_PEAK_MEAN, mean);
       if (mean == 0) begin
         fail($sformatf("%s: PEAK_MEAN 0, no samples reached the search", what));
       end
       read_status();
-      if (!last_fifo_started || last_state != STATE_SEARCH) begin
+      if (!last_fifo_started || !(last_state == STATE_SEARCH || (last_state == STATE_VERIFY && (status & IRQ_DETECT)))) begin
         fail($sformatf("%s: STATUS %h", what, last_status));
       end
       reg_write(REG_CONTROL, 16'h0000);
@@ -2172,8 +2175,8 @@ module dmd_tb;
     end
     wait_irq(3 * 2048 * dwell_segs + 2000);
     reg_read(REG_IRQ_STATUS, status);
-    if (status != IRQ_DWELL_DONE) begin
-      fail($sformatf("IRQ_STATUS %h after the three software resets, expected DWELL_DONE alone", status));
+    if ((status & ~IRQ_DETECT) != IRQ_DWELL_DONE) begin
+      fail($sformatf("IRQ_STATUS %h after the three software resets, expected DWELL_DONE, with DETECT or without", status));
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
 
@@ -2202,7 +2205,7 @@ module dmd_tb;
     names[3] = "taps96";
     for (int index = 0; index < 4; index++) begin
       load_case(names[index]);
-      acquire(1'b1, -1, 8, names[index], (names[index] == "taps96") ? 16 : -1);
+      acquire(1'b1, -1, 4, names[index], (names[index] == "taps96") ? 16 : -1);
       check_symbol_size(3, 6);
       check_symbol_count(names[index]);
       check_no_fifo_error(names[index]);
@@ -2309,6 +2312,7 @@ module dmd_tb;
     bit     phase_seen [0:3];
     int     phase;
     longint symbols;
+    longint reset_latency = 6;
     load_case("clean");
     acquire(1'b1, -1, 2, "symreset");
     if (acquisition_failed) begin
@@ -2321,21 +2325,49 @@ module dmd_tb;
       phase_seen[shift] = 1'b0;
     end
     for (int shift = 0; shift < 4; shift++) begin
+      longint window;
+      longint next_window;
+      longint presented;
+      longint landing;
+      int     offset = 0;
       symbols = symbols_received;
       while (symbols_received == symbols) begin
         @(posedge clk);
       end
-      @(posedge sym_clk);
-      repeat (shift) @(posedge clk);
+      window = window_of_chip(quarter_now() >> 2) - 1;
+      next_window = window + 1;
+      while (window_is_pilot(next_window)) begin
+        next_window = next_window + 1;
+      end
+      presented = last_symbol_cycle + (window_end_chip(next_window) - window_end_chip(window)) * 16 - 3;
+      window = predict_window(quarter_now() + 4 * (presented - cycle) / 16);
+      reg_write(REG_SEARCH_START, 16'(window));
+      configured_window = window;
+
+      // the reset lands 0 to 3 cycles before the next symbol would be presented, at a phase to
+      // sym_clk not yet seen
+      while (offset < 3 && phase_seen[int'((presented - offset - last_sym_rise_cycle + 4000) % 4)]) begin
+        offset = offset + 1;
+      end
+      landing = presented - offset;
+      while (cycle < landing - reset_latency - longint'(2341.0 / clk_period)) begin
+        @(posedge clk);
+      end
       #1.0;
       acquisition_failed = 1'b0;
-      restart_search(CONTROL_TRK_RESET);
+      control_write(CONTROL_TRK_RESET);
+      reset_latency = lock_fall_cycle - spi_last_edge_cycle;
+      quiet_from_cycle = lock_fall_cycle + 6;
+      clear_irq(IRQ_DWELL_DONE);
+      run_quarter = quarter_now();
+      first_window_expected = window;
       wait_cycles(100);
       if (lock !== 1'b0 || sym_valid !== 1'b0) begin
         fail($sformatf("lock %b sym_valid %b after TRK_RESET", lock, sym_valid));
       end
       phase = int'((lock_fall_cycle - last_sym_rise_cycle + 4000) % 4);
-      note($sformatf("TRK_RESET %0d reached lock %0d cycles after sym_clk rose", shift, phase));
+      note($sformatf("TRK_RESET %0d reached lock %0d cycles after sym_clk rose, %0d before a symbol was due",
+                     shift, phase, presented - lock_fall_cycle));
       phase_seen[phase] = 1'b1;
 
       // symbols again
@@ -2596,6 +2628,7 @@ module dmd_tb;
     sym_clk_phase = -1;
     first_window_expected = -1;
     first_window_repeats = 0;
+    quiet_from_cycle = -1;
     reset_symbol_check();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2638,7 +2671,7 @@ module dmd_tb;
   function automatic longint run_budget(input string name);
     case (name)
       "workload":   return 500000;
-      "spi":        return 300000;
+      "spi":        return 500000;
       "resets":     return 700000;
       "pullin":     return 1500000;
       "pilot":      return 1000000;

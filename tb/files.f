@@ -1,2 +1,2 @@
-tb/sram_models.v
-tb/dmd_tb.sv
+// the simulator runs in its own build folder, where tests links to the repository's tests
+tests/../tb/dmd_tb.sv
