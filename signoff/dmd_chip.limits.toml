@@ -123,3 +123,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_hypotheses_per_cycle"
 min = 1.0
+
+# square die whose core starts at 52% utilization (2400 um a side)
+[[goal]]
+figure = "die_area_um2"
+max = 5760000.0
