@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   read_extracted $results/${stage}_$corner.spef
-  set parasitics "extracted ([file tail $platform/rcx_patterns.rules]), pin loads alone on the port nets"
+  set parasitics "extracted ([file tail $platform/rcx_patterns.rules]), every net"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
