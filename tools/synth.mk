@@ -3,7 +3,7 @@ SYN_FILES := $(or $(RTL_FILES),$(wildcard rtl/*.v))
 SYN_SWEEP := 96 112 128 144 160
 EQ_NETLIST ?= $(or $(PNR_DIR),build/pnr)/3_place.v
 
-.PHONY: synth synth-sweep eqcheck-synth eqcheck-place
+.PHONY: synth synth-sweep equivalence-synth equivalence-place
 
 synth: $(SYN_DIR)/dmd_chip.v
 
@@ -37,13 +37,13 @@ synth-sweep:
 
 # The checker refuses paths through a link, so it runs in the real folder
 # that the generator prints.
-eqcheck-synth: $(SYN_DIR)/dmd_chip.v
+equivalence-synth: $(SYN_DIR)/dmd_chip.v
 	job=$$(tclsh tools/eqcheck_job.tcl NETLIST=$(SYN_DIR)/dmd_chip.v SYN=$(SYN_DIR) JOB=$(SYN_DIR)/eqcheck FILES=$(SYN_DIR)/files.f) \
 	  && cd $$job && eqcheck --config job.yaml
 
 # The last netlist of the flow (scan stitched, scan_en held 0, scan outputs
 # removed) is proved equal to the synthesized one register by register, which
 # the RTL proof above makes a proof against the RTL.
-eqcheck-place: $(EQ_NETLIST) eqcheck-synth
+equivalence-place: $(EQ_NETLIST) equivalence-synth
 	job=$$(tclsh tools/eqcheck_job.tcl NETLIST=$(EQ_NETLIST) GOLDEN=$(SYN_DIR)/dmd_chip.v JOB=$(SYN_DIR)/eqcheck_place SCAN=1) \
 	  && cd $$job && eqcheck --config job.yaml
