@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   read_extracted $results/${stage}_$corner.spef
-  set parasitics "extracted ([file tail $platform/rcx_patterns.rules]), every net"
+  set parasitics "extracted ([file tail $platform/rcx_patterns.rules]), pin loads alone on the port nets"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
@@ -115,6 +115,35 @@ foreach mode $modes {
   }
 }
 
+# The worst setup and hold at the functional endpoints (flop D pins and SRAM inputs), apart
+# from the scan data pins, whose bound in func and bist is the crossing limit.
+set functional $sram_inputs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend functional [sta_pin [$inst findITerm D]]
+  }
+}
+proc worst_to {pins scene side} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -scenes $scene -to $pins -format end -group_path_count 1
+  }
+  set worst {}
+  foreach {match slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  return $worst
+}
+set functional_lines {}
+foreach mode $modes {
+  set setup [worst_to $functional ${mode}_$corner max]
+  set hold [worst_to $functional ${mode}_$corner min]
+  if {$setup eq "" || $hold eq ""} {
+    lappend failures "no functional path in $mode"
+    continue
+  }
+  lappend functional_lines [format "%-11s setup %7.3f  hold %7.3f" ${mode}_$corner $setup $hold]
+}
+
 set report $results/${stage}_$corner.rpt
 set channel [open $report w]
 puts $channel "stage               $stage"
@@ -123,6 +152,10 @@ puts $channel ""
 puts $channel "timing by mode, ns"
 puts $channel [join $lines \n]
 puts $channel "sram input hold     [join $sram_hold {, }]"
+puts $channel ""
+puts $channel "functional endpoints (flop D pins and SRAM inputs), ns"
+puts $channel [join $functional_lines \n]
+puts $channel ""
 puts $channel "electrical          [llength $electrical] inside the chip, $board_side at ports and pad pins facing the board"
 puts $channel ""
 puts $channel "clock tree, late arrival of the rising edge in ns"

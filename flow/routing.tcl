@@ -34,9 +34,10 @@ proc drc_markers {file} {
   return $count
 }
 
-# Extracted parasitics for the timer. The extraction counts the pin shapes of the pads and
-# bond pads as wire, on top of the pad pin's own capacitance in its Liberty (about 1.6 pF
-# against 0.22 pF), so the nets of the ports are left out and keep their pin loads alone.
+# Extracted parasitics for the timer, as sign-off reads them. The extraction counts the pin
+# shapes of the pads and bond pads as wire, on top of the pad pin's own capacitance in its
+# Liberty (about 1.6 pF against 0.22 pF), so the nets of the ports are left out and keep their
+# pin loads alone, which sign-off's extraction does too. The written SPEF keeps every net.
 proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
