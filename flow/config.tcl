@@ -95,6 +95,8 @@ set clock_tap_cell sg13g2_buf_8
 set clock_trunk_step 250.0
 set cts_cluster_size 8
 set test_tap_back 1
+set inverted_tap_back 2
+set inverted_mux_cell sg13g2_mux2_2
 set insertion_max 3.5
 set skew_max 0.6
 set sram_lead 0.1

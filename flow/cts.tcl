@@ -117,6 +117,46 @@ foreach iterm [$clock_root getITerms] {
     $iterm connect $tap_core
   }
 }
+# A falling clk edge leaves the pad later than a rising one, so a falling-edge flop behind a
+# test multiplexer gets a multiplexer of its own beside its inverter, fed in shift mode from an
+# earlier trunk tap than its domain's tree.
+set inverted_source [lindex $trunk_nets end-$inverted_tap_back]
+lassign [[lindex $trunk_cells end-[expr {$inverted_tap_back - 1}]] getLocation] tap_x tap_y
+set inverted_muxes {}
+foreach mux $test_muxes {
+  set domain [string map {u_core.u_clock_reset.u_ {} _mux.u_cell {}} [$mux getName]]
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set inverter [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+      continue
+    }
+    set name clock_falling_${domain}_[llength $inverted_muxes]
+    set tap [odb::dbNet_create $block ${name}_tap]
+    $tap setSigType CLOCK
+    set tap_y [expr {$tap_y + round(2 * $row_height * $dbu)}]
+    lappend test_drivers [add_buffer ${name}_buf $clock_tap_cell $tap_x $tap_y $inverted_source $tap]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    lassign [$inverter getLocation] x y
+    set cell [odb::dbInst_create $block [$db findMaster $inverted_mux_cell] ${name}_mux]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A0] connect [[$mux findITerm A0] getNet]
+    [$cell findITerm A1] connect $tap
+    [$cell findITerm S] connect [[$mux findITerm S] getNet]
+    [$cell findITerm X] connect $branch
+    $iterm disconnect
+    [$inverter findITerm A] connect $branch
+    set flops {}
+    foreach sink [[[$inverter findITerm Y] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend flops $sink
+      }
+    }
+    lappend inverted_muxes [list $cell $flops]
+  }
+}
+
 foreach trunk_net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
@@ -160,7 +200,7 @@ proc domain_mean {pins scene} {
   return [lindex [spread $pins $scene] 1]
 }
 
-lassign [clock_sinks] core_pins sram_pins test_pins
+lassign [clock_sinks] core_pins sram_pins test_pins inverted_pins
 set core_mean [domain_mean $core_pins func_slow]
 
 # SRAM clock pins lead the flops by sram_lead, which the read path from the SRAM outputs
@@ -169,6 +209,13 @@ set balance_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
+  }
+  # the tree builder may hang the two clock pins of a macro on different leaves
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  set bist_clock [$inst findITerm A_BIST_CLK]
+  if {[$bist_clock getNet] ne $clock_net} {
+    $bist_clock disconnect
+    $bist_clock connect $clock_net
   }
   set loads [lmap name {A_CLK A_BIST_CLK} {sta_pin [$inst findITerm $name]}]
   set name clock_[string map {u_core. {} .u_macro {}} [$inst getName]]
@@ -191,6 +238,17 @@ foreach mux $test_muxes tap $test_taps {
   set name clock_test_$domain
   lappend balance_cells {*}[pad_clock $name [list [sta_pin [$mux findITerm A1]]] \
     [list domain_mean $pins shift_slow] $core_mean]
+}
+
+# the latest flop of each falling-edge branch meets the core mean
+proc latest_inverted {pins scene} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {inverted_arrival $pin $scene}]]
+}
+foreach entry $inverted_muxes {
+  lassign $entry cell flops
+  lappend balance_cells {*}[pad_clock [$cell getName] [list [sta_pin [$cell findITerm A1]]] \
+    [list latest_inverted [lmap flop $flops {sta_pin $flop}] shift_slow] $core_mean]
+  lappend balance_cells [$cell getName]
 }
 detailed_placement
 set_dont_touch $balance_cells
