@@ -21,11 +21,17 @@ GATPOLY_MARGIN = 0.55
 CELL_CLEARANCE = 1.5
 SEAL_CLEARANCE = 3.0
 
-# metal: large squares first, small ones in what is left, 0.6 um apart and 0.45 um from any metal;
-# the large squares are 2.4 um on a 3 um lattice, so that every 800 um window keeps 25% of each metal
-METAL_SQUARES = [(2.4, 3.0), (1.0, 1.6)]
-METAL_SPACE = 0.6
-METAL_CLEARANCE = 0.45
+# Metal: large squares first, then small ones in what is left, at the kit's 0.42 um from each
+# other and from any metal. The small squares are tried on shifted copies of one lattice, since
+# the channels between routed wires are narrow and a single lattice misses most of them. The
+# core window at (1200, 800) um held 23.3% of Metal2 with the small squares on one lattice and
+# 25.7% with the shifted copies, against the 25% minimum of every 800 um window.
+METAL_LARGE = (2.4, 3.0)
+METAL_SMALL = (1.0, 1.42)
+METAL_SHIFTS = [(0.0, 0.0), (0.71, 0.0), (0.0, 0.71), (0.71, 0.71),
+                (0.355, 0.355), (1.065, 1.065), (0.355, 1.065), (1.065, 0.355)]
+METAL_SPACE = 0.42
+METAL_CLEARANCE = 0.42
 TRANS_CLEARANCE = 1.0
 
 # work in squares of 33 tile pitches; metal fill keeps half its spacing from a square's edge
@@ -103,9 +109,10 @@ device_tile = fill_cell("dmd_fill_activ_gatpoly", [
 ])
 metal_tiles = {}
 for name, layer in METALS.items():
-    metal_tiles[name] = [(fill_cell(f"dmd_fill_{name.lower()}_{str(side).replace('.', 'p')}",
-                                    [((layer, FILL_PURPOSE), db.Box(0, 0, um(side), um(side)))]), side, step)
-                         for side, step in METAL_SQUARES]
+    large, small = [fill_cell(f"dmd_fill_{name.lower()}_{str(side).replace('.', 'p')}",
+                              [((layer, FILL_PURPOSE), db.Box(0, 0, um(side), um(side)))])
+                    for side, _ in (METAL_LARGE, METAL_SMALL)]
+    metal_tiles[name] = [(large, *METAL_LARGE, (0.0, 0.0))] + [(small, *METAL_SMALL, shift) for shift in METAL_SHIFTS]
 
 box = top.bbox()
 step = um(SQUARE)
@@ -113,7 +120,7 @@ origin = db.Point(box.left - box.left % pitch, box.bottom - box.bottom % pitch)
 edge = um(METAL_SPACE / 2)
 squares = [db.Box(x, y, x + step, y + step)
            for y in range(origin.y, box.top, step) for x in range(origin.x, box.right, step)]
-fill_cells = {device_tile.cell_index()} | {cell.cell_index() for tiles in metal_tiles.values() for cell, _, _ in tiles}
+fill_cells = {device_tile.cell_index()} | {cell.cell_index() for tiles in metal_tiles.values() for cell, _, _, _ in tiles}
 
 
 def fill_square(square):
@@ -133,12 +140,13 @@ def fill_square(square):
         keep_out = metal.sized(um(METAL_CLEARANCE)) + shapes(layer, NO_FILL_PURPOSE, reach) \
             + shapes(layer, SLIT_PURPOSE, reach)
         part = open_square - keep_out
-        for cell, side, step_size in metal_tiles[name]:
+        for cell, side, step_size, (shift_x, shift_y) in metal_tiles[name]:
             if part.is_empty():
                 break
             left = db.Region()
             top.fill_region(part, cell.cell_index(), db.Box(0, 0, um(side), um(side)),
-                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)), origin,
+                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)),
+                            origin + db.Vector(um(shift_x), um(shift_y)),
                             left, db.Vector(um(METAL_SPACE), um(METAL_SPACE)), None)
             part = left
 
@@ -169,10 +177,10 @@ if placed == 0:
     fail("no Activ and GatPoly fill fits")
 report = [f"activ_gatpoly {placed} tiles of {PITCH} um"]
 for name, tiles in metal_tiles.items():
-    numbers = [count(cell) for cell, _, _ in tiles]
+    numbers = [count(tiles[0][0]), count(tiles[1][0])]
     if sum(numbers) == 0:
         fail(f"no {name} fill fits")
-    report.append(f"{name} " + ", ".join(f"{number} of {side} um" for number, (_, side, _) in zip(numbers, tiles)))
+    report.append(f"{name} {numbers[0]} of {METAL_LARGE[0]} um, {numbers[1]} of {METAL_SMALL[0]} um")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
