@@ -22,18 +22,33 @@ check-design:
 check-model:
 	python3 -m pytest -q tests/test_model.py
 
-check-flow: place eqcheck-synth eqcheck-place early-place check-floorplan check-floorplan-faults
+check-flow: place equivalence-synth equivalence-place early-place check-floorplan check-floorplan-faults
 
 # constraints and taps of the placed design in every mode and corner
 early-place: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF) --early $(PNR_DIR)/3_place.def
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks
-signoff: final gds
-	signoff run $(SIGNOFF)
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own
+# checks of what the command does not measure. All of them run, and the target fails when any
+# of them fails.
+SIGNOFF_OUT    = $(BUILD)/signoff/dmd_chip
+SIGNOFF_CORES ?= $(THREADS)
+PROJECT_CHECKS := clock-report hold-area scan-sim fourstate
 
-signoff-record: final gds
-	signoff run $(SIGNOFF) --record
+signoff: final gds
+	@status=0; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check > $(BUILD)/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL, see $(BUILD)/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/gds $(BUILD)/sim
