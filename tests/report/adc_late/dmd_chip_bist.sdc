@@ -1,0 +1,1 @@
+source constraints/dmd_chip_bist.sdc
