@@ -7,7 +7,7 @@ REPORT_INPUTS     = TIMING_ODB=$(TIMING_ODB) TIMING_SPEF_SLOW=$(TIMING_SPEF_SLOW
                     TIMING_CONSTRAINTS=constraints
 REPORT_TIMING     = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(REPORT_THREADS)
 
-.PHONY: port-timing port-timing-faults sram-clock-report sram-clock-report-faults
+.PHONY: port-timing port-timing-faults sram-clock-report sram-clock-report-faults pinout pinout-fault
 
 # worst setup and hold slack of each port group, every mode at the slow and fast corners
 PORT_DIR    = $(REPORT_BUILD)/finish/ports
@@ -58,3 +58,19 @@ sram-clock-report-faults:
 	  echo "missing: the report passed without parasitics"; exit 1; fi; \
 	grep -q "missing input" $(SRAM_DIR)/faults/missing.txt.func.fast.log || { echo "missing: no message"; exit 1; }; \
 	echo "missing: $$(grep -m1 'missing input' $(SRAM_DIR)/faults/missing.txt.func.fast.log)"
+
+# pinout table from the RTL, the pad ring and the constraints, against the one in the interface document
+PINOUT_DIR = $(REPORT_BUILD)/finish/pinout
+
+pinout:
+	@mkdir -p $(PINOUT_DIR)
+	tclsh scripts/pinout.tcl $(PINOUT_DIR)/pinout.rst doc/interface.rst
+
+# a later ADC budget must make the document's table stale
+pinout-fault:
+	@mkdir -p $(PINOUT_DIR)/faults
+	@if PINOUT_CONSTRAINTS=tests/report/adc_late tclsh scripts/pinout.tcl $(PINOUT_DIR)/faults/adc_late.rst doc/interface.rst \
+	    > $(PINOUT_DIR)/faults/adc_late.log 2>&1; then echo "adc_late: the table passed a changed budget"; exit 1; fi; \
+	grep -q "differs" $(PINOUT_DIR)/faults/adc_late.log || { echo "adc_late: no difference found"; cat $(PINOUT_DIR)/faults/adc_late.log; exit 1; }; \
+	grep -q "15.0" $(PINOUT_DIR)/faults/adc_late.rst || { echo "adc_late: the budget did not reach the table"; exit 1; }; \
+	echo "adc_late: $$(cat $(PINOUT_DIR)/faults/adc_late.log)"
