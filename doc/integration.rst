@@ -153,8 +153,8 @@ Clocks
 
 The board must drive ``clk`` with an edge of at most 0.5 ns at the pin. The
 input pad delays a falling edge more the slower it comes, and in scan shift
-the first flop of chain 0 takes its data on that falling edge. ``clk`` and
-``adc_clk`` must have the same average rate over four, with a free phase.
+the first flop of chain 0 takes its data on that falling edge. The average
+rate of ``clk`` must be exactly four times that of ``adc_clk``, at any phase.
 
 Resets
 ------
@@ -413,4 +413,7 @@ the port timing report misses setup at the slow corner of ``func`` and
 ``bist`` on the scan inputs (-3.033 ns) and on ``spi_cs_n`` (-1.039 ns), where
 the flow's SPEF and the sign-off command's extraction disagree on the port
 nets (see the interface specification, section Board timing). The SRAM clock
-report passes on r3 in every mode and corner.
+report passes on r3 in every mode and corner. The clock report of the whole
+tree (``make clock-report``) fails in ``shift``, where the falling-edge flop at
+the head of chain 0 lies 1.076 ns (slow) and 0.648 ns (fast) from the earliest
+sink against the 0.6 ns skew limit.
