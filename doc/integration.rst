@@ -151,9 +151,7 @@ Clocks
      - ``clk`` divided by 4 on the chip
      - 34.72 ns
 
-The board must drive ``clk`` with an edge of at most 0.5 ns at the pin. The
-input pad delays a falling edge more the slower it comes, and in scan shift
-the first flop of chain 0 takes its data on that falling edge. The average
+The average
 rate of ``clk`` must be exactly four times that of ``adc_clk``, at any phase.
 
 Resets
