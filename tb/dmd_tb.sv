@@ -681,10 +681,12 @@ module dmd_tb;
   real release_time;
 
   longint rst_n_release_cycle;
+  bit     release_in_test_mode;
 
   always @(posedge rst_n) begin
     reset_release_cycle = cycle;
     rst_n_release_cycle = cycle;
+    release_in_test_mode = test_mode;
     release_time = $realtime;
   end
 
@@ -727,8 +729,9 @@ module dmd_tb;
   // the divider starts from its reset at every release, so sym_clk keeps one phase to it
   int sym_clk_phase;
 
+  // test_mode bypasses the two-stage reset synchronizer, so the divider starts two cycles earlier
   task automatic check_sym_clk_phase();
-    int phase = int'((cycle - rst_n_release_cycle) % 4);
+    int phase = int'((cycle - rst_n_release_cycle + (release_in_test_mode ? 2 : 0)) % 4);
     if (sym_clk_phase < 0) begin
       sym_clk_phase = phase;
     end else if (phase != sym_clk_phase) begin
@@ -2193,6 +2196,206 @@ module dmd_tb;
     end
     wait_cycles(20);
     check_reset_values("after rst_n during a transfer");
+
+    // resets in each cycle of a handover, together, and in test_mode
+    reset_in_spi_handover();
+    reset_in_fifo_transfer();
+    reset_all_together();
+    reset_in_test_mode();
+
+    // resets in TRACK
+    load_case("clean");
+    acquire(1'b0, -1, 2, "resets in TRACK");
+    if (acquisition_failed) begin
+      give_up("no acquisition, the rest of the run is skipped");
+    end
+    fe_reset_phases_in_track();
+    reset_in_symbol_handover();
+  endtask
+
+  // rst_n at 70 ns in each clk cycle of an SPI word handover; the transfer goes on after the
+  // release, and neither of its words may land
+  task automatic reset_in_spi_handover();
+    logic [15:0] value;
+    for (int offset = 0; offset < 8; offset++) begin
+      string what = $sformatf("rst_n %0d cycles after the last bit of a word", offset);
+      spi_words[0] = 16'h0055;
+      spi_words[1] = 16'h00AA;
+      fork
+        spi_transfer(1'b0, REG_SEARCH_START, 2);
+        begin
+          repeat (24) @(posedge spi_sck);
+          repeat (offset) @(posedge clk);
+          pulse_rst_n(70.0);
+        end
+      join
+      reg_read(REG_SEARCH_START, value);
+      if (value !== 16'h0000) begin
+        fail($sformatf("%s: SEARCH_START reads %h, expected its reset value", what, value));
+      end
+      reg_expect(REG_CHIP_ID, 16'h4D44, what);
+    end
+  endtask
+
+  // rst_n at 70 ns in each clk cycle of an adc_clk period while the FIFO runs
+  task automatic reset_in_fifo_transfer();
+    logic [15:0] status;
+    for (int phase = 0; phase < 4; phase++) begin
+      string what = $sformatf("rst_n %0d cycles after an adc_clk edge", phase);
+      wait_cycles(500);
+      @(posedge adc_clk);
+      repeat (phase) @(posedge clk);
+      pulse_rst_n(70.0);
+      wait_cycles(400);
+      read_status();
+      if (last_status !== 16'h0010) begin
+        fail($sformatf("%s: STATUS %h, expected the FIFO started and nothing else", what, last_status));
+      end
+      reg_read(REG_IRQ_STATUS, status);
+      if (status !== 16'h0000) begin
+        fail($sformatf("%s: IRQ_STATUS %h", what, status));
+      end
+    end
+  endtask
+
+  // rst_n of 70 ns inside the 16 cycles of all three software resets, with spi_cs_n high and
+  // samples flowing into a search
+  task automatic reset_all_together();
+    logic [15:0] status;
+    logic [31:0] mean;
+    reg_write(REG_CODE_LOG2, 16'd10);
+    reg_write(REG_DWELL_SEGS, 16'd1);
+    reg_write(REG_CONTROL, CONTROL_RUN);
+    wait_cycles(3000);
+    spi_words[0] = CONTROL_RUN | CONTROL_FE_RESET | CONTROL_ACQ_RESET | CONTROL_TRK_RESET;
+    fork
+      spi_transfer(1'b0, REG_CONTROL, 1);
+      begin
+        repeat (24) @(posedge spi_sck);
+        repeat (12) @(posedge clk);
+        pulse_rst_n(70.0);
+      end
+    join
+    wait_cycles(20);
+    check_reset_values("after rst_n with the three software resets");
+
+    // the chip searches noise again from its reset values
+    load_case("workload");
+    start_signal(-1);
+    signal_amplitude = 0;
+    reg_write(REG_CODE_LOG2, 16'd10);
+    reg_write(REG_DWELL_SEGS, 16'd1);
+    reg_write(REG_IRQ_ENABLE, IRQ_DWELL_DONE | IRQ_FIFO_ERR);
+    reg_write(REG_CONTROL, CONTROL_RUN);
+    wait_irq(3 * 2048 + 2000);
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & ~IRQ_DETECT) != IRQ_DWELL_DONE) begin
+      fail($sformatf("search after the resets together: IRQ_STATUS %h, expected DWELL_DONE", status));
+    end
+    reg_read32(REG_PEAK_MEAN, mean);
+    if (mean == 0) begin
+      fail("search after the resets together: PEAK_MEAN 0, no samples reached the search");
+    end
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+    stop_signal();
+  endtask
+
+  // a scan-test reset: test_mode rises with rst_n, and function mode resumes some cycles after
+  // the release, before the FIFO can fill at the clk rate that its write side then runs at
+  task automatic pulse_rst_n_in_test_mode(input real low_ns, input int test_cycles);
+    @(posedge clk);
+    #1.0;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    irq_enable_shadow = 16'h0000;
+    irq_enable_settled = 1'b1;
+    run_shadow = 1'b0;
+    symbols_received = 0;
+    repeat (test_cycles) @(posedge clk);
+    #1.0;
+    test_mode = 1'b0;
+  endtask
+
+  // In test_mode every reset is rst_n itself, so a rst_n pulse there clears the ADC capture and
+  // the FIFO write side too, although adc_clk is then clk. The pulse falls while the FIFO runs.
+  task automatic reset_in_test_mode();
+    logic [15:0] status;
+    chip_reset();
+    wait_cycles(72);
+    pulse_rst_n_in_test_mode(400.0, 4);
+    wait_cycles(400);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status !== 16'h0000) begin
+      fail($sformatf("after a test_mode reset: IRQ_STATUS %h, expected no FIFO error", status));
+    end
+    check_reset_values("after a test_mode reset");
+  endtask
+
+  // FE_RESET in TRACK landing in each clk cycle of an adc_clk period: lock holds, and only
+  // the windows that it touches lose their symbols
+  task automatic fe_reset_phases_in_track();
+    lock_must_hold = 1'b1;
+    lock_hold_reason = "FE_RESET phases in TRACK";
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge adc_clk);
+      repeat (phase) @(posedge clk);
+      #1.0;
+      reset_symbol_check();
+      allow_symbol_gaps = 1'b1;
+      gap_first = window_of_chip(quarter_now() / 4);
+      gap_last = window_of_chip(quarter_now() / 4 + 64);
+      spi_words[0] = CONTROL_RUN | CONTROL_FE_RESET;
+      spi_transfer(1'b0, REG_CONTROL, 1);
+      wait_symbols(3, 2048 * (3 * pilot_spacing + 8), $sformatf("FE_RESET %0d cycles after an adc_clk edge", phase));
+    end
+    allow_symbol_gaps = 1'b0;
+    lock_must_hold = 1'b0;
+    check_no_fifo_error("FE_RESET phases in TRACK");
+  endtask
+
+  // rst_n at 70 ns in TRACK, in each of the four cycles before a symbol reaches the port, then
+  // in test_mode in the last two; no symbol may follow the release
+  task automatic reset_in_symbol_handover();
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      bit     in_test_mode = attempt >= 4;
+      int     offset = in_test_mode ? attempt - 3 : attempt + 1;
+      string  what = $sformatf("rst_n %0d cycles before a symbol%s", offset, in_test_mode ? " in test_mode" : "");
+      longint symbols = symbols_received;
+      longint window;
+      longint next_window;
+      longint presented;
+      while (symbols_received == symbols) begin
+        @(posedge clk);
+      end
+      window = window_of_chip(quarter_now() >> 2) - 1;
+      next_window = window + 1;
+      while (window_is_pilot(next_window)) begin
+        next_window = next_window + 1;
+      end
+      presented = last_symbol_cycle + (window_end_chip(next_window) - window_end_chip(window)) * 16 - 3;
+      while (cycle < presented - offset - 1) begin
+        @(posedge clk);
+      end
+      if (in_test_mode) begin
+        pulse_rst_n_in_test_mode(70.0, 8);
+      end else begin
+        pulse_rst_n(70.0);
+      end
+      wait_cycles(400);
+      if (symbols_received != 0) begin
+        fail($sformatf("%s: %0d symbols after the release", what, symbols_received));
+      end
+      reg_expect(REG_SYMBOL_COUNT, 16'h0000, what);
+      if (attempt < 5) begin
+        acquire(1'b0, -1, 2, what);
+        if (acquisition_failed) begin
+          give_up("no acquisition, the rest of the run is skipped");
+        end
+      end
+    end
   endtask
 
   // taps96 has an odd CODE_LOG2, so a 32-chip tail, and it takes the reset value of SYNC_PILOTS
@@ -2672,7 +2875,7 @@ module dmd_tb;
     case (name)
       "workload":   return 500000;
       "spi":        return 500000;
-      "resets":     return 700000;
+      "resets":     return 1600000;
       "pullin":     return 1500000;
       "pilot":      return 1000000;
       "fifo":       return 700000;
