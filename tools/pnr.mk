@@ -202,5 +202,7 @@ check-pnr-faults: $(PNR_DIR)/3_place.odb $(PNR_DIR)/4_cts.odb $(PNR_DIR)/6_eco.o
 	$(call pnr_fault,router_drc,final,true,,drc_fault,'check failed: [0-9]* violations of the routing rules')
 	$(call pnr_fault,scan_break,6_eco,sed -i '/^set block/a foreach inst [$$block getInsts] { if {[[$$inst getMaster] findMTerm SCD] ne "NULL"} { [$$inst findITerm SCD] disconnect; break } }' final.tcl,\
 	  ,final,'check failed: chain [0-9]* reaches 0 scan inputs')
+	$(call pnr_fault,stray_enable,6_eco,sed -i '/^set block/a foreach inst [$$block getInsts] { if {[[$$inst getMaster] findMTerm SCE] ne "NULL"} { [$$inst findITerm SCE] disconnect; [$$inst findITerm SCE] connect [[$$inst findITerm D] getNet]; break } }' final.tcl,\
+	  ,final,'check failed: 1 scan enable pins are not driven from scan_en')
 	$(call pnr_fault,slew_limit,final,sed -i '/define_scene .{mode}_.corner/a set_max_transition 0.02 [current_design]' report.tcl,\
 	  REPORT_STAGE=final REPORT_CORNER=fast,report,'check failed: [0-9]* slew.* violations inside the chip')
