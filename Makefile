@@ -7,7 +7,7 @@ SIGNOFF := signoff/dmd_chip.toml
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all check check-design check-model check-flow early-place signoff signoff-record clean
+.PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault clean
 
 all: gds
 
@@ -33,7 +33,7 @@ early-place: $(PNR_DIR)/3_place.odb
 # of them fails.
 SIGNOFF_OUT    = $(BUILD)/signoff/dmd_chip
 SIGNOFF_CORES ?= $(THREADS)
-PROJECT_CHECKS := clock-report hold-area scan-sim fourstate
+PROJECT_CHECKS := slack-correlation clock-report sram-clock-report hold-area scan-sim fourstate
 
 signoff: final gds
 	@status=0; \
@@ -46,6 +46,21 @@ signoff: final gds
 	  fi; \
 	done; \
 	exit $$status
+
+# the flow's worst slack against sign-off's, mode by mode, from the last sign-off run
+slack-correlation:
+	@mkdir -p $(BUILD)/finish
+	python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
+	  --signoff $(SIGNOFF_OUT)/report.json --run $(BUILD) | tee $(BUILD)/finish/slack_correlation.txt
+
+# a sign-off report without slack items must stop it
+slack-correlation-fault:
+	@mkdir -p $(BUILD)/finish/faults
+	@echo '{"checks": {}}' > $(BUILD)/finish/faults/no_slack.json
+	@if python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
+	    --signoff $(BUILD)/finish/faults/no_slack.json --run fault > $(BUILD)/finish/faults/no_slack.log 2>&1; then \
+	  echo "no_slack: the table passed without sign-off's figures"; exit 1; fi; \
+	echo "no_slack: $$(cat $(BUILD)/finish/faults/no_slack.log)"
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record

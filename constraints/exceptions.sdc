@@ -44,4 +44,9 @@ set scan_data [get_pins -quiet {*/SCD}]
 if {[llength $scan_data]} {
     set_max_delay 8.68 -ignore_clock_latency -to $scan_data
     set_false_path -hold -to $scan_data
+
+    # The scan_in pads reach nothing but chain heads. Every scan enable pin hangs on
+    # scan_en through buffers alone (the final stage of the flow checks it), and this
+    # mode holds scan_en low, so the chain heads never take scan_in here.
+    set_false_path -from [get_ports {scan_in[*]}] -to $scan_data
 }

@@ -107,6 +107,7 @@ set balance_tolerance 0.08
 set setup_margin 0.3
 set hold_margin 0.03
 set sram_hold_margin 0.1
+set chain_head_margin 0.25
 set hold_area_max 0.08
 set route_setup_margin 0.1
 set route_slack_limit 0.05

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-sram_hold_margin $sram_hold_margin
+sram_hold_margin $sram_hold_margin $chain_head_margin
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_margin 0
 

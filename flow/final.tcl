@@ -100,6 +100,37 @@ if {[dict size $chained] != $scan_flops} {
   lappend chain_faults "[dict size $chained] of $scan_flops scan flops are chained"
 }
 
+# every scan enable on scan_en through buffers alone, which the false path from the scan
+# inputs in func and bist rests on
+set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set stray_enables 0
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || $enable eq "NULL"} {
+    continue
+  }
+  set net [$enable getNet]
+  while {$net ne "NULL" && $net ne $scan_en} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set net NULL
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    incr stray_enables
+  }
+}
+if {$stray_enables} {
+  lappend chain_faults "$stray_enables scan enable pins are not driven from scan_en"
+}
+
 set channel [open $results/final.rpt w]
 puts $channel "utilization         [format %.4f [utilization]]"
 puts $channel "cell_area_um2       [format %.1f [cell_area]]"
