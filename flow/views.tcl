@@ -67,15 +67,353 @@ proc count_text {counts} {
   join [lmap {key count} $counts {format "%s %d" $key $count}] {, }
 }
 
+set removed_cells [list bondpad_70x70 sg13g2_Corner {*}$io_fillers {*}$fill_cells]
+
+# The extraction rules are the same at every corner, so the typical corner is timed on the slow file.
+set spef_corners {slow fast}
+proc spef_corner {corner} {
+  expr {$corner in $::spef_corners ? $corner : [lindex $::spef_corners 0]}
+}
+
+# the mode's constraints, for a model and for timing against it
+proc model_constraints {mode file} {
+  set channel [open $file w]
+  set dropped [copy_constraints $::constraints_dir/dmd_chip_$mode.sdc $channel]
+  close $channel
+  return $dropped
+}
+
+# ports of the netlist view, as declared and bit by bit
+proc netlist_ports {file} {
+  set declarations {}
+  set ports [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(?:\[([0-9]+):([0-9]+)\]\s+)?(\w+);} $line -> direction msb lsb name]} {
+      lappend declarations [list $direction $msb $lsb $name]
+      if {$msb eq ""} {
+        dict set ports $name $direction
+        continue
+      }
+      for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        dict set ports "$name\[$bit\]" $direction
+      }
+    } elseif {[regexp {^\s*(wire|endmodule)\M} $line]} {
+      break
+    }
+  }
+  close $channel
+  if {![dict size $ports]} {
+    error "no ports in $file"
+  }
+  return [list $declarations $ports]
+}
+
+# the block in a wrapper with the same ports
+proc write_wrapper {file declarations} {
+  set channel [open $file w]
+  puts $channel "module views_top ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
+  foreach declaration $declarations {
+    lassign $declaration direction msb lsb name
+    puts $channel "  $direction [expr {$msb eq "" ? "" : "\[$msb:$lsb\] "}]$name;"
+  }
+  puts $channel "  dmd_chip u_chip ([join [lmap declaration $declarations {format .%s(%s) [lindex $declaration 3] [lindex $declaration 3]}] {, }]);"
+  puts $channel endmodule
+  close $channel
+}
+
+# rectangle a without rectangle b, in up to four pieces
+proc rect_minus {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$bx0 >= $ax1 || $ax0 >= $bx1 || $by0 >= $ay1 || $ay0 >= $by1} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$bx0 > $ax0} { lappend pieces [list $ax0 $ay0 $bx0 $ay1] }
+  if {$bx1 < $ax1} { lappend pieces [list $bx1 $ay0 $ax1 $ay1] }
+  set x0 [expr {max($ax0, $bx0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  if {$by0 > $ay0} { lappend pieces [list $x0 $ay0 $x1 $by0] }
+  if {$by1 < $ay1} { lappend pieces [list $x0 $by1 $x1 $ay1] }
+  return $pieces
+}
+
+proc grown {rect distance} {
+  lassign $rect x0 y0 x1 y1
+  list [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] [expr {$y1 + $distance}]
+}
+
+proc lef_rect {line} {
+  if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    error "unread LEF line '$line'"
+  }
+  lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}
+}
+
+proc lef_text {rect} {
+  format "        RECT  %s ;" [join [lmap value $rect {string trimright [string trimright [format %.3f [expr {$value / 1000.0}]] 0] .}]]
+}
+
+# Pins and obstructions of an abstract, in nanometres: pins as name -> list of {layer rect},
+# obstructions as layer -> list of rect.
+proc read_abstract {file} {
+  set pins [dict create]
+  set obstructions [dict create]
+  set section ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set section pin
+    } elseif {[regexp {^  OBS$} $line]} {
+      set section obs
+    } elseif {[regexp {^  END\M} $line]} {
+      set section ""
+    } elseif {$section ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$section eq "pin" && [string match "*RECT *" $line]} {
+      dict lappend pins $pin [list $layer [lef_rect $line]]
+    } elseif {$section eq "obs" && [string match "*RECT *" $line]} {
+      dict lappend obstructions $layer [lef_rect $line]
+    }
+  }
+  close $channel
+  return [list $pins $obstructions]
+}
+
+# The abstract writer merges the bond pads' own obstructions over their pins on every layer.
+# Each pin takes its bond pad's metal from its own layer to the top, and the obstructions of
+# those layers give way around it by the layer's spacing.
+proc open_pins {raw file extra spacing} {
+  lassign [read_abstract $raw] pins obstructions
+  set keepouts [dict create]
+  dict for {pin shapes} $pins {
+    foreach shape [concat $shapes [expr {[dict exists $extra $pin] ? [dict get $extra $pin] : {}}]] {
+      lassign $shape layer rect
+      dict lappend keepouts $layer [grown $rect [dict get $spacing $layer]]
+    }
+  }
+
+  set input [open $raw]
+  set output [open $file w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set section pin
+      set port_rects {}
+    } elseif {[regexp {^  OBS$} $line]} {
+      set section obs
+      set layers {}
+      set boxes [dict create]
+      puts $output $line
+      continue
+    } elseif {$section eq "pin" && [string match "*RECT *" $line]} {
+      lappend port_rects [lef_rect $line]
+    } elseif {$section eq "pin" && [regexp {^    END$} $line] && [dict exists $extra $pin]} {
+      foreach shape [dict get $extra $pin] {
+        lassign $shape layer rect
+        if {$rect in $port_rects} {
+          puts $output "      LAYER $layer ;"
+          puts $output [lef_text $rect]
+        }
+      }
+      set port_rects {}
+    } elseif {$section eq "obs"} {
+      if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        lappend layers $layer
+        dict set boxes $layer {}
+      } elseif {[string match "*RECT *" $line]} {
+        dict lappend boxes $layer [lef_rect $line]
+      } elseif {[regexp {^  END$} $line]} {
+        foreach layer $layers {
+          set pieces [dict get $boxes $layer]
+          foreach keepout [expr {[dict exists $keepouts $layer] ? [dict get $keepouts $layer] : {}}] {
+            set pieces [concat {*}[lmap piece $pieces {rect_minus $piece $keepout}]]
+          }
+          puts $output "    LAYER $layer ;"
+          foreach piece $pieces {
+            puts $output [string range [lef_text $piece] 2 end]
+          }
+        }
+        set section ""
+        puts $output $line
+      } else {
+        error "unread LEF line '$line' in the obstructions of $raw"
+      }
+      continue
+    } elseif {[regexp {^  END\M} $line]} {
+      set section ""
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# The extraction keeps the bond pads, which the netlist view leaves out. Each bond pad's pin
+# becomes an internal node of its net, so that its capacitance stays on the port net.
+proc fold_pads {raw file pad_nets} {
+  set input [open $raw]
+  set output [open $file w]
+  set section header
+  set indices [dict create]
+  set pads [dict create]
+  set folded 0
+  while {[gets $input line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section names
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set indices [string map {\\ {}} $name] $index
+      if {[dict exists $pad_nets $name]} {
+        dict set pads $index [dict get $pad_nets $name]
+        continue
+      }
+    } elseif {$section eq "names" && [string match "\*PORTS*" $line]} {
+      set section ports
+      dict for {index net} $pads {
+        if {![dict exists $indices $net]} {
+          error "bond pad net $net is not in the name map of $raw"
+        }
+        dict set pads $index [dict get $indices $net]
+      }
+    } elseif {[string match "\*D_NET *" $line]} {
+      set section net
+      set lines [list $line]
+      continue
+    } elseif {$section eq "net"} {
+      lappend lines $line
+      if {$line ne "*END"} {
+        continue
+      }
+      set text [join $lines \n]
+      set section nets
+      set net_index [lindex [lindex $lines 0] 1]
+      set found [regexp -all -inline {\*[0-9]+:pad\M} $text]
+      set found [lsort -unique [lmap node $found {
+        set index [lindex [split $node :] 0]
+        expr {[dict exists $pads $index] ? $index : [continue]}
+      }]]
+      if {[llength $found]} {
+        set next 0
+        foreach {match node} [regexp -all -inline "\\$net_index:(\[0-9\]+)\\M" $text] {
+          set next [expr {max($next, $node)}]
+        }
+        set kept {}
+        foreach net_line $lines {
+          if {[regexp {^\*I (\*[0-9]+):pad } $net_line -> index] && $index in $found} {
+            continue
+          }
+          lappend kept $net_line
+        }
+        set text [join $kept \n]
+        foreach index $found {
+          if {[dict get $pads $index] ne $net_index} {
+            error "bond pad $index lies on net [dict get $pads $index], not on $net_index, in $raw"
+          }
+          set text [string map [list "$index:pad " "$net_index:[incr next] " "$index:pad\n" "$net_index:$next\n"] $text]
+          incr folded
+        }
+      }
+      puts $output $text
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$folded != [dict size $pads]} {
+    error "folded $folded of the [dict size $pads] bond pads of $raw"
+  }
+  return $folded
+}
+
+# worst setup and hold path from each input and to each output, clock ports left out
+proc port_paths {file} {
+  set channel [open $file w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction eq "input" && [llength [get_clocks -quiet $name]]} {
+      continue
+    }
+    set side_flag [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set ends [find_timing_paths $side_flag $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        puts $channel [list $name $side none {}]
+        continue
+      }
+      set end [lindex $ends 0]
+      set kind [expr {[$end is_path_delay] ? "path_delay" : "clock"}]
+      puts $channel [list $name $side $kind [format %.4f [sta::time_sta_ui [$end slack]]]]
+    }
+  }
+  close $channel
+}
+
+proc read_port_paths {file} {
+  set paths [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    lassign $line name side kind slack
+    dict set paths [list $name $side] [list $kind $slack]
+  }
+  close $channel
+  return $paths
+}
 switch $step {
   abstract {
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach lib $slow_libs { read_liberty $lib }
     read_db $results/final.odb
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
 
-    write_abstract_lef $views/dmd_chip.lef
-    write_verilog -remove_cells [list bondpad_70x70 sg13g2_Corner {*}$io_fillers {*}$fill_cells] $views/dmd_chip.v
+    # bond pad metal under each pin, from the pin's layer up
+    set spacing [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING"} {
+        dict set spacing [$layer getName] [$layer getSpacing]
+      }
+    }
+    set extra [dict create]
+    foreach bterm [$block getBTerms] {
+      set pads [lmap iterm [[$bterm getNet] getITerms] {
+        expr {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70" ? $iterm : [continue]}
+      }]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set level [[$box getTechLayer] getRoutingLevel]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          foreach iterm $pads {
+            set inst [$iterm getInst]
+            set bbox [$inst getBBox]
+            if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] ne $rect} {
+              continue
+            }
+            set master [$inst getMaster]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+              foreach shape [$mpin getGeometry] {
+                if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne [list 0 0 [$master getWidth] [$master getHeight]]} {
+                  error "the pin of [$master getName] does not cover the cell on [[$shape getTechLayer] getName]"
+                }
+                set layer [$shape getTechLayer]
+                if {[$layer getRoutingLevel] > $level} {
+                  dict lappend extra [$bterm getName] [list [$layer getName] \
+                    [list [expr {[lindex $rect 0] - [$die xMin]}] [expr {[lindex $rect 1] - [$die yMin]}] \
+                          [expr {[lindex $rect 2] - [$die xMin]}] [expr {[lindex $rect 3] - [$die yMin]}]]]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    puts "pins that take their bond pad's upper layers: [dict size $extra]"
+
+    write_abstract_lef $work/dmd_chip_abstract.lef
+    open_pins $work/dmd_chip_abstract.lef $views/dmd_chip.lef $extra $spacing
+    write_verilog -remove_cells $removed_cells $views/dmd_chip.v
 
     # every mode behind the clock tree
     set ::clock_tree_built 1
@@ -88,6 +426,7 @@ switch $step {
   }
 
   model {
+    set mode $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
@@ -96,45 +435,47 @@ switch $step {
     set block [ord::get_db_block]
     source [file join [file dirname [info script]] routing.tcl]
 
-    # The board's driving cell would count into every arc of the model.
-    set model_sdc $work/func_model_$corner.sdc
-    set channel [open $model_sdc w]
-    set dropped [copy_constraints $constraints_dir/dmd_chip_func.sdc $channel]
-    close $channel
+    set model_sdc $work/${mode}_model_$corner.sdc
+    set dropped [model_constraints $mode $model_sdc]
     puts "model constraints in $model_sdc, set_driving_cell lines left out: $dropped"
 
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    read_extracted $work/dmd_chip_$corner.spef
-    write_timing_model -library_name dmd_chip_$corner $views/dmd_chip_$corner.lib
+    read_extracted $work/dmd_chip_${mode}_$corner.spef
+    write_timing_model -library_name dmd_chip_${mode}_$corner $views/dmd_chip_${mode}_$corner.lib
+    file delete $work/dmd_chip_${mode}_$corner.spef
   }
 
-  check_block {
-    set failures {}
-    set lines {}
+  parasitics {
+    set corner $::env(VIEWS_CORNER)
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+    read_db $results/final.odb
+    set block [ord::get_db_block]
+    source [file join [file dirname [info script]] routing.tcl]
+    read_extracted $work/dmd_chip_${corner}_extracted.spef
 
-    # ports of the netlist view, bit by bit
-    set declarations {}
-    set ports [dict create]
-    set channel [open $views/dmd_chip.v]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^\s*(input|output|inout)\s+(?:\[([0-9]+):([0-9]+)\]\s+)?(\w+);} $line -> direction msb lsb name]} {
-        lappend declarations [list $direction $msb $lsb $name]
-        if {$msb eq ""} {
-          dict set ports $name $direction
-          continue
+    set pad_nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $removed_cells} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set pad_nets [$inst getName] [$net getName]
         }
-        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-          dict set ports "$name\[$bit\]" $direction
-        }
-      } elseif {[regexp {^\s*(wire|endmodule)\M} $line]} {
-        break
       }
     }
-    close $channel
-    if {![dict size $ports]} {
-      error "no ports in $views/dmd_chip.v"
-    }
+    puts "bond pads folded into their port nets: [fold_pads $work/dmd_chip_${corner}_extracted.spef $views/dmd_chip_$corner.spef $pad_nets]"
+    file delete $work/dmd_chip_${corner}_extracted.spef
+  }
+
+  check_abstract {
+    set failures {}
+    set lines {}
+    lassign [netlist_ports $views/dmd_chip.v] declarations ports
     set outputs [llength [lsearch -all [dict values $ports] output]]
     lappend lines "netlist ports       [dict size $ports], $outputs of them outputs"
 
@@ -152,7 +493,7 @@ switch $step {
     }
     set die [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
 
-    # abstract
+    # the abstract alone in an empty database
     read_lef $tech_lef
     read_lef $views/dmd_chip.lef
     set master [[ord::get_db] findMaster dmd_chip]
@@ -164,6 +505,17 @@ switch $step {
     if {$size != $die} {
       lappend failures "dmd_chip.lef is [join $size { x }] um, the routed die [join $die { x }] um"
     }
+
+    set levels [dict create]
+    set spacing [dict create]
+    set width [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING"} {
+        dict set levels [$layer getName] [$layer getRoutingLevel]
+        dict set spacing [$layer getName] [$layer getSpacing]
+        dict set width [$layer getName] [$layer getWidth]
+      }
+    }
     set obstructions [dict create]
     foreach box [$master getObstructions] {
       dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -171,19 +523,44 @@ switch $step {
     set lef_ports [dict create]
     set supplies [dict create]
     set pin_layers [dict create]
-    set covered {}
+    set unreachable {}
     foreach mterm [$master getMTerms] {
       set name [$mterm getName]
       set shapes 0
+      set reached 0
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           incr shapes
           set layer [[$box getTechLayer] getName]
           dict incr pin_layers $layer
-          foreach obstruction [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
-            lassign $obstruction x0 y0 x1 y1
-            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-              lappend covered $name
+          if {$reached} {
+            continue
+          }
+
+          # Reachable means open from the top down to the shape: what remains of it beside
+          # every obstruction of its own layer, kept at the spacing, and under none of a
+          # higher layer, must still hold a square of the widest wire on the way.
+          set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          set landing 0
+          dict for {above level} $levels {
+            if {$level < [dict get $levels $layer]} {
+              continue
+            }
+            set landing [expr {max($landing, [dict get $width $above])}]
+            set distance [expr {$above eq $layer ? [dict get $spacing $layer] : 0}]
+            foreach obstruction [expr {[dict exists $obstructions $above] ? [dict get $obstructions $above] : {}}] {
+              set obstruction [grown $obstruction $distance]
+              set next {}
+              foreach piece $pieces {
+                lappend next {*}[rect_minus $piece $obstruction]
+              }
+              set pieces $next
+            }
+          }
+          foreach piece $pieces {
+            lassign $piece px0 py0 px1 py1
+            if {$px1 - $px0 >= $landing && $py1 - $py0 >= $landing} {
+              set reached 1
               break
             }
           }
@@ -191,6 +568,8 @@ switch $step {
       }
       if {!$shapes} {
         lappend failures "pin $name of dmd_chip.lef has no shape"
+      } elseif {!$reached} {
+        lappend unreachable $name
       }
       if {[$mterm getSigType] in {POWER GROUND}} {
         dict lappend supplies [$mterm getSigType] $name
@@ -204,62 +583,77 @@ switch $step {
         dict set supplies $use {}
       }
     }
+    set pin_count [llength [$master getMTerms]]
     lappend lines "lef pins            [dict size $lef_ports] signal, power [dict get $supplies POWER], ground [dict get $supplies GROUND]"
     lappend lines "lef pin shapes      [count_text $pin_layers]"
     lappend lines "lef obstructions    [count_text [dict map {layer boxes} $obstructions {llength $boxes}]]"
-    lappend lines "pins under an obstruction of their layer: [llength [lsort -unique $covered]]"
+    lappend lines "pins open from the top [expr {$pin_count - [llength $unreachable]}] of $pin_count"
+    if {[llength $unreachable]} {
+      lappend failures "[llength $unreachable] pins of dmd_chip.lef lie under an obstruction, the first [lindex $unreachable 0]"
+    }
     if {[lsort -stride 2 $lef_ports] ne [lsort -stride 2 $ports]} {
       lappend failures "the pins of dmd_chip.lef differ from the ports of dmd_chip.v"
     }
+    report_file $work/check_abstract.rpt $lines $failures
+  }
 
-    # timing models, one library a corner
+  check_block {
+    set failures {}
+    set lines {}
+    lassign [netlist_ports $views/dmd_chip.v] declarations ports
+    set outputs [llength [lsearch -all [dict values $ports] output]]
+    read_lef $tech_lef
+    read_lef $views/dmd_chip.lef
+
+    # timing models, one library a mode and corner
+    set scenes {}
     set arc_sets {}
-    foreach corner $corners {
-      read_liberty $views/dmd_chip_$corner.lib
-      set cell [get_lib_cells -quiet dmd_chip_$corner/dmd_chip]
-      if {$cell eq ""} {
-        lappend failures "no cell dmd_chip in library dmd_chip_$corner"
-        continue
+    foreach mode $modes {
+      foreach corner $corners {
+        set library dmd_chip_${mode}_$corner
+        read_liberty $views/$library.lib
+        set cell [get_lib_cells -quiet $library/dmd_chip]
+        if {$cell eq ""} {
+          lappend failures "no cell dmd_chip in library $library"
+          continue
+        }
+        lappend scenes $library
+        set lib_ports [dict create]
+        foreach port [get_lib_pins $library/dmd_chip/*] {
+          if {![$port is_bus]} {
+            dict set lib_ports [get_name $port] [get_property $port direction]
+          }
+        }
+        if {[lsort -stride 2 $lib_ports] ne [lsort -stride 2 $ports]} {
+          lappend failures "the pins of $library.lib differ from the ports of dmd_chip.v"
+        }
+        set arcs {}
+        set roles [dict create]
+        foreach arc_set [$cell timing_arc_sets] {
+          set from [$arc_set from]
+          lappend arcs [list [expr {$from eq "NULL" ? "" : [$from name]}] [[$arc_set to] name] [$arc_set role]]
+          dict incr roles [$arc_set role]
+        }
+        dict set arc_sets $library [lsort $arcs]
+        lappend lines [format "%-19s %d: %s" "$mode $corner arcs" [llength $arcs] [count_text [lsort -stride 2 $roles]]]
       }
-      set lib_ports [dict create]
-      foreach port [get_lib_pins dmd_chip_$corner/dmd_chip/*] {
-        if {![$port is_bus]} {
-          dict set lib_ports [get_name $port] [get_property $port direction]
+      set first dmd_chip_${mode}_[lindex $corners 0]
+      foreach corner [lrange $corners 1 end] {
+        set library dmd_chip_${mode}_$corner
+        if {[dict exists $arc_sets $library] && [dict exists $arc_sets $first] && [dict get $arc_sets $library] ne [dict get $arc_sets $first]} {
+          lappend failures "$library.lib has other arcs than $first.lib"
         }
       }
-      if {[lsort -stride 2 $lib_ports] ne [lsort -stride 2 $ports]} {
-        lappend failures "the pins of dmd_chip_$corner.lib differ from the ports of dmd_chip.v"
-      }
-      set arcs {}
-      set roles [dict create]
-      foreach arc_set [$cell timing_arc_sets] {
-        set from [$arc_set from]
-        lappend arcs [list [expr {$from eq "NULL" ? "" : [$from name]}] [[$arc_set to] name] [$arc_set role]]
-        dict incr roles [$arc_set role]
-      }
-      dict set arc_sets $corner [lsort $arcs]
-      lappend lines [format "%-19s %d: %s" "$corner arcs" [llength $arcs] [count_text [lsort -stride 2 $roles]]]
-    }
-    foreach corner [lrange $corners 1 end] {
-      if {[dict exists $arc_sets $corner] && [dict get $arc_sets $corner] ne [dict get $arc_sets [lindex $corners 0]]} {
-        lappend failures "dmd_chip_$corner.lib has other arcs than dmd_chip_[lindex $corners 0].lib"
+      if {[dict exists $arc_sets $first]} {
+        set untimed [lmap {name direction} $ports {
+          expr {$direction eq "input" && [lsearch -exact -index 1 [dict get $arc_sets $first] $name] < 0 ? $name : [continue]}
+        }]
+        lappend lines "$mode inputs without a check: [join $untimed {, }]"
       }
     }
-    set untimed [lmap {name direction} $ports {
-      expr {$direction eq "input" && [lsearch -exact -index 1 [dict get $arc_sets [lindex $corners 0]] $name] < 0 ? $name : [continue]}
-    }]
-    lappend lines "inputs without a check: [join $untimed {, }]"
 
     # The block in a wrapper with the same ports, timed from the clock pins into no load.
-    set channel [open $work/views_top.v w]
-    puts $channel "module views_top ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
-    foreach declaration $declarations {
-      lassign $declaration direction msb lsb name
-      puts $channel "  $direction [expr {$msb eq "" ? "" : "\[$msb:$lsb\] "}]$name;"
-    }
-    puts $channel "  dmd_chip u_chip ([join [lmap declaration $declarations {format .%s(%s) [lindex $declaration 3] [lindex $declaration 3]}] {, }]);"
-    puts $channel endmodule
-    close $channel
+    write_wrapper $work/views_top.v $declarations
     read_verilog $work/views_top.v
     set text [captured {
       link_design views_top
@@ -267,9 +661,8 @@ switch $step {
     if {[regexp -line {^.*(WARNING|ERROR).*$} $text message]} {
       lappend failures "linking the models into the wrapper: $message"
     }
-
-    foreach corner $corners {
-      define_scene $corner -liberty dmd_chip_$corner
+    foreach scene $scenes {
+      define_scene $scene -liberty $scene
     }
 
     # clocks of the func constraints
@@ -282,36 +675,145 @@ switch $step {
     close $channel
     set_propagated_clock [all_clocks]
 
-    # clock to output on each path, from its clock pin
+    # clock to output on each path, the arc's own delay
     set delays [dict create]
-    foreach corner $corners {
+    foreach scene $scenes {
       foreach side {max min} {
         set text [captured {
-          report_checks -scenes $corner -path_delay $side -to [all_outputs] -unconstrained -group_path_count 1000 -endpoint_path_count 1 -digits 3
+          report_checks -scenes $scene -path_delay $side -to [all_outputs] -unconstrained -group_path_count 1000 -endpoint_path_count 1 -digits 3
         }]
         set values {}
         foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
-          set times [lmap {match time} [regexp -all -inline -line {^\s+-?[0-9.]+\s+(-?[0-9.]+) [v^] u_chip/\S+ \(dmd_chip\)$} $path] {set time}]
+          set times [lmap {match delay} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [v^] u_chip/\S+ \(dmd_chip\)$} $path] {set delay}]
           if {[llength $times] == 2} {
-            lappend values [expr {[lindex $times 1] - [lindex $times 0]}]
+            lappend values [lindex $times 1]
           }
         }
         if {[llength $values] != $outputs} {
-          lappend failures "[llength $values] of $outputs outputs have a $side path from a clock pin at $corner"
+          lappend failures "[llength $values] of $outputs outputs have a $side path from a clock pin in $scene"
         }
-        dict set delays $corner $side [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : 0.0}]
+        dict set delays $scene $side [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : 0.0}]
       }
-      lappend lines [format "%-19s max %.3f ns, min %.3f ns" "$corner clock to output" [dict get $delays $corner max] [dict get $delays $corner min]]
+      lappend lines [format "%-19s max %.3f ns, min %.3f ns" "[string map {dmd_chip_ {} _ { }} $scene] clock to output" \
+        [dict get $delays $scene max] [dict get $delays $scene min]]
     }
-    foreach side {max min} {
-      set values [lmap corner $corners {dict get $delays $corner $side}]
-      if {[lsort -real -decreasing $values] ne $values || [llength [lsort -unique $values]] != [llength $values]} {
-        lappend failures "the $side clock-to-output does not fall from [join $corners { to }]: [join $values {, }] ns"
+    # The fastest output of a mode must be faster at each corner, the slowest no slower.
+    foreach mode $modes {
+      foreach side {max min} {
+        set values [lmap corner $corners {
+          set scene dmd_chip_${mode}_$corner
+          expr {[dict exists $delays $scene] ? [dict get $delays $scene $side] : [continue]}
+        }]
+        set falling [expr {[lsort -real -decreasing $values] eq $values && [llength $values] == [llength $corners]}]
+        if {$side eq "min" && [llength [lsort -unique $values]] != [llength $values]} {
+          set falling 0
+        }
+        if {!$falling} {
+          lappend failures "the $mode $side clock-to-output does not fall from [join $corners { to }]: [join $values {, }] ns"
+        }
       }
     }
     report_file $work/check_block.rpt $lines $failures
   }
 
+  port_timing {
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+    read_verilog $views/dmd_chip.v
+    link_design dmd_chip
+    set model_sdc $work/${mode}_flat_$corner.sdc
+    model_constraints $mode $model_sdc
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    set text [captured {
+      read_spef $views/dmd_chip_[spef_corner $corner].spef
+    }]
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $text message]} {
+      error "reading dmd_chip_[spef_corner $corner].spef: $message"
+    }
+    port_paths $work/ports_${mode}_${corner}_flat.txt
+
+    # A model has no credit for the clock path that launch and capture share.
+    set ::sta_crpr_enabled 0
+    port_paths $work/ports_${mode}_${corner}_shared.txt
+  }
+
+  check_model {
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    set library dmd_chip_${mode}_$corner
+    set tolerance 0.02
+    set failures {}
+    set lines {}
+    lassign [netlist_ports $views/dmd_chip.v] declarations ports
+
+    read_lef $tech_lef
+    read_lef $views/dmd_chip.lef
+    read_liberty $views/$library.lib
+    write_wrapper $work/views_top_${mode}_$corner.v $declarations
+    read_verilog $work/views_top_${mode}_$corner.v
+    link_design views_top
+    set model_sdc $work/${mode}_wrapper_$corner.sdc
+    model_constraints $mode $model_sdc
+    set ::clock_tree_built 1
+    set text [captured {
+      read_sdc $model_sdc
+    }]
+    set inside [llength [regexp -all -inline -line {^.*STA-0349.*$} $text]]
+    lappend lines "$library against the flat timing of dmd_chip.v on dmd_chip_[spef_corner $corner].spef, $mode constraints"
+    lappend lines "names inside the block that the constraints find no more: $inside"
+    port_paths $work/ports_${mode}_${corner}_model.txt
+
+    set model [read_port_paths $work/ports_${mode}_${corner}_model.txt]
+    set flat [read_port_paths $work/ports_${mode}_${corner}_flat.txt]
+    set shared [read_port_paths $work/ports_${mode}_${corner}_shared.txt]
+    set compared 0
+    set worst {0.0 {}}
+    set credit {0.0 {}}
+    set bounded {}
+    set model_only {}
+    foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+      lassign $key name side
+      lassign [expr {[dict exists $flat $key] ? [dict get $flat $key] : {none {}}}] flat_kind flat_slack
+      lassign [expr {[dict exists $model $key] ? [dict get $model $key] : {none {}}}] model_kind model_slack
+      if {$flat_kind eq "path_delay"} {
+        lappend bounded "$name $side"
+        continue
+      }
+      if {$flat_kind eq "none" && $model_kind eq "none"} {
+        continue
+      }
+      if {$flat_kind eq "none"} {
+        lappend model_only "$name $side"
+        continue
+      }
+      if {$model_kind eq "none"} {
+        lappend failures "$name has a $side path in the flat timing ($flat_slack ns) and none in $library.lib"
+        continue
+      }
+      set reference [lindex [dict get $shared $key] 1]
+      set difference [expr {$model_slack - $reference}]
+      incr compared
+      if {abs($difference) > abs([lindex $worst 0])} {
+        set worst [list $difference "$name $side"]
+      }
+      if {$flat_slack - $reference > [lindex $credit 0]} {
+        set credit [list [expr {$flat_slack - $reference}] "$name $side"]
+      }
+      if {abs($difference) > $tolerance} {
+        lappend failures [format "%s %s slack %.3f ns in %s.lib, %.3f ns flat without the shared clock path credit" $name $side $model_slack $library $reference]
+      }
+    }
+    lappend lines "port paths compared $compared, tolerance $tolerance ns"
+    lappend lines [format "largest difference  %.4f ns (%s)" {*}$worst]
+    lappend lines [format "shared clock credit %.4f ns (%s), which the model cannot give" {*}$credit]
+    lappend lines "bounded by set_max_delay from or to a pin, which Liberty cannot hold: [join $bounded {, }]"
+    lappend lines "timed in the model only: [join $model_only {, }]"
+    report_file $work/check_model_${mode}_$corner.rpt $lines $failures
+  }
   check_timing {
     set corner $::env(VIEWS_CORNER)
     set libs [dict get $corner_libs $corner]
@@ -352,7 +854,7 @@ switch $step {
       }
     }
 
-    # parasitics on every net but those of the ports
+    # parasitics on every net
     set text [captured {
       read_spef $views/dmd_chip_$corner.spef
     }]
@@ -366,19 +868,10 @@ switch $step {
     if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*)Found ([0-9]+) partially unannotated drivers} $text -> unannotated listed partial]} {
       error "unread report of the annotation: $text"
     }
-    set block [ord::get_db_block]
-    set port_nets [lsort -unique [lmap bterm [$block getBTerms] {[$bterm getNet] getName}]]
-    set others 0
-    foreach pin [split [string trim $listed] \n] {
-      set pin [string trim $pin]
-      set term [expr {[string first / $pin] < 0 ? [$block findBTerm $pin] : [$block findITerm $pin]}]
-      if {$term eq "NULL" || [[$term getNet] getName] ni $port_nets} {
-        incr others
-      }
-    }
+    set first [lindex [string trim $listed] 0]
     lappend lines "spef                [llength [get_nets *]] nets, $unannotated drivers without parasitics, $partial in part"
-    if {$unannotated != [llength $port_nets] || $others || $partial} {
-      lappend failures "dmd_chip_$corner.spef leaves $unannotated drivers without parasitics ($others off the [llength $port_nets] port nets) and $partial in part"
+    if {$unannotated || $partial} {
+      lappend failures "dmd_chip_$corner.spef leaves $unannotated drivers without parasitics and $partial in part[expr {$first eq "" ? "" : ", the first $first"}]"
     }
 
     lappend lines "\ntiming by mode, ns"
@@ -406,9 +899,42 @@ switch $step {
         lappend failures "dmd_chip_$mode.sdc times otherwise than $constraints_dir/dmd_chip_$mode.sdc, see $work/timing_${corner}_${mode}_*.txt"
       }
       set scene ${mode}_view
-      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f" $mode \
+
+      # endpoints without a check, the source pin of a generated clock aside
+      set_mode $scene
+      set text [captured {
+        check_setup -unconstrained_endpoints -verbose
+      }]
+      set sources {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          lappend sources [get_full_name $source]
+        }
+      }
+      set endpoints {}
+      set clock_pins {}
+      if {[string trim $text] ne ""} {
+        if {![regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?\.\n(.*)$} $text -> count listed]} {
+          error "unread report of unconstrained endpoints: $text"
+        }
+        foreach endpoint [string trim $listed] {
+          if {$endpoint in $sources} {
+            lappend clock_pins $endpoint
+          } else {
+            lappend endpoints $endpoint
+          }
+        }
+        if {[llength $endpoints] + [llength $clock_pins] != $count} {
+          error "unconstrained endpoints: $count counted, [expr {[llength $endpoints] + [llength $clock_pins]}] listed"
+        }
+      }
+      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f  unconstrained %d%s" $mode \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] [llength $endpoints] \
+        [expr {[llength $clock_pins] ? " (clock source [join $clock_pins {, }] aside)" : ""}]]
+      if {[llength $endpoints]} {
+        lappend failures "dmd_chip_$mode.sdc leaves [llength $endpoints] endpoints unconstrained, the first [lindex $endpoints 0]"
+      }
     }
     report_file $work/check_timing_$corner.rpt $lines $failures
   }

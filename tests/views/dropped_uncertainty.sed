@@ -1,0 +1,2 @@
+# the setup uncertainty of clk dropped
+/^set_clock_uncertainty -setup .* clk$/d
