@@ -900,11 +900,9 @@ switch $step {
       }
       set scene ${mode}_view
 
-      # endpoints without a check, the source pin of a generated clock aside
+      # Outputs without a setup check, the source pin of a generated clock aside. check_setup
+      # answers for all modes at once, so each output is asked in the scene of the view.
       set_mode $scene
-      set text [captured {
-        check_setup -unconstrained_endpoints -verbose
-      }]
       set sources {}
       foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -913,27 +911,29 @@ switch $step {
       }
       set endpoints {}
       set clock_pins {}
-      if {[string trim $text] ne ""} {
-        if {![regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?\.\n(.*)$} $text -> count listed]} {
-          error "unread report of unconstrained endpoints: $text"
+      foreach port [get_ports *] {
+        if {[get_property $port direction] ne "output"} {
+          continue
         }
-        foreach endpoint [string trim $listed] {
-          if {$endpoint in $sources} {
-            lappend clock_pins $endpoint
+        set text [captured {
+          report_checks -scenes $scene -path_delay max -to $port -format end
+        }]
+        if {[string match "*No paths found*" $text]} {
+          if {[get_full_name $port] in $sources} {
+            lappend clock_pins [get_full_name $port]
           } else {
-            lappend endpoints $endpoint
+            lappend endpoints [get_full_name $port]
           }
-        }
-        if {[llength $endpoints] + [llength $clock_pins] != $count} {
-          error "unconstrained endpoints: $count counted, [expr {[llength $endpoints] + [llength $clock_pins]}] listed"
+        } elseif {[string first [get_full_name $port] $text] < 0} {
+          error "unread report of the checks to [get_full_name $port]: $text"
         }
       }
-      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f  unconstrained %d%s" $mode \
+      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f  outputs unchecked %d%s" $mode \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
         [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] [llength $endpoints] \
         [expr {[llength $clock_pins] ? " (clock source [join $clock_pins {, }] aside)" : ""}]]
       if {[llength $endpoints]} {
-        lappend failures "dmd_chip_$mode.sdc leaves [llength $endpoints] endpoints unconstrained, the first [lindex $endpoints 0]"
+        lappend failures "dmd_chip_$mode.sdc leaves [llength $endpoints] outputs unconstrained, the first [lindex $endpoints 0]"
       }
     }
     report_file $work/check_timing_$corner.rpt $lines $failures
