@@ -120,4 +120,4 @@ views-faults: $(VIEWS_FILES) $(VIEWS_CHECKS) $(PNR_DIR)/final.def
 	$(call views_fault,dropped_uncertainty,dmd_chip_func.sdc,sed -f tests/views/dropped_uncertainty.sed $(VIEWS_DIR)/dmd_chip_func.sdc,\
 	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,dmd_chip_func.sdc times otherwise)
 	$(call views_fault,unconstrained_status,dmd_chip_func.sdc,sed -f tests/views/unconstrained_status.sed $(VIEWS_DIR)/dmd_chip_func.sdc,\
-	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,dmd_chip_func.sdc leaves 1 endpoints unconstrained)
+	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,dmd_chip_func.sdc leaves 1 outputs unconstrained)
