@@ -23,28 +23,104 @@ Hand-off views
        ring and fill added in the top cell
    * - abstract
      - ``dmd_chip.lef``
-     - the routed database
+     - the routed database, with the obstructions cut back around the pins
    * - timing
-     - ``dmd_chip_slow.lib``, ``dmd_chip_typ.lib``, ``dmd_chip_fast.lib``
-     - one corner per session, from the ``func`` constraints without the
-       board driver
+     - ``dmd_chip_MODE_CORNER.lib`` for the modes ``func``, ``shift`` and
+       ``bist`` at ``slow``, ``typ`` and ``fast``
+     - one mode and corner per session, from the mode's constraints without
+       the board driver
    * - netlist
      - ``dmd_chip.v``
-     - the routed database, with scan stitched
+     - the routed database, with scan stitched, without bond pads, corner
+       cells and fillers
    * - parasitics
      - ``dmd_chip_slow.spef``, ``dmd_chip_fast.spef``
-     - extraction of the routed design
+     - extraction of every net of the routed design, port nets included
    * - constraints
      - ``dmd_chip_func.sdc``, ``dmd_chip_shift.sdc``, ``dmd_chip_bist.sdc``
-     - ``constraints/``
+     - ``constraints/``, written for the routed design with propagated clocks
 
-The SPEF files leave out the 56 port nets, which the flow times with pin loads
-alone, and the slow and fast files come from the one set of extraction rules
-that the kit gives. The SDC files are written by the timer from
-``constraints/`` for the routed design, with propagated clocks. The Liberty
-views cover ``func`` only and carry no derate; their exceptions with ``-to``
-(the symbol port's multicycle) are left out by the tool, so the symbol outputs
-appear as plain arcs from ``clk``.
+Each pin of the abstract is a bond pad. The abstract writer covers the pads
+with obstructions on every layer, so each signal pin is given its pad's metal
+from Metal5 up to TopMetal2, and the obstructions of the pin's layers are cut
+back from every pin by the layer's minimum spacing. The supply pins lie on
+TopMetal2. The seal ring is in the GDS only, so the abstract leaves the 70 um
+margin between the pads and the die edge open, although no wire may cross it.
+
+Each Liberty view models one mode at one corner, so the board can be timed in
+``func`` and the tester's programs in ``shift`` and ``bist``. The symbol
+outputs are modelled as arcs from ``clk``, and ``sym_clk`` as an output with
+its own arc from ``clk``. They are timed as in the constraints (section Symbol
+port of the interface specification): the generated clock ``sym_clk`` is
+defined on the ``sym_clk`` pin, divided by 4 from ``clk``, and the output
+delays of ``sym_data`` and ``sym_valid`` refer to it with a multicycle of 3
+from ``clk``. A model cannot give the credit for the clock tree that launch
+and capture share, so on these outputs it reads up to 0.21 ns (slow), 0.13 ns
+(typ) and 0.09 ns (fast) less slack than the flat timing. Bounds that the
+constraints set with ``set_max_delay -ignore_clock_latency`` (``rst_n``,
+``spi_cs_n``, and ``scan_in`` in ``func`` and ``bist``) cannot be held in
+Liberty. Their arcs are setup checks against the clocks, and the integrator
+must keep the bounds from the SDC views. In ``func`` and ``bist`` the models
+also keep hold checks on ``scan_in`` that the constraints declare false.
+
+The SPEF files contain every net. The extraction keeps the bond pads, which
+the netlist leaves out, so each bond pad becomes an internal node of its port
+net and its capacitance stays on that net. The slow and fast files come from
+the one set of extraction rules that the kit gives, and the typical corner is
+timed on the slow file.
+
+The views are read back by these checks, each of which fails on a faulty copy
+of its view in ``make views-faults``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+   * - abstract
+     - Read alone into an empty database, its size must equal the die and its
+       pins the ports of the netlist. Every pin must have a shape that no
+       obstruction of its layer comes within the spacing of and that no
+       obstruction of a higher layer covers, over a square of the widest
+       wire on the way down.
+   * - timing
+     - Each model, in a wrapper with the mode's constraints, must give every
+       port's worst setup and hold slack within 0.02 ns of the flat timing of
+       the netlist and SPEF under the same constraints, with the shared
+       clock credit left out of both. A port that has a path in the flat
+       timing must have one in the model. The arcs must be the same at every
+       corner of a mode, and the fastest clock-to-output of a mode must fall
+       from slow to typ to fast.
+   * - parasitics
+     - The file must load on the netlist without a message and leave no
+       driver without parasitics, wholly or in part.
+   * - constraints
+     - Each view must time the netlist exactly as its source in
+       ``constraints/`` does, and every output must have a setup check,
+       except ``sym_clk`` in ``func`` and ``bist``, which is the source pin of
+       the generated clock.
+
+The figures of these checks for layout r3 (``make views``, views rebuilt from
+this revision) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - abstract
+     - 60 of 60 pins open from the top, none before the cut
+   * - timing, every mode and corner
+     - 84 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
+       largest difference 0.011 ns (``bist_done`` at slow)
+   * - parasitics
+     - 51,266 nets, no driver without parasitics at slow and fast
+   * - constraints
+     - no output without a check; worst setup slack in ``func`` -3.033 ns at
+       slow on the full parasitics
+
+The check of unconstrained endpoints covers outputs only. Register endpoints
+inside the chip are not checked by it.
 
 The figures that rest on the kit's SRAM models are estimates: their Liberty
 views are the kit's, and the SRAM layout is a black box in DRC and LVS.
