@@ -46,7 +46,8 @@ if {[llength $scan_data]} {
     set_false_path -hold -to $scan_data
 
     # The scan_in pads reach nothing but chain heads. Every scan enable pin hangs on
-    # scan_en through buffers alone (the final stage of the flow checks it), and this
-    # mode holds scan_en low, so the chain heads never take scan_in here.
+    # scan_en through buffers, delay cells and pairs of inverters (the final stage of
+    # the flow checks it), and this mode holds scan_en low, so the chain heads never
+    # take scan_in here.
     set_false_path -from [get_ports {scan_in[*]}] -to $scan_data
 }

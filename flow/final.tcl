@@ -100,8 +100,8 @@ if {[dict size $chained] != $scan_flops} {
   lappend chain_faults "[dict size $chained] of $scan_flops scan flops are chained"
 }
 
-# every scan enable on scan_en through buffers alone, which the false path from the scan
-# inputs in func and bist rests on
+# every scan enable on scan_en through buffers, delay cells and pairs of inverters, which the
+# false path from the scan inputs in func and bist rests on
 set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set stray_enables 0
 foreach inst [$block getInsts] {
@@ -110,6 +110,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$enable getNet]
+  set inverted 0
   while {$net ne "NULL" && $net ne $scan_en} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -117,13 +118,17 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      set net NULL
-    } else {
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set net NULL
     }
   }
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || $inverted} {
     incr stray_enables
   }
 }
