@@ -48,6 +48,16 @@ if {[llength $scan_data]} {
     # The scan_in pads reach nothing but chain heads. Every scan enable pin hangs on
     # scan_en through buffers, delay cells and pairs of inverters (the final stage of
     # the flow checks it), and this mode holds scan_en low, so the chain heads never
-    # take scan_in here.
-    set_false_path -from [get_ports {scan_in[*]}] -to $scan_data
+    # take scan_in here. The heads in other clock domains keep the crossing bound.
+    set other_data [dict create]
+    foreach pin [all_registers -clock {adc_clk spi_sck} -data_pins] {
+        dict set other_data [get_full_name $pin] 1
+    }
+    set clk_scan_data {}
+    foreach pin $scan_data {
+        if {![dict exists $other_data [get_full_name $pin]]} {
+            lappend clk_scan_data $pin
+        }
+    }
+    set_false_path -from [get_ports {scan_in[*]}] -to $clk_scan_data
 }
