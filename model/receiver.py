@@ -16,25 +16,28 @@ CASE_WORDS = 8192
 CODE_BASE = 32
 PILOT_BASE = 2080
 DATA_BASE = 2336
+TRACK_BASE = 6432
+TRACK_ENTRIES = 400
 
 HEADER_FIELDS = [
     "magic", "code_log2", "start", "offset", "amplitude", "noise", "seed",
     "frame_period", "pilot_spacing", "dwell_segs", "search_start",
     "acq_thresh", "sync_pilots", "expected_window", "expected_d_max",
     "expected_n_max", "expected_candidate", "expected_polarity", "taps",
-    "second_offset",
+    "second_offset", "expected_pullin_sample", "expected_lock_sample",
+    "expected_losses", "expected_lost_sample", "track_entries", "expected_pullin_d_max",
 ]
 
 DEFAULT_REGISTERS = {
     "CARRIER_FREQ": 0,
     "DEC_SHIFT": 3,
     "VERIFY_DWELLS": 1,
-    "FLL_GAIN": 64,
-    "PLL_GAIN1": 128,
-    "PLL_GAIN2": 32,
+    "FLL_GAIN": 85,
+    "PLL_GAIN1": 171,
+    "PLL_GAIN2": 43,
     "DLL_GAIN": 16,
     "CODE_AID": 472,
-    "FLL_THRESH": 2048,
+    "FLL_THRESH": 1536,
     "LOCK_THRESH": 256,
     "CODE_FLOOR": 64,
     "SYM_SHIFT": 6,
@@ -48,17 +51,18 @@ DEFAULT_REGISTERS = {
 # gives for a search that takes samples from J = 259 - 2T to J = 514 - 2T on.
 SEARCH_SAMPLE = 512
 
-# A dwell result is known between the strobes of J0 + 256 and J0 + 257 of its
-# last segment, so tracking loads the code NCO at J0 + 257. The carrier load
-# applies from the NCO step of ADC sample 2J + 2 and the code rate is 2^31
-# until the first loop update.
-LOAD_DELAY = 257
+# Tracking timeline of the RTL, from the fixed latencies. A dwell result is
+# known between the strobes of J0 + 256 and J0 + 257 of its last segment, and
+# the code NCO is loaded at J0 + 259. The carrier load applies from the NCO
+# step of ADC sample 2J + 3, and the code rate is 2^31 until the first update.
+LOAD_DELAY = 259
+CARRIER_LOAD_STEP = 3
 
-# A dump comes at the strobe of the first sample after its window. The 15-cycle
-# update is taken to reach the code NCO step of sample J + 3 and the carrier
-# NCO step of ADC sample 2J + 5.
+# A dump comes at the strobe of the first sample after its window. Its update
+# reaches the code NCO step of sample J + 3 and the carrier NCO step of ADC
+# sample 2J + 7.
 CODE_RATE_DELAY = 3
-CARRIER_RATE_DELAY = 5
+CARRIER_RATE_DELAY = 7
 
 SETTINGS_NOTE = "// register values other than the reset values: "
 
@@ -74,6 +78,7 @@ class Case:
         self.pilot_words = list(fields.get("pilot_words", [0] * 256))
         self.data_bits = list(fields.get("data_bits", [0] * 4096))
         self.registers = dict(fields.get("registers", {}))
+        self.track = list(fields.get("track", []))
 
     @property
     def length(self):
@@ -93,6 +98,9 @@ class Case:
             words[PILOT_BASE + index] = word & 0xFFFF
         for index, bit in enumerate(self.data_bits):
             words[DATA_BASE + index] = bit & 1
+        for index, entry in enumerate(self.track[:TRACK_ENTRIES]):
+            for part, value in enumerate(entry):
+                words[TRACK_BASE + 4 * index + part] = value & 0xFFFFFFFF
         return words
 
     @classmethod
@@ -107,6 +115,8 @@ class Case:
                                 for w in range(length // 64)]
         fields["pilot_words"] = words[PILOT_BASE:PILOT_BASE + 256]
         fields["data_bits"] = words[DATA_BASE:DATA_BASE + 4096]
+        fields["track"] = [tuple(words[TRACK_BASE + 4 * index:TRACK_BASE + 4 * index + 4])
+                           for index in range(fields["track_entries"])]
         del fields["magic"]
         return cls(**fields)
 
@@ -407,7 +417,7 @@ class Receiver:
         nco = dm.CodeNco(self.length)
         nco.load(dwell["h"], j)
         carrier_adjust = dm.bin_offset(dwell["d_max"], self.taps)
-        front_end.set_rate(reg["CARRIER_FREQ"] + carrier_adjust, 2 * j + 2)
+        front_end.set_rate(reg["CARRIER_FREQ"] + carrier_adjust, 2 * j + CARRIER_LOAD_STEP)
         code_rate = 1 << 31
         pending_code = []
         correlators = dm.Correlators(self.taps, self.length)
@@ -488,6 +498,7 @@ class Receiver:
             if state == dm.TRACK and not is_pilot:
                 symbol = dm.soft_symbol(dump["P"][0], polarity, reg["SYM_SHIFT"])
                 self.symbols_out.append({"j": j, "k": k, "period": period, "value": symbol})
+                record["symbol"] = symbol
 
             if state == dm.PULLIN and fll_run == 4:
                 state = dm.PILOT_SYNC
@@ -510,6 +521,7 @@ class Receiver:
                 lock = True
                 self.log(j, "lock")
                 self.result["lock_sample"] = j
+            record["state_after"] = dm.STATE_NAMES[dm.LOST if lock_count == 0 else state]
             if lock_count == 0:
                 self.log(j, f"LOST from {dm.STATE_NAMES[state]}")
                 self.result["lost_sample"] = j
@@ -536,6 +548,8 @@ class Receiver:
                 self.result["final_state"] = "SEARCH"
                 break
             self.result.update(detection=self.detection, verify=dwell)
+            self.result.setdefault("first_detection", self.detection)
+            self.result.setdefault("first_verify", dwell)
             self.track(front_end, dwell, stop_windows)
             if self.result["final_state"] != "LOST":
                 break

@@ -542,7 +542,7 @@ def check_reacquisition(case, result):
 def lost_case():
     # with this noise seed the verify dwell peaks in the next Doppler bin, so
     # pull-in starts one bin off, fails, and the search starts again
-    return planned_case("workload", seed=4)
+    return planned_case("workload", seed=5)
 
 
 def test_lost_returns_to_search():
@@ -598,3 +598,40 @@ def test_case_file_check_catches_edit(tmp_path):
     edited.write_text("\n".join(original) + "\n")
     with pytest.raises(AssertionError):
         check_case_file(edited, case)
+
+
+# pull-in one bin off
+
+def check_offbin(case, result):
+    nearest = 4 + round(case.offset * case.taps / 2**30)
+    pulled = result["first_verify"]["d_max"]
+    residual = case.offset - dm.bin_offset(nearest, case.taps)
+    assert abs(pulled - nearest) == 1
+    toward = (pulled - nearest) * residual > 0
+    if toward:
+        assert not result.get("losses") and result["lock"]
+    else:
+        assert result.get("losses") == 1
+        assert result["verify"]["d_max"] == nearest
+        assert result["lock"] and result["final_state"] == "TRACK"
+
+
+@pytest.mark.parametrize("name", ["offbin_p20k", "offbin_m20k", "offbin_lost"])
+def test_pullin_one_bin_off(name):
+    case = planned_case(name)
+    check_offbin(case, rx.simulate(case, 200000, gen_cases.REGISTERS, stop_windows=150))
+
+
+def test_offbin_check_catches_loss_toward_residual():
+    case = planned_case("offbin_p20k")
+    result = rx.simulate(case, 200000, gen_cases.REGISTERS, stop_windows=150)
+    result["losses"] = 1
+    with pytest.raises(AssertionError):
+        check_offbin(case, result)
+
+
+def test_case_check_refuses_offbin_on_wrong_side():
+    case = planned_case("offbin_lost")
+    case.outcome = "offbin"
+    with pytest.raises(RuntimeError):
+        gen_cases.fill_expected(case, 400000, gen_cases.REGISTERS)
