@@ -141,7 +141,8 @@ def fill_expected(case, samples, registers):
     case.expected_pullin_d_max = verify["d_max"]
     case.expected_lock_sample = result.get("lock_sample") or 0
     case.expected_losses = result.get("losses", 0)
-    case.expected_lost_sample = result.get("lost_sample") or 0
+    restarts = result["receiver"].restarts
+    case.expected_lost_sample = restarts[0]["lost"] if restarts else 0
     case.track = track_table(case, result, verify)
     case.track_entries = len(case.track)
     check_result(case, result)
@@ -162,7 +163,9 @@ def track_table(case, result, verify):
             continue
         state = dm.STATE_NAMES.index(record["state_after"])
         symbol = record.get("symbol")
-        table.append((record["j"], record["carrier_adjust"], state * 256 + record["lock_count"],
+        # entering LOST clears carrier_adjust
+        carrier_adjust = 0 if state == dm.LOST else record["carrier_adjust"]
+        table.append((record["j"], carrier_adjust, state * 256 + record["lock_count"],
                       0 if symbol is None else (1 << 16) | (symbol & 0x3FF)))
         if state == dm.LOST or len(table) == rx.TRACK_ENTRIES:
             break
