@@ -383,6 +383,34 @@ is not a power of two. The code phase found is kept in half chips as
 prompt chip position is (H + J) / 2 chips. The carrier offset found is
 (d_max - 4) * 2\ :sup:`30` / T.
 
+Acquisition statistics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model gives the following rates at T = 96, ``ACQ_THRESH`` 96,
+``DWELL_SEGS`` 2 and the reset loop gains, for a signal of amplitude 28 in
+uniform noise of amplitude 80 on each ADC input (about 7 dB below the noise per
+sample). They come from ``model/lock_statistics.py --runs 100`` (noise seeds
+1000 to 1099, code, pilot and data seeds 77 times the run number, four
+scenarios of 100 runs each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - false detections per dwell that holds noise only
+     - 89 of 1,124 (7.9%)
+   * - verify dwells whose peak is not in the nearest Doppler bin
+     - 36 of 400 (9%), from 1 of 100 at no residual to 25 of 100 at -27 kHz
+   * - runs that locked in the end
+     - 400 of 400
+   * - runs that lost the signal once before locking
+     - 13 of 400
+
+A wrong bin comes from a data transition inside the filter span, which spreads
+the peak into the neighbouring bin. False detections cost a verify dwell each,
+because the verify dwell of a noise window fails.
+
 Tracking
 --------
 
@@ -554,6 +582,31 @@ TRACK. In PULLIN, PILOT_SYNC and TRACK a lock count of 0 goes to LOST.
 entered. ``DETECT`` is set on every detection and ``DWELL_DONE`` at every
 valid dwell result.
 
+Pull-in one bin off
+~~~~~~~~~~~~~~~~~~~
+
+Pull-in starts from the Doppler bin of the last verify dwell, which can be the
+neighbour of the bin nearest the signal. The start error is then one bin
+(75 kHz at T = 96) minus the residual when the peak moved toward the residual,
+and one bin plus the residual when it moved away. The outcome depends only on
+whether the start error lies inside the FLL's range of one bin:
+
+* Inside the range the FLL pulls in as from the nearest bin, only over more
+  windows, and the chip locks without a loss.
+* Beyond one bin the half-window angle wraps, the FLL drives the carrier away
+  from the signal, and the prompt envelope stays below ``LOCK_THRESH``. The
+  lock count falls by 2 in each bad window, so lock control enters LOST after
+  four bad windows in a row, and it must do so within 16 windows of the start
+  of pull-in. The search then starts again at ``SEARCH_START``, and the new
+  acquisition takes the time of a first one from that window.
+
+The testbench's ``offbin`` run checks three cases of the model: ``offbin_p20k``
+and ``offbin_m20k`` start 55 kHz off with residuals of +20 and -20 kHz and
+must lock without a loss, and ``offbin_lost`` starts 79 kHz off (one bin plus
+4 kHz) and must enter LOST, reacquire from the nearest bin and lock. In each
+case the pull-in, the loss and the lock come at the decimated samples of the
+model's run of the case, within the tolerance that the testbench states.
+
 Symbol output
 ~~~~~~~~~~~~~
 
@@ -582,6 +635,49 @@ Fixed latencies
 
 Both the FLL and the Costas update take exactly 15 cycles from the dump strobe
 to the new rates. RTL assertions check both latencies in every run.
+
+Tracking timeline
+~~~~~~~~~~~~~~~~~
+
+The fixed latencies place every tracking event on the sample timeline. The
+decimated strobe of sample J falls in the cycle of the sample strobe of ADC
+sample 2J + 2, because the mixer takes three cycles and the decimator one. The
+reference model follows this timeline, so its correlator sums and loop state
+equal the RTL's bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time
+     - derivation
+   * - dwell result of a last segment with J0
+     - between the strobes of J0 + 256 and J0 + 257
+     - the last bin of sample J0 + 255 leaves the integrator
+   * - code NCO load, start of PULLIN
+     - decimated strobe of J0 + 259, phase H + J
+     - detection test and state change, then the first decimated strobe in
+       PULLIN
+   * - carrier load (Doppler bin of the verify dwell)
+     - from the NCO step of ADC sample 2J + 3, J the load sample
+     - written at the strobe of ADC sample 2J + 2
+   * - dump of a window
+     - 4 cycles after the decimated strobe of J, the first sample after the
+       window
+     - code NCO, replica and correlator input registers
+   * - new ``code_rate``
+     - from the code NCO step of sample J + 3
+     - written 15 cycles after the dump
+   * - new ``carrier_adjust``
+     - from the carrier NCO step of ADC sample 2J + 7
+     - written 15 cycles after the dump, which is the strobe of ADC sample
+       2J + 3
+
+The carrier update reaches the step of ADC sample 2J + 7 for any loop latency
+from 13 to 16 cycles and the step of 2J + 8 from 17 cycles on. The
+testbench compares ``CARRIER_ADJUST`` and ``STATUS`` with the model's loop
+state of the case after every window, so it holds the loop latency within 16
+cycles. The exact count of 15 is held by the RTL assertions alone.
 
 Memories
 --------
