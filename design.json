@@ -73,8 +73,8 @@
       "+test=spi",
       "+test=resets",
       "+test=pullin",
-      "+test=pilot +frames=0123",
-      "+test=pilot +frames=4567",
+      "+test=offbin",
+      "+test=pilot",
       "+test=fifo",
       "+test=symreset",
       "+test=invalidwin",

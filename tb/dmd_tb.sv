@@ -254,6 +254,12 @@ module dmd_tb;
   int        symbols_per_period;
   int        pilots_per_period;
   int        windows;
+  int        expect_pullin_sample;
+  int        expect_lock_sample;
+  int        expect_losses;
+  int        expect_lost_sample;
+  int        expect_pullin_dmax;
+  int        track_entries;
 
   // case file, or +case=NAME
   task automatic load_case(input string name);
@@ -290,6 +296,12 @@ module dmd_tb;
     expect_candidate = case_words[16];
     expect_polarity = case_words[17];
     taps = case_words[18];
+    expect_pullin_sample = case_words[20];
+    expect_lock_sample = case_words[21];
+    expect_losses = case_words[22];
+    expect_lost_sample = case_words[23];
+    track_entries = (case_words[24] > 400) ? 400 : case_words[24];
+    expect_pullin_dmax = case_words[25];
     if (case_words[19] != 0) begin
       give_up($sformatf("case %s has a second carrier offset, which the bench does not generate", name));
     end
@@ -897,6 +909,7 @@ module dmd_tb;
                      value, delay, window, window / symbols_per_period, window % symbols_per_period));
     end
     check_one_symbol(value, window);
+    check_model_symbol(value, window);
   endtask
 
   task automatic check_one_symbol(input int value, input longint window);
@@ -1073,6 +1086,8 @@ module dmd_tb;
     reset_symbol_check();
     first_pair = longint'($ceil(($realtime + 2.0 * adc_period + pop_latency_samples * adc_period - strobe_zero) / pair_time));
     first_pair = ((first_pair + 255) / 256) * 256;
+    timeline_zero = strobe_zero;
+    timeline_first_pair = first_pair;
     capture_zero = strobe_zero + first_pair * pair_time - pop_latency_samples * adc_period;
     run_time = strobe_zero + (first_pair + 386 - 2 * taps) * pair_time;
     fork
@@ -1159,6 +1174,7 @@ module dmd_tb;
         end else if (last_state >= STATE_PULLIN) begin
           done = 1'b1;
           pullin_cycle = irq_cycle;
+          pullin_dmax = position[10:8];
         end
         if (window[15:9] != 0 || position[15:11] != 0) begin
           fail($sformatf("reserved bits set: PEAK_WINDOW %h PEAK_POS %h", window, position));
@@ -1226,6 +1242,7 @@ module dmd_tb;
     longint chip_start;
     longint read_end = cycle;
     longint poll_cycle;
+    real    poll_sample;
     longint count_cycle;
     int     count_before = -1;
     int     state_before = STATE_TRACK;
@@ -1237,6 +1254,7 @@ module dmd_tb;
     while (lock !== 1'b1 && cycle < limit) begin
       chip_start = quarter_now() >> 2;
       poll_cycle = cycle;
+      poll_sample = model_sample_now();
       read_status();
       if (last_state >= STATE_PULLIN && last_state <= STATE_TRACK) begin
         if (count_before >= 0 && !lock_counts_after(count_before, poll_cycle - count_cycle + 400)[last_lock_count]) begin
@@ -1280,6 +1298,7 @@ module dmd_tb;
         in_pullin = 1'b0;
         reset_symbol_check();
       end
+      check_loop_state(poll_sample, what);
       wait_cycles(300);
     end
     if (lock !== 1'b1) begin
@@ -1376,6 +1395,183 @@ module dmd_tb;
     end
   endtask
 
+  // comparison with the model's run of the case: its loop state after each window of the first
+  // pull-in, at TRACK_BASE in the case file, and its soft symbols
+  localparam int TRACK_BASE = 6432;
+
+  // a model J reaches the pins within a few samples of this estimate
+  localparam real SAMPLE_MARGIN = 3.0;
+
+  // lock rises about 5 samples after the dump of the window that fills the lock count
+  localparam real LOCK_MARGIN = 8.0;
+
+  real    timeline_zero;
+  longint timeline_first_pair;
+  int     pullin_dmax;
+  bit     model_compare;
+  bit     model_compare_done;
+  bit     model_has_symbols;
+  longint loop_matches;
+  longint model_symbol_matches;
+  real    loss_seen_sample;
+  real    lock_rise_sample;
+
+  function automatic real model_sample_now();
+    return ($realtime - timeline_zero) / (8.0 * clk_period) - real'(timeline_first_pair);
+  endfunction
+
+  always @(posedge lock) begin
+    lock_rise_sample = model_sample_now();
+  end
+
+  function automatic int track_sample(input int entry);
+    return $signed(case_words[TRACK_BASE + 4 * entry]);
+  endfunction
+
+  // both new rates are in use from the decimated sample J + 3 of the dump at J
+  function automatic real track_in_use(input int entry);
+    return real'(track_sample(entry) + 3);
+  endfunction
+
+  task automatic start_model_compare(input bit on);
+    model_compare = on;
+    model_compare_done = 1'b0;
+    model_has_symbols = 1'b0;
+    loop_matches = 0;
+    model_symbol_matches = 0;
+    loss_seen_sample = -1.0;
+    lock_rise_sample = -1.0;
+    if (on && track_entries == 0) begin
+      fail("the case file holds no loop state of the model");
+      model_compare = 1'b0;
+    end
+    for (int entry = 0; entry < track_entries; entry++) begin
+      if (case_words[TRACK_BASE + 4 * entry + 3][16]) begin
+        model_has_symbols = 1'b1;
+      end
+    end
+  endtask
+
+  // loop update check: CARRIER_ADJUST and STATUS against every model entry that can be in use
+  // between the STATUS poll and the end of the CARRIER_ADJUST read
+  task automatic check_loop_state(input real poll_sample, input string what);
+    logic [31:0] adjust;
+    real         read_end;
+    int          first = 0;
+    int          last = -1;
+    bit          carrier_match = 1'b0;
+    bit          status_match = 1'b0;
+    if (!model_compare || model_compare_done) begin
+      return;
+    end
+    if (last_state < STATE_PULLIN || last_state > STATE_TRACK || lost_on_the_way) begin
+      if (loss_seen_sample < 0.0 && last_state != STATE_IDLE) begin
+        loss_seen_sample = poll_sample;
+      end
+      return;
+    end
+    reg_read32(REG_CARRIER_ADJUST, adjust);
+    read_end = model_sample_now();
+    for (int entry = 0; entry < track_entries; entry++) begin
+      if (track_in_use(entry) <= poll_sample - SAMPLE_MARGIN) begin
+        first = entry;
+      end
+      if (track_in_use(entry) <= read_end + SAMPLE_MARGIN) begin
+        last = entry;
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("%s: loop state read at model sample %0.1f, before the model's pull-in at %0d",
+                     what, poll_sample, expect_pullin_sample));
+      return;
+    end
+    if (last == track_entries - 1 && read_end > track_in_use(last) + 2.0 * taps) begin
+      note($sformatf("%s: the model's loop state ends at sample %0d", what, track_sample(last)));
+      model_compare_done = 1'b1;
+      return;
+    end
+    for (int entry = first; entry <= last; entry++) begin
+      logic [31:0] status = case_words[TRACK_BASE + 4 * entry + 2];
+      if (case_words[TRACK_BASE + 4 * entry + 1] == adjust) begin
+        carrier_match = 1'b1;
+      end
+      if (status[15:8] == last_state && status[7:0] == last_lock_count) begin
+        status_match = 1'b1;
+      end
+    end
+    if (!carrier_match) begin
+      fail($sformatf("%s: CARRIER_ADJUST %0d at model samples %0.1f to %0.1f, the model has %0d after sample %0d",
+                     what, $signed(adjust), poll_sample, read_end, $signed(case_words[TRACK_BASE + 4 * last + 1]), track_sample(last)));
+    end
+    if (!status_match) begin
+      fail($sformatf("%s: state %0d and lock count %0d at model samples %0.1f to %0.1f, the model has %0h after sample %0d",
+                     what, last_state, last_lock_count, poll_sample, read_end, case_words[TRACK_BASE + 4 * last + 2], track_sample(last)));
+    end
+    if (carrier_match && status_match) begin
+      loop_matches = loop_matches + 1;
+    end
+  endtask
+
+  // replica check: each soft symbol equals the model's for its window, whose dump J follows
+  // from the window's last chip
+  task automatic check_model_symbol(input int value, input longint window);
+    real dump_sample;
+    if (!model_compare || model_compare_done || window < 0) begin
+      return;
+    end
+    dump_sample = (4.0 * real'(window_end_chip(window)) - real'(start_quarter)) / 2.0;
+    if (track_entries == 0 || dump_sample > real'(track_sample(track_entries - 1)) + SAMPLE_MARGIN) begin
+      return;
+    end
+    for (int entry = 0; entry < track_entries; entry++) begin
+      logic [31:0] word = case_words[TRACK_BASE + 4 * entry + 3];
+      real         distance = real'(track_sample(entry)) - dump_sample;
+      if (distance >= -SAMPLE_MARGIN && distance <= SAMPLE_MARGIN) begin
+        if (!word[16]) begin
+          fail($sformatf("symbol %0d for window %0d, where the model sends none (model sample %0d)",
+                         value, window, track_sample(entry)));
+        end else if ($signed(word[9:0]) != value) begin
+          fail($sformatf("symbol %0d for window %0d, the model sends %0d", value, window, $signed(word[9:0])));
+        end else begin
+          model_symbol_matches = model_symbol_matches + 1;
+        end
+        return;
+      end
+    end
+    fail($sformatf("symbol %0d for window %0d, which ends at model sample %0.1f, between the model's dumps", value, window, dump_sample));
+  endtask
+
+  task automatic check_model_sync(input string what);
+    if (!model_compare) begin
+      return;
+    end
+    if (last_candidate != expect_candidate || last_polarity != expect_polarity) begin
+      fail($sformatf("%s: pilot candidate %0d and polarity %0d, the model gives %0d and %0d",
+                     what, last_candidate, last_polarity, expect_candidate, expect_polarity));
+    end
+  endtask
+
+  task automatic end_model_compare(input string what);
+    if (!model_compare) begin
+      return;
+    end
+    note($sformatf("%s: %0d loop state reads and %0d soft symbols equal the model's", what, loop_matches, model_symbol_matches));
+    if (loop_matches == 0) begin
+      fail($sformatf("%s: no loop state was compared with the model", what));
+    end
+    if (model_has_symbols && model_symbol_matches == 0) begin
+      fail($sformatf("%s: no soft symbol was compared with the model", what));
+    end
+    if (expect_lock_sample > 0 && lock_rise_sample >= 0.0) begin
+      note($sformatf("%s: lock rose at model sample %0.1f, the model's lock window ends at %0d", what, lock_rise_sample, expect_lock_sample));
+      if (lock_rise_sample < real'(expect_lock_sample) || lock_rise_sample > real'(expect_lock_sample) + LOCK_MARGIN) begin
+        fail($sformatf("%s: lock rose at model sample %0.1f, expected within %0.0f samples after %0d",
+                       what, lock_rise_sample, LOCK_MARGIN, expect_lock_sample));
+      end
+    end
+    model_compare = 1'b0;
+  endtask
+
   // pull-in to lock
   task automatic pullin_to_lock(input string what);
     logic [15:0] status;
@@ -1397,6 +1593,7 @@ module dmd_tb;
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
     check_pilot_sync(what);
+    check_model_sync(what);
 
     // the carrier loop follows the offset to well within a bin
     reg_read32(REG_CARRIER_ADJUST, adjust);
@@ -1422,6 +1619,7 @@ module dmd_tb;
     symbol_check_on = 1'b1;
     symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
+    start_model_compare(frame_override < 0 && sync_count <= 0);
     start_search(frame_override);
     follow_search(40 * 2048 * dwell_segs + 20000, what);
     if (acquisition_failed) begin
@@ -1438,6 +1636,7 @@ module dmd_tb;
       wait_symbols(symbol_count, 2048 * (symbol_count * pilot_spacing + 8), what);
       check_sync_kept(what);
     end
+    end_model_compare(what);
   endtask
 
   // search start for a quick reacquisition
@@ -1565,6 +1764,7 @@ module dmd_tb;
     symbol_check_on = 1'b1;
     symbol_signs_checked = 1'b1;
     acquisition_failed = 1'b0;
+    start_model_compare(1'b1);
     start_search(-1);
     follow_search(40 * 2048 * dwell_segs + 20000, "workload");
     if (acquisition_failed) begin
@@ -1601,6 +1801,7 @@ module dmd_tb;
     lock_hold_reason = "tracking a steady signal";
     wait_symbols(16, 2048 * (16 * pilot_spacing + 8), "workload");
     check_sync_kept("workload");
+    end_model_compare("workload");
     lock_must_hold = 1'b0;
     check_symbol_size(3, 6);
     check_symbol_count("workload");
@@ -2195,8 +2396,7 @@ module dmd_tb;
     check_reset_values("after rst_n during a transfer");
   endtask
 
-  // taps96 has an odd CODE_LOG2, so a 32-chip tail, and it takes the reset value of SYNC_PILOTS
-  // because with its own 6 the candidate of its first pilot can tie with another
+  // taps96 has an odd CODE_LOG2, so a 32-chip tail
   task automatic test_pullin();
     string names [0:3];
     names[0] = "pullin_0";
@@ -2205,8 +2405,54 @@ module dmd_tb;
     names[3] = "taps96";
     for (int index = 0; index < 4; index++) begin
       load_case(names[index]);
-      acquire(1'b1, -1, 4, names[index], (names[index] == "taps96") ? 16 : -1);
+      acquire(1'b1, -1, 4, names[index]);
       check_symbol_size(3, 6);
+      check_symbol_count(names[index]);
+      check_no_fifo_error(names[index]);
+    end
+  endtask
+
+  // pull-in from the bin next to the nearest one, which the verify dwells of these cases pick;
+  // the offbin_p and offbin_m cases start inside the FLL's range and must lock without a loss,
+  // offbin_lost starts beyond it and must lose the signal, search again and lock
+  localparam real LOSS_WINDOWS = 16.0;
+
+  task automatic check_offbin(input string what);
+    int  nearest = 4 + int'($floor(real'(carrier_offset) * taps / 1073741824.0 + 0.5));
+    real loss_limit = real'(expect_pullin_sample) + LOSS_WINDOWS * 2.0 * taps;
+    if (pullin_dmax != expect_pullin_dmax) begin
+      fail($sformatf("%s: pull-in from bin %0d, the model's run pulls in from %0d", what, pullin_dmax, expect_pullin_dmax));
+    end
+    if (pullin_dmax != nearest - 1 && pullin_dmax != nearest + 1) begin
+      fail($sformatf("%s: pull-in from bin %0d, not next to the nearest bin %0d", what, pullin_dmax, nearest));
+    end
+    if (expect_losses == 0) begin
+      if (lost_on_the_way) begin
+        fail($sformatf("%s: the signal was lost, a start inside the FLL's range must lock", what));
+      end
+      return;
+    end
+    if (loss_seen_sample < 0.0) begin
+      fail($sformatf("%s: no loss seen, a start beyond the FLL's range must go to LOST", what));
+    end else begin
+      note($sformatf("%s: loss seen at model sample %0.1f, the model loses the signal after the window ending at %0d",
+                     what, loss_seen_sample, expect_lost_sample));
+      if (loss_seen_sample < real'(expect_lost_sample) || loss_seen_sample > loss_limit) begin
+        fail($sformatf("%s: loss seen at model sample %0.1f, expected from %0d on and before %0.1f (16 windows of pull-in)",
+                       what, loss_seen_sample, expect_lost_sample, loss_limit));
+      end
+    end
+  endtask
+
+  task automatic test_offbin();
+    string names [0:2];
+    names[0] = "offbin_p20k";
+    names[1] = "offbin_m20k";
+    names[2] = "offbin_lost";
+    for (int index = 0; index < 3; index++) begin
+      load_case(names[index]);
+      acquire(1'b1, -1, 4, names[index]);
+      check_offbin(names[index]);
       check_symbol_count(names[index]);
       check_no_fifo_error(names[index]);
     end
@@ -2650,6 +2896,7 @@ module dmd_tb;
       "spi":        test_spi();
       "resets":     test_resets();
       "pullin":     test_pullin();
+      "offbin":     test_offbin();
       "pilot":      test_pilot();
       "fifo":       test_fifo();
       "symreset":   test_symreset();
@@ -2674,7 +2921,8 @@ module dmd_tb;
       "spi":        return 500000;
       "resets":     return 700000;
       "pullin":     return 1500000;
-      "pilot":      return 1000000;
+      "offbin":     return 1500000;
+      "pilot":      return 2000000;
       "fifo":       return 700000;
       "symreset":   return 1000000;
       "invalidwin": return 300000;
