@@ -152,3 +152,37 @@ row.
      - After ``rst_n`` the core ignores SPI words until ``spi_cs_n`` has been
        seen high.
      - ``spi``: ``rst_n`` pulsed mid-byte with the host clocking on
+   * - C6
+     - The model loaded the loops two samples earlier than the RTL, so the
+       testbench could not compare the pilot candidate, polarity or loop
+       state with the model.
+     - medium
+     - The specification gives the RTL's tracking timeline (load at
+       J0 + 259, carrier updates from ADC sample 2J + 7) and the model
+       follows it bit for bit.
+     - ``workload``, ``pullin``, ``offbin``: CARRIER_ADJUST, STATUS, soft
+       symbols, lock time, candidate and polarity against the model
+   * - C7
+     - The two fixed latencies (replica read to correlator input at most 4
+       cycles, dump to new rates at most 15) were checked only inside the
+       RTL.
+     - medium
+     - The testbench's loop update check compares every CARRIER_ADJUST and
+       STATUS read in pull-in and tracking with the model and fails a run
+       with none compared. It holds the update within 16 cycles. The replica
+       check compares every soft symbol with the model's and fails a run
+       with none compared. It shows each replica chip in time for its sample
+       but cannot see the 4-cycle bound itself, which the RTL assertion in
+       the code generator holds.
+     - ``workload``, ``pullin``, ``offbin``, ``resets``, ``symreset``,
+       ``invalidwin``, ``bist``: loop
+       update and replica checks
+   * - C8
+     - At 96 taps a data transition in the filter span moves the verify
+       dwell's peak to the neighbouring bin in about 9% of acquisitions, so
+       pull-in can start a whole bin off.
+     - medium
+     - Not changed in the RTL: a start inside one bin locks, and one beyond
+       goes to LOST within 16 windows and searches again.
+     - ``offbin``: 55 kHz off with residuals of +20 and -20 kHz (lock), and
+       79 kHz off (loss, reacquisition, lock)
