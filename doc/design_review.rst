@@ -186,3 +186,21 @@ row.
        goes to LOST within 16 windows and searches again.
      - ``offbin``: 55 kHz off with residuals of +20 and -20 kHz (lock), and
        79 kHz off (loss, reacquisition, lock)
+   * - C9
+     - A reset that lands inside an SPI word handover or a FIFO transfer
+       between ``adc_clk`` and ``clk`` could leave a half-written word, a
+       corrupt FIFO entry or a stale symbol behind its release.
+     - medium
+     - Not changed in the RTL. Every reset is asserted asynchronously and
+       released through its synchronizer, and SPI words are ignored until
+       ``spi_cs_n`` has been seen high.
+     - ``resets``: ``rst_n`` of 70 ns in each of the eight ``clk`` cycles
+       after the last bit of an SPI word, in each of the four ``clk`` cycles
+       of an ``adc_clk`` period with the FIFO running, inside each of the three
+       software resets and in each of the four cycles before a symbol reaches
+       the port, each followed by register reads and traffic; ``FE_RESET`` in
+       each phase of an ``adc_clk`` period in TRACK; a ``test_mode`` reset with
+       the FIFO running. Not covered: a random start state as a run setting
+       (two random starts were run by hand), an SPI access in the first cycle
+       after ``spi_cs_n`` has been high for 100 ns, and the read direction of
+       the SPI handover.
