@@ -364,70 +364,70 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the full pass r3, as written by the
-script.
+The tables below are the report of the release run (``make signoff`` from a
+clean checkout of commit 5212ee8), as written by the script.
 
 Flops that drive the SRAM inputs:
 
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    2.274    76     2.302  2.328  2.347  -0.054      6.496   0.436
-u_ram_code1   A_CLK       func   slow    2.238    76     2.302  2.329  2.356  -0.091      6.609   0.433
-u_ram_integ0  A_CLK       func   slow    2.174    167    2.264  2.319  2.356  -0.145      2.151   0.505
-u_ram_integ1  A_CLK       func   slow    2.175    167    2.264  2.317  2.356  -0.142      2.521   0.521
-u_ram_integ2  A_CLK       func   slow    2.189    167    2.264  2.317  2.356  -0.128      2.163   0.483
-u_ram_integ3  A_CLK       func   slow    2.174    167    2.264  2.321  2.356  -0.147      2.519   0.524
-u_ram_pilot   A_CLK       func   slow    2.245    27     2.307  2.358  2.402  -0.113      6.357   0.455
-u_ram_code0   A_CLK       func   fast    0.996    76     0.993  1.027  1.033  -0.031      7.610   0.207
-u_ram_code1   A_CLK       func   fast    0.982    76     0.993  1.029  1.033  -0.047      7.654   0.196
-u_ram_integ0  A_CLK       func   fast    0.941    167    0.985  1.010  1.023  -0.069      5.732   0.205
-u_ram_integ1  A_CLK       func   fast    0.940    167    0.985  1.009  1.023  -0.069      5.896   0.197
-u_ram_integ2  A_CLK       func   fast    0.947    167    0.985  1.010  1.023  -0.063      5.736   0.184
-u_ram_integ3  A_CLK       func   fast    0.939    167    0.985  1.011  1.023  -0.072      5.896   0.211
-u_ram_pilot   A_CLK       func   fast    0.988    27     1.010  1.032  1.036  -0.044      7.587   0.184
-u_ram_code0   A_CLK       shift  slow    2.274    76     2.302  2.328  2.347  -0.054      37.816  0.436
-u_ram_code1   A_CLK       shift  slow    2.238    76     2.302  2.329  2.356  -0.091      37.929  0.433
-u_ram_integ0  A_CLK       shift  slow    2.174    167    2.264  2.319  2.356  -0.145      33.471  0.505
-u_ram_integ1  A_CLK       shift  slow    2.175    167    2.264  2.317  2.356  -0.142      33.841  0.521
-u_ram_integ2  A_CLK       shift  slow    2.189    167    2.264  2.317  2.356  -0.128      33.483  0.483
-u_ram_integ3  A_CLK       shift  slow    2.174    167    2.264  2.321  2.356  -0.147      33.840  0.523
-u_ram_pilot   A_CLK       shift  slow    2.245    27     2.307  2.358  2.402  -0.113      37.677  0.455
-u_ram_code0   A_CLK       shift  fast    0.996    76     0.993  1.027  1.033  -0.031      38.930  0.207
-u_ram_code1   A_CLK       shift  fast    0.982    76     0.993  1.029  1.033  -0.047      38.974  0.196
-u_ram_integ0  A_CLK       shift  fast    0.941    167    0.985  1.010  1.023  -0.069      37.052  0.205
-u_ram_integ1  A_CLK       shift  fast    0.940    167    0.985  1.009  1.023  -0.069      37.216  0.197
-u_ram_integ2  A_CLK       shift  fast    0.947    167    0.985  1.010  1.023  -0.063      37.056  0.184
-u_ram_integ3  A_CLK       shift  fast    0.939    167    0.985  1.011  1.023  -0.072      37.216  0.211
-u_ram_pilot   A_CLK       shift  fast    0.988    27     1.010  1.032  1.036  -0.044      38.907  0.184
-u_ram_code0   A_CLK       bist   slow    2.274    76     2.302  2.328  2.347  -0.054      6.496   0.436
-u_ram_code0   A_BIST_CLK  bist   slow    2.274    14     2.275  2.301  2.334  -0.027      3.605   0.631
-u_ram_code1   A_CLK       bist   slow    2.238    76     2.302  2.329  2.356  -0.091      6.609   0.433
-u_ram_code1   A_BIST_CLK  bist   slow    2.238    14     2.275  2.301  2.334  -0.063      3.756   0.665
-u_ram_integ0  A_CLK       bist   slow    2.174    167    2.264  2.319  2.356  -0.145      2.151   0.505
-u_ram_integ0  A_BIST_CLK  bist   slow    2.174    14     2.275  2.301  2.334  -0.127      5.379   0.516
-u_ram_integ1  A_CLK       bist   slow    2.175    167    2.264  2.317  2.356  -0.142      2.521   0.521
-u_ram_integ1  A_BIST_CLK  bist   slow    2.175    14     2.275  2.301  2.334  -0.126      6.011   0.526
-u_ram_integ2  A_CLK       bist   slow    2.189    167    2.264  2.317  2.356  -0.128      2.163   0.483
-u_ram_integ2  A_BIST_CLK  bist   slow    2.189    14     2.275  2.301  2.334  -0.112      5.708   0.505
-u_ram_integ3  A_CLK       bist   slow    2.174    167    2.264  2.321  2.356  -0.147      2.519   0.524
-u_ram_integ3  A_BIST_CLK  bist   slow    2.174    14     2.275  2.301  2.334  -0.127      5.770   0.498
-u_ram_pilot   A_CLK       bist   slow    2.245    27     2.307  2.358  2.402  -0.113      6.357   0.455
-u_ram_pilot   A_BIST_CLK  bist   slow    2.245    13     2.275  2.302  2.334  -0.057      4.344   0.609
-u_ram_code0   A_CLK       bist   fast    0.996    76     0.993  1.027  1.033  -0.031      7.610   0.207
-u_ram_code0   A_BIST_CLK  bist   fast    0.996    14     0.993  1.004  1.019  -0.008      6.373   0.241
-u_ram_code1   A_CLK       bist   fast    0.982    76     0.993  1.029  1.033  -0.047      7.654   0.196
-u_ram_code1   A_BIST_CLK  bist   fast    0.982    14     0.993  1.004  1.019  -0.022      6.437   0.256
-u_ram_integ0  A_CLK       bist   fast    0.941    167    0.985  1.010  1.023  -0.069      5.732   0.205
-u_ram_integ0  A_BIST_CLK  bist   fast    0.941    14     0.993  1.004  1.019  -0.063      7.078   0.214
-u_ram_integ1  A_CLK       bist   fast    0.940    167    0.985  1.009  1.023  -0.069      5.896   0.197
-u_ram_integ1  A_BIST_CLK  bist   fast    0.940    14     0.993  1.004  1.019  -0.064      7.379   0.215
-u_ram_integ2  A_CLK       bist   fast    0.947    167    0.985  1.010  1.023  -0.063      5.736   0.184
-u_ram_integ2  A_BIST_CLK  bist   fast    0.947    14     0.993  1.004  1.019  -0.057      7.219   0.211
-u_ram_integ3  A_CLK       bist   fast    0.939    167    0.985  1.011  1.023  -0.072      5.896   0.211
-u_ram_integ3  A_BIST_CLK  bist   fast    0.939    14     0.993  1.004  1.019  -0.065      7.232   0.214
-u_ram_pilot   A_CLK       bist   fast    0.988    27     1.010  1.032  1.036  -0.044      7.587   0.184
-u_ram_pilot   A_BIST_CLK  bist   fast    0.988    13     0.993  1.004  1.019  -0.016      6.714   0.223
+u_ram_code0   A_CLK       func   slow    4.429    76     4.458  4.474  4.501  -0.045      6.514   0.426
+u_ram_code1   A_CLK       func   slow    4.387    76     4.458  4.476  4.535  -0.089      6.686   0.428
+u_ram_integ0  A_CLK       func   slow    4.269    167    4.366  4.425  4.452  -0.156      2.261   0.508
+u_ram_integ1  A_CLK       func   slow    4.268    167    4.366  4.421  4.452  -0.153      2.621   0.527
+u_ram_integ2  A_CLK       func   slow    4.285    167    4.366  4.425  4.452  -0.140      2.275   0.493
+u_ram_integ3  A_CLK       func   slow    4.367    167    4.366  4.426  4.452  -0.059      2.562   0.548
+u_ram_pilot   A_CLK       func   slow    4.384    27     4.395  4.488  4.521  -0.104      6.549   0.473
+u_ram_code0   A_CLK       func   fast    1.862    76     1.881  1.890  1.893  -0.028      7.614   0.202
+u_ram_code1   A_CLK       func   fast    1.843    76     1.880  1.892  1.903  -0.049      7.680   0.183
+u_ram_integ0  A_CLK       func   fast    1.793    167    1.838  1.861  1.873  -0.068      5.765   0.196
+u_ram_integ1  A_CLK       func   fast    1.790    167    1.838  1.859  1.873  -0.069      5.929   0.204
+u_ram_integ2  A_CLK       func   fast    1.799    167    1.838  1.861  1.873  -0.062      5.770   0.198
+u_ram_integ3  A_CLK       func   fast    1.832    167    1.838  1.861  1.873  -0.029      5.907   0.211
+u_ram_pilot   A_CLK       func   fast    1.847    27     1.843  1.892  1.901  -0.045      7.651   0.190
+u_ram_code0   A_CLK       shift  slow    4.429    76     4.458  4.474  4.501  -0.045      37.834  0.426
+u_ram_code1   A_CLK       shift  slow    4.387    76     4.458  4.476  4.535  -0.089      38.006  0.427
+u_ram_integ0  A_CLK       shift  slow    4.269    167    4.366  4.425  4.452  -0.156      33.581  0.508
+u_ram_integ1  A_CLK       shift  slow    4.268    167    4.366  4.421  4.452  -0.153      33.941  0.527
+u_ram_integ2  A_CLK       shift  slow    4.285    167    4.366  4.425  4.452  -0.140      33.594  0.493
+u_ram_integ3  A_CLK       shift  slow    4.367    167    4.366  4.426  4.452  -0.059      33.882  0.548
+u_ram_pilot   A_CLK       shift  slow    4.384    27     4.395  4.488  4.521  -0.104      37.869  0.473
+u_ram_code0   A_CLK       shift  fast    1.862    76     1.881  1.890  1.893  -0.028      38.934  0.202
+u_ram_code1   A_CLK       shift  fast    1.843    76     1.880  1.892  1.903  -0.049      39.000  0.183
+u_ram_integ0  A_CLK       shift  fast    1.793    167    1.838  1.861  1.873  -0.068      37.085  0.196
+u_ram_integ1  A_CLK       shift  fast    1.790    167    1.838  1.859  1.873  -0.069      37.249  0.204
+u_ram_integ2  A_CLK       shift  fast    1.799    167    1.838  1.861  1.873  -0.062      37.090  0.198
+u_ram_integ3  A_CLK       shift  fast    1.832    167    1.838  1.861  1.873  -0.029      37.227  0.211
+u_ram_pilot   A_CLK       shift  fast    1.847    27     1.843  1.892  1.901  -0.045      38.971  0.190
+u_ram_code0   A_CLK       bist   slow    4.429    76     4.458  4.474  4.501  -0.045      6.514   0.426
+u_ram_code0   A_BIST_CLK  bist   slow    4.429    14     4.400  4.426  4.450  0.003       3.575   1.037
+u_ram_code1   A_CLK       bist   slow    4.387    76     4.458  4.476  4.535  -0.089      6.686   0.428
+u_ram_code1   A_BIST_CLK  bist   slow    4.387    14     4.400  4.426  4.450  -0.039      3.414   1.080
+u_ram_integ0  A_CLK       bist   slow    4.269    167    4.366  4.425  4.452  -0.156      2.261   0.508
+u_ram_integ0  A_BIST_CLK  bist   slow    4.269    14     4.400  4.426  4.450  -0.157      5.612   0.535
+u_ram_integ1  A_CLK       bist   slow    4.268    167    4.366  4.421  4.452  -0.153      2.621   0.527
+u_ram_integ1  A_BIST_CLK  bist   slow    4.268    14     4.400  4.426  4.450  -0.158      5.442   0.562
+u_ram_integ2  A_CLK       bist   slow    4.285    167    4.366  4.425  4.452  -0.140      2.275   0.493
+u_ram_integ2  A_BIST_CLK  bist   slow    4.285    14     4.400  4.426  4.450  -0.141      5.618   0.521
+u_ram_integ3  A_CLK       bist   slow    4.367    167    4.366  4.426  4.452  -0.059      2.562   0.548
+u_ram_integ3  A_BIST_CLK  bist   slow    4.367    14     4.400  4.426  4.450  -0.059      5.534   0.565
+u_ram_pilot   A_CLK       bist   slow    4.384    27     4.395  4.488  4.521  -0.104      6.549   0.473
+u_ram_pilot   A_BIST_CLK  bist   slow    4.384    13     4.400  4.426  4.450  -0.042      4.215   0.676
+u_ram_code0   A_CLK       bist   fast    1.862    76     1.881  1.890  1.893  -0.028      7.614   0.202
+u_ram_code0   A_BIST_CLK  bist   fast    1.862    14     1.849  1.860  1.871  0.002       6.363   0.388
+u_ram_code1   A_CLK       bist   fast    1.843    76     1.880  1.892  1.903  -0.049      7.680   0.183
+u_ram_code1   A_BIST_CLK  bist   fast    1.843    14     1.849  1.860  1.871  -0.017      6.298   0.408
+u_ram_integ0  A_CLK       bist   fast    1.793    167    1.838  1.861  1.873  -0.068      5.765   0.196
+u_ram_integ0  A_BIST_CLK  bist   fast    1.793    14     1.849  1.860  1.871  -0.067      7.188   0.190
+u_ram_integ1  A_CLK       bist   fast    1.790    167    1.838  1.859  1.873  -0.069      5.929   0.204
+u_ram_integ1  A_BIST_CLK  bist   fast    1.790    14     1.849  1.860  1.871  -0.070      7.120   0.221
+u_ram_integ2  A_CLK       bist   fast    1.799    167    1.838  1.861  1.873  -0.062      5.770   0.198
+u_ram_integ2  A_BIST_CLK  bist   fast    1.799    14     1.849  1.860  1.871  -0.061      7.189   0.206
+u_ram_integ3  A_CLK       bist   fast    1.832    167    1.838  1.861  1.873  -0.029      5.907   0.211
+u_ram_integ3  A_BIST_CLK  bist   fast    1.832    14     1.849  1.860  1.871  -0.028      7.160   0.216
+u_ram_pilot   A_CLK       bist   fast    1.847    27     1.843  1.892  1.901  -0.045      7.651   0.190
+u_ram_pilot   A_BIST_CLK  bist   fast    1.847    13     1.849  1.860  1.871  -0.013      6.666   0.240
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -435,59 +435,61 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    2.274    64     2.261  2.356  2.402  -0.082      1.198   5.963
-u_ram_code1   A_CLK  func   slow    2.238    64     2.250  2.345  2.440  -0.107      1.214   5.906
-u_ram_integ0  A_CLK  func   slow    2.174    32     2.278  2.310  2.335  -0.136      1.391   5.914
-u_ram_integ1  A_CLK  func   slow    2.175    32     2.264  2.315  2.343  -0.140      1.330   5.882
-u_ram_integ2  A_CLK  func   slow    2.189    32     2.284  2.307  2.356  -0.118      1.383   5.894
-u_ram_integ3  A_CLK  func   slow    2.174    32     2.315  2.335  2.356  -0.161      1.384   5.878
-u_ram_pilot   A_CLK  func   slow    2.245    16     2.294  2.301  2.307  -0.056      2.774   4.755
-u_ram_code0   A_CLK  func   fast    0.996    64     0.990  1.024  1.049  -0.028      5.759   2.170
-u_ram_code1   A_CLK  func   fast    0.982    64     0.985  1.019  1.046  -0.037      5.766   2.149
-u_ram_integ0  A_CLK  func   fast    0.941    32     0.992  1.008  1.019  -0.067      5.846   2.129
-u_ram_integ1  A_CLK  func   fast    0.940    32     0.985  1.007  1.019  -0.067      5.821   2.118
-u_ram_integ2  A_CLK  func   fast    0.947    32     0.998  1.007  1.023  -0.060      5.846   2.123
-u_ram_integ3  A_CLK  func   fast    0.939    32     1.007  1.015  1.023  -0.076      5.843   2.117
-u_ram_pilot   A_CLK  func   fast    0.988    16     1.010  1.013  1.016  -0.025      6.347   1.720
-u_ram_code0   A_CLK  shift  slow    2.274    64     2.261  2.356  2.402  -0.082      32.518  5.963
-u_ram_code1   A_CLK  shift  slow    2.238    64     2.250  2.345  2.440  -0.107      32.534  5.906
-u_ram_integ0  A_CLK  shift  slow    2.174    32     2.278  2.310  2.335  -0.136      32.711  5.914
-u_ram_integ1  A_CLK  shift  slow    2.175    32     2.264  2.315  2.343  -0.140      32.650  5.882
-u_ram_integ2  A_CLK  shift  slow    2.189    32     2.284  2.307  2.356  -0.118      32.703  5.894
-u_ram_integ3  A_CLK  shift  slow    2.174    32     2.315  2.335  2.356  -0.161      32.704  5.878
-u_ram_pilot   A_CLK  shift  slow    2.245    16     2.294  2.301  2.307  -0.056      34.094  4.755
-u_ram_code0   A_CLK  shift  fast    0.996    64     0.990  1.024  1.049  -0.028      37.079  2.170
-u_ram_code1   A_CLK  shift  fast    0.982    64     0.985  1.019  1.046  -0.037      37.086  2.149
-u_ram_integ0  A_CLK  shift  fast    0.941    32     0.992  1.008  1.019  -0.067      37.166  2.129
-u_ram_integ1  A_CLK  shift  fast    0.940    32     0.985  1.007  1.019  -0.067      37.141  2.118
-u_ram_integ2  A_CLK  shift  fast    0.947    32     0.998  1.007  1.023  -0.060      37.166  2.123
-u_ram_integ3  A_CLK  shift  fast    0.939    32     1.007  1.015  1.023  -0.076      37.163  2.117
-u_ram_pilot   A_CLK  shift  fast    0.988    16     1.010  1.013  1.016  -0.025      37.667  1.720
-u_ram_code0   A_CLK  bist   slow    2.274    64     2.261  2.356  2.402  -0.082      1.198   5.963
-u_ram_code1   A_CLK  bist   slow    2.238    64     2.250  2.345  2.440  -0.107      1.214   5.906
-u_ram_integ0  A_CLK  bist   slow    2.174    32     2.278  2.310  2.335  -0.136      1.391   5.914
-u_ram_integ1  A_CLK  bist   slow    2.175    32     2.264  2.315  2.343  -0.140      1.330   5.882
-u_ram_integ2  A_CLK  bist   slow    2.189    32     2.284  2.307  2.356  -0.118      1.383   5.894
-u_ram_integ3  A_CLK  bist   slow    2.174    32     2.315  2.335  2.356  -0.161      1.384   5.878
-u_ram_pilot   A_CLK  bist   slow    2.245    16     2.294  2.301  2.307  -0.056      2.774   4.755
-u_ram_code0   A_CLK  bist   fast    0.996    64     0.990  1.024  1.049  -0.028      5.759   2.170
-u_ram_code1   A_CLK  bist   fast    0.982    64     0.985  1.019  1.046  -0.037      5.766   2.149
-u_ram_integ0  A_CLK  bist   fast    0.941    32     0.992  1.008  1.019  -0.067      5.846   2.129
-u_ram_integ1  A_CLK  bist   fast    0.940    32     0.985  1.007  1.019  -0.067      5.821   2.118
-u_ram_integ2  A_CLK  bist   fast    0.947    32     0.998  1.007  1.023  -0.060      5.846   2.123
-u_ram_integ3  A_CLK  bist   fast    0.939    32     1.007  1.015  1.023  -0.076      5.843   2.117
-u_ram_pilot   A_CLK  bist   fast    0.988    16     1.010  1.013  1.016  -0.025      6.347   1.720
+u_ram_code0   A_CLK  func   slow    4.429    64     4.389  4.491  4.567  -0.062      1.192   5.983
+u_ram_code1   A_CLK  func   slow    4.387    64     4.445  4.496  4.535  -0.109      1.289   5.977
+u_ram_integ0  A_CLK  func   slow    4.269    32     4.367  4.426  4.450  -0.157      1.374   5.895
+u_ram_integ1  A_CLK  func   slow    4.268    32     4.366  4.412  4.446  -0.144      1.354   5.906
+u_ram_integ2  A_CLK  func   slow    4.285    32     4.417  4.426  4.450  -0.141      1.403   5.921
+u_ram_integ3  A_CLK  func   slow    4.367    32     4.425  4.432  4.450  -0.065      1.311   5.976
+u_ram_pilot   A_CLK  func   slow    4.384    16     4.443  4.454  4.458  -0.070      2.774   4.734
+u_ram_code0   A_CLK  func   fast    1.862    64     1.840  1.884  1.914  -0.022      5.752   2.171
+u_ram_code1   A_CLK  func   fast    1.843    64     1.861  1.889  1.905  -0.046      5.789   2.164
+u_ram_integ0  A_CLK  func   fast    1.793    32     1.839  1.861  1.871  -0.068      5.836   2.129
+u_ram_integ1  A_CLK  func   fast    1.790    32     1.838  1.855  1.869  -0.065      5.830   2.128
+u_ram_integ2  A_CLK  func   fast    1.799    32     1.856  1.861  1.869  -0.062      5.846   2.139
+u_ram_integ3  A_CLK  func   fast    1.832    32     1.859  1.863  1.869  -0.031      5.810   2.162
+u_ram_pilot   A_CLK  func   fast    1.847    16     1.864  1.869  1.871  -0.022      6.339   1.720
+u_ram_code0   A_CLK  shift  slow    4.429    64     4.389  4.491  4.567  -0.062      32.512  5.983
+u_ram_code1   A_CLK  shift  slow    4.387    64     4.445  4.496  4.535  -0.109      32.609  5.977
+u_ram_integ0  A_CLK  shift  slow    4.269    32     4.367  4.426  4.450  -0.157      32.694  5.895
+u_ram_integ1  A_CLK  shift  slow    4.268    32     4.366  4.412  4.446  -0.144      32.674  5.906
+u_ram_integ2  A_CLK  shift  slow    4.285    32     4.417  4.426  4.450  -0.141      32.723  5.921
+u_ram_integ3  A_CLK  shift  slow    4.367    32     4.425  4.432  4.450  -0.065      32.631  5.976
+u_ram_pilot   A_CLK  shift  slow    4.384    16     4.443  4.454  4.458  -0.070      34.094  4.734
+u_ram_code0   A_CLK  shift  fast    1.862    64     1.840  1.884  1.914  -0.022      37.072  2.171
+u_ram_code1   A_CLK  shift  fast    1.843    64     1.861  1.889  1.905  -0.046      37.109  2.164
+u_ram_integ0  A_CLK  shift  fast    1.793    32     1.839  1.861  1.871  -0.068      37.156  2.129
+u_ram_integ1  A_CLK  shift  fast    1.790    32     1.838  1.855  1.869  -0.065      37.150  2.128
+u_ram_integ2  A_CLK  shift  fast    1.799    32     1.856  1.861  1.869  -0.062      37.166  2.139
+u_ram_integ3  A_CLK  shift  fast    1.832    32     1.859  1.863  1.869  -0.031      37.130  2.162
+u_ram_pilot   A_CLK  shift  fast    1.847    16     1.864  1.869  1.871  -0.022      37.659  1.720
+u_ram_code0   A_CLK  bist   slow    4.429    64     4.389  4.491  4.567  -0.062      1.192   5.983
+u_ram_code1   A_CLK  bist   slow    4.387    64     4.445  4.496  4.535  -0.109      1.289   5.977
+u_ram_integ0  A_CLK  bist   slow    4.269    32     4.367  4.426  4.450  -0.157      1.374   5.895
+u_ram_integ1  A_CLK  bist   slow    4.268    32     4.366  4.412  4.446  -0.144      1.354   5.906
+u_ram_integ2  A_CLK  bist   slow    4.285    32     4.417  4.426  4.450  -0.141      1.403   5.921
+u_ram_integ3  A_CLK  bist   slow    4.367    32     4.425  4.432  4.450  -0.065      1.311   5.976
+u_ram_pilot   A_CLK  bist   slow    4.384    16     4.443  4.454  4.458  -0.070      2.774   4.734
+u_ram_code0   A_CLK  bist   fast    1.862    64     1.840  1.884  1.914  -0.022      5.752   2.171
+u_ram_code1   A_CLK  bist   fast    1.843    64     1.861  1.889  1.905  -0.046      5.789   2.164
+u_ram_integ0  A_CLK  bist   fast    1.793    32     1.839  1.861  1.871  -0.068      5.836   2.129
+u_ram_integ1  A_CLK  bist   fast    1.790    32     1.838  1.855  1.869  -0.065      5.830   2.128
+u_ram_integ2  A_CLK  bist   fast    1.799    32     1.856  1.861  1.869  -0.062      5.846   2.139
+u_ram_integ3  A_CLK  bist   fast    1.832    32     1.859  1.863  1.869  -0.031      5.810   2.162
+u_ram_pilot   A_CLK  bist   fast    1.847    16     1.864  1.869  1.871  -0.022      6.339   1.720
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Open items
 ----------
 
-The misses of the signing run will be listed here, with their figures. On r3
-the port timing report misses setup at the slow corner of ``func`` and
-``bist`` on the scan inputs (-3.033 ns) and on ``spi_cs_n`` (-1.039 ns), where
-the flow's SPEF and the sign-off command's extraction disagree on the port
-nets (see the interface specification, section Board timing). The SRAM clock
-report passes on r3 in every mode and corner. The clock report of the whole
-tree (``make clock-report``) fails in ``shift``, where the falling-edge flop at
-the head of chain 0 lies 1.076 ns (slow) and 0.648 ns (fast) from the earliest
-sink against the 0.6 ns skew limit.
+The release run passes the sign-off command (SIGNOFF PASS) and every project
+check that ``make signoff`` runs. The hand-off views of that layout miss one
+of their own checks: the Liberty views, compared port by port with flat
+timing of the routed design under the same constraints, differ by more than
+the check's 0.02 ns in all nine views (318 port checks), by up to about
+0.3 ns on the status outputs (``bist_done``: 3.928 ns of setup slack in the
+``func`` slow view against 3.639 ns flat), 0.14 ns on ``scan_out`` at the fast
+corner and 0.037 ns on ``sym_data``. The cause was not found in the session
+of the release. The port timing report, which reads the port
+nets as extracted, misses two groups that sign-off passes (interface
+specification, section Measured port timing).

@@ -90,8 +90,10 @@ Mutants, loop timing and pull-in
 
 The resets run gained resets in each cycle of an SPI word handover, of an
 ``adc_clk`` period with the FIFO running and before a symbol reaches the port,
-and a ``test_mode`` reset. The mutation check then catches 26 of 30 mutants
-(control logic 18 of 20). Four survive: ``cap_i`` without reset (its value
+and a ``test_mode`` reset. The mutation check then caught 26 of 30 mutants
+(control logic 18 of 20) on the bench branch, and 27 of 30 in the release
+run (one proved equivalent, one set aside). The survivors named on the bench
+branch were: ``cap_i`` without reset (its value
 reaches a FIFO entry only when ``scan_en`` forces the slot gates open), the
 lock control result gate (it differs only when ``ACQ_RESET`` lands in the nine
 cycles between a dwell result and its judgement; a sweep for it failed on the

@@ -82,7 +82,28 @@ follows the table in its own file.
      - 908,149
      - ``signoff.rst``
 
+   * - closure r5
+     - a62cbeb
+     - GDS, sign-off timing and constraints, density
+     - +1.213
+     - 0
+     - +0.041 (shift)
+     - 0
+     - density passes
+     - 910,640
+     - ``closure.rst``
+   * - release 1.0
+     - 5212ee8
+     - GDS, ``make signoff`` from a clean checkout
+     - +1.214
+     - 0
+     - +0.040 (shift)
+     - 0
+     - none
+     - 911,565
+     - ``release.rst``
+
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-full pass r3 by ``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
-the sign-off runs on r3 are in ``signoff.csv``, written by the sign-off
+release run by ``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
+the release run are in ``signoff.csv``, written by the sign-off
 command's ``--record``.
