@@ -350,6 +350,46 @@ proc port_paths {file} {
   close $channel
 }
 
+# A copy of a SPEF without the nets of the design's ports; returns how many it left out.
+proc without_port_nets {spef output} {
+  set port_nets [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set port_nets [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  set skipped [dict create]
+  set section header
+  set dropping 0
+  set input [open $spef]
+  set channel [open $output w]
+  while {[gets $input line] >= 0} {
+    if {[string match "\*NAME_MAP*" $line]} {
+      set section names
+    } elseif {[string match "\*D_NET *" $line]} {
+      set section nets
+      set dropping [dict exists $skipped [lindex $line 1]]
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (.+)$} $line -> index name]} {
+      if {[dict exists $port_nets [string map {\\ {}} $name]]} {
+        dict set skipped $index 1
+      }
+    }
+    if {!$dropping} {
+      puts $channel $line
+    }
+    if {$dropping && $line eq "*END"} {
+      set dropping 0
+    }
+  }
+  close $input
+  close $channel
+  if {![dict size $port_nets] || [dict size $skipped] != [dict size $port_nets]} {
+    error "found [dict size $skipped] of the [dict size $port_nets] port nets in $spef"
+  }
+  return [dict size $skipped]
+}
+
 proc read_port_paths {file} {
   set paths [dict create]
   set channel [open $file]
@@ -728,12 +768,18 @@ switch $step {
     model_constraints $mode $model_sdc
     set ::clock_tree_built 1
     read_sdc $model_sdc
+    # The chip's own timing, as the flow and sign-off read it: every net extracted but the
+    # port nets, which keep their pin loads (see read_extracted in the flow's routing script).
+    set timing_spef $work/dmd_chip_${mode}_${corner}_ports.spef
+    set kept [without_port_nets $views/dmd_chip_[spef_corner $corner].spef $timing_spef]
+    puts "port nets left at their pin loads: $kept"
     set text [captured {
-      read_spef $views/dmd_chip_[spef_corner $corner].spef
+      read_spef $timing_spef
     }]
     if {[regexp -line {^.*(WARNING|ERROR).*$} $text message]} {
-      error "reading dmd_chip_[spef_corner $corner].spef: $message"
+      error "reading [file tail $timing_spef]: $message"
     }
+    file delete $timing_spef
     port_paths $work/ports_${mode}_${corner}_flat.txt
 
     # A model has no credit for the clock path that launch and capture share.
@@ -763,7 +809,7 @@ switch $step {
       read_sdc $model_sdc
     }]
     set inside [llength [regexp -all -inline -line {^.*STA-0349.*$} $text]]
-    lappend lines "$library against the flat timing of dmd_chip.v on dmd_chip_[spef_corner $corner].spef, $mode constraints"
+    lappend lines "$library against the flat timing of dmd_chip.v on dmd_chip_[spef_corner $corner].spef, port nets at their pin loads, $mode constraints"
     lappend lines "names inside the block that the constraints find no more: $inside"
     port_paths $work/ports_${mode}_${corner}_model.txt
 

@@ -50,7 +50,7 @@ proc run_sessions {script job_variable modes corners report_file} {
 }
 
 # routed database, the corner's libraries, the mode's constraints with propagated clocks and
-# derates, and the extracted parasitics of every net
+# derates, and the extracted parasitics of every net (the port nets may keep their pin loads)
 proc open_session {mode corner} {
   uplevel #0 {source flow/config.tcl}
   switch $corner {
@@ -69,15 +69,43 @@ proc open_session {mode corner} {
   uplevel #0 [list read_sdc $constraints]
   read_spef $spef
 
-  with_output_to_variable text {
-    report_parasitic_annotation
+  # The port nets may be left out, as the flow and sign-off leave them (pin loads alone); any
+  # other driver without parasitics fails the session.
+  set port_nets [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set port_nets [$net getName] 1
+    }
   }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $text \
+          -> unannotated listed partial partly]} {
     fail "unread annotation report: $text"
   }
-  if {$unannotated || $partial} {
-    fail "$unannotated nets without parasitics and $partial partly annotated in [file tail $spef]"
+  set drivers [concat [string trim $listed] [string trim $partly]]
+  if {[llength $drivers] != $unannotated + $partial} {
+    fail "unread annotation report: [llength $drivers] drivers listed for $unannotated and $partial: $text"
+  }
+  set left_out [dict create]
+  foreach driver $drivers {
+    set object [get_ports -quiet $driver]
+    if {$object eq ""} {
+      set object [get_pins -quiet $driver]
+    }
+    if {$object eq ""} {
+      fail "unread driver $driver in the annotation report"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "" || ![dict exists $port_nets [get_full_name $net]]} {
+      fail "$unannotated nets without parasitics and $partial partly annotated in [file tail $spef], $driver not on a port net"
+    }
+    dict set left_out [get_full_name $net] 1
+  }
+  if {[dict size $left_out]} {
+    return "[file tail $spef], every net annotated but [dict size $left_out] port nets, which keep their pin loads"
   }
   return "[file tail $spef], every net annotated"
 }
