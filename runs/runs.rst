@@ -92,7 +92,7 @@ follows the table in its own file.
      - density passes
      - 910,640
      - ``closure.rst``
-   * - release 1.0
+   * - first signing run
      - 5212ee8
      - GDS, ``make signoff`` from a clean checkout
      - +1.214
@@ -102,8 +102,19 @@ follows the table in its own file.
      - none
      - 911,565
      - ``release.rst``
+   * - release 1.0
+     - 07f5e5c
+     - GDS, ``make signoff`` from a clean checkout, release bars, views
+     - +1.214
+     - 0
+     - +0.040 (shift)
+     - 0
+     - none
+     - 911,565
+     - ``release.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release run by ``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
+first signing run, which the release run repeats byte for byte, by
+``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
 the release run are in ``signoff.csv``, written by the sign-off
 command's ``--record``.
