@@ -183,8 +183,11 @@ module dmd_tb;
     power_on_done = 1'b1;
   end
 
-  // clocks
+  // clocks; clk stops low for clk_pause_cycles once they are set
+  int clk_pause_cycles;
+
   initial begin
+    clk_pause_cycles = 0;
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 8.68;
     end
@@ -192,6 +195,10 @@ module dmd_tb;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
+      if (!clk && clk_pause_cycles > 0) begin
+        #(clk_pause_cycles * clk_period);
+        clk_pause_cycles = 0;
+      end
     end
   end
 
@@ -681,6 +688,7 @@ module dmd_tb;
   longint      symbols_received;
   longint      lock_fall_cycle;
   longint      last_symbol_cycle;
+  longint      last_present_cycle;
 
   // after rst_n no symbol may come before a search has reached pull-in
   bit symbols_expected;
@@ -794,6 +802,9 @@ module dmd_tb;
         fail($sformatf("sym_valid/sym_data changed (%b %h -> %b %h) outside the cycle after sym_clk rose",
                        sample_sym_valid, sample_sym_data, sym_valid, sym_data));
       end
+    end
+    if (sym_valid === 1'b1 && sample_sym_valid !== 1'b1) begin
+      last_present_cycle = cycle;
     end
     if (sym_valid === 1'b1) begin
       valid_run = valid_run + 1;
@@ -1124,6 +1135,48 @@ module dmd_tb;
     return 1'b0;
   endfunction
 
+  // ACQ_RESET landing right after the verify dwell's result: lock control keeps the result that
+  // the search gave, so the chip must enter PULLIN on it and not wait for another dwell. The
+  // verify dwell ends DWELL_SEGS + 1 segments after the first detection's result, and the DETECT
+  // interrupt follows each result after IRQ_RESULT_CYCLES. The write's last bit comes
+  // ACQ_RESET_LAST_BIT cycles after the result, so the reset acts about 8 cycles after it, between
+  // the result and the code NCO load some 20 cycles later.
+  localparam int IRQ_RESULT_CYCLES = 12;
+  localparam int ACQ_RESET_LAST_BIT = 3;
+
+  bit     acq_reset_after_verify;
+  longint verify_result_cycle;
+
+  task automatic schedule_acq_reset(input longint irq_cycle);
+    longint write_cycle;
+    if (!acq_reset_after_verify || verify_result_cycle >= 0) begin
+      return;
+    end
+    verify_result_cycle = irq_cycle - IRQ_RESULT_CYCLES + (dwell_segs + 1) * 2048;
+    write_cycle = verify_result_cycle + ACQ_RESET_LAST_BIT - longint'($ceil(2340.0 / clk_period));
+    fork
+      begin
+        while (cycle < write_cycle) begin
+          @(posedge clk);
+        end
+        control_write(CONTROL_ACQ_RESET);
+        note($sformatf("ACQ_RESET written %0d cycles after the verify dwell's result was due",
+                       spi_last_edge_cycle - verify_result_cycle));
+      end
+    join_none
+  endtask
+
+  task automatic check_verify_judged(input longint irq_cycle, input string what);
+    if (!acq_reset_after_verify || verify_result_cycle < 0) begin
+      return;
+    end
+    acq_reset_after_verify = 1'b0;
+    if (irq_cycle < verify_result_cycle || irq_cycle > verify_result_cycle + IRQ_RESULT_CYCLES + 8) begin
+      fail($sformatf("%s: PULLIN %0d cycles after the verify dwell's result, which ACQ_RESET followed",
+                     what, irq_cycle - verify_result_cycle));
+    end
+  endtask
+
   task automatic follow_search(input longint timeout_cycles, input string what);
     longint      limit = cycle + timeout_cycles;
     longint      start_cycle = cycle;
@@ -1170,11 +1223,13 @@ module dmd_tb;
         read_status();
         detections = detections + 1;
         if (last_state == STATE_VERIFY) begin
+          schedule_acq_reset(irq_cycle);
           detect_window = window[8:0];
           detect_nmax = position[7:0];
           detect_dmax = position[10:8];
           note($sformatf("%s: detection in window %0d, n_max %0d, d_max %0d", what, detect_window, detect_nmax, detect_dmax));
         end else if (last_state >= STATE_PULLIN) begin
+          check_verify_judged(irq_cycle, what);
           done = 1'b1;
           pullin_cycle = irq_cycle;
           pullin_dmax = position[10:8];
@@ -2404,9 +2459,14 @@ module dmd_tb;
     reset_all_together();
     reset_in_test_mode();
 
-    // resets in TRACK
+    // resets in TRACK, after an ACQ_RESET right behind the verify dwell's result
     load_case("clean");
+    acq_reset_after_verify = 1'b1;
+    verify_result_cycle = -1;
     acquire(1'b0, -1, 2, "resets in TRACK");
+    if (acq_reset_after_verify) begin
+      fail("resets in TRACK: no verify dwell was seen for the ACQ_RESET behind its result");
+    end
     if (acquisition_failed) begin
       give_up("no acquisition, the rest of the run is skipped");
     end
@@ -2562,27 +2622,28 @@ module dmd_tb;
   task automatic reset_in_symbol_handover();
     for (int attempt = 0; attempt < 6; attempt++) begin
       bit     in_test_mode = attempt >= 4;
-      int     offset = in_test_mode ? attempt - 3 : attempt + 1;
-      string  what = $sformatf("rst_n %0d cycles before a symbol%s", offset, in_test_mode ? " in test_mode" : "");
+      int     offset = attempt + 1;
+      string  what = in_test_mode ? "rst_n in test_mode while a symbol waits for the port"
+                                  : $sformatf("rst_n %0d cycles before a symbol", offset);
       longint symbols = symbols_received;
       longint window;
       longint next_window;
       longint presented;
-      while (symbols_received == symbols) begin
-        @(posedge clk);
-      end
-      window = window_of_chip(quarter_now() >> 2) - 1;
-      next_window = window + 1;
-      while (window_is_pilot(next_window)) begin
-        next_window = next_window + 1;
-      end
-      presented = last_symbol_cycle + (window_end_chip(next_window) - window_end_chip(window)) * 16 - 3;
-      while (cycle < presented - offset - 1) begin
-        @(posedge clk);
-      end
       if (in_test_mode) begin
-        pulse_rst_n_in_test_mode(70.0, 8);
+        reset_while_symbol_waits(what);
       end else begin
+        while (symbols_received == symbols) begin
+          @(posedge clk);
+        end
+        window = window_of_chip(quarter_now() >> 2) - 1;
+        next_window = window + 1;
+        while (window_is_pilot(next_window)) begin
+          next_window = next_window + 1;
+        end
+        presented = last_symbol_cycle + (window_end_chip(next_window) - window_end_chip(window)) * 16 - 3;
+        while (cycle < presented - offset - 1) begin
+          @(posedge clk);
+        end
         pulse_rst_n(70.0);
       end
       wait_cycles(400);
@@ -2596,6 +2657,55 @@ module dmd_tb;
           give_up("no acquisition, the rest of the run is skipped");
         end
       end
+    end
+  endtask
+
+  // A symbol waits in the port's buffer for the four cycles before the edge that presents it,
+  // and rst_n in test_mode must clear it there. Window ends move by a decimated sample (8
+  // cycles) from one window to the next, so each presentation is predicted from the one before
+  // and the reset aims at the latest offset seen so far; while a symbol still comes earlier than
+  // that, the next one is tried.
+  localparam int PRESENT_LEARN = 6;
+  localparam int PRESENT_TRIES = 40;
+
+  task automatic reset_while_symbol_waits(input string what);
+    longint presented = last_present_cycle;
+    longint expected = -1;
+    longint latest = 0;
+    longint window;
+    longint next_window;
+    int     seen = 0;
+    bit     fired = 1'b0;
+    for (int symbol = 0; symbol < PRESENT_TRIES && !fired; symbol++) begin
+      while (last_present_cycle == presented && !fired) begin
+        @(posedge clk);
+        #1.0;
+        if (seen >= PRESENT_LEARN && cycle == expected + latest - 3) begin
+          pulse_rst_n_in_test_mode(70.0, 8);
+          fired = 1'b1;
+        end
+      end
+      if (!fired) begin
+        if (expected >= 0) begin
+          if (seen == 0 || last_present_cycle - expected > latest) begin
+            latest = last_present_cycle - expected;
+          end
+          seen = seen + 1;
+        end
+        presented = last_present_cycle;
+        window = window_of_chip(quarter_now() >> 2) - 1;
+        next_window = window + 1;
+        while (window_is_pilot(next_window)) begin
+          next_window = next_window + 1;
+        end
+        expected = presented + (window_end_chip(next_window) - window_end_chip(window)) * 16;
+      end
+    end
+    if (!fired) begin
+      fail($sformatf("%s: no symbol came late enough to be reset in the buffer", what));
+    end else begin
+      note($sformatf("%s: rst_n fell 2 cycles before a presentation %0d cycles after the one before", what,
+                     expected + latest - presented));
     end
   endtask
 
@@ -2681,6 +2791,35 @@ module dmd_tb;
     check_symbol_size(3, 6);
   endtask
 
+  // clk stopped for 28 samples while adc_clk runs: the write side fills the FIFO and then drops
+  // samples, so the read side finds 16 when clk resumes and must flag an overflow. A write pointer
+  // that ran on would be 36 ahead, which the 5-bit pointers read as a fill level of 4. The pause
+  // lies outside the board's clock rules; it is the only way found to a full FIFO, because a rate
+  // offset within them recentres the read pointer at 12 before the write side can see 16.
+  localparam int PAUSE_SAMPLES = 28;
+
+  task automatic overflow_with_clk_stopped();
+    logic [15:0] status;
+    reg_write(REG_IRQ_ENABLE, IRQ_FIFO_ERR);
+    @(posedge clk);
+    clk_pause_cycles = 4 * PAUSE_SAMPLES;
+    wait_cycles(2);
+    wait_irq(100);
+    if (irq !== 1'b1) begin
+      fail($sformatf("no irq within 100 cycles after clk stopped for %0d samples", PAUSE_SAMPLES));
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (!(status & IRQ_FIFO_ERR)) begin
+      fail($sformatf("IRQ_STATUS %h after clk stopped for %0d samples, expected FIFO_ERR", status, PAUSE_SAMPLES));
+    end
+    clear_irq(16'h001F);
+    read_status();
+    if (last_state != STATE_SEARCH || !last_fifo_started) begin
+      fail($sformatf("STATUS %h after the overflow in SEARCH", last_status));
+    end
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+  endtask
+
   // fifo
   task automatic test_fifo();
     logic [15:0] status;
@@ -2724,7 +2863,8 @@ module dmd_tb;
       fail("irq still high after FIFO_ERR was cleared");
     end
     reg_write(REG_IRQ_ENABLE, 16'h0000);
-    first_window_repeats = 2;
+    overflow_with_clk_stopped();
+    first_window_repeats = 3;
     reacquire(4, "after an underflow in SEARCH");
 
     // overflow in TRACK, adc_clk 600 ppm fast
@@ -3061,6 +3201,9 @@ module dmd_tb;
     symbols_received = 0;
     checked_symbols = 0;
     last_symbol_cycle = 0;
+    last_present_cycle = 0;
+    acq_reset_after_verify = 1'b0;
+    verify_result_cycle = -1;
     lock_fall_cycle = 0;
     symbol_check_on = 1'b0;
     symbol_delay_max = 0;
