@@ -204,3 +204,32 @@ row.
        (two random starts were run by hand), an SPI access in the first cycle
        after ``spi_cs_n`` has been high for 100 ns, and the read direction of
        the SPI handover.
+   * - C10
+     - The mutation check of release 1.0 left five mutants that no run told
+       apart from the RTL: the lock control result gate inverted,
+       ``buffer_full`` of the symbol port and ``cap_i`` of the ADC capture
+       without reset, ``lc_tracking`` stuck at 1 in the code generator's
+       ``select_valid``, and a FIFO ``full`` that never rises.
+     - low
+     - Not changed in the RTL. Three checks of stated behaviour were added
+       to the testbench. Lock control keeps a dwell result that an
+       ``ACQ_RESET`` follows, a ``test_mode`` reset clears a symbol that
+       waits in the port's buffer, and a FIFO that has filled drops samples
+       and flags an overflow when read again. The other two change no
+       output. ``cap_i`` reaches a FIFO entry only while ``scan_en`` holds
+       the slot gates open in the first ``adc_clk`` cycle after a reset, and
+       the write side rewrites every entry before the read side may take it,
+       so only the scan chains would show it, and the RTL ties them off. The
+       code generator's outputs are used only with ``cg_valid``, which is set
+       by the same edge that loads them, and ``lc_tracking`` never falls and
+       rises again within two cycles, so the extra load after tracking ends
+       is never read.
+     - ``resets``: ``ACQ_RESET`` about 8 cycles after the verify dwell's
+       result, which must start PULLIN; two ``test_mode`` resets that fall
+       2 cycles before a symbol is presented. ``fifo``: ``clk`` stopped for
+       28 samples in SEARCH, which must set ``FIFO_ERR``. Not covered:
+       ``cap_i`` and ``select_valid`` (no output differs); an ``ACQ_RESET``
+       elsewhere in the 20 cycles between a result and the code NCO load; a
+       full FIFO within the board's clock rules (the 600 ppm offset of the
+       same run recentres the FIFO with the write side never seeing it
+       full).
