@@ -1139,10 +1139,10 @@ module dmd_tb;
   // the search gave, so the chip must enter PULLIN on it and not wait for another dwell. The
   // verify dwell ends DWELL_SEGS + 1 segments after the first detection's result, and the DETECT
   // interrupt follows each result after IRQ_RESULT_CYCLES. The write's last bit comes
-  // ACQ_RESET_LAST_BIT cycles after the result, so the reset acts about 8 cycles after it, between
-  // the result and the code NCO load some 20 cycles later.
+  // ACQ_RESET_LAST_BIT cycles after the result, so the reset acts about 6 cycles after it, in
+  // the middle of the 11 cycles before lock control has loaded the code NCO from the result.
   localparam int IRQ_RESULT_CYCLES = 12;
-  localparam int ACQ_RESET_LAST_BIT = 3;
+  localparam int ACQ_RESET_LAST_BIT = 1;
 
   bit     acq_reset_after_verify;
   longint verify_result_cycle;
