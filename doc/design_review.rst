@@ -211,11 +211,11 @@ row.
        without reset, ``lc_tracking`` stuck at 1 in the code generator's
        ``select_valid``, and a FIFO ``full`` that never rises.
      - low
-     - Not changed in the RTL. Three checks of stated behaviour were added
-       to the testbench. Lock control keeps a dwell result that an
+     - Not changed in the RTL. The testbench checks three stated behaviours
+       that no run had reached: lock control keeps a dwell result that an
        ``ACQ_RESET`` follows, a ``test_mode`` reset clears a symbol that
        waits in the port's buffer, and a FIFO that has filled drops samples
-       and flags an overflow when read again. The other two change no
+       and flags an overflow when it is read again. The other two change no
        output. ``cap_i`` reaches a FIFO entry only while ``scan_en`` holds
        the slot gates open in the first ``adc_clk`` cycle after a reset, and
        the write side rewrites every entry before the read side may take it,
@@ -224,12 +224,12 @@ row.
        by the same edge that loads them, and ``lc_tracking`` never falls and
        rises again within two cycles, so the extra load after tracking ends
        is never read.
-     - ``resets``: ``ACQ_RESET`` about 8 cycles after the verify dwell's
+     - ``resets``: ``ACQ_RESET`` about 6 cycles after the verify dwell's
        result, which must start PULLIN; two ``test_mode`` resets that fall
        2 cycles before a symbol is presented. ``fifo``: ``clk`` stopped for
        28 samples in SEARCH, which must set ``FIFO_ERR``. Not covered:
        ``cap_i`` and ``select_valid`` (no output differs); an ``ACQ_RESET``
-       elsewhere in the 20 cycles between a result and the code NCO load; a
-       full FIFO within the board's clock rules (the 600 ppm offset of the
-       same run recentres the FIFO with the write side never seeing it
-       full).
+       at other offsets from the result in a run (a sweep by hand passed
+       from 1 to 31 cycles after it); a full FIFO within the board's clock
+       rules (the 600 ppm offset of the same run recentres the FIFO with
+       the write side never seeing it full).

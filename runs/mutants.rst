@@ -16,22 +16,23 @@ Three survivors needed an event that no run placed exactly enough.
 * The lock control result gate differs only when the search's result
   registers change before lock control has judged a result, which an
   ``ACQ_RESET`` does. The ``resets`` run now lets the write of
-  ``ACQ_RESET`` finish 3 cycles after the verify dwell's result is due,
+  ``ACQ_RESET`` finish 1 cycle after the verify dwell's result is due,
   taken from the first detection's interrupt and DWELL_SEGS + 1 segments.
-  The reset acts about 8 cycles after the result, and the chip must reach
-  PULLIN on that result. The mutant waits for another verify dwell and
-  searches on.
+  The reset acts about 6 cycles after the result, and the chip must reach
+  PULLIN on that result. A reset up to 7 cycles after the result costs the
+  mutant its detection, so it waits for another verify dwell, and one 9 to
+  11 cycles after it loads the code NCO from a cleared phase.
 * ``buffer_full`` without reset shows only when ``rst_n`` falls in
   ``test_mode`` during the four cycles in which a symbol waits for the port.
-  In function mode the divider clears the buffer at its first phase, while
-  the port is still held in reset. The two ``test_mode`` resets of the
+  In function mode the mutant's buffer is emptied at the divider's first
+  phase after the release, while the port is still held in reset. The two ``test_mode`` resets of the
   ``resets`` run missed that window, because window ends move by one
   decimated sample (8 cycles). They now predict each presentation from the
   one before, aim at the latest offset seen over six symbols, and skip a
   symbol that shows earlier.
 * A FIFO ``full`` that never rises shows only in a FIFO that has filled.
-  A rate offset within the board's rules never fills it, because the read
-  side recentres at a fill level of 12. The ``fifo`` run now stops ``clk``
+  The 600 ppm offset of the same run overflows at a fill level of 12 with
+  the write side never seeing the FIFO full. The ``fifo`` run now stops ``clk``
   for 28 samples in SEARCH, so the write side finds the FIFO full and drops
   samples. It must then flag ``FIFO_ERR``. A write pointer that ran on
   would stand 36 samples ahead, which the read side takes as a fill level
@@ -53,7 +54,7 @@ Results
 
    * - check
      - release 1.0
-     - commit a12a022
+     - commit 2aa6dd1
    * - mutants, all modules
      - 27 of 30 (90%)
      - 29 of 30 (96.7%)
@@ -62,7 +63,7 @@ Results
      - 19 of 20 (95%)
    * - bench, 12 runs
      - pass
-     - pass, 30.8 s of simulation
+     - pass, 28.9 s of simulation
    * - survivors
      - 10, 18, 29, 91, 108
      - 29, 91
@@ -87,8 +88,28 @@ failed there with each of the three mutants.
 Not checked
 -----------
 
-Gate simulation of the new checks was not run here. The ``ACQ_RESET`` check
-holds the interrupt latency of a dwell result (12 cycles) and the SPI write
-time as measured on the RTL, and tests one point of the 20 cycles between a
-result and the code NCO load. The two survivors above remain, and no test
-can reach them at the pins.
+Gate simulation of the new checks was not run here. A sweep by hand of the
+``ACQ_RESET`` offset, in a copy of the testbench under the build folder,
+gave these results for the ``resets`` run at odd offsets from 1 to 31
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset after the verify dwell's result
+     - RTL
+     - result gate mutant
+   * - before the result
+     - fails (the dwell is abandoned, as specified)
+     - fails
+   * - 1 to 11 cycles
+     - passes
+     - fails
+   * - 13 to 31 cycles
+     - passes
+     - passes
+
+The check therefore holds the interrupt latency of a dwell result (12
+cycles) and the SPI write time as measured on the RTL, within about 5 cycles
+either way. The two survivors above remain, and no test can reach them at
+the pins.
