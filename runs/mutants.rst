@@ -93,10 +93,11 @@ synthesized netlist of the full pass r3, from a random start and from all
 ones, with the sign-off's gate simulation build repeated from its command
 files. The routed netlist and the other runs were not simulated at gate
 level here, so the sign-off's ``gatesim`` check is still to be run on these
-commits. A sweep by hand of the
-``ACQ_RESET`` offset, in a copy of the testbench under the build folder,
-gave these results for the ``resets`` run at odd offsets from 1 to 31
-cycles:
+commits.
+
+A sweep by hand of the ``ACQ_RESET`` offset, in a copy of the testbench
+under the build folder, gave these results for the ``resets`` run at odd
+offsets from 1 to 31 cycles:
 
 .. list-table::
    :header-rows: 1
