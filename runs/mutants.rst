@@ -91,9 +91,10 @@ Not checked
 The ``resets`` and ``fifo`` runs passed in gate simulation on the
 synthesized netlist of the full pass r3, from a random start and from all
 ones, with the sign-off's gate simulation build repeated from its command
-files. The routed netlist and the other runs were not simulated at gate
-level here, so the sign-off's ``gatesim`` check is still to be run on these
-commits.
+files. The sign-off's own ``gatesim`` check with this testbench (commit
+3a3a6f7, ``--only gatesim`` on the build of the release run) passed 24 of 24
+items in 1,491 s. The full sign-off has not been run with this testbench, so
+release 1.0 stays signed off with the testbench of commit 07f5e5c.
 
 A sweep by hand of the ``ACQ_RESET`` offset, in a copy of the testbench
 under the build folder, gave these results for the ``resets`` run at odd
