@@ -7,7 +7,8 @@ SIGNOFF := signoff/dmd_chip.toml
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault clean
+.PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault \
+        density-margin density-margin-fault clean
 
 all: gds
 
@@ -33,7 +34,7 @@ early-place: $(PNR_DIR)/3_place.odb
 # of them fails.
 SIGNOFF_OUT    = $(BUILD)/signoff/dmd_chip
 SIGNOFF_CORES ?= $(THREADS)
-PROJECT_CHECKS := slack-correlation clock-report sram-clock-report hold-area scan-sim fourstate
+PROJECT_CHECKS := slack-correlation clock-report sram-clock-report hold-area scan-sim fourstate density-margin
 
 signoff: final gds
 	@status=0; \
@@ -48,19 +49,51 @@ signoff: final gds
 	exit $$status
 
 # the flow's worst slack against sign-off's, mode by mode, from the last sign-off run
+CORRELATION_INPUTS = --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
+  --flow-endpoints-slow $(BUILD)/pnr/final_slow_endpoints.tsv --flow-endpoints-fast $(BUILD)/pnr/final_fast_endpoints.tsv
+
 slack-correlation:
 	@mkdir -p $(BUILD)/finish
-	python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
-	  --signoff $(SIGNOFF_OUT)/report.json --run $(BUILD) | tee $(BUILD)/finish/slack_correlation.txt
+	@status=0; python3 scripts/slack_correlation.py $(CORRELATION_INPUTS) --signoff $(SIGNOFF_OUT)/report.json \
+	  --signoff-timing $(SIGNOFF_OUT)/timing --run $(BUILD) > $(BUILD)/finish/slack_correlation.txt 2>&1 || status=1; \
+	cat $(BUILD)/finish/slack_correlation.txt; exit $$status
 
-# a sign-off report without slack items must stop it
+# A sign-off report without slack items, sign-off's endpoint slacks moved by 0.06 ns, and a
+# flow report without endpoints must each stop it.
+CORRELATION_FAULTS = $(BUILD)/finish/faults
 slack-correlation-fault:
-	@mkdir -p $(BUILD)/finish/faults
-	@echo '{"checks": {}}' > $(BUILD)/finish/faults/no_slack.json
-	@if python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
-	    --signoff $(BUILD)/finish/faults/no_slack.json --run fault > $(BUILD)/finish/faults/no_slack.log 2>&1; then \
+	@mkdir -p $(CORRELATION_FAULTS)
+	@echo '{"checks": {}}' > $(CORRELATION_FAULTS)/no_slack.json
+	@if python3 scripts/slack_correlation.py $(CORRELATION_INPUTS) --signoff $(CORRELATION_FAULTS)/no_slack.json \
+	    --signoff-timing $(SIGNOFF_OUT)/timing --run fault > $(CORRELATION_FAULTS)/no_slack.log 2>&1; then \
 	  echo "no_slack: the table passed without sign-off's figures"; exit 1; fi; \
-	echo "no_slack: $$(cat $(BUILD)/finish/faults/no_slack.log)"
+	echo "no_slack: $$(tail -n 1 $(CORRELATION_FAULTS)/no_slack.log)"
+	@rm -rf $(CORRELATION_FAULTS)/moved && mkdir -p $(CORRELATION_FAULTS)/moved
+	@for folder in $(SIGNOFF_OUT)/timing/*/*/; do \
+	  mode=$$(basename $$(dirname $$folder)); corner=$$(basename $$folder); mkdir -p $(CORRELATION_FAULTS)/moved/$$mode/$$corner; \
+	  awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$6 ~ /\/(D|SCD)$$/ { $$5 = $$5 + 0.06 } { print }' $$folder/sta.tsv \
+	    > $(CORRELATION_FAULTS)/moved/$$mode/$$corner/sta.tsv; done
+	@if python3 scripts/slack_correlation.py $(CORRELATION_INPUTS) --signoff $(SIGNOFF_OUT)/report.json \
+	    --signoff-timing $(CORRELATION_FAULTS)/moved --run fault > $(CORRELATION_FAULTS)/moved.log 2>&1; then \
+	  echo "moved: the table passed with sign-off's endpoints 0.06 ns apart"; exit 1; fi; \
+	echo "moved: $$(tail -n 1 $(CORRELATION_FAULTS)/moved.log)"
+	@: > $(CORRELATION_FAULTS)/no_endpoints.tsv
+	@if python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
+	    --flow-endpoints-slow $(CORRELATION_FAULTS)/no_endpoints.tsv --flow-endpoints-fast $(BUILD)/pnr/final_fast_endpoints.tsv \
+	    --signoff $(SIGNOFF_OUT)/report.json --signoff-timing $(SIGNOFF_OUT)/timing --run fault > $(CORRELATION_FAULTS)/no_endpoints.log 2>&1; then \
+	  echo "no_endpoints: the table passed without the flow's endpoints"; exit 1; fi; \
+	echo "no_endpoints: $$(tail -n 1 $(CORRELATION_FAULTS)/no_endpoints.log)"
+
+# every layer's density, globally and in each 800 um window, 3 points inside the kit's bounds
+density-margin: $(GDS_DIR)/dmd_chip.gds
+	@status=0; $(FINISH_PYTHON) flow/gds/density_report.py --top dmd_chip --threads $(THREADS) $< \
+	  > $(GDS_DIR)/density_margin.txt 2>&1 || status=1; cat $(GDS_DIR)/density_margin.txt; exit $$status
+
+# the layout before fill must miss the margin
+density-margin-fault: $(GDS_DIR)/dmd_chip.gds
+	@if $(FINISH_PYTHON) flow/gds/density_report.py --top dmd_chip --threads $(THREADS) $(GDS_WORK)/sealed.gds \
+	    > $(GDS_DIR)/density_margin_fault.txt 2>&1; then echo "unfilled: the margin held"; exit 1; fi; \
+	echo "unfilled: $$(tail -n 1 $(GDS_DIR)/density_margin_fault.txt)"
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record

@@ -80,6 +80,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set droute_end_iter 64
 
+# parasitics: the capacitance of each corner against the extraction's nominal, as sign-off
+# times maximum and minimum RC
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # placement
 set place_density 0.65
 set clock_uncertainty 0.25
@@ -107,7 +111,6 @@ set balance_tolerance 0.08
 set setup_margin 0.3
 set hold_margin 0.03
 set sram_hold_margin 0.1
-set chain_head_margin 0.25
 set hold_area_max 0.08
 set route_setup_margin 0.1
 set route_slack_limit 0.05

@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # timing on the extracted wires
-read_extracted $results/6_eco_before.spef
+read_extracted $results/6_eco_before [scene_corners]
 set before_slacks [scene_slacks]
 
 # pins, places and masters of every net, to find the wires that the repair invalidates
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-sram_hold_margin $sram_hold_margin $chain_head_margin
+sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_margin 0
 
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-read_extracted $results/6_eco.spef
+read_extracted $results/6_eco [scene_corners]
 set channel [open $results/6_eco.rpt w]
 puts $channel "utilization         [format %.4f [utilization]]"
 puts $channel "cells_added         $added"

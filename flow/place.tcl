@@ -11,7 +11,8 @@ with_output_to_variable sdc_log {
   read_sdc $::env(SDC_FILE)
 }
 puts -nonewline $sdc_log
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+corner_rc {"" slow}
 set_timing_derate -early [expr {1 - $ocv_derate}]
 set_timing_derate -late [expr {1 + $ocv_derate}]
 set_clock_uncertainty -setup $clock_uncertainty [all_clocks]

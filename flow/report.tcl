@@ -16,7 +16,8 @@ foreach mode $modes {
   read_sdc -mode $mode $constraints_dir/dmd_chip_$mode.sdc
   define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+corner_rc [concat {*}[lmap mode $modes {list ${mode}_$corner $corner}]]
 source [file join [file dirname [info script]] clock_source.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] routing.tcl]
@@ -30,8 +31,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  read_extracted $results/${stage}_$corner.spef
-  set parasitics "extracted ([file tail $platform/rcx_patterns.rules]), pin loads alone on the port nets"
+  read_extracted $results/$stage [concat {*}[lmap mode $modes {list ${mode}_$corner $corner}]]
+  set parasitics "extracted by OpenROAD ([file tail $platform/rcx_patterns.rules]), capacitance times [dict get $rc_scale $corner], pin loads alone on the port nets"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
@@ -144,6 +145,41 @@ foreach mode $modes {
   lappend functional_lines [format "%-11s setup %7.3f  hold %7.3f" ${mode}_$corner $setup $hold]
 }
 
+# every endpoint's worst setup and hold slack, with its kind, for the correlation with sign-off
+set kinds [dict create]
+foreach pin $sram_inputs {
+  dict set kinds [get_full_name $pin] sram
+}
+foreach pin [lrange $functional [llength $sram_inputs] end] {
+  dict set kinds [get_full_name $pin] data
+}
+set channel [open $results/${stage}_${corner}_endpoints.tsv w]
+set endpoints 0
+foreach mode $modes {
+  foreach side {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes ${mode}_$corner -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 4
+    }
+    set group ""
+    set rows 0
+    foreach line [split $text \n] {
+      if {[regexp {^(?:max|min)_delay/\S+ group (.+)$} $line -> group]} {
+        continue
+      }
+      if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> pin slack]} {
+        set kind [expr {[dict exists $kinds $pin] ? [dict get $kinds $pin] : "other"}]
+        puts $channel [join [list $mode $side $group $kind $pin $slack] \t]
+        incr rows
+      }
+    }
+    if {!$rows || $rows != [regexp -all {\((?:MET|VIOLATED)\)} $text]} {
+      lappend failures "read $rows of the [regexp -all {\((?:MET|VIOLATED)\)} $text] endpoints of ${mode}_$corner $side"
+    }
+    incr endpoints $rows
+  }
+}
+close $channel
+
 set report $results/${stage}_$corner.rpt
 set channel [open $report w]
 puts $channel "stage               $stage"
@@ -156,6 +192,7 @@ puts $channel ""
 puts $channel "functional endpoints (flop D pins and SRAM inputs), ns"
 puts $channel [join $functional_lines \n]
 puts $channel ""
+puts $channel "endpoints           $endpoints slacks in [file tail $results/${stage}_${corner}_endpoints.tsv]"
 puts $channel "electrical          [llength $electrical] inside the chip, $board_side at ports and pad pins facing the board"
 puts $channel ""
 puts $channel "clock tree, late arrival of the rising edge in ns"

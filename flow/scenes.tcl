@@ -11,7 +11,8 @@ foreach mode $modes {
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
 set_scene func_slow
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+corner_rc [scene_corners]
 set_dont_use $dont_use
 
 proc read_constraints {} {
@@ -35,23 +36,13 @@ proc scene_slacks {} {
   return $lines
 }
 
-# Extra hold margin at the SRAM inputs, and at the chain heads behind the scan_in pads. A
-# pin's own uncertainty replaces the clock's, so the constraints' hold uncertainty of clk is
-# read back and the margin added to it. The sign-off timer read the chain heads 0.12 ns worse
-# in shift at the fast corner than this one (run r5), so they keep chain_head_margin.
-proc sram_hold_margin {margin {head_margin 0}} {
+# Extra hold margin at the SRAM inputs. A pin's own uncertainty replaces the clock's, so the
+# constraints' hold uncertainty of clk is read back and the margin added to it.
+proc sram_hold_margin {margin} {
   set pins {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       lappend pins [sta_pin [$inst findITerm A_CLK]] [sta_pin [$inst findITerm A_BIST_CLK]]
-    }
-  }
-  set heads {}
-  foreach pad [$::block getInsts] {
-    if {[string match u_pad_scan_in_* [$pad getName]]} {
-      foreach head [scan_heads [[$pad findITerm p2c] getNet]] {
-        lappend heads [sta_pin [$head findITerm CLK]]
-      }
     }
   }
   foreach mode $::modes {
@@ -66,34 +57,7 @@ proc sram_hold_margin {margin {head_margin 0}} {
       error "no hold uncertainty of clk in mode $mode"
     }
     set_clock_uncertainty -hold [expr {$base + $margin}] $pins
-    if {[llength $heads]} {
-      set_clock_uncertainty -hold [expr {$base + $head_margin}] $heads
-    }
   }
   set_scene func_slow
 }
 
-# the scan flops fed from a scan_in pad through buffers and delay cells
-proc scan_heads {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $inst
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}

@@ -69,11 +69,6 @@ proc count_text {counts} {
 
 set removed_cells [list bondpad_70x70 sg13g2_Corner {*}$io_fillers {*}$fill_cells]
 
-# The extraction rules are the same at every corner, so the typical corner is timed on the slow file.
-set spef_corners {slow fast}
-proc spef_corner {corner} {
-  expr {$corner in $::spef_corners ? $corner : [lindex $::spef_corners 0]}
-}
 
 # the mode's constraints, for a model and for timing against it
 proc model_constraints {mode file} {
@@ -481,9 +476,9 @@ switch $step {
 
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    read_extracted $work/dmd_chip_${mode}_$corner.spef
+    extract_every_net $work/dmd_chip_$mode [list "" $corner]
     write_timing_model -library_name dmd_chip_${mode}_$corner $views/dmd_chip_${mode}_$corner.lib
-    file delete $work/dmd_chip_${mode}_$corner.spef
+    file delete $work/dmd_chip_${mode}_$corner.spef $work/dmd_chip_${mode}_$corner.spef.timing
   }
 
   parasitics {
@@ -494,7 +489,7 @@ switch $step {
     read_db $results/final.odb
     set block [ord::get_db_block]
     source [file join [file dirname [info script]] routing.tcl]
-    read_extracted $work/dmd_chip_${corner}_extracted.spef
+    extract_every_net $work/dmd_chip_extracted [list "" $corner]
 
     set pad_nets [dict create]
     foreach inst [$block getInsts] {
@@ -508,8 +503,8 @@ switch $step {
         }
       }
     }
-    puts "bond pads folded into their port nets: [fold_pads $work/dmd_chip_${corner}_extracted.spef $views/dmd_chip_$corner.spef $pad_nets]"
-    file delete $work/dmd_chip_${corner}_extracted.spef
+    puts "bond pads folded into their port nets: [fold_pads $work/dmd_chip_extracted_$corner.spef $views/dmd_chip_$corner.spef $pad_nets]"
+    file delete $work/dmd_chip_extracted_$corner.spef $work/dmd_chip_extracted_$corner.spef.timing
   }
 
   check_abstract {
@@ -769,9 +764,9 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc $model_sdc
     # The chip's own timing, as the flow and sign-off read it: every net extracted but the
-    # port nets, which keep their pin loads (see read_extracted in the flow's routing script).
+    # port nets, which keep their pin loads (see extract_every_net in the flow's parasitics script).
     set timing_spef $work/dmd_chip_${mode}_${corner}_ports.spef
-    set kept [without_port_nets $views/dmd_chip_[spef_corner $corner].spef $timing_spef]
+    set kept [without_port_nets $views/dmd_chip_$corner.spef $timing_spef]
     puts "port nets left at their pin loads: $kept"
     set text [captured {
       read_spef $timing_spef
@@ -809,7 +804,7 @@ switch $step {
       read_sdc $model_sdc
     }]
     set inside [llength [regexp -all -inline -line {^.*STA-0349.*$} $text]]
-    lappend lines "$library against the flat timing of dmd_chip.v on dmd_chip_[spef_corner $corner].spef, port nets at their pin loads, $mode constraints"
+    lappend lines "$library against the flat timing of dmd_chip.v on dmd_chip_$corner.spef, port nets at their pin loads, $mode constraints"
     lappend lines "names inside the block that the constraints find no more: $inside"
     port_paths $work/ports_${mode}_${corner}_model.txt
 
