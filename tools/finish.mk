@@ -71,8 +71,8 @@ density-fault: $(GDS_DIR)/dmd_chip.gds
 
 # clock tree: insertion and skew from the clk pin, every mode at the slow and fast corners
 CLOCK_DEF       ?= $(FINISH_BUILD)/pnr/final.def
-CLOCK_SPEF_SLOW ?= $(FINISH_BUILD)/pnr/final_slow.spef.timing
-CLOCK_SPEF_FAST ?= $(FINISH_BUILD)/pnr/final_fast.spef.timing
+CLOCK_SPEF_SLOW ?= $(FINISH_BUILD)/pnr/final_slow.spef
+CLOCK_SPEF_FAST ?= $(FINISH_BUILD)/pnr/final_fast.spef
 CLOCK_DIR        = $(FINISH_BUILD)/finish/clock
 CLOCK_REPORT     = PLATFORM_DIR=$(FINISH_PLATFORM) RESULTS_DIR=$(CLOCK_DIR) NUM_CORES=$(FINISH_THREADS) \
                    CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \

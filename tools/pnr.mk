@@ -17,7 +17,7 @@ define pnr_stage
 	  || { tail -n 30 $(PNR_DIR)/$(2).log; rm -f $@; exit 1; }
 endef
 
-PNR_COMMON := flow/config.tcl
+PNR_COMMON := flow/config.tcl flow/parasitics.tcl
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pads.tcl $(PNR_COMMON) $(PNR_NETLIST)
 	$(call pnr_stage,floorplan,1_floorplan)

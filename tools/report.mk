@@ -1,8 +1,8 @@
 REPORT_BUILD      = $(or $(BUILD),build)
 REPORT_THREADS   ?= $(or $(THREADS),4)
 TIMING_ODB       ?= $(REPORT_BUILD)/pnr/final.odb
-TIMING_SPEF_SLOW ?= $(REPORT_BUILD)/pnr/final_slow.spef.timing
-TIMING_SPEF_FAST ?= $(REPORT_BUILD)/pnr/final_fast.spef.timing
+TIMING_SPEF_SLOW ?= $(REPORT_BUILD)/pnr/final_slow.spef
+TIMING_SPEF_FAST ?= $(REPORT_BUILD)/pnr/final_fast.spef
 REPORT_INPUTS     = TIMING_ODB=$(TIMING_ODB) TIMING_SPEF_SLOW=$(TIMING_SPEF_SLOW) TIMING_SPEF_FAST=$(TIMING_SPEF_FAST) \
                     TIMING_CONSTRAINTS=constraints
 REPORT_TIMING     = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(REPORT_THREADS)

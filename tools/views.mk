@@ -3,7 +3,7 @@ VIEWS_WORK    ?= $(or $(BUILD),build)/viewswork
 VIEWS_GDS     ?= $(GDS_DIR)/dmd_chip.gds
 VIEWS_MODES   := func shift bist
 VIEWS_CORNERS := slow typ fast
-VIEWS_SPEF_CORNERS := slow fast
+VIEWS_SPEF_CORNERS := slow typ fast
 VIEWS_MODELS  := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode)_%))
 
 VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) SDC_FILE=$(PNR_SDC) \
@@ -15,7 +15,7 @@ VIEWS_SPEF   := $(VIEWS_SPEF_CORNERS:%=$(VIEWS_DIR)/dmd_chip_%.spef)
 VIEWS_FILES  := $(VIEWS_DIR)/dmd_chip.gds $(VIEWS_DIR)/dmd_chip.lef $(VIEWS_DIR)/dmd_chip.v $(VIEWS_SDC) $(VIEWS_LIBS) $(VIEWS_SPEF)
 VIEWS_CHECKS := $(VIEWS_WORK)/check_abstract.rpt $(VIEWS_WORK)/check_block.rpt \
                 $(VIEWS_MODELS:%=$(VIEWS_WORK)/check_model_%.rpt) $(VIEWS_SPEF_CORNERS:%=$(VIEWS_WORK)/check_timing_%.rpt)
-VIEWS_INPUTS := flow/views.tcl flow/config.tcl flow/routing.tcl $(PNR_DIR)/final.odb $(sort $(wildcard constraints/*.sdc))
+VIEWS_INPUTS := flow/views.tcl flow/config.tcl flow/routing.tcl flow/parasitics.tcl $(PNR_DIR)/final.odb $(sort $(wildcard constraints/*.sdc))
 
 # mode and corner of a stem such as func_slow
 views_mode   = $(word 1,$(subst _, ,$(1)))
