@@ -1,0 +1,69 @@
+POWER_BUILD    = $(or $(BUILD),build)
+POWER_DIR     ?= $(POWER_BUILD)/power
+POWER_NETLIST ?= $(POWER_BUILD)/pnr/final.v
+POWER_ODB     ?= $(POWER_BUILD)/pnr/final.odb
+POWER_SPEF    ?= $(POWER_BUILD)/pnr/final_slow.spef.timing
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/dmd_chip/report.json
+POWER_THREADS ?= $(or $(THREADS),4)
+POWER_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIBERTY  = $(foreach sram,512x32 512x64 256x16,--liberty $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_COMMIT   = $(shell git rev-parse --short HEAD)
+
+# the workload run of the bench on the routed netlist, as sign-off runs it
+POWER_SIM = timeout 1800 poppy sim -nospecify --timescale 1ns/1ps --threads $(POWER_THREADS) --seed 1 --top dmd_tb \
+  -f $(abspath tb/files.f) $(abspath tb/sram_models.v) $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(POWER_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(abspath $(POWER_NETLIST)) +test=workload +period_ns=8.68 --activity-scope dmd_tb.dut
+POWER_LAYOUT = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(POWER_DIR) NUM_CORES=$(POWER_THREADS) \
+  POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=dmd_tb/dut
+
+.PHONY: power-activity power-report power-grid power-report-fault
+
+# whole run, then the run again from 1 us after lock rose, which must stay in TRACK to the end
+power-activity:
+	@mkdir -p $(POWER_DIR)/sim
+	@cd $(POWER_DIR)/sim && ln -sfn $(abspath tests) tests && $(POWER_SIM) --activity workload.saif > workload.log 2>&1; \
+	  tail -n 1 workload.log | grep -q "^BENCH PASS" || { tail -n 5 workload.log; echo "power: the workload run failed"; exit 1; }
+	@start=$$(python3 scripts/power_window.py start $(POWER_DIR)/sim/workload.saif) || exit 1; \
+	  echo "power: tracking window from $$start ps"; \
+	  cd $(POWER_DIR)/sim && $(POWER_SIM) --activity tracking.saif --activity-from $$start > tracking.log 2>&1; \
+	  tail -n 1 tracking.log | grep -q "^BENCH PASS" || { tail -n 5 tracking.log; echo "power: the tracking run failed"; exit 1; }
+	python3 scripts/power_window.py check $(POWER_DIR)/sim/tracking.saif
+
+# the timer's power by unit, clock network and SRAM, for both windows
+power-report: power-activity
+	@for run in workload tracking; do \
+	  mkdir -p $(POWER_DIR)/$$run; \
+	  $(POWER_LAYOUT) POWER_SAIF=$(POWER_DIR)/sim/$$run.saif POWER_DIR=$(POWER_DIR)/$$run \
+	    laypnr -exit scripts/power_report.tcl > $(POWER_DIR)/$$run/report.log 2>&1 \
+	    || { tail -n 5 $(POWER_DIR)/$$run/report.log; echo "power: the $$run report failed"; exit 1; }; \
+	  grep "^power:" $(POWER_DIR)/$$run/report.log; \
+	  python3 scripts/power_table.py --dir $(POWER_DIR)/$$run --run "$$run, $(POWER_ODB) at commit $(POWER_COMMIT)" \
+	    $(if $(POWER_SIGNOFF),$$([ $$run = workload ] && echo --signoff $(POWER_SIGNOFF))) $(POWER_LIBERTY) \
+	    --out $(POWER_DIR)/$$run/power.rst || exit 1; \
+	done
+	$(MAKE) --no-print-directory power-grid
+
+# static drop on VDD at the workload, then with every SRAM at ten times its power
+power-grid:
+	@mkdir -p $(POWER_DIR)/grid
+	@$(POWER_LAYOUT) POWER_SAIF=$(POWER_DIR)/sim/workload.saif POWER_DIR=$(POWER_DIR)/grid POWER_SRAM_SCALE=10 \
+	  laypnr -exit scripts/power_grid.tcl > $(POWER_DIR)/grid/grid.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/grid/grid.log; echo "power: the grid analysis failed"; exit 1; }
+	@cat $(POWER_DIR)/grid/ir.txt
+
+# a report cut short must stop the table, and the whole run is no tracking window
+power-report-fault:
+	@rm -rf $(POWER_DIR)/faults && mkdir -p $(POWER_DIR)/faults/truncated
+	@cp $(POWER_DIR)/workload/*.rpt $(POWER_DIR)/workload/*.tsv $(POWER_DIR)/faults/truncated/
+	@head -c $$(( $$(stat -c %s $(POWER_DIR)/workload/instances.rpt) / 2 )) $(POWER_DIR)/workload/instances.rpt \
+	  > $(POWER_DIR)/faults/truncated/instances.rpt
+	@if python3 scripts/power_table.py --dir $(POWER_DIR)/faults/truncated --run fault $(POWER_LIBERTY) \
+	    --out $(POWER_DIR)/faults/truncated/power.rst > $(POWER_DIR)/faults/truncated.log 2>&1; then \
+	  echo "truncated: the table passed half a report"; exit 1; fi; \
+	grep -q -e "unread line" -e "lacks" $(POWER_DIR)/faults/truncated.log || { cat $(POWER_DIR)/faults/truncated.log; exit 1; }; \
+	echo "truncated: $$(cat $(POWER_DIR)/faults/truncated.log)"
+	@if python3 scripts/power_window.py check $(POWER_DIR)/sim/workload.saif > $(POWER_DIR)/faults/window.log 2>&1; then \
+	  echo "window: the whole run passed as a tracking window"; exit 1; fi; \
+	grep -q "not all in TRACK" $(POWER_DIR)/faults/window.log || { cat $(POWER_DIR)/faults/window.log; exit 1; }; \
+	echo "window: $$(cat $(POWER_DIR)/faults/window.log)"
