@@ -97,7 +97,7 @@ def read_sram_liberty(path):
     text = "\n".join(read_lines(path))
     cell = re.search(r"cell\s*\(\s*(\w+)\s*\)", text)
     clock = re.search(r"pin\(A_CLK\)\s*\{(.*?)\n\s*\}\s*\n\s*bus\(A_DIN\)", text, re.S)
-    leakage = re.search(r"cell_leakage_power\s*:\s*([0-9.]+)", text)
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([0-9.]+)", text, re.M)
     if not cell or not clock or not leakage:
         raise Failure(f"{path}: no cell, A_CLK pin or leakage")
     states = {}
