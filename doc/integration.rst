@@ -506,6 +506,67 @@ u_ram_integ3  A_CLK  bist   fast    1.069    32     1.095  1.100  1.106  -0.031 
 u_ram_pilot   A_CLK  bist   fast    1.083    16     1.100  1.106  1.108  -0.023      6.339   1.720
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
+Power and the SRAM models
+-------------------------
+
+At the workload, the chip draws 20.8 mW by sign-off and 16.3 mW by the flow's
+own report at the same corner (typical, 1.2 V and 25 C) and activity. The two
+power engines read the flops' Liberty differently, so the registers' share
+lies between 5.9 and 10.5 mW. In the tracking state the flow reads 15.6 mW.
+The pads take 3.85 mW, 3.56 mW of it in the ``sym_clk`` output at its 10 pF
+load, and the clock network with the flops' clock pins takes 11.1 mW in the
+flow's reading, most of it on ungated registers. The figures come from the power
+report of the release 1.0 layout (scripts of commit 9d65e91), whose run record
+gives them by unit and clock gate.
+
+The kit's SRAM models carry the access energy as internal power on the
+rising edge of A_CLK, in groups conditioned on A_MEN, A_WEN and A_REN. The
+other input pins carry about 0.1 pJ per edge, A_DOUT and A_BIST_CLK carry
+none.
+
+.. list-table:: SRAM energy per A_CLK edge at 1.2 V and 25 C
+   :header-rows: 1
+
+   * - macro
+     - write
+     - read
+     - write and read
+     - A_MEN low
+     - leakage
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 42.32 pJ
+     - 36.01 pJ
+     - 47.61 pJ
+     - 0.32 to 1.22 pJ
+     - 198.0 nW
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 80.02 pJ
+     - 68.90 pJ
+     - 91.42 pJ
+     - 0.35 to 2.13 pJ
+     - 396.0 nW
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 18.46 pJ
+     - 14.19 pJ
+     - 20.31 pJ
+     - 0.30 to 0.73 pJ
+     - 49.5 nW
+
+A power tool that weighs each condition by the product of the pins' duties
+treats A_MEN, A_WEN and A_REN as independent. The wrappers raise A_WEN or
+A_REN only with A_MEN, so such a tool counts far too few accesses. At the
+workload each integration buffer shows 10.1 uW in the timer, where its own
+energies at its access rate give 131.4 uW. While the search runs, the four
+buffers together draw about 6.7 mW. An integrator who takes the SRAMs' power
+from a timer on this chip should use the table above with the access counts
+of the application.
+
+With every SRAM at ten times the timer's figure, close to the models' own
+average at the workload, the flow's static analysis of VDD moves its worst
+drop from 2.910 to 2.920 mV (0.243% of the supply), at a clock leaf buffer
+near the die's centre, and the worst drop at an SRAM supply pin from 0.799 to
+0.823 mV. The drop stays far below the limit of 3% at either figure.
+
 Open items
 ----------
 
@@ -527,5 +588,8 @@ the views and the checks leave to the integrator:
 - The kit's SRAM Liberty views check neither ``A_BIST_EN`` nor ``A_DLY``, and
   give ``A_BIST_CLK`` no arc to ``A_DOUT``; the SRAM layout is a black box in
   DRC and LVS.
+- The kit's SRAM power models, read by a timer with independent pin duties,
+  understate the access energy about thirteen times at the workload (section
+  Power and the SRAM models).
 - Metal4 and Metal5 fill densities (58.6% and 59.1% in closure r5, whose
   layout the release repeats) lie near the 60% maximum.

@@ -113,6 +113,17 @@ follows the table in its own file.
      - 911,565
      - ``release.rst``
 
+   * - power report
+     - 9d65e91
+     - power at the workload and in tracking on the release 1.0 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
+
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
 first signing run, which the release run repeats byte for byte, by
 ``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
