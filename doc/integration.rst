@@ -521,7 +521,7 @@ gives them by unit and clock gate.
 
 The kit's SRAM models carry the access energy as internal power on the
 rising edge of A_CLK, in groups conditioned on A_MEN, A_WEN and A_REN. The
-other input pins carry about 0.1 pJ per edge, A_DOUT and A_BIST_CLK carry
+other input pins carry about 0.1 pJ per edge, and A_DOUT and A_BIST_CLK carry
 none.
 
 .. list-table:: SRAM energy per A_CLK edge at 1.2 V and 25 C

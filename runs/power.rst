@@ -244,10 +244,12 @@ SRAMs
 -----
 
 Each macro's Liberty puts almost all of its access energy on the rising edge of
-A_CLK, in eight groups conditioned on A_MEN, A_WEN and A_REN. The other pins
-carry small energies (A_DIN and A_BM 0.11 pJ per rising edge while A_MEN is
-high on the 512x32 macro, A_MEN 0.087 pJ), A_DOUT and A_BIST_CLK carry none,
-and no arc carries switching power inside the macro. At the typical corner:
+A_CLK, in eight groups conditioned on A_MEN, A_WEN and A_REN. The address,
+data, mask and enable pins carry small energies of their own, in groups for
+A_MEN high and low (A_DIN and A_BM 0.11 pJ per rising edge while A_MEN is high
+on the 512x32 macro, A_MEN 0.087 pJ), and the BIST pins the same for
+A_BIST_MEN. A_DOUT, A_DLY, A_BIST_EN and A_BIST_CLK carry none. At the typical
+corner:
 
 ============  ===========  ==========  ============  ==============  ===========
 macro         write (pJ)   read (pJ)   both (pJ)     A_MEN low (pJ)  leakage (nW)
@@ -319,10 +321,8 @@ stops the table (``instances.rpt lacks 73493 of 147451 instances``), and takes
 the whole workload run as a tracking window, which the window check refuses
 (``lock high for 463363000 of 2051095580 ps``, the state leaving TRACK).
 
-Each macro's Liberty puts almost all of its access energy on the rising edge of
-A_CLK, in eight groups conditioned on A_MEN, A_WEN and A_REN. The address,
-data, mask and enable pins carry small energies of their own, in groups for
-A_MEN high and low (A_DIN and A_BM 0.11 pJ per rising edge while A_MEN is high
-on the 512x32 macro, A_MEN 0.087 pJ), and the BIST pins the same for
-A_BIST_MEN. A_DOUT, A_DLY, A_BIST_EN and A_BIST_CLK carry none. At the typical
-corner:
+The activity has no glitches, as in sign-off, since the simulation runs without
+cell delays. The timer reads the pins in a Liberty condition as independent,
+which understates the SRAMs as above and may move other cells with conditional
+groups. The register figures depend on the reading of the flops' Liberty, which
+this record could not settle. The release 1.1 layout has not been run yet.
