@@ -2,7 +2,7 @@ POWER_BUILD    = $(or $(BUILD),build)
 POWER_DIR     ?= $(POWER_BUILD)/power
 POWER_NETLIST ?= $(POWER_BUILD)/pnr/final.v
 POWER_ODB     ?= $(POWER_BUILD)/pnr/final.odb
-POWER_SPEF    ?= $(POWER_BUILD)/pnr/final_slow.spef.timing
+POWER_SPEF    ?= $(POWER_DIR)/final_typ.spef
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/dmd_chip/report.json
 POWER_THREADS ?= $(or $(THREADS),4)
 POWER_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -30,8 +30,15 @@ power-activity:
 	  tail -n 1 tracking.log | grep -q "^BENCH PASS" || { tail -n 5 tracking.log; echo "power: the tracking run failed"; exit 1; }
 	python3 scripts/power_window.py check $(POWER_DIR)/sim/tracking.saif
 
+# Sign-off's power corner is the typical one, at the extraction's nominal capacitance: the slow
+# SPEF with its capacitance unit set back to 1 pF.
+$(POWER_DIR)/final_typ.spef: $(POWER_BUILD)/pnr/final_slow.spef
+	@mkdir -p $(POWER_DIR)
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT 1 PF/' $< > $@
+	@grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "power: no capacitance unit in $<"; rm -f $@; exit 1; }
+
 # the timer's power by unit, clock network and SRAM, for both windows
-power-report: power-activity
+power-report: power-activity $(POWER_SPEF)
 	@for run in workload tracking; do \
 	  mkdir -p $(POWER_DIR)/$$run; \
 	  $(POWER_LAYOUT) POWER_SAIF=$(POWER_DIR)/sim/$$run.saif POWER_DIR=$(POWER_DIR)/$$run \
@@ -45,7 +52,7 @@ power-report: power-activity
 	$(MAKE) --no-print-directory power-grid
 
 # static drop on VDD at the workload, then with every SRAM at ten times its power
-power-grid:
+power-grid: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)/grid
 	@$(POWER_LAYOUT) POWER_SAIF=$(POWER_DIR)/sim/workload.saif POWER_DIR=$(POWER_DIR)/grid POWER_SRAM_SCALE=10 \
 	  laypnr -exit scripts/power_grid.tcl > $(POWER_DIR)/grid/grid.log 2>&1 \
