@@ -7,7 +7,8 @@ SIGNOFF := signoff/dmd_chip.toml
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault clean
+.PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault \
+  mutant-proofs mutant-proofs-fault clean
 
 all: gds
 
@@ -61,6 +62,14 @@ slack-correlation-fault:
 	    --signoff $(BUILD)/finish/faults/no_slack.json --run fault > $(BUILD)/finish/faults/no_slack.log 2>&1; then \
 	  echo "no_slack: the table passed without sign-off's figures"; exit 1; fi; \
 	echo "no_slack: $$(cat $(BUILD)/finish/faults/no_slack.log)"
+
+# the mutation survivors against the RTL, mutated copies made from the patches in tests/mutants
+mutant-proofs:
+	python3 tests/mutants/proofs.py proofs --out $(BUILD)/mutants --jobs $(THREADS)
+
+# killed or wrong mutants, and the survivors without their constant or rule, must fail those proofs
+mutant-proofs-fault:
+	python3 tests/mutants/proofs.py faults --out $(BUILD)/mutants --jobs $(THREADS)
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
