@@ -216,7 +216,7 @@ row.
        ``ACQ_RESET`` follows, a ``test_mode`` reset clears a symbol that
        waits in the port's buffer, and a FIFO that has filled drops samples
        and flags an overflow when it is read again. The other two change no
-       output. ``cap_i`` reaches a FIFO entry only while ``scan_en`` holds
+       output, which an equivalence proof of each mutated RTL shows. ``cap_i`` reaches a FIFO entry only while ``scan_en`` holds
        the slot gates open in the first ``adc_clk`` cycle after a reset, and
        the write side rewrites every entry before the read side may take it,
        so only the scan chains would show it, and the RTL ties them off. The
@@ -227,8 +227,10 @@ row.
      - ``resets``: ``ACQ_RESET`` about 6 cycles after the verify dwell's
        result, which must start PULLIN; two ``test_mode`` resets that fall
        2 cycles before a symbol is presented. ``fifo``: ``clk`` stopped for
-       28 samples in SEARCH, which must set ``FIFO_ERR``. Not covered:
-       ``cap_i`` and ``select_valid`` (no output differs); an ``ACQ_RESET``
+       28 samples in SEARCH, which must set ``FIFO_ERR``. ``make
+       mutant-proofs``: ``cap_i`` and ``select_valid`` mutants equal to the
+       RTL at the outputs of their units, from reset with ``scan_en`` low.
+       Not covered: an ``ACQ_RESET``
        at other offsets from the result in a run (a sweep by hand passed
        from 1 to 31 cycles after it); a full FIFO within the board's clock
        rules (the 600 ppm offset of the same run recentres the FIFO with

@@ -38,13 +38,116 @@ Three survivors needed an event that no run placed exactly enough.
   would stand 36 samples ahead, which the read side takes as a fill level
   of 4.
 
-The other two change no output. ``cap_i`` without reset reaches a FIFO entry
-only while ``scan_en`` holds the slot gates open in the first ``adc_clk``
-cycle after a reset, and every entry is written again before the read side
-may take it. Only the scan chains would show it, and the RTL ties them off.
-The code generator's extra load of its output registers after tracking ends
-is never read, because ``cg_valid`` is set only by the edge that loads them
-and ``lc_tracking`` does not fall and rise again within two cycles.
+The other two change no output, and each now has an equivalence proof of
+the mutated RTL against the unmutated RTL (``make mutant-proofs``).
+``cap_i`` without reset reaches a FIFO entry only while ``scan_en`` holds
+the slot gates open in the first ``adc_clk`` cycle after a reset. With
+``scan_en`` low an entry is written only while ``cap_valid`` is set, and
+``cap_valid`` rises at the same edge that first loads ``cap_i``. The code
+generator's extra load of its output registers after tracking ends is never
+read, because the correlators read them only with ``cg_valid``, which is
+set only by the edge that loads them, and ``lc_tracking`` never falls and
+rises again at the next edge.
+
+Equivalence proofs
+------------------
+
+Each survivor is proved with a miter in SymbiYosys. The unmutated modules
+are read from ``rtl/``. The mutated ones are a copy of ``rtl/`` under the
+build folder with a patch from ``tests/mutants`` applied and the modules
+renamed, so that the patch is the whole difference. Both sides share every
+input and start from reset: every reset of the unit is low in the first
+solver step and free afterwards, and the clocks are free, so any order of
+``clk`` and ``adc_clk`` edges is covered. ``scan_en`` is held at 0 as the
+function mode constraints set it. ``test_mode`` and ``bist_en`` reach these
+units only through their clocks and resets, which are free, so the proofs
+hold for any value of them. The proofs run in prove mode, k-induction of
+depth 8 with Yices, and are unbounded. Besides the outputs, each miter
+asserts that every register of one side equals its partner except the
+registers named below, which makes the claim inductive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - modules on each side
+     - held and assumed
+     - proved at every step
+   * - survivor 29, ``cap_i_without_reset.patch``
+     - ``adc_capture``, ``sample_fifo``
+     - ``scan_en`` = 0; ``rst_adc_n``, ``rst_core_n`` and ``rst_fe_n`` low
+       in the first step
+     - every output of ``sample_fifo`` is equal, and every register, with
+       ``cap_i`` equal while ``cap_valid`` is set
+   * - survivor 91, ``select_valid_tracking_stuck.patch``
+     - ``code_generator``, ``correlators``
+     - ``scan_en`` = 0; ``rst_trk_n`` low in the first step; lock control's
+       rule
+     - ``cg_code_req``, ``cg_code_addr`` and every correlator output are
+       equal; ``cg_valid`` is equal, and the output registers are equal
+       while it is set
+   * - lock control's rule
+     - ``lock_control`` (``MF_TAPS`` 96) alone, every other input free
+     - ``scan_en`` = 0; ``rst_trk_n`` low in the first step
+     - ``lc_tracking`` sampled at three successive ``clk`` edges is never
+       high, low and high
+
+The capture's outputs go only to the FIFO, and the code generator's outputs
+other than its memory request go only to the correlators, so each miter
+compares every output by which the pair reaches the rest of the chip. The
+rule holds of lock control whatever its inputs, so the code generator proof
+may assume it even though lock control reads the correlators. The mutant's
+``select_valid`` may stand alone only in the cycle after ``lc_tracking``
+fell, because ``armed`` needs ``lc_tracking`` at the edge before, and
+induction takes that and ``armed`` as part of the claim. The kit's model of
+the clock gate cell uses a primitive that the formal tools can't read, so
+the proofs use a latch open while ``CLK`` is low and an AND, as in that
+model.
+
+``make mutant-proofs-fault`` runs the same miters on inputs that must fail,
+and each gives a counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - miter
+     - counterexample
+   * - killed mutant 108 (``fifo_full_stuck.patch``, FIFO ``full`` never
+       rises)
+     - survivor 29's
+     - step 36 of a 48-step check
+   * - survivor 29 with ``scan_en`` free
+     - survivor 29's
+     - step 2
+   * - killed mutant 11 (``select_symbol_bit5_stuck.patch``)
+     - survivor 91's
+     - step 6
+   * - survivor 91 without lock control's rule
+     - survivor 91's
+     - step 8
+   * - ``LOST`` followed by ``PULLIN`` (``lost_to_pullin.patch``)
+     - lock control's rule
+     - step 26
+
+From the two targets at commit e6dd081:
+
+::
+
+   cap_i_without_reset: proved by k-induction of depth 8 (2 s)
+   select_valid_tracking_stuck: proved by k-induction of depth 8 (5 s)
+   tracking_rule: proved by k-induction of depth 8 (1 s)
+   fifo_full_stuck: fails as it must, counterexample at step 36 of 48 on front_end_proof.v:43.5-43.25 (110 s)
+   cap_i_without_reset_scan_free: fails as it must, counterexample at step 2 of 8 on front_end_proof.v:43.5-43.25 (1 s)
+   select_symbol_bit5_stuck: fails as it must, counterexample at step 6 of 40 on code_generator_proof.v:79.5-79.25 (3 s)
+   select_valid_free_tracking: fails as it must, counterexample at step 8 of 12 on code_generator_proof.v:79.5-79.25 (4 s)
+   lost_to_pullin: fails as it must, counterexample at step 26 of 30 on tracking_proof.v:56.5-56.84 (3 s)
+
+The flow's own equivalence checker was tried first, on the synthesized
+netlist of each mutated chip against the unmutated RTL from reset with the
+function mode constants. It gave no answer for either survivor within its
+budget, because it finds no relation between the registers (Tools,
+section Mutation survivors).
 
 Results
 -------
@@ -67,6 +170,9 @@ Results
    * - survivors
      - 10, 18, 29, 91, 108
      - 29, 91
+   * - survivors proved equivalent to the RTL
+     - none
+     - 29, 91 (proofs of commit e6dd081)
 
 The mutants were checked with
 ``signoff run signoff/dmd_chip.toml --only mutants -j 8`` and the bench with
@@ -118,5 +224,16 @@ offsets from 1 to 31 cycles:
 
 The check therefore holds the interrupt latency of a dwell result (12
 cycles) and the SPI write time as measured on the RTL, within about 5 cycles
-either way. The two survivors above remain, and no test can reach them at
-the pins.
+either way. No test can reach the two survivors at the pins, and the
+sign-off's mutation check still counts them as survivors. On commit 768be0b
+it gave 29 of 30 and 19 of 20 again (``--only mutants -j 4``, 391 s), with
+survivors 29 and 91.
+
+The equivalence proofs cover the RTL at ``MF_TAPS`` 96, with a clock gate
+model written for them, and the RTL's own assertions are left out of the
+miters. Resets after the first step and both clocks are free inputs, which
+covers more than the reset synchronizers can produce. The patches render in
+RTL the sign-off's description of each mutant: a ``cap_i`` register without
+reset that loads at every ``adc_clk`` edge, and ``select_valid`` loaded from
+``track_sample`` alone. The sign-off mutates its own netlist, and the two
+forms were not compared.
