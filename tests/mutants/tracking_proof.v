@@ -7,7 +7,7 @@ module tracking_proof (
   wire       lc_tracking;
   wire [2:0] lc_state;
 
-  // every input left open here is free
+  // every input left open here is driven by a free value in each step
   lock_control u_lock_control (
     .clk         (clk),
     .rst_trk_n   (rst_trk_n),
