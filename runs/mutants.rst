@@ -130,14 +130,14 @@ and each gives a counterexample:
      - lock control's rule
      - step 26
 
-From the two targets at commit e6dd081:
+From the two targets at commit 0ef5a01:
 
 ::
 
    cap_i_without_reset: proved by k-induction of depth 8 (2 s)
-   select_valid_tracking_stuck: proved by k-induction of depth 8 (5 s)
+   select_valid_tracking_stuck: proved by k-induction of depth 8 (4 s)
    tracking_rule: proved by k-induction of depth 8 (1 s)
-   fifo_full_stuck: fails as it must, counterexample at step 36 of 48 on front_end_proof.v:43.5-43.25 (110 s)
+   fifo_full_stuck: fails as it must, counterexample at step 36 of 48 on front_end_proof.v:43.5-43.25 (104 s)
    cap_i_without_reset_scan_free: fails as it must, counterexample at step 2 of 8 on front_end_proof.v:43.5-43.25 (1 s)
    select_symbol_bit5_stuck: fails as it must, counterexample at step 6 of 40 on code_generator_proof.v:79.5-79.25 (3 s)
    select_valid_free_tracking: fails as it must, counterexample at step 8 of 12 on code_generator_proof.v:79.5-79.25 (4 s)
@@ -172,7 +172,7 @@ Results
      - 29, 91
    * - survivors proved equivalent to the RTL
      - none
-     - 29, 91 (proofs of commit e6dd081)
+     - 29, 91 (proofs of commit 0ef5a01)
 
 The mutants were checked with
 ``signoff run signoff/dmd_chip.toml --only mutants -j 8`` and the bench with
