@@ -143,11 +143,11 @@ From the two targets at commit 0ef5a01:
    select_valid_free_tracking: fails as it must, counterexample at step 8 of 12 on code_generator_proof.v:79.5-79.25 (4 s)
    lost_to_pullin: fails as it must, counterexample at step 26 of 30 on tracking_proof.v:56.5-56.84 (3 s)
 
-The flow's own equivalence checker was tried first, on the synthesized
-netlist of each mutated chip against the unmutated RTL from reset with the
-function mode constants. It gave no answer for either survivor within its
-budget, because it finds no relation between the registers (Tools,
-section Mutation survivors).
+The flow's equivalence checker does not decide either survivor. Asked for
+the synthesized netlist of each mutated chip against the unmutated RTL,
+from reset with the function mode constants (``make mutant-equivalence``),
+it ends with no answer after about 700 s, having found no relation between
+the registers, so that target fails (Tools, section Mutation survivors).
 
 Results
 -------
