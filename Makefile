@@ -8,7 +8,7 @@ SIGNOFF := signoff/dmd_chip.toml
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault \
-        density-margin density-margin-fault clean
+        density-margin density-margin-fault mutant-proofs mutant-proofs-fault clean
 
 all: gds
 
@@ -94,6 +94,14 @@ density-margin-fault: $(GDS_DIR)/dmd_chip.gds
 	@if $(FINISH_PYTHON) flow/gds/density_report.py --top dmd_chip --threads $(THREADS) $(GDS_WORK)/sealed.gds \
 	    > $(GDS_DIR)/density_margin_fault.txt 2>&1; then echo "unfilled: the margin held"; exit 1; fi; \
 	echo "unfilled: $$(tail -n 1 $(GDS_DIR)/density_margin_fault.txt)"
+
+# the mutation survivors against the RTL, mutated copies made from the patches in tests/mutants
+mutant-proofs:
+	python3 tests/mutants/proofs.py proofs --out $(BUILD)/mutants --jobs $(THREADS)
+
+# killed or wrong mutants, and the survivors without their constant or rule, must fail those proofs
+mutant-proofs-fault:
+	python3 tests/mutants/proofs.py faults --out $(BUILD)/mutants --jobs $(THREADS)
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
