@@ -50,7 +50,8 @@ signoff: final gds
 
 # the flow's worst slack against sign-off's, mode by mode, from the last sign-off run
 CORRELATION_INPUTS = --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
-  --flow-endpoints-slow $(BUILD)/pnr/final_slow_endpoints.tsv --flow-endpoints-fast $(BUILD)/pnr/final_fast_endpoints.tsv
+  --flow-endpoints-slow $(BUILD)/pnr/final_slow_endpoints.tsv --flow-endpoints-fast $(BUILD)/pnr/final_fast_endpoints.tsv \
+  --accepted tests/correlation/accepted.tsv
 
 slack-correlation:
 	@mkdir -p $(BUILD)/finish
@@ -76,11 +77,11 @@ slack-correlation-fault:
 	@if python3 scripts/slack_correlation.py $(CORRELATION_INPUTS) --signoff $(SIGNOFF_OUT)/report.json \
 	    --signoff-timing $(CORRELATION_FAULTS)/moved --run fault > $(CORRELATION_FAULTS)/moved.log 2>&1; then \
 	  echo "moved: the table passed with sign-off's endpoints 0.06 ns apart"; exit 1; fi; \
-	echo "moved: $$(tail -n 1 $(CORRELATION_FAULTS)/moved.log)"
+	echo "moved: $$(grep "rows apart" $(CORRELATION_FAULTS)/moved.log)"
 	@: > $(CORRELATION_FAULTS)/no_endpoints.tsv
 	@if python3 scripts/slack_correlation.py --flow-slow $(BUILD)/pnr/final_slow.rpt --flow-fast $(BUILD)/pnr/final_fast.rpt \
 	    --flow-endpoints-slow $(CORRELATION_FAULTS)/no_endpoints.tsv --flow-endpoints-fast $(BUILD)/pnr/final_fast_endpoints.tsv \
-	    --signoff $(SIGNOFF_OUT)/report.json --signoff-timing $(SIGNOFF_OUT)/timing --run fault > $(CORRELATION_FAULTS)/no_endpoints.log 2>&1; then \
+	    --accepted tests/correlation/accepted.tsv --signoff $(SIGNOFF_OUT)/report.json --signoff-timing $(SIGNOFF_OUT)/timing --run fault > $(CORRELATION_FAULTS)/no_endpoints.log 2>&1; then \
 	  echo "no_endpoints: the table passed without the flow's endpoints"; exit 1; fi; \
 	echo "no_endpoints: $$(tail -n 1 $(CORRELATION_FAULTS)/no_endpoints.log)"
 

@@ -116,6 +116,7 @@ parser.add_argument("--flow-endpoints-fast", required=True)
 parser.add_argument("--signoff-timing", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--gap", type=float, default=0.05)
+parser.add_argument("--accepted", help="rows accepted apart: mode, corner, check, endpoint, largest gap in ns, reason")
 args = parser.parse_args()
 
 flow = {"slow": flow_slacks(args.flow_slow, "slow"), "fast": flow_slacks(args.flow_fast, "fast")}
@@ -134,6 +135,24 @@ for mode in MODES:
             note = "gap" if abs(theirs - ours) > args.gap else ""
             gaps += bool(note)
             rows.append((mode, corner, side, ours, theirs, theirs - ours, note, path))
+
+# Rows accepted apart, each with the largest gap that it may show and its reason; a row that is
+# not in the table, or lies further apart, fails.
+accepted = {}
+if args.accepted:
+    try:
+        lines = open(args.accepted).read().splitlines()
+    except OSError:
+        fail(f"missing input {args.accepted}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            mode, corner, side, pin, largest, reason = fields
+            accepted[(mode, corner, side, pin)] = [float(largest), reason, None]
+        except ValueError:
+            fail(f"unread line in {args.accepted}: {line}")
 
 SIDE_OF = {"setup": "max", "hold": "min"}
 endpoint_flow = {}
@@ -196,11 +215,28 @@ for mode, corner, side, group, pin, start, theirs in functional:
     if ours is None:
         continue
     note = "gap" if abs(theirs - ours) > args.gap else ""
-    gaps += bool(note)
+    key = (mode, corner, side, pin)
+    if key in accepted:
+        accepted[key][2] = theirs - ours
+        if abs(theirs - ours) <= accepted[key][0]:
+            note = "acc"
+    gaps += note == "gap"
     print(f"{mode:6} {corner:6} {side:6} {group:5} {ours:8.3f} {theirs:8.3f} {theirs - ours:8.3f}  {note:3}  {start} to {pin}")
 
 total = len(rows) + len(heads) + len(functional)
-print(f"{gaps} of {total} rows apart by more than {args.gap} ns")
+held = sum(1 for largest, _, seen in accepted.values() if seen is not None and args.gap < abs(seen) <= largest)
+print(f"{gaps} of {total} rows apart by more than {args.gap} ns, and {held} more accepted apart")
+stale = []
+for (mode, corner, side, pin), (largest, reason, seen) in accepted.items():
+    if seen is None:
+        stale.append(f"{mode} {corner} {side} {pin}")
+        continue
+    state = "within" if abs(seen) <= largest else "beyond"
+    print(f"accepted: {mode} {corner} {side} {pin} {seen:+.3f} ns apart, {state} its {largest} ns: {reason}")
+    if abs(seen) <= args.gap:
+        stale.append(f"{mode} {corner} {side} {pin} (now within {args.gap} ns)")
+if stale:
+    fail(f"{len(stale)} accepted rows not apart in the table, the first: {stale[0]}")
 if missing:
     fail(f"{len(missing)} of sign-off's endpoints not in the flow's report, the first: {missing[0]}")
 if gaps:

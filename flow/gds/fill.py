@@ -30,6 +30,17 @@ METAL_LARGE = (2.4, 3.0)
 METAL_SMALL = (1.0, 1.42)
 METAL_SHIFTS = [(0.0, 0.0), (0.71, 0.0), (0.0, 0.71), (0.71, 0.71),
                 (0.355, 0.355), (1.065, 1.065), (0.355, 1.065), (1.065, 0.355)]
+
+# The fill aims to leave every layer 3 points inside each density bound, globally and in every
+# 800 um window, so that a later metal change or a window placed elsewhere still passes. Metal4
+# and Metal5 carry the pads' and the grid's wide metal, about a third of the die, and at the
+# large squares' pitch of 3.0 um ended 1.4 and 0.8 points under the 60% global maximum (release
+# 1.0), so their large squares stand at 3.4 um. Metal2 is routed densely in the core, where the
+# small squares left a window 0.6 points over its 25% minimum, so bars of 1.0 x 3.0 um along its
+# vertical tracks go into the long channels between wires before the small squares.
+LARGE_PITCH = {"Metal4": 3.4, "Metal5": 3.4}
+METAL_BARS = {"Metal2": ((1.0, 3.0), (1.42, 3.42))}
+BAR_SHIFTS = [(0.0, 0.0), (0.71, 0.0), (0.0, 1.71), (0.71, 1.71)]
 METAL_SPACE = 0.42
 METAL_CLEARANCE = 0.42
 TRANS_CLEARANCE = 1.0
@@ -107,12 +118,26 @@ device_tile = fill_cell("dmd_fill_activ_gatpoly", [
     (ACTIV_FILL, tile.enlarged(-um(ACTIV_MARGIN), -um(ACTIV_MARGIN))),
     (GATPOLY_FILL, tile.enlarged(-um(GATPOLY_MARGIN), -um(GATPOLY_MARGIN))),
 ])
+# each layer's tiles in the order they are tried: cell, width, height, pitch in x and y, shift
+def metal_tile(name, layer, width, height):
+    label = f"{width}x{height}" if width != height else f"{width}"
+    return fill_cell(f"dmd_fill_{name.lower()}_{label.replace('.', 'p')}",
+                     [((layer, FILL_PURPOSE), db.Box(0, 0, um(width), um(height)))])
+
+
 metal_tiles = {}
 for name, layer in METALS.items():
-    large, small = [fill_cell(f"dmd_fill_{name.lower()}_{str(side).replace('.', 'p')}",
-                              [((layer, FILL_PURPOSE), db.Box(0, 0, um(side), um(side)))])
-                    for side, _ in (METAL_LARGE, METAL_SMALL)]
-    metal_tiles[name] = [(large, *METAL_LARGE, (0.0, 0.0))] + [(small, *METAL_SMALL, shift) for shift in METAL_SHIFTS]
+    side, pitch = METAL_LARGE
+    pitch = LARGE_PITCH.get(name, pitch)
+    tiles = [(metal_tile(name, layer, side, side), side, side, pitch, pitch, (0.0, 0.0))]
+    if name in METAL_BARS:
+        (width, height), (step_x, step_y) = METAL_BARS[name]
+        bar = metal_tile(name, layer, width, height)
+        tiles += [(bar, width, height, step_x, step_y, shift) for shift in BAR_SHIFTS]
+    side, pitch = METAL_SMALL
+    small = metal_tile(name, layer, side, side)
+    tiles += [(small, side, side, pitch, pitch, shift) for shift in METAL_SHIFTS]
+    metal_tiles[name] = tiles
 
 box = top.bbox()
 step = um(SQUARE)
@@ -120,7 +145,7 @@ origin = db.Point(box.left - box.left % pitch, box.bottom - box.bottom % pitch)
 edge = um(METAL_SPACE / 2)
 squares = [db.Box(x, y, x + step, y + step)
            for y in range(origin.y, box.top, step) for x in range(origin.x, box.right, step)]
-fill_cells = {device_tile.cell_index()} | {cell.cell_index() for tiles in metal_tiles.values() for cell, _, _, _ in tiles}
+fill_cells = {device_tile.cell_index()} | {tile[0].cell_index() for tiles in metal_tiles.values() for tile in tiles}
 
 
 def fill_square(square):
@@ -140,15 +165,17 @@ def fill_square(square):
         keep_out = metal.sized(um(METAL_CLEARANCE)) + shapes(layer, NO_FILL_PURPOSE, reach) \
             + shapes(layer, SLIT_PURPOSE, reach)
         part = open_square - keep_out
-        for cell, side, step_size, (shift_x, shift_y) in metal_tiles[name]:
+        for cell, width, height, step_x, step_y, (shift_x, shift_y) in metal_tiles[name]:
             if part.is_empty():
                 break
+            # polygons that take no tile of this kind go on to the next with what the others left
             left = db.Region()
-            top.fill_region(part, cell.cell_index(), db.Box(0, 0, um(side), um(side)),
-                            db.Vector(um(step_size), 0), db.Vector(0, um(step_size)),
+            untouched = db.Region()
+            top.fill_region(part, cell.cell_index(), db.Box(0, 0, um(width), um(height)),
+                            db.Vector(um(step_x), 0), db.Vector(0, um(step_y)),
                             origin + db.Vector(um(shift_x), um(shift_y)),
-                            left, db.Vector(um(METAL_SPACE), um(METAL_SPACE)), None)
-            part = left
+                            left, db.Vector(um(METAL_SPACE), um(METAL_SPACE)), untouched)
+            part = left + untouched
 
 
 # Each worker fills its share of the squares in its own copy of the layout and hands back the
@@ -177,10 +204,13 @@ if placed == 0:
     fail("no Activ and GatPoly fill fits")
 report = [f"activ_gatpoly {placed} tiles of {PITCH} um"]
 for name, tiles in metal_tiles.items():
-    numbers = [count(tiles[0][0]), count(tiles[1][0])]
-    if sum(numbers) == 0:
+    kinds = {}
+    for cell, width, height, *_ in tiles:
+        kinds[cell.cell_index()] = (cell, f"{width} um" if width == height else f"{width} x {height} um")
+    numbers = [(count(cell), label) for cell, label in kinds.values()]
+    if sum(number for number, _ in numbers) == 0:
         fail(f"no {name} fill fits")
-    report.append(f"{name} {numbers[0]} of {METAL_LARGE[0]} um, {numbers[1]} of {METAL_SMALL[0]} um")
+    report.append(f"{name} " + ", ".join(f"{number} of {label}" for number, label in numbers))
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
