@@ -14,8 +14,9 @@ all: gds
 
 include $(sort $(wildcard tools/*.mk))
 
-# the test command: sources, bench, coverage, mutants, model, unit benches, flow through placement
-check: check-design check-model unit check-flow
+# the test command: sources, bench, coverage, mutants and the survivors' proofs, model, unit
+# benches, flow through placement
+check: check-design mutant-proofs check-model unit check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
