@@ -58,9 +58,12 @@ module dmd_tb;
 
   localparam int CHIP_T = 96;
 
-  // front-end timeline after rst_n; the FIFO latency holds for release phases 1 to 3, not 0
+  // front-end timeline after rst_n, by the clk cycle of an adc_clk period in which it is released.
+  // At phase 0 the FIFO starts at the first strobe that sees the synchronized write pointer, and
+  // every later phase waits one cycle more for its strobe, so the decimated strobe of a sample
+  // comes 36 + phase cycles after the clk edge that leads its capture edge.
   localparam real STROBE_START_CYCLES = 3.0;
-  localparam real POP_LATENCY_SAMPLES = 9.5;
+  localparam int  POP_LATENCY_CYCLES = 36;
   localparam int  RELEASE_PHASE = 1;
   localparam real PI = 3.14159265358979323846;
 
@@ -1013,14 +1016,22 @@ module dmd_tb;
     end
   endtask
 
-  // reset and set-up; the release phase is fixed so that every acquisition of a case sees
-  // the same sample timeline
+  // reset and set-up; the resets run turns the release phase over 0 to 3, or over fewer
+  // with +release_phases=N
   int release_phase;
+  int release_phases;
+  int reset_phase;
+  bit rotate_phases;
+  int phase_turn;
 
   task automatic chip_reset(input real low_ns = 200.0, input int adc_phase = -1);
-    if (adc_phase < 0) begin
+    if (adc_phase < 0 && rotate_phases) begin
+      adc_phase = phase_turn % release_phases;
+      phase_turn = phase_turn + 1;
+    end else if (adc_phase < 0) begin
       adc_phase = release_phase;
     end
+    reset_phase = adc_phase;
     @(posedge clk);
     #1.0;
     rst_n = 1'b0;
@@ -1094,15 +1105,19 @@ module dmd_tb;
     real    first_edge = ($ceil((release_time - clk_period / 2.0) / clk_period) + 0.5) * clk_period;
     real    strobe_zero = first_edge + (strobe_start_cycles - 1.0) * clk_period;
     real    pair_time = 8.0 * clk_period;
+    real    pop_latency = (real'(POP_LATENCY_CYCLES + reset_phase) * clk_period - adc_skew) / adc_period;
     longint first_pair;
     real    capture_zero;
     real    run_time;
     reset_symbol_check();
-    first_pair = longint'($ceil(($realtime + 2.0 * adc_period + pop_latency_samples * adc_period - strobe_zero) / pair_time));
+    if (pop_latency_samples >= 0.0) begin
+      pop_latency = pop_latency_samples;
+    end
+    first_pair = longint'($ceil(($realtime + 2.0 * adc_period + pop_latency * adc_period - strobe_zero) / pair_time));
     first_pair = ((first_pair + 255) / 256) * 256;
     timeline_zero = strobe_zero;
     timeline_first_pair = first_pair;
-    capture_zero = strobe_zero + first_pair * pair_time - pop_latency_samples * adc_period;
+    capture_zero = strobe_zero + first_pair * pair_time - pop_latency * adc_period;
     run_time = strobe_zero + (first_pair + 386 - 2 * taps) * pair_time;
     fork
       begin
@@ -1116,8 +1131,8 @@ module dmd_tb;
     join
     run_quarter = start_quarter + signal_captured;
     first_window_expected = configured_window;
-    note($sformatf("sample 0 captured at %0.2f ns for decimated sample %0d, RUN at %0.2f ns",
-                   signal_first_capture, first_pair, spi_last_edge));
+    note($sformatf("release phase %0d, FIFO latency %0.3f samples: sample 0 captured at %0.2f ns for decimated sample %0d, RUN at %0.2f ns",
+                   reset_phase, pop_latency, signal_first_capture, first_pair, spi_last_edge));
   endtask
 
   // search, on DETECT interrupts
@@ -1471,6 +1486,8 @@ module dmd_tb;
   bit     model_has_symbols;
   longint loop_matches;
   longint model_symbol_matches;
+  int     compare_errors;
+  bit [3:0] phases_checked;
   real    loss_seen_sample;
   real    lock_rise_sample;
 
@@ -1493,6 +1510,7 @@ module dmd_tb;
 
   task automatic start_model_compare(input bit on);
     model_compare = on;
+    compare_errors = errors;
     model_compare_done = 1'b0;
     model_has_symbols = 1'b0;
     loop_matches = 0;
@@ -1626,6 +1644,9 @@ module dmd_tb;
         fail($sformatf("%s: lock rose at model sample %0.1f, expected within %0.0f samples after %0d",
                        what, lock_rise_sample, LOCK_MARGIN, expect_lock_sample));
       end
+    end
+    if (errors == compare_errors && loop_matches > 0 && (model_symbol_matches > 0 || !model_has_symbols)) begin
+      phases_checked[reset_phase] = 1'b1;
     end
     model_compare = 1'b0;
   endtask
@@ -2295,6 +2316,7 @@ module dmd_tb;
     wait_cycles(20);
     irq_enable_settled = 1'b1;
     check_reset_values("after the power-on reset");
+    rotate_phases = 1'b1;
 
     // release in each adc_clk phase
     for (int phase = 0; phase < 4; phase++) begin
@@ -2472,6 +2494,13 @@ module dmd_tb;
     end
     fe_reset_phases_in_track();
     reset_in_symbol_handover();
+
+    // every release phase behind an acquisition that matched the model
+    note($sformatf("release phases checked against the model: %0d of 4 (phases 3 to 0: %b)",
+                   $countones(phases_checked), phases_checked));
+    if (phases_checked != 4'b1111) begin
+      fail($sformatf("release phases checked against the model: %b, expected all four", phases_checked));
+    end
   endtask
 
   // rst_n at 70 ns in each clk cycle of an SPI word handover; the transfer goes on after the
@@ -3205,6 +3234,9 @@ module dmd_tb;
     acq_reset_after_verify = 1'b0;
     verify_result_cycle = -1;
     lock_fall_cycle = 0;
+    rotate_phases = 1'b0;
+    phase_turn = 0;
+    phases_checked = 4'b0000;
     symbol_check_on = 1'b0;
     symbol_delay_max = 0;
     allow_symbol_gaps = 1'b0;
@@ -3229,11 +3261,15 @@ module dmd_tb;
     if (!$value$plusargs("release_phase=%d", release_phase)) begin
       release_phase = RELEASE_PHASE;
     end
+    if (!$value$plusargs("release_phases=%d", release_phases) || release_phases < 1 || release_phases > 4) begin
+      release_phases = 4;
+    end
     if (!$value$plusargs("strobe_start_cycles=%f", strobe_start_cycles)) begin
       strobe_start_cycles = STROBE_START_CYCLES;
     end
+    // +pop_latency_samples=X fixes the FIFO latency for every release phase
     if (!$value$plusargs("pop_latency_samples=%f", pop_latency_samples)) begin
-      pop_latency_samples = POP_LATENCY_SAMPLES;
+      pop_latency_samples = -1.0;
     end
     #100.0;
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
