@@ -144,8 +144,10 @@ module dmd_tb;
     $display("%0.2f ns %s", $realtime, message);
   endtask
 
+  // monitors that wait for finishing report before the verdict
   task automatic finish_run();
     finishing = 1'b1;
+    #0;
     if (checked_symbols > 0) begin
       note($sformatf("%0d symbols checked, the latest %0d chips after its window", checked_symbols, symbol_delay_max));
     end
