@@ -32,3 +32,32 @@ sim:
 	  tail -n 1 $(SIM_DIR)/top/$$test.log | grep -q "^BENCH PASS" && echo "$$test: BENCH PASS" \
 	    || { echo "$$test: failed"; tail -n 5 $(SIM_DIR)/top/$$test.log; exit 1; }; \
 	done
+
+# the top-level bench on the RTL with the latency checks bound in, one target per run
+SIM_TOP       = timeout 1800 poppy sim --threads 1 --timescale 1ns/1ps --seed 1 --top dmd_tb \
+                -f $(abspath tb/files.f) $(abspath $(RTL_FILES)) $(SIM_MODELS) $(abspath tb/latency_checks.sv)
+LATENCY_TESTS ?= workload resets pullin offbin pilot fifo symreset invalidwin bist contention
+
+.PHONY: sim-latency sim-faults $(addprefix latency-,$(LATENCY_TESTS))
+
+sim-latency: $(addprefix latency-,$(LATENCY_TESTS))
+
+$(addprefix latency-,$(LATENCY_TESTS)): latency-%:
+	@mkdir -p $(SIM_DIR)/latency/$*
+	@cd $(SIM_DIR)/latency/$* && ln -sfn $(abspath tests) tests && $(SIM_TOP) +test=$* +period_ns=8.68 > sim.log 2>&1 \
+	  || { grep -m 5 "ERROR" sim.log; echo "$*: failed"; exit 1; }
+	@tail -n 1 $(SIM_DIR)/latency/$*/sim.log | grep -q "^BENCH PASS" || { echo "$*: no BENCH PASS"; exit 1; }
+	@test $$(grep -c "ns latency check, " $(SIM_DIR)/latency/$*/sim.log) -eq 3 || { echo "$*: latency counts missing"; exit 1; }
+	@grep "ns latency check, " $(SIM_DIR)/latency/$*/sim.log | sed 's/^.* ns latency check, /$*: /'
+
+# testbench faults: each run must fail with the error that tests/bench/faults.txt gives
+sim-faults:
+	@mkdir -p $(SIM_DIR)/faults
+	@grep -v '^#' tests/bench/faults.txt | while IFS='|' read -r name args says; do \
+	  name=$$(echo $$name); says=$$(echo "$$says" | sed 's/^ *//; s/ *$$//'); \
+	  mkdir -p $(SIM_DIR)/faults/$$name; \
+	  if (cd $(SIM_DIR)/faults/$$name && ln -sfn $(abspath tests) tests && $(SIM_TOP) $$args +period_ns=8.68 > sim.log 2>&1); then \
+	    echo "$$name: the bench passed"; exit 1; fi; \
+	  grep -q "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log || { echo "$$name: failed without '$$says'"; exit 1; }; \
+	  echo "$$name: $$(grep -m 1 "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log | sed 's/^.* ns ERROR //')"; \
+	done
