@@ -171,12 +171,24 @@ row.
        STATUS read in pull-in and tracking with the model and fails a run
        with none compared. It holds the update within 16 cycles. The replica
        check compares every soft symbol with the model's and fails a run
-       with none compared. It shows each replica chip in time for its sample
-       but cannot see the 4-cycle bound itself, which the RTL assertion in
-       the code generator holds.
+       with none compared. In RTL runs the latency checks match each code
+       word request to the word that reaches a word register in front of the
+       correlators, and each correlator dump to the next change of
+       ``code_rate`` and ``carrier_adjust`` at the NCOs. They fail a run with
+       a word later than 4 cycles, a rate change later than 15 cycles or
+       without a dump, or no match at all, and each fails on a bound one
+       cycle tighter. They read the RTL's own signals, so the sign-off's
+       bench, gate simulation and mutation check run without them.
      - ``workload``, ``pullin``, ``offbin``, ``resets``, ``symreset``,
        ``invalidwin``, ``bist``: loop
-       update and replica checks
+       update and replica checks. ``make sim-latency`` at commit 3ac8d80:
+       the ten runs ``workload``, ``resets``, ``pullin``, ``offbin``,
+       ``pilot``, ``fifo``, ``symreset``, ``invalidwin``, ``bist`` and
+       ``contention`` matched 3,135 words, each in 4 cycles (77 in
+       ``invalidwin`` to 704 in ``pilot``), and 1,874 dumps to both rates,
+       each in 15 cycles (43 to 422). ``make sim-faults``: bounds of 3 and
+       14 and a run without tracking fail (run record "Testbench for
+       release 1.1", section Fixed latencies).
    * - C8
      - At 96 taps a data transition in the filter span moves the verify
        dwell's peak to the neighbouring bin in about 9% of acquisitions, so
@@ -200,7 +212,9 @@ row.
        software resets and in each of the four cycles before a symbol reaches
        the port, each followed by register reads and traffic; ``FE_RESET`` in
        each phase of an ``adc_clk`` period in TRACK; a ``test_mode`` reset with
-       the FIFO running. Not covered: a random start state as a run setting
+       the FIFO running; releases in each of the four ``clk`` cycles of an
+       ``adc_clk`` period, each followed by an acquisition whose loop state
+       and symbols match the model, which the run counts. Not covered: a random start state as a run setting
        (two random starts were run by hand), an SPI access in the first cycle
        after ``spi_cs_n`` has been high for 100 ns, and the read direction of
        the SPI handover.
