@@ -23,8 +23,8 @@ the third edge, and the ``adc_clk`` synchronizer takes it at the next
 phases 3, 2 and 1 one, two and three cycles later. The write side therefore
 runs three cycles earlier at phase 0 than at phase 1, the FIFO reaches a fill
 level of 8 one strobe earlier, and each sample waits one cycle less for its
-strobe. A probe of the unchanged RTL in the simulator (``+test=resets
-+release_phase=0``, the first four releases of the run) gave:
+strobe. A probe of the unchanged RTL in the simulator gave these figures for
+the four releases of the ``resets`` run's first loop, one at each phase:
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,38 @@ each of the 12 runs in turn, one run at a time.
    * - ``resets`` back to back
      - 6.2 s
      - 6.7 s
+
+Sign-off checks
+---------------
+
+The sign-off's checks of the function group passed with the testbench of
+commit 3ac8d80, which the later commits leave unchanged, each with ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``design``
+     - 14 of 14 items
+   * - ``bench``
+     - 12 runs pass
+   * - ``coverage``
+     - 3 of 3 items
+   * - ``mutants``
+     - 29 of 30 and 19 of 20, the same two survivors (see the record of
+       the mutation survivors)
+   * - ``gatesim``
+     - 24 of 24 items, each run from three random starts and from all ones,
+       in 1,955 s
+
+The gate simulation read the main checkout's build folder. Its
+synthesized netlist is byte for byte the one that ``make synth`` gave here,
+and its routed DEF was not rebuilt. In the simulator the ``resets`` run also
+passed on the synthesized netlist from a two-state random start, with all four
+release phases counted (21 minutes). From unknown flop values it stops at
+182 us on an unknown ``lock``, with the testbench of commit 768be0b as with
+this one.
 
 Not checked
 -----------

@@ -120,3 +120,13 @@ The check therefore holds the interrupt latency of a dwell result (12
 cycles) and the SPI write time as measured on the RTL, within about 5 cycles
 either way. The two survivors above remain, and no test can reach them at
 the pins.
+
+Testbench of release 1.1
+------------------------
+
+The testbench of commit 3ac8d80, which turns the ``resets`` run's release
+phase over 0 to 3, kept every kill. With
+``signoff run signoff/dmd_chip.toml --only mutants -j 4`` it caught 29 of 30
+over all modules and 19 of 20 in control logic in 385 s, and the survivors
+are again 29 (``cap_i``) and 91 (``select_valid``). The latency checks of the
+RTL runs are not part of the sign-off's testbench and count for no mutant.
