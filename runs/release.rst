@@ -1,7 +1,9 @@
 Release 1.0: the signing run
 ============================
 
-Release 1.0 was built and signed in one run: a clean clone of commit 07f5e5c,
+Release 1.0 is commit 7ea8018, which adds this record and the documents of the
+release to commit 07f5e5c and changes no source. It was built and signed in one
+run: a clean clone of commit 07f5e5c,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, with an empty build
 folder. The target ran synthesis, the flow from floorplan to the routed ECO
 database, the GDS with seal ring and fill, the sign-off command and then the
@@ -212,13 +214,12 @@ The first signing run
 ---------------------
 
 The first signing run built a clean clone of commit 5212ee8 the same way
-(2,330 s, SIGNOFF PASS, every project check passing) and was tagged ``v1.0``
-on commit 77edf58. Its views missed their Liberty check in all nine views
-(318 port checks, up to about 0.3 ns on the status outputs): the check judged
-each model, written with the port nets at their pin loads, against flat
-timing that read the port nets as extracted. Commit 07f5e5c makes the flat
-timing read them as the flow and sign-off do, and ``v1.0`` now stands on the
-release commit after it. The release bars (``signoff run
+(2,330 s, SIGNOFF PASS, every project check passing). Its views missed their
+Liberty check in all nine views (318 port checks, up to about 0.3 ns on the
+status outputs): the check judged each model, written with the port nets at
+their pin loads, against flat timing that read the port nets as extracted.
+Commit 07f5e5c makes the flat timing read them as the flow and sign-off do.
+The release bars (``signoff run
 signoff/dmd_chip.toml --release``) run on that first build gave SIGNOFF PASS
 (29 passed; N/A lock, frozen, rebuilt, levels, faults; ``record`` 18 of 18
 figures within their tolerance), in 2,051 s.
