@@ -34,8 +34,9 @@ Hand-off views
      - the routed database, with scan stitched, without bond pads, corner
        cells and fillers
    * - parasitics
-     - ``dmd_chip_slow.spef``, ``dmd_chip_fast.spef``
-     - extraction of every net of the routed design, port nets included
+     - ``dmd_chip_slow.spef``, ``dmd_chip_typ.spef``, ``dmd_chip_fast.spef``
+     - extraction of every net of the routed design, port nets included, with
+       the corner's capacitance factor as the file's capacitance unit
    * - constraints
      - ``dmd_chip_func.sdc``, ``dmd_chip_shift.sdc``, ``dmd_chip_bist.sdc``
      - ``constraints/``, written for the routed design with propagated clocks
@@ -55,8 +56,8 @@ port of the interface specification): the generated clock ``sym_clk`` is
 defined on the ``sym_clk`` pin, divided by 4 from ``clk``, and the output
 delays of ``sym_data`` and ``sym_valid`` refer to it with a multicycle of 3
 from ``clk``. A model cannot give the credit for the clock tree that launch
-and capture share, so on these outputs it reads up to 0.195 ns (slow),
-0.125 ns (typ) and 0.084 ns (fast) less slack than the flat timing. Bounds that the
+and capture share, so on these outputs it reads up to 0.217 ns (slow),
+0.138 ns (typ) and 0.094 ns (fast) less slack than the flat timing. Bounds that the
 constraints set with ``set_max_delay -ignore_clock_latency`` (``rst_n``,
 ``spi_cs_n``, and ``scan_in`` in ``func`` and ``bist``) cannot be held in
 Liberty. Their arcs are setup checks against the clocks, and the integrator
@@ -65,9 +66,19 @@ also keep hold checks on ``scan_in`` that the constraints declare false.
 
 The SPEF files contain every net. The extraction keeps the bond pads, which
 the netlist leaves out, so each bond pad becomes an internal node of its port
-net and its capacitance stays on that net. The slow and fast files come from
-the one set of extraction rules that the kit gives, and the typical corner is
-timed on the slow file.
+net and its capacitance stays on that net. The three files hold the same
+extraction, from the one set of rules that the flow platform gives, and differ
+in their capacitance unit (``*C_UNIT``): 1.12 pF at slow, 1 pF at typ and
+0.88 pF at fast, the maximum and minimum RC that sign-off times its corners
+with. A reader that ignores the unit reads every corner at nominal.
+
+The views come from the place-and-route tool's extraction, because it covers
+the port nets. The chip's own timing after routing, in the flow and in
+sign-off, comes from OpenROAD's extractor with the same rules, which leaves
+the port nets out. On the routed layout of release 1.0 the place-and-route
+tool's extraction read 8.6% more capacitance than OpenROAD's on the median net
+and 22% more on the clock trunk (run record of r11), so the SPEF files and the
+Liberty views built on them read the chip somewhat slower than sign-off does.
 
 The extraction counts the metal of each pad's pin and of its bond pad as
 wire: 1.62 pF on every port net, on top of the pad pin's own capacitance,
@@ -76,9 +87,9 @@ the sign-off command therefore time the chip with the 56 port nets at their
 pin loads, and so do the Liberty views, their check and the port timing
 report. An integrator who times ``dmd_chip.v`` with these SPEF files as they
 stand reads the port nets as extracted, and with them less slack at the
-ports: ``scan_in[0]`` in ``func`` misses its 8.68 ns bound by 0.356 ns at
-the slow corner (the constraints check below), where the chip's own timing
-gives +2.715 ns. Leave out the port nets' ``*D_NET`` sections for timing that
+ports: at the slow corner in ``func``, ``scan_in[0]`` misses its 8.68 ns bound
+by 0.82 ns and ``spi_cs_n`` its bound by 0.38 ns (the constraints check
+below), where the chip's own timing gives +2.668 ns and +3.124 ns. Leave out the port nets' ``*D_NET`` sections for timing that
 agrees with the sign-off.
 
 The views are read back by these checks, each of which fails on a faulty copy
@@ -113,8 +124,8 @@ of its view in ``make views-faults``:
        except ``sym_clk`` in ``func`` and ``bist``, which is the source pin of
        the generated clock.
 
-The figures of these checks for the release layout (``make views`` after the
-release run, a clean checkout of commit 07f5e5c) are:
+The figures of these checks for the release 1.1 layout (``make views`` after
+the release run, a clean checkout of commit d42df0d) are:
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +137,14 @@ release run, a clean checkout of commit 07f5e5c) are:
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
      - 84 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0057 ns (``bist_done`` at slow)
+       largest difference 0.0078 ns (``irq`` at slow)
    * - parasitics
-     - 51,442 nets, no driver without parasitics at slow and fast
+     - 52,055 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check; on the SPEF as it stands (port nets as
-       extracted) worst setup slack -0.356 ns in ``func`` and ``bist`` at
-       slow (``scan_in[0]``), +0.510 ns in ``shift``; hold +0.291 ns or more
+       extracted) worst setup slack -0.818 ns in ``func`` and ``bist`` at
+       slow (``scan_in[0]``, total -14.848 ns), -0.289 ns in ``shift``; hold
+       +0.085 ns or more
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
 a removed pin, a fast view made from the slow one, a view of another mode,
@@ -351,7 +363,7 @@ SRAM clock report
 extracted parasitics of each corner, one timing session per mode and corner,
 and writes ``finish/sram_clock/sram_clock_report.txt`` and its tables in
 ``sram_clock_report.rst`` under the build folder. It reads the flow's timing
-SPEF (``final_CORNER.spef.timing``), in which the port nets keep their pin
+SPEF (``final_CORNER.spef``), in which the port nets keep their pin
 loads, and a session stops when any other net of the design has no
 parasitics in it. For every SRAM it reports the
 ``A_CLK`` pin in each mode, and the ``A_BIST_CLK`` pin as well in ``bist``.
@@ -386,75 +398,73 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release run (``make signoff`` from a
-clean checkout of commit 07f5e5c), as written by the script. The SPEF that it
-reads leaves the port nets at their pin loads, as the flow and sign-off read
-them (section Hand-off views), so the arrivals count the ``clk`` pad from the
-pin load alone; the earlier record of this report read the port nets as
-extracted, which put 1.9 ns more on every slow-corner arrival and left the
-differences and slacks as they are now.
+The tables below are the report of the release 1.1 run (``make signoff`` from
+a clean checkout of commit d42df0d), as written by the script. The SPEF that
+it reads is the flow's extraction at each corner, as sign-off extracts and
+scales it, with the port nets at their pin loads, so the arrivals count the
+``clk`` pad from the pin load alone.
 
 Flops that drive the SRAM inputs:
 
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    2.555    76     2.584  2.600  2.627  -0.045      6.514   0.426
-u_ram_code1   A_CLK       func   slow    2.513    76     2.584  2.602  2.662  -0.089      6.686   0.428
-u_ram_integ0  A_CLK       func   slow    2.395    167    2.493  2.552  2.579  -0.157      2.261   0.508
-u_ram_integ1  A_CLK       func   slow    2.394    167    2.493  2.548  2.579  -0.154      2.621   0.527
-u_ram_integ2  A_CLK       func   slow    2.412    167    2.493  2.551  2.579  -0.139      2.275   0.493
-u_ram_integ3  A_CLK       func   slow    2.493    167    2.493  2.552  2.579  -0.059      2.562   0.548
-u_ram_pilot   A_CLK       func   slow    2.510    27     2.521  2.614  2.647  -0.104      6.549   0.473
-u_ram_code0   A_CLK       func   fast    1.099    76     1.117  1.127  1.130  -0.028      7.614   0.202
-u_ram_code1   A_CLK       func   fast    1.079    76     1.117  1.128  1.139  -0.049      7.680   0.183
-u_ram_integ0  A_CLK       func   fast    1.029    167    1.075  1.097  1.110  -0.068      5.765   0.196
-u_ram_integ1  A_CLK       func   fast    1.026    167    1.075  1.096  1.110  -0.070      5.929   0.204
-u_ram_integ2  A_CLK       func   fast    1.036    167    1.075  1.097  1.110  -0.061      5.770   0.198
-u_ram_integ3  A_CLK       func   fast    1.069    167    1.075  1.098  1.110  -0.029      5.907   0.211
-u_ram_pilot   A_CLK       func   fast    1.083    27     1.079  1.128  1.137  -0.045      7.651   0.190
-u_ram_code0   A_CLK       shift  slow    2.555    76     2.584  2.600  2.627  -0.045      37.834  0.426
-u_ram_code1   A_CLK       shift  slow    2.513    76     2.584  2.602  2.662  -0.089      38.006  0.427
-u_ram_integ0  A_CLK       shift  slow    2.395    167    2.493  2.552  2.579  -0.157      33.581  0.508
-u_ram_integ1  A_CLK       shift  slow    2.394    167    2.493  2.548  2.579  -0.154      33.941  0.527
-u_ram_integ2  A_CLK       shift  slow    2.412    167    2.493  2.551  2.579  -0.139      33.594  0.493
-u_ram_integ3  A_CLK       shift  slow    2.493    167    2.493  2.552  2.579  -0.059      33.882  0.548
-u_ram_pilot   A_CLK       shift  slow    2.510    27     2.521  2.614  2.647  -0.104      37.869  0.473
-u_ram_code0   A_CLK       shift  fast    1.099    76     1.117  1.127  1.130  -0.028      38.934  0.202
-u_ram_code1   A_CLK       shift  fast    1.079    76     1.117  1.128  1.139  -0.049      39.000  0.183
-u_ram_integ0  A_CLK       shift  fast    1.029    167    1.075  1.097  1.110  -0.068      37.085  0.196
-u_ram_integ1  A_CLK       shift  fast    1.026    167    1.075  1.096  1.110  -0.070      37.249  0.204
-u_ram_integ2  A_CLK       shift  fast    1.036    167    1.075  1.097  1.110  -0.061      37.090  0.198
-u_ram_integ3  A_CLK       shift  fast    1.069    167    1.075  1.098  1.110  -0.029      37.227  0.211
-u_ram_pilot   A_CLK       shift  fast    1.083    27     1.079  1.128  1.137  -0.045      38.971  0.190
-u_ram_code0   A_CLK       bist   slow    2.555    76     2.584  2.600  2.627  -0.045      6.514   0.426
-u_ram_code0   A_BIST_CLK  bist   slow    2.555    14     2.526  2.552  2.576  0.003       3.575   1.037
-u_ram_code1   A_CLK       bist   slow    2.513    76     2.584  2.602  2.662  -0.089      6.686   0.428
-u_ram_code1   A_BIST_CLK  bist   slow    2.513    14     2.526  2.552  2.576  -0.039      3.414   1.080
-u_ram_integ0  A_CLK       bist   slow    2.395    167    2.493  2.552  2.579  -0.157      2.261   0.508
-u_ram_integ0  A_BIST_CLK  bist   slow    2.395    14     2.526  2.552  2.576  -0.157      5.612   0.535
-u_ram_integ1  A_CLK       bist   slow    2.394    167    2.493  2.548  2.579  -0.154      2.621   0.527
-u_ram_integ1  A_BIST_CLK  bist   slow    2.394    14     2.526  2.552  2.576  -0.158      5.442   0.562
-u_ram_integ2  A_CLK       bist   slow    2.412    167    2.493  2.551  2.579  -0.139      2.275   0.493
-u_ram_integ2  A_BIST_CLK  bist   slow    2.412    14     2.526  2.552  2.576  -0.140      5.618   0.521
-u_ram_integ3  A_CLK       bist   slow    2.493    167    2.493  2.552  2.579  -0.059      2.562   0.548
-u_ram_integ3  A_BIST_CLK  bist   slow    2.493    14     2.526  2.552  2.576  -0.059      5.534   0.565
-u_ram_pilot   A_CLK       bist   slow    2.510    27     2.521  2.614  2.647  -0.104      6.549   0.473
-u_ram_pilot   A_BIST_CLK  bist   slow    2.510    13     2.526  2.552  2.576  -0.042      4.215   0.676
-u_ram_code0   A_CLK       bist   fast    1.099    76     1.117  1.127  1.130  -0.028      7.614   0.202
-u_ram_code0   A_BIST_CLK  bist   fast    1.099    14     1.085  1.096  1.107  0.003       6.363   0.388
-u_ram_code1   A_CLK       bist   fast    1.079    76     1.117  1.128  1.139  -0.049      7.680   0.183
-u_ram_code1   A_BIST_CLK  bist   fast    1.079    14     1.085  1.096  1.107  -0.017      6.298   0.408
-u_ram_integ0  A_CLK       bist   fast    1.029    167    1.075  1.097  1.110  -0.068      5.765   0.196
-u_ram_integ0  A_BIST_CLK  bist   fast    1.029    14     1.085  1.096  1.107  -0.067      7.188   0.190
-u_ram_integ1  A_CLK       bist   fast    1.026    167    1.075  1.096  1.110  -0.070      5.929   0.204
-u_ram_integ1  A_BIST_CLK  bist   fast    1.026    14     1.085  1.096  1.107  -0.070      7.120   0.221
-u_ram_integ2  A_CLK       bist   fast    1.036    167    1.075  1.097  1.110  -0.061      5.770   0.198
-u_ram_integ2  A_BIST_CLK  bist   fast    1.036    14     1.085  1.096  1.107  -0.060      7.189   0.206
-u_ram_integ3  A_CLK       bist   fast    1.069    167    1.075  1.098  1.110  -0.029      5.907   0.211
-u_ram_integ3  A_BIST_CLK  bist   fast    1.069    14     1.085  1.096  1.107  -0.027      7.160   0.216
-u_ram_pilot   A_CLK       bist   fast    1.083    27     1.079  1.128  1.137  -0.045      7.651   0.190
-u_ram_pilot   A_BIST_CLK  bist   fast    1.083    13     1.085  1.096  1.107  -0.013      6.666   0.240
+u_ram_code0   A_CLK       func   slow    2.723    76     2.773  2.806  2.887  -0.083      6.417   0.522
+u_ram_code1   A_CLK       func   slow    2.776    76     2.773  2.804  2.887  -0.028      6.679   0.524
+u_ram_integ0  A_CLK       func   slow    2.584    167    2.753  2.789  2.827  -0.205      2.250   0.630
+u_ram_integ1  A_CLK       func   slow    2.638    167    2.753  2.788  2.827  -0.150      2.489   0.537
+u_ram_integ2  A_CLK       func   slow    2.604    167    2.753  2.789  2.827  -0.185      2.266   0.611
+u_ram_integ3  A_CLK       func   slow    2.635    167    2.753  2.788  2.827  -0.153      2.486   0.540
+u_ram_pilot   A_CLK       func   slow    2.692    27     2.804  2.849  2.861  -0.157      6.457   0.500
+u_ram_code0   A_CLK       func   fast    1.194    76     1.194  1.235  1.266  -0.041      7.602   0.209
+u_ram_code1   A_CLK       func   fast    1.214    76     1.194  1.235  1.266  -0.021      7.695   0.189
+u_ram_integ0  A_CLK       func   fast    1.131    167    1.177  1.199  1.219  -0.068      5.905   0.209
+u_ram_integ1  A_CLK       func   fast    1.139    167    1.177  1.198  1.219  -0.059      5.978   0.201
+u_ram_integ2  A_CLK       func   fast    1.137    167    1.177  1.199  1.219  -0.062      5.910   0.203
+u_ram_integ3  A_CLK       func   fast    1.138    167    1.177  1.198  1.219  -0.060      5.977   0.195
+u_ram_pilot   A_CLK       func   fast    1.178    27     1.207  1.244  1.248  -0.066      7.656   0.188
+u_ram_code0   A_CLK       shift  slow    2.723    76     2.773  2.806  2.887  -0.083      37.737  0.522
+u_ram_code1   A_CLK       shift  slow    2.776    76     2.773  2.804  2.887  -0.028      37.999  0.524
+u_ram_integ0  A_CLK       shift  slow    2.584    167    2.753  2.789  2.827  -0.205      33.570  0.630
+u_ram_integ1  A_CLK       shift  slow    2.638    167    2.753  2.788  2.827  -0.150      33.809  0.537
+u_ram_integ2  A_CLK       shift  slow    2.604    167    2.753  2.789  2.827  -0.185      33.586  0.611
+u_ram_integ3  A_CLK       shift  slow    2.635    167    2.753  2.788  2.827  -0.153      33.806  0.540
+u_ram_pilot   A_CLK       shift  slow    2.692    27     2.804  2.849  2.861  -0.157      37.777  0.500
+u_ram_code0   A_CLK       shift  fast    1.194    76     1.194  1.235  1.266  -0.041      38.922  0.209
+u_ram_code1   A_CLK       shift  fast    1.214    76     1.194  1.235  1.266  -0.021      39.015  0.189
+u_ram_integ0  A_CLK       shift  fast    1.131    167    1.177  1.199  1.219  -0.068      37.225  0.209
+u_ram_integ1  A_CLK       shift  fast    1.139    167    1.177  1.198  1.219  -0.059      37.298  0.201
+u_ram_integ2  A_CLK       shift  fast    1.137    167    1.177  1.199  1.219  -0.062      37.230  0.203
+u_ram_integ3  A_CLK       shift  fast    1.138    167    1.177  1.198  1.219  -0.060      37.297  0.195
+u_ram_pilot   A_CLK       shift  fast    1.178    27     1.207  1.244  1.248  -0.066      38.976  0.188
+u_ram_code0   A_CLK       bist   slow    2.723    76     2.773  2.806  2.887  -0.083      6.417   0.522
+u_ram_code0   A_BIST_CLK  bist   slow    2.723    14     2.770  2.796  2.816  -0.073      3.441   0.885
+u_ram_code1   A_CLK       bist   slow    2.776    76     2.773  2.804  2.887  -0.028      6.679   0.524
+u_ram_code1   A_BIST_CLK  bist   slow    2.776    14     2.770  2.796  2.816  -0.020      3.935   1.006
+u_ram_integ0  A_CLK       bist   slow    2.584    167    2.753  2.789  2.827  -0.205      2.250   0.630
+u_ram_integ0  A_BIST_CLK  bist   slow    2.584    14     2.770  2.796  2.816  -0.212      6.183   0.519
+u_ram_integ1  A_CLK       bist   slow    2.638    167    2.753  2.788  2.827  -0.150      2.489   0.537
+u_ram_integ1  A_BIST_CLK  bist   slow    2.637    14     2.770  2.796  2.816  -0.159      5.732   0.688
+u_ram_integ2  A_CLK       bist   slow    2.604    167    2.753  2.789  2.827  -0.185      2.266   0.611
+u_ram_integ2  A_BIST_CLK  bist   slow    2.604    14     2.770  2.796  2.816  -0.192      6.219   0.614
+u_ram_integ3  A_CLK       bist   slow    2.635    167    2.753  2.788  2.827  -0.153      2.486   0.540
+u_ram_integ3  A_BIST_CLK  bist   slow    2.635    14     2.770  2.796  2.816  -0.161      5.945   0.695
+u_ram_pilot   A_CLK       bist   slow    2.692    27     2.804  2.849  2.861  -0.157      6.457   0.500
+u_ram_pilot   A_BIST_CLK  bist   slow    2.692    13     2.770  2.800  2.816  -0.108      3.941   0.835
+u_ram_code0   A_CLK       bist   fast    1.194    76     1.194  1.235  1.266  -0.041      7.602   0.209
+u_ram_code0   A_BIST_CLK  bist   fast    1.194    14     1.196  1.207  1.214  -0.013      6.470   0.244
+u_ram_code1   A_CLK       bist   fast    1.214    76     1.194  1.235  1.266  -0.021      7.695   0.189
+u_ram_code1   A_BIST_CLK  bist   fast    1.214    14     1.196  1.207  1.214  0.007       6.657   0.286
+u_ram_integ0  A_CLK       bist   fast    1.131    167    1.177  1.199  1.219  -0.068      5.905   0.209
+u_ram_integ0  A_BIST_CLK  bist   fast    1.131    14     1.196  1.207  1.214  -0.076      7.554   0.179
+u_ram_integ1  A_CLK       bist   fast    1.139    167    1.177  1.198  1.219  -0.059      5.978   0.201
+u_ram_integ1  A_BIST_CLK  bist   fast    1.139    14     1.196  1.207  1.214  -0.068      7.320   0.187
+u_ram_integ2  A_CLK       bist   fast    1.137    167    1.177  1.199  1.219  -0.062      5.910   0.203
+u_ram_integ2  A_BIST_CLK  bist   fast    1.137    14     1.196  1.207  1.214  -0.070      7.566   0.222
+u_ram_integ3  A_CLK       bist   fast    1.138    167    1.177  1.198  1.219  -0.060      5.977   0.195
+u_ram_integ3  A_BIST_CLK  bist   fast    1.138    14     1.196  1.207  1.214  -0.069      7.403   0.191
+u_ram_pilot   A_CLK       bist   fast    1.178    27     1.207  1.244  1.248  -0.066      7.656   0.188
+u_ram_pilot   A_BIST_CLK  bist   fast    1.178    13     1.196  1.208  1.214  -0.030      6.708   0.228
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -462,48 +472,48 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    2.555    64     2.515  2.617  2.693  -0.062      1.192   5.983
-u_ram_code1   A_CLK  func   slow    2.513    64     2.571  2.622  2.662  -0.109      1.289   5.977
-u_ram_integ0  A_CLK  func   slow    2.395    32     2.493  2.553  2.577  -0.158      1.374   5.895
-u_ram_integ1  A_CLK  func   slow    2.394    32     2.493  2.539  2.573  -0.145      1.354   5.906
-u_ram_integ2  A_CLK  func   slow    2.412    32     2.543  2.552  2.576  -0.140      1.403   5.921
-u_ram_integ3  A_CLK  func   slow    2.493    32     2.551  2.559  2.576  -0.066      1.311   5.976
-u_ram_pilot   A_CLK  func   slow    2.510    16     2.569  2.580  2.584  -0.070      2.774   4.734
-u_ram_code0   A_CLK  func   fast    1.099    64     1.077  1.120  1.151  -0.021      5.752   2.171
-u_ram_code1   A_CLK  func   fast    1.079    64     1.097  1.125  1.142  -0.046      5.789   2.164
-u_ram_integ0  A_CLK  func   fast    1.029    32     1.075  1.097  1.107  -0.068      5.836   2.129
-u_ram_integ1  A_CLK  func   fast    1.026    32     1.075  1.092  1.105  -0.066      5.830   2.128
-u_ram_integ2  A_CLK  func   fast    1.036    32     1.093  1.097  1.106  -0.061      5.846   2.139
-u_ram_integ3  A_CLK  func   fast    1.069    32     1.095  1.100  1.106  -0.031      5.810   2.162
-u_ram_pilot   A_CLK  func   fast    1.083    16     1.100  1.106  1.108  -0.023      6.339   1.720
-u_ram_code0   A_CLK  shift  slow    2.555    64     2.515  2.617  2.693  -0.062      32.512  5.983
-u_ram_code1   A_CLK  shift  slow    2.513    64     2.571  2.622  2.662  -0.109      32.609  5.977
-u_ram_integ0  A_CLK  shift  slow    2.395    32     2.493  2.553  2.577  -0.158      32.694  5.895
-u_ram_integ1  A_CLK  shift  slow    2.394    32     2.493  2.539  2.573  -0.145      32.674  5.906
-u_ram_integ2  A_CLK  shift  slow    2.412    32     2.543  2.552  2.576  -0.140      32.723  5.921
-u_ram_integ3  A_CLK  shift  slow    2.493    32     2.551  2.559  2.576  -0.066      32.631  5.976
-u_ram_pilot   A_CLK  shift  slow    2.510    16     2.569  2.580  2.584  -0.070      34.094  4.734
-u_ram_code0   A_CLK  shift  fast    1.099    64     1.077  1.120  1.151  -0.021      37.072  2.171
-u_ram_code1   A_CLK  shift  fast    1.079    64     1.097  1.125  1.142  -0.046      37.109  2.164
-u_ram_integ0  A_CLK  shift  fast    1.029    32     1.075  1.097  1.107  -0.068      37.156  2.129
-u_ram_integ1  A_CLK  shift  fast    1.026    32     1.075  1.092  1.105  -0.066      37.150  2.128
-u_ram_integ2  A_CLK  shift  fast    1.036    32     1.093  1.097  1.106  -0.061      37.166  2.139
-u_ram_integ3  A_CLK  shift  fast    1.069    32     1.095  1.100  1.106  -0.031      37.130  2.162
-u_ram_pilot   A_CLK  shift  fast    1.083    16     1.100  1.106  1.108  -0.023      37.659  1.720
-u_ram_code0   A_CLK  bist   slow    2.555    64     2.515  2.617  2.693  -0.062      1.192   5.983
-u_ram_code1   A_CLK  bist   slow    2.513    64     2.571  2.622  2.662  -0.109      1.289   5.977
-u_ram_integ0  A_CLK  bist   slow    2.395    32     2.493  2.553  2.577  -0.158      1.374   5.895
-u_ram_integ1  A_CLK  bist   slow    2.394    32     2.493  2.539  2.573  -0.145      1.354   5.906
-u_ram_integ2  A_CLK  bist   slow    2.412    32     2.543  2.552  2.576  -0.140      1.403   5.921
-u_ram_integ3  A_CLK  bist   slow    2.493    32     2.551  2.559  2.576  -0.066      1.311   5.976
-u_ram_pilot   A_CLK  bist   slow    2.510    16     2.569  2.580  2.584  -0.070      2.774   4.734
-u_ram_code0   A_CLK  bist   fast    1.099    64     1.077  1.120  1.151  -0.021      5.752   2.171
-u_ram_code1   A_CLK  bist   fast    1.079    64     1.097  1.125  1.142  -0.046      5.789   2.164
-u_ram_integ0  A_CLK  bist   fast    1.029    32     1.075  1.097  1.107  -0.068      5.836   2.129
-u_ram_integ1  A_CLK  bist   fast    1.026    32     1.075  1.092  1.105  -0.066      5.830   2.128
-u_ram_integ2  A_CLK  bist   fast    1.036    32     1.093  1.097  1.106  -0.061      5.846   2.139
-u_ram_integ3  A_CLK  bist   fast    1.069    32     1.095  1.100  1.106  -0.031      5.810   2.162
-u_ram_pilot   A_CLK  bist   fast    1.083    16     1.100  1.106  1.108  -0.023      6.339   1.720
+u_ram_code0   A_CLK  func   slow    2.723    64     2.734  2.832  2.875  -0.109      1.191   5.976
+u_ram_code1   A_CLK  func   slow    2.776    64     2.773  2.861  2.919  -0.085      1.191   5.982
+u_ram_integ0  A_CLK  func   slow    2.584    32     2.757  2.796  2.813  -0.212      1.449   5.873
+u_ram_integ1  A_CLK  func   slow    2.638    32     2.779  2.795  2.824  -0.157      1.434   5.926
+u_ram_integ2  A_CLK  func   slow    2.604    32     2.757  2.786  2.827  -0.182      1.435   5.875
+u_ram_integ3  A_CLK  func   slow    2.635    32     2.753  2.781  2.797  -0.146      1.414   5.949
+u_ram_pilot   A_CLK  func   slow    2.692    16     2.800  2.809  2.816  -0.117      2.829   4.677
+u_ram_code0   A_CLK  func   fast    1.194    64     1.181  1.230  1.246  -0.036      5.743   2.173
+u_ram_code1   A_CLK  func   fast    1.214    64     1.186  1.235  1.262  -0.021      5.735   2.174
+u_ram_integ0  A_CLK  func   fast    1.131    32     1.189  1.205  1.210  -0.074      5.852   2.136
+u_ram_integ1  A_CLK  func   fast    1.139    32     1.189  1.197  1.208  -0.058      5.851   2.153
+u_ram_integ2  A_CLK  func   fast    1.137    32     1.188  1.201  1.219  -0.064      5.848   2.132
+u_ram_integ3  A_CLK  func   fast    1.138    32     1.177  1.191  1.200  -0.053      5.841   2.159
+u_ram_pilot   A_CLK  func   fast    1.178    16     1.205  1.209  1.212  -0.031      6.354   1.706
+u_ram_code0   A_CLK  shift  slow    2.723    64     2.734  2.832  2.875  -0.109      32.511  5.976
+u_ram_code1   A_CLK  shift  slow    2.776    64     2.773  2.861  2.919  -0.085      32.511  5.982
+u_ram_integ0  A_CLK  shift  slow    2.584    32     2.757  2.796  2.813  -0.212      32.769  5.873
+u_ram_integ1  A_CLK  shift  slow    2.638    32     2.779  2.795  2.824  -0.157      32.754  5.926
+u_ram_integ2  A_CLK  shift  slow    2.604    32     2.757  2.786  2.827  -0.182      32.755  5.875
+u_ram_integ3  A_CLK  shift  slow    2.635    32     2.753  2.781  2.797  -0.146      32.734  5.949
+u_ram_pilot   A_CLK  shift  slow    2.692    16     2.800  2.809  2.816  -0.117      34.149  4.677
+u_ram_code0   A_CLK  shift  fast    1.194    64     1.181  1.230  1.246  -0.036      37.063  2.173
+u_ram_code1   A_CLK  shift  fast    1.214    64     1.186  1.235  1.262  -0.021      37.055  2.174
+u_ram_integ0  A_CLK  shift  fast    1.131    32     1.189  1.205  1.210  -0.074      37.172  2.136
+u_ram_integ1  A_CLK  shift  fast    1.139    32     1.189  1.197  1.208  -0.058      37.171  2.153
+u_ram_integ2  A_CLK  shift  fast    1.137    32     1.188  1.201  1.219  -0.064      37.168  2.132
+u_ram_integ3  A_CLK  shift  fast    1.138    32     1.177  1.191  1.200  -0.053      37.161  2.159
+u_ram_pilot   A_CLK  shift  fast    1.178    16     1.205  1.209  1.212  -0.031      37.674  1.706
+u_ram_code0   A_CLK  bist   slow    2.723    64     2.734  2.832  2.875  -0.109      1.191   5.976
+u_ram_code1   A_CLK  bist   slow    2.776    64     2.773  2.861  2.919  -0.085      1.191   5.982
+u_ram_integ0  A_CLK  bist   slow    2.584    32     2.757  2.796  2.813  -0.212      1.449   5.873
+u_ram_integ1  A_CLK  bist   slow    2.638    32     2.779  2.795  2.824  -0.157      1.434   5.926
+u_ram_integ2  A_CLK  bist   slow    2.604    32     2.757  2.786  2.827  -0.182      1.435   5.875
+u_ram_integ3  A_CLK  bist   slow    2.635    32     2.753  2.781  2.797  -0.146      1.414   5.949
+u_ram_pilot   A_CLK  bist   slow    2.692    16     2.800  2.809  2.816  -0.117      2.829   4.677
+u_ram_code0   A_CLK  bist   fast    1.194    64     1.181  1.230  1.246  -0.036      5.743   2.173
+u_ram_code1   A_CLK  bist   fast    1.214    64     1.186  1.235  1.262  -0.021      5.735   2.174
+u_ram_integ0  A_CLK  bist   fast    1.131    32     1.189  1.205  1.210  -0.074      5.852   2.136
+u_ram_integ1  A_CLK  bist   fast    1.139    32     1.189  1.197  1.208  -0.058      5.851   2.153
+u_ram_integ2  A_CLK  bist   fast    1.137    32     1.188  1.201  1.219  -0.064      5.848   2.132
+u_ram_integ3  A_CLK  bist   fast    1.138    32     1.177  1.191  1.200  -0.053      5.841   2.159
+u_ram_pilot   A_CLK  bist   fast    1.178    16     1.205  1.209  1.212  -0.031      6.354   1.706
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
@@ -581,7 +591,7 @@ the views and the checks leave to the integrator:
 - The Liberty views cannot hold the ``set_max_delay`` bounds of ``rst_n``,
   ``spi_cs_n`` and, in ``func`` and ``bist``, ``scan_in``; they keep hold
   checks on ``scan_in`` that the constraints declare false, and they give no
-  credit for the clock path that launch and capture share (up to 0.195 ns on
+  credit for the clock path that launch and capture share (up to 0.217 ns on
   the symbol outputs at slow).
 - The constraints check looks for unconstrained outputs only, not for
   register endpoints inside the chip.
@@ -591,5 +601,6 @@ the views and the checks leave to the integrator:
 - The kit's SRAM power models, read by a timer with independent pin duties,
   understate the access energy about thirteen times at the workload (section
   Power and the SRAM models).
-- Metal4 and Metal5 fill densities (58.6% and 59.1% in closure r5, whose
-  layout the release repeats) lie near the 60% maximum.
+- The SPEF files and the Liberty views come from the place-and-route tool's
+  extraction, which reads more capacitance than sign-off's (section Hand-off
+  views); their timing is the more pessimistic.

@@ -4,7 +4,8 @@ Corner parasitics and correlation with sign-off: r11
 Release 1.0 covered a hold gap between the flow and sign-off at the chain
 heads behind the ``scan_in`` pads with 0.25 ns of extra hold uncertainty
 (``chain_head_margin``, run record of closure r5). The layout run r11 (``make
-final gds BUILD=build/r11 THREADS=4`` at commit 268ec8c, flow of release 1.1)
+final gds BUILD=build/r11 THREADS=4`` with the flow of commit 268ec8c and the
+fill of a73f3e3, both those of release 1.1)
 times every corner with the parasitics that sign-off uses and drops that
 margin. Its figures come from the flow's reports, from ``signoff run
 signoff/dmd_chip.toml -D build=build/r11 --only timing -j 4`` and ``--only

@@ -326,3 +326,33 @@ cell delays. The timer reads the pins in a Liberty condition as independent,
 which understates the SRAMs as above and may move other cells with conditional
 groups. The register figures depend on the reading of the flops' Liberty, which
 this record could not settle. The release 1.1 layout has not been run yet.
+
+Release 1.1 layout
+------------------
+
+The same target on the build of the release 1.1 run (``make power-report``
+in a clean clone of commit d42df0d, after its ``make signoff``) reads the
+typical corner's SPEF, which is the extraction of the release flow (OpenROAD's,
+as sign-off's) at nominal capacitance:
+
+=============  ======  ========  ==========  ==============
+group          flow    sign-off  difference  flow, tracking
+=============  ======  ========  ==========  ==============
+sequential     5.899   10.470    -4.571      5.664
+combinational  0.717   0.723     -0.006      0.553
+clock          6.169   6.172     -0.002      6.100
+macro          0.041   0.041     0.000       0.002
+pad            3.846   3.846     0.000       3.613
+total          16.673  21.252    -4.579      15.931
+=============  ======  ========  ==========  ==============
+
+The flow's clock group now equals sign-off's within 2 uW (0.092 mW apart on
+the release 1.0 layout, when the flow read its own extraction), and the gap
+stays in the registers' internal power, as above. The clock network, clock
+cells and registers' clock pins together, takes 11.420 mW at the workload and
+11.302 mW in tracking (11.08 mW on the 1.0 layout). The static drop on VDD
+reads 3.260 mV (0.272%) at ``clkbuf_leaf_11_clock_tap_core`` and 3.300 mV with
+every SRAM at ten times its power, which adds 0.371 mW; the worst SRAM supply
+pin moves from 1.115 to 1.149 mV. The breakdown tables of the sections above
+describe the release 1.0 layout; those of 1.1 are in ``build/power`` of that
+run.

@@ -124,8 +124,28 @@ follows the table in its own file.
      -
      - ``power.rst``
 
+   * - r11
+     - 268ec8c, fill of a73f3e3
+     - GDS, sign-off timing and DRC, density margin
+     - +1.191
+     - 0
+     - +0.084 (shift)
+     - 0
+     - none
+     - 920,543
+     - ``correlation.rst``
+   * - release 1.1
+     - d42df0d
+     - GDS, ``make signoff`` from a clean checkout, release bars, views
+     - +1.191
+     - 0
+     - +0.084 (shift)
+     - 0
+     - none
+     - 920,543
+     - ``release_1_1.rst``
+
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-first signing run, which the release run repeats byte for byte, by
-``flow/image.tcl`` (OpenROAD, 560 pixels wide). The figures of
-the release run are in ``signoff.csv``, written by the sign-off
-command's ``--record``.
+release 1.1 run, whose routed DEF equals that of r11, by ``flow/image.tcl``
+(OpenROAD, 560 pixels wide). The figures of the release 1.1 run are in
+``signoff.csv``, written by the sign-off command's ``--record``.
