@@ -70,7 +70,17 @@ release 1.0), and the bench check ran the twelve runs of the new testbench.
 Release bars
 ------------
 
-RELEASE_BARS
+``signoff run signoff/dmd_chip.toml -D build=build -j 6 --release --out
+build/signoff_release`` on the build of the same run, in 2,279 s::
+
+   SIGNOFF PASS dmd_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check that applies passed, and ``record`` found the 18 figures within
+their tolerance of ``signoff.csv`` as the signing run wrote it. Its notes are
+those of the signing run, and two more: the kit's extra DRC rules were not
+run, for a release of over 10,000 cells, and the rtl check rested 447 of the
+23,310 compare points on random cycles (635 in the signing run, whose draw
+differs).
 
 Before and after
 ----------------
