@@ -208,8 +208,8 @@ Not run, or left open
 
 - The sign-off's bench check notes the time of its runs. In the CI run on
   commit 1920281, on a loaded machine, the twelve runs took 42 s against the
-  40 s that the sign-off asks of a bench; the release run's bench check did
-  not note it.
+  40 s that the sign-off asks of a bench; neither the release run's bench
+  check nor the CI run on commit e992da7 noted it.
 - The latency checks read the RTL's own signals, so only the simulator's RTL
   runs (``make sim-latency``) hold them; the sign-off's bench, gate
   simulation and mutation check run without them.
