@@ -128,3 +128,8 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 5760000.0
+
+# power at the workload, at most 16.0 mW (21.3 mW at release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 16.0
