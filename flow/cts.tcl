@@ -174,7 +174,44 @@ set mux_nets {}
 foreach mux $test_muxes {
   lappend mux_nets [[$mux findITerm X] getNet] [[$mux findITerm A0] getNet]
 }
-foreach nets [list $gated_nets $mux_nets [concat $test_taps [list $tap_core]]] {
+# Gates stand in series (a unit's root gate feeds the gates inside the unit), so the gated
+# nets are built by depth: the gates furthest from the clock root first.
+proc gate_depth {net} {
+  set depth 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $depth
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $depth
+    }
+    if {$depth > 8} {
+      error "clock gates nested more than eight deep behind [$net getName]"
+    }
+  }
+}
+set gated_levels [dict create]
+foreach net $gated_nets {
+  dict lappend gated_levels [gate_depth $net] $net
+}
+set gated_groups {}
+foreach depth [lsort -integer -decreasing [dict keys $gated_levels]] {
+  lappend gated_groups [dict get $gated_levels $depth]
+}
+puts "clock gates by depth: [join [lmap depth [lsort -integer -decreasing [dict keys $gated_levels]] {list $depth [llength [dict get $gated_levels $depth]]}] {, }]"
+foreach nets [concat $gated_groups [list $mux_nets [concat $test_taps [list $tap_core]]]] {
   clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] -sink_clustering_size $cts_cluster_size
 }
 set ::clock_tree_built 1
