@@ -1091,6 +1091,399 @@ domain follow each other in the chains, in the order ``spi_sck``, ``adc_clk``,
 8.68 ns in ``func`` and ``bist``. No chain ends on the first stage of a
 synchronizer.
 
+Clock gating
+------------
+
+Why. At the workload, sign-off's power of release 1.1 is 21.25 mW: registers
+10.47 mW, clock network 6.17, pads 3.85, combinational logic 0.72, SRAMs 0.04
+(power record of release 1.1, section Release 1.1 layout). In the flow's
+breakdown (same record, section Clock network) the 2,132 registers on ungated
+clocks, their clock pins and the 686 buffers below the trunk take 9.44 of the
+11.08 mW of clock network, and the gated registers almost nothing. The Doppler
+combiner, the integrator and the peak search keep most of their registers on
+ungated clocks, although they work only while a dwell runs (about 18,500 of the
+workload's 236,301 cycles), and the lock control keeps about half. Release 1.2
+stops those clocks without changing any function: every port behaves cycle for
+cycle as in release 1.1.
+
+Structure. Each unit with registers on the core clock has one root gate,
+``u_unit_gate``, at the top of its module, an instance of ``clock_gate``. Its
+output ``unit_clk`` clocks every register of the unit and the clock input of
+every other gate of the unit, so gates stand in series (root gate, then the
+unit's own gates) and the clock tree stops a whole branch when the root gate
+closes. The tree is built from the deepest gates up: the trees behind the unit's
+inner gates first, then the tree behind the root gate, then the core tree from
+the trunk's tap, which balances each root gate's clock pin against the
+ungated registers. Insertion delay and skew are measured over every flop and
+SRAM clock pin, gated branches included. The SRAM macros' clock pins are never
+gated.
+
+Enables. A root gate's enable is 1 in every cycle in which a register behind it
+takes a new value that is read later: the unit's input strobe, the valid bits of
+its pipeline stages, its state machine away from its idle state, or an output
+strobe that must still fall. A register whose next value in a closed cycle
+would differ but is never read before it is written again (data under a valid
+bit) holds instead; the unit tables below name each such group and why it is
+not read. Each enable is a function of inputs and registers with a reset, so it
+is known from the end of reset, and it is shallow: it is timed at the gate's
+latch against a clock that arrives earlier than at the registers. A register
+that must see every edge (the sample strobe counters, the synchronizers, the
+registers that make an enable, and registers that change in nearly every cycle)
+stays on ``clk``; the unit tables list them.
+
+Events.
+
+- Resets: every reset of the table above is asynchronous and acts with a gate
+  closed. At its release every enable is a function of reset registers, so the
+  first edge after reset is gated by a known enable.
+- First cycle after an enable rises: the gate's latch is transparent while
+  ``clk`` is low, so an enable that rises after one rising edge passes the next
+  rising edge. A unit's enable includes its input strobe, so the register that
+  takes the strobe's data is clocked at the same edge as in release 1.1.
+- ``scan_en`` high (shift) opens every gate, root and inner. In capture
+  (``scan_en`` low with ``test_mode`` high) the functional enables act, from
+  the values shifted into the registers that make them.
+- Memory BIST at core rate: the SRAM wrappers' read registers and the BIST
+  controller are clocked in every BIST cycle (their enables include
+  ``bist_en``); the macros' clock pins are not gated.
+
+Each search unit gets one root gate, ``u_unit_gate`` (an instance of
+``clock_gate``, test enable ``scan_en``), whose output ``unit_clk`` clocks
+every register of the unit and the CLK pin of every gate the unit already has.
+The enables below are built from flops with a reset and a few gates. Register
+counts are those of the power record's tables.
+
+Search units: registers on the ungated clock in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =====  ==================================================
+unit                total  clk    groups on ``clk``
+==================  =====  =====  ==================================================
+Doppler combiner    488    435    bin counter 3, stage strobes 4, stage bins 12,
+                                  rotation 160, odd turn 160, sums 24, squares 44,
+                                  ``dc_valid``, ``dc_mag``, ``dc_d`` 28
+integrator          320    268    stages 87, SRAM commands 48, ``ig_valid``,
+                                  ``ig_value``, ``ig_d`` 36, throughput counters 97
+peak search         269    119    running maximum, second, sum, index 118,
+                                  ``ps_done`` 1
+matched filter      2458   109    fill and valid run 18, sequencing 69, code fetch
+                                  19, output strobes 3
+integration SRAMs   4x32   128    read data registers (``dout``)
+==================  =====  =====  ==================================================
+
+All of them go behind the root gates. The only new registers on ``clk`` are the
+four read strobes of the SRAM wrappers (the enable's own state). The
+simulation-only ``acq_reset_seen`` registers stay on ``clk``; synthesis removes
+them.
+
+Search units: root enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===========================================================  ==========================
+unit               enable                                                       timing
+=================  ===========================================================  ==========================
+Doppler combiner   ``mf_valid | bin != 0 | valid_1 | valid_2 | valid_3 |``      9 flops, 3 levels
+                   ``valid_4 | dc_valid``
+integrator         ``lc_search_enable | drain != 0``                            lock control state decode
+                                                                                (2 levels) and 5 flops,
+                                                                                3 to 4 levels
+peak search        ``ig_valid & ig_last | ps_done``                             3 flops, 2 levels
+matched filter     ``lc_search_enable | enable_seen | fetch_busy |``            state decode (2 levels)
+                   ``sum_valid | mf_valid``                                     and 4 flops, 4 levels
+SRAM wrapper       ``read_pending``, registered ``men & ren | bist_men &``      one flop, no logic
+                   ``bist_ren``
+=================  ===========================================================  ==========================
+
+Doppler combiner. A burst of eight bins starts with ``mf_valid`` and runs
+while ``bin`` is not 0. Every stage strobe and ``dc_valid`` is in the enable,
+so each strobe falls at its own clocked edge. In a closed cycle every strobe is
+0, ``bin`` and every stage bin are 0 already, and the rotation, sum, square and
+``dc_mag``/``dc_d`` registers would take values of bin 0 that no one reads:
+they are data under ``valid_1`` to ``valid_4`` and ``dc_valid``, and the
+integrator reads ``dc_mag`` and ``dc_d`` only under ``dc_valid``. The tag gate
+(``valid_4`` and bin 0) implies the root enable.
+
+Integrator. The integrator needs a new input, ``lc_search_enable``. Its
+throughput counter ``elapsed`` counts every cycle from the first hypothesis to
+the next search start, and is read at each hypothesis. The last hypothesis
+leaves the third stage at most 18 cycles after the search enable falls (2 in
+the matched filter, 8 bins and 5 stages in the combiner, 3 stages here). A
+5-bit count ``drain``, loaded with 31 while the search is enabled and counted
+down afterwards, keeps the gate open past it. After that ``elapsed`` would
+still count but is never read, because every new search passes through
+``lc_search_start``, which clears it before the next hypothesis. The stages,
+SRAM commands and outputs change only with the valid bits, which lie inside
+that window. The pipeline data (``mag_*``, ``bin_*``, ``first_*``,
+``ig_value``, ``ig_d``) is data under valid bits and holds. An assertion checks
+that no valid bit of the integrator is high while the enable is low.
+
+Peak search. The running values load only on ``take``, and ``ps_done`` falls
+one cycle after ``finish``; the result gate (``finish``) implies the root
+enable. No register needs a data-under-valid argument.
+
+Matched filter. After the search enable falls, ``enable_seen`` keeps the gate
+open for the edge that clears ``fill_count``, ``start_wait``, ``running`` and
+``return_pending``. ``fetch_busy`` covers a code fetch still in flight (grants
+and read data come only while it is set, as the unit's assertions state;
+``mf_code_req`` implies it). ``tree_valid`` implies ``enable_seen``, so
+``sum_valid`` and ``mf_valid`` drain the output pipeline. In a closed cycle no
+register of the unit would change, so no data-under-valid argument is needed.
+The shift, word, active, tree and sum gates take ``unit_clk``.
+
+SRAM wrappers. ``read_pending`` is set at the edge at which the macro reads
+(functional or BIST port) and opens the gate for the next edge, at which the
+read register takes the macro's output, exactly as the integrator (third stage)
+and the BIST checker (two cycles behind the port) expect. The macro's output
+changes only on a read, so the held value equals release 1.1's. The wrapper
+gets ``rst_n`` (``rst_core_n``) and ``scan_en`` ports. ``A_DIN`` is forced to 0
+unless ``men & wen``, one AND gate after the integrator's adder, so the data
+pins stay still while the macro is idle; the address pins already change only
+when a command is issued.
+
+Search units: events
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  ==================================================================
+event                      behaviour
+=========================  ==================================================================
+search start               the integrator and matched filter open with ``lc_search_enable``;
+                           the combiner and peak search open at their first strobe
+search abort, ACQ_RESET    asynchronous reset clears every register with the gates closed;
+                           the enables are 0 from the reset values (the integrator's stays
+                           open while the search is enabled and restarts with ``start_wait``)
+reacquisition              lock lost enters SEARCH with ``lc_search_start``, which opens the
+                           matched filter and integrator; the counters are cleared first
+rst_n                      all registers reset, all enables 0 (the read strobes too)
+FE_RESET                   no register of these units; the search sees invalid windows
+TRK_RESET                  lock control drops the search enable; the matched filter clears
+                           at the ``enable_seen`` edge and the integrator drains 31 cycles
+first cycle after opening  the enable rises after an edge, the next edge passes, which is the
+                           edge that takes the strobe's data in release 1.1
+scan shift                 ``scan_en`` opens every root and inner gate
+scan capture               functional enables from the shifted register values
+memory BIST                the integration wrappers' read strobes include the BIST port's
+                           read; the search units are not used
+=========================  ==================================================================
+
+Integration buffers across the gate's opening. A bin's read command is
+registered at the edge that ends its ``dc_valid`` cycle, the macro reads at the
+next edge, the wrapper's read register takes the data one edge later (its
+strobe set by the read), and the write command follows two cycles after the
+read command. Every one of these edges lies in a cycle with a valid bit of the
+integrator high, so the whole read-add-write loop runs with the root gate open,
+and the first bin of a burst meets the same edges as in release 1.1.
+
+Search units: clock edges saved at the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search occupies about 18,500 of the 236,301 cycles.
+
+==================  =========  =============  ==========
+unit                registers  closed cycles  edges
+==================  =========  =============  ==========
+Doppler combiner    435        about 217,800  95 M
+integrator          268        about 217,800  58 M
+peak search         119        about 225,000  27 M
+matched filter      109        about 217,800  24 M
+SRAM read data      128        about 234,200  30 M
+total               1,059                     234 M
+==================  =========  =============  ==========
+
+This is about half the edges of the 2,132 ungated registers, and the clock
+buffers below the four root gates stop as well.
+
+Control and remaining units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit below gets one root gate ``u_unit_gate`` (the ``clock_gate`` wrapper,
+test enable ``scan_en``) at the top of the module. Its output ``unit_clk``
+clocks the unit's registers and the CLK input of each gate the unit already
+has, so the existing gates chain below it. Gate and net names that already
+exist are kept. The enable is built from flops and input strobes that are
+themselves flops of the sending unit, within three to four gate levels, and
+every flop in it has an asynchronous reset, so the enable is known from the end
+of reset. The gate is the usual enable flop: a register holds in a cycle in
+which the enable is 0, which equals release 1.1 wherever the register's next
+value in that cycle equals its present value, or where the value is never read
+before it is written again (groups under a valid bit, listed per unit).
+
+Common behaviour of every root gate:
+
+* Resets. All registers keep their asynchronous resets, which act with the gate
+  closed. After reset every enable term below is 0 or follows an input strobe.
+* Scan. ``scan_en`` high opens every gate, so shift clocks every flop. In
+  capture the functional enables act, as for the existing gates.
+* Memory BIST at core rate. The BIST controller's enable holds its own
+  ``enable_sync`` and the SRAM wrappers' read registers take a registered read
+  strobe that includes the BIST port, so every register that BIST uses is
+  clocked when it must be.
+* First cycle after the enable rises. The latch of the gate cell passes the
+  enable of cycle n to the edge that ends cycle n, which is the edge at which a
+  register with a clock enable would load. No term needs a look-ahead.
+* Search start, abort by ACQ_RESET and reacquisition. The acquisition units are
+  not among these. Lock control sees a search start and a lost lock as state
+  changes, which are terms of its enable (below).
+
+Units need a ``scan_en`` port where they have none today (code NCO, symbol
+port, SPI slave, memory BIST, the 512x64 and 256x16 wrappers) and the wrappers
+also a core reset.
+
+Lock control
+~~~~~~~~~~~~
+
+Ungated today: 262 registers (state machine and its outputs 53, threshold
+counter 5, window step machine 116, pilot bit delay 16, candidate scores 72).
+The result, scale and window gates (225 registers) already exist.
+
+All 262 go behind the root gate. None stays on ``clk``. The simulation-only
+reset-seen shift register stays on ``clk`` and is removed by synthesis.
+
+Enable, every term from a flop or an input strobe:
+
+* ``cfg_run`` against ``state == IDLE`` (a start or a stop), ``state == LOST``
+* ``result_ready``, ``ps_done & searching``, ``scale_count != 0``
+* ``step != STEP_IDLE``, ``cr_dump``, ``pl_update``, ``smp_fifo_error``
+* ``load_pending``, and the one-cycle outputs ``carrier_clear``,
+  ``lc_search_start``, ``lc_search_return``, ``lc_detect``
+
+Every state change needs one of these (a detection or verify result needs
+``result_ready``, the pull-in exit ``pl_update``, a lost window or the pilot
+sync end ``step``, a FIFO error ``smp_fifo_error``, LOST and IDLE their own
+term). Data held under a valid bit: ``fll_run`` is cleared on the edge that
+enters pull-in, which lies in an open cycle, so a stale count after pull-in is
+never read. The bit delay line is read only at ``pm_lc_rvalid``, which comes
+while ``step`` is away from idle and more than four open cycles after the step
+machine started. About four levels from the state flops.
+
+Reacquisition: the lost window opens the gate through ``step``, LOST opens it
+for the return to SEARCH and ``lc_search_start`` for the cycle after. At a
+search start and a stop the ``cfg_run`` term opens it. Estimate: the gate is
+open in well under 5% of the workload, so about 262 x 225,000 = 59 M edges
+are removed, plus the three sub-gates' own clock pins.
+
+SRAM wrappers, 512x64 and 256x16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ungated today: 64 read registers in each code word wrapper, 16 in the pilot
+wrapper. The macro's clock pins stay on ``clk``. The read registers go behind
+the root gate, whose enable is a registered read strobe: the BIST port's
+``bist_men & bist_ren`` while ``bist_en`` is high, else ``men & ren``, taken
+on ``clk`` one cycle earlier. The macro's output changes only at such an edge
+(a write alone leaves it), so the register receives every new word one cycle
+after the access, as before. The strobe flop stays on ``clk`` (it is the
+enable's own state) and has the core reset. The data pins already stay still
+while ``men`` is low (address held by the memory controls, write data behind
+the write gates, BIST pins static outside BIST), so no pin forcing is added.
+Estimate: open in about 0.1% of cycles, 144 x 236,000 = 34 M edges.
+
+Code memory and pilot memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Code memory: 42 ungated (pin registers 24, read tags 18), pilot memory: 17
+(pin registers 11, read tags 6). All go behind the root gate. Enable: any
+request (tracker, matched filter, host for the code memory; lock control and
+host for the pilot memory), ``men`` of either bank, or any bit of the read
+tags. The odd-bank tags ride under the read tags, so they shift whenever a
+read is in flight. Two levels. Estimate: 59 x 234,000 = 14 M edges.
+
+Register file
+~~~~~~~~~~~~~
+
+Ungated: 42 (software reset pulses 3, interrupt status and line 6, memory
+window 16, read answer 17). All go behind the root gate. Enable:
+``spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid``, the memory window's
+``memory_req | memory_wait``, the software reset pulses, the interrupt events,
+and ``irq`` differing from the OR of the enabled status bits. The read answer
+is read by the SPI slave only under ``reg_rvalid``, so it may hold between
+reads. About four levels.
+
+Code NCO
+~~~~~~~~
+
+Ungated: 66. All behind the root gate with enable ``dec_valid | cn_valid``
+(``lc_code_load`` is always in a ``dec_valid`` cycle). Open one cycle in four
+on average, 66 x 7/8 x 236,000 = 14 M edges.
+
+Costas loop
+~~~~~~~~~~~
+
+Ungated: 97 (update token 14, window flags 2, carrier adjust and integral 64,
+update flag and error 17). All behind the root gate. Enable:
+``cr_dump | lc_carrier_load | |stage | pl_update``. The pipe gate chains
+below it.
+
+Code loop
+~~~~~~~~~
+
+Ungated: 47 (token 14, window flag 1, code rate 32). All behind the root
+gate. Enable: ``cr_dump | |stage``, plus the fall of tracking while the rate
+has left its reset value, for which one new flop ``rate_moved`` (behind the
+gate, core-style reset) records that the rate was loaded while tracking.
+
+Sample FIFO, core side
+~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the root gate: read pointer, samples, flags and the Gray read copy (38).
+Stay on ``clk``: the 2-bit strobe counter (free-running timeline), the
+``smp_valid`` strobe (changes twice in every four cycles), the write pointer
+synchronizers. Enable: ``strobe | smp_valid | read_step != read_count``. The
+``adc_clk`` side (write pointer, slots with their gates, read pointer
+synchronizers) is left alone: it moves on every ADC edge.
+
+SPI slave, core side
+~~~~~~~~~~~~~~~~~~~~
+
+Behind the root gate: 45 (word seen, armed, request pulses, address and write
+data, read toggle and word). Stay: the two synchronizers. Enable:
+``word_sync != word_seen | select_sync & ~armed`` and the pulses, ``reg_rvalid``.
+The ``spi_sck`` side stays as it is (that clock stops between transfers).
+
+Code generator
+~~~~~~~~~~~~~~
+
+Ungated: 37. All behind the root gate, with a 2-bit request-in-flight shift
+register added so that the return-slot tags shift until the word returns.
+Enable: ``cn_valid | lc_code_load | cg_code_req | fill_step != 0 | request
+in flight | cm_trk_rvalid | select_valid | cg_valid | armed & ~lc_tracking``.
+The previous, current, next, select and output gates chain below.
+
+Correlators
+~~~~~~~~~~~
+
+Ungated: 13 (window 12, dump flag 1). Enable:
+``dec_valid | cg_valid | cr_dump | window_open & (rst_fe_busy | ~lc_tracking)``.
+The sample, sum and dump gates chain below.
+
+Symbol port
+~~~~~~~~~~~
+
+Behind the root gate: the one-symbol buffer and the port registers (22). Stay
+on ``clk``: the divide-by-4 for ``sym_clk`` (free running). Enable:
+``lc_symbol_valid | sp_phase & (buffer_full | sym_valid)``.
+
+Memory BIST
+~~~~~~~~~~~
+
+Behind the root gate: 30. Stay: the ``bist_en`` synchronizer. Enable:
+``enable_sync | phase != PHASE_IDLE | check_read != 0``. With ``bist_en`` high
+the gate stays open for the whole test.
+
+Units left without a root gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Complex mixer: its only ungated flops are the strobe pipeline (3), one of
+  which is high in every cycle, so a root gate would never close.
+* Decimator: 2 ungated flops, a gate would close only half the time and cost
+  about what it saves.
+* Carrier NCO: every register is already behind one gate.
+* Clock and reset unit: reset synchronizers and stretchers, which must see
+  every edge, 20 flops.
+* ADC capture: on ``adc_clk``, captures every sample.
+
+Estimated total: about 160 M register clock edges removed at the workload out
+of roughly 1,030 x 236,000 = 243 M today on these units' ungated flops.
+
+
 Symbol port
 -----------
 
