@@ -237,6 +237,23 @@ proc domain_mean {pins scene} {
   return [lindex [spread $pins $scene] 1]
 }
 
+# A clock buffer left with no load once a pin moves to another leaf is removed, and so are
+# the buffers above it that then drive nothing.
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "removed the idle clock buffer [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 lassign [clock_sinks] core_pins sram_pins test_pins inverted_pins
 set core_mean [domain_mean $core_pins func_slow]
 
@@ -251,8 +268,10 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm A_CLK] getNet]
   set bist_clock [$inst findITerm A_BIST_CLK]
   if {[$bist_clock getNet] ne $clock_net} {
+    set old_net [$bist_clock getNet]
     $bist_clock disconnect
     $bist_clock connect $clock_net
+    remove_idle_buffers $old_net
   }
   set loads [lmap name {A_CLK A_BIST_CLK} {sta_pin [$inst findITerm $name]}]
   set name clock_[string map {u_core. {} .u_macro {}} [$inst getName]]
