@@ -260,11 +260,14 @@ set core_mean [domain_mean $core_pins func_slow]
 # SRAM clock pins lead the flops by sram_lead, which the read path from the SRAM outputs
 # to the registers needs, and stay inside the skew window.
 set balance_cells {}
+set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
   }
-  # the tree builder may hang the two clock pins of a macro on different leaves
+}
+# the tree builder may hang the two clock pins of a macro on different leaves
+foreach inst $macros {
   set clock_net [[$inst findITerm A_CLK] getNet]
   set bist_clock [$inst findITerm A_BIST_CLK]
   if {[$bist_clock getNet] ne $clock_net} {
@@ -273,6 +276,8 @@ foreach inst [$block getInsts] {
     $bist_clock connect $clock_net
     remove_idle_buffers $old_net
   }
+}
+foreach inst $macros {
   set loads [lmap name {A_CLK A_BIST_CLK} {sta_pin [$inst findITerm $name]}]
   set name clock_[string map {u_core. {} .u_macro {}} [$inst getName]]
   lappend balance_cells {*}[pad_clock $name $loads [list arrival [lindex $loads 0] func_slow clk] \
