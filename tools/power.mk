@@ -17,7 +17,7 @@ POWER_SIM = timeout 1800 poppy sim -nospecify --timescale 1ns/1ps --threads $(PO
 POWER_LAYOUT = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(POWER_DIR) NUM_CORES=$(POWER_THREADS) \
   POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=dmd_tb/dut
 
-.PHONY: power-activity power-report power-grid power-report-fault
+.PHONY: power-activity power-report power-grid power-report-fault sram-energy sram-energy-check sram-energy-fault
 
 # whole run, then the run again from 1 us after lock rose, which must stay in TRACK to the end
 power-activity:
@@ -74,3 +74,41 @@ power-report-fault:
 	  echo "window: the whole run passed as a tracking window"; exit 1; fi; \
 	grep -q "not all in TRACK" $(POWER_DIR)/faults/window.log || { cat $(POWER_DIR)/faults/window.log; exit 1; }; \
 	echo "window: $$(cat $(POWER_DIR)/faults/window.log)"
+
+# SRAM access power from exact counts of the enables' states, for sign-off's [power] table
+SRAM_ENERGY_DIR      = $(POWER_DIR)/sram
+SRAM_ENERGY_SIGNOFF ?= $(dir $(POWER_SIGNOFF))power/instances.tsv
+SRAM_ENERGY_RUN = python3 scripts/sram_energy.py --counts $(SRAM_ENERGY_DIR)/workload.log --signoff $(SRAM_ENERGY_SIGNOFF) $(POWER_LIBERTY) \
+  --run "$(POWER_NETLIST) at commit $(POWER_COMMIT), timer figures of $(SRAM_ENERGY_SIGNOFF)" $(SRAM_ENERGY_ADDED)
+
+$(SRAM_ENERGY_DIR)/workload.log: $(POWER_NETLIST) tests/power/sram_access_counts.sv
+	@mkdir -p $(SRAM_ENERGY_DIR)
+	@cd $(SRAM_ENERGY_DIR) && ln -sfn $(abspath tests) tests && $(POWER_SIM) $(abspath tests/power/sram_access_counts.sv) > workload.run.log 2>&1; \
+	  grep -q "^BENCH PASS$$" workload.run.log || { tail -n 5 workload.run.log; echo "sram energy: the workload run failed"; exit 1; }
+	@mv $(SRAM_ENERGY_DIR)/workload.run.log $@
+
+# writes the [power] table of the sign-off configuration
+sram-energy: $(SRAM_ENERGY_DIR)/workload.log
+	$(SRAM_ENERGY_RUN) write --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/sram_energy.txt
+
+# the configured values within 5% of the derived ones
+sram-energy-check: $(SRAM_ENERGY_DIR)/workload.log
+	$(SRAM_ENERGY_RUN) check --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/sram_energy_check.txt
+
+# a value 8% high and a run without one macro's counts must each fail the check
+sram-energy-fault: $(SRAM_ENERGY_DIR)/workload.log
+	@rm -rf $(SRAM_ENERGY_DIR)/faults && mkdir -p $(SRAM_ENERGY_DIR)/faults
+	@python3 -c "import re, sys; text, found = re.subn(r'(macro_mw\.RM_IHPSG13_1P_512x32_c2_bm_bist = )([0-9.]+)', \
+	  lambda match: match.group(1) + f'{float(match.group(2)) * 1.08:.6f}', open(sys.argv[1]).read()); \
+	  sys.exit('high: no macro_mw of the 512x32 macro in ' + sys.argv[1]) if found != 1 else open(sys.argv[2], 'w').write(text)" \
+	  $(SIGNOFF) $(SRAM_ENERGY_DIR)/faults/high.toml
+	@if $(SRAM_ENERGY_RUN) check --config $(SRAM_ENERGY_DIR)/faults/high.toml --out $(SRAM_ENERGY_DIR)/faults/high.txt > $(SRAM_ENERGY_DIR)/faults/high.log 2>&1; then \
+	  echo "high: the check passed a value 8% high"; exit 1; fi; \
+	grep -q "differs from the derived" $(SRAM_ENERGY_DIR)/faults/high.log || { cat $(SRAM_ENERGY_DIR)/faults/high.log; exit 1; }; \
+	echo "high: $$(grep '^sram energy:' $(SRAM_ENERGY_DIR)/faults/high.log)"
+	@grep -v "u_ram_pilot" $(SRAM_ENERGY_DIR)/workload.log > $(SRAM_ENERGY_DIR)/faults/no_pilot.log
+	@if python3 scripts/sram_energy.py check --counts $(SRAM_ENERGY_DIR)/faults/no_pilot.log --signoff $(SRAM_ENERGY_SIGNOFF) $(POWER_LIBERTY) \
+	    --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/faults/no_pilot.txt $(SRAM_ENERGY_ADDED) > $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log 2>&1; then \
+	  echo "no_pilot: the check passed without the 256x16 macro's counts"; exit 1; fi; \
+	grep -q "no counts for the instances of" $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log || { cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log; exit 1; }; \
+	echo "no_pilot: $$(cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log)"
