@@ -166,7 +166,6 @@ def derive(arguments):
         liberty[name] = (energies, leakage)
     counts, end_ns = read_counts(arguments.counts)
     signoff = read_signoff(arguments.signoff)
-    configured = configured_mw(arguments.config) if arguments.added else {}
 
     rows = []
     for instance in sorted(counts):
@@ -175,8 +174,6 @@ def derive(arguments):
         cell, timer_uw = signoff[instance]
         if cell not in liberty:
             raise Failure(f"no Liberty for {cell} of {instance}")
-        # a sign-off run with the correction in place holds it in the instance's figure
-        timer_uw -= configured.get(cell, 0.0) * 1e3
         energies, leakage = liberty[cell]
         energy_pj = sum(count * energy for port in PORTS
                         for count, energy in zip(counts[instance][port], energies[port]))
@@ -273,8 +270,6 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--config", required=True, help="sign-off's configuration with the [power] table")
-    parser.add_argument("--added", action="store_true",
-                        help="the sign-off run already added the configured macro_mw to each instance")
     parser.add_argument("--run", default="")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
