@@ -79,7 +79,7 @@ power-report-fault:
 SRAM_ENERGY_DIR      = $(POWER_DIR)/sram
 SRAM_ENERGY_SIGNOFF ?= $(dir $(POWER_SIGNOFF))power/instances.tsv
 SRAM_ENERGY_RUN = python3 scripts/sram_energy.py --counts $(SRAM_ENERGY_DIR)/workload.log --signoff $(SRAM_ENERGY_SIGNOFF) $(POWER_LIBERTY) \
-  --run "$(POWER_NETLIST) at commit $(POWER_COMMIT), timer figures of $(SRAM_ENERGY_SIGNOFF)" $(SRAM_ENERGY_ADDED)
+  --run "$(POWER_NETLIST) at commit $(POWER_COMMIT), timer figures of $(SRAM_ENERGY_SIGNOFF)"
 
 $(SRAM_ENERGY_DIR)/workload.log: $(POWER_NETLIST) tests/power/sram_access_counts.sv
 	@mkdir -p $(SRAM_ENERGY_DIR)
@@ -108,7 +108,7 @@ sram-energy-fault: $(SRAM_ENERGY_DIR)/workload.log
 	echo "high: $$(grep '^sram energy:' $(SRAM_ENERGY_DIR)/faults/high.log)"
 	@grep -v "u_ram_pilot" $(SRAM_ENERGY_DIR)/workload.log > $(SRAM_ENERGY_DIR)/faults/no_pilot.log
 	@if python3 scripts/sram_energy.py check --counts $(SRAM_ENERGY_DIR)/faults/no_pilot.log --signoff $(SRAM_ENERGY_SIGNOFF) $(POWER_LIBERTY) \
-	    --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/faults/no_pilot.txt $(SRAM_ENERGY_ADDED) > $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log 2>&1; then \
+	    --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/faults/no_pilot.txt > $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log 2>&1; then \
 	  echo "no_pilot: the check passed without the 256x16 macro's counts"; exit 1; fi; \
 	grep -q "no counts for the instances of" $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log || { cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log; exit 1; }; \
 	echo "no_pilot: $$(cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log)"
