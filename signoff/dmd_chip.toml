@@ -127,3 +127,10 @@ reason = "in test_mode every asynchronous reset is rst_n itself, which is held h
 [[timing.macro_pin]]
 name = ["u_pad_scan_out_*/pad", "u_pad_sym_clk/pad", "u_pad_sym_valid/pad", "u_pad_sym_data_*/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "board load of 10 pF on every output, inside the pad's delay tables (10 to 30 pF) but above its max_capacitance"
+
+# SRAM access power missing from the timer's figure, mean over each cell's instances;
+# written by scripts/sram_energy.py (make sram-energy), checked by make sram-energy-check
+[power]
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.000572
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.121291
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.004189
