@@ -51,13 +51,19 @@ power-report: power-activity $(POWER_SPEF)
 	done
 	$(MAKE) --no-print-directory power-grid
 
-# static drop on VDD at the workload, then with every SRAM at ten times its power
+# static drop on VDD at the workload, with every SRAM at ten times its power, and at sign-off's
+# instance powers beside sign-off's own figure
+POWER_SIGNOFF_INSTANCES = $(if $(POWER_SIGNOFF),$(dir $(POWER_SIGNOFF))power/instances.tsv)
+POWER_SIGNOFF_IR = python3 -c 'import json, sys; found = {name: entry["value"] for check in json.load(open(sys.argv[1]))["checks"].values() \
+  for name, entry in check.get("figures", {}).items()}; print("sign-off  %.2f mW without the pads, worst drop %.3f mV" % (found["power_mw"] - found["pad_power_mw"], found["ir_drop_mv"]) \
+  if "ir_drop_mv" in found else "sign-off  no ir figure in " + sys.argv[1])' $(POWER_SIGNOFF)
 power-grid: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)/grid
 	@$(POWER_LAYOUT) POWER_SAIF=$(POWER_DIR)/sim/workload.saif POWER_DIR=$(POWER_DIR)/grid POWER_SRAM_SCALE=10 \
-	  laypnr -exit scripts/power_grid.tcl > $(POWER_DIR)/grid/grid.log 2>&1 \
+	  POWER_SIGNOFF_INSTANCES=$(POWER_SIGNOFF_INSTANCES) laypnr -exit scripts/power_grid.tcl > $(POWER_DIR)/grid/grid.log 2>&1 \
 	  || { tail -n 5 $(POWER_DIR)/grid/grid.log; echo "power: the grid analysis failed"; exit 1; }
 	@cat $(POWER_DIR)/grid/ir.txt
+	@$(if $(POWER_SIGNOFF),$(POWER_SIGNOFF_IR))
 
 # a report cut short must stop the table, and the whole run is no tracking window
 power-report-fault:
