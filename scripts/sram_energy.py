@@ -178,15 +178,14 @@ def derive(arguments):
         energy_pj = sum(count * energy for port in PORTS
                         for count, energy in zip(counts[instance][port], energies[port]))
         model_uw = energy_pj / end_ns * 1e3 + leakage
-        port = counts[instance]["port"]
-        rows.append({"instance": instance, "cell": cell, "edges": sum(port) + sum(counts[instance]["bist"]) + counts[instance]["unknown"],
-                     "writes": port[6], "reads": port[5], "both": port[7], "bist": sum(counts[instance]["bist"][4:]),
-                     "other": sum(port[:4]) - port[0], "unknown": counts[instance]["unknown"], "model_uw": model_uw, "timer_uw": timer_uw,
+        port, bist, unknown = counts[instance]["port"], counts[instance]["bist"], counts[instance]["unknown"]
+        rows.append({"instance": instance, "cell": cell, "edges": sum(port) + sum(bist) + unknown,
+                     "writes": port[6], "reads": port[5], "both": port[7], "bist": sum(bist[4:]),
+                     "other": sum(port[1:4]), "unknown": unknown, "model_uw": model_uw, "timer_uw": timer_uw,
                      "missing_uw": model_uw - timer_uw})
-    missing = set(signoff[name][0] for name in signoff) & set(liberty)
-    missing -= set(row["cell"] for row in rows)
-    if missing:
-        raise Failure(f"no counts for the instances of {', '.join(sorted(missing))}")
+    uncounted = sorted(name for name, (cell, _) in signoff.items() if cell in liberty and name not in counts)
+    if uncounted:
+        raise Failure(f"no counts for {', '.join(uncounted)}")
 
     cells = {}
     for row in rows:
