@@ -116,5 +116,5 @@ sram-energy-fault: $(SRAM_ENERGY_DIR)/workload.log
 	@if python3 scripts/sram_energy.py check --counts $(SRAM_ENERGY_DIR)/faults/no_pilot.log --signoff $(SRAM_ENERGY_SIGNOFF) $(POWER_LIBERTY) \
 	    --config $(SIGNOFF) --out $(SRAM_ENERGY_DIR)/faults/no_pilot.txt > $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log 2>&1; then \
 	  echo "no_pilot: the check passed without the 256x16 macro's counts"; exit 1; fi; \
-	grep -q "no counts for the instances of" $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log || { cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log; exit 1; }; \
+	grep -q "no counts for u_core.u_ram_pilot" $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log || { cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log; exit 1; }; \
 	echo "no_pilot: $$(cat $(SRAM_ENERGY_DIR)/faults/no_pilot.check.log)"
