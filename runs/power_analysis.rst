@@ -107,7 +107,7 @@ timer's figures may change. ``make sram-energy-fault`` must see it fail twice:
 ::
 
    high: sram energy: RM_IHPSG13_1P_512x32_c2_bm_bist: configured 0.130994 mW differs from the derived 0.121291 mW by more than 5%
-   no_pilot: sram energy: no counts for the instances of RM_IHPSG13_1P_256x16_c2_bm_bist
+   no_pilot: sram energy: no counts for u_core.u_ram_pilot.u_macro
 
 The corrected instance figure is the model's access energy and leakage alone,
 because the whole timer figure is subtracted. The other pins' energies
