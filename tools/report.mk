@@ -74,3 +74,22 @@ pinout-fault:
 	grep -q "differs" $(PINOUT_DIR)/faults/adc_late.log || { echo "adc_late: no difference found"; cat $(PINOUT_DIR)/faults/adc_late.log; exit 1; }; \
 	grep -q "15.0" $(PINOUT_DIR)/faults/adc_late.rst || { echo "adc_late: the budget did not reach the table"; exit 1; }; \
 	echo "adc_late: $$(cat $(PINOUT_DIR)/faults/adc_late.log)"
+
+# setup and hold of every clock gate's enable, preset and clear arcs on, func and bist
+GATE_DIR    = $(REPORT_BUILD)/finish/gates
+GATE_TIMING = $(REPORT_TIMING) RESULTS_DIR=$(GATE_DIR) laypnr -exit scripts/gate_enable_timing.tcl
+
+.PHONY: gate-enable-timing gate-enable-timing-fault
+
+gate-enable-timing:
+	@mkdir -p $(GATE_DIR)
+	$(REPORT_INPUTS) GATE_REPORT=$(GATE_DIR)/gate_enable_timing.txt $(GATE_TIMING)
+
+# an uncertainty beyond every enable's slack must fail the report
+gate-enable-timing-fault:
+	@mkdir -p $(GATE_DIR)/faults
+	@if $(REPORT_INPUTS) TIMING_MODES=func TIMING_CONSTRAINTS=tests/report/gate_late GATE_REPORT=$(GATE_DIR)/faults/gate_late.txt \
+	    $(GATE_TIMING) > $(GATE_DIR)/faults/gate_late.log 2>&1; then \
+	  echo "gate_late: the report passed"; exit 1; fi; \
+	grep -q "^FAIL func slow: setup slack" $(GATE_DIR)/faults/gate_late.txt || { echo "gate_late: no setup failure"; exit 1; }; \
+	echo "gate_late: $$(grep -m1 '^FAIL func slow: setup' $(GATE_DIR)/faults/gate_late.txt)"
