@@ -35,7 +35,7 @@ early-place: $(PNR_DIR)/3_place.odb
 # of them fails.
 SIGNOFF_OUT    = $(BUILD)/signoff/dmd_chip
 SIGNOFF_CORES ?= $(THREADS)
-PROJECT_CHECKS := slack-correlation clock-report sram-clock-report hold-area scan-sim fourstate density-margin
+PROJECT_CHECKS := slack-correlation clock-report sram-clock-report hold-area scan-sim fourstate density-margin gate-enable-timing sram-energy-check
 
 signoff: final gds
 	@status=0; \
