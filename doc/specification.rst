@@ -1106,17 +1106,22 @@ workload's 236,301 cycles), and the lock control keeps about half. Release 1.2
 stops those clocks without changing any function: every port behaves cycle for
 cycle as in release 1.1.
 
-Structure. Each unit with registers on the core clock has one root gate,
+Structure. Each unit with registers on the core clock has one root gate (but the
+units listed at the end of this section, where a gate would not close),
 ``u_unit_gate``, at the top of its module, an instance of ``clock_gate``. Its
 output ``unit_clk`` clocks every register of the unit and the clock input of
 every other gate of the unit, so gates stand in series (root gate, then the
 unit's own gates) and the clock tree stops a whole branch when the root gate
 closes. The tree is built from the deepest gates up: the trees behind the unit's
 inner gates first, then the tree behind the root gate, then the core tree from
-the trunk's tap, which balances each root gate's clock pin against the
-ungated registers. Insertion delay and skew are measured over every flop and
-SRAM clock pin, gated branches included. The SRAM macros' clock pins are never
-gated.
+the trunk's tap, which balances the registers behind each root gate against the
+ungated registers: a root gate's clock pin arrives earlier than an ungated
+register's by the latency of the gate and the tree below it. Insertion delay and
+skew are measured over every flop and SRAM clock pin, gated branches included,
+and keep the limits of section Floorplan and clocking (3.5 ns and 0.6 ns); a
+gated branch carries the root gate, its subtree, an inner gate and the leaves,
+about 0.5 ns more insertion than release 1.1 (2.50 ns at the slow corner). The
+SRAM macros' clock pins are never gated.
 
 Enables. A root gate's enable is 1 in every cycle in which a register behind it
 takes a new value that is read later: the unit's input strobe, the valid bits of
@@ -1126,9 +1131,14 @@ would differ but is never read before it is written again (data under a valid
 bit) holds instead; the unit tables below name each such group and why it is
 not read. Each enable is a function of inputs and registers with a reset, so it
 is known from the end of reset, and it is shallow: it is timed at the gate's
-latch against a clock that arrives earlier than at the registers. A register
-that must see every edge (the sample strobe counters, the synchronizers, the
-registers that make an enable, and registers that change in nearly every cycle)
+latch against a clock that arrives earlier than at the registers. Where an
+enable is decoded from registers of another reset domain (``lc_search_enable``
+of the tracker domain into the matched filter, for one), a software reset
+changes it through the registers' clear pins: the layout's gate enable timing
+report times those paths from the reset stretchers too, which sign-off's
+timing does not. A register whose change is not itself covered by its gate's
+enable (the sample strobe counters, the synchronizers, registers that change in
+nearly every cycle, and the read strobes that make the SRAM wrappers' enables)
 stays on ``clk``; the unit tables list them.
 
 Events.
@@ -1499,7 +1509,8 @@ Status outputs
 --------------
 
 ``lock`` is the lock state above and ``irq`` is the OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE``, both from flops on ``clk``.
+``IRQ_ENABLE``, both from flops on ``clk``, behind the root gates of the lock
+control and the register file, which open in every cycle in which they change.
 
 Throughput
 ----------
