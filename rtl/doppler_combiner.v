@@ -24,13 +24,29 @@ module doppler_combiner (
   output reg         dc_invalid
 );
 
+  reg  [2:0] bin;
+  reg        valid_1;
+  reg        valid_2;
+  reg        valid_3;
+  reg        valid_4;
+  wire       bin_active = mf_valid || bin != 3'd0;
+
+  // unit clock
+  // the stage data holds while the gate is closed, because only the stage
+  // strobes are read then and each strobe is in the enable until it falls
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (bin_active || valid_1 || valid_2 || valid_3 || valid_4 || dc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // the sums and tags of the matched filter are read directly over the
   // eight cycles that start with mf_valid, because they are reloaded only
   // every eighth cycle
-  reg  [2:0] bin;
-  wire       bin_active = mf_valid || bin != 3'd0;
-
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       bin <= 3'd0;
     end else if (bin_active) begin
@@ -39,16 +55,12 @@ module doppler_combiner (
   end
 
   // stage strobes and bin numbers
-  reg        valid_1;
-  reg        valid_2;
-  reg        valid_3;
-  reg        valid_4;
   reg  [2:0] bin_1;
   reg  [2:0] bin_2;
   reg  [2:0] bin_3;
   reg  [2:0] bin_4;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -107,7 +119,7 @@ module doppler_combiner (
       reg  signed [9:0] pre_i;
       reg  signed [9:0] pre_q;
 
-      always @(posedge clk or negedge rst_acq_n) begin
+      always @(posedge unit_clk or negedge rst_acq_n) begin
         if (!rst_acq_n) begin
           pre_i <= 10'sd0;
           pre_q <= 10'sd0;
@@ -127,7 +139,7 @@ module doppler_combiner (
       reg         [9:0]  turned_i;
       reg         [9:0]  turned_q;
 
-      always @(posedge clk or negedge rst_acq_n) begin
+      always @(posedge unit_clk or negedge rst_acq_n) begin
         if (!rst_acq_n) begin
           turned_i <= 10'd0;
           turned_q <= 10'd0;
@@ -151,7 +163,7 @@ module doppler_combiner (
   reg         [21:0] square_i;
   reg         [21:0] square_q;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       sum_i <= 12'sd0;
       sum_q <= 12'sd0;
@@ -177,7 +189,7 @@ module doppler_combiner (
   wire tag_clk;
 
   clock_gate u_tag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid_4 && bin_4 == 3'd0),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
