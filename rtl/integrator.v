@@ -32,10 +32,23 @@ module integrator (
   output reg  [31:0]  ig_hyp_cycles
 );
 
-  // bin pipeline: read command, read data, write command
   reg        valid_1;
   reg        valid_2;
   reg        valid_3;
+
+  // unit clock
+  // the stage data holds while the gate is closed, because only the stage
+  // strobes are read then and each strobe is in the enable until it falls
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (dc_valid || valid_1 || valid_2 || valid_3 || ig_valid || lc_search_start),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // bin pipeline: read command, read data, write command
   reg  [2:0] bin_1;
   reg  [2:0] bin_2;
   reg  [2:0] bin_3;
@@ -46,7 +59,7 @@ module integrator (
   reg [23:0] mag_2;
   reg [23:0] mag_3;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -100,7 +113,7 @@ module integrator (
   genvar ram;
   generate
     for (ram = 0; ram < 4; ram = ram + 1) begin : g_ram
-      always @(posedge clk or negedge rst_acq_n) begin
+      always @(posedge unit_clk or negedge rst_acq_n) begin
         if (!rst_acq_n) begin
           integ_men[ram] <= 1'b0;
           integ_wen[ram] <= 1'b0;
@@ -147,7 +160,7 @@ module integrator (
   assign integ_din = {4{new_value}};
 
   // written values to the peak search
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       ig_valid <= 1'b0;
       ig_value <= 32'd0;
@@ -163,7 +176,7 @@ module integrator (
   wire tag_clk;
 
   clock_gate u_tag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid_3 && bin_3 == 3'd0),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
@@ -188,6 +201,8 @@ module integrator (
   end
 
   // throughput counters
+  // elapsed counts every cycle from the first hypothesis on, gaps between
+  // dwells included, so it stays on the free-running clock
   reg        counting;
   reg [31:0] elapsed;
 
@@ -195,23 +210,30 @@ module integrator (
     if (!rst_acq_n) begin
       counting <= 1'b0;
       elapsed <= 32'd0;
-      ig_hyp_count <= 32'd0;
-      ig_hyp_cycles <= 32'd0;
     end else if (lc_search_start) begin
       counting <= 1'b0;
       elapsed <= 32'd0;
-      ig_hyp_count <= 32'd0;
-      ig_hyp_cycles <= 32'd0;
     end else begin
       if (valid_3) begin
         counting <= 1'b1;
-        ig_hyp_count <= ig_hyp_count + 32'd1;
-        ig_hyp_cycles <= elapsed + 32'd1;
       end
 
       if (counting || valid_3) begin
         elapsed <= elapsed + 32'd1;
       end
+    end
+  end
+
+  always @(posedge unit_clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      ig_hyp_count <= 32'd0;
+      ig_hyp_cycles <= 32'd0;
+    end else if (lc_search_start) begin
+      ig_hyp_count <= 32'd0;
+      ig_hyp_cycles <= 32'd0;
+    end else if (valid_3) begin
+      ig_hyp_count <= ig_hyp_count + 32'd1;
+      ig_hyp_cycles <= elapsed + 32'd1;
     end
   end
 
