@@ -23,6 +23,16 @@ module peak_search (
   output reg         ps_invalid
 );
 
+  // unit clock
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      ((ig_valid && ig_last) || ps_done),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   reg  [31:0] max_value;
   reg  [31:0] second_value;
   reg  [42:0] sum;
@@ -49,7 +59,7 @@ module peak_search (
   wire [7:0]  new_n = above_max ? ig_n : old_n;
   wire [2:0]  new_d = above_max ? ig_d : old_d;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       max_value <= 32'd0;
       second_value <= 32'd0;
@@ -74,7 +84,7 @@ module peak_search (
   wire result_clk;
 
   clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (finish),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
