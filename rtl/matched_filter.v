@@ -40,6 +40,22 @@ module matched_filter #(
   localparam [8:0] FULL = {MF_TAPS[7:0], 1'b0} - 9'd2;
   localparam [2:0] LAST_WORD = WORDS[2:0] - 3'd1;
 
+  reg        enable_seen;
+  reg        fetch_busy;
+  reg        sum_valid;
+
+  // unit clock
+  // the edge after the search enable falls clears the sequencing, a code
+  // fetch still in flight finishes, and the last partial sums drain
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (lc_search_enable || enable_seen || fetch_busy || sum_valid || mf_valid),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // code length
   wire [9:0] word_mask = 10'h3ff >> (5'd16 - cfg_code_log2);
   wire [8:0] block_mask = word_mask[9:1];
@@ -51,7 +67,7 @@ module matched_filter #(
   reg  [4*DEPTH-1:0] history_q;
 
   clock_gate u_shift_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (shift),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
@@ -73,7 +89,7 @@ module matched_filter #(
   wire       history_full = fill_count == FULL;
   wire       window_ok = !dec_invalid && valid_run == FULL;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       fill_count <= 9'd0;
       valid_run <= 9'd0;
@@ -95,11 +111,9 @@ module matched_filter #(
   end
 
   // segment and dwell sequencing
-  reg        enable_seen;
   reg        start_wait;
   reg        running;
   reg        armed;
-  reg        fetch_busy;
   reg        return_pending;
   reg  [7:0] segment_n;
   reg  [7:0] segment_index;
@@ -130,7 +144,7 @@ module matched_filter #(
   wire [8:0] launch_block = launch_start ? lc_search_window & block_mask :
                             return_taken ? k_block : (k_block + 9'd1) & block_mask;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       enable_seen <= 1'b0;
       start_wait <= 1'b0;
@@ -202,7 +216,7 @@ module matched_filter #(
   reg  [2:0] request_count;
   reg  [2:0] receive_count;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       mf_code_req <= 1'b0;
       mf_code_addr <= 10'd0;
@@ -257,7 +271,7 @@ module matched_filter #(
       reg  [BITS-1:0] bits;
 
       clock_gate u_word_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (cm_mf_rvalid && receive_count == INDEX),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
@@ -284,7 +298,7 @@ module matched_filter #(
   reg  [MF_TAPS-1:0] active_code;
 
   clock_gate u_active_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (segment_start),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
@@ -302,9 +316,8 @@ module matched_filter #(
 
   // output pipeline strobes
   reg tree_valid;
-  reg sum_valid;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       tree_valid <= 1'b0;
       sum_valid <= 1'b0;
@@ -320,14 +333,14 @@ module matched_filter #(
   wire sum_clk;
 
   clock_gate u_tree_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (tree_valid),
     .test_enable (scan_en),
     .gated_clk   (tree_clk)
   );
 
   clock_gate u_sum_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (sum_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -461,5 +474,7 @@ module matched_filter #(
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) launch_next |-> !fetch_busy);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_rvalid |-> fetch_busy);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_gnt |-> mf_code_req);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) mf_code_req |-> fetch_busy);
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) tree_valid |-> enable_seen);
 
 endmodule
