@@ -843,6 +843,8 @@ module dmd_core #(
   // memories
   sram_512x32 u_ram_integ0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (integ_men[0]),
     .wen       (integ_wen[0]),
     .ren       (integ_ren[0]),
@@ -859,6 +861,8 @@ module dmd_core #(
 
   sram_512x32 u_ram_integ1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (integ_men[1]),
     .wen       (integ_wen[1]),
     .ren       (integ_ren[1]),
@@ -875,6 +879,8 @@ module dmd_core #(
 
   sram_512x32 u_ram_integ2 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (integ_men[2]),
     .wen       (integ_wen[2]),
     .ren       (integ_ren[2]),
@@ -891,6 +897,8 @@ module dmd_core #(
 
   sram_512x32 u_ram_integ3 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (integ_men[3]),
     .wen       (integ_wen[3]),
     .ren       (integ_ren[3]),

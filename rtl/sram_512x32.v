@@ -1,5 +1,7 @@
 module sram_512x32 (
   input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        men,
   input  wire        wen,
   input  wire        ren,
@@ -14,15 +16,38 @@ module sram_512x32 (
   input  wire [31:0] bist_din
 );
 
+  // read strobe, from either port
+  reg  read_pending;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= (men && ren) || (bist_men && bist_ren);
+    end
+  end
+
+  // unit clock
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   wire [31:0] macro_dout;
 
+  // the data pins follow din only in write cycles, so that they stay still
+  // while the macro is idle
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
-    .A_DIN       (din),
+    .A_DIN       (din & {32{wen}}),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
@@ -36,8 +61,10 @@ module sram_512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // read data is registered at the macro pins, with no logic in between
-  always @(posedge clk) begin
+  // read data is registered at the macro pins, with no logic in between.
+  // the macro's output changes only at a read, so the register is clocked
+  // only at the edge after one
+  always @(posedge unit_clk) begin
     dout <= macro_dout;
   end
 

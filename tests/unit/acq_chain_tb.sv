@@ -289,28 +289,32 @@ module acq_chain_tb;
   );
 
   sram_512x32 u_ram_integ0 (
-    .clk (clk), .men (integ_men[0]), .wen (integ_wen[0]), .ren (integ_ren[0]),
+    .clk (clk), .rst_n (rst_acq_n), .scan_en (scan_en),
+    .men (integ_men[0]), .wen (integ_wen[0]), .ren (integ_ren[0]),
     .addr (integ_addr[8:0]), .din (integ_din[31:0]), .dout (integ_dout[31:0]),
     .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0),
     .bist_addr (9'd0), .bist_din (32'd0)
   );
 
   sram_512x32 u_ram_integ1 (
-    .clk (clk), .men (integ_men[1]), .wen (integ_wen[1]), .ren (integ_ren[1]),
+    .clk (clk), .rst_n (rst_acq_n), .scan_en (scan_en),
+    .men (integ_men[1]), .wen (integ_wen[1]), .ren (integ_ren[1]),
     .addr (integ_addr[17:9]), .din (integ_din[63:32]), .dout (integ_dout[63:32]),
     .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0),
     .bist_addr (9'd0), .bist_din (32'd0)
   );
 
   sram_512x32 u_ram_integ2 (
-    .clk (clk), .men (integ_men[2]), .wen (integ_wen[2]), .ren (integ_ren[2]),
+    .clk (clk), .rst_n (rst_acq_n), .scan_en (scan_en),
+    .men (integ_men[2]), .wen (integ_wen[2]), .ren (integ_ren[2]),
     .addr (integ_addr[26:18]), .din (integ_din[95:64]), .dout (integ_dout[95:64]),
     .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0),
     .bist_addr (9'd0), .bist_din (32'd0)
   );
 
   sram_512x32 u_ram_integ3 (
-    .clk (clk), .men (integ_men[3]), .wen (integ_wen[3]), .ren (integ_ren[3]),
+    .clk (clk), .rst_n (rst_acq_n), .scan_en (scan_en),
+    .men (integ_men[3]), .wen (integ_wen[3]), .ren (integ_ren[3]),
     .addr (integ_addr[35:27]), .din (integ_din[127:96]), .dout (integ_dout[127:96]),
     .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0),
     .bist_addr (9'd0), .bist_din (32'd0)
