@@ -25,20 +25,18 @@ module doppler_combiner (
 );
 
   reg  [2:0] bin;
-  reg        valid_1;
-  reg        valid_2;
-  reg        valid_3;
-  reg        valid_4;
   wire       bin_active = mf_valid || bin != 3'd0;
 
   // unit clock
-  // the stage data holds while the gate is closed, because only the stage
-  // strobes are read then and each strobe is in the enable until it falls
+  // a burst lasts eight cycles, longer than the stages between bin and
+  // dc_valid, so these two strobes keep the gate open until the last bin
+  // has left. the stage data holds while the gate is closed, because only
+  // the stage strobes are read then
   wire unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (bin_active || valid_1 || valid_2 || valid_3 || valid_4 || dc_valid),
+    .enable      (bin_active || dc_valid),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -55,6 +53,10 @@ module doppler_combiner (
   end
 
   // stage strobes and bin numbers
+  reg        valid_1;
+  reg        valid_2;
+  reg        valid_3;
+  reg        valid_4;
   reg  [2:0] bin_1;
   reg  [2:0] bin_2;
   reg  [2:0] bin_3;
