@@ -16,14 +16,16 @@ module sram_512x32 (
   input  wire [31:0] bist_din
 );
 
-  // read strobe, from either port
+  // read strobe, from either port. it may also rise without a read, which
+  // costs an edge but no function, since the macro's output changes only
+  // at a read
   reg  read_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= (men && ren) || (bist_men && bist_ren);
+      read_pending <= ren || bist_ren;
     end
   end
 
@@ -61,9 +63,7 @@ module sram_512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // read data is registered at the macro pins, with no logic in between.
-  // the macro's output changes only at a read, so the register is clocked
-  // only at the edge after one
+  // read data is registered at the macro pins, with no logic in between
   always @(posedge unit_clk) begin
     dout <= macro_dout;
   end
