@@ -86,6 +86,14 @@ module acq_chain_tb;
     end
   end
 
+  longint dec_cycle = -1;
+
+  always @(posedge clk) begin
+    if (dec_valid) begin
+      dec_cycle = cycle;
+    end
+  end
+
   // code memory stand-in: the tracker takes the SRAM now and then
   wire       mf_code_req;
   wire [9:0] mf_code_addr;
@@ -376,6 +384,7 @@ module acq_chain_tb;
     int        j0;
     int        window;
     bit        invalid;
+    longint    due;
   } bin_t;
 
   bin_t   dc_expect [$];
@@ -412,6 +421,7 @@ module acq_chain_tb;
 
       j = mf_j0 + mf_n;
       check((j & 17'h1ffff) == last_index, "sample index of the output");
+      check(cycle == dec_cycle + 3, $sformatf("filter output %0d cycles after its sample, expected 3", cycle - dec_cycle));
 
       if (mf_n == 0) begin
         segments_seen++;
@@ -482,6 +492,7 @@ module acq_chain_tb;
         b.j0 = mf_j0;
         b.window = mf_window;
         b.invalid = mf_invalid;
+        b.due = cycle + 5 + d;
         dc_expect.push_back(b);
       end
     end
@@ -498,6 +509,8 @@ module acq_chain_tb;
       end else begin
         bin_t b;
         b = dc_expect.pop_front();
+        check(cycle == b.due, $sformatf("bin n %0d d %0d at cycle %0d, due at %0d", b.n, b.d, cycle, b.due));
+        b.due = cycle + 4;
         check(dc_mag == b.value && dc_n == b.n && dc_d == b.d, $sformatf("bin n %0d d %0d: %0d, expected %0d",
               b.n, b.d, dc_mag, b.value));
         check(dc_first == b.first && dc_last == b.last && dc_k == b.k && dc_j0 == b.j0 &&
@@ -528,6 +541,7 @@ module acq_chain_tb;
   int     result_n;
   int     result_d;
   bin_t   result_tags;
+  longint result_due;
   int     ig_count = 0;
   longint ig_first_cycle = -1;
   longint ig_last_cycle = -1;
@@ -551,6 +565,7 @@ module acq_chain_tb;
       end else begin
         bin_t b;
         b = ig_expect.pop_front();
+        check(cycle == b.due, $sformatf("integrated n %0d d %0d at cycle %0d, due at %0d", b.n, b.d, cycle, b.due));
         check(ig_value == b.value && ig_n == b.n && ig_d == b.d, $sformatf("integrated n %0d d %0d: %0d, expected %0d",
               b.n, b.d, ig_value, b.value));
         check(ig_last == b.last && ig_k == b.k && ig_j0 == b.j0 && ig_window == b.window &&
@@ -584,6 +599,7 @@ module acq_chain_tb;
             result_n = peak_n;
             result_d = peak_d;
             result_tags = b;
+            result_due = cycle + 1;
           end
         end
       end
@@ -591,6 +607,7 @@ module acq_chain_tb;
 
     if (rst_acq_n && ps_done) begin
       check(result_ready, "dwell result without a last bin");
+      check(cycle == result_due, "dwell result one cycle after its last bin");
       check(ps_max == result_max && ps_second == result_second && ps_mean == result_mean &&
             ps_n == result_n && ps_d == result_d,
             $sformatf("dwell result max %0d second %0d mean %0d at %0d/%0d, expected %0d %0d %0d at %0d/%0d",
@@ -621,6 +638,66 @@ module acq_chain_tb;
                dwells_done, ps_window, ps_k, ps_j0, ps_invalid, ps_max, ps_second, ps_mean, ps_n, ps_d);
     end
   end
+
+  always @(posedge clk) begin
+    if (lc_search_start) begin
+      ig_count = 0;
+      ig_first_cycle = -1;
+    end
+  end
+
+  // clock edges behind the root gates
+  int mf_edges = 0;
+  int dc_edges = 0;
+  int ig_edges = 0;
+  int ps_edges = 0;
+  int buffer_edges = 0;
+
+  always @(posedge u_mf.unit_clk) mf_edges++;
+  always @(posedge u_dc.unit_clk) dc_edges++;
+  always @(posedge u_ig.unit_clk) ig_edges++;
+  always @(posedge u_ps.unit_clk) ps_edges++;
+  always @(posedge u_ram_integ0.unit_clk or posedge u_ram_integ1.unit_clk or
+           posedge u_ram_integ2.unit_clk or posedge u_ram_integ3.unit_clk) begin
+    buffer_edges++;
+  end
+
+  // the peak search is clocked for bins of a last segment and for the cycle
+  // after a dwell result, and at no other edge
+  bit ps_due = 1'b0;
+  bit ps_checked = 1'b0;
+  int ps_seen = 0;
+
+  always @(negedge clk) begin
+    if (ps_checked && !scan_en) begin
+      check(ps_edges == ps_seen + ps_due, "peak search clocked without a last-segment bin or a result");
+    end
+    ps_seen = ps_edges;
+    ps_due = (ig_valid && ig_last) || ps_done;
+    ps_checked = rst_acq_n && !scan_en;
+  end
+
+  // with scan_en high every unit clock runs, else none while the chain is idle
+  task automatic expect_clocks(input int cycles, input bit running, input string when);
+    int mf;
+    int dc;
+    int ig;
+    int ps;
+    int buffers;
+    mf = mf_edges;
+    dc = dc_edges;
+    ig = ig_edges;
+    ps = ps_edges;
+    buffers = buffer_edges;
+    repeat (cycles) @(negedge clk);
+    if (running) begin
+      check(mf_edges == mf + cycles && dc_edges == dc + cycles && ig_edges == ig + cycles && ps_edges == ps + cycles &&
+            buffer_edges >= buffers + cycles, {when, ": unit clocks run"});
+    end else begin
+      check(mf_edges == mf && dc_edges == dc && ig_edges == ig && ps_edges == ps && buffer_edges == buffers,
+            {when, ": unit clocks stopped"});
+    end
+  endtask
 
   // read and write of one SRAM never share a cycle
   always @(posedge clk) begin
@@ -775,6 +852,55 @@ module acq_chain_tb;
     start_window = 3;
     repeat (16) @(negedge clk);
     rst_acq_n = 1'b1;
+    wait_dwells(2);
+    check_throughput();
+
+    // the search stops with a sample in the filter's pipeline, so the last
+    // outputs drain with the enable low
+    wait_output(120, 1'b0, 1'b0);
+    do begin
+      @(negedge clk);
+    end while (!dec_valid);
+    @(negedge clk);
+    lc_search_enable = 1'b0;
+    repeat (60) @(negedge clk);
+    check(!mf_valid && !dc_valid && !ig_valid && integ_men == 4'd0, "chain idle after the search stopped");
+    expect_clocks(20, 1'b0, "search stopped");
+    scan_en = 1'b1;
+    expect_clocks(5, 1'b1, "scan shift");
+    scan_en = 1'b0;
+    expect_clocks(20, 1'b0, "after scan shift");
+    restart_search(1);
+    wait_dwells(1);
+
+    // the search stops during a code fetch, which still completes
+    lc_search_enable = 1'b0;
+    repeat (40) @(negedge clk);
+    lc_search_enable = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (!mf_code_req);
+    repeat (2) @(negedge clk);
+    lc_search_enable = 1'b0;
+    repeat (40) @(negedge clk);
+    check(!mf_code_req, "code fetch finished with the search stopped");
+    restart_search(4);
+    wait_dwells(1);
+
+    // a search start from lock control clears the counters
+    lc_search_enable = 1'b0;
+    repeat (40) @(negedge clk);
+    check(ig_hyp_count != 0 && ig_hyp_cycles != 0, "counters held after the search");
+    lc_search_window = 9'd6;
+    start_window = 6;
+    restart = 1'b1;
+    have_segment = 1'b0;
+    return_j0 = -1;
+    lc_search_start = 1'b1;
+    lc_search_enable = 1'b1;
+    @(negedge clk);
+    lc_search_start = 1'b0;
+    check(ig_hyp_count == 0 && ig_hyp_cycles == 0, "counters cleared by a search start");
     wait_dwells(2);
     check_throughput();
 
