@@ -32,11 +32,12 @@ module doppler_combiner (
   // dc_valid, so these two strobes keep the gate open until the last bin
   // has left. the stage data holds while the gate is closed, because only
   // the stage strobes are read then
+  wire unit_enable = bin_active || dc_valid;
   wire unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (bin_active || dc_valid),
+    .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -232,5 +233,9 @@ module doppler_combiner (
   end
 
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) mf_valid |-> bin == 3'd0);
+
+  // no strobe of the unit stays high at an edge that the root gate stops
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16])
+    valid_1 || valid_2 || valid_3 || valid_4 || dc_valid |-> unit_enable || scan_en);
 
 endmodule

@@ -39,11 +39,12 @@ module integrator (
   // unit clock
   // the stage data holds while the gate is closed, because only the stage
   // strobes are read then and each strobe is in the enable until it falls
+  wire unit_enable = dc_valid || valid_1 || valid_2 || valid_3 || ig_valid || lc_search_start;
   wire unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (dc_valid || valid_1 || valid_2 || valid_3 || ig_valid || lc_search_start),
+    .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -199,6 +200,10 @@ module integrator (
       ig_invalid <= dc_invalid;
     end
   end
+
+  // no strobe or SRAM command stays high at an edge that the root gate stops
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16])
+    valid_1 || valid_2 || valid_3 || ig_valid || integ_men != 4'd0 |-> unit_enable || scan_en);
 
   // throughput counters
   // elapsed counts every cycle from the first hypothesis on, gaps between

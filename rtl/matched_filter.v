@@ -46,12 +46,15 @@ module matched_filter #(
 
   // unit clock
   // the edge after the search enable falls clears the sequencing, a code
-  // fetch still in flight finishes, and the last partial sums drain
+  // fetch still in flight finishes, and the last partial sums drain.
+  // tree_valid needs no term: it is set only through shift, which holds the
+  // search enable, and enable_seen takes that enable at the same edge
+  wire unit_enable = lc_search_enable || enable_seen || fetch_busy || sum_valid || mf_valid;
   wire unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (lc_search_enable || enable_seen || fetch_busy || sum_valid || mf_valid),
+    .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -470,11 +473,17 @@ module matched_filter #(
   // until the code arrives, which breaks the hypothesis timeline
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) shift && segment_end |-> armed);
 
-  // a fetch is never restarted while words are still due
+  // a fetch is never restarted while words are still due. a word granted
+  // before an acquisition reset returns three cycles later, while the
+  // stretched reset still holds this unit
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) launch_next |-> !fetch_busy);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_rvalid |-> fetch_busy);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) cm_mf_gnt |-> mf_code_req);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) mf_code_req |-> fetch_busy);
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) tree_valid |-> enable_seen);
+
+  // no strobe of the unit stays high at an edge that the root gate stops
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16])
+    tree_valid || sum_valid || mf_valid || mf_code_req |-> unit_enable || scan_en);
 
 endmodule

@@ -24,11 +24,12 @@ module peak_search (
 );
 
   // unit clock
+  wire unit_enable = (ig_valid && ig_last) || ps_done;
   wire unit_clk;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      ((ig_valid && ig_last) || ps_done),
+    .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -113,5 +114,22 @@ module peak_search (
       ps_invalid <= ig_invalid;
     end
   end
+
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] acq_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      acq_reset_seen <= {acq_reset_seen[15:0], 1'b1};
+    end else begin
+      acq_reset_seen <= {acq_reset_seen[15:0], acq_reset_seen[0]};
+    end
+  end
+
+  // the dwell-done strobe falls at an edge that the root gate passes
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) ps_done |-> unit_enable || scan_en);
 
 endmodule
