@@ -699,6 +699,19 @@ module acq_chain_tb;
     end
   endtask
 
+  // filter outputs and code words returned into a held acquisition reset
+  int mf_outputs = 0;
+  int words_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (mf_valid) begin
+      mf_outputs++;
+    end
+    if (!rst_acq_n && cm_mf_rvalid) begin
+      words_in_reset++;
+    end
+  end
+
   // read and write of one SRAM never share a cycle
   always @(posedge clk) begin
     if (rst_acq_n) begin
@@ -772,6 +785,8 @@ module acq_chain_tb;
   endtask
 
   initial begin
+    int outputs;
+    int words;
     void'($value$plusargs("code_log2=%d", code_log2));
     void'($value$plusargs("dwell_segs=%d", dwell_segs));
     void'($value$plusargs("seed=%d", seed));
@@ -885,6 +900,43 @@ module acq_chain_tb;
     repeat (40) @(negedge clk);
     check(!mf_code_req, "code fetch finished with the search stopped");
     restart_search(4);
+    wait_dwells(1);
+
+    // the search enable falls in the cycle of a sample strobe, which the
+    // filter no longer takes, so no output follows and nothing is left in the
+    // pipeline for the next search
+    wait_output(120, 1'b0, 1'b0);
+    do begin
+      @(negedge clk);
+    end while (!dec_valid);
+    lc_search_enable = 1'b0;
+    outputs = mf_outputs;
+    repeat (60) @(negedge clk);
+    check(mf_outputs == outputs, "filter output after the strobe that met the falling enable");
+    check(!u_mf.tree_valid && !u_mf.sum_valid && !mf_valid, "filter strobes clear after the search stopped");
+    expect_clocks(20, 1'b0, "search stopped at a strobe");
+    restart_search(2);
+    wait_dwells(1);
+
+    // an acquisition reset between the grant of a code word and its return,
+    // with the search stopped at the same time. the word comes back while the
+    // reset, stretched to 16 cycles in the chip, still holds the filter, and
+    // the next search loads and uses a complete new code
+    wait_output(20, 1'b0, 1'b0);
+    do begin
+      @(negedge clk);
+    end while (!cm_mf_gnt);
+    @(posedge clk);
+    #1;
+    rst_acq_n = 1'b0;
+    lc_search_enable = 1'b0;
+    words = words_in_reset;
+    repeat (16) @(negedge clk);
+    check(words_in_reset > words, "code word returned during the acquisition reset");
+    rst_acq_n = 1'b1;
+    expect_clocks(40, 1'b0, "after a reset during a code fetch");
+    check(!mf_code_req && !u_mf.fetch_busy, "no code fetch after the reset");
+    restart_search(3);
     wait_dwells(1);
 
     // a search start from lock control clears the counters
