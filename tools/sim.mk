@@ -61,3 +61,29 @@ sim-faults:
 	  grep -q "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log || { echo "$$name: failed without '$$says'"; exit 1; }; \
 	  echo "$$name: $$(grep -m 1 "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log | sed 's/^.* ns ERROR //')"; \
 	done
+
+# unit bench faults: each line of tests/unit/faults/faults.txt applies its patch
+# to a copy of rtl and tests, and the bench must fail with the given message
+UNIT_FAULT_DIR := $(SIM_DIR)/unit_faults
+
+.PHONY: unit-faults
+
+unit-faults:
+	@rm -rf $(UNIT_FAULT_DIR)
+	@grep -v '^#' tests/unit/faults/faults.txt | while IFS='|' read -r name bench says; do \
+	  name=$$(echo $$name); bench=$$(echo $$bench); says=$$(echo "$$says" | sed 's/^ *//; s/ *$$//'); \
+	  run=$(abspath $(UNIT_FAULT_DIR))/$$name; \
+	  if [ ! -f $$run/sim.log ]; then \
+	    rm -rf $$run; mkdir -p $$run/tree; cp -r rtl tests $$run/tree/; \
+	    (cd $$run/tree && patch -s -p1 < $(abspath tests/unit/faults)/$$name.patch) || { echo "$$name: patch failed"; exit 1; }; \
+	    sources=$$(cd $$run/tree && realpath tests/unit/$$bench.sv $(RTL_FILES)); \
+	    (cd $$run && timeout 900 poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $$bench \
+	      $$sources $(UNIT_MODELS) > sim.log 2>&1) && grep -qE "[0-9]+ passed, 0 failed" $$run/sim.log \
+	      && { echo "$$name: $$bench passed"; rm -f $$run/sim.log; exit 1; }; \
+	  fi; \
+	  case "$$says" in \
+	    assertion\ *) grep -q "/$${says#assertion }:[0-9]*: \[ProcAssertFail\]" $$run/sim.log ;; \
+	    *) grep -q "FAIL at cycle [0-9]*: $$says" $$run/sim.log ;; \
+	  esac || { echo "$$name: failed without '$$says'"; exit 1; }; \
+	  echo "$$name: $$bench failed, $$says"; \
+	done
