@@ -23,6 +23,17 @@ module peak_search (
   output reg         ps_invalid
 );
 
+  // unit clock
+  wire unit_enable = (ig_valid && ig_last) || ps_done;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   reg  [31:0] max_value;
   reg  [31:0] second_value;
   reg  [42:0] sum;
@@ -49,7 +60,7 @@ module peak_search (
   wire [7:0]  new_n = above_max ? ig_n : old_n;
   wire [2:0]  new_d = above_max ? ig_d : old_d;
 
-  always @(posedge clk or negedge rst_acq_n) begin
+  always @(posedge unit_clk or negedge rst_acq_n) begin
     if (!rst_acq_n) begin
       max_value <= 32'd0;
       second_value <= 32'd0;
@@ -74,7 +85,7 @@ module peak_search (
   wire result_clk;
 
   clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (finish),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -103,5 +114,22 @@ module peak_search (
       ps_invalid <= ig_invalid;
     end
   end
+
+  // the assertions start 16 cycles after the first reset, when the one that
+  // it shifts in reaches the top of this register, so that neither a start
+  // from random flop values nor a look-back into it is judged. nothing else
+  // reads the register, so synthesis drops it with its start value
+  reg [16:0] acq_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_acq_n) begin
+    if (!rst_acq_n) begin
+      acq_reset_seen <= {acq_reset_seen[15:0], 1'b1};
+    end else begin
+      acq_reset_seen <= {acq_reset_seen[15:0], acq_reset_seen[0]};
+    end
+  end
+
+  // the dwell-done strobe falls at an edge that the root gate passes
+  assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16]) ps_done |-> unit_enable || scan_en);
 
 endmodule
