@@ -78,6 +78,16 @@ module lock_control #(
   output wire        lock
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   localparam IDLE = 3'd0;
   localparam SEARCH = 3'd1;
   localparam VERIFY = 3'd2;
@@ -148,7 +158,7 @@ module lock_control #(
   wire result_clk;
 
   clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take_result),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -204,7 +214,7 @@ module lock_control #(
   wire scale_clk;
 
   clock_gate u_scale_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take_result | scale_busy),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
@@ -226,7 +236,7 @@ module lock_control #(
     end
   end
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       scale_count <= 4'd0;
       result_ready <= 1'b0;
@@ -331,7 +341,13 @@ module lock_control #(
 
   reg carrier_clear;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  // clock only for a state change, a dwell result, a window step or a pulse to end
+  assign unit_enable = (cfg_run ^ (state != IDLE)) | (state == LOST)
+                     | take_result | scale_busy | result_ready
+                     | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error
+                     | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect;
+
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       state <= IDLE;
       carrier_clear <= 1'b0;
@@ -487,7 +503,7 @@ module lock_control #(
   wire window_clk;
 
   clock_gate u_window_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (step != STEP_IDLE),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -507,7 +523,7 @@ module lock_control #(
     end
   end
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       step <= STEP_IDLE;
       window_state <= IDLE;
@@ -668,7 +684,7 @@ module lock_control #(
   end
 
   // pilot bit positions follow their requests through the memory
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       bit_delay[0] <= 4'd0;
       bit_delay[1] <= 4'd0;
@@ -683,7 +699,7 @@ module lock_control #(
   end
 
   // candidate scores a_c
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       score[0] <= 9'sd0;
       score[1] <= 9'sd0;
