@@ -1,5 +1,7 @@
 module sram_256x16 (
   input  wire        clk,
+  input  wire        rst_core_n,
+  input  wire        scan_en,
   input  wire        men,
   input  wire        wen,
   input  wire        ren,
@@ -13,6 +15,26 @@ module sram_256x16 (
   input  wire [7:0]  bist_addr,
   input  wire [15:0] bist_din
 );
+
+  // The macro's output changes only at an edge that samples men and ren (or
+  // the BIST port's), so the register is clocked in the cycle after such an edge.
+  reg  read_done;
+  wire unit_clk;
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   wire [15:0] macro_dout;
 
@@ -37,7 +59,7 @@ module sram_256x16 (
   );
 
   // read data is registered at the macro pins, with no logic in between
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     dout <= macro_dout;
   end
 

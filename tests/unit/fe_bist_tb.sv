@@ -27,6 +27,7 @@ module fe_bist_tb;
   memory_bist u_bist (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
+    .scan_en        (1'b0),
     .bist_en        (bist_en),
     .integ_dout     (integ_dout),
     .code0_dout     (code0_dout),
@@ -79,6 +80,8 @@ module fe_bist_tb;
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
+    .rst_core_n (rst_core_n),
+    .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),
     .ren       (!functional_wen),
@@ -95,6 +98,8 @@ module fe_bist_tb;
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
+    .rst_core_n (rst_core_n),
+    .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),
     .ren       (!functional_wen),
@@ -111,6 +116,8 @@ module fe_bist_tb;
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
+    .rst_core_n (rst_core_n),
+    .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),
     .ren       (!functional_wen),

@@ -80,6 +80,7 @@ module trk_code_tb #(
   code_nco u_nco (
     .clk           (clk),
     .rst_trk_n     (rst_n),
+    .scan_en       (1'b0),
     .cfg_code_log2 (cfg_code_log2),
     .dec_valid     (dec_valid),
     .lc_code_load  (lc_code_load),
@@ -204,6 +205,8 @@ module trk_code_tb #(
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
+    .rst_core_n (rst_n),
+    .scan_en   (1'b0),
     .men       (code0_men),
     .wen       (code0_wen),
     .ren       (code0_ren),
@@ -220,6 +223,8 @@ module trk_code_tb #(
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
+    .rst_core_n (rst_n),
+    .scan_en   (1'b0),
     .men       (code1_men),
     .wen       (code1_wen),
     .ren       (code1_ren),

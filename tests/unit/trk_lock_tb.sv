@@ -193,6 +193,8 @@ module trk_lock_tb;
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
+    .rst_core_n (rst_n),
+    .scan_en   (1'b0),
     .men       (pilot_men),
     .wen       (pilot_wen),
     .ren       (pilot_ren),
