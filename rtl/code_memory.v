@@ -37,6 +37,16 @@ module code_memory (
   input  wire [63:0] code1_dout
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // arbitration per bank, tracker first
   wire trk_bank0 = cg_code_req & ~cg_code_addr[0];
   wire trk_bank1 = cg_code_req & cg_code_addr[0];
@@ -53,7 +63,7 @@ module code_memory (
   wire reg_write = cm_reg_gnt & reg_code_we;
 
   // address and control registers at the macro pins
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       code0_men <= 1'b0;
       code0_wen <= 1'b0;
@@ -93,7 +103,7 @@ module code_memory (
   wire write_clk;
 
   clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (reg_write),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -120,7 +130,7 @@ module code_memory (
   reg [2:0] host_read;
   reg [2:0] host_odd;
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       trk_read <= 3'd0;
       trk_odd <= 3'd0;
@@ -137,6 +147,11 @@ module code_memory (
       host_odd <= {host_odd[1:0], reg_code_addr[0]};
     end
   end
+
+  // open for a request, for the pins to return to idle and while a read is in
+  // flight. the bank tags only matter under their read tags
+  assign unit_enable = cg_code_req | mf_code_req | reg_code_req | code0_men | code1_men
+                     | (|trk_read) | (|mf_read) | (|host_read);
 
   assign cm_trk_rvalid = trk_read[2];
   assign cm_trk_rdata = trk_odd[2] ? code1_dout : code0_dout;

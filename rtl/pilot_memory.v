@@ -25,13 +25,23 @@ module pilot_memory (
   input  wire [15:0] pilot_dout
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // lock control first, host second
   assign pm_lc_gnt = lc_pilot_req;
   assign pm_reg_gnt = reg_pilot_req & ~lc_pilot_req;
 
   wire host_write = pm_reg_gnt & reg_pilot_we;
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pilot_men <= 1'b0;
       pilot_wen <= 1'b0;
@@ -52,7 +62,7 @@ module pilot_memory (
   wire write_clk;
 
   clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (host_write),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -70,7 +80,7 @@ module pilot_memory (
   reg [2:0] lc_read;
   reg [2:0] host_read;
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lc_read <= 3'd0;
       host_read <= 3'd0;
@@ -79,6 +89,8 @@ module pilot_memory (
       host_read <= {host_read[1:0], pm_reg_gnt & ~reg_pilot_we};
     end
   end
+
+  assign unit_enable = lc_pilot_req | reg_pilot_req | pilot_men | (|lc_read) | (|host_read);
 
   assign pm_lc_rvalid = lc_read[2];
   assign pm_lc_rdata = pilot_dout;
