@@ -1,6 +1,7 @@
 module code_nco (
   input  wire        clk,
   input  wire        rst_trk_n,
+  input  wire        scan_en,
 
   input  wire [4:0]  cfg_code_log2,
   input  wire        dec_valid,
@@ -14,6 +15,19 @@ module code_nco (
   output reg         cn_half
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // lc_code_load comes only with dec_valid
+  assign unit_enable = dec_valid | cn_valid;
+
   reg [15:0] chip;
   reg [31:0] frac;
 
@@ -26,7 +40,7 @@ module code_nco (
   wire [32:0] frac_sum = {1'b0, frac_now} + {1'b0, cl_code_rate};
   wire [15:0] chip_next = (chip_now + {15'd0, frac_sum[32]}) & chip_mask;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       chip <= 16'd0;
       frac <= 32'd0;

@@ -1,6 +1,7 @@
 module memory_bist (
   input  wire         clk,
   input  wire         rst_core_n,
+  input  wire         scan_en,
   input  wire         bist_en,
   input  wire [127:0] integ_dout,
   input  wire [63:0]  code0_dout,
@@ -16,6 +17,16 @@ module memory_bist (
   output reg          bist_done,
   output reg          bist_fail
 );
+
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   localparam [2:0] PHASE_IDLE = 3'd0;
   localparam [2:0] PHASE_START = 3'd1;
@@ -98,7 +109,7 @@ module memory_bist (
 
   // The macros switch ports on A_BIST_EN, so every enable is held low for
   // one cycle on each side of its change.
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase <= PHASE_IDLE;
       element <= 3'd0;
@@ -170,7 +181,7 @@ module memory_bist (
   reg [1:0] check_data;
   wire      mismatch;
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       check_read <= 2'd0;
       check_pilot <= 2'd0;
@@ -182,10 +193,13 @@ module memory_bist (
     end
   end
 
+  // idle with no read in flight leaves every register as it is
+  assign unit_enable = enable_sync | (phase != PHASE_IDLE) | (|check_read);
+
   assign mismatch = (check_read[1] && ((integ_dout != {128{check_data[1]}}) || (code0_dout != {64{check_data[1]}}) || (code1_dout != {64{check_data[1]}})))
                  || (check_pilot[1] && (pilot_dout != {16{check_data[1]}}));
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_fail <= 1'b0;
     end else if ((phase == PHASE_HOLD) && !enable_sync) begin

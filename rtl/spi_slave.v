@@ -7,6 +7,7 @@ module spi_slave (
   output reg         spi_miso,
   input  wire        clk,
   input  wire        rst_core_n,
+  input  wire        scan_en,
   output reg         spi_reg_wr,
   output reg         spi_reg_rd,
   output reg         spi_reg_taken,
@@ -15,6 +16,16 @@ module spi_slave (
   input  wire        reg_rvalid,
   input  wire [15:0] reg_rdata
 );
+
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   localparam STAGE_COMMAND = 2'd0;
   localparam STAGE_TURN = 2'd1;
@@ -164,8 +175,10 @@ module spi_slave (
   assign word_arrived = (word_sync != word_seen);
   assign accept = word_arrived && armed;
 
+  assign unit_enable = word_arrived | (select_sync & ~armed) | spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid;
+
   // a taken report goes one cycle ahead of the read it comes with
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       word_seen <= 1'b0;
       armed <= 1'b0;
@@ -189,7 +202,7 @@ module spi_slave (
     end
   end
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_toggle <= 1'b0;
       read_word <= 16'd0;

@@ -2,6 +2,7 @@ module symbol_port (
   input  wire       clk,
   input  wire       rst_core_n,
   input  wire       rst_sym_n,
+  input  wire       scan_en,
 
   input  wire       lc_symbol_valid,
   input  wire [9:0] lc_symbol,
@@ -11,6 +12,16 @@ module symbol_port (
   output reg  [9:0] sym_data,
   output wire       sp_phase
 );
+
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // divide by 4, free running from the core reset
   reg divider_lead;
@@ -33,7 +44,9 @@ module symbol_port (
   reg       buffer_full;
   reg [9:0] buffer_data;
 
-  always @(posedge clk or negedge rst_sym_n) begin
+  assign unit_enable = lc_symbol_valid | (sp_phase & (buffer_full | sym_valid));
+
+  always @(posedge unit_clk or negedge rst_sym_n) begin
     if (!rst_sym_n) begin
       buffer_full <= 1'b0;
       buffer_data <= 10'd0;
@@ -51,7 +64,7 @@ module symbol_port (
   end
 
   // port registers change only at the edge after sym_clk rises
-  always @(posedge clk or negedge rst_sym_n) begin
+  always @(posedge unit_clk or negedge rst_sym_n) begin
     if (!rst_sym_n) begin
       sym_valid <= 1'b0;
       sym_data <= 10'd0;

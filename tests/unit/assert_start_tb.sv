@@ -222,6 +222,7 @@ module assert_start_tb;
   code_nco u_code_nco (
     .clk           (clk),
     .rst_trk_n     (rst_n),
+    .scan_en       (1'b0),
     .cfg_code_log2 (5'd16),
     .dec_valid     (1'b0),
     .lc_code_load  (bad),
@@ -381,6 +382,7 @@ module assert_start_tb;
     .clk             (clk),
     .rst_core_n      (rst_n),
     .rst_sym_n       (rst_n),
+    .scan_en         (1'b0),
     .lc_symbol_valid (bad),
     .lc_symbol       (10'h155),
     .sym_clk         (sym_clk),

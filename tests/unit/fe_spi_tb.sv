@@ -123,6 +123,7 @@ module fe_spi_tb;
     .spi_miso      (spi_miso),
     .clk           (clk),
     .rst_core_n    (rst_core_n),
+    .scan_en       (1'b0),
     .spi_reg_wr    (spi_reg_wr),
     .spi_reg_rd    (spi_reg_rd),
     .spi_reg_taken (spi_reg_taken),

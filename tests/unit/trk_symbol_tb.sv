@@ -35,6 +35,7 @@ module trk_symbol_tb;
     .clk             (clk),
     .rst_core_n      (rst_core_n),
     .rst_sym_n       (rst_sym_n),
+    .scan_en         (1'b0),
     .lc_symbol_valid (lc_symbol_valid),
     .lc_symbol       (lc_symbol),
     .sym_clk         (sym_clk),
