@@ -69,6 +69,16 @@ module register_file (
   input  wire [15:0] pm_reg_rdata
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   localparam [6:0] ADDR_CHIP_ID = 7'h00;
   localparam [6:0] ADDR_CONTROL = 7'h01;
   localparam [6:0] ADDR_STATUS = 7'h02;
@@ -133,7 +143,7 @@ module register_file (
   assign pilot_spacing_value = spi_reg_wdata[4:0];
 
   clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (spi_reg_wr),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
@@ -250,7 +260,7 @@ module register_file (
 
   assign irq_events = {ps_done && !ps_invalid, lc_lock_lost, lc_lock_gained, lc_detect, smp_fifo_error};
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_fe_reset <= 1'b0;
       reg_acq_reset <= 1'b0;
@@ -279,7 +289,7 @@ module register_file (
   reg  [8:0]  peak_window;
 
   clock_gate u_peak_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (ps_done && !ps_invalid),
     .test_enable (scan_en),
     .gated_clk   (peak_clk)
@@ -343,7 +353,7 @@ module register_file (
   end
 
   clock_gate u_pending_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pending_enable),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
@@ -364,7 +374,7 @@ module register_file (
       reg [15:0] high;
 
       clock_gate u_latch_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (spi_reg_taken && (spi_reg_addr == PAIR_LOW[pair * 7 +: 7])),
         .test_enable (scan_en),
         .gated_clk   (latch_clk)
@@ -406,7 +416,14 @@ module register_file (
   assign last_part = memory_select || (part == 2'd3);
   assign slot = memory_select ? 2'd3 : part;
 
-  always @(posedge clk or negedge rst_core_n) begin
+  // The host side opens the gate for its words and the memory window, the
+  // status side for an event or for irq to follow a change of status or mask.
+  // reg_rdata is read only under reg_rvalid, so it may hold between reads.
+  assign unit_enable = spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid | memory_req | memory_wait
+                     | reg_fe_reset | reg_acq_reset | reg_trk_reset
+                     | (|irq_events) | (irq != |(irq_status & irq_enable));
+
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       memory_select <= 1'b0;
       memory_address <= 10'd0;
@@ -462,7 +479,7 @@ module register_file (
       assign load_read = memory_arrival && (!memory_select || (part_slot == 3));
 
       clock_gate u_buffer_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (load_write || load_read),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
@@ -541,7 +558,7 @@ module register_file (
     endcase
   end
 
-  always @(posedge clk or negedge rst_core_n) begin
+  always @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_rvalid <= 1'b0;
       reg_rdata <= 16'd0;
