@@ -21,13 +21,29 @@ module code_loop (
   output reg  [31:0] cl_code_rate
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // update token: stage[n] is high in cycle n + 1 after the dump
   reg [13:0] stage;
   reg        invalid_window;
 
   wire start = cr_dump & lc_tracking;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  // The rate returns to its reset value when tracking ends, so the gate opens
+  // then if the rate was loaded since tracking began.
+  reg rate_loaded;
+
+  assign unit_enable = cr_dump | (|stage) | (rate_loaded & ~lc_tracking);
+
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       stage <= 14'd0;
       invalid_window <= 1'b0;
@@ -42,7 +58,7 @@ module code_loop (
   wire pipe_clk;
 
   clock_gate u_pipe_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start | (|stage)),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
@@ -172,13 +188,16 @@ module code_loop (
   wire [47:0] rate_sum = {{8{aid_low[39]}}, aid_low} + {aid_high, 8'd0} + {rate_base, 16'd0};
 
   // rate register, loaded 15 cycles after the dump
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       cl_code_rate <= 32'h80000000;
+      rate_loaded <= 1'b0;
     end else if (!lc_tracking) begin
       cl_code_rate <= 32'h80000000;
+      rate_loaded <= 1'b0;
     end else if (stage[13] && !invalid_window) begin
       cl_code_rate <= rate_sum[47:16];
+      rate_loaded <= 1'b1;
     end
   end
 

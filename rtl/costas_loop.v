@@ -30,6 +30,16 @@ module costas_loop (
   output reg  [15:0] pl_error
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // one CORDIC iteration; x is never negative after the half-plane step
   function [69:0] rotate;
     input [26:0] x;
@@ -58,7 +68,9 @@ module costas_loop (
   wire cancel = lc_carrier_load | ~lc_tracking;
   wire start = cr_dump & ~cancel;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  assign unit_enable = cr_dump | lc_carrier_load | (|stage) | pl_update;
+
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       stage <= 14'd0;
       fll_window <= 1'b0;
@@ -75,7 +87,7 @@ module costas_loop (
   wire pipe_clk;
 
   clock_gate u_pipe_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start | (|stage)),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
@@ -226,7 +238,7 @@ module costas_loop (
   // rate registers, loaded 15 cycles after the dump
   wire last_stage = stage[13] & ~cancel;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       pl_carrier_adjust <= 32'd0;
       freq_int <= 32'd0;
