@@ -28,6 +28,16 @@ module code_generator #(
   output reg  [9:0]  cg_symbol
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // floor(chip / T) as ((chip >> 3) * RECIPROCAL) >> 18, exact for chip < 65536
   localparam TAPS_EIGHTHS = MF_TAPS / 8;
   localparam RECIPROCAL = ((1 << 18) + TAPS_EIGHTHS - 1) / TAPS_EIGHTHS;
@@ -76,7 +86,7 @@ module code_generator #(
   wire new_word = track_sample & (prompt_word != current_word);
   wire entered = primed & (cn_chip[0] != last_bit);
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       load_seen <= 1'b0;
       armed <= 1'b0;
@@ -115,16 +125,19 @@ module code_generator #(
   reg [1:0] fill_step;
   reg [1:0] request_slot;
   reg [5:0] return_slot;
+  reg [1:0] request_age;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       fill_step <= 2'd0;
       cg_code_req <= 1'b0;
       cg_code_addr <= 10'd0;
       request_slot <= SLOT_PREVIOUS;
       return_slot <= 6'd0;
+      request_age <= 2'd0;
     end else begin
       return_slot <= {return_slot[3:0], request_slot};
+      request_age <= {request_age[0], cg_code_req};
 
       if (load_sample) begin
         fill_step <= 2'd2;
@@ -162,21 +175,21 @@ module code_generator #(
   wire next_clk;
 
   clock_gate u_previous_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (new_word | fill_previous),
     .test_enable (scan_en),
     .gated_clk   (previous_clk)
   );
 
   clock_gate u_current_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (new_word | fill_current),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
 
   clock_gate u_next_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fill_next),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
@@ -216,7 +229,7 @@ module code_generator #(
   wire select_clk;
 
   clock_gate u_select_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (track_sample),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
@@ -232,7 +245,13 @@ module code_generator #(
   reg [5:0]  late_bit;
   reg        late_in_previous;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  // The slot tags must shift on every edge until the word returns three
+  // cycles after its request, so requests in flight keep the gate open.
+  assign unit_enable = cn_valid | lc_code_load | (armed & ~lc_tracking)
+                     | cg_code_req | (|request_age) | (fill_step != 2'd0) | cm_trk_rvalid
+                     | select_valid | cg_valid;
+
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       select_valid <= 1'b0;
     end else begin
@@ -270,13 +289,13 @@ module code_generator #(
   wire output_clk;
 
   clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (select_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       cg_valid <= 1'b0;
     end else begin

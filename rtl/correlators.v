@@ -36,11 +36,21 @@ module correlators (
   output reg         cr_invalid
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // sample held until its chips arrive
   wire sample_clk;
 
   clock_gate u_sample_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (dec_valid),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
@@ -71,7 +81,10 @@ module correlators (
   wire accumulate = cg_valid & window_open & ~cg_tail;
   wire dump = restart & window_open;
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  // an open window also follows the front-end reset and the end of tracking
+  assign unit_enable = dec_valid | cg_valid | cr_dump | (window_open & (rst_fe_busy | ~lc_tracking));
+
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       window_open <= 1'b0;
       window_invalid <= 1'b0;
@@ -113,7 +126,7 @@ module correlators (
   wire sum_clk;
 
   clock_gate u_sum_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (restart | accumulate),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -163,13 +176,13 @@ module correlators (
   wire dump_clk;
 
   clock_gate u_dump_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (dump),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );
 
-  always @(posedge clk or negedge rst_trk_n) begin
+  always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
       cr_dump <= 1'b0;
     end else begin

@@ -16,6 +16,16 @@ module sample_fifo (
   output reg        smp_started
 );
 
+  wire unit_enable;
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // write side
   reg  [4:0] write_count;
   reg  [4:0] write_gray;
@@ -128,7 +138,7 @@ module sample_fifo (
   assign overflow = smp_started && (fill >= 5'd12);
   assign pop = smp_started && !underflow && !overflow;
 
-  always @(posedge clk or negedge rst_fe_n) begin
+  always @(posedge unit_clk or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       smp_started <= 1'b0;
       read_count <= 5'd0;
@@ -166,7 +176,11 @@ module sample_fifo (
 
   assign read_step_next = read_step + 5'd1;
 
-  always @(posedge clk or negedge rst_fe_n) begin
+  // The read side moves only at the strobe, its error flag falls in the
+  // cycle after it, and the Gray copy steps while it trails the pointer.
+  assign unit_enable = strobe | smp_valid | (read_step != read_count);
+
+  always @(posedge unit_clk or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       read_step <= 5'd0;
       read_gray <= 5'd0;
