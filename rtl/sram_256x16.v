@@ -1,6 +1,6 @@
 module sram_256x16 (
   input  wire        clk,
-  input  wire        rst_core_n,
+  input  wire        rst_n,
   input  wire        scan_en,
   input  wire        men,
   input  wire        wen,
@@ -16,22 +16,23 @@ module sram_256x16 (
   input  wire [15:0] bist_din
 );
 
-  // The macro's output changes only at an edge that samples men and ren (or
-  // the BIST port's), so the register is clocked in the cycle after such an edge.
-  reg  read_done;
-  wire unit_clk;
+  // read strobe, from either port
+  reg  read_pending;
 
-  always @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_done <= 1'b0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
     end else begin
-      read_done <= bist_en ? (bist_men & bist_ren) : (men & ren);
+      read_pending <= (men && ren) || (bist_men && bist_ren);
     end
   end
 
+  // unit clock
+  wire unit_clk;
+
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (read_pending),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -58,7 +59,9 @@ module sram_256x16 (
     .A_BIST_BM   ({16{1'b1}})
   );
 
-  // read data is registered at the macro pins, with no logic in between
+  // read data is registered at the macro pins, with no logic in between.
+  // the macro's output changes only at a read, so the register is clocked
+  // only at the edge after one
   always @(posedge unit_clk) begin
     dout <= macro_dout;
   end

@@ -80,7 +80,7 @@ module fe_bist_tb;
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),
@@ -98,7 +98,7 @@ module fe_bist_tb;
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),
@@ -116,7 +116,7 @@ module fe_bist_tb;
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (functional_men),
     .wen       (functional_wen),

@@ -205,7 +205,7 @@ module trk_code_tb #(
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
-    .rst_core_n (rst_n),
+    .rst_n     (rst_n),
     .scan_en   (1'b0),
     .men       (code0_men),
     .wen       (code0_wen),
@@ -223,7 +223,7 @@ module trk_code_tb #(
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
-    .rst_core_n (rst_n),
+    .rst_n     (rst_n),
     .scan_en   (1'b0),
     .men       (code1_men),
     .wen       (code1_wen),

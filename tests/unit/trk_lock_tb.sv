@@ -193,7 +193,7 @@ module trk_lock_tb;
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
-    .rst_core_n (rst_n),
+    .rst_n     (rst_n),
     .scan_en   (1'b0),
     .men       (pilot_men),
     .wen       (pilot_wen),

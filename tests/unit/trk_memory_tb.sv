@@ -88,7 +88,7 @@ module trk_memory_tb;
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (code0_men),
     .wen       (code0_wen),
@@ -106,7 +106,7 @@ module trk_memory_tb;
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (code1_men),
     .wen       (code1_wen),
@@ -168,7 +168,7 @@ module trk_memory_tb;
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n     (rst_core_n),
     .scan_en   (1'b0),
     .men       (pilot_men),
     .wen       (pilot_wen),
