@@ -125,7 +125,16 @@ module code_generator #(
   reg [1:0] fill_step;
   reg [1:0] request_slot;
   reg [5:0] return_slot;
-  reg [1:0] request_age;
+
+  // The slot tags stay on clk, because a tag must reach the top exactly three
+  // edges after its request, gate open or not.
+  always @(posedge clk or negedge rst_trk_n) begin
+    if (!rst_trk_n) begin
+      return_slot <= 6'd0;
+    end else begin
+      return_slot <= {return_slot[3:0], request_slot};
+    end
+  end
 
   always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
@@ -133,11 +142,7 @@ module code_generator #(
       cg_code_req <= 1'b0;
       cg_code_addr <= 10'd0;
       request_slot <= SLOT_PREVIOUS;
-      return_slot <= 6'd0;
-      request_age <= 2'd0;
     end else begin
-      return_slot <= {return_slot[3:0], request_slot};
-      request_age <= {request_age[0], cg_code_req};
 
       if (load_sample) begin
         fill_step <= 2'd2;
@@ -245,10 +250,8 @@ module code_generator #(
   reg [5:0]  late_bit;
   reg        late_in_previous;
 
-  // The slot tags must shift on every edge until the word returns three
-  // cycles after its request, so requests in flight keep the gate open.
   assign unit_enable = cn_valid | lc_code_load | (armed & ~lc_tracking)
-                     | cg_code_req | (|request_age) | (fill_step != 2'd0) | cm_trk_rvalid
+                     | cg_code_req | (fill_step != 2'd0) | cm_trk_rvalid
                      | select_valid | cg_valid;
 
   always @(posedge unit_clk or negedge rst_trk_n) begin
