@@ -222,4 +222,8 @@ module code_loop (
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     (cl_code_rate != $past(cl_code_rate)) |-> ($past(cr_dump, 15) || !$past(lc_tracking)));
 
+  // the rate is at its reset value whenever no load is recorded
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
+    !rate_loaded |-> cl_code_rate == 32'h80000000);
+
 endmodule

@@ -746,4 +746,8 @@ module lock_control #(
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     lc_code_load |-> dec_valid);
 
+  // the root gate is open for every state change and for every pilot bit that returns
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
+    !unit_enable |-> (state_next == state && !pm_lc_rvalid));
+
 endmodule
