@@ -1,5 +1,7 @@
 module sram_256x16 (
   input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        men,
   input  wire        wen,
   input  wire        ren,
@@ -13,6 +15,27 @@ module sram_256x16 (
   input  wire [7:0]  bist_addr,
   input  wire [15:0] bist_din
 );
+
+  // read strobe, from either port
+  reg  read_pending;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= (men && ren) || (bist_men && bist_ren);
+    end
+  end
+
+  // unit clock
+  wire unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   wire [15:0] macro_dout;
 
@@ -36,8 +59,10 @@ module sram_256x16 (
     .A_BIST_BM   ({16{1'b1}})
   );
 
-  // read data is registered at the macro pins, with no logic in between
-  always @(posedge clk) begin
+  // read data is registered at the macro pins, with no logic in between.
+  // the macro's output changes only at a read, so the register is clocked
+  // only at the edge after one
+  always @(posedge unit_clk) begin
     dout <= macro_dout;
   end
 
