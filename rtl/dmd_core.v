@@ -507,6 +507,7 @@ module dmd_core #(
   code_nco u_code_nco (
     .clk           (clk),
     .rst_trk_n     (rst_trk_n),
+    .scan_en       (scan_en),
     .cfg_code_log2 (cfg_code_log2),
     .dec_valid     (dec_valid),
     .lc_code_load  (lc_code_load),
@@ -723,6 +724,7 @@ module dmd_core #(
     .clk             (clk),
     .rst_core_n      (rst_core_n),
     .rst_sym_n       (rst_sym_n),
+    .scan_en         (scan_en),
     .lc_symbol_valid (lc_symbol_valid),
     .lc_symbol       (lc_symbol),
     .sym_clk         (sym_clk),
@@ -741,6 +743,7 @@ module dmd_core #(
     .spi_miso      (spi_miso),
     .clk           (clk),
     .rst_core_n    (rst_core_n),
+    .scan_en       (scan_en),
     .spi_reg_wr    (spi_reg_wr),
     .spi_reg_rd    (spi_reg_rd),
     .spi_reg_taken (spi_reg_taken),
@@ -825,6 +828,7 @@ module dmd_core #(
   memory_bist u_memory_bist (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .integ_dout     (integ_dout),
     .code0_dout     (code0_dout),
@@ -915,6 +919,8 @@ module dmd_core #(
 
   sram_512x64 u_ram_code0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (code0_men),
     .wen       (code0_wen),
     .ren       (code0_ren),
@@ -931,6 +937,8 @@ module dmd_core #(
 
   sram_512x64 u_ram_code1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (code1_men),
     .wen       (code1_wen),
     .ren       (code1_ren),
@@ -947,6 +955,8 @@ module dmd_core #(
 
   sram_256x16 u_ram_pilot (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .men       (pilot_men),
     .wen       (pilot_wen),
     .ren       (pilot_ren),

@@ -62,6 +62,8 @@ module fe_bist_tb;
     for (index = 0; index < 4; index = index + 1) begin : g_integ
       sram_512x32 u_ram (
         .clk       (clk),
+        .rst_n     (rst_core_n),
+        .scan_en   (1'b0),
         .men       (functional_men),
         .wen       (functional_wen),
         .ren       (!functional_wen),
