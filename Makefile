@@ -15,8 +15,8 @@ all: gds
 include $(sort $(wildcard tools/*.mk))
 
 # the test command: sources, bench, coverage, mutants and the survivors' proofs, model, unit
-# benches, flow through placement
-check: check-design mutant-proofs check-model unit check-flow
+# benches and their faults, flow through placement
+check: check-design mutant-proofs check-model unit unit-faults check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
