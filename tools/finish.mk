@@ -162,3 +162,48 @@ fourstate-fault:
 	echo "divider_without_reset: $$(grep -m1 'FAIL,' $(FOURSTATE_DIR)/divider_without_reset/run.log)"
 
 finish-checks: clock-report hold-area scan-sim fourstate density
+
+# The resets run on the synthesized netlist from unknown flops, with the enable of every clock
+# gate cell checked from the first release of rst_n. The SRAM arrays start from random content,
+# as on silicon, because the run searches before it loads the code memory.
+RESETS_NETLIST ?= $(FINISH_BUILD)/syn/dmd_chip.v
+RESETS_DIR      = $(FINISH_BUILD)/finish/netlist_resets
+RESETS_RUN      = tests/fourstate/resets_run.sh
+RESETS_SRAMS    = --two-state=random:1 --two-state-module dmd_tb_sram_array
+RESETS_LIBERTY  = $(FINISH_PDK)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TRACE_NET      ?= lock
+
+.PHONY: netlist-resets netlist-resets-fault netlist-resets-trace
+
+netlist-resets: $(RESETS_NETLIST)
+	SIMULATE="$(FINISH_SIM) $(RESETS_SRAMS) --top dmd_tb -f" $(RESETS_RUN) $(RESETS_DIR)/run $(RESETS_NETLIST) $(FINISH_MODELS)
+
+# lock control's multiplier count without its reset leaves its clock gate enable unknown
+netlist-resets-fault: $(RESETS_NETLIST)
+	@mkdir -p $(RESETS_DIR)/scale_count_without_reset
+	sed -f tests/fourstate/scale_count_without_reset.sed $(RESETS_NETLIST) > $(RESETS_DIR)/scale_count_without_reset/netlist.v
+	@! cmp -s $(RESETS_NETLIST) $(RESETS_DIR)/scale_count_without_reset/netlist.v \
+	  || { echo "scale_count_without_reset: the edit changed nothing"; exit 1; }
+	@if SIMULATE="$(FINISH_SIM) $(RESETS_SRAMS) --top dmd_tb -f" $(RESETS_RUN) $(RESETS_DIR)/scale_count_without_reset \
+	    $(RESETS_DIR)/scale_count_without_reset/netlist.v $(FINISH_MODELS) +gate_check_stop \
+	    > $(RESETS_DIR)/scale_count_without_reset/run.log 2>&1; then \
+	  echo "scale_count_without_reset: the check passed"; exit 1; fi; \
+	grep -q "u_scale_gate.* enable is x" $(RESETS_DIR)/scale_count_without_reset/run.log \
+	  || { echo "scale_count_without_reset: no unknown enable at the scale gate"; exit 1; }; \
+	echo "scale_count_without_reset: $$(grep -m1 'enable is x' $(RESETS_DIR)/scale_count_without_reset/run.log)"
+
+# the same run with the SRAM arrays unknown, which must fail, and its first unknown output
+# traced back through a value dump to the register that first held it
+netlist-resets-trace: $(RESETS_NETLIST)
+	@mkdir -p $(RESETS_DIR)/trace
+	@if SIMULATE="$(FINISH_SIM) -vcd dump.vcd --top dmd_tb -f" $(RESETS_RUN) $(RESETS_DIR)/trace $(RESETS_NETLIST) \
+	    $(FINISH_MODELS) > $(RESETS_DIR)/trace/run.log 2>&1; then \
+	  echo "trace: the run from unknown SRAM content passed, nothing to trace"; exit 1; fi
+	@time_ns=$$(sed -n 's/^\([0-9.]*\) ns ERROR unknown output.*/\1/p' $(RESETS_DIR)/trace/sim.log | head -n 1); \
+	test -n "$$time_ns" || { echo "trace: no unknown output in $(RESETS_DIR)/trace/sim.log"; tail -n 5 $(RESETS_DIR)/trace/run.log; exit 1; }; \
+	echo "trace: $(TRACE_NET) from $$time_ns ns"; \
+	python3 scripts/x_trace.py --vcd $(RESETS_DIR)/trace/dump.vcd --netlist $(RESETS_NETLIST) \
+	  --cells $(filter %stdcell.v %io.v %sram_models.v,$(FINISH_MODELS)) --liberty $(RESETS_LIBERTY) \
+	  --scope dmd_tb.dut --net $(TRACE_NET) --time $$(awk -v ns=$$time_ns 'BEGIN { printf "%d", ns * 1000 + 0.5 }') \
+	  > $(RESETS_DIR)/trace/trace.txt || { cat $(RESETS_DIR)/trace/trace.txt; exit 1; }; \
+	grep -v " sg13g2_[a-z0-9]*_[0-9]  *_[0-9]*_/" $(RESETS_DIR)/trace/trace.txt
