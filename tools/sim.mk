@@ -61,3 +61,18 @@ sim-faults:
 	  grep -q "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log || { echo "$$name: failed without '$$says'"; exit 1; }; \
 	  echo "$$name: $$(grep -m 1 "ERROR .*$$says" $(SIM_DIR)/faults/$$name/sim.log | sed 's/^.* ns ERROR //')"; \
 	done
+
+# The resets run on the RTL with every SRAM array's reads of words never written since
+# power-on counted. It reports and judges only the bench verdict and one line per array.
+.PHONY: sram-reads
+
+sram-reads:
+	@mkdir -p $(SIM_DIR)/sram_reads
+	@cd $(SIM_DIR)/sram_reads && ln -sfn $(abspath tests) tests && timeout 1800 poppy sim --threads 1 --timescale 1ns/1ps \
+	  --seed 1 --top dmd_tb -f $(abspath tb/files.f) $(abspath $(RTL_FILES)) $(SIM_MODELS) \
+	  $(abspath tests/fourstate/sram_read_check.sv) +test=resets +period_ns=8.68 > sim.log 2>&1 \
+	  || { grep -m 5 "ERROR" sim.log; echo "sram-reads: the run failed"; exit 1; }
+	@tail -n 20 $(SIM_DIR)/sram_reads/sim.log | grep -q "^BENCH PASS" || { echo "sram-reads: no BENCH PASS"; exit 1; }
+	@arrays=$$(cat $(RTL_FILES) | grep -cE '^ *sram_(512x32|512x64|256x16) '); \
+	  test $$(grep -c "^sram reads: " $(SIM_DIR)/sram_reads/sim.log) -eq $$arrays || { echo "sram-reads: $$arrays arrays, not all reported"; exit 1; }
+	@sed -n 's/^sram reads: dmd_tb\.dut\.u_core\.\([a-z_0-9]*\)\.u_macro\.u_array\.u_read_check/\1:/p' $(SIM_DIR)/sram_reads/sim.log
