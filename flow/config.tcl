@@ -58,6 +58,8 @@ set sram_stripe_offset 5.0
 
 # scan
 set scan_chains 5
+# the gate between each chain's last flop and its scan_out pad, with test_mode
+set scan_out_gate_cell sg13g2_and2_2
 set scan_stripe 40.0
 set scan_domains {spi_sck adc_clk clk}
 set scan_twins {

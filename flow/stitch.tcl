@@ -95,6 +95,11 @@ foreach entry $flops {
 
 # stitch from scan_in to scan_out; the scan ports are timed on the main clock
 set chain_report [open $results/3_place.chains w]
+set db [ord::get_db]
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "the test_mode pad drives no net"
+}
 set crossings {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
@@ -120,6 +125,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $q connect $net
     }
   }
+  # The chain's last flop reaches scan_out through an AND with test_mode, so that the pad
+  # stays low in func and bist, as the RTL's tied-off port does, instead of following
+  # a working register onto the board.
+  set last [lindex $order end]
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_cell] scan_out_gate_$chain]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set net [odb::dbNet_create $block scan_out_core_$chain]
+  [$gate findITerm X] connect $net
+
   # the netlist ties scan_out low
   set pad [$block findInst u_pad_scan_out_$chain]
   set kept [$pad isDoNotTouch]

@@ -9,7 +9,8 @@ if {[info exists ::env(TIMING_MODES)] && $::env(TIMING_MODES) ne ""} {
 
 # Port groups as the constraints set them: name, modes, direction, ports, and whether a hold
 # check is given. The bounded inputs and the scan inputs of func and bist carry a false
-# hold path in the constraints.
+# hold path in the constraints. The scan outputs are held low by test_mode in func and bist
+# (held): they must have no timed path there.
 set port_groups {
   {{ADC samples}     {func bist}       in  {adc_i[*] adc_q[*]}                       hold}
   {{SPI data in}     {func bist}       in  spi_mosi                                  hold}
@@ -18,7 +19,7 @@ set port_groups {
   {{symbol port}     {func bist}       out {sym_valid sym_data[*]}                   hold}
   {{status}          {func bist}       out {lock irq bist_done bist_fail}            hold}
   {{test inputs}     {func bist}       in  {test_mode scan_en bist_en scan_in[*]}    none}
-  {{scan outputs}    {func bist}       out {scan_out[*]}                             hold}
+  {{scan outputs}    {func bist}       out {scan_out[*]}                             held}
   {{reset}           {func bist shift} in  rst_n                                     none}
   {{tester inputs}   {shift}           in  {test_mode scan_en bist_en scan_in[*] adc_clk adc_i[*] adc_q[*]
                                             spi_sck spi_cs_n spi_mosi}               hold}
@@ -55,6 +56,14 @@ if {![info exists ::env(PORT_JOB)]} {
         }
         lassign [dict get $figures groups $name] count timed setup hold_path
         set ports "$count ($timed timed)"
+        if {$hold eq "held"} {
+          if {$timed || $setup ne "" || $hold_path ne ""} {
+            lappend failures "$mode $corner: $name has a timed path though test_mode holds it"
+          }
+          lappend cells "held low" "held low"
+          lappend lines [format "%-15s %-6s %-5s %-15s held low by test_mode" $name $mode $corner $ports]
+          continue
+        }
         if {$setup eq ""} {
           lappend failures "$mode $corner: $name has no timed path"
           set setup_text none
