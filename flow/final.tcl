@@ -47,6 +47,9 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" || [string match u_pad_scan_out_* [$inst getName]]} {
         lappend found [list $inst $inverted]
+      } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+        # the AND with test_mode in front of a scan_out pad
+        lappend pending [[$inst findITerm X] getNet] $inverted
       } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
         set output [lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? [$out getNet] : [continue]}}] 0]
         if {$output ne "" && $output ne "NULL"} {

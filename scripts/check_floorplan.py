@@ -307,6 +307,9 @@ def check_scan(results, settings, design, lefs):
                         reached.append(component)
                     elif pin == "A" and masters.get(component, "").startswith(BUFFERS):
                         pending.append(drivers.get((component, "X")))
+                    elif pin == "A" and component == f"scan_out_gate_{chain}":
+                        # the AND with test_mode in front of the chain's own scan_out pad
+                        pending.append(drivers.get((component, "X")))
             if ends and not reached:
                 break
             if len(reached) != 1:
