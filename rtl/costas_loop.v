@@ -288,4 +288,8 @@ module costas_loop (
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     (pl_carrier_adjust != $past(pl_carrier_adjust)) |-> (pl_update || $past(lc_carrier_load)));
 
+  // a carrier load, the clear on leaving tracking included, lands at the next edge
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
+    $past(lc_carrier_load) |-> (pl_carrier_adjust == $past(lc_carrier_value) && freq_int == $past(lc_carrier_value)));
+
 endmodule

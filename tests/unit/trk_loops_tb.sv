@@ -10,6 +10,12 @@ module trk_loops_tb;
   integer passed = 0;
   integer failed = 0;
 
+  integer cycle = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
   task check(input condition, input [255:0] label);
     begin
       if (condition) begin
@@ -17,7 +23,7 @@ module trk_loops_tb;
       end else begin
         failed = failed + 1;
         if (failed < 20) begin
-          $display("FAIL %0s at %0t", label, $time);
+          $display("FAIL at cycle %0d: %0s", cycle, label);
         end
       end
     end
@@ -353,6 +359,49 @@ module trk_loops_tb;
     @(negedge clk);
     check(pl_carrier_adjust == 32'h00800000, "carrier load");
     check(cl_code_rate == 32'h80000000, "nominal code rate outside tracking");
+
+    // a FIFO error long after the last dump: the clear that comes as tracking ends
+    lc_tracking <= 1'b1;
+    lc_carrier_load <= 1'b1;
+    lc_carrier_value <= 32'h00040000;
+    @(negedge clk);
+    lc_carrier_load <= 1'b0;
+    repeat (300) @(negedge clk);
+    check(pl_carrier_adjust == 32'h00040000, "carrier held between dumps");
+    lc_tracking <= 1'b0;
+    lc_carrier_load <= 1'b1;
+    lc_carrier_value <= 32'd0;
+    @(negedge clk);
+    lc_carrier_load <= 1'b0;
+    @(negedge clk);
+    check(pl_carrier_adjust == 32'd0 && u_costas.freq_int == 32'd0, "carrier cleared as tracking ends");
+
+    // a tracker reset in tracking clears the code rate and its load flag
+    lc_tracking <= 1'b1;
+    lc_fll_mode <= 1'b0;
+    cr_invalid <= 1'b0;
+    cr_e_i <= 19'd20000;
+    cr_l_i <= 19'd1000;
+    cfg_code_floor <= 16'd0;
+    @(negedge clk);
+    cr_dump <= 1'b1;
+    @(negedge clk);
+    cr_dump <= 1'b0;
+    repeat (20) @(negedge clk);
+    check(u_code.rate_loaded && cl_code_rate != 32'h80000000, "code rate loaded in tracking");
+    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(negedge clk);
+    check(!u_code.rate_loaded && cl_code_rate == 32'h80000000, "load flag clear after the tracker reset");
+    cr_dump <= 1'b1;
+    @(negedge clk);
+    cr_dump <= 1'b0;
+    repeat (20) @(negedge clk);
+    check(u_code.rate_loaded && cl_code_rate != 32'h80000000, "code rate loaded after the tracker reset");
+    lc_tracking <= 1'b0;
+    repeat (2) @(negedge clk);
+    check(!u_code.rate_loaded && cl_code_rate == 32'h80000000, "nominal code rate when tracking ends");
 
     check(near_misses == 0, "CORDIC within 6 units of the real angle");
     check(updates == 600 && fll_windows > 100 && pilot_windows > 50 && invalid_windows > 10 && floor_windows > 5,
