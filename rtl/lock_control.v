@@ -750,4 +750,14 @@ module lock_control #(
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     !unit_enable |-> (state_next == state && !pm_lc_rvalid));
 
+  // every pulse and pilot request falls at the next edge
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
+    (lc_symbol_valid || lc_lock_gained || lc_lock_lost || lc_pilot_req || carrier_clear
+     || lc_search_start || lc_search_return || lc_detect) |-> unit_enable);
+
+  // A loop update comes while the window steps run, or in the cycle that
+  // leaves tracking, so the pl_update term never opens the gate alone.
+  assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
+    pl_update |-> (step != STEP_IDLE || state == LOST || carrier_clear));
+
 endmodule
