@@ -190,4 +190,21 @@ module sample_fifo (
     end
   end
 
+  // the assertions start 16 cycles after the first front-end reset, when the
+  // one that it shifts in reaches the top of this register. nothing else reads
+  // the register, so synthesis drops it with its start value
+  reg [16:0] fe_reset_seen = 17'd0;
+
+  always @(posedge clk or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
+      fe_reset_seen <= {fe_reset_seen[15:0], 1'b1};
+    end else begin
+      fe_reset_seen <= {fe_reset_seen[15:0], fe_reset_seen[0]};
+    end
+  end
+
+  // the Gray copy steps in every cycle in which it trails the pointer, as on an ungated clock
+  assert property (@(posedge clk) disable iff (!rst_fe_n || !fe_reset_seen[16])
+    $past(read_step != read_count) |-> read_step == $past(read_step) + 5'd1);
+
 endmodule

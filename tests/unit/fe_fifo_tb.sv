@@ -100,7 +100,7 @@ module fe_fifo_tb;
       passed = passed + 1;
     end else begin
       failed = failed + 1;
-      $display("FAIL %0t: %s", $time, what);
+      $display("FAIL at cycle %0d: %s", cycle, what);
     end
   endtask
 
@@ -123,6 +123,15 @@ module fe_fifo_tb;
   reg check_recentre = 1'b0;
   reg [4:0] fill_at_strobe;
   reg started_at_strobe;
+
+  // the error pulse shares its cycle with smp_valid, the cycle after the strobe
+  integer error_off_valid = 0;
+
+  always @(posedge clk) begin
+    if (smp_fifo_error && !smp_valid) begin
+      error_off_valid = error_off_valid + 1;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -260,6 +269,7 @@ module fe_fifo_tb;
     check(data_bad == 0, "no sample lost or repeated around underflows");
     check(strobe_gaps_bad == 0, "strobes continue through underflows");
     $display("underflows %0d in 30000 cycles", underflows);
+    check(error_off_valid == 0, "FIFO error only in a smp_valid cycle");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
