@@ -50,11 +50,15 @@ module fe_bist_tb;
   reg [8:0]  functional_addr = 9'd0;
   reg [63:0] functional_data = 64'd0;
 
+  bit random_traffic = 1'b1;
+
   always @(posedge clk) begin
-    functional_men <= $urandom;
-    functional_wen <= $urandom;
-    functional_addr <= $urandom;
-    functional_data <= {$urandom, $urandom};
+    if (random_traffic) begin
+      functional_men <= $urandom;
+      functional_wen <= $urandom;
+      functional_addr <= $urandom;
+      functional_data <= {$urandom, $urandom};
+    end
   end
 
   genvar index;
@@ -136,14 +140,63 @@ module fe_bist_tb;
 
   integer passed = 0;
   integer failed = 0;
+  integer cycle = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed = passed + 1;
     end else begin
       failed = failed + 1;
-      $display("FAIL %0t: %s", $time, what);
+      $display("FAIL at cycle %0d: %s", cycle, what);
     end
+  endtask
+
+  // every read register holds the macro output of the cycle before, as on an ungated clock
+  integer follow_bad = 0;
+  reg [63:0] last_code0 = 64'd0;
+  reg [63:0] last_code1 = 64'd0;
+  reg [15:0] last_pilot = 16'd0;
+  reg [31:0] last_integ = 32'd0;
+  bit        follow_on = 1'b0;
+
+  always @(posedge clk) begin
+    #1;
+    if (follow_on && (code0_dout !== last_code0 || code1_dout !== last_code1 || pilot_dout !== last_pilot
+                      || integ_dout[31:0] !== last_integ)) begin
+      follow_bad = follow_bad + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    last_code0 = u_ram_code0.macro_dout;
+    last_code1 = u_ram_code1.macro_dout;
+    last_pilot = u_ram_pilot.macro_dout;
+    last_integ = g_integ[0].u_ram.macro_dout;
+  end
+
+  // one write and its read through the functional ports of every wrapper
+  task automatic functional_access(input [8:0] address, input string what);
+    reg [63:0] pattern;
+    pattern = {$urandom, $urandom};
+    random_traffic = 1'b0;
+    @(posedge clk);
+    functional_men <= 1'b1;
+    functional_wen <= 1'b1;
+    functional_addr <= address;
+    functional_data <= pattern;
+    @(posedge clk);
+    functional_wen <= 1'b0;
+    @(posedge clk);
+    functional_men <= 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    check(code0_dout == pattern && code1_dout == pattern && pilot_dout == pattern[15:0]
+          && integ_dout == {4{pattern[31:0]}}, what);
+    random_traffic = 1'b1;
   endtask
 
   // port protocol: every enable low in the cycle before A_BIST_EN changes and
@@ -231,6 +284,7 @@ module fe_bist_tb;
     rst_core_n = 1'b1;
     repeat (20) @(posedge clk);
     monitor_on = 1'b1;
+    follow_on = 1'b1;
     check(!bist_done && !bist_fail && !bist_sram_en, "idle after reset");
 
     // a full run
@@ -253,7 +307,8 @@ module fe_bist_tb;
     check(bist_done && bist_fail == expect_fail, "results held while bist_en is high");
     bist_en = 1'b0;
     repeat (4) @(posedge clk);
-    check(!bist_done && !bist_fail, "results cleared after bist_en falls");
+    check(!bist_done && !bist_fail && !bist_sram_en, "results cleared after bist_en falls");
+    functional_access(9'h0a5, "functional write and read after BIST");
 
     // bist_en falling in the middle of a run
     accesses = 0;
@@ -263,6 +318,7 @@ module fe_bist_tb;
     bist_en = 1'b0;
     repeat (10) @(posedge clk);
     check(!bist_sram_en && !bist_done && !bist_fail, "abandoned run hands back the ports, no result");
+    functional_access(9'h15a, "functional write and read after an abandoned run");
 
     // a new run after the abandoned one
     accesses = 0;
@@ -277,7 +333,9 @@ module fe_bist_tb;
     check(accesses == 512 * 10 && pilot_accesses == 256 * 10, "third run complete");
     bist_en = 1'b0;
     repeat (4) @(posedge clk);
+    functional_access(9'h1ff, "functional write and read after the third run");
 
+    check(follow_bad == 0, "read registers follow the macro outputs");
     check(protocol_bad == 0, "enables low around every change of A_BIST_EN");
     check(sequence_bad == 0, "March C- sequence in order in every run");
 
