@@ -206,13 +206,14 @@ module fe_spi_tb;
 
   integer passed = 0;
   integer failed = 0;
+  integer cycle = 0;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed = passed + 1;
     end else begin
       failed = failed + 1;
-      $display("FAIL %0t: %s", $time, what);
+      $display("FAIL at cycle %0d: %s", cycle, what);
     end
   endtask
 
@@ -266,7 +267,6 @@ module fe_spi_tb;
   integer trk_pulses = 0;
   integer read_start = 0;
   integer read_latency_max = 0;
-  integer cycle = 0;
   reg [31:0] count_at_read [$];
 
   always @(posedge clk) begin
@@ -368,6 +368,10 @@ module fe_spi_tb;
     #100;
     rst_n = 1'b1;
     #300;
+
+    // the first transfer after reset, spi_cs_n high at the release
+    read1(7'h00, value);
+    check(value == 16'h4d44, "first transfer after rst_n with spi_cs_n high");
 
     // reset values
     for (int k = 0; k < MAP_SIZE; k++) begin
