@@ -16,6 +16,8 @@ module trk_lock_tb;
   integer passed = 0;
   integer failed = 0;
 
+  integer cycle = 0;
+
   task check(input condition, input [255:0] label);
     begin
       if (condition) begin
@@ -23,7 +25,7 @@ module trk_lock_tb;
       end else begin
         failed = failed + 1;
         if (failed < 30) begin
-          $display("FAIL %0s at %0t", label, $time);
+          $display("FAIL at cycle %0d: %0s", cycle, label);
         end
       end
     end
@@ -236,6 +238,7 @@ module trk_lock_tb;
   reg carrier_loaded = 1'b0;
 
   always @(posedge clk) begin
+    cycle = cycle + 1;
     if (rst_n) begin
       detects = detects + lc_detect;
       returns = returns + lc_search_return;
