@@ -217,6 +217,15 @@ module fe_spi_tb;
     end
   endtask
 
+  // a bench that waits for an answer that never comes fails within 10 ms
+  // instead of running into the simulator's time-out
+  initial begin
+    #10_000_000;
+    check(1'b0, "bench finished within 10 ms");
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "fe_spi_tb failed");
+  end
+
   // code and pilot memories: the grant waits while a busy pattern holds the
   // SRAM, read data follows three cycles after the grant
   reg [63:0] code_store [0:1023];
