@@ -18,7 +18,7 @@ module trk_lock_tb;
 
   integer cycle = 0;
 
-  task check(input condition, input [255:0] label);
+  task check(input condition, input [511:0] label);
     begin
       if (condition) begin
         passed = passed + 1;

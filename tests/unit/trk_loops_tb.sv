@@ -16,7 +16,7 @@ module trk_loops_tb;
     cycle = cycle + 1;
   end
 
-  task check(input condition, input [255:0] label);
+  task check(input condition, input [511:0] label);
     begin
       if (condition) begin
         passed = passed + 1;
