@@ -62,8 +62,14 @@ module sram_256x16 (
   // read data is registered at the macro pins, with no logic in between.
   // the macro's output changes only at a read, so the register is clocked
   // only at the edge after one
-  always @(posedge unit_clk) begin
-    dout <= macro_dout;
+  // rst_n clears it like every other flop (the specification, section Clocks,
+  // resets and modes); no user reads it before the read that follows a reset
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout <= 16'd0;
+    end else begin
+      dout <= macro_dout;
+    end
   end
 
 endmodule

@@ -64,8 +64,14 @@ module sram_512x32 (
   );
 
   // read data is registered at the macro pins, with no logic in between
-  always @(posedge unit_clk) begin
-    dout <= macro_dout;
+  // rst_n clears it like every other flop (the specification, section Clocks,
+  // resets and modes); no user reads it before the read that follows a reset
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout <= 32'd0;
+    end else begin
+      dout <= macro_dout;
+    end
   end
 
 endmodule
