@@ -1163,92 +1163,198 @@ every register of the unit and the CLK pin of every gate the unit already has.
 The enables below are built from flops with a reset and a few gates. Register
 counts are those of the power record's tables.
 
-Search units: registers on the ungated clock in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Search units
+~~~~~~~~~~~~
 
-==================  =====  =====  ==================================================
-unit                total  clk    groups on ``clk``
-==================  =====  =====  ==================================================
-Doppler combiner    488    435    bin counter 3, stage strobes 4, stage bins 12,
-                                  rotation 160, odd turn 160, sums 24, squares 44,
-                                  ``dc_valid``, ``dc_mag``, ``dc_d`` 28
-integrator          320    268    stages 87, SRAM commands 48, ``ig_valid``,
-                                  ``ig_value``, ``ig_d`` 36, throughput counters 97
-peak search         269    119    running maximum, second, sum, index 118,
-                                  ``ps_done`` 1
-matched filter      2458   109    fill and valid run 18, sequencing 69, code fetch
-                                  19, output strobes 3
-integration SRAMs   4x32   128    read data registers (``dout``)
-==================  =====  =====  ==================================================
+Each search unit has one root gate, ``u_unit_gate`` (an instance of
+``clock_gate``, test enable ``scan_en``), whose output ``unit_clk`` clocks
+every register of the unit and the CLK pin of every gate the unit already had.
+The enables are built from flops with a reset and a few gates. Register counts
+are those of synthesis (release 1.1: 7,337 registers, 2,132 on the free-running
+clock; this branch: 7,341 and 1,110).
 
-All of them go behind the root gates. The only new registers on ``clk`` are the
-four read strobes of the SRAM wrappers (the enable's own state). The
-simulation-only ``acq_reset_seen`` registers stay on ``clk``; synthesis removes
-them.
+Search units: registers moved behind the root gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =====  ===========  ==================================================
+unit                total  moved  left on clk  groups moved
+==================  =====  =====  ===========  ==================================================
+Doppler combiner    488    435    0            bin counter 3, stage strobes 4, stage bins 12,
+                                               rotation 160, odd turn 160, sums 24, squares 44,
+                                               ``dc_valid``, ``dc_mag``, ``dc_d`` 28
+integrator          320    235    33           stages 87, SRAM commands 48, ``ig_valid``,
+                                               ``ig_value``, ``ig_d`` 36, ``ig_hyp_count`` and
+                                               ``ig_hyp_cycles`` 64
+peak search         269    119    0            running maximum, second, sum, index 118,
+                                               ``ps_done`` 1
+matched filter      2458   109    0            fill and valid run 18, sequencing 69, code fetch
+                                               19, output strobes 3
+integration SRAMs   4x33   4x32   4x1          read data registers (``dout``)
+==================  =====  =====  ===========  ==================================================
+
+Left on ``clk``, with their reasons:
+
+- ``u_integrator.elapsed`` and ``counting`` (33). The throughput counter counts
+  every cycle from the first hypothesis to the next search start and is read at
+  each hypothesis. At the workload it changes in 215,718 of the 236,301 cycles.
+- ``u_ram_integN.read_pending`` (one per wrapper, new). It is the gate's own
+  enable and must see every read.
+- The simulation-only ``acq_reset_seen`` registers, which synthesis removes.
 
 Search units: root enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===========================================================  ==========================
-unit               enable                                                       timing
-=================  ===========================================================  ==========================
-Doppler combiner   ``mf_valid | bin != 0 | valid_1 | valid_2 | valid_3 |``      9 flops, 3 levels
-                   ``valid_4 | dc_valid``
-integrator         ``lc_search_enable | drain != 0``                            lock control state decode
-                                                                                (2 levels) and 5 flops,
-                                                                                3 to 4 levels
-peak search        ``ig_valid & ig_last | ps_done``                             3 flops, 2 levels
-matched filter     ``lc_search_enable | enable_seen | fetch_busy |``            state decode (2 levels)
-                   ``sum_valid | mf_valid``                                     and 4 flops, 4 levels
-SRAM wrapper       ``read_pending``, registered ``men & ren | bist_men &``      one flop, no logic
-                   ``bist_ren``
-=================  ===========================================================  ==========================
+Each root enable is the wire ``unit_enable`` of its unit.
+
+=================  =====================================================  ===================================
+unit               enable                                                 timing
+=================  =====================================================  ===================================
+Doppler combiner   ``mf_valid | bin != 0 | dc_valid``                     5 flops, 2 to 3 levels
+integrator         ``dc_valid | valid_1 | valid_2 | valid_3 | ig_valid``  6 flops, 2 to 3 levels
+                   ``| lc_search_start``
+peak search        ``ig_valid & ig_last | ps_done``                       3 flops, 2 levels
+matched filter     ``lc_search_enable | enable_seen | fetch_busy |``      lock control's state decode
+                   ``sum_valid | mf_valid``                               (2 levels) and 4 flops, 4 levels
+SRAM wrapper       ``read_pending``, registered ``ren | bist_ren``        one flop, no logic
+=================  =====================================================  ===================================
 
 Doppler combiner. A burst of eight bins starts with ``mf_valid`` and runs
-while ``bin`` is not 0. Every stage strobe and ``dc_valid`` is in the enable,
-so each strobe falls at its own clocked edge. In a closed cycle every strobe is
-0, ``bin`` and every stage bin are 0 already, and the rotation, sum, square and
-``dc_mag``/``dc_d`` registers would take values of bin 0 that no one reads:
-they are data under ``valid_1`` to ``valid_4`` and ``dc_valid``, and the
-integrator reads ``dc_mag`` and ``dc_d`` only under ``dc_valid``. The tag gate
-(``valid_4`` and bin 0) implies the root enable.
+while ``bin`` is not 0. It lasts longer than the five stages to ``dc_valid``,
+so the burst and ``dc_valid`` together cover every cycle in which a stage
+strobe is high (a stage strobe alone in the enable would add no cycle). In a
+closed cycle every strobe is 0 and every stage bin is 0 already. The rotation,
+sum, square, ``dc_mag`` and ``dc_d`` registers would take values of bin 0 that
+no one reads: they are data under ``valid_1`` to ``valid_4`` and ``dc_valid``,
+and the integrator reads ``dc_mag`` and ``dc_d`` only under ``dc_valid``. The
+tag gate (``valid_4`` and bin 0) implies the root enable.
 
-Integrator. The integrator needs a new input, ``lc_search_enable``. Its
-throughput counter ``elapsed`` counts every cycle from the first hypothesis to
-the next search start, and is read at each hypothesis. The last hypothesis
-leaves the third stage at most 18 cycles after the search enable falls (2 in
-the matched filter, 8 bins and 5 stages in the combiner, 3 stages here). A
-5-bit count ``drain``, loaded with 31 while the search is enabled and counted
-down afterwards, keeps the gate open past it. After that ``elapsed`` would
-still count but is never read, because every new search passes through
-``lc_search_start``, which clears it before the next hypothesis. The stages,
-SRAM commands and outputs change only with the valid bits, which lie inside
-that window. The pipeline data (``mag_*``, ``bin_*``, ``first_*``,
-``ig_value``, ``ig_d``) is data under valid bits and holds. An assertion checks
-that no valid bit of the integrator is high while the enable is low.
+Integrator. All stage strobes are in the enable, so the unit is exact for any
+``dc_valid`` sequence, not only for the combiner's bursts of eight.
+``lc_search_start`` clears the counters while the stages may be idle. The
+pipeline data (``mag_*``, ``bin_*``, ``first_*``, ``ig_value``, ``ig_d``) is
+data under the stage strobes and ``ig_valid`` and holds. The SRAM commands
+return to 0 at the edge after each command, which the next stage strobe keeps
+open. The counter ``elapsed`` stays on ``clk`` (see above). A gate for it that
+closes 31 cycles after the search enable falls was considered: it would need
+the search enable as a new port and lock control's rule that every search
+begins with ``lc_search_start``, and the unit's counters would then differ
+from release 1.1 under a sequence that lock control never makes.
 
 Peak search. The running values load only on ``take``, and ``ps_done`` falls
-one cycle after ``finish``; the result gate (``finish``) implies the root
+one cycle after ``finish``. The result gate (``finish``) implies the root
 enable. No register needs a data-under-valid argument.
 
 Matched filter. After the search enable falls, ``enable_seen`` keeps the gate
 open for the edge that clears ``fill_count``, ``start_wait``, ``running`` and
 ``return_pending``. ``fetch_busy`` covers a code fetch still in flight (grants
-and read data come only while it is set, as the unit's assertions state;
-``mf_code_req`` implies it). ``tree_valid`` implies ``enable_seen``, so
-``sum_valid`` and ``mf_valid`` drain the output pipeline. In a closed cycle no
-register of the unit would change, so no data-under-valid argument is needed.
-The shift, word, active, tree and sum gates take ``unit_clk``.
+and read data come only while it is set, as the unit's assertions state, and
+``mf_code_req`` implies it, asserted as well). ``sum_valid`` and ``mf_valid``
+drain the output pipeline. In a closed cycle no register of the unit would
+change, so no data-under-valid argument is needed. The shift, word, active,
+tree and sum gates take ``unit_clk``.
 
-SRAM wrappers. ``read_pending`` is set at the edge at which the macro reads
-(functional or BIST port) and opens the gate for the next edge, at which the
-read register takes the macro's output, exactly as the integrator (third stage)
-and the BIST checker (two cycles behind the port) expect. The macro's output
-changes only on a read, so the held value equals release 1.1's. The wrapper
-gets ``rst_n`` (``rst_core_n``) and ``scan_en`` ports. ``A_DIN`` is forced to 0
-unless ``men & wen``, one AND gate after the integrator's adder, so the data
-pins stay still while the macro is idle; the address pins already change only
-when a command is issued.
+``tree_valid`` needs no term of its own because it implies ``enable_seen``.
+Both registers are written at every open edge: ``tree_valid`` takes
+``segment_start | segment_step``, both of which contain ``shift`` =
+``dec_valid & lc_search_enable``, and ``enable_seen`` takes
+``lc_search_enable`` from the same cycle. A sample strobe in the first cycle
+with the search enable low therefore sets neither ``tree_valid`` nor a later
+output, and the edge that ends that cycle clears ``enable_seen`` with
+``tree_valid`` already 0. A strobe in the last cycle with the enable high sets
+both, and ``sum_valid`` and ``mf_valid`` then keep the gate open for the two
+edges that follow. The unit asserts ``tree_valid`` implies ``enable_seen``.
+
+A code word granted before an acquisition reset still returns, because the
+code memory is in the core reset domain. It returns exactly three cycles after
+its grant (asserted in the code memory), and the grant itself stops as soon as
+the reset clears ``mf_code_req``. The software reset holds ``rst_acq_n`` low
+for 16 cycles, so the word returns while the filter is held in reset. The
+fetch assertions are disabled while the reset is low, and the word registers
+are cleared by the reset in release 1.1 as well, so the word is dropped in
+both releases. The shadow code is read only at ``segment_start``, which
+requires ``armed``, and ``armed`` is set only with the last word of a fetch
+started after the reset, so a word from before the reset is never read. In
+test mode ``rst_acq_n`` and the core reset are both the ``rst_n`` pin, and no
+word is in flight.
+
+SRAM wrappers. ``read_pending`` is set at the edge after which the macro's
+output may have changed (functional or BIST read command) and opens the gate
+for the next edge, at which the read register takes the macro's output, as the
+integrator (third stage) and the BIST checker (two cycles behind the port)
+expect. The macro's output changes only on a read, so the held value equals
+that of release 1.1. ``ren | bist_ren`` is a superset of the macro's reads
+(the integrator and the BIST controller raise a read only with the macro
+enable), and an extra edge costs no function. The wrapper has new ports
+``rst_n`` (``rst_core_n``) and ``scan_en``. ``A_DIN`` is ``din & wen``, one AND
+gate after the integrator's adder, so the data pins stay at 0 while the macro
+does not write. The address pins change only when the integrator issues a
+command, so they are left as they were.
+
+The AND on ``A_DIN`` is one gate level at the end of the read-add-write path
+(read register, adder, saturation, data pins), which the requirements name as
+the first path to fail timing. It is kept because it halves the toggles of the
+data pins. In the workload run of the system bench, counted with a toggle
+counter on the four macros (not kept in the repository), the data pins change
+105,777 times in release 1.1 and 48,588 times with the AND, and the changes
+while the macro is idle fall from 66,889 to 24,294. The slack of the paths
+that end at these pins is read from the layout run's timing report, and if it
+is negative the AND is removed first. A bit of the AND stuck at 1 changes
+only the pins of an idle macro, so the system bench cannot see it (it survives
+the sign-off mutation check). The integrator bench checks that the pins stay
+at 0 outside writes and catches it.
+
+Search units: enables from other units and reset domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate enables below take signals from another unit or another reset
+domain. A software reset of the source domain changes them through the
+asynchronous clear of their flops, so the layout's gate-enable timing report
+is read against this list. The search units themselves are in the acquisition
+domain (``rst_acq_n``), the integration buffer wrappers in the core domain
+(``rst_core_n``).
+
+============================  ======================  ==========================  ===============================
+gate                          signal                  source                      source reset
+============================  ======================  ==========================  ===============================
+matched filter, root          ``lc_search_enable``    lock control, state decode  tracker (``rst_trk_n``)
+                                                      (2 levels)
+matched filter, shift gate    ``dec_valid``           decimator                   core (``rst_core_n``)
+matched filter, word gates    ``cm_mf_rvalid``        code memory read pipeline   core (``rst_core_n``)
+Doppler combiner, root        ``mf_valid``            matched filter              acquisition (``rst_acq_n``)
+integrator, root              ``dc_valid``            Doppler combiner            acquisition (``rst_acq_n``)
+integrator, root              ``lc_search_start``     lock control                tracker (``rst_trk_n``)
+peak search, root             ``ig_valid``,           integrator                  acquisition (``rst_acq_n``)
+                              ``ig_last``
+SRAM wrapper, read strobe     ``integ_ren``           integrator                  acquisition (``rst_acq_n``)
+SRAM wrapper, read strobe     ``bist_ren``            memory BIST controller      core (``rst_core_n``)
+============================  ======================  ==========================  ===============================
+
+The shift gate also takes ``lc_search_enable``. The read strobe of a wrapper is
+``read_pending``, a flop of the wrapper, and its D input is listed. Every other
+term is a flop of the unit itself.
+
+Search units: assertions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each search unit asserts, in simulation only, that none of its strobes is high
+at an edge that its root gate stops (the strobe implies ``unit_enable`` or
+``scan_en``). The assertions start 16 cycles after the first acquisition
+reset and are disabled while it is low.
+
+=================  ==========================================================
+unit               strobes checked
+=================  ==========================================================
+matched filter     ``tree_valid``, ``sum_valid``, ``mf_valid``, ``mf_code_req``
+Doppler combiner   ``valid_1`` to ``valid_4``, ``dc_valid``
+integrator         ``valid_1`` to ``valid_3``, ``ig_valid``, every ``integ_men``
+peak search        ``ps_done``
+=================  ==========================================================
+
+The acquisition chain bench stops the search in the cycle of a sample strobe
+and applies an acquisition reset between a code word's grant and its return,
+with the search stopped. The unit bench faults (``make unit-faults``) show that
+the benches catch a tree strobe set without the search enable, a reset shorter
+than a word's return, and a root enable that misses a strobe in each unit.
 
 Search units: events
 ~~~~~~~~~~~~~~~~~~~~
@@ -1256,75 +1362,84 @@ Search units: events
 =========================  ==================================================================
 event                      behaviour
 =========================  ==================================================================
-search start               the integrator and matched filter open with ``lc_search_enable``;
-                           the combiner and peak search open at their first strobe
+search start               the matched filter opens with ``lc_search_enable``, the integrator
+                           for ``lc_search_start``; the combiner, integrator and peak search
+                           open again at their first strobe
 search abort, ACQ_RESET    asynchronous reset clears every register with the gates closed;
-                           the enables are 0 from the reset values (the integrator's stays
-                           open while the search is enabled and restarts with ``start_wait``)
-reacquisition              lock lost enters SEARCH with ``lc_search_start``, which opens the
-                           matched filter and integrator; the counters are cleared first
+                           every enable is 0 from the reset values, except the matched
+                           filter's while the search stays enabled, which then restarts
+                           through ``start_wait`` as in release 1.1. A code word in flight
+                           returns during the 16-cycle reset and is dropped, as in
+                           release 1.1
+stop at a sample strobe    the strobe is not taken (``shift`` holds the search enable), and
+                           the gate closes after the ``enable_seen`` edge with every strobe 0
+reacquisition              lock lost enters SEARCH with ``lc_search_start``; the integrator
+                           opens to clear its counters, the matched filter with the enable
 rst_n                      all registers reset, all enables 0 (the read strobes too)
 FE_RESET                   no register of these units; the search sees invalid windows
 TRK_RESET                  lock control drops the search enable; the matched filter clears
-                           at the ``enable_seen`` edge and the integrator drains 31 cycles
-first cycle after opening  the enable rises after an edge, the next edge passes, which is the
-                           edge that takes the strobe's data in release 1.1
+                           at the ``enable_seen`` edge, the pipeline drains on its strobes
+first cycle after opening  the enable rises after an edge and the next edge passes, which is
+                           the edge that takes the strobe's data in release 1.1
 scan shift                 ``scan_en`` opens every root and inner gate
 scan capture               functional enables from the shifted register values
-memory BIST                the integration wrappers' read strobes include the BIST port's
-                           read; the search units are not used
+memory BIST                the integration wrappers' read strobes include ``bist_ren``; the
+                           search units are not used
 =========================  ==================================================================
 
 Integration buffers across the gate's opening. A bin's read command is
 registered at the edge that ends its ``dc_valid`` cycle, the macro reads at the
 next edge, the wrapper's read register takes the data one edge later (its
-strobe set by the read), and the write command follows two cycles after the
-read command. Every one of these edges lies in a cycle with a valid bit of the
-integrator high, so the whole read-add-write loop runs with the root gate open,
-and the first bin of a burst meets the same edges as in release 1.1.
+strobe set by the read command), and the write command follows two cycles after
+the read command. Every one of these edges lies in a cycle in which a stage
+strobe of the integrator is high, so the whole read-add-write loop runs with
+the root gate open, and the first bin of a burst meets the same edges as in
+release 1.1.
 
 Search units: clock edges saved at the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search occupies about 18,500 of the 236,301 cycles.
+Edges counted on each ``unit_clk`` in the system bench's workload run (236,301
+cycles of ``clk``):
 
-==================  =========  =============  ==========
-unit                registers  closed cycles  edges
-==================  =========  =============  ==========
-Doppler combiner    435        about 217,800  95 M
-integrator          268        about 217,800  58 M
-peak search         119        about 225,000  27 M
-matched filter      109        about 217,800  24 M
-SRAM read data      128        about 234,200  30 M
-total               1,059                     234 M
-==================  =========  =============  ==========
+==================  =========  ============  ==========  ==========
+unit                registers  gate open     closed      edges saved
+==================  =========  ============  ==========  ==========
+Doppler combiner    435        18,477        217,824     94.8 M
+integrator          235        18,477        217,824     51.2 M
+peak search         119        8,212         228,089     27.1 M
+matched filter      109        21,021        215,280     23.5 M
+SRAM read data      4 x 32     4 x 2,064     234,237     30.0 M
+total               1,026                                226.5 M
+==================  =========  ============  ==========  ==========
 
-This is about half the edges of the 2,132 ungated registers, and the clock
-buffers below the four root gates stop as well.
+The four read strobes add 0.9 M edges on ``clk``. The 2,132 ungated registers
+of release 1.1 took about 504 M edges, so about 45% of them are gone, and the
+clock buffers below the eight root gates stop with them.
 
 Control and remaining units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every unit below gets one root gate ``u_unit_gate`` (the ``clock_gate`` wrapper,
+Every unit below has one root gate ``u_unit_gate`` (the ``clock_gate`` wrapper,
 test enable ``scan_en``) at the top of the module. Its output ``unit_clk``
 clocks the unit's registers and the CLK input of each gate the unit already
 has, so the existing gates chain below it. Gate and net names that already
-exist are kept. The enable is built from flops and input strobes that are
-themselves flops of the sending unit, within three to four gate levels, and
+existed are kept. The enable is built from flops of the unit and from input
+strobes that are flops of the sending unit, within two to four gate levels, and
 every flop in it has an asynchronous reset, so the enable is known from the end
-of reset. The gate is the usual enable flop: a register holds in a cycle in
-which the enable is 0, which equals release 1.1 wherever the register's next
-value in that cycle equals its present value, or where the value is never read
-before it is written again (groups under a valid bit, listed per unit).
+of reset. A register behind the gate holds in a cycle in which the enable is 0.
+That equals release 1.1 wherever the register's next value in that cycle equals
+its present value, or where the value is never read before it is written again
+(the groups under a valid bit, named per unit).
 
 Common behaviour of every root gate:
 
 * Resets. All registers keep their asynchronous resets, which act with the gate
-  closed. After reset every enable term below is 0 or follows an input strobe.
+  closed. After reset every enable term is 0 or follows an input strobe.
 * Scan. ``scan_en`` high opens every gate, so shift clocks every flop. In
   capture the functional enables act, as for the existing gates.
-* Memory BIST at core rate. The BIST controller's enable holds its own
-  ``enable_sync`` and the SRAM wrappers' read registers take a registered read
+* Memory BIST at core rate. The BIST controller's enable contains its own
+  ``enable_sync``, and the SRAM wrappers' read registers take a registered read
   strobe that includes the BIST port, so every register that BIST uses is
   clocked when it must be.
 * First cycle after the enable rises. The latch of the gate cell passes the
@@ -1332,151 +1447,263 @@ Common behaviour of every root gate:
   register with a clock enable would load. No term needs a look-ahead.
 * Search start, abort by ACQ_RESET and reacquisition. The acquisition units are
   not among these. Lock control sees a search start and a lost lock as state
-  changes, which are terms of its enable (below).
+  changes, which are terms of its enable.
 
-Units need a ``scan_en`` port where they have none today (code NCO, symbol
-port, SPI slave, memory BIST, the 512x64 and 256x16 wrappers) and the wrappers
-also a core reset.
+The code NCO, symbol port, SPI slave, memory BIST and the 512x64 and 256x16
+SRAM wrappers gained a ``scan_en`` port, and the two wrappers a core reset
+``rst_n``, with the same names as the 512x32 wrapper, and the core's instances
+connect them. In all seven wrappers ``rst_n`` also clears the read register, as
+the reset table gives every flop.
+
+Registers moved and registers left on clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ==========  ========  =====================================================
+unit                behind the  left on   left on ``clk``, with the reason
+                    root gate   ``clk``
+==================  ==========  ========  =====================================================
+lock control        262         0         none
+code word SRAMs     2 x 64      2 x 1     ``read_pending``, the enable's own state
+pilot SRAM          16          1         ``read_pending``, the enable's own state
+code memory         42          0         none
+pilot memory        17          0         none
+register file       42          0         none
+code NCO            66          0         none
+Costas loop         97          0         none
+code loop           47 + 1 new  0         none (``rate_loaded`` is new, behind the gate)
+sample FIFO         38          13        strobe counter 2 (free-running timeline),
+                                          ``smp_valid`` 1 (changes in two of every four
+                                          cycles), write pointer synchronizers 10
+SPI slave           45          4         the two synchronizers
+code generator      31          6         ``return_slot``, a tag must reach the top exactly
+                                          three edges after its request
+correlators         13          0         none
+symbol port         22          2         the divide-by-4 of ``sym_clk`` (free running)
+memory BIST         30          2         the ``bist_en`` synchronizer
+==================  ==========  ========  =====================================================
+
+The simulation-only ``*_reset_seen`` registers stay on ``clk``. Synthesis
+removes them.
+
+Root enables
+~~~~~~~~~~~~
+
+==============  ===========================================================================  =======================
+unit            enable                                                                       timing
+==============  ===========================================================================  =======================
+lock control    ``cfg_run ^ (state != IDLE) | state == LOST | take_result | scale_busy |``   state, step and scale
+                ``result_ready | cr_dump | step != STEP_IDLE | pl_update |``                 decodes, 14 flops,
+                ``smp_fifo_error | load_pending | carrier_clear | lc_search_start |``        about 4 levels
+                ``lc_search_return | lc_detect``
+SRAM wrappers   ``read_pending``, registered ``men & ren | bist_men & bist_ren``             one flop, no logic
+code memory     ``cg_code_req | mf_code_req | reg_code_req | code0_men | code1_men |``       3 levels
+                ``|trk_read | |mf_read | |host_read``
+pilot memory    ``lc_pilot_req | reg_pilot_req | pilot_men | |lc_read | |host_read``         2 levels
+register file   ``spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid | memory_req |``      about 4 levels
+                ``memory_wait | reg_*_reset | |irq_events | irq != |(irq_status &``
+                ``irq_enable)``
+code NCO        ``dec_valid | cn_valid``                                                     1 level
+Costas loop     ``cr_dump | lc_carrier_load | |stage | pl_update``                           3 levels
+code loop       ``cr_dump | |stage | rate_loaded & ~lc_tracking``                            3 levels
+sample FIFO     ``strobe | smp_valid | read_step != read_count``                             3 levels
+SPI slave       ``word_sync != word_seen | select_sync & ~armed |``                          2 levels
+                ``spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid``
+code generator  ``cn_valid | lc_code_load | armed & ~lc_tracking | cg_code_req |``           3 levels
+                ``fill_step != 0 | cm_trk_rvalid | select_valid | cg_valid``
+correlators     ``dec_valid | cg_valid | cr_dump | window_open & (rst_fe_busy |``            2 levels
+                ``~lc_tracking)``
+symbol port     ``lc_symbol_valid | sp_phase & (buffer_full | sym_valid)``                   2 levels
+memory BIST     ``enable_sync | phase != PHASE_IDLE | |check_read``                          2 levels
+==============  ===========================================================================  =======================
+
+Every existing gate of a unit has an enable that implies the root enable, so no
+inner gate loses an edge.
 
 Lock control
 ~~~~~~~~~~~~
 
-Ungated today: 262 registers (state machine and its outputs 53, threshold
-counter 5, window step machine 116, pilot bit delay 16, candidate scores 72).
-The result, scale and window gates (225 registers) already exist.
+Every state change needs one of the terms: a detection or verify result needs
+``result_ready``, the pull-in exit ``pl_update``, a lost window and the end of
+pilot sync a step of the window machine, a FIFO error ``smp_fifo_error``, a
+start or stop the ``cfg_run`` term and the return from LOST its own term.
+``load_pending`` keeps the gate open until the first decimated sample of
+pull-in. Two groups hold under a valid bit. ``fll_run`` is cleared at the edge
+that enters pull-in, which lies in an open cycle, so a stale count after
+pull-in is never read. The pilot bit delay line is read only at
+``pm_lc_rvalid``, which comes while the window machine is away from idle and
+more than four open cycles after it started, so the line has been refilled by
+then.
 
-All 262 go behind the root gate. None stays on ``clk``. The simulation-only
-reset-seen shift register stays on ``clk`` and is removed by synthesis.
+Every registered one-cycle output must fall at the edge after it is set, and
+every one is set in a cycle after which the gate is open:
 
-Enable, every term from a flop or an input strobe:
+======================  ====================================  =====================================
+output                  set at                                open in the next cycle through
+======================  ====================================  =====================================
+``carrier_clear``       entering IDLE or LOST                 its own term
+``lc_search_start``     entering SEARCH from IDLE or LOST     its own term
+``lc_search_return``    SEARCH to VERIFY                      its own term
+``lc_detect``           a detection                           its own term
+``lc_lock_lost``        entering LOST                         ``state == LOST``
+``lc_symbol_valid``     the window step DECIDE                the step (DECIDE moves on to SYNC or
+                                                              PREDICT, never to idle)
+``lc_lock_gained``      the window step DECIDE                the step, as above
+``lc_pilot_req``        the steps SYNC and PREDICT            the step, which waits for the return
+======================  ====================================  =====================================
 
-* ``cfg_run`` against ``state == IDLE`` (a start or a stop), ``state == LOST``
-* ``result_ready``, ``ps_done & searching``, ``scale_count != 0``
-* ``step != STEP_IDLE``, ``cr_dump``, ``pl_update``, ``smp_fifo_error``
-* ``load_pending``, and the one-cycle outputs ``carrier_clear``,
-  ``lc_search_start``, ``lc_search_return``, ``lc_detect``
+``lc_code_load`` and ``lc_carrier_load`` are decoded from ``load_pending`` and
+``carrier_clear`` and are not registered. ``pm_lc_rvalid`` arrives only while
+the step machine waits for it. Two assertions cover this at every edge: the
+gate is open for every state change and every returning pilot bit, and the
+gate is open while any output of the table is high.
 
-Every state change needs one of these (a detection or verify result needs
-``result_ready``, the pull-in exit ``pl_update``, a lost window or the pilot
-sync end ``step``, a FIFO error ``smp_fifo_error``, LOST and IDLE their own
-term). Data held under a valid bit: ``fll_run`` is cleared on the edge that
-enters pull-in, which lies in an open cycle, so a stale count after pull-in is
-never read. The bit delay line is read only at ``pm_lc_rvalid``, which comes
-while ``step`` is away from idle and more than four open cycles after the step
-machine started. About four levels from the state flops.
+The ``pl_update`` term never opens the gate alone. An update comes 15 cycles
+after its dump, in the step SYMBOL of the window that the dump started, or in
+the one cycle that leaves tracking (LOST or IDLE, both open). An assertion
+states this, so a mutant that removes the term is equivalent and cannot be
+killed by a bench. The term stays because the enable then reads as the list of
+events that lock control acts on.
 
-Reacquisition: the lost window opens the gate through ``step``, LOST opens it
-for the return to SEARCH and ``lc_search_start`` for the cycle after. At a
-search start and a stop the ``cfg_run`` term opens it. Estimate: the gate is
-open in well under 5% of the workload, so about 262 x 225,000 = 59 M edges
-are removed, plus the three sub-gates' own clock pins.
+Reacquisition: a lost window opens the gate through the step machine, LOST
+opens it for the return to SEARCH, and ``lc_search_start`` for the cycle after.
+TRK_RESET clears every register with the gate closed, and the enable is 0 from
+the reset values until ``cfg_run`` is seen.
 
-SRAM wrappers, 512x64 and 256x16
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Ungated today: 64 read registers in each code word wrapper, 16 in the pilot
-wrapper. The macro's clock pins stay on ``clk``. The read registers go behind
-the root gate, whose enable is a registered read strobe: the BIST port's
-``bist_men & bist_ren`` while ``bist_en`` is high, else ``men & ren``, taken
-on ``clk`` one cycle earlier. The macro's output changes only at such an edge
-(a write alone leaves it), so the register receives every new word one cycle
-after the access, as before. The strobe flop stays on ``clk`` (it is the
-enable's own state) and has the core reset. The data pins already stay still
-while ``men`` is low (address held by the memory controls, write data behind
-the write gates, BIST pins static outside BIST), so no pin forcing is added.
-Estimate: open in about 0.1% of cycles, 144 x 236,000 = 34 M edges.
-
-Code memory and pilot memory
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Code memory: 42 ungated (pin registers 24, read tags 18), pilot memory: 17
-(pin registers 11, read tags 6). All go behind the root gate. Enable: any
-request (tracker, matched filter, host for the code memory; lock control and
-host for the pilot memory), ``men`` of either bank, or any bit of the read
-tags. The odd-bank tags ride under the read tags, so they shift whenever a
-read is in flight. Two levels. Estimate: 59 x 234,000 = 14 M edges.
-
-Register file
+SRAM wrappers
 ~~~~~~~~~~~~~
 
-Ungated: 42 (software reset pulses 3, interrupt status and line 6, memory
-window 16, read answer 17). All go behind the root gate. Enable:
-``spi_reg_wr | spi_reg_rd | spi_reg_taken | reg_rvalid``, the memory window's
-``memory_req | memory_wait``, the software reset pulses, the interrupt events,
-and ``irq`` differing from the OR of the enabled status bits. The read answer
-is read by the SPI slave only under ``reg_rvalid``, so it may hold between
-reads. About four levels.
-
-Code NCO
-~~~~~~~~
-
-Ungated: 66. All behind the root gate with enable ``dec_valid | cn_valid``
-(``lc_code_load`` is always in a ``dec_valid`` cycle). Open one cycle in four
-on average, 66 x 7/8 x 236,000 = 14 M edges.
-
-Costas loop
-~~~~~~~~~~~
-
-Ungated: 97 (update token 14, window flags 2, carrier adjust and integral 64,
-update flag and error 17). All behind the root gate. Enable:
-``cr_dump | lc_carrier_load | |stage | pl_update``. The pipe gate chains
-below it.
-
-Code loop
-~~~~~~~~~
-
-Ungated: 47 (token 14, window flag 1, code rate 32). All behind the root
-gate. Enable: ``cr_dump | |stage``, plus the fall of tracking while the rate
-has left its reset value, for which one new flop ``rate_moved`` (behind the
-gate, core-style reset) records that the rate was loaded while tracking.
-
-Sample FIFO, core side
-~~~~~~~~~~~~~~~~~~~~~~
-
-Behind the root gate: read pointer, samples, flags and the Gray read copy (38).
-Stay on ``clk``: the 2-bit strobe counter (free-running timeline), the
-``smp_valid`` strobe (changes twice in every four cycles), the write pointer
-synchronizers. Enable: ``strobe | smp_valid | read_step != read_count``. The
-``adc_clk`` side (write pointer, slots with their gates, read pointer
-synchronizers) is left alone: it moves on every ADC edge.
-
-SPI slave, core side
-~~~~~~~~~~~~~~~~~~~~
-
-Behind the root gate: 45 (word seen, armed, request pulses, address and write
-data, read toggle and word). Stay: the two synchronizers. Enable:
-``word_sync != word_seen | select_sync & ~armed`` and the pulses, ``reg_rvalid``.
-The ``spi_sck`` side stays as it is (that clock stops between transfers).
-
-Code generator
-~~~~~~~~~~~~~~
-
-Ungated: 37. All behind the root gate, with a 2-bit request-in-flight shift
-register added so that the return-slot tags shift until the word returns.
-Enable: ``cn_valid | lc_code_load | cg_code_req | fill_step != 0 | request
-in flight | cm_trk_rvalid | select_valid | cg_valid | armed & ~lc_tracking``.
-The previous, current, next, select and output gates chain below.
-
-Correlators
-~~~~~~~~~~~
-
-Ungated: 13 (window 12, dump flag 1). Enable:
-``dec_valid | cg_valid | cr_dump | window_open & (rst_fe_busy | ~lc_tracking)``.
-The sample, sum and dump gates chain below.
-
-Symbol port
-~~~~~~~~~~~
-
-Behind the root gate: the one-symbol buffer and the port registers (22). Stay
-on ``clk``: the divide-by-4 for ``sym_clk`` (free running). Enable:
-``lc_symbol_valid | sp_phase & (buffer_full | sym_valid)``.
+``read_pending`` is set at the edge at which the macro reads through either
+port and opens the gate for the next edge, at which the read register takes
+the macro's output. It is the OR of both ports' reads (``men & ren`` and
+``bist_men & bist_ren``), with no select by ``bist_en``, so a read through the
+port that the macro ignores only adds an edge. The macro's output changes only
+at a read, so the held value equals that of release 1.1. In BIST, the checker
+reads the registers two cycles behind the port, exactly at those edges. The
+data pins already stay still while the macro is idle: the address is held by
+the memory controls, the write data sits behind the write gates, and the BIST
+pins are static outside the test. No pin forcing was added.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Behind the root gate: 30. Stay: the ``bist_en`` synchronizer. Enable:
-``enable_sync | phase != PHASE_IDLE | check_read != 0``. With ``bist_en`` high
-the gate stays open for the whole test.
+The controller's enable is ``enable_sync | phase != PHASE_IDLE | |check_read``.
+A run leaves the phase IDLE only after ``bist_en`` has been seen low, and
+every step of the exit happens while the phase is not IDLE:
+
+* the BIST enables fall in PHASE_RUN (at the end of the march or when
+  ``enable_sync`` falls), one cycle before ``bist_sram_en`` (A_BIST_EN) falls in
+  PHASE_CLOSE,
+* ``bist_done`` is set in PHASE_DRAIN and held in PHASE_HOLD,
+* ``bist_done`` and ``bist_fail`` clear at the edge that leaves PHASE_HOLD for
+  PHASE_IDLE, which is taken with ``enable_sync`` low and the phase still HOLD.
+
+An abandoned run goes through PHASE_CLOSE and PHASE_DRAIN in the same way, so
+A_BIST_EN never stays high after ``bist_en`` falls.
+
+Register file and SPI slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_rdata`` is read by the SPI slave only under ``reg_rvalid``, so it holds
+between reads instead of following the status every cycle. ``irq`` follows a
+change of ``irq_status`` or ``irq_enable`` one cycle later through the mismatch
+term. The SPI slave's core side opens for a new word toggle, for arming, for its
+own request pulses and for a read answer. ``select_sync`` is ``spi_cs_n``
+through its synchronizer, so it is high while the slave is not selected, and
+``armed`` sets at the first edge with ``select_sync`` high after ``rst_n``. With
+``spi_cs_n`` high at the release that is the third edge, with ``spi_cs_n`` low
+(a transfer cut by the reset) it is the third edge after ``spi_cs_n`` rises, and
+the words of the cut transfer are refused. The ``spi_sck`` side is unchanged
+(that clock stops between transfers).
+
+Loops, generator and correlators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Costas and code loops are open from the dump to the rate update, 15 cycles
+per dump. The Costas loop also opens for ``lc_carrier_load``, which is lock
+control's code load or its ``carrier_clear``. Entering LOST or IDLE therefore
+clears ``pl_carrier_adjust`` and ``freq_int`` at the next edge however long ago
+the last dump was, and an assertion checks that every carrier load lands at
+that edge. At the hand-over from pull-in no edge of the lock state is
+detected: ``fll_window`` is taken from ``lc_fll_mode`` at each dump (an open
+cycle), and the update of that window loads ``freq_int`` with the FLL or the
+Costas value.
+
+The code loop's rate returns to its reset value when tracking ends, so the new
+flag ``rate_loaded`` records that the rate was loaded since tracking began.
+While it is 0 the rate already holds its reset value. The flag sits in the
+rate register's own process and takes the same tracker reset ``rst_trk_n``
+(TRK_RESET and ``rst_n``). The code generator
+opens on the code NCO strobe, the word fetches and the strobes of its two
+output stages. Its ``return_slot`` tags stay on ``clk``, and with them the
+survivor's equivalence proof of release 1.1 holds again. The correlators open
+on the sample and chip strobes, on the dump flag and while an open window must
+follow the front-end reset or the end of tracking.
+
+Sample FIFO
+~~~~~~~~~~~
+
+``smp_valid`` stays on ``clk`` and is high in the cycle after the strobe.
+``smp_fifo_error`` is set at the strobe edge, so it shares that cycle with
+``smp_valid``, and the ``smp_valid`` term opens the edge at which it falls. The
+Gray copy of the read pointer (``read_step``, ``read_gray``) steps one count
+per cycle while it trails ``read_count``, and that difference is itself a
+term, so after an overflow recentres the pointer the copy steps in every cycle
+exactly as on the ungated clock. ``read_gray`` and ``read_step`` change at the
+same edges, so the ``adc_clk`` side never sees an older pointer than in
+release 1.1. An assertion checks that the copy steps in every cycle in which
+it trails.
+
+Enables from other units and reset domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-enable timing report is read against this table. Terms that come
+from the unit's own flops are not listed.
+
+==============  =======================  ====================  =====================
+unit            term                     source unit           source reset
+==============  =======================  ====================  =====================
+lock control    ``cfg_run``              register file         ``rst_core_n``
+lock control    ``ps_done``              peak search           ``rst_acq_n``
+lock control    ``smp_fifo_error``       sample FIFO           ``rst_fe_n``
+lock control    ``cr_dump``              correlators           ``rst_trk_n``
+lock control    ``pl_update``            Costas loop           ``rst_trk_n``
+code memory     ``cg_code_req``          code generator        ``rst_trk_n``
+code memory     ``mf_code_req``          matched filter        ``rst_acq_n``
+code memory     ``reg_code_req``         register file         ``rst_core_n``
+pilot memory    ``lc_pilot_req``         lock control          ``rst_trk_n``
+pilot memory    ``reg_pilot_req``        register file         ``rst_core_n``
+register file   ``spi_reg_*``            SPI slave             ``rst_core_n``
+register file   ``irq_events``           peak search,          ``rst_acq_n``,
+                                         lock control,         ``rst_trk_n``,
+                                         sample FIFO           ``rst_fe_n``
+code NCO        ``dec_valid``            decimator             ``rst_core_n``
+Costas loop     ``cr_dump``              correlators           ``rst_trk_n``
+Costas loop     ``lc_carrier_load``      lock control,         ``rst_trk_n``,
+                                         decimator             ``rst_core_n``
+code loop       ``cr_dump``              correlators           ``rst_trk_n``
+code loop       ``lc_tracking``          lock control          ``rst_trk_n``
+SPI slave       ``reg_rvalid``           register file         ``rst_core_n``
+SPI slave       ``word_sync``            synchronizer of the   ``rst_core_n``
+                                         ``spi_sck`` toggle
+SPI slave       ``select_sync``          synchronizer of       ``rst_core_n``
+                                         ``spi_cs_n``
+code generator  ``cn_valid``             code NCO              ``rst_trk_n``
+code generator  ``lc_code_load``         lock control,         ``rst_trk_n``,
+                                         decimator             ``rst_core_n``
+code generator  ``lc_tracking``          lock control          ``rst_trk_n``
+code generator  ``cm_trk_rvalid``        code memory           ``rst_core_n``
+correlators     ``dec_valid``            decimator             ``rst_core_n``
+correlators     ``cg_valid``             code generator        ``rst_trk_n``
+correlators     ``rst_fe_busy``          clock and reset unit  reset stretcher
+correlators     ``lc_tracking``          lock control          ``rst_trk_n``
+symbol port     ``lc_symbol_valid``      lock control          ``rst_trk_n``
+memory BIST     ``enable_sync``          synchronizer of       ``rst_core_n``
+                                         ``bist_en``
+==============  =======================  ====================  =====================
+
+The SRAM wrappers' enable is their own ``read_pending`` flop (``rst_core_n``),
+whose input comes from the memory controls, the integrator and the BIST
+controller in the same cycle.
 
 Units left without a root gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1486,13 +1713,89 @@ Units left without a root gate
 * Decimator: 2 ungated flops, a gate would close only half the time and cost
   about what it saves.
 * Carrier NCO: every register is already behind one gate.
-* Clock and reset unit: reset synchronizers and stretchers, which must see
-  every edge, 20 flops.
-* ADC capture: on ``adc_clk``, captures every sample.
+* Clock and reset unit: reset synchronizers and stretchers, 20 flops, which
+  generate resets and must see every edge.
+* ADC capture: on ``adc_clk``, captures every sample. The sample FIFO's
+  ``adc_clk`` side is unchanged for the same reason.
 
-Estimated total: about 160 M register clock edges removed at the workload out
-of roughly 1,030 x 236,000 = 243 M today on these units' ungated flops.
+Clock edges saved at the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The open cycles were counted in a simulation of the bench's ``workload`` run
+(236,301 cycles) on the gated RTL.
+
+==============  =========  ===========  ===========
+unit            registers  open cycles  edges saved
+==============  =========  ===========  ===========
+lock control    262        2,972        61.1 M
+code SRAMs      128        134 each     30.2 M
+pilot SRAM      16         97           3.8 M
+code memory     42         896          9.9 M
+pilot memory    17         178          4.0 M
+register file   42         1,710        9.9 M
+code NCO        66         59,068       11.7 M
+Costas loop     97         1,921        22.7 M
+code loop       48         1,801        11.3 M
+sample FIFO     38         118,129      4.5 M
+SPI slave       45         2,393        10.5 M
+code generator  31         79,058       4.9 M
+correlators     13         54,319       2.4 M
+symbol port     22         67           5.2 M
+memory BIST     30         0            7.1 M
+total           897                     199 M
+==============  =========  ===========  ===========
+
+The 27 inner gates of these units also lose their clock edges whenever the root
+gate is closed.
+
+Verification of the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each protection below has a unit bench case, and a fault patch that removes
+the protection must make that bench fail (``make unit-faults``).
+
+======================================  ==============  ==============================================
+protection                              bench           the failing run shows
+======================================  ==============  ==============================================
+Costas enable opens for the carrier     trk_loops_tb    "carrier cleared as tracking ends" (a clear
+clear (fault: the load term only while                  300 cycles after the last load), and the
+tracking)                                               Costas assertion that every load lands
+lock control open after the step        trk_lock_tb     "one symbol per valid data window" (the symbol
+DECIDE (fault: the step term without                    pulse stays high), and the lock control
+PREDICT in TRACK windows)                               assertion that every pulse falls at the next
+                                                        edge
+lock control open after a detection     trk_lock_tb     that assertion alone, at a passing verify
+(fault: the ``lc_detect`` term                          dwell that leaves the state unchanged
+removed)
+BIST enable holds the phase (fault:     fe_bist_tb      "results cleared after bist_en falls"
+the phase term removed)
+read strobe includes the BIST port      fe_bist_tb      "read registers follow the macro outputs"
+(fault: functional reads only)
+SPI arms while ``spi_cs_n`` is high     fe_spi_tb       "first transfer after rst_n with spi_cs_n
+(fault: the arming term on the                          high"
+selected level)
+FIFO Gray copy steps while it trails    fe_fifo_tb      the sample FIFO assertion that the copy steps
+(fault: the term removed)                               in every cycle in which it trails
+code rate flag cleared by the tracker   trk_loops_tb    "load flag clear after the tracker reset"
+reset (fault: the flag set by the
+reset)
+======================================  ==============  ==============================================
+
+A read strobe selected by ``bist_en`` instead of the OR of both ports passes
+the BIST bench, because the macro takes the port that A_BIST_EN selects at the
+same edge. The OR is kept because it needs no knowledge of the macro's port
+switch. A stale ``rate_loaded`` after a tracker reset would only open the code
+loop's gate for one cycle, so that fault is seen only through the flag itself.
+
+The BIST bench also writes and reads one word through the functional port of
+every wrapper after each BIST exit, normal and abandoned, and checks at every
+edge, with random functional traffic throughout, that each read register holds
+the macro output of the cycle before, as in release 1.1. The SPI bench's first
+transfer after reset has ``spi_cs_n`` high at the release, and its reset in the
+middle of a transfer has it low. With the arming fault most writes are lost
+and the bench would wait for one forever, so it fails after 10 ms of
+simulated time. The FIFO bench checks that every error pulse
+shares its cycle with ``smp_valid``.
 
 Symbol port
 -----------
