@@ -249,3 +249,151 @@ row.
        from 1 to 31 cycles after it); a full FIFO within the board's clock
        rules (the 600 ppm offset of the same run recentres the FIFO with
        the write side never seeing it full).
+
+Review of the clock gating (release 1.2)
+----------------------------------------
+
+The clock gating of release 1.2 (the specification, section Clock gating) was
+reviewed before it was built into the units, by a reader who had no part in
+the change and worked only from the requirements and the changed
+specification. The reader worked the cases that the change touches: a search
+started and aborted, a reacquisition in mid-window, a reset of each domain
+while a gate is closed, the first cycle after an enable rises, the integration
+buffers' read-add-write loop across a gate's opening, scan shift and capture,
+and memory BIST. One fault, eight risks and six questions came back. Each row
+gives the finding, what was done, and the unit bench case, fault or run that
+covers it. The unit bench faults (``make unit-faults``, in ``make check``)
+apply a patch that removes the protection, and the named bench must fail with
+the named message or assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A FIFO overflow in TRACK away from a window dump: lock control enters
+       LOST and clears the carrier, but the Costas loop's enable has no term
+       for the clear, so ``carrier_adjust`` would keep its value and the new
+       search run off frequency.
+     - fault in the plan's text
+     - Not a fault of the RTL: lock control sends the clear as a carrier
+       load, and the load is an enable term of the Costas loop. The Costas
+       loop asserts that every carrier load lands at the next edge.
+     - ``trk_loops_tb``: a clear 300 cycles after the last load; fault
+       ``costas_enable_without_carrier_clear``
+   * - G2
+     - Lock control's enable leaves out one-cycle outputs (the symbol strobe,
+       the interrupt events, the pilot reads); one set at the step machine's
+       last step would stay high while the gate is closed (one symbol sent
+       about 380 times).
+     - risk
+     - Those outputs are set in steps that never end in idle; lock control
+       asserts that its gate is open while any pulse or pilot request is high.
+     - ``trk_lock_tb``: one symbol per valid data window; faults
+       ``lock_enable_without_track_predict``, ``lock_enable_without_detect``
+   * - G3
+     - Matched filter: ``tree_valid`` set by a sample strobe in the first
+       cycle with the search enable low would stay high behind a closed gate
+       (eight hypotheses lost).
+     - risk
+     - Shown not to occur: ``tree_valid`` is set only with the enable high,
+       and ``enable_seen`` takes the enable at the same edge; assertions in
+       the matched filter and the Doppler combiner that no strobe is high at
+       an edge the gate stops.
+     - ``acq_chain_tb``: the enable falling in a sample strobe's cycle; fault
+       ``tree_valid_without_search_enable``
+   * - G4
+     - Memory BIST exit: the clearing of ``bist_done``/``bist_fail`` and the
+       fall of ``A_BIST_EN`` come after the synchronized ``bist_en`` falls;
+       with the phase idle at the end, they would never happen.
+     - risk
+     - Shown not to occur: the phase is HOLD until the results clear.
+     - ``fe_bist_tb``: a functional write and read through every wrapper
+       after each exit, normal and abandoned; fault
+       ``bist_enable_without_phase``
+   * - G5
+     - An SRAM wrapper's read strobe selected by ``bist_en`` would lose a
+       functional read in the cycle BIST starts.
+     - risk
+     - The strobe is the OR of both ports' reads in all seven wrappers.
+     - ``fe_bist_tb``: read registers follow the macro outputs under random
+       traffic through the BIST entry; fault ``code_read_strobe_without_bist``
+   * - G6
+     - Gate enables decoded from registers of another reset domain change
+       through the registers' clear pins at a software reset, on paths that
+       sign-off's timing leaves untimed.
+     - risk
+     - The layout's clock gate enable report times every core gate's enable
+       with the timer's preset and clear arcs on, from the reset stretchers
+       too, in func and bist at both corners.
+     - ``make gate-enable-timing`` (in ``make signoff``) and its fault
+   * - G7
+     - The balance target read literally (root gate pin with the ungated
+       registers) would make gated registers late by their subtree; no
+       insertion budget was given for two gates in series.
+     - risk
+     - The specification states the target (registers with registers, the
+       gate pin early) and the budget; the clock report measures every flop
+       and SRAM pin, gated branches included.
+     - ``make clock-report``, ``make sram-clock-report`` of the release run
+   * - G8
+     - The AND that holds the integration buffers' data pins at zero outside
+       writes adds a gate to the read-add-write loop.
+     - risk
+     - Kept: it halves the data pins' toggles at the workload; its slack is
+       part of sign-off's slack check.
+     - ``acq_integrator_tb``: still data pins; fault
+       ``buffer_data_pin_2_stuck``; sign-off, slack
+   * - G9
+     - The SPI slave's arming term on the wrong level of the synchronized
+       ``spi_cs_n`` would leave SPI dead after reset.
+     - question
+     - Confirmed: the term arms while ``spi_cs_n`` is high.
+     - ``fe_spi_tb``: first transfer after ``rst_n`` with ``spi_cs_n`` high,
+       and a reset in mid-transfer with it low; fault ``spi_armed_on_select``
+   * - G10
+     - The FIFO's Gray read copy behind a closed gate after an overflow
+       re-centre would show the write side an old pointer.
+     - question
+     - Shown not to occur: the copy and the pointer step on the same edges,
+       and a trailing copy is an enable term; the FIFO asserts it.
+     - ``fe_fifo_tb``; fault ``fifo_gray_copy_gated``
+   * - G11
+     - Nothing checks that every port behaves cycle for cycle as in release
+       1.1.
+     - question
+     - Every run of the testbench is simulated on the release 1.1 RTL and on
+       the new RTL, and every output port is compared at every clock edge.
+     - ``make lockstep`` and its fault
+   * - G12
+     - The plan's edge estimates did not add up (code NCO, control units'
+       register count).
+     - question
+     - The unit sections give the edges counted in the workload run.
+     - the specification, section Clock gating
+   * - G13
+     - The text contradicted itself (enable-making registers on ``clk``,
+       every unit with a gate, the status outputs' flops).
+     - question
+     - Text corrected.
+     - the specification, sections Clock gating and Status outputs
+   * - G14
+     - An ``ACQ_RESET`` during a code fetch would fire the matched filter's
+       fetch assertion and drop the returning word.
+     - question
+     - Shown not to occur: the reset lasts 16 cycles and the word returns 3
+       cycles after its grant, inside the reset; the next search reloads the
+       shadow register.
+     - ``acq_chain_tb``: a reset between a word's grant and its return; fault
+       ``acq_reset_shorter_than_fetch``
+   * - G15
+     - The code loop's new rate flag must take the tracker reset.
+     - question
+     - It does.
+     - ``trk_loops_tb``: a tracker reset during tracking; fault
+       ``code_rate_flag_without_reset``
