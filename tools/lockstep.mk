@@ -16,7 +16,7 @@ LOCKSTEP_SIM   = timeout 600 poppy sim --threads 1 --build-threads 1 --timescale
 LOCKSTEP_NAMES = $(if $(wildcard $(LOCKSTEP_DIR)/runs.tsv),$(shell cut -f 1 $(LOCKSTEP_DIR)/runs.tsv))
 LOCKSTEP_RUNS  = $(foreach side,reference checkout,$(addprefix $(LOCKSTEP_DIR)/$(side)/runs/,$(addsuffix /exit,$(LOCKSTEP_NAMES))))
 
-.PHONY: lockstep lockstep-runs lockstep-fault lockstep-latency
+.PHONY: lockstep lockstep-runs lockstep-fault lockstep-latency lockstep-gate-mutants
 
 # The reference side is release 1.1's RTL, written into the build folder from git at run time with
 # git show, so the checkout's rtl/ can change under it. Both sides run the same bench, seed and
@@ -76,3 +76,28 @@ lockstep-latency:
 	@for log in $(LOCKSTEP_LATENCY_DIR)/*/runs/*/sim.log; do \
 	  test $$(grep -c "ns latency check, " $$log) -eq 3 || { echo "$$log: latency counts missing"; exit 1; }; done
 	@echo "latency counts: $$(ls $(LOCKSTEP_LATENCY_DIR)/*/runs/*/sim.log | wc -l) logs with three each"
+
+# Mutants of every clock gate whose enable is new against release 1.1: the enable one cycle late,
+# and the enable without each of its OR terms. Each is compared on LOCKSTEP_MUTANT_RUNS, and the
+# target fails while any mutant shows no difference.
+LOCKSTEP_MUTANT_DIR   = $(BUILD)/lockstep-mutants
+LOCKSTEP_MUTANT_RUNS ?= workload
+LOCKSTEP_MUTANTS     ?=
+
+lockstep-gate-mutants:
+	@rm -rf $(LOCKSTEP_MUTANT_DIR)
+	@python3 scripts/lockstep_gate_mutants.py --reference $(LOCKSTEP_REF) --rtl $(LOCKSTEP_RTL) --out $(LOCKSTEP_MUTANT_DIR)
+	@missed=0; while read -r name change; do \
+	  if [ -n "$(LOCKSTEP_MUTANTS)" ] && ! echo " $(LOCKSTEP_MUTANTS) " | grep -q " $$name "; then continue; fi; \
+	  folder=$(LOCKSTEP_MUTANT_DIR)/$$name; \
+	  if $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$$folder LOCKSTEP_DIR=$$folder.run \
+	      LOCKSTEP_ONLY="$(LOCKSTEP_MUTANT_RUNS)" < /dev/null > $$folder.log 2>&1; then \
+	    echo "$$name, $$change: no difference"; missed=$$((missed + 1)); \
+	  elif grep -q " first difference at cycle " $$folder.log; then \
+	    echo "$$name, $$change: caught in $$(grep -m 1 ' first difference at cycle ' $$folder.log | \
+	      sed -E 's/^([^ ]+) .* first difference at cycle ([0-9]+) [^,]*, port ([^:]+):.*/\1 at cycle \2 on \3/')"; \
+	  else \
+	    echo "$$name, $$change: failed without a difference"; missed=$$((missed + 1)); \
+	  fi; \
+	done < $(LOCKSTEP_MUTANT_DIR)/mutants.tsv; \
+	echo "mutants without a difference: $$missed"; test $$missed -eq 0
