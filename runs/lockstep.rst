@@ -168,6 +168,62 @@ branch's alike:
 
 The testbench also failed on both faulty copies.
 
+Clock gate mutants
+------------------
+
+``make lockstep-gate-mutants`` measures how much of the new gating the
+comparison can judge. For every clock gate whose enable is new against
+release 1.1 it makes one RTL copy with the enable one cycle late and one
+without each OR term of the enable. On the integration branch (commit
+f5d7e8c) these are the root gates ``u_unit_gate`` of five units, which give
+24 mutants. Each mutant ran on ``workload`` first, and each that showed no
+difference there ran again on all twelve runs (``LOCKSTEP_MUTANT_RUNS``
+empty), with the files of commit d71a8f9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - caught (run, cycle, port)
+     - no difference at the pins in any run
+   * - Doppler combiner
+     - one cycle late (``workload``, 24683, ``irq``); without ``bin_active``
+       (``workload``, 24683, ``irq``); without ``dc_valid`` (``workload``,
+       42931, ``spi_miso``)
+     - without ``valid_1``, ``valid_2``, ``valid_3`` or ``valid_4``
+   * - integrator
+     - one cycle late (``workload``, 25029, ``spi_miso``); without
+       ``dc_valid`` (``workload``, 24683, ``irq``)
+     - without ``valid_1``, ``valid_2``, ``valid_3``, ``ig_valid`` or
+       ``lc_search_start``
+   * - matched filter
+     - without ``lc_search_enable`` (``workload``, 24683, ``irq``); without
+       ``enable_seen`` (``offbin``, 356415, ``spi_miso``)
+     - one cycle late; without ``fetch_busy``, ``sum_valid`` or ``mf_valid``
+   * - peak search
+     - one cycle late (``workload``, 35034, ``spi_miso``); without
+       ``ig_valid && ig_last`` (``workload``, 24683, ``irq``); without
+       ``ps_done`` (``workload``, 32885, ``irq``)
+     -
+   * - integration buffer of ``sram_512x32``
+     - one cycle late (``workload``, 25029, ``spi_miso``)
+     -
+
+Eleven of the 24 mutants are caught at the pins. Of the 13 others, seven
+cannot show: in the Doppler combiner and the integrator each stage strobe is
+the one before it delayed by a cycle and lasts eight cycles per burst, so the
+runs of ``valid_1`` to ``valid_4`` (``valid_3`` in the integrator) lie inside
+the union of the neighbouring terms and the enable does not change. For the
+other six (the integrator without ``ig_valid`` or ``lc_search_start``, and
+the matched filter's gate late or without ``fetch_busy``, ``sum_valid`` or
+``mf_valid``) it is not decided whether the term is redundant or whether no
+run reaches a case that needs it, such as a search restarted while the
+matched filter drains, or a read of ``HYP_COUNT`` after a second search. The
+matched filter without ``mf_valid`` kept every pin equal, but the Doppler
+combiner's assertion that ``mf_valid`` comes with ``bin`` at 0 failed in the
+``resets`` run, so that simulation exited 1 after BENCH PASS. The target
+fails while these 13 survive.
+
 Limits
 ------
 
