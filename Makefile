@@ -15,8 +15,8 @@ all: gds
 include $(sort $(wildcard tools/*.mk))
 
 # the test command: sources, bench, coverage, mutants and the survivors' proofs, model, unit
-# benches and their faults, flow through placement
-check: check-design mutant-proofs check-model unit unit-faults check-flow
+# benches and their faults, the outputs against release 1.1, flow through placement
+check: check-design mutant-proofs check-model unit unit-faults lockstep check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
