@@ -7,9 +7,10 @@ every flop and clock gate latch unknown, stopped at 182 us on an unknown
 reads during its release-phase searches before the testbench loads it. The
 SRAM models start with unknown contents, so the matched filter, the search and
 finally lock control's state machine become unknown. No flop misses a reset
-that the specification requires and that would remove the unknown, so the RTL
-is unchanged. With the SRAM arrays started from random contents, as the
-arrays of a real chip are, the run passes from unknown flops.
+that would remove the unknown. With the SRAM arrays started from random
+contents, as the arrays of a real chip are, the run passes from unknown flops.
+Release 1.2 adds the reset that the specification gives the SRAM wrappers'
+read registers (section Release 1.2 below).
 
 The netlist is that of ``make synth`` on the RTL of release 1.1. The runs use
 the files of commit 87db005 for the netlist and commit 4c5b634 for the RTL
@@ -157,8 +158,38 @@ code memory's assertions hold in every RTL run (``cm_mf_rvalid ==
 $past(cm_mf_gnt, 3)`` and its companions for the tracker and the host). The
 specification's reset table says that ``rst_n`` clears every flop, which
 these registers do not.
-A reset would change neither this run nor the function, so the RTL is left as
-it is, and the wording is open against the specification.
+A reset changes neither this run nor the function; release 1.2 adds it, so
+that the RTL follows the specification (below).
+
+Release 1.2: the read registers take the reset
+-----------------------------------------------
+
+The reset table of the specification gives every flop a reset, so the
+missing reset of the read registers is a defect of the RTL against it, even
+though it is not the cause of the unknown. Release 1.2 gives the read
+registers of all three SRAM wrappers the core reset (RTL of commit 873dfc4).
+The trace was repeated on the netlist of that RTL (``make
+netlist-resets-trace`` on the integration build of commit ca5a4a1, whose RTL
+is that of the release): ``lock`` is unknown from 181,811.28 ns, and the
+trace ends at the same place, now one step further back::
+
+   138476380 ps  sg13g2_dfrbpq_1  u_core.u_ram_code0.dout[11]$_DFF_PN0_/Q
+           0 ps  never known      u_core.u_ram_code0.u_macro/A_DOUT
+
+The read register now holds 0 from the reset until the first read of the code
+memory, which loads it with the unknown contents of an unwritten word. The
+first register holding the unknown is thus still the read register, and its
+source is the array's power-on contents, which the specification gives no
+reset value. The run from unknown SRAM contents stays listed as the
+simulator's pessimism. In that run 44 of the 83 clock gates end with an
+unknown enable from 181,780.90 ns, all behind the same unknown dwell result.
+
+``make netlist-resets`` on the same netlist, SRAM arrays from random contents
+(seed 1), passes: BENCH PASS, 938,889 cycles, 83 clock gates in the netlist,
+83 watched and reporting, none with an unknown enable at any rising edge
+after the first release of ``rst_n``. Every gate enable, the 24 root gates of
+release 1.2 among them, is therefore known from the end of reset in this
+run.
 
 Run with random SRAM contents
 -----------------------------
