@@ -710,22 +710,34 @@ switch $step {
     close $channel
     set_propagated_clock [all_clocks]
 
-    # clock to output on each path, the arc's own delay
+    # clock to output on each path, the arc's own delay. The scan outputs are held low by
+    # test_mode in func and bist, so there they must have no path from a clock pin; a path
+    # from an input (test_mode into a scan output) is left out.
+    set scan_outputs [llength [lsearch -all -glob [dict keys $ports] {scan_out*}]]
     set delays [dict create]
     foreach scene $scenes {
+      set held [regexp {^dmd_chip_(func|bist)_} $scene]
+      set expected [expr {$held ? $outputs - $scan_outputs : $outputs}]
       foreach side {max min} {
         set text [captured {
-          report_checks -scenes $scene -path_delay $side -to [all_outputs] -unconstrained -group_path_count 1000 -endpoint_path_count 1 -digits 3
+          report_checks -scenes $scene -path_delay $side -from [all_clocks] -to [all_outputs] -unconstrained -group_path_count 1000 -endpoint_path_count 1 -digits 3
         }]
         set values {}
+        set scan_paths 0
         foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
           set times [lmap {match delay} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [v^] u_chip/\S+ \(dmd_chip\)$} $path] {set delay}]
           if {[llength $times] == 2} {
             lappend values [lindex $times 1]
+            if {[regexp -line {^Endpoint: scan_out} $path]} {
+              incr scan_paths
+            }
           }
         }
-        if {[llength $values] != $outputs} {
-          lappend failures "[llength $values] of $outputs outputs have a $side path from a clock pin in $scene"
+        if {[llength $values] != $expected} {
+          lappend failures "[llength $values] of $outputs outputs have a $side path from a clock pin in $scene, $expected expected"
+        }
+        if {$held && $scan_paths} {
+          lappend failures "$scan_paths scan outputs have a $side path from a clock pin in $scene, where test_mode holds them"
         }
         dict set delays $scene $side [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : 0.0}]
       }
