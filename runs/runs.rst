@@ -144,8 +144,60 @@ follows the table in its own file.
      - none
      - 920,543
      - ``release_1_1.rst``
+   * - power analysis
+     - a8e4d5b
+     - release 1.1 sources rebuilt, sign-off power and drop, SRAM access power
+     -
+     -
+     -
+     -
+     -
+     - 920,543
+     - ``power_analysis.rst``
+   * - g1
+     - d666f00
+     - search units gated; final, sign-off power 15.39 mW
+     - not run
+     -
+     -
+     - 0
+     - not run
+     - 930,423
+     - ``power_1_2.rst``
+   * - g2
+     - b23c6f9
+     - every unit gated; final, sign-off power 10.35 mW
+     - not run
+     -
+     -
+     - 0
+     - not run
+     - 941,565
+     - ``power_1_2.rst``
+   * - g3
+     - ca5a4a1
+     - scan outputs held low, read registers reset; final, sign-off power
+       9.84 mW, slack and clocks
+     - +1.224
+     - 0
+     - +0.093 (shift)
+     - 0
+     - not run
+     - 948,704
+     - ``power_1_2.rst``
+   * - release 1.2
+     - 9bb80a8
+     - GDS, ``make signoff`` from a clean checkout, release bars, views
+     - +1.224
+     - 0
+     - +0.093 (shift)
+     - 0
+     - none
+     - 948,704
+     - ``release_1_2.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.1 run, whose routed DEF equals that of r11, by ``flow/image.tcl``
-(OpenROAD, 560 pixels wide). The figures of the release 1.1 run are in
-``signoff.csv``, written by the sign-off command's ``--record``.
+release 1.2 run, whose routed DEF equals that of g3, by ``flow/image.tcl``
+(OpenROAD), scaled to 560 pixels. The figures of the release 1.2 run are in
+``signoff.csv``, written by the sign-off command's ``--record``; those of
+release 1.1 are in ``release_1_1.rst``.

@@ -1,17 +1,17 @@
 name,figure,value
 dmd_chip,bench_cycles,236301
 dmd_chip,bench_hypotheses_per_cycle,1
-dmd_chip,cell_area_um2,920543
-dmd_chip,core_area_um2,2.81474e+06
+dmd_chip,cell_area_um2,948704
+dmd_chip,core_area_um2,2.81797e+06
 dmd_chip,die_area_um2,5.76e+06
-dmd_chip,excepted_endpoints,44392
+dmd_chip,excepted_endpoints,44984
 dmd_chip,exceptions,32
-dmd_chip,hold_slack_ns,0.083796
+dmd_chip,hold_slack_ns,0.093363
 dmd_chip,max_delays_ns,8.68
 dmd_chip,multicycles,6
 dmd_chip,period_ns,8.68
-dmd_chip,power_mw,21.2521
-dmd_chip,setup_slack_ns,1.19091
-dmd_chip,synth_cells,43749
-dmd_chip,timed_endpoints,74958
-dmd_chip,wire_length_um,2.30759e+06
+dmd_chip,power_mw,9.84282
+dmd_chip,setup_slack_ns,1.22395
+dmd_chip,synth_cells,43850
+dmd_chip,timed_endpoints,75940
+dmd_chip,wire_length_um,2.3573e+06
