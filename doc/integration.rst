@@ -398,8 +398,8 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release 1.1 run (``make signoff`` from
-a clean checkout of commit d42df0d), as written by the script. The SPEF that
+The tables below are the report of the release 1.2 run (``make signoff`` from
+a clean checkout of commit 9bb80a8), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.
@@ -409,62 +409,62 @@ Flops that drive the SRAM inputs:
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    2.723    76     2.773  2.806  2.887  -0.083      6.417   0.522
-u_ram_code1   A_CLK       func   slow    2.776    76     2.773  2.804  2.887  -0.028      6.679   0.524
-u_ram_integ0  A_CLK       func   slow    2.584    167    2.753  2.789  2.827  -0.205      2.250   0.630
-u_ram_integ1  A_CLK       func   slow    2.638    167    2.753  2.788  2.827  -0.150      2.489   0.537
-u_ram_integ2  A_CLK       func   slow    2.604    167    2.753  2.789  2.827  -0.185      2.266   0.611
-u_ram_integ3  A_CLK       func   slow    2.635    167    2.753  2.788  2.827  -0.153      2.486   0.540
-u_ram_pilot   A_CLK       func   slow    2.692    27     2.804  2.849  2.861  -0.157      6.457   0.500
-u_ram_code0   A_CLK       func   fast    1.194    76     1.194  1.235  1.266  -0.041      7.602   0.209
-u_ram_code1   A_CLK       func   fast    1.214    76     1.194  1.235  1.266  -0.021      7.695   0.189
-u_ram_integ0  A_CLK       func   fast    1.131    167    1.177  1.199  1.219  -0.068      5.905   0.209
-u_ram_integ1  A_CLK       func   fast    1.139    167    1.177  1.198  1.219  -0.059      5.978   0.201
-u_ram_integ2  A_CLK       func   fast    1.137    167    1.177  1.199  1.219  -0.062      5.910   0.203
-u_ram_integ3  A_CLK       func   fast    1.138    167    1.177  1.198  1.219  -0.060      5.977   0.195
-u_ram_pilot   A_CLK       func   fast    1.178    27     1.207  1.244  1.248  -0.066      7.656   0.188
-u_ram_code0   A_CLK       shift  slow    2.723    76     2.773  2.806  2.887  -0.083      37.737  0.522
-u_ram_code1   A_CLK       shift  slow    2.776    76     2.773  2.804  2.887  -0.028      37.999  0.524
-u_ram_integ0  A_CLK       shift  slow    2.584    167    2.753  2.789  2.827  -0.205      33.570  0.630
-u_ram_integ1  A_CLK       shift  slow    2.638    167    2.753  2.788  2.827  -0.150      33.809  0.537
-u_ram_integ2  A_CLK       shift  slow    2.604    167    2.753  2.789  2.827  -0.185      33.586  0.611
-u_ram_integ3  A_CLK       shift  slow    2.635    167    2.753  2.788  2.827  -0.153      33.806  0.540
-u_ram_pilot   A_CLK       shift  slow    2.692    27     2.804  2.849  2.861  -0.157      37.777  0.500
-u_ram_code0   A_CLK       shift  fast    1.194    76     1.194  1.235  1.266  -0.041      38.922  0.209
-u_ram_code1   A_CLK       shift  fast    1.214    76     1.194  1.235  1.266  -0.021      39.015  0.189
-u_ram_integ0  A_CLK       shift  fast    1.131    167    1.177  1.199  1.219  -0.068      37.225  0.209
-u_ram_integ1  A_CLK       shift  fast    1.139    167    1.177  1.198  1.219  -0.059      37.298  0.201
-u_ram_integ2  A_CLK       shift  fast    1.137    167    1.177  1.199  1.219  -0.062      37.230  0.203
-u_ram_integ3  A_CLK       shift  fast    1.138    167    1.177  1.198  1.219  -0.060      37.297  0.195
-u_ram_pilot   A_CLK       shift  fast    1.178    27     1.207  1.244  1.248  -0.066      38.976  0.188
-u_ram_code0   A_CLK       bist   slow    2.723    76     2.773  2.806  2.887  -0.083      6.417   0.522
-u_ram_code0   A_BIST_CLK  bist   slow    2.723    14     2.770  2.796  2.816  -0.073      3.441   0.885
-u_ram_code1   A_CLK       bist   slow    2.776    76     2.773  2.804  2.887  -0.028      6.679   0.524
-u_ram_code1   A_BIST_CLK  bist   slow    2.776    14     2.770  2.796  2.816  -0.020      3.935   1.006
-u_ram_integ0  A_CLK       bist   slow    2.584    167    2.753  2.789  2.827  -0.205      2.250   0.630
-u_ram_integ0  A_BIST_CLK  bist   slow    2.584    14     2.770  2.796  2.816  -0.212      6.183   0.519
-u_ram_integ1  A_CLK       bist   slow    2.638    167    2.753  2.788  2.827  -0.150      2.489   0.537
-u_ram_integ1  A_BIST_CLK  bist   slow    2.637    14     2.770  2.796  2.816  -0.159      5.732   0.688
-u_ram_integ2  A_CLK       bist   slow    2.604    167    2.753  2.789  2.827  -0.185      2.266   0.611
-u_ram_integ2  A_BIST_CLK  bist   slow    2.604    14     2.770  2.796  2.816  -0.192      6.219   0.614
-u_ram_integ3  A_CLK       bist   slow    2.635    167    2.753  2.788  2.827  -0.153      2.486   0.540
-u_ram_integ3  A_BIST_CLK  bist   slow    2.635    14     2.770  2.796  2.816  -0.161      5.945   0.695
-u_ram_pilot   A_CLK       bist   slow    2.692    27     2.804  2.849  2.861  -0.157      6.457   0.500
-u_ram_pilot   A_BIST_CLK  bist   slow    2.692    13     2.770  2.800  2.816  -0.108      3.941   0.835
-u_ram_code0   A_CLK       bist   fast    1.194    76     1.194  1.235  1.266  -0.041      7.602   0.209
-u_ram_code0   A_BIST_CLK  bist   fast    1.194    14     1.196  1.207  1.214  -0.013      6.470   0.244
-u_ram_code1   A_CLK       bist   fast    1.214    76     1.194  1.235  1.266  -0.021      7.695   0.189
-u_ram_code1   A_BIST_CLK  bist   fast    1.214    14     1.196  1.207  1.214  0.007       6.657   0.286
-u_ram_integ0  A_CLK       bist   fast    1.131    167    1.177  1.199  1.219  -0.068      5.905   0.209
-u_ram_integ0  A_BIST_CLK  bist   fast    1.131    14     1.196  1.207  1.214  -0.076      7.554   0.179
-u_ram_integ1  A_CLK       bist   fast    1.139    167    1.177  1.198  1.219  -0.059      5.978   0.201
-u_ram_integ1  A_BIST_CLK  bist   fast    1.139    14     1.196  1.207  1.214  -0.068      7.320   0.187
-u_ram_integ2  A_CLK       bist   fast    1.137    167    1.177  1.199  1.219  -0.062      5.910   0.203
-u_ram_integ2  A_BIST_CLK  bist   fast    1.137    14     1.196  1.207  1.214  -0.070      7.566   0.222
-u_ram_integ3  A_CLK       bist   fast    1.138    167    1.177  1.198  1.219  -0.060      5.977   0.195
-u_ram_integ3  A_BIST_CLK  bist   fast    1.138    14     1.196  1.207  1.214  -0.069      7.403   0.191
-u_ram_pilot   A_CLK       bist   fast    1.178    27     1.207  1.244  1.248  -0.066      7.656   0.188
-u_ram_pilot   A_BIST_CLK  bist   fast    1.178    13     1.196  1.208  1.214  -0.030      6.708   0.228
+u_ram_code0   A_CLK       func   slow    2.976    76     2.896  3.128  3.167  -0.152      6.392   0.489
+u_ram_code1   A_CLK       func   slow    2.980    76     2.896  3.128  3.167  -0.148      6.413   0.504
+u_ram_integ0  A_CLK       func   slow    2.911    167    3.000  3.031  3.050  -0.120      2.100   0.505
+u_ram_integ1  A_CLK       func   slow    2.928    167    3.000  3.029  3.051  -0.101      2.094   0.548
+u_ram_integ2  A_CLK       func   slow    2.922    167    3.000  3.031  3.050  -0.109      1.648   0.560
+u_ram_integ3  A_CLK       func   slow    2.925    167    3.000  3.029  3.050  -0.104      1.504   0.524
+u_ram_pilot   A_CLK       func   slow    2.966    27     3.066  3.160  3.198  -0.194      6.116   0.445
+u_ram_code0   A_CLK       func   fast    1.280    76     1.266  1.371  1.393  -0.091      7.609   0.218
+u_ram_code1   A_CLK       func   fast    1.281    76     1.266  1.371  1.393  -0.090      7.569   0.218
+u_ram_integ0  A_CLK       func   fast    1.258    167    1.310  1.326  1.342  -0.068      5.770   0.211
+u_ram_integ1  A_CLK       func   fast    1.263    167    1.310  1.325  1.343  -0.062      5.805   0.224
+u_ram_integ2  A_CLK       func   fast    1.263    167    1.310  1.326  1.342  -0.063      5.567   0.200
+u_ram_integ3  A_CLK       func   fast    1.260    167    1.310  1.325  1.342  -0.065      5.518   0.214
+u_ram_pilot   A_CLK       func   fast    1.276    27     1.357  1.406  1.427  -0.130      7.521   0.219
+u_ram_code0   A_CLK       shift  slow    2.976    76     2.896  3.128  3.167  -0.152      37.712  0.489
+u_ram_code1   A_CLK       shift  slow    2.980    76     2.896  3.128  3.167  -0.148      37.732  0.504
+u_ram_integ0  A_CLK       shift  slow    2.911    167    3.000  3.031  3.050  -0.120      33.420  0.505
+u_ram_integ1  A_CLK       shift  slow    2.928    167    3.000  3.029  3.051  -0.101      33.413  0.548
+u_ram_integ2  A_CLK       shift  slow    2.922    167    3.000  3.031  3.050  -0.109      32.968  0.560
+u_ram_integ3  A_CLK       shift  slow    2.925    167    3.000  3.029  3.050  -0.104      32.824  0.524
+u_ram_pilot   A_CLK       shift  slow    2.966    27     3.066  3.160  3.198  -0.194      37.436  0.445
+u_ram_code0   A_CLK       shift  fast    1.280    76     1.266  1.371  1.393  -0.091      38.929  0.218
+u_ram_code1   A_CLK       shift  fast    1.281    76     1.266  1.371  1.393  -0.090      38.889  0.218
+u_ram_integ0  A_CLK       shift  fast    1.258    167    1.310  1.326  1.342  -0.068      37.090  0.211
+u_ram_integ1  A_CLK       shift  fast    1.263    167    1.310  1.325  1.343  -0.062      37.125  0.224
+u_ram_integ2  A_CLK       shift  fast    1.263    167    1.310  1.326  1.342  -0.063      36.887  0.200
+u_ram_integ3  A_CLK       shift  fast    1.260    167    1.310  1.325  1.342  -0.065      36.838  0.214
+u_ram_pilot   A_CLK       shift  fast    1.276    27     1.357  1.406  1.427  -0.130      38.841  0.219
+u_ram_code0   A_CLK       bist   slow    2.976    76     2.896  3.128  3.167  -0.152      6.392   0.489
+u_ram_code0   A_BIST_CLK  bist   slow    2.976    14     3.213  3.217  3.221  -0.241      4.320   0.703
+u_ram_code1   A_CLK       bist   slow    2.980    76     2.896  3.128  3.167  -0.148      6.413   0.504
+u_ram_code1   A_BIST_CLK  bist   slow    2.980    14     3.213  3.217  3.221  -0.237      4.327   0.696
+u_ram_integ0  A_CLK       bist   slow    2.911    167    3.000  3.031  3.050  -0.120      2.100   0.505
+u_ram_integ0  A_BIST_CLK  bist   slow    2.911    14     3.213  3.217  3.221  -0.306      5.771   0.553
+u_ram_integ1  A_CLK       bist   slow    2.928    167    3.000  3.029  3.051  -0.101      2.094   0.548
+u_ram_integ1  A_BIST_CLK  bist   slow    2.928    14     3.213  3.217  3.221  -0.289      5.675   0.620
+u_ram_integ2  A_CLK       bist   slow    2.922    167    3.000  3.031  3.050  -0.109      1.648   0.560
+u_ram_integ2  A_BIST_CLK  bist   slow    2.922    14     3.213  3.217  3.221  -0.295      5.751   0.590
+u_ram_integ3  A_CLK       bist   slow    2.925    167    3.000  3.029  3.050  -0.104      1.504   0.524
+u_ram_integ3  A_BIST_CLK  bist   slow    2.924    14     3.213  3.217  3.221  -0.293      5.641   0.628
+u_ram_pilot   A_CLK       bist   slow    2.966    27     3.066  3.160  3.198  -0.194      6.116   0.445
+u_ram_pilot   A_BIST_CLK  bist   slow    2.966    13     3.213  3.217  3.221  -0.251      4.359   0.760
+u_ram_code0   A_CLK       bist   fast    1.280    76     1.266  1.371  1.393  -0.091      7.609   0.218
+u_ram_code0   A_BIST_CLK  bist   fast    1.280    14     1.423  1.427  1.431  -0.147      6.910   0.261
+u_ram_code1   A_CLK       bist   fast    1.281    76     1.266  1.371  1.393  -0.090      7.569   0.218
+u_ram_code1   A_BIST_CLK  bist   fast    1.281    14     1.423  1.427  1.431  -0.146      6.843   0.257
+u_ram_integ0  A_CLK       bist   fast    1.258    167    1.310  1.326  1.342  -0.068      5.770   0.211
+u_ram_integ0  A_BIST_CLK  bist   fast    1.258    14     1.423  1.427  1.431  -0.169      7.356   0.207
+u_ram_integ1  A_CLK       bist   fast    1.263    167    1.310  1.325  1.343  -0.062      5.805   0.224
+u_ram_integ1  A_BIST_CLK  bist   fast    1.263    14     1.423  1.427  1.431  -0.164      7.347   0.224
+u_ram_integ2  A_CLK       bist   fast    1.263    167    1.310  1.326  1.342  -0.063      5.567   0.200
+u_ram_integ2  A_BIST_CLK  bist   fast    1.262    14     1.423  1.427  1.431  -0.165      7.311   0.223
+u_ram_integ3  A_CLK       bist   fast    1.260    167    1.310  1.325  1.342  -0.065      5.518   0.214
+u_ram_integ3  A_BIST_CLK  bist   fast    1.260    14     1.423  1.427  1.431  -0.167      7.263   0.230
+u_ram_pilot   A_CLK       bist   fast    1.276    27     1.357  1.406  1.427  -0.130      7.521   0.219
+u_ram_pilot   A_BIST_CLK  bist   fast    1.276    13     1.423  1.428  1.431  -0.152      6.925   0.267
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -472,48 +472,48 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    2.723    64     2.734  2.832  2.875  -0.109      1.191   5.976
-u_ram_code1   A_CLK  func   slow    2.776    64     2.773  2.861  2.919  -0.085      1.191   5.982
-u_ram_integ0  A_CLK  func   slow    2.584    32     2.757  2.796  2.813  -0.212      1.449   5.873
-u_ram_integ1  A_CLK  func   slow    2.638    32     2.779  2.795  2.824  -0.157      1.434   5.926
-u_ram_integ2  A_CLK  func   slow    2.604    32     2.757  2.786  2.827  -0.182      1.435   5.875
-u_ram_integ3  A_CLK  func   slow    2.635    32     2.753  2.781  2.797  -0.146      1.414   5.949
-u_ram_pilot   A_CLK  func   slow    2.692    16     2.800  2.809  2.816  -0.117      2.829   4.677
-u_ram_code0   A_CLK  func   fast    1.194    64     1.181  1.230  1.246  -0.036      5.743   2.173
-u_ram_code1   A_CLK  func   fast    1.214    64     1.186  1.235  1.262  -0.021      5.735   2.174
-u_ram_integ0  A_CLK  func   fast    1.131    32     1.189  1.205  1.210  -0.074      5.852   2.136
-u_ram_integ1  A_CLK  func   fast    1.139    32     1.189  1.197  1.208  -0.058      5.851   2.153
-u_ram_integ2  A_CLK  func   fast    1.137    32     1.188  1.201  1.219  -0.064      5.848   2.132
-u_ram_integ3  A_CLK  func   fast    1.138    32     1.177  1.191  1.200  -0.053      5.841   2.159
-u_ram_pilot   A_CLK  func   fast    1.178    16     1.205  1.209  1.212  -0.031      6.354   1.706
-u_ram_code0   A_CLK  shift  slow    2.723    64     2.734  2.832  2.875  -0.109      32.511  5.976
-u_ram_code1   A_CLK  shift  slow    2.776    64     2.773  2.861  2.919  -0.085      32.511  5.982
-u_ram_integ0  A_CLK  shift  slow    2.584    32     2.757  2.796  2.813  -0.212      32.769  5.873
-u_ram_integ1  A_CLK  shift  slow    2.638    32     2.779  2.795  2.824  -0.157      32.754  5.926
-u_ram_integ2  A_CLK  shift  slow    2.604    32     2.757  2.786  2.827  -0.182      32.755  5.875
-u_ram_integ3  A_CLK  shift  slow    2.635    32     2.753  2.781  2.797  -0.146      32.734  5.949
-u_ram_pilot   A_CLK  shift  slow    2.692    16     2.800  2.809  2.816  -0.117      34.149  4.677
-u_ram_code0   A_CLK  shift  fast    1.194    64     1.181  1.230  1.246  -0.036      37.063  2.173
-u_ram_code1   A_CLK  shift  fast    1.214    64     1.186  1.235  1.262  -0.021      37.055  2.174
-u_ram_integ0  A_CLK  shift  fast    1.131    32     1.189  1.205  1.210  -0.074      37.172  2.136
-u_ram_integ1  A_CLK  shift  fast    1.139    32     1.189  1.197  1.208  -0.058      37.171  2.153
-u_ram_integ2  A_CLK  shift  fast    1.137    32     1.188  1.201  1.219  -0.064      37.168  2.132
-u_ram_integ3  A_CLK  shift  fast    1.138    32     1.177  1.191  1.200  -0.053      37.161  2.159
-u_ram_pilot   A_CLK  shift  fast    1.178    16     1.205  1.209  1.212  -0.031      37.674  1.706
-u_ram_code0   A_CLK  bist   slow    2.723    64     2.734  2.832  2.875  -0.109      1.191   5.976
-u_ram_code1   A_CLK  bist   slow    2.776    64     2.773  2.861  2.919  -0.085      1.191   5.982
-u_ram_integ0  A_CLK  bist   slow    2.584    32     2.757  2.796  2.813  -0.212      1.449   5.873
-u_ram_integ1  A_CLK  bist   slow    2.638    32     2.779  2.795  2.824  -0.157      1.434   5.926
-u_ram_integ2  A_CLK  bist   slow    2.604    32     2.757  2.786  2.827  -0.182      1.435   5.875
-u_ram_integ3  A_CLK  bist   slow    2.635    32     2.753  2.781  2.797  -0.146      1.414   5.949
-u_ram_pilot   A_CLK  bist   slow    2.692    16     2.800  2.809  2.816  -0.117      2.829   4.677
-u_ram_code0   A_CLK  bist   fast    1.194    64     1.181  1.230  1.246  -0.036      5.743   2.173
-u_ram_code1   A_CLK  bist   fast    1.214    64     1.186  1.235  1.262  -0.021      5.735   2.174
-u_ram_integ0  A_CLK  bist   fast    1.131    32     1.189  1.205  1.210  -0.074      5.852   2.136
-u_ram_integ1  A_CLK  bist   fast    1.139    32     1.189  1.197  1.208  -0.058      5.851   2.153
-u_ram_integ2  A_CLK  bist   fast    1.137    32     1.188  1.201  1.219  -0.064      5.848   2.132
-u_ram_integ3  A_CLK  bist   fast    1.138    32     1.177  1.191  1.200  -0.053      5.841   2.159
-u_ram_pilot   A_CLK  bist   fast    1.178    16     1.205  1.209  1.212  -0.031      6.354   1.706
+u_ram_code0   A_CLK  func   slow    2.976    64     3.126  3.135  3.143  -0.159      1.373   5.957
+u_ram_code1   A_CLK  func   slow    2.980    64     3.132  3.139  3.143  -0.159      1.367   5.964
+u_ram_integ0  A_CLK  func   slow    2.911    32     3.035  3.037  3.039  -0.126      1.403   5.993
+u_ram_integ1  A_CLK  func   slow    2.928    32     3.000  3.001  3.003  -0.073      1.356   6.042
+u_ram_integ2  A_CLK  func   slow    2.922    32     3.037  3.039  3.040  -0.117      1.407   5.997
+u_ram_integ3  A_CLK  func   slow    2.925    32     3.038  3.040  3.043  -0.115      1.387   5.995
+u_ram_pilot   A_CLK  func   slow    2.966    16     3.088  3.089  3.090  -0.123      2.418   4.703
+u_ram_code0   A_CLK  func   fast    1.280    64     1.367  1.376  1.382  -0.096      5.860   2.121
+u_ram_code1   A_CLK  func   fast    1.281    64     1.368  1.375  1.380  -0.094      5.859   2.126
+u_ram_integ0  A_CLK  func   fast    1.258    32     1.325  1.327  1.329  -0.069      5.864   2.152
+u_ram_integ1  A_CLK  func   fast    1.263    32     1.310  1.312  1.313  -0.049      5.845   2.172
+u_ram_integ2  A_CLK  func   fast    1.263    32     1.327  1.329  1.331  -0.066      5.863   2.154
+u_ram_integ3  A_CLK  func   fast    1.260    32     1.325  1.327  1.330  -0.067      5.859   2.151
+u_ram_pilot   A_CLK  func   fast    1.276    16     1.343  1.344  1.345  -0.068      6.257   1.679
+u_ram_code0   A_CLK  shift  slow    2.976    64     3.126  3.135  3.143  -0.159      32.693  5.957
+u_ram_code1   A_CLK  shift  slow    2.980    64     3.132  3.139  3.143  -0.159      32.687  5.964
+u_ram_integ0  A_CLK  shift  slow    2.911    32     3.035  3.037  3.039  -0.126      32.723  5.993
+u_ram_integ1  A_CLK  shift  slow    2.928    32     3.000  3.001  3.003  -0.073      32.676  6.042
+u_ram_integ2  A_CLK  shift  slow    2.922    32     3.037  3.039  3.040  -0.117      32.727  5.997
+u_ram_integ3  A_CLK  shift  slow    2.925    32     3.038  3.040  3.043  -0.115      32.707  5.995
+u_ram_pilot   A_CLK  shift  slow    2.966    16     3.088  3.089  3.090  -0.123      33.738  4.703
+u_ram_code0   A_CLK  shift  fast    1.280    64     1.367  1.376  1.382  -0.096      37.180  2.121
+u_ram_code1   A_CLK  shift  fast    1.281    64     1.368  1.375  1.380  -0.094      37.179  2.126
+u_ram_integ0  A_CLK  shift  fast    1.258    32     1.325  1.327  1.329  -0.069      37.184  2.152
+u_ram_integ1  A_CLK  shift  fast    1.263    32     1.310  1.312  1.313  -0.049      37.165  2.172
+u_ram_integ2  A_CLK  shift  fast    1.263    32     1.327  1.329  1.331  -0.066      37.183  2.154
+u_ram_integ3  A_CLK  shift  fast    1.260    32     1.325  1.327  1.330  -0.067      37.179  2.151
+u_ram_pilot   A_CLK  shift  fast    1.276    16     1.343  1.344  1.345  -0.068      37.577  1.679
+u_ram_code0   A_CLK  bist   slow    2.976    64     3.126  3.135  3.143  -0.159      1.373   5.957
+u_ram_code1   A_CLK  bist   slow    2.980    64     3.132  3.139  3.143  -0.159      1.367   5.964
+u_ram_integ0  A_CLK  bist   slow    2.911    32     3.035  3.037  3.039  -0.126      1.403   5.993
+u_ram_integ1  A_CLK  bist   slow    2.928    32     3.000  3.001  3.003  -0.073      1.356   6.042
+u_ram_integ2  A_CLK  bist   slow    2.922    32     3.037  3.039  3.040  -0.117      1.407   5.997
+u_ram_integ3  A_CLK  bist   slow    2.925    32     3.038  3.040  3.043  -0.115      1.387   5.995
+u_ram_pilot   A_CLK  bist   slow    2.966    16     3.088  3.089  3.090  -0.123      2.418   4.703
+u_ram_code0   A_CLK  bist   fast    1.280    64     1.367  1.376  1.382  -0.096      5.860   2.121
+u_ram_code1   A_CLK  bist   fast    1.281    64     1.368  1.375  1.380  -0.094      5.859   2.126
+u_ram_integ0  A_CLK  bist   fast    1.258    32     1.325  1.327  1.329  -0.069      5.864   2.152
+u_ram_integ1  A_CLK  bist   fast    1.263    32     1.310  1.312  1.313  -0.049      5.845   2.172
+u_ram_integ2  A_CLK  bist   fast    1.263    32     1.327  1.329  1.331  -0.066      5.863   2.154
+u_ram_integ3  A_CLK  bist   fast    1.260    32     1.325  1.327  1.330  -0.067      5.859   2.151
+u_ram_pilot   A_CLK  bist   fast    1.276    16     1.343  1.344  1.345  -0.068      6.257   1.679
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
