@@ -519,15 +519,18 @@ u_ram_pilot   A_CLK  bist   fast    1.276    16     1.343  1.344  1.345  -0.068 
 Power and the SRAM models
 -------------------------
 
-At the workload, the chip draws 20.8 mW by sign-off and 16.3 mW by the flow's
-own report at the same corner (typical, 1.2 V and 25 C) and activity. The two
-power engines read the flops' Liberty differently, so the registers' share
-lies between 5.9 and 10.5 mW. In the tracking state the flow reads 15.6 mW.
-The pads take 3.85 mW, 3.56 mW of it in the ``sym_clk`` output at its 10 pF
-load, and the clock network with the flops' clock pins takes 11.1 mW in the
-flow's reading, most of it on ungated registers. The figures come from the power
-report of the release 1.0 layout (scripts of commit 9d65e91), whose run record
-gives them by unit and clock gate.
+At the workload, release 1.2 draws 9.84 mW by sign-off, which adds the SRAM
+access power that the timer leaves out (``macro_mw`` of the sign-off
+configuration), and 8.49 mW by the flow's own report at the same corner
+(typical, 1.2 V and 25 C) and activity; 7.44 mW in the tracking state by the
+flow. The pads take 3.66 mW, most of it in the ``sym_clk`` output at its
+10 pF load; the scan outputs stay low outside ``test_mode``. The clock network
+with the flops' clock pins takes 3.41 mW in the flow's reading. Each unit with
+registers on the core clock stops them behind a root clock gate while it has
+nothing to do (the specification, section Clock gating), so an integrator who
+models the chip's current should expect it to follow the search: the
+acquisition units draw almost nothing in tracking. The figures and their
+breakdown by unit and clock gate are in the power record of release 1.2.
 
 The kit's SRAM models carry the access energy as internal power on the
 rising edge of A_CLK, in groups conditioned on A_MEN, A_WEN and A_REN. The
@@ -565,17 +568,16 @@ none.
 A power tool that weighs each condition by the product of the pins' duties
 treats A_MEN, A_WEN and A_REN as independent. The wrappers raise A_WEN or
 A_REN only with A_MEN, so such a tool counts far too few accesses. At the
-workload each integration buffer shows 10.1 uW in the timer, where its own
+workload each integration buffer shows 7.7 uW in the timer, where its own
 energies at its access rate give 131.4 uW. While the search runs, the four
 buffers together draw about 6.7 mW. An integrator who takes the SRAMs' power
 from a timer on this chip should use the table above with the access counts
-of the application.
+of the application, as the sign-off configuration does for the workload.
 
-With every SRAM at ten times the timer's figure, close to the models' own
-average at the workload, the flow's static analysis of VDD moves its worst
-drop from 2.910 to 2.920 mV (0.243% of the supply), at a clock leaf buffer
-near the die's centre, and the worst drop at an SRAM supply pin from 0.799 to
-0.823 mV. The drop stays far below the limit of 3% at either figure.
+With every SRAM at ten times the timer's figure, the flow's static analysis of
+VDD, with the kit's resistances, moves its worst drop from 0.691 to 0.711 mV
+(0.059% of the supply). Sign-off reads 0.704 mV on VDD and 0.499 mV on VSS.
+The drop stays far below the limit of 3% at either figure.
 
 Open items
 ----------
@@ -599,8 +601,13 @@ the views and the checks leave to the integrator:
   give ``A_BIST_CLK`` no arc to ``A_DOUT``; the SRAM layout is a black box in
   DRC and LVS.
 - The kit's SRAM power models, read by a timer with independent pin duties,
-  understate the access energy about thirteen times at the workload (section
-  Power and the SRAM models).
+  understate the integration buffers' access energy about seventeen times at
+  the workload (section Power and the SRAM models); the sign-off
+  configuration adds the difference as a fixed figure per macro, derived for
+  the workload.
+- The clock gates' enables come in part from registers of other units and
+  reset domains; sign-off's timing times them from the registers' clocks, and
+  the project's gate enable report through the clear pins as well.
 - The SPEF files and the Liberty views come from the place-and-route tool's
   extraction, which reads more capacitance than sign-off's (section Hand-off
   views); their timing is the more pessimistic.
