@@ -1064,9 +1064,9 @@ of seven ``sg13g2_buf_16`` stages with double-width, double-spacing wires runs
 1,725 um from the pad up the corridor to the core centre, and the tree is built
 from its taps, with at most eight sinks on a leaf. The SRAM clock pins are
 aimed 0.1 ns ahead of the mean flop, inside the skew window, to help the
-6.45 ns read paths. In the release run they arrive from 0.158 ns ahead to
-0.003 ns behind the mean of the flops that they talk to at the slow corner
-(integration notes, section SRAM clock report). In ``shift`` the ``adc_clk`` and ``spi_sck`` flops are
+6.45 ns read paths. In the release 1.2 run they arrive from 0.194 to
+0.073 ns ahead of the mean of the flops that drive their inputs at the slow
+corner in ``func`` (integration notes, section SRAM clock report). In ``shift`` the ``adc_clk`` and ``spi_sck`` flops are
 clocked from ``clk`` through the test clock multiplexers, which take the clock
 from their own taps one stage before the end of the trunk and are balanced
 against the core tree. The ``adc_clk`` and ``spi_sck`` trees stay local to the
