@@ -671,6 +671,19 @@ switch $step {
         }
         dict set arc_sets $library [lsort $arcs]
         lappend lines [format "%-19s %d: %s" "$mode $corner arcs" [llength $arcs] [count_text [lsort -stride 2 $roles]]]
+        # the scan outputs: clock to output arcs in shift, none where test_mode holds them low
+        set scan_arcs 0
+        foreach arc $arcs {
+          if {[lindex $arc 0] eq "clk" && [string match {scan_out*} [lindex $arc 1]]} {
+            incr scan_arcs
+          }
+        }
+        set scan_ports [llength [lsearch -all -glob [dict keys $ports] {scan_out*}]]
+        if {$mode eq "shift" && $scan_arcs < $scan_ports} {
+          lappend failures "$library.lib has $scan_arcs clock to output arcs for $scan_ports scan outputs"
+        } elseif {$mode ne "shift" && $scan_arcs} {
+          lappend failures "$library.lib has $scan_arcs clock to output arcs into scan outputs that test_mode holds low"
+        }
       }
       set first dmd_chip_${mode}_[lindex $corners 0]
       foreach corner [lrange $corners 1 end] {
@@ -710,14 +723,15 @@ switch $step {
     close $channel
     set_propagated_clock [all_clocks]
 
-    # clock to output on each path, the arc's own delay. The scan outputs are held low by
-    # test_mode in func and bist, so there they must have no path from a clock pin; a path
-    # from an input (test_mode into a scan output) is left out.
+    # clock to output on each path, the arc's own delay. The scan outputs are left out: the
+    # linked cell takes its arcs from the first library read (func), where test_mode holds
+    # them low, so their shift arcs are judged above from the libraries' arc sets and by the
+    # per-model checks, which read one library each. A path from an input (test_mode into a
+    # scan output) is left out too.
     set scan_outputs [llength [lsearch -all -glob [dict keys $ports] {scan_out*}]]
     set delays [dict create]
     foreach scene $scenes {
-      set held [regexp {^dmd_chip_(func|bist)_} $scene]
-      set expected [expr {$held ? $outputs - $scan_outputs : $outputs}]
+      set expected [expr {$outputs - $scan_outputs}]
       foreach side {max min} {
         set text [captured {
           report_checks -scenes $scene -path_delay $side -from [all_clocks] -to [all_outputs] -unconstrained -group_path_count 1000 -endpoint_path_count 1 -digits 3
@@ -727,17 +741,18 @@ switch $step {
         foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
           set times [lmap {match delay} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [v^] u_chip/\S+ \(dmd_chip\)$} $path] {set delay}]
           if {[llength $times] == 2} {
-            lappend values [lindex $times 1]
             if {[regexp -line {^Endpoint: scan_out} $path]} {
               incr scan_paths
+            } else {
+              lappend values [lindex $times 1]
             }
           }
         }
         if {[llength $values] != $expected} {
           lappend failures "[llength $values] of $outputs outputs have a $side path from a clock pin in $scene, $expected expected"
         }
-        if {$held && $scan_paths} {
-          lappend failures "$scan_paths scan outputs have a $side path from a clock pin in $scene, where test_mode holds them"
+        if {$scan_paths} {
+          lappend failures "$scan_paths scan outputs have a $side path from a clock pin in $scene, whose linked arcs hold them low"
         }
         dict set delays $scene $side [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : 0.0}]
       }
@@ -943,7 +958,8 @@ switch $step {
         }]
         dict set reports $kind $text
       }
-      if {[dict get $reports view] ne [dict get $reports source]} {
+      # the lines are compared as sets: endpoints of equal slack may come in either order
+      if {[lsort [split [dict get $reports view] \n]] ne [lsort [split [dict get $reports source] \n]]} {
         foreach kind {view source} {
           set channel [open $work/timing_${corner}_${mode}_$kind.txt w]
           puts $channel [dict get $reports $kind]
@@ -964,6 +980,7 @@ switch $step {
       }
       set endpoints {}
       set clock_pins {}
+      set held_low {}
       foreach port [get_ports *] {
         if {[get_property $port direction] ne "output"} {
           continue
@@ -974,6 +991,9 @@ switch $step {
         if {[string match "*No paths found*" $text]} {
           if {[get_full_name $port] in $sources} {
             lappend clock_pins [get_full_name $port]
+          } elseif {$mode ne "shift" && [string match {scan_out*} [get_full_name $port]]} {
+            # held low by test_mode outside shift
+            lappend held_low [get_full_name $port]
           } else {
             lappend endpoints [get_full_name $port]
           }
@@ -981,10 +1001,11 @@ switch $step {
           error "unread report of the checks to [get_full_name $port]: $text"
         }
       }
-      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f  outputs unchecked %d%s" $mode \
+      lappend lines [format "%-6s setup %7.3f  tns %8.3f  hold %7.3f  tns %8.3f  outputs unchecked %d%s%s" $mode \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
         [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] [llength $endpoints] \
-        [expr {[llength $clock_pins] ? " (clock source [join $clock_pins {, }] aside)" : ""}]]
+        [expr {[llength $clock_pins] ? " (clock source [join $clock_pins {, }] aside)" : ""}] \
+        [expr {[llength $held_low] ? " ([llength $held_low] scan outputs held low aside)" : ""}]]
       if {[llength $endpoints]} {
         lappend failures "dmd_chip_$mode.sdc leaves [llength $endpoints] outputs unconstrained, the first [lindex $endpoints 0]"
       }
