@@ -113,6 +113,8 @@ views-faults: $(VIEWS_FILES) $(VIEWS_CHECKS) $(PNR_DIR)/final.def
 	  VIEWS_STEP=check_block,func min clock-to-output does not fall)
 	$(call views_fault,mixed_modes,dmd_chip_func_slow.lib,sed -f tests/views/mixed_modes.sed $(VIEWS_DIR)/dmd_chip_shift_slow.lib,\
 	  VIEWS_STEP=check_model VIEWS_MODE=func VIEWS_CORNER=slow,slack .* in dmd_chip_func_slow.lib)
+	$(call views_fault,scan_arcs_held,dmd_chip_func_slow.lib,sed -f tests/views/mixed_modes.sed $(VIEWS_DIR)/dmd_chip_shift_slow.lib,\
+	  VIEWS_STEP=check_block,clock to output arcs into scan outputs that test_mode holds low)
 	$(call views_fault,renamed_net,dmd_chip_slow.spef,awk -f tests/views/renamed_net.awk $(VIEWS_DIR)/dmd_chip_slow.spef,\
 	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,messages reading dmd_chip_slow.spef)
 	$(call views_fault,dropped_port_net,dmd_chip_slow.spef,awk -f tests/views/dropped_port_net.awk $(VIEWS_DIR)/dmd_chip_slow.spef,\
