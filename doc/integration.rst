@@ -399,7 +399,7 @@ pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
 The tables below are the report of the release 1.2 run (``make signoff`` from
-a clean checkout of commit 9bb80a8), as written by the script. The SPEF that
+a clean checkout of commit f52f13d), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.

@@ -186,7 +186,7 @@ follows the table in its own file.
      - 948,704
      - ``power_1_2.rst``
    * - release 1.2
-     - 9bb80a8
+     - f52f13d (and 9bb80a8)
      - GDS, ``make signoff`` from a clean checkout, release bars, views
      - +1.224
      - 0
