@@ -124,8 +124,9 @@ of its view in ``make views-faults``:
        except ``sym_clk`` in ``func`` and ``bist``, which is the source pin of
        the generated clock.
 
-The figures of these checks for the release 1.1 layout (``make views`` after
-the release run, a clean checkout of commit d42df0d) are:
+The figures of these checks for the release 1.2 layout (``make views`` with
+the checks of commit 1a48e15 on a copy of the build of the release run, a
+clean checkout of commit f52f13d, whose routed DEF it keeps) are:
 
 .. list-table::
    :header-rows: 1
@@ -136,20 +137,28 @@ the release run, a clean checkout of commit d42df0d) are:
      - 60 of 60 pins open from the top (56 signal, 4 supply); with the
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
-     - 84 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0078 ns (``irq`` at slow)
+     - 74 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
+       largest difference 0.0089 ns (``sym_valid`` at slow); the scan
+       outputs have clock-to-output arcs in ``shift`` only, since
+       ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 52,055 nets, no driver without parasitics at slow, typ and fast
+     - 53,560 nets, no driver without parasitics at slow, typ and fast
    * - constraints
-     - no output without a check; on the SPEF as it stands (port nets as
-       extracted) worst setup slack -0.818 ns in ``func`` and ``bist`` at
-       slow (``scan_in[0]``, total -14.848 ns), -0.289 ns in ``shift``; hold
-       +0.085 ns or more
+     - no output without a check but the five scan outputs held low in
+       ``func`` and ``bist``; on the SPEF as it stands (port nets as
+       extracted) worst setup slack -0.862 ns in ``func`` and ``bist`` at
+       slow (total -1.172 ns), -0.630 ns in ``shift``; hold +0.093 ns or
+       more
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
 a removed pin, a fast view made from the slow one, a view of another mode,
-a renamed net, a dropped port net, a dropped clock uncertainty and an
-unconstrained status output), as seen in the same run.
+scan output arcs in a mode that holds them low, a renamed net, a dropped port
+net, a dropped clock uncertainty and an unconstrained status output), as seen
+in the same run.
+
+The Liberty views of a session are linked from the first library read, so a
+tool that loads several modes at once takes the scan outputs' arcs of that
+library for all of them: load one mode's views at a time.
 
 The check of unconstrained endpoints covers outputs only. Register endpoints
 inside the chip are not checked by it.
