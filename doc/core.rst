@@ -30,6 +30,13 @@ bypass through ``reset_mux`` (``rst_func_n``, ``rst_test_n``, ``select_test``,
 ``rst_out_n``). Every clock gate's ``test_enable`` is ``scan_en``. These
 wrappers, the SRAM wrappers and ``dmd_chip`` already stand in ``rtl/``.
 
+Since release 1.2 every unit with registers on ``clk`` has a root gate
+``u_unit_gate`` whose output ``unit_clk`` clocks the unit (the specification,
+section Clock gating), so every such unit takes ``scan_en``: the code NCO,
+symbol port, SPI slave and memory BIST gained the port. The three SRAM
+wrappers take ``rst_n`` (the core reset ``rst_core_n``), which clears their
+read register and read strobe, and ``scan_en`` for their gate.
+
 Resets
 ------
 
