@@ -110,3 +110,39 @@ signoff-record:
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/gds $(BUILD)/sim
+
+# Each unit with a root clock gate against the same unit of release 1.1, by induction from reset
+# (scripts/gating_proof.py, settings in tests/gating/units.yaml). The 1.1 RTL is written from git.
+GATING_DIR   ?= $(BUILD)/gating
+GATING_REF   ?= d42df0d
+GATING_RTL   ?= rtl
+GATING_JOBS  ?= $(or $(filter-out 0,$(shell expr $(THREADS) / 2)),1)
+GATING_UNITS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/units.yaml'))))")
+
+.PHONY: gating-proofs gating-rtl gating-proofs-fault
+
+gating-rtl:
+	@rm -rf $(GATING_DIR)/rtl_1_1 $(GATING_DIR)/rtl && mkdir -p $(GATING_DIR)/rtl_1_1 $(GATING_DIR)/rtl
+	@for file in $$(git show $(GATING_REF):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))"); do \
+	  git show $(GATING_REF):$$file > $(GATING_DIR)/rtl_1_1/$$(basename $$file) || exit 1; done
+	@cp $(GATING_RTL)/*.v $(GATING_DIR)/rtl/
+
+gating-proofs: gating-rtl
+	@rm -rf $(GATING_DIR)/results && mkdir -p $(GATING_DIR)/results
+	@echo $(GATING_UNITS) | tr ' ' '\n' | xargs -P $(GATING_JOBS) -I{} sh -c \
+	  'python3 scripts/gating_proof.py {} --gold $(GATING_DIR)/rtl_1_1 --gate $(GATING_DIR)/rtl --out $(GATING_DIR)/{} \
+	   > $(GATING_DIR)/results/{}.txt 2>&1; echo "exit $$?" >> $(GATING_DIR)/results/{}.txt'
+	@status=0; for unit in $(GATING_UNITS); do \
+	  grep -v "^  " $(GATING_DIR)/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
+	  grep -q "^exit 0$$" $(GATING_DIR)/results/$$unit.txt || status=1; done; \
+	echo "$$(grep -l '^exit 0$$' $(GATING_DIR)/results/*.txt | wc -l) of $(words $(GATING_UNITS)) units proved"; exit $$status
+
+# each unit's faulty copy (tests/gating/units.yaml, a gate without a term that it needs) must be refuted
+gating-proofs-fault: gating-rtl
+	@rm -rf $(GATING_DIR)/faults && mkdir -p $(GATING_DIR)/faults/results
+	@echo $(GATING_UNITS) | tr ' ' '\n' | xargs -P $(GATING_JOBS) -I{} sh -c \
+	  'python3 scripts/gating_proof.py {} --fault --gold $(GATING_DIR)/rtl_1_1 --gate $(GATING_DIR)/rtl --out $(GATING_DIR)/faults/{} \
+	   > $(GATING_DIR)/faults/results/{}.txt 2>&1; echo "exit $$?" >> $(GATING_DIR)/faults/results/{}.txt'
+	@status=0; for unit in $(GATING_UNITS); do \
+	  grep -v "^  " $(GATING_DIR)/faults/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
+	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status

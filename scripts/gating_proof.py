@@ -1,0 +1,296 @@
+#!/usr/bin/env python3
+"""Sequential equivalence of one unit of the RTL under test with the same unit of release 1.1."""
+import argparse
+import json
+import os
+import re
+import signal as signal_module
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import yaml
+
+HERE = Path(__file__).resolve().parent.parent
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire|reg)?\s*(?:signed\s+)?(\[[^\]]*\])?\s*(\w+)", re.M)
+MACRO = re.compile(r"RM_IHPSG13_1P_(\d+)x(\d+)_c2_bm_bist\s+(\w+)\s*\(")
+REGISTER_TYPES = re.compile(r"^\$_?(a?dff|dffe|adffe|sdff|sdffe|sdffce|dffsr|dffsre|aldff|aldffe|dlatch|adlatch)")
+
+
+def fail(message):
+    print(f"gating_proof: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def module_header(text, unit):
+    match = re.search(r"module\s+%s\b.*?\);" % unit, text, re.S)
+    if not match:
+        fail(f"no module {unit}")
+    return match
+
+
+def ports(text, unit):
+    return {name: (direction, width or "") for direction, width, name in PORT.findall(module_header(text, unit).group(0))}
+
+
+def with_proof_macros(text, unit):
+    """Each SRAM macro becomes the proof model, its read data and accesses unit ports."""
+    macros = list(MACRO.finditer(text))
+    if not macros:
+        return text
+    if len(macros) > 1:
+        fail(f"{unit}: one macro per unit is supported")
+    words, bits, instance = macros[0].groups()
+    address_bits = (int(words) - 1).bit_length()
+    width = 2 * int(bits) + address_bits + 3
+    text = text.replace(macros[0].group(0),
+                        f"proof_macro #(.ADDR_BITS({address_bits}), .DATA_BITS({bits})) {instance} (\n"
+                        f"    .PROOF_RDATA (proof_rdata),\n    .PROOF_READ (proof_read),\n"
+                        f"    .PROOF_ACCESS (proof_access),", 1)
+    header = module_header(text, unit).group(0)
+    extra = (f"\n  input  wire [{int(bits) - 1}:0] proof_rdata,\n  output wire proof_read,\n"
+             f"  output wire [{width - 1}:0] proof_access,")
+    return text.replace(header, header.replace("(", "(" + extra, 1), 1)
+
+
+def yosys(script, log):
+    result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"yosys failed, see {log}\n{result.stderr[-2000:]}")
+
+
+def registers(design_json, top):
+    """Named wires driven whole by register or latch outputs, with their widths."""
+    module = json.loads(design_json.read_text())["modules"][top]
+    driven = set()
+    for cell in module["cells"].values():
+        if REGISTER_TYPES.match(cell["type"]) and "latch" not in cell["type"]:
+            driven.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
+    names = {}
+    for name, net in module["netnames"].items():
+        if net.get("hide_name") or "$" in name:
+            continue
+        bits = net["bits"]
+        if bits and all(isinstance(bit, int) and bit in driven for bit in bits):
+            names[name] = len(bits)
+    return names
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def signal(side, name):
+    return f"{side}__" + re.sub(r"\W", "_", name)
+
+
+def build(unit, settings, sources, out, depth, engines):
+    out.mkdir(parents=True, exist_ok=True)
+    cells = HERE / "tests/gating/cells.v"
+    macro = HERE / "tests/gating/macro.v"
+    texts = {}
+    for side in ("gold", "gate"):
+        folder = out / side
+        folder.mkdir(exist_ok=True)
+        for source in sorted(Path(sources[side]).glob("*.v")):
+            if source.name in ("dmd_chip.v", "dmd_core.v"):
+                continue
+            text = source.read_text()
+            if source.name == f"{unit}.v":
+                text = with_proof_macros(text, unit)
+                texts[side] = text
+            (folder / source.name).write_text(text)
+        if side not in texts:
+            fail(f"{unit}.v is missing from {sources[side]}")
+
+    gold_ports, gate_ports = ports(texts["gold"], unit), ports(texts["gate"], unit)
+    for name, (direction, width) in gate_ports.items():
+        if name not in gold_ports:
+            if direction != "input":
+                fail(f"{unit}: output {name} is new, and the proof compares outputs of both")
+            gold_ports[name] = (direction, width)
+    header = module_header(texts["gold"], unit).group(0)
+    added = "".join(f"\n  input wire {gate_ports[name][1]} {name}," for name in gate_ports
+                    if name not in ports(texts["gold"], unit))
+    (out / "gold" / f"{unit}.v").write_text(texts["gold"].replace(header, header.replace("(", "(" + added, 1), 1))
+    missing = [name for name in gold_ports if name not in gate_ports]
+    if missing:
+        fail(f"{unit}: ports {missing} of release 1.1 are missing")
+
+    # registers of each side, flattened
+    found = {}
+    unread = {}
+    for side in ("gold", "gate"):
+        files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
+        yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; "
+              f"write_json {out / side}_all.json; opt_clean; write_json {out / side}.json", out / f"{side}_read.log")
+        found[side] = registers(out / f"{side}.json", unit)
+        unread[side] = sorted(set(registers(out / f"{side}_all.json", unit)) - set(found[side]))
+    port_names = set(gate_ports)
+    paired = sorted(name for name in found["gold"] if name in found["gate"] and name not in port_names
+                    and found["gold"][name] == found["gate"][name])
+    unpaired_gold = sorted(name for name in found["gold"] if name not in found["gate"] and name not in port_names)
+    new_registers = sorted(name for name in found["gate"] if name not in found["gold"] and name not in port_names)
+    widths_differ = sorted(name for name in found["gold"] if name in found["gate"] and found["gold"][name] != found["gate"][name])
+    except_registers = settings.get("except", {}) or {}
+    for name in except_registers:
+        if name not in paired and name not in gate_ports:
+            fail(f"{unit}: excepted register {name} is not a paired register or port")
+    for side in ("gold", "gate"):
+        files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
+        yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; opt_clean; "
+              + "".join(f"expose w:{json.dumps(name)[1:-1]}; " for name in paired)
+              + f"setundef -zero; rename {unit} {unit}_{side}; write_rtlil {out / side}.il", out / f"{side}_expose.log")
+
+    inputs = [name for name, (direction, _) in gate_ports.items() if direction == "input"]
+    outputs = [name for name, (direction, _) in gate_ports.items() if direction == "output"]
+    clock = settings.get("clock", "clk")
+    resets = settings.get("resets", [])
+    constants = settings.get("constants", {})
+    free_inputs = [name for name in inputs if name != clock and name not in constants]
+    lines = [f"module miter ("]
+    lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [");", ""]
+    compared = [(name, gate_ports[name][1]) for name in outputs]
+    compared += [(name, f"[{found['gate'][name] - 1}:0]") for name in paired]
+    for side in ("gold", "gate"):
+        for name, width in compared:
+            lines.append(f"  wire {width} {signal(side, name)};")
+    for side in ("gold", "gate"):
+        connections = [f"    .{name}({name})" for name in inputs]
+        connections += [f"    .{escaped(name)}({signal(side, name)})" for name, _ in compared]
+        lines += [f"  {unit}_{side} u_{side} (", ",\n".join(connections), "  );", ""]
+    lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", "",
+              f"  reg {clock}_before = 1'b0;", "",
+              "  always @($global_clock) begin",
+              "    started <= 1'b1;",
+              f"    {clock}_before <= {clock};",
+              "    if (steps != 8'hff) steps <= steps + 8'd1;",
+              "  end", "",
+              f"  wire rising = started && {clock} && !{clock}_before;", ""]
+    lines.append("  always @($global_clock) begin")
+    lines.append(f"    if (started) assume({clock} != $past({clock}));")
+    for name in free_inputs:
+        if name in resets:
+            lines.append(f"    if (started && !rising) assume(!{name} || $past({name}));")
+        elif name == "proof_rdata":
+            lines.append(f"    if (started && !(rising && $past(gold__proof_read))) assume(proof_rdata == $past(proof_rdata));")
+        else:
+            lines.append(f"    if (started && !rising) assume({name} == $past({name}));")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  always @* begin")
+    for name, value in constants.items():
+        lines.append(f"    assume({name} == {value});")
+    lines.append(f"    if (!started) assume(!{clock});")
+    for name in resets:
+        lines.append(f"    if (!started) assume(!{name});")
+    for name in paired:
+        lines.append(f"    if (!started) assume({signal('gold', name)} == {signal('gate', name)});")
+    for expression in settings.get("assume", []) or []:
+        lines.append(f"    assume({expression});")
+    for name, _ in compared:
+        condition = except_registers.get(name)
+        check = f"{signal('gold', name)} == {signal('gate', name)}"
+        if condition:
+            lines.append(f"    if (started && ({condition})) assert({check});")
+        else:
+            lines.append(f"    if (started) assert({check});")
+    lines.append("  end")
+    extra = HERE / "tests/gating" / f"{unit}.sv"
+    if extra.exists():
+        lines += ["", f"`include \"{extra}\""]
+    lines += ["", "endmodule", ""]
+    (out / "miter.sv").write_text("\n".join(lines))
+
+    sby = ["[options]", "mode prove", f"depth {depth}", "multiclock on", "", "[engines]"]
+    sby += engines
+    sby += ["", "[script]", f"read_rtlil {out / 'gold'}.il", f"read_rtlil {out / 'gate'}.il",
+            f"read_verilog -sv -formal {out / 'miter.sv'}", "prep -top miter", "setundef -undriven -zero", ""]
+    (out / "proof.sby").write_text("\n".join(sby))
+    summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
+               "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
+               "read_by_nothing_new": unread["gate"], "widths_differ": widths_differ,
+               "excepted": except_registers}
+    (out / "pairs.json").write_text(json.dumps(summary, indent=1) + "\n")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("unit")
+    parser.add_argument("--gold", required=True, help="release 1.1 RTL folder")
+    parser.add_argument("--gate", required=True, help="RTL folder under test")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--depth", type=int, default=0)
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--fault", action="store_true", help="run on the unit's faulty copy, which must fail")
+    arguments = parser.parse_args()
+
+    settings = (yaml.safe_load((HERE / "tests/gating/units.yaml").read_text()) or {}).get(arguments.unit)
+    if settings is None:
+        fail(f"{arguments.unit} has no entry in tests/gating/units.yaml")
+    depth = arguments.depth or settings.get("depth", 6)
+    engines = settings.get("engines", ["smtbmc yices", "abc pdr"])
+    out = Path(arguments.out).resolve()
+    if out.exists():
+        shutil.rmtree(out)
+    if arguments.fault:
+        fault = settings.get("fault")
+        if not fault:
+            fail(f"{arguments.unit} has no fault in tests/gating/units.yaml")
+        faulty = out / "faulty_rtl"
+        shutil.copytree(arguments.gate, faulty)
+        target = faulty / fault["file"]
+        text = target.read_text()
+        if text.count(fault["from"]) != 1:
+            fail(f"{arguments.unit}: the fault's text is not found exactly once in {fault['file']}")
+        target.write_text(text.replace(fault["from"], fault["to"]))
+        arguments.gate = str(faulty)
+        print(f"{arguments.unit}: fault, {fault['what']}")
+    summary = build(arguments.unit, settings, {"gold": arguments.gold, "gate": arguments.gate}, out, depth, engines)
+    print(f"{arguments.unit}: {summary['paired']} registers paired, {summary['outputs']} outputs; "
+          f"1.1 registers without a namesake: {summary['unpaired_1_1'] or 'none'}; new registers: {summary['new'] or 'none'}")
+    if summary["unpaired_1_1"] or summary["widths_differ"]:
+        print(f"{arguments.unit}: FAIL, registers of release 1.1 without a namesake of equal width")
+        sys.exit(1)
+    process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=out, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        text, _ = process.communicate(timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal_module.SIGKILL)
+        text, _ = process.communicate()
+        (out / "sby.log").write_text(text)
+        steps = [int(step) for step in re.findall(r"basecase: ##\s+\S+\s+Checking assertions in step (\d+)", text)]
+        reached = max(steps) if steps else None
+        print(f"{arguments.unit}: UNDECIDED, no answer in {arguments.timeout} s; "
+              + (f"bounded check found no difference in steps 0 to {reached - 1} ({reached // 2} clk cycles)"
+                 if reached else "no bounded depth reached"))
+        sys.exit(1)
+    (out / "sby.log").write_text(text)
+    result = process
+    status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
+    if arguments.fault:
+        failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
+        if status == ["FAIL"] and failed and "returned FAIL for basecase" in text:
+            line = int(failed.group(2).split(":")[-1].split(".")[0])
+            check = (out / "miter.sv").read_text().splitlines()[line - 1].strip()
+            print(f"{arguments.unit}: fault caught, step {failed.group(3)}: {check}")
+            sys.exit(0)
+        print(f"{arguments.unit}: FAIL, the faulty copy was not refuted ({status[-1] if status else 'no status'})")
+        sys.exit(1)
+    if status == ["PASS"] and result.returncode == 0:
+        print(f"{arguments.unit}: PASS, proved by induction (depth {depth})")
+        sys.exit(0)
+    print(f"{arguments.unit}: {status[-1] if status else 'ERROR'}, see {out}/sby.log")
+    for line in text.splitlines():
+        if "Assert failed" in line or "failed assertion" in line or "Reached" in line or "summary" in line:
+            print("  " + line.strip())
+    sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
