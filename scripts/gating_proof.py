@@ -218,7 +218,26 @@ def build(unit, settings, sources, out, depth, engines):
     return summary
 
 
+def golden_sources(unit, gold, gate, out):
+    """Release 1.1's sources with the unit's new input ports added, unread, for a register-by-register check."""
+    out.mkdir(parents=True, exist_ok=True)
+    gate_ports = ports((Path(gate) / f"{unit}.v").read_text(), unit)
+    for source in sorted(Path(gold).glob("*.v")):
+        text = source.read_text()
+        if source.name == f"{unit}.v":
+            header = module_header(text, unit).group(0)
+            known = ports(text, unit)
+            added = "".join(f"\n  input wire {width} {name}," for name, (direction, width) in gate_ports.items()
+                            if name not in known and direction == "input")
+            text = text.replace(header, header.replace("(", "(" + added, 1), 1)
+        (out / source.name).write_text(text)
+
+
 def main():
+    if sys.argv[1:2] == ["golden-sources"]:
+        unit, gold, gate, out = sys.argv[2:6]
+        golden_sources(unit, gold, gate, Path(out))
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("unit")
     parser.add_argument("--gold", required=True, help="release 1.1 RTL folder")
