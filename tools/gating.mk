@@ -9,7 +9,7 @@ GATING_EQ_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATING_EQ_LIBS = $(GATING_EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach size,512x32 512x64 256x16,$(GATING_EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: gating-strict
+.PHONY: gating-strict gating-strict-unit gating-strict-fault
 
 gating-strict: gating-rtl
 	@rm -rf $(GATING_EQ_DIR) && mkdir -p $(GATING_EQ_DIR)/results
@@ -55,3 +55,18 @@ gating-strict-unit:
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; } > $(GATING_EQ_UNIT)/run/job.yaml
 	@cd $(GATING_EQ_UNIT)/run && timeout 900 eqcheck --config job.yaml > eqcheck.out 2>&1; true
+
+# code_nco's faulty copy of tests/gating/units.yaml (its root gate without cn_valid) must be refuted
+GATING_EQ_FAULT = $(GATING_DIR)/strict_fault
+
+gating-strict-fault:
+	@rm -rf $(GATING_EQ_FAULT) && mkdir -p $(GATING_EQ_FAULT)/rtl && cp $(GATING_RTL)/*.v $(GATING_EQ_FAULT)/rtl/
+	@python3 -c "import yaml, pathlib; f = yaml.safe_load(open('tests/gating/units.yaml'))['code_nco']['fault']; \
+	  p = pathlib.Path('$(GATING_EQ_FAULT)/rtl') / f['file']; t = p.read_text(); assert t.count(f['from']) == 1; \
+	  p.write_text(t.replace(f['from'], f['to']))"
+	@if $(MAKE) --no-print-directory -s gating-strict GATING_UNITS=code_nco GATING_RTL=$(GATING_EQ_FAULT)/rtl \
+	    GATING_DIR=$(GATING_EQ_FAULT)/run > $(GATING_EQ_FAULT)/run.log 2>&1; then \
+	  echo "code_nco fault: the register-by-register check passed"; exit 1; fi
+	@grep -q "code_nco: FAIL, expected proved, got NOT-EQUIVALENT 1" $(GATING_EQ_FAULT)/run.log \
+	  || { cat $(GATING_EQ_FAULT)/run.log; echo "code_nco fault: no difference found"; exit 1; }
+	@echo "code_nco fault: $$(grep -m1 'Verdict' $(GATING_EQ_FAULT)/run/strict/code_nco/run/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-120)"
