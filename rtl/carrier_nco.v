@@ -10,7 +10,7 @@ module carrier_nco (
 );
 
   // quarter sine table, round(127 * sin(2 pi (j + 0.5) / 256))
-  function [6:0] quarter_wave;
+  function automatic [6:0] quarter_wave;
     input [5:0] index;
     begin
       case (index)

@@ -487,11 +487,14 @@ module lock_control #(
   wire symbol_low = symbol_shifted[19] & (symbol_shifted[18:9] != 10'h3ff);
 
   // restoring divider, one quotient bit per cycle
-  wire [9:0] divide_dividend = (step == STEP_PILOTS) ? symbols + {5'd0, cfg_pilot_spacing} - 10'd1 : cr_symbol;
-  wire       divide_bit = divide_dividend[4'd9 - count];
-  wire [5:0] divide_trial = {divide_remainder, divide_bit} - {1'b0, cfg_pilot_spacing};
-  wire [9:0] quotient_next = {divide_quotient[8:0], ~divide_trial[5]};
-  wire [4:0] remainder_next = divide_trial[5] ? {divide_remainder[3:0], divide_bit} : divide_trial[4:0];
+  // count runs past 9 outside the divide steps, so the dividend is padded to
+  // 16 entries and such a read gives 0 rather than a bit past its end
+  wire [9:0]  divide_dividend = (step == STEP_PILOTS) ? symbols + {5'd0, cfg_pilot_spacing} - 10'd1 : cr_symbol;
+  wire [15:0] divide_padded = {6'd0, divide_dividend};
+  wire        divide_bit = divide_padded[4'd9 - count];
+  wire [5:0]  divide_trial = {divide_remainder, divide_bit} - {1'b0, cfg_pilot_spacing};
+  wire [9:0]  quotient_next = {divide_quotient[8:0], ~divide_trial[5]};
+  wire [4:0]  remainder_next = divide_trial[5] ? {divide_remainder[3:0], divide_bit} : divide_trial[4:0];
 
   // candidate scores
   wire [3:0] arriving_bit = bit_delay[3];
