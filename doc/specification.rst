@@ -361,9 +361,9 @@ Peak search
 During the last segment of a dwell, the peak search takes each written value v
 of bin (n, d), in write order, and updates:
 
-* if v > max: when |n - n_max| > 2 the old max becomes the second peak; then
+* if v > max: when \|n - n_max\| > 2 the old max becomes the second peak; then
   max = v, n_max = n, d_max = d;
-* else, when |n - n_max| > 2 and v > second: second = v;
+* else, when \|n - n_max\| > 2 and v > second: second = v;
 * sum = sum + v (43 bits).
 
 All three start at zero in each dwell (n_max starts at 0). After the last bin,
@@ -535,7 +535,7 @@ Lock control
    * - PULLIN
      - 3
      - code loop and FLL run
-     - PILOT_SYNC after four successive windows with |f| < ``FLL_THRESH``
+     - PILOT_SYNC after four successive windows with \|f\| < ``FLL_THRESH``
    * - PILOT_SYNC
      - 4
      - Costas loop (decision-directed) runs, candidates counted
@@ -567,13 +567,13 @@ the candidate c counts ``a_c += (sign(P_i) == pilot bit (c P_p + i)) ? +1 : -1``
 Candidate c names the frame period of the first pilot counted; when the count
 runs over a code epoch, the pilots of later periods are compared with the bits
 of period (c + periods elapsed) mod 8. After ``SYNC_PILOTS`` pilots the
-candidate with the largest |a_c| wins (the lowest c on a tie), and the polarity
+candidate with the largest \|a_c\| wins (the lowest c on a tie), and the polarity
 is -1 when its a_c is negative. The pilot
 counter then runs from that candidate, and every soft symbol and pilot
 comparison is multiplied by the polarity.
 
 Lock detection runs in PULLIN, PILOT_SYNC and TRACK. A valid window is good when
-``env(P) > LOCK_THRESH`` and, after the polarity, |P\ :sub:`i`| > 2 |P\ :sub:`q`|
+``env(P) > LOCK_THRESH`` and, after the polarity, \|P\ :sub:`i`\| > 2 \|P\ :sub:`q`\|
 (in PULLIN only the first condition). The lock count (0 to 15, starting at 8
 when tracking starts) adds 1 for a good window and subtracts 2 for a bad one,
 within its range. ``lock`` rises in TRACK when the lock count reaches 15 and falls on leaving
@@ -821,7 +821,7 @@ Reset values apply after ``rst_n``.
      - ``FLL_THRESH``
      - RW
      - 1536
-     - pull-in handover bound on |f|
+     - pull-in handover bound on \|f\|
    * - 0x14
      - ``LOCK_THRESH``
      - RW
