@@ -8,21 +8,43 @@ SIGNOFF := signoff/dmd_chip.toml
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all check check-design check-model check-flow early-place signoff signoff-record slack-correlation slack-correlation-fault \
-        density-margin density-margin-fault mutant-proofs mutant-proofs-fault clean
+        density-margin density-margin-fault mutant-proofs mutant-proofs-fault doc-check doc-check-fault clean
 
 all: gds
 
 include $(sort $(wildcard tools/*.mk))
 
-# the test command: sources, bench, coverage, mutants and the survivors' proofs, model, unit
-# benches and their faults, the outputs against release 1.1, flow through placement
-check: check-design mutant-proofs check-model unit unit-faults lockstep check-flow
+# the test command: RTL lint, documents, sources, bench, coverage, mutants and the survivors'
+# proofs, model, unit benches and their faults, the outputs against release 1.1, flow through
+# placement
+check: lint doc-check check-design mutant-proofs check-model unit unit-faults lockstep check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 check-model:
 	python3 -m pytest -q tests/test_model.py
+
+# every document built with docutils, failing on any warning or error
+DOC_FILES     := README.rst doc runs flow/README.rst tools/README.rst
+DOC_FAULT_DIR  = $(BUILD)/doc-check-fault
+
+doc-check:
+	@python3 scripts/doc_check.py $(DOC_FILES)
+
+# a copy of the README with a title underline of three characters, and one of the specification
+# with an absolute value left unescaped, must each fail with their report
+doc-check-fault:
+	@rm -rf $(DOC_FAULT_DIR) && mkdir -p $(DOC_FAULT_DIR)
+	@sed '2s/^=*$$/===/' README.rst > $(DOC_FAULT_DIR)/README.rst
+	@sed 's/largest \\|a_c\\|/largest |a_c|/' doc/specification.rst > $(DOC_FAULT_DIR)/specification.rst
+	@for fault in "README.rst|2: INFO: Possible title underline, too short" \
+	    "doc/specification.rst|[0-9]*: ERROR: Undefined substitution referenced: \"a_c\""; do \
+	  source=$${fault%%|*}; copy=$(DOC_FAULT_DIR)/$$(basename $$source); says="$$copy:$${fault#*|}"; \
+	  if cmp -s $$source $$copy; then echo "$$source: the fault could not be put in"; exit 1; fi; \
+	  if python3 scripts/doc_check.py $$copy > $$copy.log 2>&1; then echo "$$source: the check passed"; exit 1; fi; \
+	  grep -m 1 "^$$says" $$copy.log || { echo "$$source: failed without '$$says'"; exit 1; }; \
+	done
 
 check-flow: place equivalence-synth equivalence-place early-place check-floorplan check-floorplan-faults
 
