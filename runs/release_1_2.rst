@@ -188,8 +188,10 @@ Before and after
      - 3.06 points (Activ global)
      - 3.20 points (Activ global)
    * - flow against sign-off, rows more than 0.05 ns apart
-     - none of 60, 1 row accepted at 0.053 ns
-     - none of 60, 1 row accepted at 0.055 ns
+     - 1 of 60, the same row 0.053 ns apart and accepted within 0.06 ns
+     - 1 of 60, the shift setup into ``spi_miso`` at the slow corner 0.055 ns
+       apart and accepted within 0.06 ns, a miss against the aim of every row
+       within 0.05 ns
    * - mutants, all modules and control
      - 29 of 30, 19 of 20
      - 30 of 30, 19 of 20
