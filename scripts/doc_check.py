@@ -11,8 +11,8 @@ import docutils.utils
 
 REPORT = re.compile(r"^(?P<source>.*?):(?P<line>\d*): \((?P<kind>[A-Z]+)/(?P<level>\d)\) (?P<text>.*)$")
 
-# Docutils reads a title whose underline is shorter than three characters past its end as plain
-# text and says so only at level 1, so these reports count as well.
+# Docutils takes a title over an underline of fewer than four characters, shorter than the title,
+# for plain text and says so only at level 1, so these reports count as well.
 SHORT_TITLE = re.compile(r"^Possible (title underline|incomplete section title).*too short")
 
 
@@ -32,7 +32,7 @@ def check(path):
         return [(str(path), "", "ERROR", f"cannot be read: {error}")]
     tree = docutils.core.publish_doctree(text, source_path=str(path), settings_overrides=settings)
 
-    # each report starts with file, line and level; the lines after it belong to it
+    # a report starts with file, line and level, and the lines after it belong to it
     problems = []
     for line in stream.getvalue().splitlines():
         found = REPORT.match(line)
