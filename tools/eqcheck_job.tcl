@@ -106,14 +106,9 @@ if {$golden eq ""} {
     }
     set designs [list {'in/ref.v', 'in/ref.v.boxes'} {'in/net.v', 'in/ref.v.boxes'}]
 
-    # An x that the RTL leaves (a read past an end, an undriven net, a full or
-    # parallel case) may take any value in the netlist, as in the RTL
-    # comparison of sign-off.
-    set golden_x free
-    if {[regexp -line {^(x|undriven|full_case|parallel_case) } [read_text $job/in/ref.found]]} {
-        set golden_x dont_care
-    }
-    set claim [list "mode: replace" "golden_x: $golden_x" "coarse_cells: true"]
+    # The netlist has to agree whatever an x of the reference holds, so an
+    # unknown that the RTL lets reach a register or output fails the proof.
+    set claim [list "mode: replace" "golden_x: free" "coarse_cells: true"]
     if {[file isdirectory $syn/stages]} {
         file copy $syn/stages $job/in/stages
         lappend claim "hints: \['in/stages'\]"
