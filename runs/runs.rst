@@ -195,6 +195,16 @@ follows the table in its own file.
      - none
      - 948,704
      - ``release_1_2.rst``
+   * - RTL proof without the allowance for unknowns
+     - 0326cfe
+     - synthesis, proof of the netlist against the RTL
+     - +0.15 (estimate)
+     - 0
+     -
+     -
+     -
+     - 710,338
+     - ``synthesis.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
 release 1.2 run, whose routed DEF equals that of g3, by ``flow/image.tcl``

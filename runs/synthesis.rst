@@ -88,8 +88,8 @@ generator. Placement repair has to recover them, since the estimate with wires
 and buffering meets the clock by only 0.1 to 0.2 ns.
 
 The synthesized netlist at MF_TAPS = 96 was proved equal to the RTL by the
-first equivalence rule of ``tools/synth.mk`` (16 s). The RTL reads
-``divide_dividend`` in ``lock_control`` past its end, and the proof lets such
+first equivalence rule of ``tools/synth.mk`` (16 s). The RTL read
+``divide_dividend`` in ``lock_control`` past its end, and the proof let such
 an unknown RTL value match either netlist value, as the RTL comparison of
 sign-off does. The second rule then proved the placed netlist of the flow, with
 its scan chains stitched and scan_en held at 0, equal to the synthesized one
@@ -101,3 +101,44 @@ second proof found the difference (exit 1). Only exit 0 counts as a pass.
 Of the sign-off checks only the early ones (lock, sdc, constrained,
 exceptions) were run, on the synthesized netlist and on the placed design, and
 they passed in all three modes. Slack after the clock tree is not known yet.
+
+Without the allowance for unknowns
+----------------------------------
+
+The divider of ``lock_control`` now reads a dividend padded to 16 entries, so
+a count past 9 reads 0, and the RTL lint finds no read past an end. The RTL
+proof no longer lets an unknown RTL value match either netlist value. It runs
+with every unknown of the RTL free, so the netlist has to agree whatever the
+unknown holds. ``make equivalence-synth`` from an empty ``build/syn`` at commit
+0326cfe synthesized the fixed RTL and proved it equal to its netlist
+(EQUIVALENT, exit 0, 13 s for the proof). The reference still holds unknown
+constants as the default arms of multiplexers whose selects exclude each other,
+and the proof passes with them free. The same proof without the
+allowance on the netlist of commit 4c453ef, before the fix, ended INCONCLUSIVE
+(exit 2) after 3 minutes 19 s with registers left without a partner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - logic cells
+     - registers
+     - area (um2)
+     - proof without the allowance
+   * - commit 4c453ef, read past the end
+     - 43,794
+     - 42,719
+     - 7,345
+     - 711,879
+     - INCONCLUSIVE (exit 2), 199 s
+   * - commit 0326cfe, dividend padded
+     - 43,812
+     - 42,785
+     - 7,345
+     - 710,338
+     - EQUIVALENT (exit 0), 13 s
+
+The counts are taken as in the table of first cell counts. The netlist of
+commit 4c453ef was synthesized by the same script from that commit's RTL, into
+the build folder, for this comparison only.
