@@ -118,6 +118,9 @@ def main():
             print(f"{label}: FAIL, the waiver on line {waiver['line']} of {arguments.waivers} "
                   f"({waiver['rule']}, {waiver['file']}) matched nothing")
             status = 1
+        else:
+            print(f"{label}: line {waiver['line']} of {arguments.waivers} ({waiver['rule']}, {waiver['file']}) "
+                  f"waives {waiver['used']}")
 
     for rule in sorted(set(waived) | set(open_findings)):
         print(f"{label}: {rule}: {waived[rule]} waived, {open_findings[rule]} not waived")
