@@ -12,7 +12,9 @@ LINT_LIBERTY := $(LINT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 
 # The kit's cells are read as port-only modules made from its Liberty files, which both tools take
 # as boxes, so that only the RTL is judged. gatesyn shows at most 20 warnings of one code and
-# counts the rest in a note, which fails the check since those cannot be judged.
+# counts the rest in a note, which fails the check since those cannot be judged. Its reference
+# writer then reads the RTL with the cells' functions from the Liberty files and lists every
+# warning and unknown value in its findings, which are judged one by one.
 lint:
 	@mkdir -p $(LINT_DIR)
 	@python3 scripts/liberty_stubs.py --liberty $(LINT_LIBERTY) --instances-in $(LINT_SOURCES) -o $(LINT_DIR)/kit_cells.v
@@ -30,6 +32,11 @@ lint:
 	  --error '^ERROR|^Note: \[[^]]+\] [0-9]+ more like these' --waivers $(LINT_WAIVERS) || status=1; \
 	python3 scripts/lint_filter.py --label synthesis-cases --log $(LINT_DIR)/cases.txt --exit $$code \
 	  --warning '^(?P<text>.+?)( \((?P<file>[^():]+):(?P<line>[0-9]+)\))?$$' --waivers $(LINT_WAIVERS) || status=1; \
+	gatesyn ref --top dmd_chip --threads 1 $(addprefix --lib ,$(LINT_LIBERTY)) -o $(LINT_DIR)/reference.v \
+	  --findings $(LINT_DIR)/findings.txt $(LINT_SOURCES) > $(LINT_DIR)/reference.log 2>&1; code=$$?; \
+	python3 scripts/lint_filter.py --label synthesis-read --log $(LINT_DIR)/findings.txt --exit $$code \
+	  --warning '^(?!(wire|memory|module|file|box) )(?P<rule>[a-z_]+) ((?P<file>[^ :]+):(?P<line>[0-9]+): )?(?P<text>.*)' \
+	  --waivers $(LINT_WAIVERS) || status=1; \
 	exit $$status
 
 # Each fault is a copy of lock_control.v with one defect put back, linted in place of the RTL file:
