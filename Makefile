@@ -14,10 +14,10 @@ all: gds
 
 include $(sort $(wildcard tools/*.mk))
 
-# the test command: RTL lint, documents, sources, bench, coverage, mutants and the survivors'
-# proofs, model, unit benches and their faults, the outputs against release 1.1, flow through
-# placement
-check: lint doc-check check-design mutant-proofs check-model unit unit-faults lockstep check-flow
+# the test command: RTL lint and documents with their faults, sources, bench, coverage, mutants
+# and the survivors' proofs, model, unit benches and their faults, the outputs against release
+# 1.1, flow through placement
+check: lint lint-fault doc-check doc-check-fault check-design mutant-proofs check-model unit unit-faults lockstep check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
