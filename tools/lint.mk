@@ -1,5 +1,4 @@
-# RTL lint: Poppy's Verilator lint with every warning on, and gatesyn's reading of the RTL under its
-# chip rules with the cases where a simulator runs the source otherwise than synthesis builds it
+# RTL lint in Poppy's Verilator lint and in gatesyn's readings of the RTL
 LINT_DIR     ?= $(or $(BUILD),build)/lint
 LINT_SOURCES ?= $(RTL_FILES)
 LINT_WAIVERS := tools/lint_waivers.tsv
@@ -10,9 +9,9 @@ LINT_LIBERTY := $(LINT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 
 .PHONY: lint lint-fault
 
-# The kit's cells are read as port-only modules made from its Liberty files, which both tools take
-# as boxes, so that only the RTL is judged. gatesyn shows at most 20 warnings of one code and
-# counts the rest in a note, which fails the check since those cannot be judged. Its reference
+# The kit's cells are read as port-only modules made from its Liberty files, which both lints take
+# as boxes, so that only the RTL is judged. gatesyn's lint shows at most 20 warnings of one code
+# and counts the rest in a note, which fails the check since those cannot be judged. Its reference
 # writer then reads the RTL with the cells' functions from the Liberty files and lists every
 # warning and unknown value in its findings, which are judged one by one.
 lint:
@@ -24,7 +23,7 @@ lint:
 	python3 scripts/lint_filter.py --label simulator --log $(LINT_DIR)/simulator.log --exit $$code --ok-exits 0 1 \
 	  --warning '^%Warning-(?P<rule>[A-Z0-9_]+): (?P<file>[^:]+):(?P<line>[0-9]+):([0-9]+:)? (?P<text>.*)' \
 	  --error '^%Error' --context '^ *> (?P<source>.*)' --waivers $(LINT_WAIVERS) || status=1; \
-	rm -f $(LINT_DIR)/cases.txt; \
+	rm -f $(LINT_DIR)/cases.txt $(LINT_DIR)/findings.txt; \
 	gatesyn lint --top dmd_chip --threads 1 --ours $(LINT_DIR)/kit_cells.v --empty-blackboxes --rules chip --portable \
 	  --strict --known-constants --cases $(LINT_DIR)/cases.txt $(LINT_SOURCES) > $(LINT_DIR)/synthesis.log 2>&1; code=$$?; \
 	python3 scripts/lint_filter.py --label synthesis --log $(LINT_DIR)/synthesis.log --exit $$code \
