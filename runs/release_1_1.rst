@@ -108,7 +108,7 @@ Before and after
      - +0.367 ns, without it
    * - flow against sign-off, rows more than 0.05 ns apart
      - 1 of 12
-     - none of 60, and 1 row accepted at 0.053 ns
+     - 1 of 60 (shift setup into the spi_miso flop at the slow corner, 0.053 ns, accepted within 0.06 ns)
    * - standard-cell area
      - 911,565 um2
      - 920,543 um2
