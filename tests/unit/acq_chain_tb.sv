@@ -121,6 +121,24 @@ module acq_chain_tb;
     end
   end
 
+  // every grant of a fetch takes the next word, also across a stop
+  int       words_granted = 0;
+  reg [9:0] granted_addr = 10'd0;
+
+  always @(posedge clk) begin
+    if (!mf_code_req) begin
+      words_granted = 0;
+    end else if (cm_mf_gnt) begin
+      if (words_granted > 0) begin
+        check(mf_code_addr == ((granted_addr + 10'd1) & 10'(code_length / 64 - 1)),
+              $sformatf("code word %0d granted after word %0d of a fetch", mf_code_addr, granted_addr));
+      end
+      check(words_granted < (TAPS + 191) / 64, "code words granted beyond the fetch");
+      words_granted++;
+      granted_addr = mf_code_addr;
+    end
+  end
+
   // lock control stand-in
   reg        lc_search_enable = 1'b0;
   reg [8:0]  lc_search_window = 9'd0;
@@ -391,6 +409,23 @@ module acq_chain_tb;
   bin_t   ig_expect [$];
   longint accumulator [0:511][0:3];
 
+  // index of the sample that completes the 2T - 1 taken since the search was
+  // enabled; the first segment starts at the next J with J mod 256 = 0
+  int taken = 0;
+  int full_index = -1;
+
+  always @(posedge clk) begin
+    if (!rst_acq_n || !lc_search_enable) begin
+      taken = 0;
+      full_index = -1;
+    end else if (dec_valid) begin
+      taken++;
+      if (taken == 2 * TAPS - 1) begin
+        full_index = dec_index;
+      end
+    end
+  end
+
   // schedule state seen at the filter output
   bit  restart = 1'b1;
   int  start_window = 0;
@@ -429,6 +464,8 @@ module acq_chain_tb;
           check(mf_first, "first flag at a search start");
           check(mf_k == (start_window * 128) % code_length, "K at a search start");
           check(mf_j0 % 256 == 0, "J0 alignment at a search start");
+          check(full_index >= 0 && mf_j0 == ((full_index + 255) & 17'h1ff00),
+                $sformatf("J0 of the first segment %0d, expected %0d", mf_j0, (full_index + 255) & 17'h1ff00));
           seg_index = 0;
           restart = 1'b0;
         end else if (have_segment) begin
@@ -770,6 +807,83 @@ module acq_chain_tb;
     lc_search_enable = 1'b1;
   endtask
 
+  // The enable rises in the cycle of the strobe whose sample is the first of
+  // the 2T - 1, so the search starts with that sample's segment. Lock control's
+  // start pulse follows one cycle later and clears the hypothesis counters.
+  task automatic restart_at_strobe(input int window);
+    lc_search_enable = 1'b0;
+    repeat (40) @(negedge clk);
+    lc_search_window = window[8:0];
+    start_window = window;
+    restart = 1'b1;
+    have_segment = 1'b0;
+    return_j0 = -1;
+    do begin
+      @(negedge clk);
+    end while (!(dec_valid && ((dec_index + 2 * TAPS - 2) & 255) == 0));
+    lc_search_enable = 1'b1;
+    @(negedge clk);
+    lc_search_start = 1'b1;
+    @(negedge clk);
+    lc_search_start = 1'b0;
+  endtask
+
+  // The search stops in the cycle after a sample strobe, with the sample in
+  // the filter's pipeline, and is enabled again after pause cycles. As in
+  // release 1.1 the sample's output comes two cycles after the stop and alone.
+  task automatic restart_while_draining(input int pause);
+    int outputs;
+    wait_output(120, 1'b0, 1'b0);
+    do begin
+      @(negedge clk);
+    end while (!dec_valid);
+    @(negedge clk);
+    lc_search_enable = 1'b0;
+    outputs = mf_outputs;
+    for (int step = 1; step <= 4; step++) begin
+      @(negedge clk);
+      check(mf_valid == (step == 2), $sformatf("drained filter output strobe %0d cycles after the stop is %0d, restart after %0d",
+                                               step, mf_valid, pause));
+      if (step == pause) begin
+        lc_search_enable = 1'b1;
+      end
+    end
+    restart = 1'b1;
+    have_segment = 1'b0;
+    return_j0 = -1;
+    repeat (30) @(negedge clk);
+    check(mf_outputs == outputs + 1 && !mf_valid && !dc_valid && !ig_valid,
+          $sformatf("one drained output and the chain idle after a restart after %0d", pause));
+  endtask
+
+  // The search stops while the code words of a segment are still due and is
+  // enabled again after pause cycles. The fetch completes as in release 1.1,
+  // and the new search loads its own code and starts within a fill and a
+  // segment.
+  task automatic restart_during_fetch(input int pause);
+    wait_output(10, 1'b0, 1'b0);
+    do begin
+      @(negedge clk);
+    end while (!mf_code_req);
+    @(negedge clk);
+    lc_search_enable = 1'b0;
+    repeat (pause) @(negedge clk);
+    lc_search_enable = 1'b1;
+    repeat (4) @(negedge clk);
+    restart = 1'b1;
+    have_segment = 1'b0;
+    return_j0 = -1;
+    repeat (5000) begin
+      @(negedge clk);
+      if (mf_valid && mf_n == 0) begin
+        break;
+      end
+    end
+    check(mf_valid && mf_n == 0, $sformatf("first output of a search enabled again %0d cycles after a stop in a code fetch",
+                                           pause));
+    wait_dwells(1);
+  endtask
+
   task automatic edge_invalid(input int j0);
     int target = j0 + 256 * dwell_segs - 2 * TAPS + 2;
     while (target < j0 + 20) begin
@@ -814,6 +928,21 @@ module acq_chain_tb;
     wait_dwells(1);
     pulse_return(10, 1'b1);
     wait_dwells(2);
+
+    // the search enabled again while the filter drains
+    for (int pause = 1; pause <= 4; pause++) begin
+      restart_while_draining(pause);
+    end
+    wait_dwells(1);
+
+    // the search enabled again during a code fetch
+    for (int pause = 1; pause <= 4; pause++) begin
+      restart_during_fetch(pause);
+    end
+
+    // a new search enabled at the strobe of the first sample it needs
+    restart_at_strobe(5);
+    wait_dwells(1);
 
     // verify dwells repeat their window
     wait_output(100, 1'b0, 1'b0);

@@ -164,21 +164,14 @@ module acq_integrator_tb;
   int     tag_j0 = 0;
   int     tag_window = 0;
   bit     tag_invalid = 1'b0;
-  int     count = 0;
-  longint first_cycle = -1;
+  int     outputs = 0;
 
   always @(posedge clk) begin
     if (!rst_acq_n) begin
       expect_queue.delete();
-      count = 0;
-      first_cycle = -1;
     end else begin
-      if (lc_search_start) begin
-        count = 0;
-        first_cycle = -1;
-      end
-
       if (ig_valid) begin
+        outputs++;
         bin_t b;
         if (expect_queue.size() == 0) begin
           check(1'b0, "written value without a bin");
@@ -190,13 +183,6 @@ module acq_integrator_tb;
           check(ig_n == tag_n && ig_last == tag_last && ig_k == tag_k && ig_j0 == tag_j0 &&
                 ig_window == tag_window && ig_invalid == tag_invalid, "tags of the last bin 0");
         end
-        if (first_cycle < 0) begin
-          first_cycle = cycle;
-        end
-        count++;
-        check(ig_hyp_count == count && ig_hyp_cycles == cycle - first_cycle + 1,
-              $sformatf("hypothesis counters %0d in %0d cycles, expected %0d in %0d", ig_hyp_count,
-                        ig_hyp_cycles, count, cycle - first_cycle + 1));
       end
 
       // the tags are those at the input while bin 0 is in the third stage
@@ -231,6 +217,59 @@ module acq_integrator_tb;
           tag_due = cycle + 3;
         end
       end
+    end
+  end
+
+  // hypothesis counters as release 1.1 keeps them: a bin counts at the edge
+  // after its third stage, the elapsed count runs from the first bin on, and a
+  // search start clears both, also at an edge where a bin would count
+  bit [2:0] strobe_history = 3'd0;
+  int       count = 0;
+  int       count_cycles = 0;
+  int       elapsed = 0;
+  bit       counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_acq_n) begin
+      strobe_history = 3'd0;
+      count = 0;
+      count_cycles = 0;
+      elapsed = 0;
+      counting = 1'b0;
+    end else begin
+      bit third;
+      third = strobe_history[2];
+      if (lc_search_start) begin
+        count = 0;
+        count_cycles = 0;
+        elapsed = 0;
+        counting = 1'b0;
+      end else begin
+        if (third) begin
+          count++;
+          count_cycles = elapsed + 1;
+        end
+        if (counting || third) begin
+          elapsed++;
+        end
+        counting |= third;
+      end
+      strobe_history = {strobe_history[1:0], dc_valid};
+    end
+  end
+
+  // a difference is reported once, when it starts
+  bit counters_apart = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_acq_n) begin
+      bit same;
+      same = ig_hyp_count == count && ig_hyp_cycles == count_cycles;
+      if (same || !counters_apart) begin
+        check(same, $sformatf("hypothesis counters %0d in %0d cycles, expected %0d in %0d", ig_hyp_count,
+                              ig_hyp_cycles, count, count_cycles));
+      end
+      counters_apart = !same;
     end
   end
 
@@ -280,6 +319,42 @@ module acq_integrator_tb;
     dc_valid = 1'b0;
   endtask
 
+  // Eight bins with a search start in step 7 + offset: offset 0 meets the last
+  // bin at the input, 1 to 3 in the stages, 4 in the output register, and 5
+  // and 6 with the integrator idle. Release 1.1 clears the counters at the
+  // start's edge, so only bins whose third stage ends after it are counted.
+  task automatic burst_with_start(input int n, input int offset);
+    int written;
+    int expected;
+    written = outputs;
+    for (int step = 0; step < 16; step++) begin
+      dc_valid = step < 8;
+      if (step < 8) begin
+        dc_n = n[7:0];
+        dc_d = step[2:0];
+        dc_first = 1'b1;
+        dc_mag = $urandom_range(24'hffffff);
+        if (step == 0) begin
+          dc_last = $urandom_range(1);
+          dc_k = $urandom_range(16'hffff);
+          dc_j0 = $urandom_range(17'h1ffff);
+          dc_window = $urandom_range(511);
+          dc_invalid = $urandom_range(1);
+        end
+      end
+      lc_search_start = step == 7 + offset;
+      @(negedge clk);
+      if (step == 12) begin
+        check(!ig_valid && outputs == written + 8,
+              $sformatf("output strobe falls after the last bin, start at offset %0d", offset));
+      end
+    end
+    expected = offset < 3 ? 3 - offset : 0;
+    check(ig_hyp_count == expected && ig_hyp_cycles == expected,
+          $sformatf("counters after a search start at offset %0d: %0d in %0d cycles, expected %0d in %0d", offset,
+                    ig_hyp_count, ig_hyp_cycles, expected, expected));
+  endtask
+
   task automatic bist_cycle(input bit men, input bit wen, input bit ren, input int address, input bit data);
     bist_men = men;
     bist_wen = wen;
@@ -296,6 +371,34 @@ module acq_integrator_tb;
     repeat (3) @(negedge clk);
     rst_acq_n = 1'b1;
     expect_quiet(20, "after reset");
+
+    // a search start with the last bin of a burst at each stage
+    for (int offset = 0; offset <= 6; offset++) begin
+      burst_with_start(offset, offset);
+    end
+    expect_quiet(20, "after the starts");
+
+    // counters read after a second search: the first search's bins are gone
+    lc_search_start = 1'b1;
+    @(negedge clk);
+    lc_search_start = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      send_burst(20 + index, 1'b1);
+      repeat (4) @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    check(ig_hyp_count == 24 && ig_hyp_cycles == 32, "counters after the first search");
+    lc_search_start = 1'b1;
+    @(negedge clk);
+    lc_search_start = 1'b0;
+    send_burst(30, 1'b1);
+    repeat (4) @(negedge clk);
+    send_burst(31, 1'b1);
+    repeat (8) @(negedge clk);
+    check(ig_hyp_count == 16 && ig_hyp_cycles == 20,
+          $sformatf("counters after a second search: %0d in %0d cycles, expected 16 in 20", ig_hyp_count,
+                    ig_hyp_cycles));
+    expect_quiet(20, "after the second search");
 
     // every address starts with a first bin
     for (int n = 0; n < 16; n++) begin
