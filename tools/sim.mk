@@ -17,7 +17,7 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 # a bench passes when Poppy exits 0 and its last count shows no failure
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(SIM_DIR)/$*
-	@cd $(SIM_DIR)/$* && timeout 900 poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $* \
+	@cd $(SIM_DIR)/$* && timeout 900 poppy sim --threads 1 --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $* \
 	  $(abspath tests/unit/$*.sv $(RTL_FILES)) $(UNIT_MODELS) > sim.log 2>&1 \
 	  || { tail -n 20 sim.log; echo "$*: simulator failed"; exit 1; }
 	@grep -E "[0-9]+ passed, 0 failed" $(SIM_DIR)/$*/sim.log | tail -n 1 | sed 's/^/$*: /' | grep . \
@@ -77,7 +77,7 @@ unit-faults:
 	    rm -rf $$run; mkdir -p $$run/tree; cp -r rtl tests $$run/tree/; \
 	    (cd $$run/tree && patch -s -p1 < $(abspath tests/unit/faults)/$$name.patch) || { echo "$$name: patch failed"; exit 1; }; \
 	    sources=$$(cd $$run/tree && realpath tests/unit/$$bench.sv $(RTL_FILES)); \
-	    (cd $$run && timeout 900 poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $$bench \
+	    (cd $$run && timeout 900 poppy sim --threads 1 --timescale 1ns/1ps +define+FUNCTIONAL --seed 1 --top $$bench \
 	      $$sources $(UNIT_MODELS) > sim.log 2>&1) && grep -qE "[0-9]+ passed, 0 failed" $$run/sim.log \
 	      && { echo "$$name: $$bench passed"; rm -f $$run/sim.log; exit 1; }; \
 	  fi; \
