@@ -88,7 +88,12 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--benches", required=True)
     arguments = parser.parse_args()
+
+    benches = sorted(Path(arguments.benches).glob("*_tb.sv"))
+    if not benches:
+        fail(f"no unit bench in {arguments.benches}")
 
     rtl = Path(arguments.rtl)
     out = Path(arguments.out)
@@ -109,7 +114,9 @@ def main():
                 name = f"{source.stem}.{match.group(1)}.{suffix}"
                 shutil.copytree(rtl, out / name)
                 (out / name / source.name).write_text(mutated)
-                rows.append(f"{name}\t{change}")
+                users = [bench.stem for bench in benches
+                         if re.search(rf"^\s*{source.stem}\b", bench.read_text(), re.M)]
+                rows.append(f"{name}\t{change}\t{' '.join(users) or '-'}")
     if not rows:
         fail(f"no clock gate in {rtl} is new or changed against {arguments.reference}")
     (out / "mutants.tsv").write_text("".join(row + "\n" for row in rows))
