@@ -16,7 +16,7 @@ LOCKSTEP_SIM   = timeout 600 poppy sim --threads 1 --build-threads 1 --timescale
 LOCKSTEP_NAMES = $(if $(wildcard $(LOCKSTEP_DIR)/runs.tsv),$(shell cut -f 1 $(LOCKSTEP_DIR)/runs.tsv))
 LOCKSTEP_RUNS  = $(foreach side,reference checkout,$(addprefix $(LOCKSTEP_DIR)/$(side)/runs/,$(addsuffix /exit,$(LOCKSTEP_NAMES))))
 
-.PHONY: lockstep lockstep-runs lockstep-fault lockstep-latency lockstep-gate-mutants
+.PHONY: lockstep lockstep-runs lockstep-fault lockstep-latency lockstep-gate-mutants lockstep-gate-mutants-fault
 
 # The reference side is release 1.1's RTL, written into the build folder from git at run time with
 # git show, so the checkout's rtl/ can change under it. Both sides run the same bench, seed and
@@ -78,26 +78,82 @@ lockstep-latency:
 	@echo "latency counts: $$(ls $(LOCKSTEP_LATENCY_DIR)/*/runs/*/sim.log | wc -l) logs with three each"
 
 # Mutants of every clock gate whose enable is new against release 1.1: the enable one cycle late,
-# and the enable without each of its OR terms. Each is compared on LOCKSTEP_MUTANT_RUNS, and the
-# target fails while any mutant shows no difference.
-LOCKSTEP_MUTANT_DIR   = $(BUILD)/lockstep-mutants
-LOCKSTEP_MUTANT_RUNS ?= workload
-LOCKSTEP_MUTANTS     ?=
+# and the enable without each of its OR terms. A mutant is settled when the comparison shows a
+# difference on LOCKSTEP_MUTANT_RUNS, when a unit bench that instantiates its unit fails on it, when
+# the comparison shows a difference on all the bench's runs, or when LOCKSTEP_MUTANT_PROOFS lists it
+# as proved, in that order. The target fails while any mutant is unsettled.
+LOCKSTEP_MUTANT_DIR    ?= $(BUILD)/lockstep-mutants
+LOCKSTEP_MUTANT_RUNS   ?= workload
+LOCKSTEP_MUTANTS       ?=
+LOCKSTEP_MUTANT_PROOFS ?=
+LOCKSTEP_UNIT_SIM       = timeout 900 poppy sim --threads 1 --timescale 1ns/1ps +define+FUNCTIONAL --seed 1
 
+# A unit bench catches a mutant only when Poppy exits non-zero with a failed check or assertion in
+# its log. Any other failure, a compile error for one, leaves the mutant unsettled and is reported.
 lockstep-gate-mutants:
 	@rm -rf $(LOCKSTEP_MUTANT_DIR)
-	@python3 scripts/lockstep_gate_mutants.py --reference $(LOCKSTEP_REF) --rtl $(LOCKSTEP_RTL) --out $(LOCKSTEP_MUTANT_DIR)
-	@missed=0; while read -r name change; do \
+	@python3 scripts/lockstep_gate_mutants.py --reference $(LOCKSTEP_REF) --rtl $(LOCKSTEP_RTL) \
+	  --out $(LOCKSTEP_MUTANT_DIR) --benches tests/unit
+	@total=0; unsettled=0; began=$$(date +%s); \
+	while IFS='	' read -r name change benches; do \
 	  if [ -n "$(LOCKSTEP_MUTANTS)" ] && ! echo " $(LOCKSTEP_MUTANTS) " | grep -q " $$name "; then continue; fi; \
-	  folder=$(LOCKSTEP_MUTANT_DIR)/$$name; \
-	  if $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$$folder LOCKSTEP_DIR=$$folder.run \
-	      LOCKSTEP_ONLY="$(LOCKSTEP_MUTANT_RUNS)" < /dev/null > $$folder.log 2>&1; then \
-	    echo "$$name, $$change: no difference"; missed=$$((missed + 1)); \
-	  elif grep -q " first difference at cycle " $$folder.log; then \
-	    echo "$$name, $$change: caught in $$(grep -m 1 ' first difference at cycle ' $$folder.log | \
+	  total=$$((total + 1)); folder=$(abspath $(LOCKSTEP_MUTANT_DIR))/$$name; start=$$(date +%s); how=""; \
+	  if ! $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$$folder LOCKSTEP_DIR=$$folder.run \
+	      LOCKSTEP_ONLY="$(LOCKSTEP_MUTANT_RUNS)" < /dev/null > $$folder.log 2>&1 && \
+	      grep -q " first difference at cycle " $$folder.log; then \
+	    how="lockstep, $$(grep -m 1 ' first difference at cycle ' $$folder.log | \
 	      sed -E 's/^([^ ]+) .* first difference at cycle ([0-9]+) [^,]*, port ([^:]+):.*/\1 at cycle \2 on \3/')"; \
-	  else \
-	    echo "$$name, $$change: failed without a difference"; missed=$$((missed + 1)); \
 	  fi; \
+	  for bench in $$benches; do \
+	    if [ -n "$$how" ] || [ "$$bench" = "-" ]; then break; fi; \
+	    mkdir -p $$folder.unit/$$bench; log=$$folder.unit/$$bench/sim.log; \
+	    sources=$$(for file in $(notdir $(RTL_FILES)); do echo $$folder/$$file; done); \
+	    (cd $$folder.unit/$$bench && $(LOCKSTEP_UNIT_SIM) --top $$bench $(abspath tests/unit)/$$bench.sv $$sources \
+	      $(UNIT_MODELS) > sim.log 2>&1); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qE "[0-9]+ passed, 0 failed" $$log; then continue; fi; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL at cycle " $$log; then \
+	      how="$$bench, $$(grep -m 1 'FAIL at cycle ' $$log | sed 's/^FAIL at cycle \([0-9]*\): /cycle \1, /')"; \
+	    elif [ $$status -ne 0 ] && grep -q "\[ProcAssertFail\]" $$log; then \
+	      how="$$bench, assertion $$(grep -m 1 '\[ProcAssertFail\]' $$log | sed -E 's|^.*/([^/]+:[0-9]+): .*|\1|')"; \
+	    else \
+	      echo "$$name: $$bench could not run on the mutant (exit $$status), see $$log"; \
+	    fi; \
+	  done; \
+	  if [ -z "$$how" ] && [ -n "$(LOCKSTEP_MUTANT_RUNS)" ]; then \
+	    if ! $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$$folder LOCKSTEP_DIR=$$folder.all \
+	        LOCKSTEP_ONLY= < /dev/null > $$folder.all.log 2>&1 && \
+	        grep -q " first difference at cycle " $$folder.all.log; then \
+	      how="lockstep, $$(grep -m 1 ' first difference at cycle ' $$folder.all.log | \
+	        sed -E 's/^([^ ]+) .* first difference at cycle ([0-9]+) [^,]*, port ([^:]+):.*/\1 at cycle \2 on \3/')"; \
+	    fi; \
+	  fi; \
+	  if [ -z "$$how" ] && [ -f "$(LOCKSTEP_MUTANT_PROOFS)" ]; then \
+	    result=$$(awk -F '\t' -v name=$$name '$$1 == name { print $$2 }' $(LOCKSTEP_MUTANT_PROOFS) | tail -n 1); \
+	    if [ "$$result" = "proved" ]; then how="proof, proved equal"; \
+	    else how="unsettled, proof $${result:-not listed}"; fi; \
+	  elif [ -z "$$how" ]; then \
+	    how="unsettled, no proof results$(if $(LOCKSTEP_MUTANT_PROOFS), in $(LOCKSTEP_MUTANT_PROOFS))"; \
+	  fi; \
+	  case "$$how" in unsettled*) unsettled=$$((unsettled + 1));; esac; \
+	  echo "$$name, $$change: $$how ($$(( $$(date +%s) - start )) s)"; \
 	done < $(LOCKSTEP_MUTANT_DIR)/mutants.tsv; \
-	echo "mutants without a difference: $$missed"; test $$missed -eq 0
+	echo "$$total mutants, $$unsettled unsettled, $$(( $$(date +%s) - began )) s"; test $$total -gt 0 && test $$unsettled -eq 0
+
+# One mutant that no run or unit bench catches, judged three times: listed as proved it passes,
+# listed as undecided or with the proof results file missing it must fail.
+LOCKSTEP_PROOF_FAULT_DIR = $(BUILD)/lockstep-mutants-fault
+LOCKSTEP_PROOF_MUTANT   ?= code_generator.u_unit_gate.without2
+
+lockstep-gate-mutants-fault:
+	@rm -rf $(LOCKSTEP_PROOF_FAULT_DIR) && mkdir -p $(LOCKSTEP_PROOF_FAULT_DIR)
+	@printf '%s\tproved\n' $(LOCKSTEP_PROOF_MUTANT) > $(LOCKSTEP_PROOF_FAULT_DIR)/proved.tsv
+	@printf '%s\tundecided\n' $(LOCKSTEP_PROOF_MUTANT) > $(LOCKSTEP_PROOF_FAULT_DIR)/undecided.tsv
+	@for proofs in proved undecided missing; do \
+	  if $(MAKE) --no-print-directory lockstep-gate-mutants LOCKSTEP_MUTANTS=$(LOCKSTEP_PROOF_MUTANT) \
+	      LOCKSTEP_MUTANT_DIR=$(LOCKSTEP_PROOF_FAULT_DIR)/$$proofs LOCKSTEP_MUTANT_PROOFS=$(abspath $(LOCKSTEP_PROOF_FAULT_DIR))/$$proofs.tsv \
+	      > $(LOCKSTEP_PROOF_FAULT_DIR)/$$proofs.log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	  echo "$$proofs: $$verdict, $$(grep '^$(LOCKSTEP_PROOF_MUTANT),' $(LOCKSTEP_PROOF_FAULT_DIR)/$$proofs.log | sed 's/^[^:]*: //')"; \
+	  case $$proofs-$$verdict in proved-passed|undecided-failed|missing-failed) ;; *) exit 1;; esac; \
+	  grep -q "^$(LOCKSTEP_PROOF_MUTANT), .*: $$(case $$proofs in proved) echo proof, proved;; undecided) echo unsettled, proof undecided;; \
+	    missing) echo unsettled, no proof results;; esac)" $(LOCKSTEP_PROOF_FAULT_DIR)/$$proofs.log || exit 1; \
+	done
