@@ -1352,9 +1352,20 @@ peak search        ``ps_done``
 
 The acquisition chain bench stops the search in the cycle of a sample strobe
 and applies an acquisition reset between a code word's grant and its return,
-with the search stopped. The unit bench faults (``make unit-faults``) show that
-the benches catch a tree strobe set without the search enable, a reset shorter
-than a word's return, and a root enable that misses a strobe in each unit.
+with the search stopped. It also enables the search again one to four cycles
+after a stop, while a sample drains from the filter and while code words are
+still due, and enables it in the cycle of a sample strobe whose sample is the
+first of 2T - 1 that end at J mod 256 = 0. It checks the first segment's J0 of
+every search against the start rule of section Search schedule and that each
+grant of a fetch takes the next word. The integrator bench gives a search start
+with the last bin of a burst at the input, in each stage and after it, and
+reads the counters after a second search. Both compare the counters with
+release 1.1's rule, in which a start clears them also at an edge where a bin
+would count. The unit bench faults (``make unit-faults``) show that the benches
+catch a tree strobe set without the search enable, a reset shorter than a
+word's return, a root enable that misses a strobe in each unit, the matched
+filter's root enable one cycle late or without ``fetch_busy``, ``sum_valid`` or
+``mf_valid``, and the integrator's without ``ig_valid`` or ``lc_search_start``.
 
 Search units: events
 ~~~~~~~~~~~~~~~~~~~~
