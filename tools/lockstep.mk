@@ -88,8 +88,9 @@ LOCKSTEP_MUTANTS       ?=
 LOCKSTEP_MUTANT_PROOFS ?=
 LOCKSTEP_UNIT_SIM       = timeout 900 poppy sim --threads 1 --timescale 1ns/1ps +define+FUNCTIONAL --seed 1
 
-# A unit bench catches a mutant only when Poppy exits non-zero with a failed check or assertion in
-# its log. Any other failure, a compile error for one, leaves the mutant unsettled and is reported.
+# A unit bench catches a mutant only when Poppy exits non-zero with a failed check, a failure count
+# or a failed assertion in its log. Any other failure, a compile error for one, leaves the mutant
+# unsettled and is reported.
 lockstep-gate-mutants:
 	@rm -rf $(LOCKSTEP_MUTANT_DIR)
 	@python3 scripts/lockstep_gate_mutants.py --reference $(LOCKSTEP_REF) --rtl $(LOCKSTEP_RTL) \
@@ -111,8 +112,8 @@ lockstep-gate-mutants:
 	    (cd $$folder.unit/$$bench && $(LOCKSTEP_UNIT_SIM) --top $$bench $(abspath tests/unit)/$$bench.sv $$sources \
 	      $(UNIT_MODELS) > sim.log 2>&1); status=$$?; \
 	    if [ $$status -eq 0 ] && grep -qE "[0-9]+ passed, 0 failed" $$log; then continue; fi; \
-	    if [ $$status -ne 0 ] && grep -q "FAIL at cycle " $$log; then \
-	      how="$$bench, $$(grep -m 1 'FAIL at cycle ' $$log | sed 's/^FAIL at cycle \([0-9]*\): /cycle \1, /')"; \
+	    if [ $$status -ne 0 ] && grep -qE "^FAIL|[0-9]+ passed, [1-9][0-9]* failed" $$log; then \
+	      how="$$bench, $$(grep -m 1 '^FAIL' $$log | sed 's/^FAIL at cycle \([0-9]*\): /cycle \1, /; s/^FAIL:* *//')"; \
 	    elif [ $$status -ne 0 ] && grep -q "\[ProcAssertFail\]" $$log; then \
 	      how="$$bench, assertion $$(grep -m 1 '\[ProcAssertFail\]' $$log | sed -E 's|^.*/([^/]+:[0-9]+): .*|\1|')"; \
 	    else \
