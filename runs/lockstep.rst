@@ -171,58 +171,191 @@ The testbench also failed on both faulty copies.
 Clock gate mutants
 ------------------
 
-``make lockstep-gate-mutants`` measures how much of the new gating the
-comparison can judge. For every clock gate whose enable is new against
-release 1.1 it makes one RTL copy with the enable one cycle late and one
-without each OR term of the enable. On the integration branch (commit
-f5d7e8c) these are the root gates ``u_unit_gate`` of five units, which give
-24 mutants. Each mutant ran on ``workload`` first, and each that showed no
-difference there ran again on all twelve runs (``LOCKSTEP_MUTANT_RUNS``
-empty), with the files of commit d71a8f9.
+``make lockstep-gate-mutants`` measures how much of the new gating the checks
+can judge. For every clock gate whose enable is new against release 1.1 it
+makes one RTL copy with the enable one cycle late and one without each OR term
+of the enable (``||`` or ``|`` at the top level). Since the root enables
+became the wires ``unit_enable``, the generator follows a named enable to its
+``wire`` or ``assign`` statement and cuts the term at the gate's pin, so the
+unit's own assertions, which read the wire, still judge the intended enable
+and a mutant must show at the outputs. Without this the generator saw only
+the wire's name and made 20 mutants, all of them late.
+
+Each mutant is settled by the first of these steps that catches it:
+
+1. The comparison with release 1.1 on ``LOCKSTEP_MUTANT_RUNS`` (``workload``)
+   finds a difference at a pin.
+2. A unit bench that instantiates the mutated unit fails on the mutant's RTL
+   copy. The simulator must exit non-zero with a failed check or a failed
+   assertion in the log. A bench that fails in any other way, such as a
+   compile error, settles nothing and is reported.
+3. The comparison on all twelve runs finds a difference.
+4. The file that ``LOCKSTEP_MUTANT_PROOFS`` names lists the mutant as
+   ``proved``. The file has one line per mutant with the mutant's name as the
+   target prints it and a result word (``proved``, ``differs`` or
+   ``undecided``), separated by a tab. Only ``proved`` settles a mutant, and a
+   mutant that reaches this step while the file is missing stays unsettled.
+
+The target prints one line per mutant with the step that settled it and fails
+while any mutant is unsettled. ``make lockstep-gate-mutants-fault`` runs it on
+one mutant that only a proof can settle, with a list that names it as proved
+(the target must pass), as undecided and with no list at all (it must fail).
+
+The six mutants that release 1.2's run left with every pin equal are now
+caught by unit bench cases added for them, each with a fault of its own in
+``make unit-faults`` (the mutant as a patch). In each case the expected
+values come from the specification or from release 1.1's unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what fails to update, and when
+     - case that catches it
+   * - matched filter, one cycle late
+     - The edge after the search enable rises is lost, so a sample strobe in
+       that cycle is not taken. When that sample's J + 2T - 2 is a multiple
+       of 256, the search starts one segment later than release 1.1.
+     - ``acq_chain_tb``, the search enabled at the strobe of the first sample
+       it needs, checked against the start rule: J0 9472, expected 9216
+   * - matched filter without ``fetch_busy``
+     - After a stop during a code fetch the gate closes after the
+       ``enable_seen`` edge. A grant in a closed cycle does not advance
+       ``mf_code_addr``, so the same word is granted again, and a search
+       left stopped keeps ``mf_code_req`` high.
+     - ``acq_chain_tb``, the search enabled again 3 cycles after a stop in
+       a fetch: word 5 granted after word 5
+   * - matched filter without ``sum_valid``
+     - With a sample in the tree stage at a stop, the edge that moves it to
+       ``mf_valid`` is lost, and the output comes only when the search is
+       enabled again. Release 1.1 gives it two cycles after the stop.
+     - ``acq_chain_tb``, the search enabled again 2 cycles after a stop with
+       a sample in the pipeline: no output strobe 2 cycles after the stop
+   * - matched filter without ``mf_valid``
+     - The edge that clears ``mf_valid`` after the drained output is lost,
+       so it stays high until the search is enabled again, and the Doppler
+       combiner makes bursts from the held sums.
+     - ``acq_chain_tb``, enabled again 3 cycles after the stop: output strobe
+       still high 3 cycles after it
+   * - integrator without ``ig_valid``
+     - The edge after a burst's last output has only ``ig_valid`` in the
+       enable, so ``ig_valid`` stays high until the next bin.
+     - ``acq_integrator_tb``, a search start with the last bin at each stage:
+       output strobe still high after the last bin
+   * - integrator without ``lc_search_start``
+     - A search start with the stages idle, which is every start from lock
+       control, is not clocked, so ``HYP_COUNT`` and ``HYP_CYCLES`` keep
+       the last search's values and the next search adds to them.
+     - ``acq_integrator_tb``, a start after the last bin has left and the
+       counters read after a second search
+
+The system bench could not see these. It reads ``HYP_COUNT`` and
+``HYP_CYCLES`` only in the ``workload`` run, after the first search that
+follows a chip reset. Its searches stop on a detection a few samples into a
+segment and stay stopped while tracking, so no run stops a search during a
+code fetch (segment sample 32 on) or enables it again within a few cycles. A
+search enable that rises at a strobe with J + 2T - 2 a multiple of 256 comes
+once in 256 starts on average.
+
+Mutant results
+~~~~~~~~~~~~~~
+
+Run with the benches and the target of commit 7ce1cdb on the checkout's RTL,
+against release 1.1 (commit d42df0d). Every unit's root gate is new against release 1.1, so
+the generator makes 108 mutants: 20 late and 88 without one term. The target
+ran the 108 in 2,794 s (46.6 minutes) with two simulations at a time. A
+mutant caught on ``workload`` takes 6 to 21 s, one caught by a unit bench 6
+to 14 s, and one that needs all twelve runs 110 to 155 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - settled by
+     - mutants
+   * - the comparison on ``workload``
+     - 71
+   * - a unit bench
+     - 22
+   * - the comparison on all twelve runs (``bist``, ``resets``)
+     - 2
+   * - a proof
+     - 0
+   * - unsettled, no proof results
+     - 13
+   * - total
+     - 108
+
+The target of commit 7ce1cdb took only the acquisition benches' failure
+lines. ``trk_memory_tb`` reports its failures in its own words, so for the
+pilot memory without ``|host_read`` the target reported that the bench could
+not run, and all twelve runs then caught the mutant (``spi``, cycle 165509,
+``spi_miso``). With commit f0cfc4b that mutant alone was run again and the
+bench catches it (``host pilot rvalid at 1147900``), which the table counts.
+
+The six mutants of release 1.2's run, as the target reports them:
+
+::
+
+   integrator.u_unit_gate.without4, enable without ig_valid: acq_chain_tb, cycle 17380, hypothesis counters 15312 in 15312 cycles, expected 15313 in 15313 (11 s)
+   integrator.u_unit_gate.without5, enable without lc_search_start: acq_chain_tb, cycle 73748, hypothesis counters 39793 in 1 cycles, expected 1 in 1 (11 s)
+   matched_filter.u_unit_gate.late, enable one cycle late: acq_chain_tb, cycle 75787, J0 of the first segment 9472, expected 9216 (13 s)
+   matched_filter.u_unit_gate.without2, enable without fetch_busy: acq_chain_tb, cycle 53517, code word 5 granted after word 5 of a fetch (13 s)
+   matched_filter.u_unit_gate.without3, enable without sum_valid: acq_chain_tb, cycle 21459, drained filter output strobe 2 cycles after the stop is 0, restart after 2 (12 s)
+   matched_filter.u_unit_gate.without4, enable without mf_valid: acq_chain_tb, cycle 25556, drained filter output strobe 3 cycles after the stop is 1, restart after 3 (12 s)
+
+The target runs ``acq_chain_tb`` before ``acq_integrator_tb``, so both
+integrator mutants are reported from the chain bench, at the drained output
+and at the search start of the new cases.
+
+These 13 keep every pin equal in all twelve runs and pass every unit bench of
+their unit. They wait for proof results, and the target fails until they are
+settled:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - caught (run, cycle, port)
-     - no difference at the pins in any run
-   * - Doppler combiner
-     - one cycle late (``workload``, 24683, ``irq``); without ``bin_active``
-       (``workload``, 24683, ``irq``); without ``dc_valid`` (``workload``,
-       42931, ``spi_miso``)
-     - without ``valid_1``, ``valid_2``, ``valid_3`` or ``valid_4``
-   * - integrator
-     - one cycle late (``workload``, 25029, ``spi_miso``); without
-       ``dc_valid`` (``workload``, 24683, ``irq``)
-     - without ``valid_1``, ``valid_2``, ``valid_3``, ``ig_valid`` or
-       ``lc_search_start``
-   * - matched filter
-     - without ``lc_search_enable`` (``workload``, 24683, ``irq``); without
-       ``enable_seen`` (``offbin``, 356415, ``spi_miso``)
-     - one cycle late; without ``fetch_busy``, ``sum_valid`` or ``mf_valid``
-   * - peak search
-     - one cycle late (``workload``, 35034, ``spi_miso``); without
-       ``ig_valid && ig_last`` (``workload``, 24683, ``irq``); without
-       ``ps_done`` (``workload``, 32885, ``irq``)
-     -
-   * - integration buffer of ``sram_512x32``
-     - one cycle late (``workload``, 25029, ``spi_miso``)
-     -
+     - enable without
+   * - code generator
+     - ``armed & ~lc_tracking``, ``cg_code_req``, ``fill_step != 2'd0``
+   * - code memory
+     - ``code0_men``, ``code1_men``
+   * - correlators
+     - ``window_open & (rst_fe_busy | ~lc_tracking)``
+   * - lock control
+     - ``state == LOST``, ``pl_update``, ``carrier_clear``,
+       ``lc_search_return``
+   * - memory BIST
+     - ``|check_read``
+   * - pilot memory
+     - ``pilot_men``
+   * - register file
+     - ``reg_trk_reset``
 
-Eleven of the 24 mutants are caught at the pins. Of the 13 others, seven
-cannot show: in the Doppler combiner and the integrator each stage strobe is
-the one before it delayed by a cycle and lasts eight cycles per burst, so the
-runs of ``valid_1`` to ``valid_4`` (``valid_3`` in the integrator) lie inside
-the union of the neighbouring terms and the enable does not change. For the
-other six (the integrator without ``ig_valid`` or ``lc_search_start``, and
-the matched filter's gate late or without ``fetch_busy``, ``sum_valid`` or
-``mf_valid``) it is not decided whether the term is redundant or whether no
-run reaches a case that needs it, such as a search restarted while the
-matched filter drains, or a read of ``HYP_COUNT`` after a second search. The
-matched filter without ``mf_valid`` kept every pin equal, but the Doppler
-combiner's assertion that ``mf_valid`` comes with ``bin`` at 0 failed in the
-``resets`` run, so that simulation exited 1 after BENCH PASS. The target
-fails while these 13 survive.
+The last lines of the run:
+
+::
+
+   symbol_port.u_unit_gate.without1, enable without (sp_phase & (buffer_full | sym_valid)): lockstep, workload at cycle 182924 on sym_valid (6 s)
+   108 mutants, 13 unsettled, 2794 s
+
+``make lockstep-gate-mutants-fault`` passed on commit f0cfc4b in 6 minutes,
+with the code generator's enable without ``armed & ~lc_tracking``:
+
+::
+
+   proved: passed, proof, proved equal (112 s)
+   undecided: failed, unsettled, proof undecided (118 s)
+   missing: failed, unsettled, no proof results in /work/wt/cases/build/lockstep-mutants-fault/missing.tsv (126 s)
+
+Release 1.2's run of this target (commit d71a8f9, on the integration branch's
+RTL of commit f5d7e8c, where the enables were written at the gates' pins)
+made 24 mutants of five units and left 13 with every pin equal. Seven of them
+were terms of the Doppler combiner's and integrator's stage strobes, which
+lay inside the union of their neighbours. The combiner's enable is now
+``bin_active || dc_valid`` without stage strobes, and the integrator bench's
+isolated bins catch the integrator's enable without ``valid_1``, ``valid_2``
+or ``valid_3``.
 
 Limits
 ------
