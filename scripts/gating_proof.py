@@ -148,7 +148,15 @@ def build(unit, settings, sources, out, depth, engines):
     clock = settings.get("clock", "clk")
     resets = settings.get("resets", [])
     constants = settings.get("constants", {})
-    free_inputs = [name for name in inputs if name != clock and name not in constants]
+    # other clocks toggle freely; the inputs listed under one change only where it rises
+    others = settings.get("clocks_other", []) or []
+    domains = dict(others) if isinstance(others, dict) else {name: [] for name in others}
+    for other, domain_inputs in domains.items():
+        if other not in inputs or any(name not in inputs for name in domain_inputs or []):
+            fail(f"{unit}: clock {other} or an input of its domain is not an input")
+        domains[other] = domain_inputs or []
+    domain_of = {name: other for other, names in domains.items() for name in names}
+    free_inputs = [name for name in inputs if name != clock and name not in constants and name not in domains]
     lines = [f"module miter ("]
     lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
     lines[-1] = lines[-1].rstrip(",")
@@ -162,29 +170,36 @@ def build(unit, settings, sources, out, depth, engines):
         connections = [f"    .{name}({name})" for name in inputs]
         connections += [f"    .{escaped(name)}({signal(side, name)})" for name, _ in compared]
         lines += [f"  {unit}_{side} u_{side} (", ",\n".join(connections), "  );", ""]
-    lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", "",
-              f"  reg {clock}_before = 1'b0;", "",
-              "  always @($global_clock) begin",
-              "    started <= 1'b1;",
-              f"    {clock}_before <= {clock};",
-              "    if (steps != 8'hff) steps <= steps + 8'd1;",
-              "  end", "",
-              f"  wire rising = started && {clock} && !{clock}_before;", ""]
+    lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", ""]
+    lines += [f"  reg {name}_before = 1'b0;" for name in [clock] + list(domains)]
+    lines += ["", "  always @($global_clock) begin", "    started <= 1'b1;"]
+    lines += [f"    {name}_before <= {name};" for name in [clock] + list(domains)]
+    lines += ["    if (steps != 8'hff) steps <= steps + 8'd1;", "  end", "",
+              f"  wire rising = started && {clock} && !{clock}_before;"]
+    lines += [f"  wire {name}_rising = started && {name} && !{name}_before;" for name in domains]
+    lines.append("")
+    extra = HERE / "tests/gating" / settings.get("include", f"{unit}.sv")
+    if "include" in settings and not extra.exists():
+        fail(f"{unit}: {extra} is missing")
+    if extra.exists():
+        lines += [f"`include \"{extra}\"", ""]
     lines.append("  always @($global_clock) begin")
     lines.append(f"    if (started) assume({clock} != $past({clock}));")
     for name in free_inputs:
+        edge = f"{domain_of[name]}_rising" if name in domain_of else "rising"
         if name in resets:
-            lines.append(f"    if (started && !rising) assume(!{name} || $past({name}));")
+            lines.append(f"    if (started && !{edge}) assume(!{name} || $past({name}));")
         elif name == "proof_rdata":
             lines.append(f"    if (started && !(rising && $past(gold__proof_read))) assume(proof_rdata == $past(proof_rdata));")
         else:
-            lines.append(f"    if (started && !rising) assume({name} == $past({name}));")
+            lines.append(f"    if (started && !{edge}) assume({name} == $past({name}));")
     lines.append("  end")
     lines.append("")
     lines.append("  always @* begin")
     for name, value in constants.items():
         lines.append(f"    assume({name} == {value});")
-    lines.append(f"    if (!started) assume(!{clock});")
+    for name in [clock] + list(domains):
+        lines.append(f"    if (!started) assume(!{name});")
     for name in resets:
         lines.append(f"    if (!started) assume(!{name});")
     for name in paired:
@@ -199,16 +214,14 @@ def build(unit, settings, sources, out, depth, engines):
         else:
             lines.append(f"    if (started) assert({check});")
     lines.append("  end")
-    extra = HERE / "tests/gating" / f"{unit}.sv"
-    if extra.exists():
-        lines += ["", f"`include \"{extra}\""]
     lines += ["", "endmodule", ""]
     (out / "miter.sv").write_text("\n".join(lines))
 
     sby = ["[options]", "mode prove", f"depth {depth}", "multiclock on", "", "[engines]"]
     sby += engines
     sby += ["", "[script]", f"read_rtlil {out / 'gold'}.il", f"read_rtlil {out / 'gate'}.il",
-            f"read_verilog -sv -formal {out / 'miter.sv'}", "prep -top miter", "setundef -undriven -zero", ""]
+            f"read_verilog -sv -formal {out / 'miter.sv'}", "prep -top miter",
+            "techmap -map +/techmap.v t:$shiftx", "setundef -undriven -zero", ""]
     (out / "proof.sby").write_text("\n".join(sby))
     summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
                "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
@@ -275,7 +288,9 @@ def main():
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     if arguments.fault:
         failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
-        if status == ["FAIL"] and failed and "returned FAIL for basecase" in text:
+        # a pdr trace starts from the initial state, so it refutes like a basecase trace
+        refuted = "returned FAIL for basecase" in text or re.search(r"\(abc pdr\) returned FAIL", text)
+        if status == ["FAIL"] and failed and refuted:
             line = int(failed.group(2).split(":")[-1].split(".")[0])
             check = (out / "miter.sv").read_text().splitlines()[line - 1].strip()
             print(f"{arguments.unit}: fault caught, step {failed.group(3)}: {check}")
