@@ -146,3 +146,18 @@ gating-proofs-fault: gating-rtl
 	@status=0; for unit in $(GATING_UNITS); do \
 	  grep -v "^  " $(GATING_DIR)/faults/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
 	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status
+
+# facts about the units' inputs that the gating proofs assume, proved on the driving units of the
+# RTL under test (tests/gating/facts); each fact's faulty copy must be refuted
+GATING_FACTS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/facts/facts.yaml'))))")
+
+.PHONY: gating-facts gating-facts-fault
+
+gating-facts gating-facts-fault: gating-rtl
+	@rm -rf $(GATING_DIR)/$@ && mkdir -p $(GATING_DIR)/$@/results
+	@echo $(GATING_FACTS) | tr ' ' '\n' | xargs -P $(GATING_JOBS) -I{} sh -c \
+	  'python3 scripts/gating_fact.py {} $(if $(filter %-fault,$@),--fault) --rtl $(GATING_DIR)/rtl --out $(GATING_DIR)/$@/{} \
+	   > $(GATING_DIR)/$@/results/{}.txt 2>&1; echo "exit $$?" >> $(GATING_DIR)/$@/results/{}.txt'
+	@status=0; for fact in $(GATING_FACTS); do \
+	  grep -v "^  " $(GATING_DIR)/$@/results/$$fact.txt | grep -v "^exit" | tail -n 1; \
+	  grep -q "^exit 0$$" $(GATING_DIR)/$@/results/$$fact.txt || status=1; done; exit $$status

@@ -156,7 +156,11 @@ def build(unit, settings, sources, out, depth, engines):
             fail(f"{unit}: clock {other} or an input of its domain is not an input")
         domains[other] = domain_inputs or []
     domain_of = {name: other for other, names in domains.items() for name in names}
-    free_inputs = [name for name in inputs if name != clock and name not in constants and name not in domains]
+    unconstrained = settings.get("unconstrained", []) or []
+    if any(name not in inputs for name in unconstrained):
+        fail(f"{unit}: an unconstrained name is not an input")
+    free_inputs = [name for name in inputs if name != clock and name not in constants and name not in domains
+                   and name not in unconstrained]
     lines = [f"module miter ("]
     lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
     lines[-1] = lines[-1].rstrip(",")
@@ -187,12 +191,16 @@ def build(unit, settings, sources, out, depth, engines):
     lines.append(f"    if (started) assume({clock} != $past({clock}));")
     for name in free_inputs:
         edge = f"{domain_of[name]}_rising" if name in domain_of else "rising"
+        if name in domain_of and name not in resets:
+            # an input of another domain may also change while a reset of that domain clears its source
+            domain_resets = [other for other in domains[domain_of[name]] if other in resets]
+            edge = " || ".join([edge] + [f"!{other}" for other in domain_resets])
         if name in resets:
-            lines.append(f"    if (started && !{edge}) assume(!{name} || $past({name}));")
+            lines.append(f"    if (started && !({edge})) assume(!{name} || $past({name}));")
         elif name == "proof_rdata":
             lines.append(f"    if (started && !(rising && $past(gold__proof_read))) assume(proof_rdata == $past(proof_rdata));")
         else:
-            lines.append(f"    if (started && !{edge}) assume({name} == $past({name}));")
+            lines.append(f"    if (started && !({edge})) assume({name} == $past({name}));")
     lines.append("  end")
     lines.append("")
     lines.append("  always @* begin")
@@ -287,13 +295,15 @@ def main():
     result = process
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     if arguments.fault:
-        failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
+        # the trace from reset (basecase or pdr) gives the step; an induction trace gives none
+        failures = list(re.finditer(r"summary:\s+failed assertion (\S+) at (\S+)(?: step (\d+))?", text))
+        failed = ([match for match in failures if match.group(3)] or failures or [None])[0]
         # a pdr trace starts from the initial state, so it refutes like a basecase trace
         refuted = "returned FAIL for basecase" in text or re.search(r"\(abc pdr\) returned FAIL", text)
         if status == ["FAIL"] and failed and refuted:
             line = int(failed.group(2).split(":")[-1].split(".")[0])
             check = (out / "miter.sv").read_text().splitlines()[line - 1].strip()
-            print(f"{arguments.unit}: fault caught, step {failed.group(3)}: {check}")
+            print(f"{arguments.unit}: fault caught, step {failed.group(3) or 0}: {check}")
             sys.exit(0)
         print(f"{arguments.unit}: FAIL, the faulty copy was not refuted ({status[-1] if status else 'no status'})")
         sys.exit(1)

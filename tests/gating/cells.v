@@ -18,3 +18,14 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module sg13g2_mux2_2 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
