@@ -48,30 +48,19 @@ module fact (
   );
 
   reg started = 1'b0;
-  reg clk_before = 1'b0;
   reg adc_clk_before = 1'b0;
-  reg core_before = 1'b0;
-  reg front_end_before = 1'b0;
   reg adc_before = 1'b0;
 
   always @($global_clock) begin
     started <= 1'b1;
-    clk_before <= clk;
     adc_clk_before <= adc_clk;
-    core_before <= rst_core_n;
-    front_end_before <= rst_fe_n;
     adc_before <= rst_adc_n;
   end
-
-  wire clk_rising = clk && !clk_before;
-  wire adc_clk_rising = adc_clk && !adc_clk_before;
 
   // functional mode, every other input free in every step
   always @* begin
     assume(!test_mode);
-    if (started && rst_core_n && !core_before) assert(clk_rising);
-    if (started && rst_fe_n && !front_end_before) assert(clk_rising);
-    if (started && rst_adc_n && !adc_before) assert(adc_clk_rising);
+    if (started && rst_adc_n && !adc_before) assert(adc_clk && !adc_clk_before);
   end
 
 endmodule
