@@ -133,10 +133,19 @@ def build(unit, settings, sources, out, depth, engines):
     unpaired_gold = sorted(name for name in found["gold"] if name not in found["gate"] and name not in port_names)
     new_registers = sorted(name for name in found["gate"] if name not in found["gold"] and name not in port_names)
     widths_differ = sorted(name for name in found["gold"] if name in found["gate"] and found["gold"][name] != found["gate"][name])
-    except_registers = settings.get("except", {}) or {}
-    for name in except_registers:
-        if name not in paired and name not in gate_ports:
-            fail(f"{unit}: excepted register {name} is not a paired register or port")
+    # a key with * stands for every paired register or port that it matches
+    except_registers = {}
+    for key, condition in (settings.get("except", {}) or {}).items():
+        pattern = re.compile(re.escape(key).replace(r"\*", ".*"))
+        matched = [name for name in paired + sorted(gate_ports) if pattern.fullmatch(name)]
+        if not matched:
+            fail(f"{unit}: excepted register {key} is not a paired register or port")
+        for name in matched:
+            except_registers[name] = condition
+    apart = settings.get("apart", {}) or {}
+    for name in apart:
+        if gate_ports.get(name, ("",))[0] != "input":
+            fail(f"{unit}: {name} taken apart is not an input")
     for side in ("gold", "gate"):
         files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
         yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; opt_clean; "
@@ -151,6 +160,9 @@ def build(unit, settings, sources, out, depth, engines):
     free_inputs = [name for name in inputs if name != clock and name not in constants]
     lines = [f"module miter ("]
     lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
+    # an input taken apart has its own copy on the new side, equal to the
+    # 1.1 side's only under its condition (data that the driver makes under a valid)
+    lines += [f"  input wire {gate_ports[name][1]} {signal('gate', name)}," for name in apart]
     lines[-1] = lines[-1].rstrip(",")
     lines += [");", ""]
     compared = [(name, gate_ports[name][1]) for name in outputs]
@@ -159,7 +171,8 @@ def build(unit, settings, sources, out, depth, engines):
         for name, width in compared:
             lines.append(f"  wire {width} {signal(side, name)};")
     for side in ("gold", "gate"):
-        connections = [f"    .{name}({name})" for name in inputs]
+        connections = [f"    .{name}({signal(side, name) if side == 'gate' and name in apart else name})"
+                       for name in inputs]
         connections += [f"    .{escaped(name)}({signal(side, name)})" for name, _ in compared]
         lines += [f"  {unit}_{side} u_{side} (", ",\n".join(connections), "  );", ""]
     lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", "",
@@ -179,6 +192,8 @@ def build(unit, settings, sources, out, depth, engines):
             lines.append(f"    if (started && !(rising && $past(gold__proof_read))) assume(proof_rdata == $past(proof_rdata));")
         else:
             lines.append(f"    if (started && !rising) assume({name} == $past({name}));")
+    for name in apart:
+        lines.append(f"    if (started && !rising) assume({signal('gate', name)} == $past({signal('gate', name)}));")
     lines.append("  end")
     lines.append("")
     lines.append("  always @* begin")
@@ -189,6 +204,8 @@ def build(unit, settings, sources, out, depth, engines):
         lines.append(f"    if (!started) assume(!{name});")
     for name in paired:
         lines.append(f"    if (!started) assume({signal('gold', name)} == {signal('gate', name)});")
+    for name, condition in apart.items():
+        lines.append(f"    if ({condition}) assume({signal('gate', name)} == {name});")
     for expression in settings.get("assume", []) or []:
         lines.append(f"    assume({expression});")
     for name, _ in compared:
@@ -213,9 +230,26 @@ def build(unit, settings, sources, out, depth, engines):
     summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
                "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
                "read_by_nothing_new": unread["gate"], "widths_differ": widths_differ,
-               "excepted": except_registers}
+               "excepted": except_registers, "apart": apart}
     (out / "pairs.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary
+
+
+def counterexample(out, text):
+    """Step and check of a trace from reset: the base case, or pdr's trace replayed."""
+    lines = (out / "miter.sv").read_text().splitlines()
+    failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
+    if failed and "returned FAIL for basecase" in text:
+        return failed.group(3), lines[int(failed.group(2).split(":")[-1].split(".")[0]) - 1].strip()
+    engine = re.search(r"engine_(\d+) \(abc pdr\) returned FAIL", text)
+    replay = out / f"proof/engine_{engine.group(1) if engine else 0}/logfile2.txt"
+    if engine and replay.exists():
+        log = replay.read_text()
+        steps = re.findall(r"Checking assertions in step (\d+)", log)
+        checks = re.findall(r"Assert failed in miter: \S+?:(\d+)\.", log)
+        if steps and checks:
+            return steps[-1], lines[int(checks[0]) - 1].strip()
+    return None
 
 
 def main():
@@ -274,11 +308,9 @@ def main():
     result = process
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     if arguments.fault:
-        failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
-        if status == ["FAIL"] and failed and "returned FAIL for basecase" in text:
-            line = int(failed.group(2).split(":")[-1].split(".")[0])
-            check = (out / "miter.sv").read_text().splitlines()[line - 1].strip()
-            print(f"{arguments.unit}: fault caught, step {failed.group(3)}: {check}")
+        refuted = counterexample(out, text)
+        if status == ["FAIL"] and refuted:
+            print(f"{arguments.unit}: fault caught, step {refuted[0]}: {refuted[1]}")
             sys.exit(0)
         print(f"{arguments.unit}: FAIL, the faulty copy was not refuted ({status[-1] if status else 'no status'})")
         sys.exit(1)
