@@ -283,6 +283,7 @@ def main():
             fail(f"{arguments.unit}: the fault's text is not found exactly once in {fault['file']}")
         target.write_text(text.replace(fault["from"], fault["to"]))
         arguments.gate = str(faulty)
+        depth = arguments.depth or fault.get("depth", depth)
         print(f"{arguments.unit}: fault, {fault['what']}")
     summary = build(arguments.unit, settings, {"gold": arguments.gold, "gate": arguments.gate}, out, depth, engines)
     print(f"{arguments.unit}: {summary['paired']} registers paired, {summary['outputs']} outputs; "
@@ -300,6 +301,8 @@ def main():
         (out / "sby.log").write_text(text)
         steps = [int(step) for step in re.findall(r"basecase: ##\s+\S+\s+Checking assertions in step (\d+)", text)]
         reached = max(steps) if steps else None
+        if re.search(r"basecase: ##\s+\S+\s+Status: passed", text):
+            reached = depth
         print(f"{arguments.unit}: UNDECIDED, no answer in {arguments.timeout} s; "
               + (f"bounded check found no difference in steps 0 to {reached - 1} ({reached // 2} clk cycles)"
                  if reached else "no bounded depth reached"))
