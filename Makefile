@@ -146,3 +146,13 @@ gating-proofs-fault: gating-rtl
 	@status=0; for unit in $(GATING_UNITS); do \
 	  grep -v "^  " $(GATING_DIR)/faults/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
 	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status
+
+# facts of the new RTL that the gating proofs assume (tests/gating/facts)
+GATING_FACTS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/facts/facts.yaml'))))")
+
+.PHONY: gating-facts gating-facts-fault
+
+gating-facts gating-facts-fault:
+	@status=0; for fact in $(GATING_FACTS); do \
+	  python3 scripts/gating_facts.py $$fact $(if $(filter gating-facts-fault,$@),--fault) --rtl $(GATING_RTL) \
+	    --out $(GATING_DIR)/facts/$$fact$(if $(filter gating-facts-fault,$@),_fault) || status=1; done; exit $$status
