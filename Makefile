@@ -147,6 +147,15 @@ gating-proofs-fault: gating-rtl
 	  grep -v "^  " $(GATING_DIR)/faults/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
 	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status
 
+# gating proofs of the root gate mutants, each proved equal, or differing from reset
+GATING_MUTANT_UNITS ?= doppler_combiner integrator matched_filter peak_search
+
+.PHONY: gating-mutants
+
+gating-mutants: gating-rtl
+	python3 scripts/gating_mutants.py $(GATING_MUTANT_UNITS) --gold $(GATING_DIR)/rtl_1_1 --rtl $(GATING_RTL) \
+	  --reference $(GATING_REF) --out $(GATING_DIR)/mutants --table $(GATING_DIR)/mutants.tsv --jobs $(GATING_JOBS)
+
 # facts of the new RTL that the gating proofs assume (tests/gating/facts)
 GATING_FACTS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/facts/facts.yaml'))))")
 

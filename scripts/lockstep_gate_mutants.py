@@ -39,12 +39,25 @@ def mutants_of(text, match):
                         f"  reg {late_name};\n\n  always @(posedge {clock}) {late_name} <= {enable};\n\n"
                         f"  clock_gate {instance} (", 1)
     yield "late", "enable one cycle late", late
-    terms = top_level_terms(enable)
+
+    # an enable that is a named wire is cut where the wire is defined
+    definition = None
+    if re.fullmatch(r"\w+", enable.strip()):
+        definition = re.search(r"(?:wire|assign)\s+%s\s*=\s*(.*?);" % enable.strip(), text, re.S)
+    if definition:
+        expression = definition.group(1)
+        terms = top_level_terms(" ".join(expression.split()))
+    else:
+        terms = top_level_terms(enable)
     if len(terms) > 1:
         for index, term in enumerate(terms):
             rest = " || ".join(terms[:index] + terms[index + 1:])
-            yield f"without{index}", f"enable without {term}", \
-                text.replace(original, original.replace(f"({enable})", f"({rest})", 1), 1)
+            if definition:
+                line = definition.group(0)
+                mutated = text.replace(line, line.replace(expression, rest, 1), 1)
+            else:
+                mutated = text.replace(original, original.replace(f"({enable})", f"({rest})", 1), 1)
+            yield f"without{index}", f"enable without {term}", mutated
 
 
 def main():
