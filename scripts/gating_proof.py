@@ -209,6 +209,8 @@ def build(unit, settings, sources, out, depth, engines):
     for expression in settings.get("assume", []) or []:
         lines.append(f"    assume({expression});")
     for name, _ in compared:
+        if settings.get("outputs_only") and name in paired:
+            continue
         condition = except_registers.get(name)
         check = f"{signal('gold', name)} == {signal('gate', name)}"
         if condition:
@@ -216,13 +218,21 @@ def build(unit, settings, sources, out, depth, engines):
         else:
             lines.append(f"    if (started) assert({check});")
     lines.append("  end")
+    if settings.get("outputs_only"):
+        lines += ["", "`define GATING_OUTPUTS_ONLY"]
     extra = HERE / "tests/gating" / f"{unit}.sv"
     if extra.exists():
         lines += ["", f"`include \"{extra}\""]
+    for name in settings.get("include", []) or []:
+        lines += ["", f"`include \"{HERE / 'tests/gating' / name}\""]
     lines += ["", "endmodule", ""]
     (out / "miter.sv").write_text("\n".join(lines))
 
-    sby = ["[options]", "mode prove", f"depth {depth}", "multiclock on", "", "[engines]"]
+    mode = settings.get("mode", "prove")
+    sby = ["[options]", f"mode {mode}", f"depth {depth}", "multiclock on"]
+    if settings.get("skip"):
+        sby.append(f"skip {settings['skip']}")
+    sby += ["", "[engines]"]
     sby += engines
     sby += ["", "[script]", f"read_rtlil {out / 'gold'}.il", f"read_rtlil {out / 'gate'}.il",
             f"read_verilog -sv -formal {out / 'miter.sv'}", "prep -top miter", "setundef -undriven -zero", ""]
@@ -239,7 +249,7 @@ def counterexample(out, text):
     """Step and check of a trace from reset: the base case, or pdr's trace replayed."""
     lines = (out / "miter.sv").read_text().splitlines()
     failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
-    if failed and "returned FAIL for basecase" in text:
+    if failed and re.search(r"\(smtbmc [^)]*\) returned FAIL(?! for induction)", text):
         return failed.group(3), lines[int(failed.group(2).split(":")[-1].split(".")[0]) - 1].strip()
     engine = re.search(r"engine_(\d+) \(abc pdr\) returned FAIL", text)
     replay = out / f"proof/engine_{engine.group(1) if engine else 0}/logfile2.txt"
@@ -261,11 +271,25 @@ def main():
     parser.add_argument("--depth", type=int, default=0)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--fault", action="store_true", help="run on the unit's faulty copy, which must fail")
+    parser.add_argument("--outputs-only", action="store_true",
+                        help="compare the outputs alone, to find where a difference in a register shows")
+    parser.add_argument("--variant", help="settings of tests/gating/units.yaml, UNIT: variants: NAME, added to the unit's")
     arguments = parser.parse_args()
 
     settings = (yaml.safe_load((HERE / "tests/gating/units.yaml").read_text()) or {}).get(arguments.unit)
     if settings is None:
         fail(f"{arguments.unit} has no entry in tests/gating/units.yaml")
+    if arguments.variant:
+        # a variant adds assumptions or included files to the unit's settings
+        variant = (settings.get("variants") or {}).get(arguments.variant)
+        if variant is None:
+            fail(f"{arguments.unit} has no variant {arguments.variant}")
+        settings = dict(settings)
+        for key, value in variant.items():
+            settings[key] = (settings.get(key) or []) + value if isinstance(value, list) else value
+        print(f"{arguments.unit}: variant {arguments.variant}")
+    if arguments.outputs_only:
+        settings = dict(settings, outputs_only=True)
     depth = arguments.depth or settings.get("depth", 6)
     engines = settings.get("engines", ["smtbmc yices", "abc pdr"])
     out = Path(arguments.out).resolve()
@@ -317,9 +341,17 @@ def main():
             sys.exit(0)
         print(f"{arguments.unit}: FAIL, the faulty copy was not refuted ({status[-1] if status else 'no status'})")
         sys.exit(1)
+    if status == ["PASS"] and settings.get("mode", "prove") != "prove":
+        print(f"{arguments.unit}: UNDECIDED, bounded check only, no difference in steps 0 to {depth - 1}")
+        sys.exit(1)
     if status == ["PASS"] and result.returncode == 0:
         print(f"{arguments.unit}: PASS, proved by induction (depth {depth})")
         sys.exit(0)
+    refuted = counterexample(out, text) if status == ["FAIL"] else None
+    if refuted:
+        print(f"{arguments.unit}: FAIL, differs from release 1.1 at step {refuted[0]}: {refuted[1]}")
+    elif status == ["FAIL"]:
+        print(f"{arguments.unit}: UNDECIDED, induction failed at depth {depth} and no trace from reset")
     print(f"{arguments.unit}: {status[-1] if status else 'ERROR'}, see {out}/sby.log")
     for line in text.splitlines():
         if "Assert failed" in line or "failed assertion" in line or "Reached" in line or "summary" in line:

@@ -36,7 +36,10 @@
   // fetch is busy while a word is due
   always @* begin
     if (started && !rst_acq_n) assert(!gate__mf_code_req);
+  end
 
+`ifndef GATING_OUTPUTS_ONLY
+  always @* begin
     if (started && rst_acq_n) begin
       assert(gate__enable_seen || gate__fill_count == 9'd0);
       assert(gate__enable_seen || !gate__start_wait);
@@ -53,3 +56,4 @@
                                    && gate__mf_code_req == (gate__request_count <= 3'd3)));
     end
   end
+`endif
