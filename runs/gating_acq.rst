@@ -5,8 +5,8 @@ The matched filter, the Doppler combiner, the integrator and the peak search
 of release 1.2 are each proved equal to the same unit of release 1.1 (commit
 d42df0d) with ``scripts/gating_proof.py``, from reset and by induction. Every
 register of release 1.1 has a namesake of equal width in the new unit, and no
-unit has a new register. The runs below are those of the branch's last proof
-commit (``gating-acq``), with the units' settings in
+unit has a new register. The runs below are those of commit cb0d863 on the
+branch ``gating-acq``, with the units' settings in
 ``tests/gating/units.yaml`` and the invariants and assumptions in
 ``tests/gating/<unit>.sv``.
 
