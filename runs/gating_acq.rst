@@ -277,8 +277,8 @@ falls in the two cycles after the first sample of a segment, and without
 cycle before it. A segment starts only when the history holds 254 samples,
 so the difference lies more than 500 steps from reset. A bounded search in
 the variant ``witness`` (the search enable and a sample in each of the first
-260 cycles, steps 0 to 499 skipped) gave no answer before the end of this
-run.
+260 cycles, steps 0 to 499 skipped, depth 540) gave no answer in 1500 s for
+either mutant.
 
 Open
 ----
