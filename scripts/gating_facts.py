@@ -20,6 +20,24 @@ def fail(message):
     sys.exit(2)
 
 
+def stop(process):
+    """Kill sby and every process under it; some engines leave sby's process group."""
+    table = subprocess.run(["ps", "-eo", "pid=,ppid="], capture_output=True, text=True).stdout.split()
+    children = {}
+    for pid, parent in zip(table[0::2], table[1::2]):
+        children.setdefault(int(parent), []).append(int(pid))
+    found, queue = [], [process.pid]
+    while queue:
+        pid = queue.pop()
+        found.append(pid)
+        queue += children.get(pid, [])
+    for pid in found:
+        try:
+            os.kill(pid, signal_module.SIGKILL)
+        except ProcessLookupError:
+            pass
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fact")
@@ -67,7 +85,7 @@ def main():
     try:
         text, _ = process.communicate(timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal_module.SIGKILL)
+        stop(process)
         text, _ = process.communicate()
         (out / "sby.log").write_text(text)
         print(f"{arguments.fact}: UNDECIDED, no answer in {arguments.timeout} s")

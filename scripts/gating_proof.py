@@ -245,6 +245,24 @@ def build(unit, settings, sources, out, depth, engines):
     return summary
 
 
+def stop(process):
+    """Kill sby and every process under it; some engines leave sby's process group."""
+    table = subprocess.run(["ps", "-eo", "pid=,ppid="], capture_output=True, text=True).stdout.split()
+    children = {}
+    for pid, parent in zip(table[0::2], table[1::2]):
+        children.setdefault(int(parent), []).append(int(pid))
+    found, queue = [], [process.pid]
+    while queue:
+        pid = queue.pop()
+        found.append(pid)
+        queue += children.get(pid, [])
+    for pid in found:
+        try:
+            os.kill(pid, signal_module.SIGKILL)
+        except ProcessLookupError:
+            pass
+
+
 def counterexample(out, text):
     """Step and check of a trace from reset: the base case, or pdr's trace replayed."""
     lines = (out / "miter.sv").read_text().splitlines()
@@ -320,7 +338,7 @@ def main():
     try:
         text, _ = process.communicate(timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal_module.SIGKILL)
+        stop(process)
         text, _ = process.communicate()
         (out / "sby.log").write_text(text)
         steps = [int(step) for step in re.findall(r"basecase: ##\s+\S+\s+Checking assertions in step (\d+)", text)]
