@@ -65,6 +65,8 @@ def main():
             fail(f"yosys failed, see {log}\n{result.stderr[-2000:]}")
 
     depth = settings.get("depth", 6)
+    if arguments.fault:
+        depth = settings["fault"].get("depth", depth)
     sby = ["[options]", "mode prove", f"depth {depth}", "multiclock on", "", "[engines]"]
     sby += settings.get("engines", ["smtbmc yices", "abc pdr"])
     sby += ["", "[script]"] + [f"read_rtlil {out / unit}.il" for unit in settings["units"]]

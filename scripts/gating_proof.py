@@ -133,10 +133,19 @@ def build(unit, settings, sources, out, depth, engines):
     unpaired_gold = sorted(name for name in found["gold"] if name not in found["gate"] and name not in port_names)
     new_registers = sorted(name for name in found["gate"] if name not in found["gold"] and name not in port_names)
     widths_differ = sorted(name for name in found["gold"] if name in found["gate"] and found["gold"][name] != found["gate"][name])
-    except_registers = settings.get("except", {}) or {}
-    for name in except_registers:
-        if name not in paired and name not in gate_ports:
-            fail(f"{unit}: excepted register {name} is not a paired register or port")
+    # a key with * stands for every paired register or port that it matches
+    except_registers = {}
+    for key, condition in (settings.get("except", {}) or {}).items():
+        pattern = re.compile(re.escape(key).replace(r"\*", ".*"))
+        matched = [name for name in paired + sorted(gate_ports) if pattern.fullmatch(name)]
+        if not matched:
+            fail(f"{unit}: excepted register {key} is not a paired register or port")
+        for name in matched:
+            except_registers[name] = condition
+    apart = settings.get("apart", {}) or {}
+    for name in apart:
+        if gate_ports.get(name, ("",))[0] != "input":
+            fail(f"{unit}: {name} taken apart is not an input")
     for side in ("gold", "gate"):
         files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
         yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; opt_clean; "
@@ -163,6 +172,9 @@ def build(unit, settings, sources, out, depth, engines):
                    and name not in unconstrained]
     lines = [f"module miter ("]
     lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
+    # an input taken apart has its own copy on the new side, equal to the
+    # 1.1 side's only under its condition (data that the driver makes under a valid)
+    lines += [f"  input wire {gate_ports[name][1]} {signal('gate', name)}," for name in apart]
     lines[-1] = lines[-1].rstrip(",")
     lines += [");", ""]
     compared = [(name, gate_ports[name][1]) for name in outputs]
@@ -171,7 +183,8 @@ def build(unit, settings, sources, out, depth, engines):
         for name, width in compared:
             lines.append(f"  wire {width} {signal(side, name)};")
     for side in ("gold", "gate"):
-        connections = [f"    .{name}({name})" for name in inputs]
+        connections = [f"    .{name}({signal(side, name) if side == 'gate' and name in apart else name})"
+                       for name in inputs]
         connections += [f"    .{escaped(name)}({signal(side, name)})" for name, _ in compared]
         lines += [f"  {unit}_{side} u_{side} (", ",\n".join(connections), "  );", ""]
     lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", ""]
@@ -182,10 +195,19 @@ def build(unit, settings, sources, out, depth, engines):
               f"  wire rising = started && {clock} && !{clock}_before;"]
     lines += [f"  wire {name}_rising = started && {name} && !{name}_before;" for name in domains]
     lines.append("")
-    extra = HERE / "tests/gating" / settings.get("include", f"{unit}.sv")
-    if "include" in settings and not extra.exists():
-        fail(f"{unit}: {extra} is missing")
-    if extra.exists():
+    # a unit's own helper file, or the one file that include names in its place; a list under
+    # include (as a variant gives) adds files to the unit's own
+    included = settings.get("include")
+    if isinstance(included, str):
+        names = [included]
+    else:
+        names = ([f"{unit}.sv"] if (HERE / "tests/gating" / f"{unit}.sv").exists() else []) + list(included or [])
+    if settings.get("outputs_only"):
+        lines += ["`define GATING_OUTPUTS_ONLY", ""]
+    for name in names:
+        extra = HERE / "tests/gating" / name
+        if not extra.exists():
+            fail(f"{unit}: {extra} is missing")
         lines += [f"`include \"{extra}\"", ""]
     lines.append("  always @($global_clock) begin")
     lines.append(f"    if (started) assume({clock} != $past({clock}));")
@@ -201,6 +223,8 @@ def build(unit, settings, sources, out, depth, engines):
             lines.append(f"    if (started && !(rising && $past(gold__proof_read))) assume(proof_rdata == $past(proof_rdata));")
         else:
             lines.append(f"    if (started && !({edge})) assume({name} == $past({name}));")
+    for name in apart:
+        lines.append(f"    if (started && !rising) assume({signal('gate', name)} == $past({signal('gate', name)}));")
     lines.append("  end")
     lines.append("")
     lines.append("  always @* begin")
@@ -212,9 +236,13 @@ def build(unit, settings, sources, out, depth, engines):
         lines.append(f"    if (!started) assume(!{name});")
     for name in paired:
         lines.append(f"    if (!started) assume({signal('gold', name)} == {signal('gate', name)});")
+    for name, condition in apart.items():
+        lines.append(f"    if ({condition}) assume({signal('gate', name)} == {name});")
     for expression in settings.get("assume", []) or []:
         lines.append(f"    assume({expression});")
     for name, _ in compared:
+        if settings.get("outputs_only") and name in paired:
+            continue
         condition = except_registers.get(name)
         check = f"{signal('gold', name)} == {signal('gate', name)}"
         if condition:
@@ -225,7 +253,11 @@ def build(unit, settings, sources, out, depth, engines):
     lines += ["", "endmodule", ""]
     (out / "miter.sv").write_text("\n".join(lines))
 
-    sby = ["[options]", "mode prove", f"depth {depth}", "multiclock on", "", "[engines]"]
+    mode = settings.get("mode", "prove")
+    sby = ["[options]", f"mode {mode}", f"depth {depth}", "multiclock on"]
+    if settings.get("skip"):
+        sby.append(f"skip {settings['skip']}")
+    sby += ["", "[engines]"]
     sby += engines
     sby += ["", "[script]", f"read_rtlil {out / 'gold'}.il", f"read_rtlil {out / 'gate'}.il",
             f"read_verilog -sv -formal {out / 'miter.sv'}", "prep -top miter",
@@ -234,7 +266,7 @@ def build(unit, settings, sources, out, depth, engines):
     summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
                "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
                "read_by_nothing_new": unread["gate"], "widths_differ": widths_differ,
-               "excepted": except_registers}
+               "excepted": except_registers, "apart": apart}
     (out / "pairs.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary
 
@@ -254,6 +286,41 @@ def golden_sources(unit, gold, gate, out):
         (out / source.name).write_text(text)
 
 
+def stop(process):
+    """Kill sby and every process under it; some engines leave sby's process group."""
+    table = subprocess.run(["ps", "-eo", "pid=,ppid="], capture_output=True, text=True).stdout.split()
+    children = {}
+    for pid, parent in zip(table[0::2], table[1::2]):
+        children.setdefault(int(parent), []).append(int(pid))
+    found, queue = [], [process.pid]
+    while queue:
+        pid = queue.pop()
+        found.append(pid)
+        queue += children.get(pid, [])
+    for pid in found:
+        try:
+            os.kill(pid, signal_module.SIGKILL)
+        except ProcessLookupError:
+            pass
+
+
+def counterexample(out, text):
+    """Step and check of a trace from reset: the base case, or pdr's trace replayed."""
+    lines = (out / "miter.sv").read_text().splitlines()
+    failed = re.search(r"summary:\s+failed assertion (\S+) at (\S+) step (\d+)", text)
+    if failed and re.search(r"\(smtbmc [^)]*\) returned FAIL(?! for induction)", text):
+        return failed.group(3), lines[int(failed.group(2).split(":")[-1].split(".")[0]) - 1].strip()
+    engine = re.search(r"engine_(\d+) \(abc pdr\) returned FAIL", text)
+    replay = out / f"proof/engine_{engine.group(1) if engine else 0}/logfile2.txt"
+    if engine and replay.exists():
+        log = replay.read_text()
+        steps = re.findall(r"Checking assertions in step (\d+)", log)
+        checks = re.findall(r"Assert failed in miter: \S+?:(\d+)\.", log)
+        if steps and checks:
+            return steps[-1], lines[int(checks[0]) - 1].strip()
+    return None
+
+
 def main():
     if sys.argv[1:2] == ["golden-sources"]:
         unit, gold, gate, out = sys.argv[2:6]
@@ -267,11 +334,25 @@ def main():
     parser.add_argument("--depth", type=int, default=0)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--fault", action="store_true", help="run on the unit's faulty copy, which must fail")
+    parser.add_argument("--outputs-only", action="store_true",
+                        help="compare the outputs alone, to find where a difference in a register shows")
+    parser.add_argument("--variant", help="settings of tests/gating/units.yaml, UNIT: variants: NAME, added to the unit's")
     arguments = parser.parse_args()
 
     settings = (yaml.safe_load((HERE / "tests/gating/units.yaml").read_text()) or {}).get(arguments.unit)
     if settings is None:
         fail(f"{arguments.unit} has no entry in tests/gating/units.yaml")
+    if arguments.variant:
+        # a variant adds assumptions or included files to the unit's settings
+        variant = (settings.get("variants") or {}).get(arguments.variant)
+        if variant is None:
+            fail(f"{arguments.unit} has no variant {arguments.variant}")
+        settings = dict(settings)
+        for key, value in variant.items():
+            settings[key] = (settings.get(key) or []) + value if isinstance(value, list) else value
+        print(f"{arguments.unit}: variant {arguments.variant}")
+    if arguments.outputs_only:
+        settings = dict(settings, outputs_only=True)
     depth = arguments.depth or settings.get("depth", 6)
     engines = settings.get("engines", ["smtbmc yices", "abc pdr"])
     out = Path(arguments.out).resolve()
@@ -289,6 +370,7 @@ def main():
             fail(f"{arguments.unit}: the fault's text is not found exactly once in {fault['file']}")
         target.write_text(text.replace(fault["from"], fault["to"]))
         arguments.gate = str(faulty)
+        depth = arguments.depth or fault.get("depth", depth)
         print(f"{arguments.unit}: fault, {fault['what']}")
     summary = build(arguments.unit, settings, {"gold": arguments.gold, "gate": arguments.gate}, out, depth, engines)
     print(f"{arguments.unit}: {summary['paired']} registers paired, {summary['outputs']} outputs; "
@@ -301,11 +383,13 @@ def main():
     try:
         text, _ = process.communicate(timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal_module.SIGKILL)
+        stop(process)
         text, _ = process.communicate()
         (out / "sby.log").write_text(text)
         steps = [int(step) for step in re.findall(r"basecase: ##\s+\S+\s+Checking assertions in step (\d+)", text)]
         reached = max(steps) if steps else None
+        if re.search(r"basecase: ##\s+\S+\s+Status: passed", text):
+            reached = depth
         print(f"{arguments.unit}: UNDECIDED, no answer in {arguments.timeout} s; "
               + (f"bounded check found no difference in steps 0 to {reached - 1} ({reached // 2} clk cycles)"
                  if reached else "no bounded depth reached"))
@@ -314,21 +398,23 @@ def main():
     result = process
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     if arguments.fault:
-        # the trace from reset (basecase or pdr) gives the step; an induction trace gives none
-        failures = list(re.finditer(r"summary:\s+failed assertion (\S+) at (\S+)(?: step (\d+))?", text))
-        failed = ([match for match in failures if match.group(3)] or failures or [None])[0]
-        # a pdr trace starts from the initial state, so it refutes like a basecase trace
-        refuted = "returned FAIL for basecase" in text or re.search(r"\(abc pdr\) returned FAIL", text)
-        if status == ["FAIL"] and failed and refuted:
-            line = int(failed.group(2).split(":")[-1].split(".")[0])
-            check = (out / "miter.sv").read_text().splitlines()[line - 1].strip()
-            print(f"{arguments.unit}: fault caught, step {failed.group(3) or 0}: {check}")
+        refuted = counterexample(out, text)
+        if status == ["FAIL"] and refuted:
+            print(f"{arguments.unit}: fault caught, step {refuted[0]}: {refuted[1]}")
             sys.exit(0)
         print(f"{arguments.unit}: FAIL, the faulty copy was not refuted ({status[-1] if status else 'no status'})")
+        sys.exit(1)
+    if status == ["PASS"] and settings.get("mode", "prove") != "prove":
+        print(f"{arguments.unit}: UNDECIDED, bounded check only, no difference in steps 0 to {depth - 1}")
         sys.exit(1)
     if status == ["PASS"] and result.returncode == 0:
         print(f"{arguments.unit}: PASS, proved by induction (depth {depth})")
         sys.exit(0)
+    refuted = counterexample(out, text) if status == ["FAIL"] else None
+    if refuted:
+        print(f"{arguments.unit}: FAIL, differs from release 1.1 at step {refuted[0]}: {refuted[1]}")
+    elif status == ["FAIL"]:
+        print(f"{arguments.unit}: UNDECIDED, induction failed at depth {depth} and no trace from reset")
     print(f"{arguments.unit}: {status[-1] if status else 'ERROR'}, see {out}/sby.log")
     for line in text.splitlines():
         if "Assert failed" in line or "failed assertion" in line or "Reached" in line or "summary" in line:
