@@ -77,6 +77,65 @@ def registers(design_json, top):
     return names
 
 
+def wire_widths(design_json, top):
+    module = json.loads(design_json.read_text())["modules"][top]
+    return {name: len(net["bits"]) for name, net in module["netnames"].items() if not net.get("hide_name")}
+
+
+def source_text(src, folder):
+    """The text of a cell's source span, read from the side's copy of the file."""
+    match = re.fullmatch(r"(.*):(\d+)\.(\d+)-(\d+)\.(\d+)", src.split("|")[0])
+    if not match:
+        return None
+    path, first_line, first_column, last_line, last_column = match.groups()
+    lines = (folder / Path(path).name).read_text().splitlines()[int(first_line) - 1:int(last_line)]
+    lines[-1] = lines[-1][:int(last_column) - 1]
+    lines[0] = lines[0][int(first_column) - 1:]
+    return " ".join(line.strip() for line in lines)
+
+
+def cut_cells(design_json, top, folder, types):
+    """Live cells of the given types keyed by type, parameters and source text, in the order of their creation."""
+    module = json.loads(design_json.read_text())["modules"][top]
+    found = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] not in types:
+            continue
+        text = source_text(cell["attributes"].get("src", ""), folder)
+        if text is None:
+            fail(f"{top}: cell {name} has no source position")
+        key = (text, cell["type"], tuple(sorted(cell["parameters"].items())))
+        found.setdefault(key, []).append(name)
+    order = lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+    return {key: sorted(names, key=order) for key, names in found.items()}
+
+
+def cut_operators(design_json, top, cells, out_json):
+    """Each listed cell becomes a result input and an output for each of its operands."""
+    design = json.loads(design_json.read_text())
+    module = design["modules"][top]
+    next_bit = 1 + max([bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+                       + [bit for port in module["ports"].values() for bit in port["bits"] if isinstance(bit, int)])
+    for index, name in enumerate(cells):
+        cell = module["cells"].pop(name)
+        for port in [port for port in ("A", "B") if port in cell["connections"]]:
+            bits = list(range(next_bit, next_bit + len(cell["connections"][port])))
+            next_bit += len(bits)
+            output = f"proof_factor_{index}_{port.lower()}"
+            width = cell["parameters"][f"{port}_WIDTH"]
+            module["cells"][output + "_buffer"] = {
+                "hide_name": 0, "type": "$pos", "attributes": {},
+                "parameters": {"A_SIGNED": cell["parameters"][f"{port}_SIGNED"], "A_WIDTH": width, "Y_WIDTH": width},
+                "port_directions": {"A": "input", "Y": "output"},
+                "connections": {"A": cell["connections"][port], "Y": bits}}
+            module["ports"][output] = {"direction": "output", "bits": bits}
+            module["netnames"][output] = {"hide_name": 0, "bits": bits, "attributes": {}}
+        product = f"proof_product_{index}"
+        module["ports"][product] = {"direction": "input", "bits": cell["connections"]["Y"]}
+        module["netnames"][product] = {"hide_name": 0, "bits": cell["connections"]["Y"], "attributes": {}}
+    out_json.write_text(json.dumps(design))
+
+
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
 
@@ -137,20 +196,58 @@ def build(unit, settings, sources, out, depth, engines):
     for name in except_registers:
         if name not in paired and name not in gate_ports:
             fail(f"{unit}: excepted register {name} is not a paired register or port")
+    # signals that the unit's .sv reads without comparing them, on each side that has them. They are
+    # exposed before unread logic is removed, since a fault may leave one read by nothing
+    shown = {}
+    for side in ("gold", "gate"):
+        widths = wire_widths(out / f"{side}_all.json", unit)
+        shown[side] = {name: widths[name] for name in settings.get("expose", []) or []
+                       if name in widths and name not in paired and name not in gate_ports}
+    for name in settings.get("expose", []) or []:
+        if name not in shown["gold"] and name not in shown["gate"]:
+            fail(f"{unit}: exposed signal {name} is on neither side")
+    # Operators of the listed types are paired by type, parameters and source text and cut, so that
+    # the solver never has to prove two arithmetic circuits equal. Any pairing of cells of equal
+    # type and parameters is sound, since their results are equal wherever their operands are.
+    products = []
+    if settings.get("cut"):
+        found_cut = {side: cut_cells(out / f"{side}.json", unit, out / side, settings["cut"]) for side in ("gold", "gate")}
+        if set(found_cut["gold"]) != set(found_cut["gate"]) or any(
+                len(found_cut["gold"][key]) != len(found_cut["gate"][key]) for key in found_cut["gold"]):
+            fail(f"{unit}: the operators to cut differ between the releases, so they cannot be paired")
+        for key in sorted(found_cut["gold"]):
+            for gold_cell, gate_cell in zip(found_cut["gold"][key], found_cut["gate"][key]):
+                products.append((f"{key[1]} {key[0]}", gold_cell, gate_cell))
+        for side, column in (("gold", 1), ("gate", 2)):
+            cut_operators(out / f"{side}_all.json", unit, [product[column] for product in products], out / f"{side}_cut.json")
     for side in ("gold", "gate"):
         files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
-        yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; opt_clean; "
-              + "".join(f"expose w:{json.dumps(name)[1:-1]}; " for name in paired)
-              + f"setundef -zero; rename {unit} {unit}_{side}; write_rtlil {out / side}.il", out / f"{side}_expose.log")
+        read = (f"read_json {out / side}_cut.json; " if products else
+                f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; ")
+        yosys(read + "".join(f"expose w:{json.dumps(name)[1:-1]}; " for name in paired + sorted(shown[side]))
+              + f"opt_clean; setundef -zero; rename {unit} {unit}_{side}; write_rtlil {out / side}.il", out / f"{side}_expose.log")
 
+    cut_widths = {}
+    if products:
+        cut_ports_json = json.loads((out / "gold_cut.json").read_text())["modules"][unit]["ports"]
+        cut_widths = {name: len(port["bits"]) for name, port in cut_ports_json.items() if name.startswith("proof_")}
     inputs = [name for name, (direction, _) in gate_ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in gate_ports.items() if direction == "output"]
     clock = settings.get("clock", "clk")
     resets = settings.get("resets", [])
     constants = settings.get("constants", {})
     free_inputs = [name for name in inputs if name != clock and name not in constants]
+    input_except = settings.get("input_except", {}) or {}
+    for name in input_except:
+        if name not in free_inputs:
+            fail(f"{unit}: input_except names {name}, which is not a free input")
+    free_inputs += [signal("gate", name) for name in input_except]
     lines = [f"module miter ("]
     lines += [f"  input wire {gate_ports[name][1]} {name}," for name in inputs]
+    lines += [f"  input wire {gate_ports[name][1]} {signal('gate', name)}," for name in input_except]
+    # free products, equal on both sides whenever their factors are (assumed below)
+    lines += [f"  input wire [{cut_widths[f'proof_product_{index}'] - 1}:0] {signal(side, f'proof_product_{index}')},"
+              for side in ("gold", "gate") for index, _ in enumerate(products)]
     lines[-1] = lines[-1].rstrip(",")
     lines += [");", ""]
     compared = [(name, gate_ports[name][1]) for name in outputs]
@@ -159,8 +256,23 @@ def build(unit, settings, sources, out, depth, engines):
         for name, width in compared:
             lines.append(f"  wire {width} {signal(side, name)};")
     for side in ("gold", "gate"):
-        connections = [f"    .{name}({name})" for name in inputs]
+        for name, width in sorted(shown[side].items()):
+            lines.append(f"  wire [{width - 1}:0] {signal(side, name)};")
+    cut_ports = []
+    for index, _ in enumerate(products):
+        cut_ports += [name for name in (f"proof_product_{index}", f"proof_factor_{index}_a", f"proof_factor_{index}_b")
+                      if name in cut_widths]
+    for side in ("gold", "gate"):
+        for name in cut_ports:
+            if not name.startswith("proof_product_"):
+                lines.append(f"  wire [{cut_widths[name] - 1}:0] {signal(side, name)};")
+
+    for side in ("gold", "gate"):
+        connections = [f"    .{name}({signal(side, name) if side == 'gate' and name in input_except else name})"
+                       for name in inputs]
         connections += [f"    .{escaped(name)}({signal(side, name)})" for name, _ in compared]
+        connections += [f"    .{escaped(name)}({signal(side, name)})" for name in sorted(shown[side])]
+        connections += [f"    .{name}({signal(side, name)})" for name in cut_ports]
         lines += [f"  {unit}_{side} u_{side} (", ",\n".join(connections), "  );", ""]
     lines += ["  reg started = 1'b0;", "  reg [7:0] steps = 8'd0;", "",
               f"  reg {clock}_before = 1'b0;", "",
@@ -189,6 +301,13 @@ def build(unit, settings, sources, out, depth, engines):
         lines.append(f"    if (!started) assume(!{name});")
     for name in paired:
         lines.append(f"    if (!started) assume({signal('gold', name)} == {signal('gate', name)});")
+    for index, (text, _, _) in enumerate(products):
+        factors = " && ".join(f"{signal('gold', f'proof_factor_{index}_{port}')} == {signal('gate', f'proof_factor_{index}_{port}')}"
+                              for port in ("a", "b") if f"proof_factor_{index}_{port}" in cut_widths)
+        lines.append(f"    // {text}")
+        lines.append(f"    if ({factors}) assume({signal('gold', f'proof_product_{index}')} == {signal('gate', f'proof_product_{index}')});")
+    for name, condition in input_except.items():
+        lines.append(f"    if ({condition}) assume({signal('gate', name)} == {name});")
     for expression in settings.get("assume", []) or []:
         lines.append(f"    assume({expression});")
     for name, _ in compared:
@@ -213,7 +332,7 @@ def build(unit, settings, sources, out, depth, engines):
     summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
                "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
                "read_by_nothing_new": unread["gate"], "widths_differ": widths_differ,
-               "excepted": except_registers}
+               "excepted": except_registers, "cut": [text for text, _, _ in products]}
     (out / "pairs.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary
 
@@ -249,6 +368,7 @@ def main():
             fail(f"{arguments.unit}: the fault's text is not found exactly once in {fault['file']}")
         target.write_text(text.replace(fault["from"], fault["to"]))
         arguments.gate = str(faulty)
+        depth = arguments.depth or fault.get("depth", depth)
         print(f"{arguments.unit}: fault, {fault['what']}")
     summary = build(arguments.unit, settings, {"gold": arguments.gold, "gate": arguments.gate}, out, depth, engines)
     print(f"{arguments.unit}: {summary['paired']} registers paired, {summary['outputs']} outputs; "
@@ -266,6 +386,8 @@ def main():
         (out / "sby.log").write_text(text)
         steps = [int(step) for step in re.findall(r"basecase: ##\s+\S+\s+Checking assertions in step (\d+)", text)]
         reached = max(steps) if steps else None
+        if "Status returned by engine for basecase: pass" in text:
+            reached = depth
         print(f"{arguments.unit}: UNDECIDED, no answer in {arguments.timeout} s; "
               + (f"bounded check found no difference in steps 0 to {reached - 1} ({reached // 2} clk cycles)"
                  if reached else "no bounded depth reached"))
