@@ -182,7 +182,7 @@ def build(unit, settings, sources, out, depth, engines):
     unread = {}
     for side in ("gold", "gate"):
         files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
-        yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; "
+        yosys(f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; memory_collect; memory_map -rom-only; "
               f"write_json {out / side}_all.json; opt_clean; write_json {out / side}.json", out / f"{side}_read.log")
         found[side] = registers(out / f"{side}.json", unit)
         unread[side] = sorted(set(registers(out / f"{side}_all.json", unit)) - set(found[side]))
@@ -199,13 +199,13 @@ def build(unit, settings, sources, out, depth, engines):
     # signals that the unit's .sv reads without comparing them, on each side that has them. They are
     # exposed before unread logic is removed, since a fault may leave one read by nothing
     shown = {}
-    for side in ("gold", "gate"):
-        widths = wire_widths(out / f"{side}_all.json", unit)
-        shown[side] = {name: widths[name] for name in settings.get("expose", []) or []
-                       if name in widths and name not in paired and name not in gate_ports}
+    widths = {side: wire_widths(out / f"{side}_all.json", unit) for side in ("gold", "gate")}
     for name in settings.get("expose", []) or []:
-        if name not in shown["gold"] and name not in shown["gate"]:
+        if name not in widths["gold"] and name not in widths["gate"]:
             fail(f"{unit}: exposed signal {name} is on neither side")
+    for side in ("gold", "gate"):
+        shown[side] = {name: widths[side][name] for name in settings.get("expose", []) or []
+                       if name in widths[side] and name not in paired and name not in gate_ports}
     # Operators of the listed types are paired by type, parameters and source text and cut, so that
     # the solver never has to prove two arithmetic circuits equal. Any pairing of cells of equal
     # type and parameters is sound, since their results are equal wherever their operands are.
@@ -223,7 +223,7 @@ def build(unit, settings, sources, out, depth, engines):
     for side in ("gold", "gate"):
         files = " ".join(str(path) for path in sorted((out / side).glob("*.v")))
         read = (f"read_json {out / side}_cut.json; " if products else
-                f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; ")
+                f"read_slang --ignore-assertions --top {unit} {cells} {macro} {files}; hierarchy -top {unit}; proc; flatten; memory_collect; memory_map -rom-only; ")
         yosys(read + "".join(f"expose w:{json.dumps(name)[1:-1]}; " for name in paired + sorted(shown[side]))
               + f"opt_clean; setundef -zero; rename {unit} {unit}_{side}; write_rtlil {out / side}.il", out / f"{side}_expose.log")
 

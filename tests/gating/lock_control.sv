@@ -1,0 +1,39 @@
+  // pilot reads return three cycles after their requests, unless a tracker
+  // reset came in between
+  reg [2:0] pilot_requests = 3'd0;
+  reg [1:0] cycles_since_reset = 2'd0;
+
+  always @($global_clock) begin
+    if (!rst_trk_n) begin
+      pilot_requests <= 3'd0;
+      cycles_since_reset <= 2'd0;
+    end else if (rising) begin
+      pilot_requests <= {pilot_requests[1:0], gate__lc_pilot_req};
+      if (cycles_since_reset != 2'd3) cycles_since_reset <= cycles_since_reset + 2'd1;
+    end
+  end
+
+  always @* begin
+    if (rising && rst_trk_n && cycles_since_reset == 2'd3) assume(pm_lc_rvalid == pilot_requests[2]);
+    if (started) assert(!gate__lc_code_load || dec_valid);
+  end
+
+  // The bit positions of the new release shift only while the root gate is
+  // open, so bit_delay[k] (bits 15 - 4k down to 12 - 4k) is equal once the
+  // root clock has risen at the last k + 1 edges in a row.
+  reg [2:0] unit_edges = 3'd0;
+
+  wire [2:0] unit_edges_counted = (unit_edges == 3'd4) ? 3'd4 : unit_edges + 3'd1;
+  wire [2:0] unit_edges_now = !rising ? unit_edges : (gate__unit_clk ? unit_edges_counted : 3'd0);
+
+  always @($global_clock) begin
+    unit_edges <= unit_edges_now;
+  end
+
+  always @* begin
+    if (started) begin
+      assert(unit_edges_now < 3'd1 || gold__bit_delay[15:12] == gate__bit_delay[15:12]);
+      assert(unit_edges_now < 3'd2 || gold__bit_delay[11:8] == gate__bit_delay[11:8]);
+      assert(unit_edges_now < 3'd3 || gold__bit_delay[7:4] == gate__bit_delay[7:4]);
+    end
+  end
