@@ -146,3 +146,27 @@ gating-proofs-fault: gating-rtl
 	@status=0; for unit in $(GATING_UNITS); do \
 	  grep -v "^  " $(GATING_DIR)/faults/results/$$unit.txt | grep -v "^exit" | tail -n 1; \
 	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status
+
+# facts about the new RTL alone that the gating proofs assume (scripts/gating_fact.py, tests/gating/facts),
+# and their faulty copies, which must fail
+GATING_FACTS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/facts/facts.yaml'))))")
+
+.PHONY: gating-facts gating-facts-fault
+
+gating-facts: gating-rtl
+	@rm -rf $(GATING_DIR)/facts && mkdir -p $(GATING_DIR)/facts/results
+	@echo $(GATING_FACTS) | tr ' ' '\n' | xargs -P $(GATING_JOBS) -I{} sh -c \
+	  'python3 scripts/gating_fact.py {} --rtl $(GATING_DIR)/rtl --out $(GATING_DIR)/facts/{} \
+	   > $(GATING_DIR)/facts/results/{}.txt 2>&1; echo "exit $$?" >> $(GATING_DIR)/facts/results/{}.txt'
+	@status=0; for fact in $(GATING_FACTS); do \
+	  grep -v "^  " $(GATING_DIR)/facts/results/$$fact.txt | grep -v "^exit" | tail -n 1; \
+	  grep -q "^exit 0$$" $(GATING_DIR)/facts/results/$$fact.txt || status=1; done; exit $$status
+
+gating-facts-fault: gating-rtl
+	@rm -rf $(GATING_DIR)/facts_faults && mkdir -p $(GATING_DIR)/facts_faults/results
+	@echo $(GATING_FACTS) | tr ' ' '\n' | xargs -P $(GATING_JOBS) -I{} sh -c \
+	  'python3 scripts/gating_fact.py {} --fault --rtl $(GATING_DIR)/rtl --out $(GATING_DIR)/facts_faults/{} \
+	   > $(GATING_DIR)/facts_faults/results/{}.txt 2>&1; echo "exit $$?" >> $(GATING_DIR)/facts_faults/results/{}.txt'
+	@status=0; for fact in $(GATING_FACTS); do \
+	  grep -v "^  " $(GATING_DIR)/facts_faults/results/$$fact.txt | grep -v "^exit" | tail -n 1; \
+	  grep -q "^exit 0$$" $(GATING_DIR)/facts_faults/results/$$fact.txt || status=1; done; exit $$status
