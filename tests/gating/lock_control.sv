@@ -15,12 +15,19 @@
 
   always @* begin
     if (rising && rst_trk_n && cycles_since_reset == 2'd3) assume(pm_lc_rvalid == pilot_requests[2]);
+  end
+
+  // assumed by the correlators proof
+  always @* begin
     if (started) assert(!gate__lc_code_load || dec_valid);
   end
 
   // The bit positions of the new release shift only while the root gate is
   // open, so bit_delay[k] (bits 15 - 4k down to 12 - 4k) is equal once the
-  // root clock has risen at the last k + 1 edges in a row.
+  // root clock has risen at the last k + 1 edges in a row, and bit_delay[3]
+  // (arriving_bit) after four. fll_run is cleared at the first open edge after
+  // PULLIN ends rather than at the next edge, and only PULLIN reads it, so
+  // units.yaml compares it in PULLIN alone.
   reg [2:0] unit_edges = 3'd0;
 
   wire [2:0] unit_edges_counted = (unit_edges == 3'd4) ? 3'd4 : unit_edges + 3'd1;
