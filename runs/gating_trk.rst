@@ -6,9 +6,10 @@ units of release 1.1 (commit d42df0d) by ``make gating-proofs``, which runs
 ``scripts/gating_proof.py`` on each entry of ``tests/gating/units.yaml``.
 Each proof pairs every register of release 1.1 with its namesake in the new
 RTL, asserts the pair and every output equal at every step from reset, and
-closes by induction. The figures below are those of commit ae19f7e with the
-comments of ``tests/gating/lock_control.sv`` added afterwards, run with at
-most four threads while other proofs shared the machine.
+closes by induction. The figures below are those of commit ae19f7e, run
+with at most four threads while other proofs shared the machine. The proofs,
+faults and facts were run again with the same results on commit eb3ec75,
+which adds this record and comments to ``tests/gating/lock_control.sv``.
 
 Results
 -------
