@@ -32,6 +32,9 @@ def main():
     settings = (yaml.safe_load((FACTS / "facts.yaml").read_text()) or {}).get(arguments.fact)
     if settings is None:
         fail(f"{arguments.fact} has no entry in tests/gating/facts/facts.yaml")
+    # a fact about one unit, in the miter-like form that names the unit, has its own runner
+    if "unit" in settings:
+        os.execv(sys.executable, [sys.executable, str(HERE / "scripts/gating_unit_fact.py")] + sys.argv[1:])
     source = FACTS / f"{arguments.fact}.sv"
     if not source.exists():
         fail(f"{source} is missing")
