@@ -17,7 +17,8 @@ include $(sort $(wildcard tools/*.mk))
 # the test command: RTL lint and documents with their faults, sources, bench, coverage, mutants
 # and the survivors' proofs, model, unit benches and their faults, the outputs against release
 # 1.1, flow through placement
-check: lint lint-fault doc-check doc-check-fault check-design mutant-proofs check-model unit unit-faults lockstep check-flow
+check: lint lint-fault doc-check doc-check-fault check-design mutant-proofs check-model unit unit-faults lockstep \
+       gating-proofs gating-proofs-fault gating-facts gating-facts-fault gating-strict gating-strict-fault check-flow
 
 check-design:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -170,7 +171,13 @@ gating-proofs-fault: gating-rtl
 	  grep -q "^exit 0$$" $(GATING_DIR)/faults/results/$$unit.txt || status=1; done; exit $$status
 
 # gating proofs of the root gate mutants, each proved equal, or differing from reset
-GATING_MUTANT_UNITS ?= doppler_combiner integrator matched_filter peak_search
+# the search units' mutants, and the other units' mutants that neither a comparison nor a unit bench catches
+GATING_MUTANT_UNITS ?= doppler_combiner integrator matched_filter peak_search \
+  code_generator.u_unit_gate.without2 code_generator.u_unit_gate.without3 code_generator.u_unit_gate.without4 \
+  code_memory.u_unit_gate.without3 code_memory.u_unit_gate.without4 correlators.u_unit_gate.without3 \
+  lock_control.u_unit_gate.without1 lock_control.u_unit_gate.without7 lock_control.u_unit_gate.without10 \
+  lock_control.u_unit_gate.without12 memory_bist.u_unit_gate.without2 pilot_memory.u_unit_gate.without2 \
+  register_file.u_unit_gate.without8
 
 .PHONY: gating-mutants
 

@@ -33,7 +33,7 @@ def prove(name, folder, arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("units", nargs="+")
+    parser.add_argument("units", nargs="+", help="units, or single mutants by name")
     parser.add_argument("--gold", required=True, help="release 1.1 RTL folder")
     parser.add_argument("--rtl", required=True, help="RTL folder that the mutants are made from")
     parser.add_argument("--reference", default="d42df0d")
@@ -49,7 +49,7 @@ def main():
     subprocess.run([sys.executable, str(HERE / "scripts/lockstep_gate_mutants.py"), "--reference", arguments.reference,
                     "--rtl", arguments.rtl, "--out", str(out), "--benches", str(HERE / "tests/unit")], check=True)
     names = [line.split("\t")[0] for line in (out / "mutants.tsv").read_text().splitlines()
-             if line.split(".")[0] in arguments.units]
+             if line.split(".")[0] in arguments.units or line.split("\t")[0] in arguments.units]
     with ThreadPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(lambda name: prove(name, out / name, arguments), names))
     Path(arguments.table).write_text("".join(f"{name}\t{result}\n" for name, result, _ in results))
