@@ -10,13 +10,13 @@ module trk_memory_tb;
   integer passed = 0;
   integer failed = 0;
 
-  task check(input condition, input [255:0] label);
+  task check(input condition, input [511:0] label);
     begin
       if (condition) begin
         passed = passed + 1;
       end else begin
         failed = failed + 1;
-        $display("FAIL %0s at %0t", label, $time);
+        $display("FAIL at cycle %0d: %0s", cycle, label);
       end
     end
   endtask
@@ -354,6 +354,57 @@ module trk_memory_tb;
     check(trk_head == trk_tail && mf_head == mf_tail && reg_head == reg_tail, "every code read returned");
     check(lc_head == lc_tail && host_head == host_tail, "every pilot read returned");
     check(mf_denied > 0 && reg_denied > 0 && same_cycle_pairs > 0, "arbitration cases were exercised");
+
+    // a lone host write, then nothing: the macro enables fall after one cycle
+    reg_code_req <= 1'b1;
+    reg_code_we <= 1'b1;
+    reg_code_addr <= 10'd100;
+    reg_code_wdata <= 64'h0123_4567_89ab_cdef;
+    @(negedge clk);
+    reg_code_req <= 1'b0;
+    reg_code_we <= 1'b0;
+    check(code0_men && code0_wen && !code1_men, "lone write to code bank 0 at the pins");
+    @(negedge clk);
+    check(!code0_men && !code0_wen, "code bank 0 enables fall after a lone write");
+    repeat (3) @(negedge clk);
+
+    reg_code_req <= 1'b1;
+    reg_code_we <= 1'b1;
+    reg_code_addr <= 10'd101;
+    reg_code_wdata <= 64'hfedc_ba98_7654_3210;
+    @(negedge clk);
+    reg_code_req <= 1'b0;
+    reg_code_we <= 1'b0;
+    check(code1_men && code1_wen && !code0_men, "lone write to code bank 1 at the pins");
+    @(negedge clk);
+    check(!code1_men && !code1_wen, "code bank 1 enables fall after a lone write");
+    repeat (3) @(negedge clk);
+
+    reg_pilot_req <= 1'b1;
+    reg_pilot_we <= 1'b1;
+    reg_pilot_addr <= 8'd7;
+    reg_pilot_wdata <= 16'h5a5a;
+    @(negedge clk);
+    reg_pilot_req <= 1'b0;
+    reg_pilot_we <= 1'b0;
+    check(pilot_men && pilot_wen, "lone pilot write at the pins");
+    @(negedge clk);
+    check(!pilot_men && !pilot_wen, "pilot enables fall after a lone write");
+    repeat (3) @(negedge clk);
+
+    // the written words read back
+    reg_code_req <= 1'b1;
+    reg_code_addr <= 10'd100;
+    @(negedge clk);
+    reg_code_addr <= 10'd101;
+    @(negedge clk);
+    reg_code_req <= 1'b0;
+    reg_pilot_req <= 1'b1;
+    reg_pilot_addr <= 8'd7;
+    @(negedge clk);
+    reg_pilot_req <= 1'b0;
+    repeat (6) @(negedge clk);
+    check(reg_head == reg_tail && host_head == host_tail, "lone writes read back");
 
     $display("trk_memory: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
