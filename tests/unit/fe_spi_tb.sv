@@ -449,6 +449,9 @@ module fe_spi_tb;
     write1(7'h01, 16'h0004);
     check(fe_pulses == 1 && acq_pulses == 2 && trk_pulses == 1, "ACQ_RESET alone");
     check(!cfg_run, "RUN cleared by a write of 0");
+    write1(7'h01, 16'h0008);
+    repeat (10) @(posedge clk);
+    check(fe_pulses == 1 && acq_pulses == 2 && trk_pulses == 2, "TRK_RESET alone is a one-cycle pulse");
 
     // interrupts: events set, write 1 clears, irq from status and enable
     write1(7'h04, 16'h001f);
