@@ -236,6 +236,7 @@ module trk_lock_tb;
   reg [16:0] load_index = 17'd0;
   reg [31:0] carrier_value = 32'd0;
   reg carrier_loaded = 1'b0;
+  integer carrier_loads = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -255,6 +256,7 @@ module trk_lock_tb;
       if (lc_carrier_load) begin
         carrier_value = lc_carrier_value;
         carrier_loaded = 1'b1;
+        carrier_loads = carrier_loads + 1;
       end
       if (lc_symbol_valid) begin
         symbols_seen = symbols_seen + 1;
@@ -477,10 +479,22 @@ module trk_lock_tb;
     track_window(k % SYMBOLS, prompt, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
     check(lc_state == 3'd5 && lc_candidate == 3'd0 && !lc_polarity, "a tie goes to the lowest candidate");
 
-    // RUN cleared returns to idle
+    // RUN cleared returns to idle, with one carrier load
+    carrier_loads = 0;
     cfg_run <= 1'b0;
     repeat (3) @(negedge clk);
     check(lc_state == 3'd0 && !lc_search_enable, "idle when RUN is cleared");
+    repeat (10) @(negedge clk);
+    check(carrier_loads == 1 && carrier_value == 32'd0, "one carrier clear on leaving TRACK for IDLE");
+
+    // RUN cleared two cycles into a search
+    cfg_run <= 1'b1;
+    repeat (2) @(negedge clk);
+    check(lc_state == 3'd1, "search again");
+    carrier_loads = 0;
+    cfg_run <= 1'b0;
+    repeat (12) @(negedge clk);
+    check(lc_state == 3'd0 && carrier_loads == 1, "one carrier clear on leaving SEARCH for IDLE");
 
     $display("trk_lock: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
