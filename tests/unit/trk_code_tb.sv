@@ -17,14 +17,20 @@ module trk_code_tb #(
   integer passed = 0;
   integer failed = 0;
 
-  task check(input condition, input [255:0] label);
+  integer cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task check(input condition, input [511:0] label);
     begin
       if (condition) begin
         passed = passed + 1;
       end else begin
         failed = failed + 1;
         if (failed < 20) begin
-          $display("FAIL %0s at %0t", label, $time);
+          $display("FAIL at cycle %0d: %0s", cycle, label);
         end
       end
     end
@@ -359,6 +365,34 @@ module trk_code_tb #(
     end
   end
 
+  // a load fetches three words in three cycles, a new word one
+  integer load_cycle = -10;
+  integer fetch_start = 0;
+  integer fetch_cycles = 0;
+  reg tracking_over = 1'b0;
+
+  always @(posedge clk) begin
+    if (lc_code_load) begin
+      load_cycle = cycle;
+    end
+    if (cg_code_req) begin
+      if (fetch_cycles == 0) begin
+        fetch_start = cycle;
+      end
+      fetch_cycles = fetch_cycles + 1;
+    end else if (fetch_cycles != 0) begin
+      if (fetch_start == load_cycle + 2) begin
+        check(fetch_cycles == 3, "fetch after a code load lasts three cycles");
+      end else begin
+        check(fetch_cycles == 1, "fetch of a new word lasts one cycle");
+      end
+      fetch_cycles = 0;
+    end
+    if (tracking_over) begin
+      check(!cg_code_req && !cg_valid, "no fetch or chip after tracking ends");
+    end
+  end
+
   integer sample;
   integer word;
   integer seed = 5;
@@ -409,6 +443,35 @@ module trk_code_tb #(
       @(negedge clk);
       dec_valid <= 1'b0;
       lc_code_load <= 1'b0;
+      repeat (7) @(negedge clk);
+    end
+
+    // tracking ends two cycles before a strobe whose prompt enters a new word
+    while (!tracking_over) begin
+      value_i = $random(seed) % 128;
+      value_q = $random(seed) % 128;
+      dec_valid <= 1'b1;
+      dec_trk_i <= value_i;
+      dec_trk_q <= value_q;
+      dec_invalid <= 1'b0;
+      #0.5;
+      model_sample(1'b0, value_i, value_q, 1'b0);
+      @(negedge clk);
+      dec_valid <= 1'b0;
+      repeat (5) @(negedge clk);
+      if (model_chip / 64 != previous_chip / 64) begin
+        lc_tracking <= 1'b0;
+        model_armed = 1'b0;
+        tracking_over = 1'b1;
+      end
+      repeat (2) @(negedge clk);
+    end
+    for (sample = 0; sample < 4; sample = sample + 1) begin
+      dec_valid <= 1'b1;
+      dec_trk_i <= $random(seed) % 128;
+      dec_trk_q <= $random(seed) % 128;
+      @(negedge clk);
+      dec_valid <= 1'b0;
       repeat (7) @(negedge clk);
     end
 
