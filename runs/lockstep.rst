@@ -339,6 +339,88 @@ The last lines of the run:
    symbol_port.u_unit_gate.without1, enable without (sp_phase & (buffer_full | sym_valid)): lockstep, workload at cycle 182924 on sym_valid (6 s)
    108 mutants, 13 unsettled, 2794 s
 
+Eight of the 13 differ from release 1.1 at the unit's outputs in the formal
+comparison. Seven of them are now caught by unit bench cases, each with its
+mutant as a fault in ``make unit-faults``. Each case reaches the
+counterexample's input condition through a sequence that the unit's real
+driver can produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - condition and effect
+     - case that catches it
+   * - code generator without ``cg_code_req``
+     - After a code load the request for the previous word is the last fill
+       step, and no term is open in the next cycle until the first word
+       returns, so the request lasts two cycles and the word is read twice.
+     - ``trk_code_tb``, the fetch after a code load must last three cycles
+   * - code generator without ``armed & ~lc_tracking``
+     - Tracking ends between strobes and ``armed`` stays set, so the next
+       strobe is taken as a tracked sample and, at a word boundary, fetches
+       a word after tracking has ended.
+     - ``trk_code_tb``, tracking ended two cycles before a strobe that enters
+       a new word, then no fetch and no chip output
+   * - code memory without ``code0_men`` or ``code1_men``
+     - A host write with no other access after it leaves the bank's
+       ``men`` and ``wen`` high, so the macro writes the same word every
+       cycle until the next access.
+     - ``trk_memory_tb``, a lone write to each bank, with both enables low
+       one cycle after the write
+   * - pilot memory without ``pilot_men``
+     - The same for a lone host write to the pilot memory.
+     - ``trk_memory_tb``, a lone pilot write
+   * - lock control without ``carrier_clear``
+     - RUN cleared while nothing else keeps the gate open leaves
+       ``carrier_clear`` and ``lc_carrier_load`` high in IDLE.
+     - ``trk_lock_tb``, RUN cleared in TRACK and two cycles into a search,
+       each with exactly one carrier load
+   * - register file without ``reg_trk_reset``
+     - A CONTROL write with TRK_RESET alone holds the reset request high
+       until the next register access.
+     - ``fe_spi_tb``, TRK_RESET written alone gives a one-cycle pulse
+
+The correlators' enable without ``window_open & (rst_fe_busy |
+~lc_tracking)`` stays unsettled, and no case was written for it. The
+counterexample raises ``rst_fe_busy`` for one cycle without a sample strobe.
+The clock and reset unit holds ``rst_fe_busy`` for at least 16 cycles, and
+``dec_valid`` comes every eighth cycle through front-end resets, because the
+strobe pipeline up to the decimator is reset only by ``rst_core_n``. Every
+front-end reset therefore contains at least two strobe edges, which set
+``window_invalid`` in the open window, and a dump within the reset takes
+``rst_fe_busy`` directly into ``cr_invalid``. When tracking ends, the code
+generator gives ``cg_valid`` only while ``lc_tracking`` was high in the cycle
+before, so a stale ``window_open`` cannot dump and is cleared at the next
+strobe edge. The remaining difference is internal. A proof with these input
+facts as assumptions would settle it.
+
+The eight mutants, run by name on commit 539d1d0 in 183 s:
+
+::
+
+   code_generator.u_unit_gate.without2, enable without (armed & ~lc_tracking): trk_code_tb, cycle 96763, no fetch or chip after tracking ends (7 s)
+   code_generator.u_unit_gate.without3, enable without cg_code_req: trk_code_tb, cycle 55, fetch after a code load lasts three cycles (11 s)
+   code_memory.u_unit_gate.without3, enable without code0_men: trk_memory_tb, cycle 4295, code bank 0 enables fall after a lone write (9 s)
+   code_memory.u_unit_gate.without4, enable without code1_men: trk_memory_tb, cycle 4300, code bank 1 enables fall after a lone write (9 s)
+   correlators.u_unit_gate.without3, enable without (window_open & (rst_fe_busy | ~lc_tracking)): unsettled, no proof results (125 s)
+   lock_control.u_unit_gate.without10, enable without carrier_clear: trk_lock_tb, cycle 7278, one carrier clear on leaving TRACK for IDLE (8 s)
+   pilot_memory.u_unit_gate.without2, enable without pilot_men: trk_memory_tb, cycle 4305, pilot enables fall after a lone write (7 s)
+   register_file.u_unit_gate.without8, enable without reg_trk_reset: fe_spi_tb, cycle 40565, TRK_RESET alone is a one-cycle pulse (7 s)
+   8 mutants, 1 unsettled, 183 s
+
+``trk_memory_tb`` and ``trk_code_tb`` now print their failures as the other
+benches do, with the cycle. A unit bench now settles the code generator
+mutant without ``armed & ~lc_tracking`` before the proof list is read, so
+``make lockstep-gate-mutants-fault`` runs on the correlators' mutant instead.
+On commit b96cd1c it passed in 6 minutes:
+
+::
+
+   proved: passed, proof, proved equal (123 s)
+   undecided: failed, unsettled, proof undecided (121 s)
+   missing: failed, unsettled, no proof results in /work/wt/cases2/build/lockstep-mutants-fault/missing.tsv (123 s)
+
 ``make lockstep-gate-mutants-fault`` passed on commit f0cfc4b in 6 minutes,
 with the code generator's enable without ``armed & ~lc_tracking``:
 
