@@ -201,15 +201,15 @@ def build(unit, settings, sources, out, depth, engines):
             fail(f"{unit}: excepted register {key} is not a paired register or port")
         for name in matched:
             except_registers[name] = condition
-    apart = settings.get("apart", {}) or {}
-    for name in apart:
-        if gate_ports.get(name, ("",))[0] != "input":
-            fail(f"{unit}: {name} taken apart is not an input")
-    # input_except is the same as apart: the new side's own copy, equal under the condition
-    for name, condition in (settings.get("input_except", {}) or {}).items():
-        if gate_ports.get(name, ("",))[0] != "input":
-            fail(f"{unit}: input_except names {name}, which is not an input")
-        apart[name] = condition
+    # input_except is the same as apart: the new side's own copy, equal under the condition. A key
+    # may name a part of an input (integ_dout[31:0]), with a condition of its own
+    apart_parts = []
+    for key, condition in list((settings.get("apart", {}) or {}).items()) + list((settings.get("input_except", {}) or {}).items()):
+        match = re.fullmatch(r"(\w+)(\[\d+:\d+\])?", key)
+        if not match or gate_ports.get(match.group(1), ("",))[0] != "input":
+            fail(f"{unit}: {key} taken apart is not an input or a part of one")
+        apart_parts.append((match.group(1), match.group(2) or "", condition))
+    apart = {name: None for name, _, _ in apart_parts}
     # signals that the unit's .sv reads without comparing them, on each side that has them. They are
     # exposed before unread logic is removed, since a fault may leave one read by nothing
     shown = {}
@@ -350,8 +350,8 @@ def build(unit, settings, sources, out, depth, engines):
                               for port in ("a", "b") if f"proof_factor_{index}_{port}" in cut_widths)
         lines.append(f"    // {text}")
         lines.append(f"    if ({factors}) assume({signal('gold', f'proof_product_{index}')} == {signal('gate', f'proof_product_{index}')});")
-    for name, condition in apart.items():
-        lines.append(f"    if ({condition}) assume({signal('gate', name)} == {name});")
+    for name, part, condition in apart_parts:
+        lines.append(f"    if ({condition}) assume({signal('gate', name)}{part} == {name}{part});")
     for expression in settings.get("assume", []) or []:
         lines.append(f"    assume({expression});")
     for name, _ in compared:
@@ -380,7 +380,7 @@ def build(unit, settings, sources, out, depth, engines):
     summary = {"unit": unit, "paired": len(paired), "outputs": len(outputs),
                "unpaired_1_1": unpaired_gold, "new": new_registers, "read_by_nothing_1_1": unread["gold"],
                "read_by_nothing_new": unread["gate"], "widths_differ": widths_differ,
-               "excepted": except_registers, "apart": apart, "cut": [text for text, _, _ in products]}
+               "excepted": except_registers, "apart": {name + part: condition for name, part, condition in apart_parts}, "cut": [text for text, _, _ in products]}
     (out / "pairs.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary
 
