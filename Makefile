@@ -178,12 +178,15 @@ GATING_MUTANT_UNITS ?= doppler_combiner integrator matched_filter peak_search \
   lock_control.u_unit_gate.without1 lock_control.u_unit_gate.without7 lock_control.u_unit_gate.without10 \
   lock_control.u_unit_gate.without12 memory_bist.u_unit_gate.without2 pilot_memory.u_unit_gate.without2 \
   register_file.u_unit_gate.without8
+# the matched filter's mutants need more than the proofs' 600 s to reach their first difference
+GATING_MUTANT_TIMEOUT ?= 1200
 
 .PHONY: gating-mutants
 
 gating-mutants: gating-rtl
 	python3 scripts/gating_mutants.py $(GATING_MUTANT_UNITS) --gold $(GATING_DIR)/rtl_1_1 --rtl $(GATING_RTL) \
-	  --reference $(GATING_REF) --out $(GATING_DIR)/mutants --table $(GATING_DIR)/mutants.tsv --jobs $(GATING_JOBS)
+	  --reference $(GATING_REF) --out $(GATING_DIR)/mutants --table $(GATING_DIR)/mutants.tsv --jobs $(GATING_JOBS) \
+	  --timeout $(GATING_MUTANT_TIMEOUT)
 
 # facts about the units' inputs that the gating proofs assume, proved on the driving units of the
 # RTL under test (tests/gating/facts); each fact's faulty copy must be refuted

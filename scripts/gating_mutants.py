@@ -6,29 +6,54 @@ import shutil
 import subprocess
 import sys
 import time
+import yaml
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent.parent
 
 
-def prove(name, folder, arguments):
+def run_proof(name, folder, arguments, variant=None):
     unit = name.split(".")[0]
-    out = Path(arguments.out) / f"{name}.proof"
+    suffix = f".{variant}" if variant else ""
+    out = Path(arguments.out) / f"{name}{suffix}.proof"
     start = time.time()
-    result = subprocess.run([sys.executable, str(HERE / "scripts/gating_proof.py"), unit, "--gold", arguments.gold,
-                             "--gate", str(folder), "--out", str(out), "--timeout", str(arguments.timeout)],
-                            capture_output=True, text=True)
+    command = [sys.executable, str(HERE / "scripts/gating_proof.py"), unit, "--gold", arguments.gold,
+               "--gate", str(folder), "--out", str(out), "--timeout", str(arguments.timeout)]
+    if variant:
+        command += ["--variant", variant]
+    result = subprocess.run(command, capture_output=True, text=True)
     text = result.stdout + result.stderr
-    (Path(arguments.out) / f"{name}.txt").write_text(text)
+    (Path(arguments.out) / f"{name}{suffix}.txt").write_text(text)
     seconds = round(time.time() - start)
     if result.returncode == 0 and ": PASS, proved" in text:
-        return name, "proved", f"{seconds} s"
+        return "proved", f"{seconds} s"
     differs = re.search(r"differs from release 1\.1 at step (\d+): (.*)", text)
     if differs:
-        return name, "differs", f"{seconds} s, step {differs.group(1)}: {differs.group(2)}"
+        return "differs", f"{seconds} s, step {differs.group(1)}: {differs.group(2)}"
     reason = [line for line in text.splitlines() if "UNDECIDED" in line or "gating_proof:" in line]
-    return name, "undecided", f"{seconds} s, " + (reason[0] if reason else "no result")
+    return "undecided", f"{seconds} s, " + (reason[0] if reason else "no result")
+
+
+def input_variants(unit):
+    """The unit's variants that add proved input facts (tests/gating/units.yaml), not bounded searches."""
+    settings = yaml.safe_load((HERE / "tests/gating/units.yaml").read_text()).get(unit) or {}
+    return [name for name, variant in (settings.get("variants") or {}).items()
+            if (variant or {}).get("mode", "prove") == "prove"]
+
+
+def prove(name, folder, arguments):
+    result, detail = run_proof(name, folder, arguments)
+    if result != "differs":
+        return name, result, detail
+    # a difference with free inputs may need an input that the driving unit never gives: run
+    # the mutant again under each variant whose assumption a proof of the driving unit asserts
+    for variant in input_variants(name.split(".")[0]):
+        again, more = run_proof(name, folder, arguments, variant)
+        detail += f"; variant {variant}: {again} ({more})"
+        if again in ("proved", "undecided"):
+            return name, f"{again} under {variant}", detail
+    return name, result, detail
 
 
 def main():
@@ -56,7 +81,7 @@ def main():
     for name, result, detail in results:
         print(f"{name}: {result} ({detail})")
     # every mutant must be decided
-    sys.exit(0 if all(result != "undecided" for _, result, _ in results) else 1)
+    sys.exit(0 if all(not result.startswith("undecided") for _, result, _ in results) else 1)
 
 
 if __name__ == "__main__":
