@@ -130,8 +130,8 @@ lockstep-gate-mutants:
 	  fi; \
 	  if [ -z "$$how" ] && [ -f "$(LOCKSTEP_MUTANT_PROOFS)" ]; then \
 	    result=$$(awk -F '\t' -v name=$$name '$$1 == name { print $$2 }' $(LOCKSTEP_MUTANT_PROOFS) | tail -n 1); \
-	    if [ "$$result" = "proved" ]; then how="proof, proved equal"; \
-	    else how="unsettled, proof $${result:-not listed}"; fi; \
+	    case "$$result" in proved|"proved under "*) how="proof, $$result equal";; \
+	      *) how="unsettled, proof $${result:-not listed}";; esac; \
 	  elif [ -z "$$how" ]; then \
 	    how="unsettled, no proof results$(if $(LOCKSTEP_MUTANT_PROOFS), in $(LOCKSTEP_MUTANT_PROOFS))"; \
 	  fi; \
