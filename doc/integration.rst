@@ -124,9 +124,9 @@ of its view in ``make views-faults``:
        except ``sym_clk`` in ``func`` and ``bist``, which is the source pin of
        the generated clock.
 
-The figures of these checks for the release 1.2 layout (``make views`` with
-the checks of commit 1a48e15 on a copy of the build of the release run, a
-clean checkout of commit f52f13d, whose routed DEF it keeps) are:
+The figures of these checks for the release 1.3 layout (``make views`` on a
+copy of the build of the release run, a clean checkout of commit d9869b9,
+whose routed DEF it keeps) are:
 
 .. list-table::
    :header-rows: 1
@@ -138,16 +138,16 @@ clean checkout of commit f52f13d, whose routed DEF it keeps) are:
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
      - 74 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0089 ns (``sym_valid`` at slow); the scan
+       largest difference 0.0097 ns (``sym_data[2]`` at slow); the scan
        outputs have clock-to-output arcs in ``shift`` only, since
        ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 53,560 nets, no driver without parasitics at slow, typ and fast
+     - 52,963 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check but the five scan outputs held low in
        ``func`` and ``bist``; on the SPEF as it stands (port nets as
-       extracted) worst setup slack -0.862 ns in ``func`` and ``bist`` at
-       slow (total -1.172 ns), -0.630 ns in ``shift``; hold +0.093 ns or
+       extracted) worst setup slack -0.801 ns in ``func`` and ``bist`` at
+       slow (total -1.371 ns), -0.587 ns in ``shift``; hold +0.088 ns or
        more
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
@@ -407,8 +407,8 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release 1.2 run (``make signoff`` from
-a clean checkout of commit f52f13d), as written by the script. The SPEF that
+The tables below are the report of the release 1.3 run (``make signoff`` from
+a clean checkout of commit d9869b9), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.
@@ -418,62 +418,62 @@ Flops that drive the SRAM inputs:
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    2.976    76     2.896  3.128  3.167  -0.152      6.392   0.489
-u_ram_code1   A_CLK       func   slow    2.980    76     2.896  3.128  3.167  -0.148      6.413   0.504
-u_ram_integ0  A_CLK       func   slow    2.911    167    3.000  3.031  3.050  -0.120      2.100   0.505
-u_ram_integ1  A_CLK       func   slow    2.928    167    3.000  3.029  3.051  -0.101      2.094   0.548
-u_ram_integ2  A_CLK       func   slow    2.922    167    3.000  3.031  3.050  -0.109      1.648   0.560
-u_ram_integ3  A_CLK       func   slow    2.925    167    3.000  3.029  3.050  -0.104      1.504   0.524
-u_ram_pilot   A_CLK       func   slow    2.966    27     3.066  3.160  3.198  -0.194      6.116   0.445
-u_ram_code0   A_CLK       func   fast    1.280    76     1.266  1.371  1.393  -0.091      7.609   0.218
-u_ram_code1   A_CLK       func   fast    1.281    76     1.266  1.371  1.393  -0.090      7.569   0.218
-u_ram_integ0  A_CLK       func   fast    1.258    167    1.310  1.326  1.342  -0.068      5.770   0.211
-u_ram_integ1  A_CLK       func   fast    1.263    167    1.310  1.325  1.343  -0.062      5.805   0.224
-u_ram_integ2  A_CLK       func   fast    1.263    167    1.310  1.326  1.342  -0.063      5.567   0.200
-u_ram_integ3  A_CLK       func   fast    1.260    167    1.310  1.325  1.342  -0.065      5.518   0.214
-u_ram_pilot   A_CLK       func   fast    1.276    27     1.357  1.406  1.427  -0.130      7.521   0.219
-u_ram_code0   A_CLK       shift  slow    2.976    76     2.896  3.128  3.167  -0.152      37.712  0.489
-u_ram_code1   A_CLK       shift  slow    2.980    76     2.896  3.128  3.167  -0.148      37.732  0.504
-u_ram_integ0  A_CLK       shift  slow    2.911    167    3.000  3.031  3.050  -0.120      33.420  0.505
-u_ram_integ1  A_CLK       shift  slow    2.928    167    3.000  3.029  3.051  -0.101      33.413  0.548
-u_ram_integ2  A_CLK       shift  slow    2.922    167    3.000  3.031  3.050  -0.109      32.968  0.560
-u_ram_integ3  A_CLK       shift  slow    2.925    167    3.000  3.029  3.050  -0.104      32.824  0.524
-u_ram_pilot   A_CLK       shift  slow    2.966    27     3.066  3.160  3.198  -0.194      37.436  0.445
-u_ram_code0   A_CLK       shift  fast    1.280    76     1.266  1.371  1.393  -0.091      38.929  0.218
-u_ram_code1   A_CLK       shift  fast    1.281    76     1.266  1.371  1.393  -0.090      38.889  0.218
-u_ram_integ0  A_CLK       shift  fast    1.258    167    1.310  1.326  1.342  -0.068      37.090  0.211
-u_ram_integ1  A_CLK       shift  fast    1.263    167    1.310  1.325  1.343  -0.062      37.125  0.224
-u_ram_integ2  A_CLK       shift  fast    1.263    167    1.310  1.326  1.342  -0.063      36.887  0.200
-u_ram_integ3  A_CLK       shift  fast    1.260    167    1.310  1.325  1.342  -0.065      36.838  0.214
-u_ram_pilot   A_CLK       shift  fast    1.276    27     1.357  1.406  1.427  -0.130      38.841  0.219
-u_ram_code0   A_CLK       bist   slow    2.976    76     2.896  3.128  3.167  -0.152      6.392   0.489
-u_ram_code0   A_BIST_CLK  bist   slow    2.976    14     3.213  3.217  3.221  -0.241      4.320   0.703
-u_ram_code1   A_CLK       bist   slow    2.980    76     2.896  3.128  3.167  -0.148      6.413   0.504
-u_ram_code1   A_BIST_CLK  bist   slow    2.980    14     3.213  3.217  3.221  -0.237      4.327   0.696
-u_ram_integ0  A_CLK       bist   slow    2.911    167    3.000  3.031  3.050  -0.120      2.100   0.505
-u_ram_integ0  A_BIST_CLK  bist   slow    2.911    14     3.213  3.217  3.221  -0.306      5.771   0.553
-u_ram_integ1  A_CLK       bist   slow    2.928    167    3.000  3.029  3.051  -0.101      2.094   0.548
-u_ram_integ1  A_BIST_CLK  bist   slow    2.928    14     3.213  3.217  3.221  -0.289      5.675   0.620
-u_ram_integ2  A_CLK       bist   slow    2.922    167    3.000  3.031  3.050  -0.109      1.648   0.560
-u_ram_integ2  A_BIST_CLK  bist   slow    2.922    14     3.213  3.217  3.221  -0.295      5.751   0.590
-u_ram_integ3  A_CLK       bist   slow    2.925    167    3.000  3.029  3.050  -0.104      1.504   0.524
-u_ram_integ3  A_BIST_CLK  bist   slow    2.924    14     3.213  3.217  3.221  -0.293      5.641   0.628
-u_ram_pilot   A_CLK       bist   slow    2.966    27     3.066  3.160  3.198  -0.194      6.116   0.445
-u_ram_pilot   A_BIST_CLK  bist   slow    2.966    13     3.213  3.217  3.221  -0.251      4.359   0.760
-u_ram_code0   A_CLK       bist   fast    1.280    76     1.266  1.371  1.393  -0.091      7.609   0.218
-u_ram_code0   A_BIST_CLK  bist   fast    1.280    14     1.423  1.427  1.431  -0.147      6.910   0.261
-u_ram_code1   A_CLK       bist   fast    1.281    76     1.266  1.371  1.393  -0.090      7.569   0.218
-u_ram_code1   A_BIST_CLK  bist   fast    1.281    14     1.423  1.427  1.431  -0.146      6.843   0.257
-u_ram_integ0  A_CLK       bist   fast    1.258    167    1.310  1.326  1.342  -0.068      5.770   0.211
-u_ram_integ0  A_BIST_CLK  bist   fast    1.258    14     1.423  1.427  1.431  -0.169      7.356   0.207
-u_ram_integ1  A_CLK       bist   fast    1.263    167    1.310  1.325  1.343  -0.062      5.805   0.224
-u_ram_integ1  A_BIST_CLK  bist   fast    1.263    14     1.423  1.427  1.431  -0.164      7.347   0.224
-u_ram_integ2  A_CLK       bist   fast    1.263    167    1.310  1.326  1.342  -0.063      5.567   0.200
-u_ram_integ2  A_BIST_CLK  bist   fast    1.262    14     1.423  1.427  1.431  -0.165      7.311   0.223
-u_ram_integ3  A_CLK       bist   fast    1.260    167    1.310  1.325  1.342  -0.065      5.518   0.214
-u_ram_integ3  A_BIST_CLK  bist   fast    1.260    14     1.423  1.427  1.431  -0.167      7.263   0.230
-u_ram_pilot   A_CLK       bist   fast    1.276    27     1.357  1.406  1.427  -0.130      7.521   0.219
-u_ram_pilot   A_BIST_CLK  bist   fast    1.276    13     1.423  1.428  1.431  -0.152      6.925   0.267
+u_ram_code0   A_CLK       func   slow    3.027    76     2.952  3.088  3.118  -0.061      6.337   0.473
+u_ram_code1   A_CLK       func   slow    2.976    76     2.952  3.088  3.118  -0.112      6.311   0.494
+u_ram_integ0  A_CLK       func   slow    2.925    167    3.041  3.099  3.150  -0.174      2.700   0.496
+u_ram_integ1  A_CLK       func   slow    2.948    167    3.041  3.099  3.150  -0.151      2.605   0.508
+u_ram_integ2  A_CLK       func   slow    2.918    167    3.041  3.100  3.150  -0.182      1.758   0.475
+u_ram_integ3  A_CLK       func   slow    2.963    167    3.041  3.099  3.150  -0.136      2.430   0.543
+u_ram_pilot   A_CLK       func   slow    2.946    27     3.041  3.120  3.177  -0.174      6.215   0.434
+u_ram_code0   A_CLK       func   fast    1.307    76     1.310  1.368  1.379  -0.061      7.546   0.232
+u_ram_code1   A_CLK       func   fast    1.289    76     1.310  1.368  1.379  -0.079      7.440   0.219
+u_ram_integ0  A_CLK       func   fast    1.256    167    1.334  1.353  1.367  -0.097      6.014   0.216
+u_ram_integ1  A_CLK       func   fast    1.271    167    1.334  1.352  1.367  -0.081      6.005   0.207
+u_ram_integ2  A_CLK       func   fast    1.253    167    1.334  1.353  1.367  -0.100      5.642   0.209
+u_ram_integ3  A_CLK       func   fast    1.272    167    1.334  1.352  1.367  -0.080      5.894   0.200
+u_ram_pilot   A_CLK       func   fast    1.277    27     1.327  1.380  1.419  -0.103      7.586   0.207
+u_ram_code0   A_CLK       shift  slow    3.027    76     2.952  3.088  3.118  -0.061      37.657  0.473
+u_ram_code1   A_CLK       shift  slow    2.976    76     2.952  3.088  3.118  -0.112      37.631  0.494
+u_ram_integ0  A_CLK       shift  slow    2.925    167    3.041  3.099  3.150  -0.174      34.020  0.496
+u_ram_integ1  A_CLK       shift  slow    2.948    167    3.041  3.099  3.150  -0.151      33.925  0.508
+u_ram_integ2  A_CLK       shift  slow    2.918    167    3.041  3.100  3.150  -0.182      33.078  0.475
+u_ram_integ3  A_CLK       shift  slow    2.963    167    3.041  3.099  3.150  -0.136      33.750  0.543
+u_ram_pilot   A_CLK       shift  slow    2.946    27     3.041  3.120  3.177  -0.174      37.535  0.434
+u_ram_code0   A_CLK       shift  fast    1.307    76     1.310  1.368  1.379  -0.061      38.866  0.232
+u_ram_code1   A_CLK       shift  fast    1.289    76     1.310  1.368  1.379  -0.079      38.760  0.219
+u_ram_integ0  A_CLK       shift  fast    1.256    167    1.334  1.353  1.367  -0.097      37.334  0.216
+u_ram_integ1  A_CLK       shift  fast    1.271    167    1.334  1.352  1.367  -0.081      37.325  0.207
+u_ram_integ2  A_CLK       shift  fast    1.253    167    1.334  1.353  1.367  -0.100      36.962  0.209
+u_ram_integ3  A_CLK       shift  fast    1.272    167    1.334  1.352  1.367  -0.080      37.214  0.200
+u_ram_pilot   A_CLK       shift  fast    1.277    27     1.327  1.380  1.419  -0.103      38.906  0.207
+u_ram_code0   A_CLK       bist   slow    3.027    76     2.952  3.088  3.118  -0.061      6.337   0.473
+u_ram_code0   A_BIST_CLK  bist   slow    3.027    14     3.167  3.168  3.170  -0.141      5.329   0.786
+u_ram_code1   A_CLK       bist   slow    2.976    76     2.952  3.088  3.118  -0.112      6.311   0.494
+u_ram_code1   A_BIST_CLK  bist   slow    2.976    14     3.167  3.168  3.170  -0.192      5.038   0.833
+u_ram_integ0  A_CLK       bist   slow    2.925    167    3.041  3.099  3.150  -0.174      2.700   0.496
+u_ram_integ0  A_BIST_CLK  bist   slow    2.925    14     3.167  3.168  3.170  -0.243      5.090   0.649
+u_ram_integ1  A_CLK       bist   slow    2.948    167    3.041  3.099  3.150  -0.151      2.605   0.508
+u_ram_integ1  A_BIST_CLK  bist   slow    2.948    14     3.167  3.168  3.170  -0.220      5.510   0.681
+u_ram_integ2  A_CLK       bist   slow    2.918    167    3.041  3.100  3.150  -0.182      1.758   0.475
+u_ram_integ2  A_BIST_CLK  bist   slow    2.918    14     3.167  3.168  3.170  -0.250      4.937   0.691
+u_ram_integ3  A_CLK       bist   slow    2.963    167    3.041  3.099  3.150  -0.136      2.430   0.543
+u_ram_integ3  A_BIST_CLK  bist   slow    2.963    14     3.167  3.168  3.170  -0.205      4.623   0.670
+u_ram_pilot   A_CLK       bist   slow    2.946    27     3.041  3.120  3.177  -0.174      6.215   0.434
+u_ram_pilot   A_BIST_CLK  bist   slow    2.946    13     3.167  3.168  3.170  -0.222      5.543   0.828
+u_ram_code0   A_CLK       bist   fast    1.307    76     1.310  1.368  1.379  -0.061      7.546   0.232
+u_ram_code0   A_BIST_CLK  bist   fast    1.307    14     1.379  1.381  1.383  -0.074      7.199   0.245
+u_ram_code1   A_CLK       bist   fast    1.289    76     1.310  1.368  1.379  -0.079      7.440   0.219
+u_ram_code1   A_BIST_CLK  bist   fast    1.289    14     1.379  1.381  1.383  -0.092      7.106   0.260
+u_ram_integ0  A_CLK       bist   fast    1.256    167    1.334  1.353  1.367  -0.097      6.014   0.216
+u_ram_integ0  A_BIST_CLK  bist   fast    1.256    14     1.379  1.381  1.383  -0.125      7.088   0.217
+u_ram_integ1  A_CLK       bist   fast    1.271    167    1.334  1.352  1.367  -0.081      6.005   0.207
+u_ram_integ1  A_BIST_CLK  bist   fast    1.271    14     1.379  1.381  1.383  -0.110      7.273   0.225
+u_ram_integ2  A_CLK       bist   fast    1.253    167    1.334  1.353  1.367  -0.100      5.642   0.209
+u_ram_integ2  A_BIST_CLK  bist   fast    1.254    14     1.379  1.381  1.383  -0.127      7.036   0.225
+u_ram_integ3  A_CLK       bist   fast    1.272    167    1.334  1.352  1.367  -0.080      5.894   0.200
+u_ram_integ3  A_BIST_CLK  bist   fast    1.272    14     1.379  1.381  1.383  -0.109      6.918   0.238
+u_ram_pilot   A_CLK       bist   fast    1.277    27     1.327  1.380  1.419  -0.103      7.586   0.207
+u_ram_pilot   A_BIST_CLK  bist   fast    1.277    13     1.379  1.381  1.383  -0.104      7.299   0.250
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -481,65 +481,67 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    2.976    64     3.126  3.135  3.143  -0.159      1.373   5.957
-u_ram_code1   A_CLK  func   slow    2.980    64     3.132  3.139  3.143  -0.159      1.367   5.964
-u_ram_integ0  A_CLK  func   slow    2.911    32     3.035  3.037  3.039  -0.126      1.403   5.993
-u_ram_integ1  A_CLK  func   slow    2.928    32     3.000  3.001  3.003  -0.073      1.356   6.042
-u_ram_integ2  A_CLK  func   slow    2.922    32     3.037  3.039  3.040  -0.117      1.407   5.997
-u_ram_integ3  A_CLK  func   slow    2.925    32     3.038  3.040  3.043  -0.115      1.387   5.995
-u_ram_pilot   A_CLK  func   slow    2.966    16     3.088  3.089  3.090  -0.123      2.418   4.703
-u_ram_code0   A_CLK  func   fast    1.280    64     1.367  1.376  1.382  -0.096      5.860   2.121
-u_ram_code1   A_CLK  func   fast    1.281    64     1.368  1.375  1.380  -0.094      5.859   2.126
-u_ram_integ0  A_CLK  func   fast    1.258    32     1.325  1.327  1.329  -0.069      5.864   2.152
-u_ram_integ1  A_CLK  func   fast    1.263    32     1.310  1.312  1.313  -0.049      5.845   2.172
-u_ram_integ2  A_CLK  func   fast    1.263    32     1.327  1.329  1.331  -0.066      5.863   2.154
-u_ram_integ3  A_CLK  func   fast    1.260    32     1.325  1.327  1.330  -0.067      5.859   2.151
-u_ram_pilot   A_CLK  func   fast    1.276    16     1.343  1.344  1.345  -0.068      6.257   1.679
-u_ram_code0   A_CLK  shift  slow    2.976    64     3.126  3.135  3.143  -0.159      32.693  5.957
-u_ram_code1   A_CLK  shift  slow    2.980    64     3.132  3.139  3.143  -0.159      32.687  5.964
-u_ram_integ0  A_CLK  shift  slow    2.911    32     3.035  3.037  3.039  -0.126      32.723  5.993
-u_ram_integ1  A_CLK  shift  slow    2.928    32     3.000  3.001  3.003  -0.073      32.676  6.042
-u_ram_integ2  A_CLK  shift  slow    2.922    32     3.037  3.039  3.040  -0.117      32.727  5.997
-u_ram_integ3  A_CLK  shift  slow    2.925    32     3.038  3.040  3.043  -0.115      32.707  5.995
-u_ram_pilot   A_CLK  shift  slow    2.966    16     3.088  3.089  3.090  -0.123      33.738  4.703
-u_ram_code0   A_CLK  shift  fast    1.280    64     1.367  1.376  1.382  -0.096      37.180  2.121
-u_ram_code1   A_CLK  shift  fast    1.281    64     1.368  1.375  1.380  -0.094      37.179  2.126
-u_ram_integ0  A_CLK  shift  fast    1.258    32     1.325  1.327  1.329  -0.069      37.184  2.152
-u_ram_integ1  A_CLK  shift  fast    1.263    32     1.310  1.312  1.313  -0.049      37.165  2.172
-u_ram_integ2  A_CLK  shift  fast    1.263    32     1.327  1.329  1.331  -0.066      37.183  2.154
-u_ram_integ3  A_CLK  shift  fast    1.260    32     1.325  1.327  1.330  -0.067      37.179  2.151
-u_ram_pilot   A_CLK  shift  fast    1.276    16     1.343  1.344  1.345  -0.068      37.577  1.679
-u_ram_code0   A_CLK  bist   slow    2.976    64     3.126  3.135  3.143  -0.159      1.373   5.957
-u_ram_code1   A_CLK  bist   slow    2.980    64     3.132  3.139  3.143  -0.159      1.367   5.964
-u_ram_integ0  A_CLK  bist   slow    2.911    32     3.035  3.037  3.039  -0.126      1.403   5.993
-u_ram_integ1  A_CLK  bist   slow    2.928    32     3.000  3.001  3.003  -0.073      1.356   6.042
-u_ram_integ2  A_CLK  bist   slow    2.922    32     3.037  3.039  3.040  -0.117      1.407   5.997
-u_ram_integ3  A_CLK  bist   slow    2.925    32     3.038  3.040  3.043  -0.115      1.387   5.995
-u_ram_pilot   A_CLK  bist   slow    2.966    16     3.088  3.089  3.090  -0.123      2.418   4.703
-u_ram_code0   A_CLK  bist   fast    1.280    64     1.367  1.376  1.382  -0.096      5.860   2.121
-u_ram_code1   A_CLK  bist   fast    1.281    64     1.368  1.375  1.380  -0.094      5.859   2.126
-u_ram_integ0  A_CLK  bist   fast    1.258    32     1.325  1.327  1.329  -0.069      5.864   2.152
-u_ram_integ1  A_CLK  bist   fast    1.263    32     1.310  1.312  1.313  -0.049      5.845   2.172
-u_ram_integ2  A_CLK  bist   fast    1.263    32     1.327  1.329  1.331  -0.066      5.863   2.154
-u_ram_integ3  A_CLK  bist   fast    1.260    32     1.325  1.327  1.330  -0.067      5.859   2.151
-u_ram_pilot   A_CLK  bist   fast    1.276    16     1.343  1.344  1.345  -0.068      6.257   1.679
+u_ram_code0   A_CLK  func   slow    3.027    64     3.094  3.101  3.105  -0.074      1.301   6.053
+u_ram_code1   A_CLK  func   slow    2.976    64     3.127  3.136  3.143  -0.160      1.298   5.884
+u_ram_integ0  A_CLK  func   slow    2.925    32     3.060  3.062  3.063  -0.137      1.404   5.970
+u_ram_integ1  A_CLK  func   slow    2.948    32     3.148  3.149  3.150  -0.201      1.446   5.888
+u_ram_integ2  A_CLK  func   slow    2.918    32     3.126  3.127  3.128  -0.209      1.489   5.916
+u_ram_integ3  A_CLK  func   slow    2.963    32     3.110  3.112  3.113  -0.149      1.420   5.968
+u_ram_pilot   A_CLK  func   slow    2.946    16     3.045  3.050  3.053  -0.104      2.300   4.713
+u_ram_code0   A_CLK  func   fast    1.307    64     1.350  1.358  1.363  -0.051      5.821   2.169
+u_ram_code1   A_CLK  func   fast    1.289    64     1.377  1.386  1.393  -0.097      5.826   2.086
+u_ram_integ0  A_CLK  func   fast    1.256    32     1.336  1.338  1.339  -0.082      5.871   2.135
+u_ram_integ1  A_CLK  func   fast    1.271    32     1.365  1.366  1.367  -0.095      5.877   2.116
+u_ram_integ2  A_CLK  func   fast    1.253    32     1.359  1.361  1.363  -0.108      5.902   2.117
+u_ram_integ3  A_CLK  func   fast    1.272    32     1.352  1.354  1.355  -0.082      5.874   2.139
+u_ram_pilot   A_CLK  func   fast    1.277    16     1.332  1.339  1.343  -0.062      6.220   1.679
+u_ram_code0   A_CLK  shift  slow    3.027    64     3.094  3.101  3.105  -0.074      32.621  6.053
+u_ram_code1   A_CLK  shift  slow    2.976    64     3.127  3.136  3.143  -0.160      32.618  5.884
+u_ram_integ0  A_CLK  shift  slow    2.925    32     3.060  3.062  3.063  -0.137      32.724  5.970
+u_ram_integ1  A_CLK  shift  slow    2.948    32     3.148  3.149  3.150  -0.201      32.766  5.888
+u_ram_integ2  A_CLK  shift  slow    2.918    32     3.126  3.127  3.128  -0.209      32.809  5.916
+u_ram_integ3  A_CLK  shift  slow    2.963    32     3.110  3.112  3.113  -0.149      32.740  5.968
+u_ram_pilot   A_CLK  shift  slow    2.946    16     3.045  3.050  3.053  -0.104      33.620  4.713
+u_ram_code0   A_CLK  shift  fast    1.307    64     1.350  1.358  1.363  -0.051      37.141  2.169
+u_ram_code1   A_CLK  shift  fast    1.289    64     1.377  1.386  1.393  -0.097      37.146  2.086
+u_ram_integ0  A_CLK  shift  fast    1.256    32     1.336  1.338  1.339  -0.082      37.191  2.135
+u_ram_integ1  A_CLK  shift  fast    1.271    32     1.365  1.366  1.367  -0.095      37.197  2.116
+u_ram_integ2  A_CLK  shift  fast    1.253    32     1.359  1.361  1.363  -0.108      37.222  2.117
+u_ram_integ3  A_CLK  shift  fast    1.272    32     1.352  1.354  1.355  -0.082      37.194  2.139
+u_ram_pilot   A_CLK  shift  fast    1.277    16     1.332  1.339  1.343  -0.062      37.540  1.679
+u_ram_code0   A_CLK  bist   slow    3.027    64     3.094  3.101  3.105  -0.074      1.301   6.053
+u_ram_code1   A_CLK  bist   slow    2.976    64     3.127  3.136  3.143  -0.160      1.298   5.884
+u_ram_integ0  A_CLK  bist   slow    2.925    32     3.060  3.062  3.063  -0.137      1.404   5.970
+u_ram_integ1  A_CLK  bist   slow    2.948    32     3.148  3.149  3.150  -0.201      1.446   5.888
+u_ram_integ2  A_CLK  bist   slow    2.918    32     3.126  3.127  3.128  -0.209      1.489   5.916
+u_ram_integ3  A_CLK  bist   slow    2.963    32     3.110  3.112  3.113  -0.149      1.420   5.968
+u_ram_pilot   A_CLK  bist   slow    2.946    16     3.045  3.050  3.053  -0.104      2.300   4.713
+u_ram_code0   A_CLK  bist   fast    1.307    64     1.350  1.358  1.363  -0.051      5.821   2.169
+u_ram_code1   A_CLK  bist   fast    1.289    64     1.377  1.386  1.393  -0.097      5.826   2.086
+u_ram_integ0  A_CLK  bist   fast    1.256    32     1.336  1.338  1.339  -0.082      5.871   2.135
+u_ram_integ1  A_CLK  bist   fast    1.271    32     1.365  1.366  1.367  -0.095      5.877   2.116
+u_ram_integ2  A_CLK  bist   fast    1.253    32     1.359  1.361  1.363  -0.108      5.902   2.117
+u_ram_integ3  A_CLK  bist   fast    1.272    32     1.352  1.354  1.355  -0.082      5.874   2.139
+u_ram_pilot   A_CLK  bist   fast    1.277    16     1.332  1.339  1.343  -0.062      6.220   1.679
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
 -------------------------
 
-At the workload, release 1.2 draws 9.84 mW by sign-off, which adds the SRAM
+At the workload, release 1.3 draws 10.09 mW by sign-off, which adds the SRAM
 access power that the timer leaves out (``macro_mw`` of the sign-off
-configuration), and 8.49 mW by the flow's own report at the same corner
-(typical, 1.2 V and 25 C) and activity; 7.44 mW in the tracking state by the
-flow. The pads take 3.66 mW, most of it in the ``sym_clk`` output at its
-10 pF load; the scan outputs stay low outside ``test_mode``. The clock network
-with the flops' clock pins takes 3.41 mW in the flow's reading. Each unit with
+configuration), and 8.73 mW by the flow's own report at the same corner
+(typical, 1.2 V and 25 C) and activity; 7.64 mW in the tracking state by the
+flow (``make power-report`` on the build of the release run). The pads take
+3.66 mW, most of it in the ``sym_clk`` output at its 10 pF load; the scan
+outputs stay low outside ``test_mode``. The clock network with the flops'
+clock pins takes 3.66 mW in the flow's reading. Each unit with
 registers on the core clock stops them behind a root clock gate while it has
 nothing to do (the specification, section Clock gating), so an integrator who
 models the chip's current should expect it to follow the search: the
 acquisition units draw almost nothing in tracking. The figures and their
-breakdown by unit and clock gate are in the power record of release 1.2.
+breakdown by unit and clock gate of release 1.2, whose design release 1.3
+keeps, are in the power record of release 1.2.
 
 The kit's SRAM models carry the access energy as internal power on the
 rising edge of A_CLK, in groups conditioned on A_MEN, A_WEN and A_REN. The

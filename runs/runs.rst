@@ -195,6 +195,16 @@ follows the table in its own file.
      - none
      - 948,704
      - ``release_1_2.rst``
+   * - release 1.3
+     - d9869b9
+     - GDS, ``make signoff`` from a clean checkout, release bars, views
+     - +1.298
+     - 0
+     - +0.087 (shift)
+     - 0
+     - none
+     - 945,268
+     - ``release_1_3.rst``
    * - RTL proof without the allowance for unknowns
      - 0326cfe
      - synthesis, proof of the netlist against the RTL
@@ -207,7 +217,7 @@ follows the table in its own file.
      - ``synthesis.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.2 run, whose routed DEF equals that of g3, by ``flow/image.tcl``
-(OpenROAD), scaled to 560 pixels. The figures of the release 1.2 run are in
-``signoff.csv``, written by the sign-off command's ``--record``; those of
-release 1.1 are in ``release_1_1.rst``.
+release 1.3 run by ``flow/image.tcl`` (OpenROAD), scaled to 560 pixels. The
+figures of the release 1.3 run are in ``signoff.csv``, written by the sign-off
+command's ``--record``; those of releases 1.2 and 1.1 are in
+``release_1_2.rst`` and ``release_1_1.rst``.
