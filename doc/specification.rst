@@ -1808,6 +1808,41 @@ and the bench would wait for one forever, so it fails after 10 ms of
 simulated time. The FIFO bench checks that every error pulse
 shares its cycle with ``smp_valid``.
 
+Each unit with a root gate is also proved equal to the same unit of release
+1.1 from reset, register by register, with every input fact that a proof takes
+proved on the unit that drives the input (the run record Clock gating
+against release 1.1). The same proofs, run on the enable mutants that no
+bench run or unit bench catches,
+show that some enable terms are redundant: a copy of the unit without the term
+stays equal to release 1.1 at every cycle. The terms are kept, since each
+names a cycle in which its registers load.
+
+====================  =====================================  ==================================================
+unit                  redundant term                         what covers it
+====================  =====================================  ==================================================
+code generator        ``fill_step != 2'd0``                  other terms of the enable, by the proof; not
+                                                             traced to one term
+lock control          ``state == LOST``                      other terms of the enable, by the proof; not
+                                                             traced to one term
+lock control          ``lc_search_return``                   other terms of the enable, by the proof; not
+                                                             traced to one term
+memory BIST           ``|check_read``                        ``check_read`` is set only while the phase is
+                                                             away from idle, which the phase term covers
+integrator            ``valid_1``, ``valid_2``, ``valid_3``  the combiner sends bins in bursts of eight, so
+                                                             each stage strobe lies inside its neighbours
+                                                             (with the bursts asserted in the combiner's
+                                                             proof)
+====================  =====================================  ==================================================
+
+Two enable terms are neither shown redundant nor covered by a bench: lock
+control's ``pl_update``, whose proof without it does not decide (no difference
+in the first ten cycles), and the correlators' ``window_open & (rst_fe_busy |
+~lc_tracking)``, whose proof without it finds a difference through a
+front-end reset of one cycle without a sample strobe, which the clock and
+reset unit never gives (it holds that reset for at least 16 cycles). The
+matched filter's ``sum_valid`` and ``mf_valid`` are caught by unit bench cases,
+but their proofs do not decide either.
+
 Symbol port
 -----------
 

@@ -1,0 +1,416 @@
+Clock gating against release 1.1
+================================
+
+Release 1.2 put a root clock gate on every unit that ran on the free-running
+core clock. ``make gating-proofs`` proves each of those 20 units (24 gate
+instances, the SRAM wrappers counted once a size) equal to the same unit of
+release 1.1, commit d42df0d, from reset and by induction. The figures below
+are those of the continuous integration run of commit a920658 (``.ci/run`` on a
+clean clone with an empty home folder, ``make check THREADS=8``, 1,101 s in
+all), unless a row names another run.
+
+Method
+------
+
+``scripts/gating_proof.py`` builds one miter a unit. Both sides are read with
+Yosys (``read_slang --ignore-assertions``), flattened, and registers that
+nothing reads (the RTL assertions' reset counters) are dropped. Every register
+of release 1.1 is paired with its namesake of equal width in the new unit;
+a register without one fails the proof. The kit's clock gate is modelled as
+its latch and AND gate (``tests/gating/cells.v``), so each gated register
+loads exactly when the cell passes the edge. An SRAM macro is modelled at its
+pins (``tests/gating/macro.v``): the accesses of the two sides are compared,
+and the read data is one signal for both that changes only after a release 1.1
+read.
+
+The proof runs with ``multiclock on``: ``clk`` toggles at every step, so two
+steps make one cycle. Inputs change only in the step where ``clk`` rises,
+resets start low and rise only with ``clk`` (a fact proved below), paired
+registers start equal, ``scan_en`` is 0, and a second clock of a unit
+(``adc_clk``, ``spi_sck``) toggles freely with its own inputs. At every step
+each output and each paired register must be equal on both sides. SymbiYosys
+runs k-induction (smtbmc with yices) and PDR (abc) side by side, and the first
+to decide gives the answer. A timeout is a miss, reported with the depth that
+the bounded check reached.
+
+Per unit, ``tests/gating/units.yaml`` gives the resets, the depth, and three
+kinds of relaxation, each with its reason in the unit's ``.sv`` file and in
+the group records below:
+
+* ``except``: a register or output compared only under a condition, where the
+  new gate holds a value that release 1.1 loaded but nothing reads (stage data
+  outside its strobe, read data outside its valid, an SRAM wrapper's output
+  before its first read after reset).
+* ``apart``: an input that the new side takes as its own copy, equal to
+  release 1.1's only under a condition, wherever the driving unit's proof
+  compares that output only under the same or a wider condition. This closes
+  the chain between units.
+* ``cut``: in the code and Costas loops, multipliers and adders of equal type,
+  parameters and source text are replaced by free results, equal on both
+  sides wherever their operands are. That only adds behaviour, so the proof
+  holds for the real operators; the Costas loop is also proved with its
+  operators by the equivalence checker (below).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers paired
+     - outputs
+     - compared under a condition
+     - inputs taken apart
+     - depth (steps)
+     - time
+     - fault refuted at step
+   * - code generator
+     - 23
+     - 10
+     - none
+     - ``cm_trk_rdata``
+     - 6
+     - 1 s
+     - 13
+   * - code loop
+     - 17
+     - 1
+     - none (2 multipliers cut)
+     - none
+     - 6
+     - 2 s
+     - 33
+   * - code memory
+     - 7
+     - 18
+     - 6
+     - ``code0_dout``, ``code1_dout``
+     - 6
+     - 1 s
+     - 5
+   * - code NCO
+     - 2
+     - 3
+     - none
+     - none
+     - 6
+     - 0 s
+     - 5
+   * - correlators
+     - 16
+     - 13
+     - none
+     - none
+     - 6
+     - 2 s
+     - 5
+   * - Costas loop
+     - 18
+     - 4
+     - none (96 operators cut)
+     - none
+     - 6
+     - 43 s
+     - 3
+   * - Doppler combiner
+     - 65
+     - 10
+     - 53
+     - none
+     - 6
+     - 30 s
+     - 19
+   * - integrator
+     - 14
+     - 16
+     - 12
+     - ``dc_mag``, ``dc_d``, ``integ_dout`` (each buffer)
+     - 6
+     - 4 s
+     - 13
+   * - lock control
+     - 46
+     - 28
+     - 3
+     - ``pm_lc_rdata``
+     - 20
+     - 24 s
+     - 5
+   * - matched filter
+     - 179
+     - 12
+     - none
+     - ``cm_mf_rdata``
+     - 6
+     - 299 s
+     - 7
+   * - memory BIST
+     - 10
+     - 9
+     - none
+     - the four wrappers' ``dout``
+     - 6
+     - 0 s
+     - 9
+   * - peak search
+     - 5
+     - 10
+     - none
+     - ``ig_value``, ``ig_d``
+     - 6
+     - 1 s
+     - 5
+   * - pilot memory
+     - 2
+     - 11
+     - 2
+     - ``pilot_dout``
+     - 6
+     - 0 s
+     - 7
+   * - register file
+     - 25
+     - 33
+     - 1
+     - ``cm_reg_rdata``, ``pm_reg_rdata``
+     - 6
+     - 4 s
+     - 5
+   * - sample FIFO
+     - 65
+     - 6
+     - none
+     - none
+     - 6
+     - 3 s
+     - 41
+   * - SPI slave
+     - 30
+     - 6
+     - none
+     - none
+     - 6
+     - 0 s
+     - 7
+   * - SRAM wrappers (256x16, 512x32, 512x64)
+     - 0 (``dout`` is an output)
+     - 3
+     - ``dout`` until the first read after reset
+     - none
+     - 6
+     - 0 s
+     - 5
+   * - symbol port
+     - 4
+     - 4
+     - none
+     - none
+     - 6
+     - 0 s
+     - 15
+
+All 20 units are proved and all 20 faulty copies (each a root gate without a
+term that it needs) are refuted by a trace from reset. No register of release
+1.1 lacks a namesake. The new registers are the SRAM wrappers' read strobe
+and the code loop's ``rate_loaded``, both tied to the pairs by the units'
+invariants. The matched filter takes most of the time (299 s).
+
+Input facts
+-----------
+
+Every fact that a proof takes about its inputs is proved on the RTL of the
+unit that drives them, with its own faulty copy refuted (``make
+gating-facts``, ``tests/gating/facts``). No fact rests on a gating proof, so
+none is circular.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fact
+     - taken by
+     - proved on
+   * - ``core_resets_rise_with_clk``: the clk domain resets rise only with clk
+     - every unit (the reset model)
+     - clock and reset unit
+   * - ``core_reset_clears_front_end``: a low core reset holds the front-end
+       reset low
+     - sample FIFO
+     - clock and reset unit
+   * - ``core_reset_holds_tracker``: the core reset is never low while the
+       tracker reset is high
+     - lock control
+     - clock and reset unit
+   * - ``core_reset_holds_acquisition``: the same for the acquisition reset
+     - integrator (its buffers' first read)
+     - clock and reset unit
+   * - ``adc_reset_rises_with_adc_clk``
+     - sample FIFO
+     - clock and reset unit
+   * - ``capture_moves_at_adc_clk``: the captured samples change only at an
+       ``adc_clk`` edge or under reset
+     - sample FIFO
+     - ADC capture
+   * - ``spi_reads_data_under_valid``: the SPI slave reads ``reg_rdata`` only
+       under ``reg_rvalid``
+     - register file (its ``reg_rdata`` exception)
+     - SPI slave
+   * - ``code_return``: the code memory grants the matched filter only while it
+       requests, and returns each word three cycles later with no acquisition
+       reset between
+     - matched filter
+     - clock and reset unit with the code memory
+   * - ``pilot_read_latency``: the pilot read valid follows lock control's
+       request by three cycles
+     - lock control
+     - pilot memory
+
+The ``code_return`` proof assumes ``test_mode`` constant for the whole run, as
+the proofs assume ``scan_en`` at 0; with ``test_mode`` switching, the
+acquisition reset can be cut short while a word is in flight.
+
+The register-by-register check
+------------------------------
+
+``make gating-strict`` asks the equivalence checker to prove each unit's
+synthesized netlist equal to release 1.1's RTL register by register, with
+each clock gate cell taken as the enable of its flip-flops (``tools/``). That
+holds from any state in which the pairs agree, so it needs no input fact and
+no exception. It proves six units: the code generator, the code NCO, the
+Costas loop, the peak search, the SPI slave and the symbol port. The other 14
+end NOT-EQUIVALENT or INCONCLUSIVE, as expected, because their proofs need an
+input fact, a condition or a new register; the induction proofs stand in for
+them. The check's faulty copy (the code NCO's gate without ``cn_valid``) is
+refuted.
+
+Enable mutants
+--------------
+
+``make gating-mutants`` runs the same proof on the gate enable mutants of the
+search units and on the 13 mutants of the other units that release 1.2's
+bench runs and unit benches left with every pin equal. A mutant that differs
+with free inputs is run again under each variant of its unit whose
+assumption a proof of the driving unit asserts (the integrator's ``bursts``,
+which the Doppler combiner's proof asserts on its outputs); a bounded search
+variant proves nothing and is not used. Its table, committed as
+``tests/gating/mutant_results.tsv`` (written by ``make gating-mutants``,
+copied from ``build/gating/mutants.tsv``), feeds ``make
+lockstep-gate-mutants`` (``runs/lockstep.rst``). The mutants proved equal show
+a redundant term, which the specification lists in its section Verification
+of the gating.
+
+``make gating-mutants GATING_JOBS=6`` with the script and settings of commit
+80eb4e7 (the variant retry, a timeout of 1,200 s a mutant), on the RTL of
+release 1.3, ran the 32 mutants in about 23 minutes. The target fails,
+because three mutants stay undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (enable without)
+     - result
+     - first difference, or time
+   * - code generator ``armed & ~lc_tracking``
+     - differs
+     - ``armed`` at step 13
+   * - code generator ``cg_code_req``
+     - differs
+     - ``cg_code_req`` at step 13
+   * - code generator ``fill_step != 2'd0``
+     - proved
+     - 3 s
+   * - code memory ``code0_men``, ``code1_men``
+     - differ
+     - the bank's ``men`` at step 5
+   * - correlators ``window_open & (rst_fe_busy | ~lc_tracking)``
+     - differs
+     - ``window_invalid`` at step 5, with ``rst_fe_busy`` high for one cycle
+       without a strobe, which the clock and reset unit never gives
+       (``runs/lockstep.rst``); no fact for it is written
+   * - Doppler combiner, late and without ``bin_active``
+     - differ
+     - ``bin`` at step 3
+   * - Doppler combiner ``dc_valid``
+     - differs
+     - ``dc_d`` at step 19
+   * - integrator, late and without ``dc_valid``
+     - differ, also under ``bursts``
+     - ``first_1`` at step 3
+   * - integrator ``valid_1``, ``valid_2``, ``valid_3``
+     - differ with free inputs at steps 5, 7 and 9; proved under ``bursts``
+     - 4 s, 194 s, 198 s
+   * - integrator ``ig_valid``
+     - differs, also under ``bursts``
+     - ``ig_valid`` at step 11 (25 under ``bursts``)
+   * - integrator ``lc_search_start``
+     - differs, also under ``bursts``
+     - ``ig_hyp_count`` at step 13 (27 under ``bursts``)
+   * - lock control ``state == LOST``
+     - proved
+     - 18 s
+   * - lock control ``pl_update``
+     - undecided
+     - no answer in 1,200 s; no difference in steps 0 to 19 (10 cycles)
+   * - lock control ``carrier_clear``
+     - differs
+     - ``lc_carrier_load`` at step 7
+   * - lock control ``lc_search_return``
+     - proved
+     - 19 s
+   * - matched filter, late, without ``lc_search_enable`` or
+       ``enable_seen``
+     - differ
+     - ``enable_seen`` at step 3, ``mf_code_req`` at step 5
+   * - matched filter ``fetch_busy``
+     - differs
+     - ``request_count`` at step 7, found in 346 s
+   * - matched filter ``sum_valid``, ``mf_valid``
+     - undecided
+     - no answer in 1,200 s; no difference in steps 0 to 5 (3 cycles)
+   * - memory BIST ``|check_read``
+     - proved
+     - 1 s
+   * - peak search, late, without ``ig_valid && ig_last`` or ``ps_done``
+     - differ
+     - ``ps_done`` at step 3 or 5
+   * - pilot memory ``pilot_men``
+     - differs
+     - ``pilot_men`` at step 5
+   * - register file ``reg_trk_reset``
+     - differs
+     - ``reg_trk_reset`` at step 5
+
+Of the 32, 22 differ, 4 are proved equal with free inputs and 3 under the
+combiner's bursts, and 3 are undecided. Every mutant that differs here is
+caught by a bench run or a unit bench (``runs/lockstep.rst``), but the
+correlators' one. The three undecided are misses of this target, not passes:
+the matched filter's two are caught by unit bench cases, and lock control
+without ``pl_update`` is settled by nothing and stays listed. Its first run,
+with a timeout of 600 s and three jobs, left the matched filter without
+``fetch_busy`` undecided as well.
+
+Group records
+-------------
+
+The proofs were written in four groups, each with its own record of the
+conditions, reasons and traces: ``runs/gating_acq.rst`` (search units),
+``runs/gating_trk.rst`` (tracker units), ``runs/gating_ctl.rst`` (control
+units, sample FIFO, SRAM wrappers) and ``runs/gating_chain.rst`` (the inputs
+taken apart at the readers). Their figures come from their own commits; the
+table above is from the merged commit.
+
+Not covered
+-----------
+
+* Functional mode only: ``scan_en`` and ``test_mode`` are held at 0, so scan
+  shift, capture and the test modes' reset bypass are not compared.
+* RTL only: the netlists are compared with the RTL by the synthesis and
+  placement equivalence proofs, not against release 1.1.
+* The RTL's own assertions are left out of the proofs; the benches check them.
+* The SRAM wrappers' ``din`` is one signal for both sides in the wrapper
+  proofs; the macro model compares the data pins only in a write, and the
+  integrator's write data is compared under its write strobe.
+* For the matched filter and lock control, the new side's own copy of the
+  read data was not seen to change a result within the depth that a bounded
+  run with a never-true condition reached (``runs/gating_chain.rst``), so the
+  copy is not shown to be read there.
