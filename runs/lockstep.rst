@@ -430,6 +430,62 @@ with the code generator's enable without ``armed & ~lc_tracking``:
    undecided: failed, unsettled, proof undecided (118 s)
    missing: failed, unsettled, no proof results in /work/wt/cases/build/lockstep-mutants-fault/missing.tsv (126 s)
 
+Release 1.3 run
+~~~~~~~~~~~~~~~
+
+``make lockstep-gate-mutants LOCKSTEP_MUTANT_PROOFS=tests/gating/mutant_results.tsv``
+with the target, benches and proof list of commit a32be2e, on the RTL of
+release 1.3, ran the 108 mutants in 2,046 s. The proof list is the table of
+``make gating-mutants`` (``runs/gating.rst``, section Enable mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - settled by
+     - mutants
+   * - the comparison on ``workload``
+     - 71
+   * - a unit bench
+     - 29
+   * - the comparison on all twelve runs (``bist``, ``resets``)
+     - 2
+   * - a proof
+     - 4
+   * - unsettled
+     - 2
+   * - total
+     - 108
+
+The four proved equal, and the two that stay unsettled, as the target
+reports them:
+
+::
+
+   code_generator.u_unit_gate.without4, enable without (fill_step != 2'd0): proof, proved equal (135 s)
+   correlators.u_unit_gate.without3, enable without (window_open & (rst_fe_busy | ~lc_tracking)): unsettled, proof differs (139 s)
+   lock_control.u_unit_gate.without1, enable without (state == LOST): proof, proved equal (118 s)
+   lock_control.u_unit_gate.without7, enable without pl_update: unsettled, proof undecided (126 s)
+   lock_control.u_unit_gate.without12, enable without lc_search_return: proof, proved equal (145 s)
+   memory_bist.u_unit_gate.without2, enable without (|check_read): proof, proved equal (153 s)
+   108 mutants, 2 unsettled, 2046 s
+
+The target fails, as it must while a mutant is unsettled. The two stay
+listed:
+
+* Lock control without ``pl_update``: every bench run and ``trk_lock_tb``
+  pass on it, and its gating proof gives no answer in 1,200 s, with no
+  difference in the first ten cycles from reset. A bench case needs the
+  condition that a counterexample would show, and there is none.
+* The correlators without ``window_open & (rst_fe_busy | ~lc_tracking)``: the
+  gating proof differs at step 5 through a front-end reset of one cycle with
+  no sample strobe, which the clock and reset unit never gives (above). No
+  fact about the front-end reset's length is written, so the proof is not
+  run under it.
+
+The integrator's enables without ``valid_1``, ``valid_2`` or ``valid_3``,
+proved equal under the combiner's bursts, are caught first by
+``acq_integrator_tb``, whose isolated bins the bursts exclude.
+
 Release 1.2's run of this target (commit d71a8f9, on the integration branch's
 RTL of commit f5d7e8c, where the enables were written at the gates' pins)
 made 24 mutants of five units and left 13 with every pin equal. Seven of them
