@@ -182,18 +182,17 @@ THREADS=4`` on a copy of its build. ``func`` and ``bist`` time alike.
      - equal at every ``clk`` edge of the twelve runs (4,766,637 cycles)
      - the same, on the RTL of commit 111251a
 
-The RTL change is two lines of lock control and one of the carrier NCO, but
-synthesis and the flow draw every stage again from it, so the layout is a new
-draw of the same design: the figures move by the draw, not by the design. The
-clock network's power rose by 0.25 mW, with 52 more of the large clock
-buffers (754 against 702); in the flow's reading most of it is in the shared
-trunk above the root gates (1.153 mW against 0.994 mW). Insertion and skew
-fell. The hold slacks at the
-fast corner are 0.006 ns lower, those at the slow corner higher, and the
-worst setup slacks rose. The least setup slack
-of a clock gate enable, the path from the tracker's reset stretcher to lock
-control's root gate, fell by 1 ns with its placement and still has 0.486 ns;
-the fast corner keeps 5.330 ns.
+The RTL change pads lock control's dividend to 16 entries and makes the
+carrier NCO's function automatic. Synthesis and the flow draw every stage
+again from it, so the layout is a new draw of the same design, and its
+figures move by the draw. The clock network's power rose by 0.25 mW, with 52
+more of the large clock buffers (754 against 702); in the flow's reading most
+of it is in the shared trunk above the root gates (1.153 mW against
+0.994 mW). Insertion and skew fell. The hold slacks at the fast corner are
+0.006 ns lower, those at the slow corner higher, and the worst setup slacks
+rose. The least setup slack of a clock gate enable, on the path from the
+tracker's reset stretcher to lock control's root gate, fell by 1 ns on the new
+draw to +0.486 ns; the fast corner keeps +5.330 ns.
 
 Project checks
 --------------
