@@ -393,6 +393,19 @@ module trk_code_tb #(
     end
   end
 
+  // front-end resets last 16 cycles, as the clock and reset unit holds them
+  integer fe_reset_cycles = 0;
+  reg fe_reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_fe_busy) begin
+      fe_reset_cycles = fe_reset_cycles + 1;
+      if (fe_reset_cycles == 16) begin
+        rst_fe_busy <= 1'b0;
+      end
+    end
+  end
+
   integer sample;
   integer word;
   integer seed = 5;
@@ -439,11 +452,27 @@ module trk_code_tb #(
         window_symbol = -1;
         model_armed = 1'b1;
       end
-      model_sample(load_now, value_i, value_q, dec_invalid);
+      model_sample(load_now, value_i, value_q, dec_invalid | rst_fe_busy);
       @(negedge clk);
       dec_valid <= 1'b0;
       lc_code_load <= 1'b0;
-      repeat (7) @(negedge clk);
+      repeat (4) @(negedge clk);
+
+      // Release 1.1 clocked the window registers at every edge, and the outputs cannot show a
+      // late update, so the window state is read directly. A front-end reset that starts between
+      // strobes must spoil the open window at its first edge. It starts five cycles after a
+      // sample strobe, so it spans the chip strobes of exactly the samples taken during it.
+      if (!fe_reset_done && sample >= SAMPLES / 4 && u_correlators.window_open
+          && !u_correlators.window_invalid && !cg_valid && !cr_dump) begin
+        rst_fe_busy <= 1'b1;
+        fe_reset_done = 1'b1;
+        window_invalid = 1'b1;
+        @(negedge clk);
+        check(u_correlators.window_invalid, "window invalid at the first edge of a front-end reset");
+        repeat (2) @(negedge clk);
+      end else begin
+        repeat (3) @(negedge clk);
+      end
     end
 
     // tracking ends two cycles before a strobe whose prompt enters a new word
@@ -460,11 +489,19 @@ module trk_code_tb #(
       dec_valid <= 1'b0;
       repeat (5) @(negedge clk);
       if (model_chip / 64 != previous_chip / 64) begin
+        check(u_correlators.window_open && !cg_valid && !cr_dump, "window open and no strobe as tracking ends");
         lc_tracking <= 1'b0;
         model_armed = 1'b0;
         tracking_over = 1'b1;
       end
-      repeat (2) @(negedge clk);
+      @(negedge clk);
+
+      // as in release 1.1 the open window closes at the first edge without tracking
+      if (tracking_over) begin
+        check(!u_correlators.window_open, "window closed one edge after tracking ends");
+        check(!dec_valid && !cg_valid && !cr_dump, "no strobe in the cycle after tracking ends");
+      end
+      @(negedge clk);
     end
     for (sample = 0; sample < 4; sample = sample + 1) begin
       dec_valid <= 1'b1;
@@ -480,6 +517,7 @@ module trk_code_tb #(
     check(dump_head == dump_tail, "every window dumped");
     check(dump_tail > 4 && invalid_dumps > 0, "windows and invalid windows were exercised");
     check(SYMBOLS * MF_TAPS == LENGTH || tails > 0, "tail samples were exercised");
+    check(fe_reset_done, "a front-end reset inside a window was exercised");
 
     $display("trk_code T=%0d L=%0d: %0d windows, %0d passed, %0d failed", MF_TAPS, LENGTH, dump_tail, passed, failed);
     if (failed != 0) begin
