@@ -143,7 +143,7 @@ lockstep-gate-mutants:
 # One mutant that no run or unit bench catches, judged three times: listed as proved it passes,
 # listed as undecided or with the proof results file missing it must fail.
 LOCKSTEP_PROOF_FAULT_DIR = $(BUILD)/lockstep-mutants-fault
-LOCKSTEP_PROOF_MUTANT   ?= correlators.u_unit_gate.without3
+LOCKSTEP_PROOF_MUTANT   ?= memory_bist.u_unit_gate.without2
 
 lockstep-gate-mutants-fault:
 	@rm -rf $(LOCKSTEP_PROOF_FAULT_DIR) && mkdir -p $(LOCKSTEP_PROOF_FAULT_DIR)
