@@ -1834,13 +1834,14 @@ integrator            ``valid_1``, ``valid_2``, ``valid_3``  the combiner sends 
                                                              proof)
 ====================  =====================================  ==================================================
 
-Two enable terms are neither shown redundant nor covered by a bench: lock
+One enable term is neither shown redundant nor covered by a bench: lock
 control's ``pl_update``, whose proof without it does not decide (no difference
-in the first ten cycles), and the correlators' ``window_open & (rst_fe_busy |
-~lc_tracking)``, whose proof without it finds a difference through a
-front-end reset of one cycle without a sample strobe, which the clock and
-reset unit never gives (it holds that reset for at least 16 cycles). The
-matched filter's ``sum_valid`` and ``mf_valid`` are caught by unit bench cases,
+in the first ten cycles). The correlators' ``window_open & (rst_fe_busy |
+~lc_tracking)`` keeps the window registers on release 1.1's timing, which the
+outputs do not show. Their bench therefore reads the registers directly. The
+window must close at the first edge after tracking ends, and must be marked
+invalid at the first edge of a front-end reset of 16 cycles, each starting
+between sample strobes. The matched filter's ``sum_valid`` and ``mf_valid`` are caught by unit bench cases,
 but their proofs do not decide either.
 
 Symbol port

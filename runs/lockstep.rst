@@ -340,8 +340,8 @@ The last lines of the run:
    108 mutants, 13 unsettled, 2794 s
 
 Eight of the 13 differ from release 1.1 at the unit's outputs in the formal
-comparison. Seven of them are now caught by unit bench cases, each with its
-mutant as a fault in ``make unit-faults``. Each case reaches the
+comparison. Every one of them is now caught by a unit bench case, each with
+its mutant as a fault in ``make unit-faults``. Each case reaches the
 counterexample's input condition through a sequence that the unit's real
 driver can produce.
 
@@ -382,20 +382,44 @@ driver can produce.
      - ``fe_spi_tb``, TRK_RESET written alone gives a one-cycle pulse
 
 The correlators' enable without ``window_open & (rst_fe_busy |
-~lc_tracking)`` stays unsettled, and no case was written for it. The
-counterexample raises ``rst_fe_busy`` for one cycle without a sample strobe.
-The clock and reset unit holds ``rst_fe_busy`` for at least 16 cycles, and
-``dec_valid`` comes every eighth cycle through front-end resets, because the
-strobe pipeline up to the decimator is reset only by ``rst_core_n``. Every
-front-end reset therefore contains at least two strobe edges, which set
-``window_invalid`` in the open window, and a dump within the reset takes
-``rst_fe_busy`` directly into ``cr_invalid``. When tracking ends, the code
-generator gives ``cg_valid`` only while ``lc_tracking`` was high in the cycle
-before, so a stale ``window_open`` cannot dump and is cleared at the next
-strobe edge. The remaining difference is internal. A proof with these input
-facts as assumptions would settle it.
+~lc_tracking)`` differs from release 1.1 only in the window registers.
+Release 1.1 clocked them at every edge, so ``window_open`` cleared at the
+first edge after ``lc_tracking`` fell and ``window_invalid`` took
+``rst_fe_busy`` at the first edge of a front-end reset in an open window.
+Without the term both wait for the next strobe edge, up to eight cycles later.
+Tracking ends when RUN is cleared or the lock is lost, at any cycle relative
+to the sample strobes, so the difference is reachable. The outputs cannot
+show it. The clock and reset unit holds ``rst_fe_busy`` for at least 16
+cycles, and ``dec_valid`` comes every eighth cycle through front-end resets,
+because the strobe pipeline up to the decimator is reset only by
+``rst_core_n``. Every front-end reset therefore contains at least two strobe
+edges, which set ``window_invalid``, and a dump within the reset takes
+``rst_fe_busy`` directly into ``cr_invalid``. After tracking ends the code
+generator gives no ``cg_valid``, so a stale ``window_open`` cannot dump.
 
-The eight mutants, run by name on commit 539d1d0 in 183 s:
+``trk_code_tb`` therefore reads both registers by hierarchical reference and
+checks them against release 1.1's timing:
+
+* A front-end reset of 16 cycles starts five cycles after a sample strobe,
+  with the window open and valid and no chip strobe or dump at that edge.
+  ``window_invalid`` must be set one edge later.
+* Tracking ends two cycles before a sample strobe, with the window open and
+  no strobe or dump in that cycle or the next. ``window_open`` must be clear
+  one edge later.
+
+The mutant as a patch is the fault ``correlator_enable_without_window_term``
+of ``make unit-faults`` and fails both checks. With the bench of commit
+9ab8900, the target run on this mutant alone with the proof list of
+``make gating-mutants`` (which lists it as ``differs``) settles it through the
+bench:
+
+::
+
+   correlators.u_unit_gate.without3, enable without (window_open & (rst_fe_busy | ~lc_tracking)): trk_code_tb, cycle 24031, window invalid at the first edge of a front-end reset (13 s)
+   1 mutants, 0 unsettled, 13 s
+
+The eight mutants, run by name on commit 539d1d0 in 183 s, before the
+correlators' case:
 
 ::
 
@@ -429,6 +453,17 @@ with the code generator's enable without ``armed & ~lc_tracking``:
    proved: passed, proof, proved equal (112 s)
    undecided: failed, unsettled, proof undecided (118 s)
    missing: failed, unsettled, no proof results in /work/wt/cases/build/lockstep-mutants-fault/missing.tsv (126 s)
+
+Now that ``trk_code_tb`` catches the correlators' mutant,
+``make lockstep-gate-mutants-fault`` runs on the memory BIST's enable without
+``|check_read``, which its proof shows equal to release 1.1. On commit 3f18860
+it passed in 8 minutes:
+
+::
+
+   proved: passed, proof, proved equal (165 s)
+   undecided: failed, unsettled, proof undecided (164 s)
+   missing: failed, unsettled, no proof results in /work/wt/cases3/build/lockstep-mutants-fault/missing.tsv (138 s)
 
 Release 1.3 run
 ~~~~~~~~~~~~~~~
@@ -478,9 +513,11 @@ listed:
   condition that a counterexample would show, and there is none.
 * The correlators without ``window_open & (rst_fe_busy | ~lc_tracking)``: the
   gating proof differs at step 5 through a front-end reset of one cycle with
-  no sample strobe, which the clock and reset unit never gives (above). No
-  fact about the front-end reset's length is written, so the proof is not
-  run under it.
+  no sample strobe, which the clock and reset unit never gives (above). The
+  same register difference follows a reset of 16 cycles or the end of
+  tracking between strobes, and since commit 9ab8900 ``trk_code_tb`` catches
+  it there (above). Lock control without ``pl_update`` is now the one
+  unsettled mutant.
 
 The integrator's enables without ``valid_1``, ``valid_2`` or ``valid_3``,
 proved equal under the combiner's bursts, are caught first by
