@@ -58,11 +58,14 @@ def main():
     # each unit flattened on its own, read by the fact's module under its name
     files = " ".join(str(path) for path in sorted(rtl.glob("*.v")) if path.name not in ("dmd_chip.v", "dmd_core.v"))
     cells = HERE / "tests/gating/cells.v"
+    # a unit's listed internal signals become output ports of the same name
+    exposed = settings.get("expose", {}) or {}
     for unit in settings["units"]:
         log = out / f"{unit}_read.log"
+        shown = "".join(f"expose w:{name}; " for name in exposed.get(unit, []))
         result = subprocess.run(["yosys", "-q", "-l", str(log), "-p",
                                  f"read_slang --ignore-assertions --top {unit} {cells} {files}; hierarchy -top {unit}; "
-                                 f"proc; flatten; opt_clean; setundef -zero; write_rtlil {out / unit}.il"],
+                                 f"proc; flatten; {shown}opt_clean; setundef -zero; write_rtlil {out / unit}.il"],
                                 capture_output=True, text=True)
         if result.returncode:
             fail(f"yosys failed, see {log}\n{result.stderr[-2000:]}")
