@@ -44,10 +44,11 @@ def input_variants(unit):
 
 def prove(name, folder, arguments):
     result, detail = run_proof(name, folder, arguments)
-    if result != "differs":
+    if result == "proved":
         return name, result, detail
-    # a difference with free inputs may need an input that the driving unit never gives: run
-    # the mutant again under each variant whose assumption a proof of the driving unit asserts
+    # a difference with free inputs, or no answer, may rest on an input that the driving unit
+    # never gives: run the mutant again under each variant whose assumption a proof of the
+    # driving unit asserts
     for variant in input_variants(name.split(".")[0]):
         again, more = run_proof(name, folder, arguments, variant)
         detail += f"; variant {variant}: {again} ({more})"
