@@ -251,12 +251,10 @@ module fact (
     if (started && !rising && rst_trk_n) assume(pm_lc_rvalid == $past(pm_lc_rvalid));
   end
 
-  // Dumps are one window of T chips apart, so at least T decimated strobes of
-  // eight cycles each, because the code NCO moves less than a chip a strobe.
-  // That spacing is assumed here and not proved. 64 cycles is more than the
-  // longest window sequence of lock control (47 cycles) and is all that this
-  // proof needs. The pilot memory returns a read three cycles after its
-  // request (the fact pilot_read_latency).
+  // Dumps come at least 64 cycles apart (the fact dumps_apart), more than the
+  // longest window sequence of lock control (47 cycles). The pilot memory
+  // returns a read three cycles after its request (the fact
+  // pilot_read_latency).
   always @* begin
     if (!started) assume(!clk && !rst_trk_n);
     if (!rst_trk_n) assume(!cr_dump);
