@@ -221,8 +221,10 @@ Input facts
 
 Every fact that a proof takes about its inputs is proved on the RTL of the
 unit that drives them, with its own faulty copy refuted (``make
-gating-facts``, ``tests/gating/facts``). No fact rests on a gating proof, so
-none is circular.
+gating-facts``, ``tests/gating/facts``). Only ``dumps_apart`` rests on a
+gating proof, lock control's, which asserts that a code load comes only with a
+decimated strobe and takes none of the facts that follow from it, so none is
+circular.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +266,20 @@ none is circular.
        request by three cycles
      - lock control
      - pilot memory
+   * - ``loop_update_in_window``: a Costas loop update comes only in lock
+       control's window steps, in LOST or with ``carrier_clear``
+     - lock control, variant ``updates``
+     - Costas loop with lock control
+   * - ``dumps_apart``: the correlators dump at least 64 cycles apart
+     - ``loop_update_in_window``
+     - code NCO, code generator and correlators
+   * - ``decimated_strobes_apart``: two decimated strobes are at least eight
+       cycles apart, across core resets too
+     - ``dumps_apart``
+     - sample FIFO, mixer and decimator
+   * - ``code_length_in_range``: ``cfg_code_log2`` stays in 7 to 16
+     - ``dumps_apart``
+     - register file
 
 The ``code_return`` proof assumes ``test_mode`` constant for the whole run, as
 the proofs assume ``scan_en`` at 0; with ``test_mode`` switching, the
@@ -385,9 +401,81 @@ combiner's bursts, and 3 are undecided. Every mutant that differs here is
 caught by a bench run or a unit bench (``runs/lockstep.rst``), but the
 correlators' one. The three undecided are misses of this target, not passes:
 the matched filter's two are caught by unit bench cases, and lock control
-without ``pl_update`` is settled by nothing and stays listed. Its first run,
+without ``pl_update`` was settled by nothing in that run (it is settled
+under a proved fact since, below). Its first run,
 with a timeout of 600 s and three jobs, left the matched filter without
 ``fetch_busy`` undecided as well.
+
+Lock control without ``pl_update``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With free inputs the term is needed. A run of commit c53e514 (this mutant
+alone, timeout 1,200 s) found in 1,155 s a trace from reset in which
+``pl_update`` alone is high in PULLIN, so that the mutant misses an edge and
+``fll_run`` differs at step 27.
+In the chip an update never comes alone. It lands 15 cycles after its dump, in
+the step SYMBOL of the window that the dump started, or in the one cycle that
+leaves tracking, in which LOST or ``carrier_clear`` opens the gate. The fact
+``loop_update_in_window`` states this, and the lock control variant
+``updates`` (``tests/gating/lock_control_updates.sv``) assumes it on the new
+side's ``step``, ``state`` and ``carrier_clear``. Those registers are compared
+with release 1.1's at every step, and an update is an input of the current
+cycle that can always be taken low, so the assumption hides no difference.
+
+The fact is proved on the Costas loop and lock control together, with the loop
+error left free, which covers every error that the CORDIC gives. It holds only
+if each dump finds the window steps idle, because an update that a dump starts
+while the steps still run can land after they end. The longest window
+sequence, with eight pilot reads and the prediction read, ends 47 cycles after
+its dump, and the fact ``dumps_apart`` gives 64. That fact holds because a
+window stays open only without a code load and while tracking, so its chip
+index moves at most one chip per strobe from a multiple of 128. A write of
+``CODE_LOG2`` while tracking masks only bits 7 and up and needs no condition.
+``loop_update_in_window`` and ``dumps_apart`` close by induction at depth 6
+and 8, with invariants that fix every window step to its age from the dump and
+bound every chip of an open window by the strobes since its start. Without
+them pdr needed 696 s for the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - mutant, free inputs, timeout 1,200 s
+     - differs, ``fll_run`` at step 27
+     - 1,155 s
+   * - mutant under ``updates``
+     - proved by induction (depth 20)
+     - 8 s
+   * - mutant target, timeout 300 s
+     - undecided with free inputs (no difference in steps 0 to 19), proved
+       under ``updates``
+     - 301 s, 8 s
+   * - lock control, plain proof
+     - proved by induction (depth 20)
+     - 8 s
+   * - lock control fault under ``updates``
+     - caught, ``lc_search_start`` at step 5
+     - 3 s
+   * - ``make gating-facts GATING_JOBS=2``
+     - 13 of 13 facts proved
+     - 36 s
+   * - ``make gating-facts-fault GATING_JOBS=2``
+     - 13 of 13 faults caught
+     - 68 s
+
+``scripts/gating_mutants.py`` now runs a mutant under its unit's prove-mode
+variants when it is undecided with free inputs, as it does when it differs.
+The run with a timeout of 300 s takes that path, and the mutant reads
+``proved under updates`` in ``tests/gating/mutant_results.tsv``. The mutant
+runs are of commit c53e514, the fact runs and the plain proof of commit
+92a63f0. The faulty copies of
+the four facts are an update that lands after tracking has ended, a window that
+stays open through a code load, a strobe for every mixer sample and a code
+length written below 128 chips. The fault of ``dumps_apart`` is caught by one
+of its invariants (the window open with a closing event since its start), not
+by the spacing itself.
 
 Group records
 -------------
