@@ -22,6 +22,16 @@
     if (started) assert(!gate__lc_code_load || dec_valid);
   end
 
+  // assumed by the fact dumps_apart: no tracking and no code load under the
+  // tracker reset, and lc_tracking moves only where clk rises
+  always @* begin
+    if (started && !rst_trk_n) assert(!gate__lc_tracking && !gate__lc_code_load);
+  end
+
+  always @($global_clock) begin
+    if (started && !rising && rst_trk_n) assert(gate__lc_tracking == $past(gate__lc_tracking));
+  end
+
   // The bit positions of the new release shift only while the root gate is
   // open, so bit_delay[k] (bits 15 - 4k down to 12 - 4k) is equal once the
   // root clock has risen at the last k + 1 edges in a row, and bit_delay[3]

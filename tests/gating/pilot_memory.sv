@@ -26,3 +26,10 @@
       assert(!gold__pm_reg_rvalid || pilot_valid);
     end
   end
+
+  // assumed by the fact loop_update_in_window: pm_lc_rvalid moves only where
+  // clk rises while the core reset is high (and the tracker reset is high
+  // only with it, the fact core_reset_holds_tracker)
+  always @($global_clock) begin
+    if (started && !rising && rst_core_n) assert(gate__pm_lc_rvalid == $past(gate__pm_lc_rvalid));
+  end

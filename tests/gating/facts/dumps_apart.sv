@@ -162,8 +162,9 @@ module fact (
 
   // CODE_LOG2 as the register file clamps it (the fact code_length_in_range),
   // strobes eight cycles apart (the fact decimated_strobes_apart), a code load
-  // only with a strobe (asserted in the lock_control gating proof), and
-  // lc_tracking a register of lock control on the tracker reset.
+  // only with a strobe, and lc_tracking low with no code load under the
+  // tracker reset and moving only where clk rises (the three asserted in the
+  // lock_control gating proof).
   always @* begin
     if (!started) assume(!clk && !rst_trk_n);
     assume(cfg_code_log2 >= 5'd7 && cfg_code_log2 <= 5'd16);

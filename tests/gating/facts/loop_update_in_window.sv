@@ -246,7 +246,9 @@ module fact (
       assume(pm_lc_rdata == $past(pm_lc_rdata));
     end
 
-    // the dump is a register of the correlators, cleared by the tracker reset
+    // the dump and the pilot read valid move only where clk rises, and no dump
+    // comes under the tracker reset (asserted in the correlators and pilot
+    // memory gating proofs)
     if (started && !rising && rst_trk_n) assume(cr_dump == $past(cr_dump));
     if (started && !rising && rst_trk_n) assume(pm_lc_rvalid == $past(pm_lc_rvalid));
   end
