@@ -1572,7 +1572,10 @@ The ``pl_update`` term never opens the gate alone. An update comes 15 cycles
 after its dump, in the step SYMBOL of the window that the dump started, or in
 the one cycle that leaves tracking (LOST or IDLE, both open). An assertion
 states this, so a mutant that removes the term is equivalent and cannot be
-killed by a bench. The term stays because the enable then reads as the list of
+killed by a bench; a proof of the Costas loop with lock control shows it from
+reset, and the gating proof of lock control without the term is equal to
+release 1.1 under it (the run record Clock gating against release 1.1). The
+term stays because the enable then reads as the list of
 events that lock control acts on.
 
 Reacquisition: a lost window opens the gate through the step machine, LOST
@@ -1832,11 +1835,15 @@ integrator            ``valid_1``, ``valid_2``, ``valid_3``  the combiner sends 
                                                              each stage strobe lies inside its neighbours
                                                              (with the bursts asserted in the combiner's
                                                              proof)
+lock control          ``pl_update``                          an update lands only in the window steps, in
+                                                             LOST or with ``carrier_clear`` (a fact proved on
+                                                             the Costas loop with lock control, resting on
+                                                             dumps at least 64 cycles apart)
 ====================  =====================================  ==================================================
 
-One enable term is neither shown redundant nor covered by a bench: lock
-control's ``pl_update``, whose proof without it does not decide (no difference
-in the first ten cycles). The correlators' ``window_open & (rst_fe_busy |
+With free inputs the proof without ``pl_update`` differs, through an update
+alone in PULLIN that the Costas loop never gives; under the proved fact it is
+equal. The correlators' ``window_open & (rst_fe_busy |
 ~lc_tracking)`` keeps the window registers on release 1.1's timing, which the
 outputs do not show. Their bench therefore reads the registers directly. The
 window must close at the first edge after tracking ends, and must be marked

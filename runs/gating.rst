@@ -221,10 +221,16 @@ Input facts
 
 Every fact that a proof takes about its inputs is proved on the RTL of the
 unit that drives them, with its own faulty copy refuted (``make
-gating-facts``, ``tests/gating/facts``). Only ``dumps_apart`` rests on a
-gating proof, lock control's, which asserts that a code load comes only with a
-decimated strobe and takes none of the facts that follow from it, so none is
-circular.
+gating-facts``, ``tests/gating/facts``). Two facts also take what a gating
+proof asserts on the new RTL. ``dumps_apart`` takes from lock control's proof
+that a code load comes only with a decimated strobe, that ``lc_tracking`` and
+the code load are low under the tracker reset, and that ``lc_tracking`` moves
+only where clk rises. ``loop_update_in_window`` takes from the correlators'
+proof that ``cr_dump`` is low under the tracker reset and moves only where clk
+rises, and from the pilot memory's that ``pm_lc_rvalid`` moves only where clk
+rises while the core reset is high. None of those three proofs takes
+``dumps_apart`` or ``loop_update_in_window``; only lock control's variant
+``updates``, run on a mutant, does. So none is circular.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +404,16 @@ because three mutants stay undecided.
 
 Of the 32, 22 differ, 4 are proved equal with free inputs and 3 under the
 combiner's bursts, and 3 are undecided. Every mutant that differs here is
-caught by a bench run or a unit bench (``runs/lockstep.rst``), but the
-correlators' one. The three undecided are misses of this target, not passes:
-the matched filter's two are caught by unit bench cases, and lock control
-without ``pl_update`` was settled by nothing in that run (it is settled
-under a proved fact since, below). Its first run,
-with a timeout of 600 s and three jobs, left the matched filter without
-``fetch_busy`` undecided as well.
+caught by a bench run or a unit bench (``runs/lockstep.rst``); the
+correlators' one only by a later ``trk_code_tb`` case that reads its window
+registers. The three undecided are misses of this target, not passes: the
+matched filter's two are caught by unit bench cases, and lock control without
+``pl_update`` was settled by nothing in that run. A later run of that mutant
+alone proves it equal under a proved fact (below), and its row in
+``tests/gating/mutant_results.tsv`` is that run's. The table file is therefore
+the 32-mutant run with that one row replaced, not the output of one run. The
+first run of the 32, with a timeout of 600 s and three jobs, left the matched
+filter without ``fetch_busy`` undecided as well.
 
 Lock control without ``pl_update``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,40 +451,48 @@ them pdr needed 696 s for the first.
    * - run
      - result
      - time
-   * - mutant, free inputs, timeout 1,200 s
+   * - the mutant alone, free inputs, timeout 1,200 s (commit c53e514)
      - differs, ``fll_run`` at step 27
      - 1,155 s
-   * - mutant under ``updates``
-     - proved by induction (depth 20)
-     - 8 s
-   * - mutant target, timeout 300 s
-     - undecided with free inputs (no difference in steps 0 to 19), proved
-       under ``updates``
-     - 301 s, 8 s
-   * - lock control, plain proof
-     - proved by induction (depth 20)
-     - 8 s
-   * - lock control fault under ``updates``
-     - caught, ``lc_search_start`` at step 5
-     - 3 s
-   * - ``make gating-facts GATING_JOBS=2``
+   * - ``make gating-mutants`` on the mutant alone, timeout 1,200 s, one job
+       (commit 078ad19)
+     - undecided with free inputs (no difference in steps 0 to 19), then
+       proved under ``updates``
+     - 1,201 s, 25 s
+   * - ``make gating-proofs THREADS=6`` (commit 965ccfd)
+     - 20 of 20 units proved, lock control by induction at depth 20
+     - 308 s
+   * - ``make gating-proofs-fault THREADS=6`` (commit 965ccfd)
+     - 20 of 20 faulty copies refuted, lock control's at step 5 on
+       ``lc_search_start``
+     - 203 s
+   * - ``make gating-facts THREADS=6`` (commit 965ccfd)
      - 13 of 13 facts proved
-     - 36 s
-   * - ``make gating-facts-fault GATING_JOBS=2``
-     - 13 of 13 faults caught
-     - 68 s
+     - 72 s
+   * - ``make gating-facts-fault THREADS=6`` (commit 965ccfd)
+     - 13 of 13 faulty copies refuted
+     - 107 s
 
-``scripts/gating_mutants.py`` now runs a mutant under its unit's prove-mode
+``scripts/gating_mutants.py`` runs a mutant under its unit's prove-mode
 variants when it is undecided with free inputs, as it does when it differs.
-The run with a timeout of 300 s takes that path, and the mutant reads
-``proved under updates`` in ``tests/gating/mutant_results.tsv``. The mutant
-runs are of commit c53e514, the fact runs and the plain proof of commit
-92a63f0. The faulty copies of
-the four facts are an update that lands after tracking has ended, a window that
-stays open through a code load, a strobe for every mixer sample and a code
-length written below 128 chips. The fault of ``dumps_apart`` is caught by one
-of its invariants (the window open with a closing event since its start), not
-by the spacing itself.
+The run of commit 078ad19 takes that path, and the mutant reads ``proved
+under updates`` in ``tests/gating/mutant_results.tsv``. The two runs with free
+inputs differ because commit 078ad19 adds assertions to lock control's
+proof (below), which the solver carries; neither is counted as a pass.
+
+The facts take register properties of the units that drive them (section
+Input facts): lock control's ``lc_tracking`` and code load low under the
+tracker reset, ``lc_tracking`` and the correlators' ``cr_dump`` moving only
+where clk rises, ``cr_dump`` low under the tracker reset, and the pilot
+memory's ``pm_lc_rvalid`` moving only where clk rises under the core reset.
+Commit 078ad19 asserts each in the gating proof of its unit, and each of lock
+control's two was seen to fail with its condition inverted. The faulty copies
+of the four facts are an update that lands after tracking has ended, a window
+that stays open through a code load, a strobe for every mixer sample and a
+code length written below 128 chips. The fault of ``dumps_apart`` is caught by
+one of its invariants (the window open with a closing event since its start),
+not by the spacing itself: no faulty copy is written that breaks the spacing
+alone.
 
 Group records
 -------------

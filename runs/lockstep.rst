@@ -516,8 +516,53 @@ listed:
   no sample strobe, which the clock and reset unit never gives (above). The
   same register difference follows a reset of 16 cycles or the end of
   tracking between strobes, and since commit 9ab8900 ``trk_code_tb`` catches
-  it there (above). Lock control without ``pl_update`` is now the one
+  it there (above). Lock control without ``pl_update`` was then the one
   unsettled mutant.
+
+Release 1.3 final run
+~~~~~~~~~~~~~~~~~~~~~
+
+Lock control without ``pl_update`` is proved equal to release 1.1 under the
+fact ``loop_update_in_window`` (``runs/gating.rst``, section Lock control
+without ``pl_update``), and the proof list reads ``proved under updates`` for
+it. ``make lockstep-gate-mutants
+LOCKSTEP_MUTANT_PROOFS=tests/gating/mutant_results.tsv THREADS=8`` on commit
+965ccfd, on the RTL of release 1.3, ran the 108 mutants in 2,717 s and
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - settled by
+     - mutants
+   * - the comparison on ``workload``
+     - 71
+   * - a unit bench
+     - 30
+   * - the comparison on all twelve runs (``bist``, ``resets``)
+     - 2
+   * - a proof (one of them under a proved input fact)
+     - 5
+   * - unsettled
+     - 0
+   * - total
+     - 108
+
+The proved mutants and the correlators' one, as the target reports them:
+
+::
+
+   code_generator.u_unit_gate.without4, enable without (fill_step != 2'd0): proof, proved equal (137 s)
+   correlators.u_unit_gate.without3, enable without (window_open & (rst_fe_busy | ~lc_tracking)): trk_code_tb, cycle 24031, window invalid at the first edge of a front-end reset (20 s)
+   lock_control.u_unit_gate.without1, enable without (state == LOST): proof, proved equal (108 s)
+   lock_control.u_unit_gate.without7, enable without pl_update: proof, proved under updates equal (114 s)
+   lock_control.u_unit_gate.without12, enable without lc_search_return: proof, proved equal (148 s)
+   memory_bist.u_unit_gate.without2, enable without (|check_read): proof, proved equal (178 s)
+   108 mutants, 0 unsettled, 2717 s
+
+The target reads the proof list; it does not run the proofs. The list's row
+for lock control without ``pl_update`` comes from a run of that mutant alone
+(``runs/gating.rst``), the other rows from the run of the 32.
 
 The integrator's enables without ``valid_1``, ``valid_2`` or ``valid_3``,
 proved equal under the combiner's bursts, are caught first by

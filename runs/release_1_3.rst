@@ -235,8 +235,9 @@ whose RTL is that of d9869b9.
        from reset, register by register; each unit's faulty copy is refuted
        (``runs/gating.rst``)
    * - ``make gating-facts``, ``make gating-facts-fault``
-     - the nine input facts that the proofs assume, each proved on its
-       driving unit; each fact's faulty copy is refuted
+     - the 13 input facts that the proofs and lock control's variant
+       ``updates`` assume, each proved on its driving units; each fact's
+       faulty copy is refuted
    * - ``make gating-strict``, ``make gating-strict-fault``
      - six units proved by the equivalence checker register by register with
        the clock gate cells as enables; the other 14 rest on the induction
@@ -260,12 +261,14 @@ whose RTL is that of d9869b9.
 Not run, or left open
 ---------------------
 
-- ``make lockstep-gate-mutants`` still fails: lock control's enable without
-  ``pl_update`` (its proof undecided, no difference in the first ten cycles)
-  and the correlators' enable without ``window_open & (rst_fe_busy |
-  ~lc_tracking)`` (its proof finds a difference through a front-end reset that the
-  clock and reset unit never gives, and no fact about that reset is written)
-  stay unsettled (``runs/lockstep.rst``).
+- ``make lockstep-gate-mutants`` passes with all 108 mutants settled (commit
+  965ccfd, ``runs/lockstep.rst``). Lock control's enable without
+  ``pl_update`` is settled only by its proof under the fact
+  ``loop_update_in_window``, with free inputs that proof does not decide in
+  1,200 s; no bench case reaches a difference, since there is none in the
+  chip. The correlators' enable without its window term is caught only by a
+  ``trk_code_tb`` case that reads the window registers by hierarchical
+  reference, since the outputs never show it.
 - The gating proofs of the matched filter without ``sum_valid`` and without
   ``mf_valid`` do not decide; unit bench cases catch both mutants.
 - The gating proofs hold ``scan_en`` and ``test_mode`` at 0: scan shift,
