@@ -209,9 +209,11 @@ cells take 1.85% of the cell area, and every density keeps its margin.
 Other runs
 ----------
 
-The checks of ``make check`` below are from the CI run of commit a920658
-(``.ci/run`` on a clean clone with an empty ``HOME``, exit 0 in 1,101 s),
-whose RTL is that of d9869b9.
+The checks of ``make check`` below are from a run of ``.ci/run`` on a clean
+clone of commit e420088 with an empty ``HOME`` (exit 0 in 1,347 s, with
+``make check THREADS=8``), whose RTL is that of d9869b9. The CI run of commit
+a920658, before the later gating facts and unit bench cases, passed in
+1,101 s.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +245,11 @@ whose RTL is that of d9869b9.
        the clock gate cells as enables; the other 14 rest on the induction
        proofs; the faulty copy is refuted
    * - ``make unit``, ``make unit-faults``
-     - the 15 unit benches pass, and each of the 35 faulty copies fails its
-       bench, among them the six root gate mutants that survived release 1.2
+     - the 15 unit benches pass, and each of the 28 faulty copies fails its
+       bench with each of the 33 failures that the fault list expects, among
+       them the six root gate mutants that survived release 1.2 and the
+       correlators' enable without its window term (CI-equivalent run of
+       commit e420088)
    * - ``make gating-mutants``
      - see ``runs/gating.rst``, section Enable mutants
    * - ``make lockstep-gate-mutants``
