@@ -39,13 +39,9 @@ foreach library $libraries {
 set sources [split [string trim [read_text [dict get $settings FILES]]] \n]
 exec gatesyn ref {*}$words {*}$sources 2> $job/ref.log
 
-set golden_x free
-if {[regexp -line {^(x|undriven|full_case|parallel_case) } [read_text $job/in/ref.found]]} {
-    set golden_x dont_care
-}
-
 # Both designs start from rst_n held for eight ticks, with registers free to
-# pair by behaviour, in function mode.
+# pair by behaviour, in function mode. The netlist has to agree whatever an
+# x of the reference holds, as in the RTL proof of synthesis.
 set file [open $job/job.yaml w]
 puts $file "input_paths:"
 puts $file "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -56,7 +52,7 @@ puts $file "liberty_files: \['[join $libraries "', '"]'\]"
 puts $file "mode: reset"
 puts $file "reset: {rst_n: 0}"
 puts $file "reset_cycles: 8"
-puts $file "golden_x: $golden_x"
+puts $file "golden_x: free"
 puts $file "coarse_cells: true"
 puts $file "hints: \['in/stages'\]"
 puts $file "clock: \['clk', 'adc_clk', 'spi_sck'\]"
