@@ -396,8 +396,9 @@ register at the SRAM pins with ``*_rvalid`` three cycles after the grant.
        ``pm_reg_rdata[15:0]``
 
 Each SRAM wrapper has the ports ``clk``, ``men``, ``wen``, ``ren``, ``addr``,
-``din``, ``dout`` (the DOUT register, loaded every cycle), ``bist_en``,
-``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and ``bist_din``. The
+``din``, ``dout`` (the read register, loaded one edge after each read),
+``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and
+``bist_din``. The
 owners drive the functional inputs from registers: ``integ_*`` from the
 integrator (buses of four: ``integ_men[3:0]``, ``integ_addr[35:0]``,
 ``integ_din[127:0]``, ``integ_dout[127:0]`` and so on), ``code0_*`` and

@@ -704,6 +704,32 @@ Every wrapper ties ``A_DLY`` to 1 and the bit masks to all ones, and registers
 ``A_DOUT`` directly at the macro pins. ``A_CLK`` and ``A_BIST_CLK`` share one
 clock net.
 
+The read register is clocked through the wrapper's own clock gate, whose
+enable is the read strobe ``read_pending``. This flop on ``clk`` takes the read
+commands of both ports at the edge at which the macro reads, so the gate passes
+the next edge and the read register takes the macro's output one edge after
+each read. The register holds between reads, which equals loading it in every
+cycle, because the macro's output changes only at a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - read strobe takes
+   * - ``sram_512x32``
+     - ``ren | bist_ren``
+   * - ``sram_512x64``, ``sram_256x16``
+     - ``men & ren | bist_men & bist_ren``
+
+The strobe is not selected by ``bist_en``. A read through the port that the
+macro ignores still sets it, and the register then takes the macro's unchanged
+output at one extra edge. A functional read during BIST therefore returns the
+data of the macro's last read. The integrator and the BIST controller raise a
+read only with the macro enable, so the integration buffers' strobe gives the
+same edges without the enable terms. In the pilot SRAM the enable terms keep
+the strobe low while the BIST reads addresses 256 to 511, for which its macro
+enable is low.
+
 The code memory serves one request per SRAM per cycle, in the order tracker,
 matched filter, SPI. Because words are interleaved, two neighbouring words can
 be read in one cycle. The pilot memory serves lock control first and SPI
@@ -1215,7 +1241,7 @@ integrator         ``dc_valid | valid_1 | valid_2 | valid_3 | ig_valid``  6 flop
 peak search        ``ig_valid & ig_last | ps_done``                       3 flops, 2 levels
 matched filter     ``lc_search_enable | enable_seen | fetch_busy |``      lock control's state decode
                    ``sum_valid | mf_valid``                               (2 levels) and 4 flops, 4 levels
-SRAM wrapper       ``read_pending``, registered ``ren | bist_ren``        one flop, no logic
+SRAM wrapper       ``read_pending``, the read strobe (section Memories)   one flop, no logic
 =================  =====================================================  ===================================
 
 Doppler combiner. A burst of eight bins starts with ``mf_valid`` and runs
@@ -1277,17 +1303,13 @@ started after the reset, so a word from before the reset is never read. In
 test mode ``rst_acq_n`` and the core reset are both the ``rst_n`` pin, and no
 word is in flight.
 
-SRAM wrappers. ``read_pending`` is set at the edge after which the macro's
-output may have changed (functional or BIST read command) and opens the gate
-for the next edge, at which the read register takes the macro's output, as the
-integrator (third stage) and the BIST checker (two cycles behind the port)
-expect. The macro's output changes only on a read, so the held value equals
-that of release 1.1. ``ren | bist_ren`` is a superset of the macro's reads
-(the integrator and the BIST controller raise a read only with the macro
-enable), and an extra edge costs no function. The wrapper has new ports
-``rst_n`` (``rst_core_n``) and ``scan_en``. ``A_DIN`` is ``din & wen``, one AND
-gate after the integrator's adder, so the data pins stay at 0 while the macro
-does not write. The address pins change only when the integrator issues a
+SRAM wrappers. The read strobe of section Memories opens the gate for the
+edge after each read, at which the integrator (third stage) and the BIST
+checker (two cycles behind the port) take the read register. The held value
+equals that of release 1.1. The wrapper has new ports ``rst_n``
+(``rst_core_n``) and ``scan_en``. ``A_DIN`` is ``din & wen``, one AND gate
+after the integrator's adder, so the data pins stay at 0 while the macro does
+not write. The address pins change only when the integrator issues a
 command, so they are left as they were.
 
 The AND on ``A_DIN`` is one gate level at the end of the read-add-write path
@@ -1506,7 +1528,7 @@ lock control    ``cfg_run ^ (state != IDLE) | state == LOST | take_result | scal
                 ``result_ready | cr_dump | step != STEP_IDLE | pl_update |``                 decodes, 14 flops,
                 ``smp_fifo_error | load_pending | carrier_clear | lc_search_start |``        about 4 levels
                 ``lc_search_return | lc_detect``
-SRAM wrappers   ``read_pending``, registered ``men & ren | bist_men & bist_ren``             one flop, no logic
+SRAM wrappers   ``read_pending``, the read strobe (section Memories)                         one flop, no logic
 code memory     ``cg_code_req | mf_code_req | reg_code_req | code0_men | code1_men |``       3 levels
                 ``|trk_read | |mf_read | |host_read``
 pilot memory    ``lc_pilot_req | reg_pilot_req | pilot_men | |lc_read | |host_read``         2 levels
@@ -1586,16 +1608,12 @@ the reset values until ``cfg_run`` is seen.
 SRAM wrappers
 ~~~~~~~~~~~~~
 
-``read_pending`` is set at the edge at which the macro reads through either
-port and opens the gate for the next edge, at which the read register takes
-the macro's output. It is the OR of both ports' reads (``men & ren`` and
-``bist_men & bist_ren``), with no select by ``bist_en``, so a read through the
-port that the macro ignores only adds an edge. The macro's output changes only
-at a read, so the held value equals that of release 1.1. In BIST, the checker
-reads the registers two cycles behind the port, exactly at those edges. The
-data pins already stay still while the macro is idle: the address is held by
-the memory controls, the write data sits behind the write gates, and the BIST
-pins are static outside the test. No pin forcing was added.
+The code and pilot wrappers take the read strobe of section Memories, so the
+held value equals that of release 1.1. In BIST, the checker reads the
+registers two cycles behind the port, exactly at the edges that the strobe
+opens. The data pins already stay still while the macro is idle: the address
+is held by the memory controls, the write data sits behind the write gates,
+and the BIST pins are static outside the test. No pin forcing was added.
 
 Memory BIST
 ~~~~~~~~~~~
