@@ -297,6 +297,12 @@ been high. In test mode (``test_mode`` = 1) every asynchronous reset comes
 straight from ``rst_n``, so ``rst_n`` must stay high while the chains are
 shifted and captured.
 
+``test_mode`` changes only while ``rst_n`` is low, at least 70 ns before
+``rst_n`` rises (interface specification, section Test mode). With ``rst_n``
+low every domain reset is low whichever source the test multiplexers select,
+so the switch cannot shorten a software reset, and the reset that follows
+starts the new mode from a full chip reset.
+
 Scan
 ----
 
@@ -343,14 +349,18 @@ list.
 
 A test program shifts at 25 MHz as follows:
 
-1. Hold ``bist_en`` at 0 and set ``test_mode`` to 1. Pulse ``rst_n`` low for at
-   least 70 ns and leave it high.
+1. Hold ``bist_en`` at 0 and pull ``rst_n`` low. Set ``test_mode`` to 1 while
+   ``rst_n`` is low, keep ``rst_n`` low for at least 70 ns after that, and
+   leave it high.
 2. Set ``scan_en`` to 1 and apply 1468 rising edges of ``clk`` at 40 ns. Drive
    ``scan_in`` from 0 ns to 10 ns after each rising edge, and read
    ``scan_out`` in the last 10 ns before the next one. One load takes
    58.72 us, and the chains unload while the next pattern loads.
 3. Set ``scan_en`` to 0 for the capture edges, still at 40 ns, and return to
    step 2.
+4. After the last unload, set ``scan_en`` to 0 and pull ``rst_n`` low. Set
+   ``test_mode`` to 0 while ``rst_n`` is low, and release ``rst_n`` at least
+   70 ns after that.
 
 Memory BIST
 -----------

@@ -1009,8 +1009,9 @@ are reset by ``rst_n`` alone.
 ``test_mode`` selects the test clocks: every ``adc_clk`` and ``spi_sck`` flop
 is clocked from ``clk`` through a test clock multiplexer, and every
 asynchronous reset comes straight from ``rst_n``, bypassing the synchronizers,
-the software resets and ``spi_cs_n``. ``scan_en`` shifts the five scan chains
-and enables every clock gate.
+the software resets and ``spi_cs_n``. It changes only while ``rst_n`` is low
+(interface specification, section Test mode). ``scan_en`` shifts the five scan
+chains and enables every clock gate.
 
 .. list-table::
    :header-rows: 1
