@@ -291,6 +291,17 @@ The ``code_return`` proof assumes ``test_mode`` constant for the whole run, as
 the proofs assume ``scan_en`` at 0; with ``test_mode`` switching, the
 acquisition reset can be cut short while a word is in flight.
 
+The interface specification lets ``test_mode`` change only while ``rst_n`` is
+low (section Test mode). Every domain reset is then low from either source,
+the code memory's read pipeline included, so no word is in flight across a
+change. The fact's run models no change at all, so this is an argument and not
+a proof. The system bench's test mode resets in the ``resets`` run raise
+``test_mode`` in the instant that ``rst_n`` falls and lower it four or eight
+``clk`` cycles after ``rst_n`` rises, and the clock and reset unit bench raises
+it with ``rst_n`` high. Neither obeys the rule, and both were left as they are.
+The scan shift simulation sets ``test_mode`` while ``rst_n`` is low and
+releases ``rst_n`` 80 ns later, within the rule.
+
 The register-by-register check
 ------------------------------
 

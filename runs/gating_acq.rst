@@ -286,7 +286,8 @@ Open
 - The matched filter without ``sum_valid`` or without ``mf_valid`` is
   undecided.
 - ``test_mode`` is assumed to hold for the whole run in the fact
-  ``code_return``.
+  ``code_return``. The interface specification allows a change only while
+  ``rst_n`` is low (section Test mode), which no proof models.
 - The integrator's ``integ_din`` is compared under ``valid_3``. That the SRAM
   wrapper ignores ``din`` outside a write is a matter of the wrapper's own
   proof, which is not part of this run.
