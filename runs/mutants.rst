@@ -149,6 +149,60 @@ from reset with the function mode constants (``make mutant-equivalence``),
 it ends with no answer after about 700 s, having found no relation between
 the registers, so that target fails (Tools, section Mutation survivors).
 
+Unknowns of the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The job of ``make mutant-equivalence`` let an unknown of the reference take
+whatever value served the proof as soon as the reference listed one, and the
+reference always lists the unknown default arms of its parallel multiplexers.
+Both survivors were therefore asked the weaker question. From commit a75b8e6
+the job always asks, as the RTL proof of synthesis does, that the netlist
+agree whatever an unknown of the reference holds. The SymbiYosys miters read
+no such reference, so their claim is the same under either setting.
+
+The three targets ran one after the other with ``THREADS=4`` on commit
+a75b8e6. From their output:
+
+::
+
+   cap_i_without_reset: proved by k-induction of depth 8 (3 s)
+   select_valid_tracking_stuck: proved by k-induction of depth 8 (14 s)
+   tracking_rule: proved by k-induction of depth 8 (2 s)
+   fifo_full_stuck: fails as it must, counterexample at step 36 of 48 on front_end_proof.v:43.5-43.25 (126 s)
+   cap_i_without_reset_scan_free: fails as it must, counterexample at step 2 of 8 on front_end_proof.v:43.5-43.25 (2 s)
+   select_symbol_bit5_stuck: fails as it must, counterexample at step 6 of 40 on code_generator_proof.v:79.5-79.25 (4 s)
+   select_valid_free_tracking: fails as it must, counterexample at step 8 of 12 on code_generator_proof.v:79.5-79.25 (7 s)
+   lost_to_pullin: fails as it must, counterexample at step 26 of 30 on tracking_proof.v:56.5-56.84 (5 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - old setting, an unknown may take any value that serves
+     - new setting, the netlist agrees whatever an unknown holds
+   * - ``make mutant-proofs``
+     - 3 of 3 proved (commit 0ef5a01)
+     - 3 of 3 proved, 15 s
+   * - ``make mutant-proofs-fault``
+     - 5 of 5 fail, at steps 36, 2, 6, 8 and 26 (commit 0ef5a01)
+     - 5 of 5 fail at the same steps, 127 s
+   * - ``make mutant-equivalence``, survivor 29
+     - no answer after 690 s
+     - no answer after 799 s
+   * - ``make mutant-equivalence``, survivor 91
+     - no answer after 709 s
+     - no answer after 754 s
+
+The whole ``make mutant-equivalence`` took 1,592 s and fails, as before, with
+no answer (exit 2) for either survivor. The checker's lines are in the tools
+notes (Tools, section Mutation survivors). Both answers name the same suspect
+registers as before and again find no run in which the designs part. The
+checker adds that the reset leaves registers unset. Survivor 29's ``cap_i`` is
+such a register by construction, and for survivor 91 those registers were not
+traced. A job that lets them take any value after reset would claim less and
+was not tried. Both survivors stay proved by the miters alone, and the
+checker's target stays a listed miss.
+
 Results
 -------
 
