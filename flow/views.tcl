@@ -321,6 +321,64 @@ proc fold_pads {raw file pad_nets} {
   return $folded
 }
 
+# A port net joins its bond pad to its pad's pin by abutment and has no wire, so the extraction
+# writes no section for it. Each gets one with its connections, a resistor of 0 ohm between
+# them, and no capacitance, which leaves the pad pin's load to the pad's Liberty, as sign-off
+# times it. Without the resistor the timer counts the net as partly annotated.
+proc add_port_nets {extracted file} {
+  set indices [dict create]
+  set section header
+  set input [open $extracted]
+  set text [read $input]
+  close $input
+  foreach line [split $text \n] {
+    if {$line eq "*NAME_MAP"} {
+      set section names
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set indices [string map {\\ {}} $name] $index
+    } elseif {$section eq "names" && $line ne ""} {
+      break
+    }
+  }
+  set codes {INPUT I OUTPUT O INOUT B}
+  set sections {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [string map {\\ {}} [$net getName]]
+    if {[regexp "\\n\\*D_NET [dict get $indices $name] " $text]} {
+      error "the extraction already holds port net $name"
+    }
+    set port [dict get $indices [string map {\\ {}} [$bterm getName]]]
+    set lines [list "*D_NET [dict get $indices $name] 0" "*CONN" "*P $port [dict get $codes [$bterm getIoType]]"]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] in $::removed_cells} {
+        continue
+      }
+      set mterm [$iterm getMTerm]
+      set pin [dict get $indices [string map {\\ {}} [$inst getName]]]:[$mterm getName]
+      lappend pins $pin
+      lappend lines "*I $pin [dict get $codes [$mterm getIoType]] *D [$master getName]"
+    }
+    if {[llength $pins] != 1} {
+      error "port net $name joins [llength $pins] cell pins"
+    }
+    lappend lines "*RES" "1 $port [lindex $pins 0] 0" "*END" ""
+    lappend sections [join $lines \n]
+  }
+  set output [open $file w]
+  puts -nonewline $output [string trimright $text \n]
+  puts $output "\n"
+  puts -nonewline $output [join $sections \n]
+  close $output
+  return [llength $sections]
+}
+
 # worst setup and hold path from each input and to each output, clock ports left out
 proc port_paths {file} {
   set channel [open $file w]
@@ -343,46 +401,6 @@ proc port_paths {file} {
     }
   }
   close $channel
-}
-
-# A copy of a SPEF without the nets of the design's ports; returns how many it left out.
-proc without_port_nets {spef output} {
-  set port_nets [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set port_nets [string map {\\ {}} [$net getName]] 1
-    }
-  }
-  set skipped [dict create]
-  set section header
-  set dropping 0
-  set input [open $spef]
-  set channel [open $output w]
-  while {[gets $input line] >= 0} {
-    if {[string match "\*NAME_MAP*" $line]} {
-      set section names
-    } elseif {[string match "\*D_NET *" $line]} {
-      set section nets
-      set dropping [dict exists $skipped [lindex $line 1]]
-    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (.+)$} $line -> index name]} {
-      if {[dict exists $port_nets [string map {\\ {}} $name]]} {
-        dict set skipped $index 1
-      }
-    }
-    if {!$dropping} {
-      puts $channel $line
-    }
-    if {$dropping && $line eq "*END"} {
-      set dropping 0
-    }
-  }
-  close $input
-  close $channel
-  if {![dict size $port_nets] || [dict size $skipped] != [dict size $port_nets]} {
-    error "found [dict size $skipped] of the [dict size $port_nets] port nets in $spef"
-  }
-  return [dict size $skipped]
 }
 
 proc read_port_paths {file} {
@@ -467,8 +485,6 @@ switch $step {
     foreach lef $cell_lefs { read_lef $lef }
     foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
     read_db $results/final.odb
-    set block [ord::get_db_block]
-    source [file join [file dirname [info script]] routing.tcl]
 
     set model_sdc $work/${mode}_model_$corner.sdc
     set dropped [model_constraints $mode $model_sdc]
@@ -476,12 +492,25 @@ switch $step {
 
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    extract_every_net $work/dmd_chip_$mode [list "" $corner]
+    read_spef $views/dmd_chip_$corner.spef
     write_timing_model -library_name dmd_chip_${mode}_$corner $views/dmd_chip_${mode}_$corner.lib
-    file delete $work/dmd_chip_${mode}_$corner.spef $work/dmd_chip_${mode}_$corner.spef.timing
   }
 
   parasitics {
+    set corner $::env(VIEWS_CORNER)
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+    read_db $results/final.odb
+    set block [ord::get_db_block]
+    source [file join [file dirname [info script]] parasitics.tcl]
+    read_extracted $work/dmd_chip_extracted [list "" $corner]
+    puts "port nets added without wire: [add_port_nets $work/dmd_chip_extracted_$corner.spef $views/dmd_chip_$corner.spef]"
+    file delete $work/dmd_chip_extracted_$corner.spef
+  }
+
+  parasitics_release_1_3 {
+    # the parasitics as release 1.3 delivered them, for the check's fault
     set corner $::env(VIEWS_CORNER)
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
@@ -503,7 +532,7 @@ switch $step {
         }
       }
     }
-    puts "bond pads folded into their port nets: [fold_pads $work/dmd_chip_extracted_$corner.spef $views/dmd_chip_$corner.spef $pad_nets]"
+    puts "bond pads folded into their port nets: [fold_pads $work/dmd_chip_extracted_$corner.spef $::env(VIEWS_SPEF_OUT) $pad_nets]"
     file delete $work/dmd_chip_extracted_$corner.spef $work/dmd_chip_extracted_$corner.spef.timing
   }
 
@@ -790,18 +819,12 @@ switch $step {
     model_constraints $mode $model_sdc
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    # The chip's own timing, as the flow and sign-off read it: every net extracted but the
-    # port nets, which keep their pin loads (see extract_every_net in the flow's parasitics script).
-    set timing_spef $work/dmd_chip_${mode}_${corner}_ports.spef
-    set kept [without_port_nets $views/dmd_chip_$corner.spef $timing_spef]
-    puts "port nets left at their pin loads: $kept"
     set text [captured {
-      read_spef $timing_spef
+      read_spef $views/dmd_chip_$corner.spef
     }]
     if {[regexp -line {^.*(WARNING|ERROR).*$} $text message]} {
-      error "reading [file tail $timing_spef]: $message"
+      error "reading dmd_chip_$corner.spef: $message"
     }
-    file delete $timing_spef
     port_paths $work/ports_${mode}_${corner}_flat.txt
 
     # A model has no credit for the clock path that launch and capture share.
@@ -1011,6 +1034,155 @@ switch $step {
       }
     }
     report_file $work/check_timing_$corner.rpt $lines $failures
+  }
+
+  check_signoff {
+    # The delivered netlist, parasitics and constraints against sign-off's timing of the same
+    # build, endpoint by endpoint, one mode and corner a session as sign-off times them. Setup
+    # and recovery are read at the slow corner, hold and removal at the fast one.
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    set signoff_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set side [dict get {slow max fast min} $corner]
+    set tolerance 0.005
+    set failures {}
+    set lines {}
+
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+    read_verilog $views/dmd_chip.v
+    link_design dmd_chip
+    set ::clock_tree_built 1
+    read_sdc $views/dmd_chip_$mode.sdc
+    set text [captured {
+      read_spef $views/dmd_chip_$corner.spef
+    }]
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $text message]} {
+      lappend failures "reading dmd_chip_$corner.spef: $message"
+    }
+    set sram_insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $srams} {
+        lappend sram_insts [$inst getName]
+      }
+    }
+
+    # sign-off's slack of each endpoint, and where its worst path starts
+    set file $::env(VIEWS_SIGNOFF)/$mode/$signoff_corner/sta.tsv
+    if {![file exists $file]} {
+      error "no sign-off timing $file"
+    }
+    set reference [dict create]
+    set starts [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      set fields [split $line \t]
+      if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
+        continue
+      }
+      if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
+        error "unread line in $file: $line"
+      }
+      lassign $fields - - role - slack pin start
+      if {![dict exists $reference $pin] || $slack < [dict get $reference $pin]} {
+        dict set reference $pin $slack
+        dict set starts $pin $start
+      }
+    }
+    close $channel
+    if {![dict size $reference]} {
+      error "no $side slacks in $file"
+    }
+
+    # the view's slack of each endpoint
+    set text [captured {
+      report_checks -path_delay $side -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 6
+    }]
+    set timed [dict create]
+    set rows 0
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> pin slack]} {
+        if {![dict exists $timed $pin] || $slack < [dict get $timed $pin]} {
+          dict set timed $pin $slack
+        }
+        incr rows
+      }
+    }
+    if {!$rows || $rows != [regexp -all {\((?:MET|VIOLATED)\)} $text]} {
+      error "read $rows of the [regexp -all {\((?:MET|VIOLATED)\)} $text] endpoints of $mode"
+    }
+
+    # Sign-off also ends the bounded paths from rst_n and spi_cs_n at the bond pads' pins,
+    # which the netlist leaves out.
+    set bond_pads {}
+    foreach pin [dict keys $reference] {
+      if {[string match IO_BOND_*/pad $pin]} {
+        lappend bond_pads $pin
+        dict unset reference $pin
+      }
+    }
+
+    # ports, the SRAMs' pins and the rest
+    set classes [dict create ports {} srams {} internal {}]
+    set missing {}
+    foreach pin [lsort -unique [concat [dict keys $reference] [dict keys $timed]]] {
+      if {![dict exists $reference $pin] || ![dict exists $timed $pin]} {
+        lappend missing $pin
+        continue
+      }
+      set start [dict get $starts $pin]
+      if {[string first / $pin] < 0 || [string first / $start] < 0} {
+        set class ports
+      } elseif {[file dirname $pin] in $sram_insts || [file dirname $start] in $sram_insts} {
+        set class srams
+      } else {
+        set class internal
+      }
+      dict lappend classes $class $pin
+    }
+    lappend lines "dmd_chip.v on dmd_chip_$corner.spef with dmd_chip_$mode.sdc, against sign-off's $mode $signoff_corner timing"
+    lappend lines "endpoint slacks ($side), tolerance $tolerance ns"
+    lappend lines "bond pad pins that sign-off times and the netlist leaves out: [llength $bond_pads]\n"
+    lappend lines [format "%-9s %9s %10s %10s %11s  %s" class endpoints view signoff difference "largest at"]
+    if {[llength $missing]} {
+      lappend failures "[llength $missing] endpoints timed on one side only, the first [lindex $missing 0]"
+    }
+    dict for {class pins} $classes {
+      if {![llength $pins]} {
+        lappend failures "no $class endpoints"
+        continue
+      }
+      set worst_view {}
+      set worst_signoff {}
+      set largest {0.0 {}}
+      set beyond 0
+      foreach pin $pins {
+        set view [dict get $timed $pin]
+        set signoff [dict get $reference $pin]
+        set worst_view [expr {$worst_view eq "" ? $view : min($worst_view, $view)}]
+        set worst_signoff [expr {$worst_signoff eq "" ? $signoff : min($worst_signoff, $signoff)}]
+        set difference [expr {$view - $signoff}]
+        if {abs($difference) > abs([lindex $largest 0])} {
+          set largest [list $difference $pin]
+        }
+        if {abs($difference) > $tolerance} {
+          incr beyond
+        }
+      }
+      lappend lines [format "%-9s %9d %10.4f %10.4f %11.4f  %s" $class [llength $pins] $worst_view $worst_signoff {*}$largest]
+      if {$beyond} {
+        lappend failures [format "%s: %d endpoints beyond %.3f ns of sign-off, the largest %.4f ns at %s" \
+          $class $beyond $tolerance {*}$largest]
+      }
+    }
+    set worst_view [sta::worst_slack -$side]
+    set worst_signoff [tcl::mathfunc::min {*}[dict values $reference]]
+    lappend lines [format "%-9s %9s %10.4f %10.4f %11.4f" worst "" $worst_view $worst_signoff [expr {$worst_view - $worst_signoff}]]
+    if {abs($worst_view - $worst_signoff) > $tolerance} {
+      lappend failures [format "worst %s slack %.4f ns, sign-off %.4f ns" $side $worst_view $worst_signoff]
+    }
+    report_file $work/check_signoff_${mode}_$corner.rpt $lines $failures
   }
 
   default {

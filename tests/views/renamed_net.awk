@@ -1,3 +1,4 @@
-# the first net of the name map renamed
-!done && /^\*1 / { $0 = $0 "_renamed"; done = 1 }
+# the first name of the name map renamed
+names && !done && /^\*[0-9]+ / { $0 = $0 "_renamed"; done = 1 }
+/^\*NAME_MAP/ { names = 1 }
 1
