@@ -4,17 +4,20 @@ VIEWS_GDS     ?= $(GDS_DIR)/dmd_chip.gds
 VIEWS_MODES   := func shift bist
 VIEWS_CORNERS := slow typ fast
 VIEWS_SPEF_CORNERS := slow typ fast
+VIEWS_SIGNOFF_RUNS := $(foreach mode,$(VIEWS_MODES),$(mode)_slow $(mode)_fast)
+VIEWS_SIGNOFF ?= $(or $(BUILD),build)/signoff/dmd_chip
 VIEWS_MODELS  := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode)_%))
 
 VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) SDC_FILE=$(PNR_SDC) \
-            VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+            VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SIGNOFF=$(abspath $(VIEWS_SIGNOFF))/timing
 
 VIEWS_SDC    := $(VIEWS_MODES:%=$(VIEWS_DIR)/dmd_chip_%.sdc)
 VIEWS_LIBS   := $(VIEWS_MODELS:%=$(VIEWS_DIR)/dmd_chip_%.lib)
 VIEWS_SPEF   := $(VIEWS_SPEF_CORNERS:%=$(VIEWS_DIR)/dmd_chip_%.spef)
 VIEWS_FILES  := $(VIEWS_DIR)/dmd_chip.gds $(VIEWS_DIR)/dmd_chip.lef $(VIEWS_DIR)/dmd_chip.v $(VIEWS_SDC) $(VIEWS_LIBS) $(VIEWS_SPEF)
 VIEWS_CHECKS := $(VIEWS_WORK)/check_abstract.rpt $(VIEWS_WORK)/check_block.rpt \
-                $(VIEWS_MODELS:%=$(VIEWS_WORK)/check_model_%.rpt) $(VIEWS_SPEF_CORNERS:%=$(VIEWS_WORK)/check_timing_%.rpt)
+                $(VIEWS_MODELS:%=$(VIEWS_WORK)/check_model_%.rpt) $(VIEWS_SPEF_CORNERS:%=$(VIEWS_WORK)/check_timing_%.rpt) \
+                $(VIEWS_SIGNOFF_RUNS:%=$(VIEWS_WORK)/check_signoff_%.rpt)
 VIEWS_INPUTS := flow/views.tcl flow/config.tcl flow/routing.tcl flow/parasitics.tcl $(PNR_DIR)/final.odb $(sort $(wildcard constraints/*.sdc))
 
 # mode and corner of a stem such as func_slow
@@ -38,13 +41,18 @@ $(VIEWS_DIR)/dmd_chip.gds: $(VIEWS_GDS)
 $(VIEWS_DIR)/dmd_chip.lef $(VIEWS_DIR)/dmd_chip.v $(VIEWS_SDC) &: $(VIEWS_INPUTS)
 	$(call views_session,laypnr,abstract,,$(VIEWS_WORK)/abstract.log,$(VIEWS_DIR)/dmd_chip.lef $(VIEWS_DIR)/dmd_chip.v $(VIEWS_SDC))
 
-# one mode and corner a session, from the mode's constraints without the board's driving cell
-$(VIEWS_LIBS): $(VIEWS_DIR)/dmd_chip_%.lib: $(VIEWS_INPUTS)
+# one mode and corner a session, from the mode's constraints without the board's driving cell,
+# on the delivered parasitics
+$(VIEWS_LIBS): $(VIEWS_DIR)/dmd_chip_%.lib: $(VIEWS_INPUTS) $(VIEWS_SPEF)
 	$(call views_session,laypnr,model,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*),$(VIEWS_WORK)/model_$*.log,$@)
 
-# every net extracted, the bond pads folded into the port nets
-$(VIEWS_SPEF): $(VIEWS_DIR)/dmd_chip_%.spef: $(VIEWS_INPUTS)
+# sign-off's extraction, with the port nets joined to their pads and no wire
+$(VIEWS_SPEF): $(VIEWS_DIR)/dmd_chip_%.spef: $(VIEWS_INPUTS) flow/extract.tcl
 	$(call views_session,laypnr,parasitics,VIEWS_CORNER=$*,$(VIEWS_WORK)/parasitics_$*.log,$@)
+
+# the parasitics as release 1.3 delivered them, for the fault of the sign-off comparison
+$(VIEWS_WORK)/release_1_3_slow.spef: $(VIEWS_INPUTS)
+	$(call views_session,laypnr,parasitics_release_1_3,VIEWS_CORNER=slow VIEWS_SPEF_OUT=$(abspath $@),$(VIEWS_WORK)/release_1_3_slow.log,$@)
 
 # read-back checks, whose report is kept after a failure and redone next time
 define views_check
@@ -75,6 +83,10 @@ $(VIEWS_WORK)/check_model_%.rpt: $(VIEWS_DIR)/dmd_chip_%.lib $(VIEWS_WORK)/ports
 $(VIEWS_WORK)/check_timing_%.rpt: $(VIEWS_DIR)/dmd_chip.v $(VIEWS_DIR)/dmd_chip_%.spef $(VIEWS_SDC) flow/views.tcl
 	$(call views_check,check_timing,VIEWS_CORNER=$*,$(VIEWS_WORK)/check_timing_$*.log)
 
+# the delivered views timed as sign-off times the same build, one mode and corner a session
+$(VIEWS_WORK)/check_signoff_%.rpt: $(VIEWS_DIR)/dmd_chip.v $(VIEWS_SPEF) $(VIEWS_SDC) flow/views.tcl $(VIEWS_SIGNOFF)/report.json
+	$(call views_check,check_signoff,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*),$(VIEWS_WORK)/check_signoff_$*.log)
+
 .PHONY: views views-faults
 
 views: $(VIEWS_FILES) $(VIEWS_CHECKS)
@@ -85,7 +97,8 @@ views: $(VIEWS_FILES) $(VIEWS_CHECKS)
 # Every read-back check must fail on a bad view: pins under the obstructions as the abstract
 # writer leaves them, a pin taken out of the abstract, the slow model standing in for the
 # fast one, the shift model standing in for func, a net renamed and a port net dropped in the
-# parasitics, a clock uncertainty and an output delay dropped from the func constraints.
+# parasitics, a clock uncertainty and an output delay dropped from the func constraints, and
+# the parasitics of release 1.3, whose port nets carry the pad metal, against sign-off.
 VIEWS_FAULT_DIR := $(VIEWS_WORK)/faults
 
 define views_fault
@@ -104,7 +117,7 @@ define views_fault
 	@echo "$(1): failed as it should ($$(grep -m1 "^check failed: .*$(5)" $(VIEWS_FAULT_DIR)/$(1)/run.log))"
 endef
 
-views-faults: $(VIEWS_FILES) $(VIEWS_CHECKS) $(PNR_DIR)/final.def
+views-faults: $(VIEWS_FILES) $(VIEWS_CHECKS) $(PNR_DIR)/final.def $(VIEWS_WORK)/release_1_3_slow.spef
 	$(call views_fault,covered_pins,dmd_chip.lef,cat $(VIEWS_WORK)/dmd_chip_abstract.lef,\
 	  VIEWS_STEP=check_abstract,pins of dmd_chip.lef lie under an obstruction)
 	$(call views_fault,removed_pin,dmd_chip.lef,awk -f tests/views/removed_pin.awk $(VIEWS_DIR)/dmd_chip.lef,\
@@ -123,3 +136,5 @@ views-faults: $(VIEWS_FILES) $(VIEWS_CHECKS) $(PNR_DIR)/final.def
 	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,dmd_chip_func.sdc times otherwise)
 	$(call views_fault,unconstrained_status,dmd_chip_func.sdc,sed -f tests/views/unconstrained_status.sed $(VIEWS_DIR)/dmd_chip_func.sdc,\
 	  VIEWS_STEP=check_timing VIEWS_CORNER=slow,dmd_chip_func.sdc leaves 1 outputs unconstrained)
+	$(call views_fault,release_1_3_spef,dmd_chip_slow.spef,cat $(VIEWS_WORK)/release_1_3_slow.spef,\
+	  VIEWS_STEP=check_signoff VIEWS_MODE=func VIEWS_CORNER=slow,endpoints beyond .* of sign-off)
