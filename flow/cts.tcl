@@ -216,6 +216,7 @@ foreach nets [concat $gated_groups [list $mux_nets [concat $test_taps [list $tap
 }
 set ::clock_tree_built 1
 read_constraints
+time_enables_through_resets
 estimate_parasitics -placement
 
 # Delay cells in front of a clock pin until a measure of its arrival reaches the target.

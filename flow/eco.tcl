@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 read_constraints
+time_enables_through_resets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 read_constraints
+time_enables_through_resets
 
 # global route; an overflow stops the stage
 set_routing_layers -signal $signal_layers -clock $clock_layers

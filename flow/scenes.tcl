@@ -61,3 +61,44 @@ proc sram_hold_margin {margin} {
   set_scene func_slow
 }
 
+# Paths of the gate enable report: from the registers on clk through the preset and clear arcs
+# into the enables of the core gates, in func and bist. Every other path through a clear pin
+# stays untimed.
+proc time_enables_through_resets {} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set clear_pins [concat [get_pins -hierarchical -quiet -filter "lib_pin_name == RESET_B"] \
+    [get_pins -hierarchical -quiet -filter "lib_pin_name == SET_B"]]
+  set outputs [all_registers -output_pins]
+  set ends [concat [all_registers -data_pins] [all_outputs]]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend ends {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+  }
+  # the reset synchronizers' outputs fall with rst_n, without a clock
+  set on_clk [dict create]
+  foreach cell [all_registers -clock clk] {
+    if {![string match u_core.u_clock_reset.u_*_sync.* [get_full_name $cell]]} {
+      dict set on_clk [get_full_name $cell] 1
+    }
+  }
+  set starts [all_inputs]
+  foreach cell [all_registers] {
+    if {![dict exists $on_clk [get_full_name $cell]]} {
+      lappend starts $cell
+    }
+  }
+  foreach mode $::modes {
+    set_scene ${mode}_slow
+    set gates {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+      set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks] {get_full_name $clock}]
+      if {$mode ni {func bist} || "clk" ni $clocks} {
+        lappend gates [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+      }
+    }
+    set_false_path -through $clear_pins -through $outputs -to [concat $ends $gates]
+    set_false_path -from $starts -through $clear_pins -through $outputs
+  }
+  set_scene func_slow
+}
