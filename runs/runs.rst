@@ -215,6 +215,17 @@ follows the table in its own file.
      -
      - 710,338
      - ``synthesis.rst``
+   * - clock gate enables timed through the clear arcs
+     - b3a9d69
+     - routed database from the clock tree on, in a copy of the release 1.3
+       build; sign-off slack and electrical checks
+     - +1.285
+     - 0
+     - +0.089 (shift)
+     - 0
+     - none
+     - 943,838
+     - ``release_1_4.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
 release 1.3 run by ``flow/image.tcl`` (OpenROAD), scaled to 560 pixels. The
