@@ -17,25 +17,27 @@ release record.
 
 The cause is in placement and in what the flow times, not in the netlist. The
 enable logic of lock control shares the decode of ``searching`` (state
-``SEARCH`` or ``VERIFY``) with the three clock gates of the matched filter, which
-take it as ``lc_search_enable``, and through ``take_result`` with the enables
-of 40 result threshold registers. The matched filter's gates stand about 340 um west of lock control's
-gates, and the threshold registers 550 um south. In release 1.2 the decode sat
-beside lock control (an ``inv_4`` at (1484.6, 1183.1) um), and only the branch
-to the matched filter crossed. In release 1.3 the placer put the decode and the
-``take_result`` AND beside the matched filter's gates, near x = 1218 um, so the
-path crosses west and comes back on three long nets (421 um, 574 um and
-255 um) driven by ``or3_1``, ``and2_2`` and ``inv_1`` cells. The stretcher and
-the gate moved little: the stretcher from (1481.8, 1787.9) to (1482.7, 1806.8)
-um, the gate from (1533.1, 1202.0) to (1557.1, 1296.5) um.
+``SEARCH`` or ``VERIFY``) with the three clock gates of the matched filter,
+which take it as ``lc_search_enable``, and through ``take_result`` with the
+enables of 40 result threshold registers. The matched filter's gates stand
+about 340 um west of lock control's gates, and the threshold registers 550 um
+south. In release 1.2 the decode sat beside lock control (an ``inv_4`` at
+(1484.6, 1183.1) um), and only the branch to the matched filter crossed. In
+release 1.3 the placer put the decode and the ``take_result`` AND beside the
+matched filter's gates, near x = 1218 um, so the path crosses west and comes
+back on three long nets (421 um, 574 um and 255 um) driven by ``or3_1``,
+``and2_2`` and ``inv_1`` cells. The stretcher and the gate moved little: the
+stretcher from (1481.8, 1787.9) to (1482.7, 1806.8) um, the gate from (1533.1,
+1202.0) to (1557.1, 1296.5) um.
 
 The flow times the gate enables only from the registers' clocks, where this
 path has about 3 ns of slack, and the tracker reset tree only by its recovery
-checks, whose least slack is 3.9 ns. No segment is critical on its own, so timing-driven
-placement and the repairs leave it to the draw. The report adds the segments up:
-2.0 to 2.2 ns of reset tree, whose last stages are ``buf_1`` and ``buf_2``
-cells with fanouts of up to 8, the clear arc, and the enable logic, into a gate that takes
-its clock near the root of its branch, 1.7 ns ahead of the stretcher.
+checks, whose least slack in the chip is 3.9 ns. No segment is critical on its
+own, so timing-driven placement and the repairs leave it to the draw. The
+report adds the segments up: 2.0 to 2.2 ns of reset tree, whose last stages are
+``buf_1`` and ``buf_2`` cells with fanouts of up to 8, the clear arc, and the
+enable logic, into a gate that takes its clock near the root of its branch, 1.7
+ns ahead of the stretcher.
 
 .. list-table:: Slow corner, ``func``, stretcher to lock control's root gate
    :header-rows: 1
