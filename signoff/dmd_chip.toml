@@ -10,6 +10,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 [vars]
 build = "build"
 
+# the kit's extra rules too, which a release run of this size leaves out
+[decks]
+extra_rules = true
+
 [files]
 synth = "$build/syn/dmd_chip.v"
 def = "$build/pnr/final.def"
