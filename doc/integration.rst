@@ -35,8 +35,9 @@ Hand-off views
        cells and fillers
    * - parasitics
      - ``dmd_chip_slow.spef``, ``dmd_chip_typ.spef``, ``dmd_chip_fast.spef``
-     - extraction of every net of the routed design, port nets included, with
-       the corner's capacitance factor as the file's capacitance unit
+     - sign-off's extraction of the routed design, with the port nets joined
+       to their pads and the corner's capacitance factor as the file's
+       capacitance unit
    * - constraints
      - ``dmd_chip_func.sdc``, ``dmd_chip_shift.sdc``, ``dmd_chip_bist.sdc``
      - ``constraints/``, written for the routed design with propagated clocks
@@ -49,7 +50,8 @@ TopMetal2. The seal ring is in the GDS only, so the abstract leaves the 70 um
 margin between the pads and the die edge open, although no wire may cross it.
 
 Each Liberty view models one mode at one corner, so the board can be timed in
-``func`` and the tester's programs in ``shift`` and ``bist``. The symbol
+``func`` and the tester's programs in ``shift`` and ``bist``. It is
+characterized on the delivered SPEF of its corner. The symbol
 outputs are modelled as arcs from ``clk``, and ``sym_clk`` as an output with
 its own arc from ``clk``. They are timed as in the constraints (section Symbol
 port of the interface specification): the generated clock ``sym_clk`` is
@@ -64,33 +66,35 @@ Liberty. Their arcs are setup checks against the clocks, and the integrator
 must keep the bounds from the SDC views. In ``func`` and ``bist`` the models
 also keep hold checks on ``scan_in`` that the constraints declare false.
 
-The SPEF files contain every net. The extraction keeps the bond pads, which
-the netlist leaves out, so each bond pad becomes an internal node of its port
-net and its capacitance stays on that net. The three files hold the same
-extraction, from the one set of rules that the flow platform gives, and differ
-in their capacitance unit (``*C_UNIT``): 1.12 pF at slow, 1 pF at typ and
-0.88 pF at fast, the maximum and minimum RC that sign-off times its corners
-with. A reader that ignores the unit reads every corner at nominal.
+The SPEF files contain every net of the netlist. The nets inside the chip
+come from OpenROAD's extractor with the rules of the flow platform, which is
+the extraction of the flow's final timing and of sign-off, and equal
+sign-off's parasitics of the same build net for net. The three files hold the
+same extraction and differ in their capacitance unit (``*C_UNIT``): 1.12 pF
+at slow, 1 pF at typ and 0.88 pF at fast, the maximum and minimum RC that
+sign-off times its corners with. A reader that ignores the unit reads every
+corner at nominal.
 
-The views come from the place-and-route tool's extraction, because it covers
-the port nets. The chip's own timing after routing, in the flow and in
-sign-off, comes from OpenROAD's extractor with the same rules, which leaves
-the port nets out. On the routed layout of release 1.0 the place-and-route
-tool's extraction read 8.6% more capacitance than OpenROAD's on the median net
-and 22% more on the clock trunk (run record of r11), so the SPEF files and the
-Liberty views built on them read the chip somewhat slower than sign-off does.
+The 56 port nets have no wire. Each joins its bond pad to its I/O cell's pad
+pin by abutment, so the extractor writes no section for them. Each has a
+section in the SPEF with the port, the pad pin, a resistor of 0 ohm between
+them and no capacitance. The metal of the pad and of its bond pad belongs to
+the pad, whose Liberty view carries its pin capacitance (about 0.22 pF), and
+the board's driver and load come from the constraints. Release 1.3 wrote
+these files from the place-and-route tool's extraction, which counted that
+metal again as 1.62 pF of wire on every port net and read 8.6% more
+capacitance than sign-off's on the median net and 22% more on the clock
+trunk. Timed with those files, ``func`` at slow read -0.801 ns of setup slack
+where sign-off reads +1.298 ns, which is the faulty copy of the check against
+sign-off below.
 
-The extraction counts the metal of each pad's pin and of its bond pad as
-wire: 1.62 pF on every port net, on top of the pad pin's own capacitance,
-which the pad's Liberty view already carries (about 0.22 pF). The flow and
-the sign-off command therefore time the chip with the 56 port nets at their
-pin loads, and so do the Liberty views, their check and the port timing
-report. An integrator who times ``dmd_chip.v`` with these SPEF files as they
-stand reads the port nets as extracted, and with them less slack at the
-ports: at the slow corner in ``func``, ``scan_in[0]`` misses its 8.68 ns bound
-by 0.82 ns and ``spi_cs_n`` its bound by 0.38 ns (the constraints check
-below), where the chip's own timing gives +2.668 ns and +3.124 ns. Leave out the port nets' ``*D_NET`` sections for timing that
-agrees with the sign-off.
+Time one mode's constraints and one corner's SPEF in a session of their own,
+and read the SPEF after the constraints, as sign-off does. With the three
+modes' constraints loaded in one session, OpenROAD's timer left the 10 pF
+board load out of the output paths and read up to 1.98 ns more slack on
+them, and 0.89 ns more at the worst port path of ``shift``.
+Timed so, the views give sign-off's slack at every endpoint of every mode, to
+the tolerance of the check.
 
 The views are read back by these checks, each of which fails on a faulty copy
 of its view in ``make views-faults``:
@@ -123,6 +127,16 @@ of its view in ``make views-faults``:
        ``constraints/`` does, and every output must have a setup check,
        except ``sym_clk`` in ``func`` and ``bist``, which is the source pin of
        the generated clock.
+   * - against sign-off
+     - The netlist with each mode's constraints and each corner's SPEF, one
+       mode and corner a session, must give every endpoint the slack of
+       sign-off's report of the same build within 0.005 ns: setup and
+       recovery at slow, hold and removal at fast. The endpoints are counted
+       as ports (an output, or a path from an input), the SRAMs' pins (checks
+       at their inputs and paths launched from their clock pins) and the
+       rest. An endpoint timed on one side only fails it, except the bond pad
+       pins on which sign-off ends the bounded paths from ``rst_n`` and
+       ``spi_cs_n``, which the netlist leaves out.
 
 The figures of these checks for the release 1.3 layout (``make views`` on a
 copy of the build of the release run, a clean checkout of commit d9869b9,
@@ -608,9 +622,6 @@ The release run passes the sign-off command (SIGNOFF PASS), its release bars
 that ``make signoff`` runs, and the hand-off views pass their checks. What
 the views and the checks leave to the integrator:
 
-- The SPEF files carry the port nets as extracted, with the pad and bond pad
-  metal counted as wire (section Hand-off views); the chip's own timing and
-  the Liberty views leave those nets at their pin loads.
 - The Liberty views cannot hold the ``set_max_delay`` bounds of ``rst_n``,
   ``spi_cs_n`` and, in ``func`` and ``bist``, ``scan_in``; they keep hold
   checks on ``scan_in`` that the constraints declare false, and they give no
@@ -629,6 +640,5 @@ the views and the checks leave to the integrator:
 - The clock gates' enables come in part from registers of other units and
   reset domains; sign-off's timing times them from the registers' clocks, and
   the project's gate enable report through the clear pins as well.
-- The SPEF files and the Liberty views come from the place-and-route tool's
-  extraction, which reads more capacitance than sign-off's (section Hand-off
-  views); their timing is the more pessimistic.
+- The SPEF files time the chip as sign-off does only with one mode's
+  constraints loaded in a session (section Hand-off views).
