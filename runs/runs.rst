@@ -226,9 +226,30 @@ follows the table in its own file.
      - none
      - 943,838
      - ``release_1_4.rst``
+   * - the kit's extra DRC rules on the release 1.3 layout
+     - 9fafcb0
+     - GDS rebuilt, sign-off's drc check with the extra rules
+     - +1.298
+     - 0
+     - +0.087 (shift)
+     - 0
+     - none
+     - 945,268
+     - ``release_1_4.rst``
+   * - release 1.4
+     - 6503d69
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules,
+       release bars, views
+     - +1.285
+     - 0
+     - +0.089 (shift)
+     - 0
+     - none
+     - 943,838
+     - ``release_1_4.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.3 run by ``flow/image.tcl`` (OpenROAD), scaled to 560 pixels. The
-figures of the release 1.3 run are in ``signoff.csv``, written by the sign-off
-command's ``--record``; those of releases 1.2 and 1.1 are in
+release 1.4 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
+the release 1.4 run are in ``signoff.csv``, written by the sign-off command's
+``--record``; those of releases 1.3, 1.2 and 1.1 are in ``release_1_3.rst``,
 ``release_1_2.rst`` and ``release_1_1.rst``.
