@@ -138,9 +138,9 @@ of its view in ``make views-faults``:
        pins on which sign-off ends the bounded paths from ``rst_n`` and
        ``spi_cs_n``, which the netlist leaves out.
 
-The figures of these checks for the release 1.3 layout (``make views`` on a
-copy of the build of the release run, a clean checkout of commit d9869b9,
-whose routed DEF it keeps) are:
+The figures of these checks for the release 1.4 layout (``make views`` on a
+copy of the build of the release run, a clean checkout of commit 6503d69,
+whose routed DEF and sign-off report it keeps) are:
 
 .. list-table::
    :header-rows: 1
@@ -156,19 +156,22 @@ whose routed DEF it keeps) are:
        outputs have clock-to-output arcs in ``shift`` only, since
        ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 52,963 nets, no driver without parasitics at slow, typ and fast
+     - 52,781 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check but the five scan outputs held low in
-       ``func`` and ``bist``; on the SPEF as it stands (port nets as
-       extracted) worst setup slack -0.801 ns in ``func`` and ``bist`` at
-       slow (total -1.371 ns), -0.587 ns in ``shift``; hold +0.088 ns or
-       more
+       ``func`` and ``bist``; the slacks of this check come from a session
+       with every mode loaded and are not sign-off's
+   * - against sign-off
+     - every endpoint equal to sign-off's to 0.0001 ns in every mode:
+       worst setup +1.2855 ns in ``func`` and ``bist`` and +1.3553 ns in
+       ``shift`` at slow, worst hold +0.0918 ns and +0.0891 ns at fast;
+       22,834 endpoints in ``func`` at slow, 30,267 in ``shift``
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
 a removed pin, a fast view made from the slow one, a view of another mode,
 scan output arcs in a mode that holds them low, a renamed net, a dropped port
-net, a dropped clock uncertainty and an unconstrained status output), as seen
-in the same run.
+net, a dropped clock uncertainty, an unconstrained status output, and release
+1.3's SPEF against sign-off), as seen in the same run.
 
 The Liberty views of a session are linked from the first library read, so a
 tool that loads several modes at once takes the scan outputs' arcs of that
