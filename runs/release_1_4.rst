@@ -33,8 +33,8 @@ one core::
 
 The extra rules gave no marker. The only markers of the run are those of the
 main deck's Pad.fR rules where the kit's bond pad meets the kit's I/O cell,
-which the command notes and does not count, as in every earlier run. Neither
-cell can be changed by the layout, so they stay listed here.
+which the command notes and does not count. Both cells are the kit's and the
+layout cannot change them, so the markers stay listed here.
 
 Hand-off parasitics
 -------------------
