@@ -198,6 +198,8 @@ core cycles and is reset only by the core reset. At each strobe:
 
 1. While the FIFO has not started, the strobe carries ``invalid``. The FIFO
    starts at the first strobe at which the synchronized fill level is 8 or more.
+   That strobe still carries ``invalid``, and the next one pops the first
+   sample.
 2. Once started, a strobe with a fill level of 1 to 11 pops one sample.
 3. A fill level of 0 is an underflow. The strobe carries ``invalid`` and the
    FIFO stops, so that it starts again at half full.
@@ -284,14 +286,16 @@ that the dwell starts with; because K also advances within a dwell, normal
 dwells advance the window number by ``DWELL_SEGS`` + 1. A search starts with
 K\ :sub:`0` = 128 * ``SEARCH_START`` at the first decimated sample with
 J mod 256 = 0 at which the shadow code is loaded and the filter holds 2T - 1
-samples taken since the search was enabled.
+samples taken since the search was enabled. At a search start the shadow code
+is loaded right after the enable, long before the filter holds 2T - 1 samples.
 
 The peak of a dwell is known only after the next dwell has started. When lock
 control finds a detection, it raises ``search_return`` during the first
 segment of the next dwell. At the end of that segment the step is 0 chips,
 which returns the hypotheses to the detected window, and a new dwell (the
 verify dwell) starts there. The dwell that the return cuts short gives no
-result. ``search_return`` is taken at segment sample 32 or
+result. With ``DWELL_SEGS`` 1 that dwell is complete and gives its result,
+which verification does not take. ``search_return`` is taken at segment sample 32 or
 earlier; one raised later applies at the following segment boundary.
 
 While lock control is in VERIFY, every dwell boundary steps 128 chips, so the
@@ -408,8 +412,11 @@ scenarios of 100 runs each).
      - 13 of 400
 
 A wrong bin comes from a data transition inside the filter span, which spreads
-the peak into the neighbouring bin. False detections cost a verify dwell each,
-because the verify dwell of a noise window fails.
+the peak into the neighbouring bin. A false detection of a noise window costs
+a verify dwell, because that verify dwell fails. With a short code (512 chips)
+and a strong clean signal, a sidelobe of the partial correlation can pass
+detection and the verify dwells, and the chip then pulls in and tracks on the
+wrong code phase until lock detection ends it.
 
 Tracking
 --------
@@ -549,8 +556,10 @@ Lock control
      - reacquisition
      - SEARCH at once, starting at ``SEARCH_START``
 
-Entering LOST clears ``carrier_adjust`` and ``freq_int`` and sets
-``code_rate`` to 2\ :sup:`31`. Writing ``CONTROL.RUN`` with 0 returns to IDLE
+Entering LOST or IDLE clears ``carrier_adjust`` and ``freq_int`` and sets
+``code_rate`` to 2\ :sup:`31`. The pilot candidate and polarity (``STATUS``
+bits 7:5 and 8) keep their values through LOST and SEARCH and are cleared when
+the next pull-in starts. Writing ``CONTROL.RUN`` with 0 returns to IDLE
 from any state. A FIFO error in
 PULLIN, PILOT_SYNC or TRACK goes to LOST, and in SEARCH or VERIFY discards the
 current dwell. The tracker reset returns lock control to IDLE; if ``RUN`` is
@@ -576,8 +585,8 @@ Lock detection runs in PULLIN, PILOT_SYNC and TRACK. A valid window is good when
 ``env(P) > LOCK_THRESH`` and, after the polarity, \|P\ :sub:`i`\| > 2 \|P\ :sub:`q`\|
 (in PULLIN only the first condition). The lock count (0 to 15, starting at 8
 when tracking starts) adds 1 for a good window and subtracts 2 for a bad one,
-within its range. ``lock`` rises in TRACK when the lock count reaches 15 and falls on leaving
-TRACK. In PULLIN, PILOT_SYNC and TRACK a lock count of 0 goes to LOST.
+within its range. ``lock`` rises at the first window end in TRACK at which the lock count is 15,
+and falls on leaving TRACK. In PULLIN, PILOT_SYNC and TRACK a lock count of 0 goes to LOST.
 ``LOCK_GAINED`` is set when ``lock`` rises and ``LOCK_LOST`` when LOST is
 entered. ``DETECT`` is set on every detection and ``DWELL_DONE`` at every
 valid dwell result.
@@ -897,7 +906,8 @@ Reset values apply after ``rst_n``.
      - ``HYP_COUNT``
      - R
      - 0
-     - hypotheses integrated since the last search start (32 bits)
+     - hypotheses integrated since the last search start or acquisition
+       reset (32 bits)
    * - 0x2A, 0x2B
      - ``HYP_CYCLES``
      - R
@@ -919,8 +929,10 @@ Reset values apply after ``rst_n``.
      - 0
      - memory window, see below
 
-A 32-bit register is read low half first. Reading the low half latches the high
-half, so the pair is consistent.
+A read-only 32-bit register (``PEAK_MAX``, ``PEAK_MEAN``, ``CARRIER_ADJUST``,
+``HYP_COUNT``, ``HYP_CYCLES``) is read low half first. Reading the low half
+latches the high half, so the pair is consistent; each pair has its own latch.
+``CARRIER_FREQ`` reads back both halves as written.
 
 The memory window moves code words in four 16-bit parts, most significant part
 first, and pilot words in one part. A write of ``MEM_DATA`` stores a part; the
@@ -928,7 +940,8 @@ last part of a word writes the word to the memory at ``MEM_ADDR``, and
 ``MEM_ADDR`` then advances by one. A read of ``MEM_DATA`` returns the next part
 of the word at ``MEM_ADDR``, read from the memory when its first part is taken;
 the last part advances ``MEM_ADDR``. Writing ``MEM_ADDR`` restarts the part
-count.
+count. For the pilot memory bits 7:0 of ``MEM_ADDR`` select the word, and
+``MEM_ADDR`` counts on through bits 9:0.
 
 SPI
 ---
@@ -978,7 +991,8 @@ Clocks, resets and modes
      - port that refuses transfers meanwhile
    * - ``rst_n`` low
      - every flop, the registers to their reset values, the SPI toggle and
-       holding word, the ``sym_clk`` divider
+       holding word, the ``sym_clk`` divider; the code and pilot memories keep
+       their contents
      - 70 ns (2 ``adc_clk`` periods), asserted asynchronously and released
        through a two-stage synchronizer in ``clk`` and in ``adc_clk``
      - all: no sample captured, no SPI word accepted, no symbol sent
@@ -994,7 +1008,8 @@ Clocks, resets and modes
      - ADC samples are dropped
    * - ``ACQ_RESET``
      - matched filter, Doppler combiner, integrator, peak search; the dwell
-       restarts
+       restarts, ``HYP_COUNT`` and ``HYP_CYCLES`` restart, and ``PEAK_*`` are
+       kept
      - exactly 16 core cycles
      - none outside the chip
    * - ``TRK_RESET``
@@ -1884,8 +1899,8 @@ phase in every run; it is the proof of the multicycle constraint on the port.
 Status outputs
 --------------
 
-``lock`` is the lock state above and ``irq`` is the OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE``, both from flops on ``clk``, behind the root gates of the lock
+``lock`` is the lock state above and ``irq`` is the OR of the ``IRQ_STATUS``
+bits whose ``IRQ_ENABLE`` bits are set, both from flops on ``clk``, behind the root gates of the lock
 control and the register file, which open in every cycle in which they change.
 
 Throughput
