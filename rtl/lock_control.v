@@ -560,6 +560,12 @@ module lock_control #(
       lc_lock_gained <= 1'b0;
       lc_symbol_valid <= 1'b0;
 
+      // also for a window that leaves tracking, so that STATUS shows the
+      // count of the window that lost lock
+      if (step == STEP_DECIDE) begin
+        lock_count <= count_next;
+      end
+
       if (!tracking_next) begin
         step <= STEP_IDLE;
       end else begin
@@ -595,7 +601,6 @@ module lock_control #(
           end
 
           STEP_DECIDE: begin
-            lock_count <= count_next;
             period_offset <= sync_offset;
             request_count <= 4'd0;
             return_count <= 3'd0;
