@@ -269,6 +269,7 @@ module lock_control #(
   reg [2:0] step;
   reg [3:0] count;
   reg [2:0] fll_run;
+  reg [3:0] pullin_windows;
 
   localparam STEP_IDLE = 3'd0;
   localparam STEP_PILOTS = 3'd1;
@@ -284,6 +285,7 @@ module lock_control #(
   wire fll_done = pl_update & window_valid & fll_small & (fll_run == 3'd3);
   wire [3:0] count_next;
   wire window_lost = (step == STEP_DECIDE) & (count_next == 4'd0);
+  wire pullin_expired;
   wire sync_done = (step == STEP_CHOOSE) & (count == 4'd8);
 
   always @(*) begin
@@ -307,7 +309,7 @@ module lock_control #(
         end
       end
       PULLIN: begin
-        if (smp_fifo_error || window_lost) begin
+        if (smp_fifo_error || window_lost || pullin_expired) begin
           state_next = LOST;
         end else if (fll_done) begin
           state_next = PILOT_SYNC;
@@ -481,6 +483,9 @@ module lock_control #(
 
   assign count_next = window_valid ? (good ? count_up : count_down) : lock_count;
 
+  // a pull-in that has not handed over by its 16th window is lost
+  assign pullin_expired = (step == STEP_DECIDE) & (window_state == PULLIN) & (pullin_windows == 4'd15);
+
   // soft symbol, sat10((polarity * P_i) >>> SYM_SHIFT)
   wire [19:0] symbol_shifted = $signed(symbol_signed) >>> cfg_sym_shift;
   wire symbol_high = ~symbol_shifted[19] & (symbol_shifted[18:9] != 10'd0);
@@ -550,6 +555,7 @@ module lock_control #(
       best_candidate <= 3'd0;
       best_negative <= 1'b0;
       lock_count <= 4'd0;
+      pullin_windows <= 4'd0;
       lc_lock <= 1'b0;
       lc_lock_gained <= 1'b0;
       lc_symbol_valid <= 1'b0;
@@ -675,8 +681,11 @@ module lock_control #(
 
       if (state_next == PULLIN && state != PULLIN) begin
         lock_count <= 4'd8;
+        pullin_windows <= 4'd0;
         lc_polarity <= 1'b0;
         lc_candidate <= 3'd0;
+      end else if (step == STEP_DECIDE && window_state == PULLIN) begin
+        pullin_windows <= pullin_windows + 4'd1;
       end
 
       if (state_next == PILOT_SYNC && state != PILOT_SYNC) begin
