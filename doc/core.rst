@@ -169,7 +169,8 @@ Acquisition
      - 9
      - lock_control
      - matched_filter
-     - window of the first dwell
+     - window of the first dwell, and of the new dwell after an acquisition
+       reset
    * - ``lc_search_return``
      - 1
      - lock_control
@@ -225,6 +226,19 @@ Acquisition
      - matched_filter
      - doppler_combiner
      - the dwell has met an invalid sample so far
+   * - ``mf_dwell_start``
+     - 1
+     - matched_filter
+     - lock_control
+     - one-cycle pulse in the cycle after the edge at which a dwell's first
+       segment starts
+   * - ``mf_dwell_window``
+     - 9
+     - matched_filter
+     - lock_control
+     - window number of the running dwell, loaded at the edge before
+       ``mf_dwell_start`` and held until the next dwell starts or an
+       acquisition reset clears it
    * - ``dc_valid``, ``dc_mag``, ``dc_n``, ``dc_d``
      - 1, 24, 8, 3
      - doppler_combiner

@@ -70,6 +70,8 @@ module dmd_core #(
   wire [16:0] mf_j0;
   wire [8:0] mf_window;
   wire mf_invalid;
+  wire mf_dwell_start;
+  wire [8:0] mf_dwell_window;
   wire dc_valid;
   wire [23:0] dc_mag;
   wire [7:0] dc_n;
@@ -381,7 +383,9 @@ module dmd_core #(
     .mf_k             (mf_k),
     .mf_j0            (mf_j0),
     .mf_window        (mf_window),
-    .mf_invalid       (mf_invalid)
+    .mf_invalid       (mf_invalid),
+    .mf_dwell_start   (mf_dwell_start),
+    .mf_dwell_window  (mf_dwell_window)
   );
 
   doppler_combiner u_doppler_combiner (
@@ -680,6 +684,8 @@ module dmd_core #(
     .ps_j0             (ps_j0),
     .ps_window         (ps_window),
     .ps_invalid        (ps_invalid),
+    .mf_dwell_start    (mf_dwell_start),
+    .mf_dwell_window   (mf_dwell_window),
     .lc_search_enable  (lc_search_enable),
     .lc_search_window  (lc_search_window),
     .lc_search_return  (lc_search_return),

@@ -32,6 +32,9 @@ module lock_control #(
   input  wire [8:0]  ps_window,
   input  wire        ps_invalid,
 
+  input  wire        mf_dwell_start,
+  input  wire [8:0]  mf_dwell_window,
+
   output wire        lc_search_enable,
   output reg  [8:0]  lc_search_window,
   output reg         lc_search_return,
@@ -343,9 +346,11 @@ module lock_control #(
 
   reg carrier_clear;
 
-  // clock only for a state change, a dwell result, a window step or a pulse to end
+  wire take_window = mf_dwell_start & (state == SEARCH);
+
+  // clock only for a state change, a dwell start or result, a window step or a pulse to end
   assign unit_enable = (cfg_run ^ (state != IDLE)) | (state == LOST)
-                     | take_result | scale_busy | result_ready
+                     | take_result | scale_busy | result_ready | take_window
                      | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error
                      | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect;
 
@@ -376,6 +381,8 @@ module lock_control #(
         lc_search_window <= cfg_search_start;
       end else if (detection) begin
         lc_search_window <= result_window;
+      end else if (take_window) begin
+        lc_search_window <= mf_dwell_window;
       end
 
       if (entering && state_next == PULLIN) begin
@@ -763,9 +770,10 @@ module lock_control #(
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     lc_code_load |-> dec_valid);
 
-  // the root gate is open for every state change and for every pilot bit that returns
+  // the root gate is open for every state change, every pilot bit that returns
+  // and every dwell start in SEARCH
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
-    !unit_enable |-> (state_next == state && !pm_lc_rvalid));
+    !unit_enable |-> (state_next == state && !pm_lc_rvalid && !(mf_dwell_start && state == SEARCH)));
 
   // every pulse and pilot request falls at the next edge
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])

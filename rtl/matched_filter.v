@@ -29,7 +29,9 @@ module matched_filter #(
   output reg  [15:0] mf_k,
   output reg  [16:0] mf_j0,
   output reg  [8:0]  mf_window,
-  output reg         mf_invalid
+  output reg         mf_invalid,
+  output reg         mf_dwell_start,
+  output wire [8:0]  mf_dwell_window
 );
 
   localparam DEPTH = 2 * MF_TAPS - 1;
@@ -164,8 +166,10 @@ module matched_filter #(
       next_block <= 9'd0;
       next_new_dwell <= 1'b0;
       next_hold <= 1'b0;
+      mf_dwell_start <= 1'b0;
     end else begin
       enable_seen <= lc_search_enable;
+      mf_dwell_start <= segment_start && next_new_dwell;
 
       if (!lc_search_enable) begin
         start_wait <= 1'b0;
@@ -214,6 +218,8 @@ module matched_filter #(
       end
     end
   end
+
+  assign mf_dwell_window = window;
 
   // code fetch
   reg  [2:0] request_count;
@@ -484,6 +490,6 @@ module matched_filter #(
 
   // no strobe of the unit stays high at an edge that the root gate stops
   assert property (@(posedge clk) disable iff (!rst_acq_n || !acq_reset_seen[16])
-    tree_valid || sum_valid || mf_valid || mf_code_req |-> unit_enable || scan_en);
+    tree_valid || sum_valid || mf_valid || mf_code_req || mf_dwell_start |-> unit_enable || scan_en);
 
 endmodule

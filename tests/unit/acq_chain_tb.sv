@@ -226,7 +226,9 @@ module acq_chain_tb;
     .mf_k             (mf_k),
     .mf_j0            (mf_j0),
     .mf_window        (mf_window),
-    .mf_invalid       (mf_invalid)
+    .mf_invalid       (mf_invalid),
+    .mf_dwell_start   (),
+    .mf_dwell_window  ()
   );
 
   doppler_combiner u_dc (

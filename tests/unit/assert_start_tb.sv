@@ -136,7 +136,9 @@ module assert_start_tb;
     .mf_k              (),
     .mf_j0             (),
     .mf_window         (),
-    .mf_invalid        ()
+    .mf_invalid        (),
+    .mf_dwell_start    (),
+    .mf_dwell_window   ()
   );
 
   // memories
@@ -332,6 +334,8 @@ module assert_start_tb;
     .ps_j0             (17'd0),
     .ps_window         (9'd0),
     .ps_invalid        (1'b0),
+    .mf_dwell_start    (1'b0),
+    .mf_dwell_window   (9'd0),
     .lc_search_enable  (),
     .lc_search_window  (),
     .lc_search_return  (),

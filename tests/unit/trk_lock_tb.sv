@@ -119,6 +119,8 @@ module trk_lock_tb;
     .ps_j0             (ps_j0),
     .ps_window         (ps_window),
     .ps_invalid        (ps_invalid),
+    .mf_dwell_start    (1'b0),
+    .mf_dwell_window   (9'd0),
     .lc_search_enable  (lc_search_enable),
     .lc_search_window  (lc_search_window),
     .lc_search_return  (lc_search_return),
