@@ -272,6 +272,7 @@ module lock_control #(
   reg [2:0] step;
   reg [3:0] count;
   reg [2:0] fll_run;
+  reg [2:0] near_run;
   reg [3:0] pullin_windows;
 
   localparam STEP_IDLE = 3'd0;
@@ -286,6 +287,7 @@ module lock_control #(
   wire [15:0] error_magnitude = pl_error[15] ? -pl_error : pl_error;
   wire fll_small = error_magnitude < cfg_fll_thresh;
   wire fll_done = pl_update & window_valid & fll_small & (fll_run == 3'd3);
+  wire fll_near = error_magnitude < 16'h2000;
   wire [3:0] count_next;
   wire window_lost = (step == STEP_DECIDE) & (count_next == 4'd0);
   wire pullin_expired;
@@ -312,10 +314,12 @@ module lock_control #(
         end
       end
       PULLIN: begin
-        if (smp_fifo_error || window_lost || pullin_expired) begin
+        if (smp_fifo_error || window_lost) begin
           state_next = LOST;
         end else if (fll_done) begin
           state_next = PILOT_SYNC;
+        end else if (pullin_expired) begin
+          state_next = (near_run == 3'd4) ? PILOT_SYNC : LOST;
         end
       end
       PILOT_SYNC: begin
@@ -369,6 +373,7 @@ module lock_control #(
       verify_start <= 17'd0;
       verify_count <= 4'd0;
       fll_run <= 3'd0;
+      near_run <= 3'd0;
     end else begin
       state <= state_next;
       carrier_clear <= entering & ((state_next == IDLE) | (state_next == LOST));
@@ -402,8 +407,10 @@ module lock_control #(
 
       if (state != PULLIN) begin
         fll_run <= 3'd0;
+        near_run <= 3'd0;
       end else if (pl_update && window_valid) begin
         fll_run <= fll_small ? fll_run + 3'd1 : 3'd0;
+        near_run <= !fll_near ? 3'd0 : (near_run == 3'd4) ? near_run : near_run + 3'd1;
       end
     end
   end
@@ -490,7 +497,8 @@ module lock_control #(
 
   assign count_next = window_valid ? (good ? count_up : count_down) : lock_count;
 
-  // a pull-in that has not handed over by its 16th window is lost
+  // a pull-in still running at its 16th window hands over if the last four
+  // valid windows each had |f| below an eighth of a turn, and is lost otherwise
   assign pullin_expired = (step == STEP_DECIDE) & (window_state == PULLIN) & (pullin_windows == 4'd15);
 
   // soft symbol, sat10((polarity * P_i) >>> SYM_SHIFT)
