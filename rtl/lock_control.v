@@ -32,6 +32,9 @@ module lock_control #(
   input  wire [8:0]  ps_window,
   input  wire        ps_invalid,
 
+  input  wire        mf_dwell_start,
+  input  wire [8:0]  mf_dwell_window,
+
   output wire        lc_search_enable,
   output reg  [8:0]  lc_search_window,
   output reg         lc_search_return,
@@ -269,6 +272,8 @@ module lock_control #(
   reg [2:0] step;
   reg [3:0] count;
   reg [2:0] fll_run;
+  reg [2:0] near_run;
+  reg [3:0] pullin_windows;
 
   localparam STEP_IDLE = 3'd0;
   localparam STEP_PILOTS = 3'd1;
@@ -282,8 +287,10 @@ module lock_control #(
   wire [15:0] error_magnitude = pl_error[15] ? -pl_error : pl_error;
   wire fll_small = error_magnitude < cfg_fll_thresh;
   wire fll_done = pl_update & window_valid & fll_small & (fll_run == 3'd3);
+  wire fll_near = error_magnitude < 16'h2000;
   wire [3:0] count_next;
   wire window_lost = (step == STEP_DECIDE) & (count_next == 4'd0);
+  wire pullin_expired;
   wire sync_done = (step == STEP_CHOOSE) & (count == 4'd8);
 
   always @(*) begin
@@ -311,6 +318,8 @@ module lock_control #(
           state_next = LOST;
         end else if (fll_done) begin
           state_next = PILOT_SYNC;
+        end else if (pullin_expired) begin
+          state_next = (near_run == 3'd4) ? PILOT_SYNC : LOST;
         end
       end
       PILOT_SYNC: begin
@@ -341,9 +350,11 @@ module lock_control #(
 
   reg carrier_clear;
 
-  // clock only for a state change, a dwell result, a window step or a pulse to end
+  wire take_window = mf_dwell_start & (state == SEARCH);
+
+  // clock only for a state change, a dwell start or result, a window step or a pulse to end
   assign unit_enable = (cfg_run ^ (state != IDLE)) | (state == LOST)
-                     | take_result | scale_busy | result_ready
+                     | take_result | scale_busy | result_ready | take_window
                      | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error
                      | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect;
 
@@ -362,6 +373,7 @@ module lock_control #(
       verify_start <= 17'd0;
       verify_count <= 4'd0;
       fll_run <= 3'd0;
+      near_run <= 3'd0;
     end else begin
       state <= state_next;
       carrier_clear <= entering & ((state_next == IDLE) | (state_next == LOST));
@@ -374,6 +386,8 @@ module lock_control #(
         lc_search_window <= cfg_search_start;
       end else if (detection) begin
         lc_search_window <= result_window;
+      end else if (take_window) begin
+        lc_search_window <= mf_dwell_window;
       end
 
       if (entering && state_next == PULLIN) begin
@@ -393,8 +407,10 @@ module lock_control #(
 
       if (state != PULLIN) begin
         fll_run <= 3'd0;
+        near_run <= 3'd0;
       end else if (pl_update && window_valid) begin
         fll_run <= fll_small ? fll_run + 3'd1 : 3'd0;
+        near_run <= !fll_near ? 3'd0 : (near_run == 3'd4) ? near_run : near_run + 3'd1;
       end
     end
   end
@@ -481,6 +497,10 @@ module lock_control #(
 
   assign count_next = window_valid ? (good ? count_up : count_down) : lock_count;
 
+  // a pull-in still running at its 16th window hands over if the last four
+  // valid windows each had |f| below an eighth of a turn, and is lost otherwise
+  assign pullin_expired = (step == STEP_DECIDE) & (window_state == PULLIN) & (pullin_windows == 4'd15);
+
   // soft symbol, sat10((polarity * P_i) >>> SYM_SHIFT)
   wire [19:0] symbol_shifted = $signed(symbol_signed) >>> cfg_sym_shift;
   wire symbol_high = ~symbol_shifted[19] & (symbol_shifted[18:9] != 10'd0);
@@ -550,6 +570,7 @@ module lock_control #(
       best_candidate <= 3'd0;
       best_negative <= 1'b0;
       lock_count <= 4'd0;
+      pullin_windows <= 4'd0;
       lc_lock <= 1'b0;
       lc_lock_gained <= 1'b0;
       lc_symbol_valid <= 1'b0;
@@ -559,6 +580,12 @@ module lock_control #(
       lc_pilot_req <= 1'b0;
       lc_lock_gained <= 1'b0;
       lc_symbol_valid <= 1'b0;
+
+      // also for a window that leaves tracking, so that STATUS shows the
+      // count of the window that lost lock
+      if (step == STEP_DECIDE) begin
+        lock_count <= count_next;
+      end
 
       if (!tracking_next) begin
         step <= STEP_IDLE;
@@ -595,7 +622,6 @@ module lock_control #(
           end
 
           STEP_DECIDE: begin
-            lock_count <= count_next;
             period_offset <= sync_offset;
             request_count <= 4'd0;
             return_count <= 3'd0;
@@ -670,8 +696,11 @@ module lock_control #(
 
       if (state_next == PULLIN && state != PULLIN) begin
         lock_count <= 4'd8;
+        pullin_windows <= 4'd0;
         lc_polarity <= 1'b0;
         lc_candidate <= 3'd0;
+      end else if (step == STEP_DECIDE && window_state == PULLIN) begin
+        pullin_windows <= pullin_windows + 4'd1;
       end
 
       if (state_next == PILOT_SYNC && state != PILOT_SYNC) begin
@@ -749,9 +778,10 @@ module lock_control #(
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
     lc_code_load |-> dec_valid);
 
-  // the root gate is open for every state change and for every pilot bit that returns
+  // the root gate is open for every state change, every pilot bit that returns
+  // and every dwell start in SEARCH
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
-    !unit_enable |-> (state_next == state && !pm_lc_rvalid));
+    !unit_enable |-> (state_next == state && !pm_lc_rvalid && !(mf_dwell_start && state == SEARCH)));
 
   // every pulse and pilot request falls at the next edge
   assert property (@(posedge clk) disable iff (!rst_trk_n || !trk_reset_seen[16])
