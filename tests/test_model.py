@@ -635,3 +635,92 @@ def test_case_check_refuses_offbin_on_wrong_side():
     case.outcome = "offbin"
     with pytest.raises(RuntimeError):
         gen_cases.fill_expected(case, 400000, gen_cases.REGISTERS)
+
+
+# pull-in bound
+
+def pullin_from_bin(case, shift, windows, registers=None):
+    """Search as usual, then pull in from `shift` bins beside the verify dwell's bin."""
+    receiver = rx.Receiver(case, registers)
+    adc_i, adc_q = rx.adc_samples(case, 200000)
+    front_end = rx.FrontEnd(adc_i, adc_q, receiver.registers["DEC_SHIFT"],
+                            receiver.registers["CARRIER_FREQ"])
+    dwell = receiver.search(front_end, case.search_start, rx.SEARCH_SAMPLE)
+    receiver.track(front_end, dict(dwell, d_max=dwell["d_max"] + shift), windows)
+    return receiver
+
+
+def strong_case(code_log2, amplitude, residual, content):
+    spacing = dict(pilot_spacing=3, sync_pilots=22) if code_log2 == 9 else {}
+    return gen_cases.make_case("strong", code_log2, gen_cases.hertz(residual), amplitude, 0,
+                               detect_dwell=1, content=content, **spacing)
+
+
+def pullin_runs(windows):
+    """PULLIN windows of each pull-in and the state that ended it."""
+    runs = []
+    count = 0
+    for record in windows:
+        if record["state"] != "PULLIN":
+            continue
+        count += 1
+        if record["state_after"] != "PULLIN":
+            runs.append((count, record["state_after"]))
+            count = 0
+    if count:
+        runs.append((count, "PULLIN"))
+    return runs
+
+
+def check_pullin_bound(receiver):
+    runs = pullin_runs(receiver.windows)
+    assert runs, "no pull-in"
+    for count, after in runs:
+        assert count <= 16, runs
+        assert after != "PULLIN" or count < 16, runs
+
+
+# 1.11 bins off: the residual lies beyond the nearest bin, on the side away
+# from the start. At these levels the prompt envelope passes LOCK_THRESH in
+# most windows, so the lock count alone ends the first late and never the
+# second.
+BEYOND_RANGE = {"late": (10, 69, 7920, 1, -1), "held": (9, 104, -8250, 2, 1)}
+
+
+@pytest.mark.parametrize("name", sorted(BEYOND_RANGE))
+def test_pullin_beyond_range_lost_within_bound(name):
+    code_log2, amplitude, residual, content, shift = BEYOND_RANGE[name]
+    receiver = pullin_from_bin(strong_case(code_log2, amplitude, residual, content), shift, 60)
+    check_pullin_bound(receiver)
+    assert receiver.result["final_state"] == "LOST"
+
+
+def test_pullin_bound_check_catches_unbounded_pullin(monkeypatch):
+    monkeypatch.setattr(dm, "PULLIN_WINDOWS", 1000, raising=False)
+    code_log2, amplitude, residual, content, shift = BEYOND_RANGE["held"]
+    receiver = pullin_from_bin(strong_case(code_log2, amplitude, residual, content), shift, 60)
+    with pytest.raises(AssertionError):
+        check_pullin_bound(receiver)
+
+
+def test_pullin_inside_range_hands_over():
+    # 0.73 bin off
+    receiver = pullin_from_bin(strong_case(9, 104, -20000, 1), -1, 150)
+    check_pullin_bound(receiver)
+    result = receiver.result
+    assert result["lock"] and result["final_state"] == "TRACK" and not result.get("losses")
+
+
+def edge_case():
+    # the second verify dwell peaks in bin 4, so pull-in starts 0.96 bin off,
+    # and the first updates step away from the signal
+    return gen_cases.make_case("edge", 9, gen_cases.hertz(71940), 104, 0, detect_dwell=1,
+                               pilot_spacing=3, sync_pilots=22, frame_period=3, content=83)
+
+
+def test_pullin_at_range_edge_locks():
+    case = edge_case()
+    result = rx.simulate(case, 160000, {"VERIFY_DWELLS": 2}, stop_windows=150)
+    assert result["first_verify"]["d_max"] == 4
+    check_pullin_bound(result["receiver"])
+    assert result["lock"] and result["final_state"] == "TRACK" and result.get("losses", 0) <= 1
