@@ -464,6 +464,14 @@ def update_lock_count(count, good):
     return min(count + 1, 15) if good else max(count - 2, 0)
 
 
+PULLIN_WINDOWS = 16
+
+
+def pullin_expired(state, windows):
+    """A pull-in still running after its 16th window goes to LOST."""
+    return state == PULLIN and windows >= PULLIN_WINDOWS
+
+
 class PilotSync:
     """Candidate counters a_c over the eight code periods of a frame.
 

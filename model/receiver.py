@@ -426,6 +426,7 @@ class Receiver:
         lock_count = 8
         lock = False
         fll_run = 0
+        pullin_windows = 0
         freq_int = 0
         sync = None
         first_sync_period = None
@@ -453,7 +454,12 @@ class Receiver:
                 continue
 
             windows += 1
+            pullin_windows += state == dm.PULLIN
             if dump["invalid"]:
+                if dm.pullin_expired(state, pullin_windows):
+                    self.enter_lost(j, state)
+                    state = dm.LOST
+                    break
                 j += 1
                 continue
             k = dump["symbol"]
@@ -521,16 +527,20 @@ class Receiver:
                 lock = True
                 self.log(j, "lock")
                 self.result["lock_sample"] = j
-            record["state_after"] = dm.STATE_NAMES[dm.LOST if lock_count == 0 else state]
-            if lock_count == 0:
-                self.log(j, f"LOST from {dm.STATE_NAMES[state]}")
-                self.result["lost_sample"] = j
-                self.result["losses"] = self.result.get("losses", 0) + 1
+            lost = lock_count == 0 or dm.pullin_expired(state, pullin_windows)
+            record["state_after"] = dm.STATE_NAMES[dm.LOST if lost else state]
+            if lost:
+                self.enter_lost(j, state)
                 state = dm.LOST
                 break
             j += 1
         self.result.update(final_state=dm.STATE_NAMES[state], lock=lock,
                            carrier_adjust=carrier_adjust, lock_count=lock_count)
+
+    def enter_lost(self, j, state):
+        self.log(j, f"LOST from {dm.STATE_NAMES[state]}")
+        self.result["lost_sample"] = j
+        self.result["losses"] = self.result.get("losses", 0) + 1
 
     def restart_window(self):
         return self.registers["SEARCH_START"]
@@ -555,8 +565,9 @@ class Receiver:
                 break
 
             # LOST is taken to come with the loop update of the window that
-            # emptied the lock count, and the search to take samples from
-            # the first decimated sample after that update
+            # emptied the lock count or ended the 16th window of pull-in, and
+            # the search to take samples from the first decimated sample
+            # after that update
             lost = self.result["lost_sample"]
             front_end.set_rate(self.registers["CARRIER_FREQ"], 2 * lost + CARRIER_RATE_DELAY,
                                replace=True)
