@@ -464,11 +464,13 @@ def update_lock_count(count, good):
     return min(count + 1, 15) if good else max(count - 2, 0)
 
 
+# A pull-in still running at its 16th window hands over when its last four
+# valid windows each had |f| below an eighth of a turn, and is lost otherwise.
 PULLIN_WINDOWS = 16
+NEAR_ERROR = 0x2000
 
 
-def pullin_expired(state, windows):
-    """A pull-in still running after its 16th window goes to LOST."""
+def pullin_bound(state, windows):
     return state == PULLIN and windows >= PULLIN_WINDOWS
 
 

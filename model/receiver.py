@@ -426,6 +426,7 @@ class Receiver:
         lock_count = 8
         lock = False
         fll_run = 0
+        near_run = 0
         pullin_windows = 0
         freq_int = 0
         sync = None
@@ -456,10 +457,12 @@ class Receiver:
             windows += 1
             pullin_windows += state == dm.PULLIN
             if dump["invalid"]:
-                if dm.pullin_expired(state, pullin_windows):
-                    self.enter_lost(j, state)
-                    state = dm.LOST
-                    break
+                if dm.pullin_bound(state, pullin_windows):
+                    if near_run < 4:
+                        self.enter_lost(j, state)
+                        state = dm.LOST
+                        break
+                    state, freq_int, sync = self.hand_over(j, carrier_adjust, pilots_in_period)
                 j += 1
                 continue
             k = dump["symbol"]
@@ -473,6 +476,7 @@ class Receiver:
                 carrier_adjust = dm.fll_update(carrier_adjust, error, reg["FLL_GAIN"])
                 good = dm.good_window(dump["P"], reg["LOCK_THRESH"], False)
                 fll_run = fll_run + 1 if abs(error) < reg["FLL_THRESH"] else 0
+                near_run = near_run + 1 if abs(error) < dm.NEAR_ERROR else 0
             else:
                 if state == dm.TRACK and is_pilot:
                     frame_period = (candidate + period - first_sync_period) % 8
@@ -506,12 +510,9 @@ class Receiver:
                 self.symbols_out.append({"j": j, "k": k, "period": period, "value": symbol})
                 record["symbol"] = symbol
 
-            if state == dm.PULLIN and fll_run == 4:
-                state = dm.PILOT_SYNC
-                freq_int = carrier_adjust
-                sync = dm.PilotSync(pilots_in_period)
-                self.log(j, f"PILOT_SYNC: carrier_adjust {carrier_adjust}")
-                self.result["sync_sample"] = j
+            if state == dm.PULLIN and (fll_run == 4 or (
+                    dm.pullin_bound(state, pullin_windows) and near_run >= 4)):
+                state, freq_int, sync = self.hand_over(j, carrier_adjust, pilots_in_period)
             elif state == dm.PILOT_SYNC and sync.count == max(reg["SYNC_PILOTS"], 1):
                 candidate, polarity = sync.decide()
                 state = dm.TRACK
@@ -527,7 +528,7 @@ class Receiver:
                 lock = True
                 self.log(j, "lock")
                 self.result["lock_sample"] = j
-            lost = lock_count == 0 or dm.pullin_expired(state, pullin_windows)
+            lost = lock_count == 0 or dm.pullin_bound(state, pullin_windows)
             record["state_after"] = dm.STATE_NAMES[dm.LOST if lost else state]
             if lost:
                 self.enter_lost(j, state)
@@ -536,6 +537,12 @@ class Receiver:
             j += 1
         self.result.update(final_state=dm.STATE_NAMES[state], lock=lock,
                            carrier_adjust=carrier_adjust, lock_count=lock_count)
+
+    def hand_over(self, j, carrier_adjust, pilots_in_period):
+        """PILOT_SYNC with freq_int loaded from carrier_adjust."""
+        self.log(j, f"PILOT_SYNC: carrier_adjust {carrier_adjust}")
+        self.result["sync_sample"] = j
+        return dm.PILOT_SYNC, carrier_adjust, dm.PilotSync(pilots_in_period)
 
     def enter_lost(self, j, state):
         self.log(j, f"LOST from {dm.STATE_NAMES[state]}")
