@@ -724,3 +724,26 @@ def test_pullin_at_range_edge_locks():
     assert result["first_verify"]["d_max"] == 4
     check_pullin_bound(result["receiver"])
     assert result["lock"] and result["final_state"] == "TRACK" and result.get("losses", 0) <= 1
+
+
+# a weak signal pulled in from the nearest bin, whose |f| stays above
+# FLL_THRESH in some window of every four, hands over at the 16th window
+
+def weak_pullin():
+    case = next(case for case in gen_cases.cases() if case.name == "pullin_0")
+    return rx.simulate(case, 400000)
+
+
+def check_weak_pullin(result):
+    assert pullin_runs(result["receiver"].windows) == [(16, "PILOT_SYNC")]
+    assert result["lock"] and result["final_state"] == "TRACK" and not result.get("losses")
+
+
+def test_weak_pullin_hands_over_at_bound():
+    check_weak_pullin(weak_pullin())
+
+
+def test_weak_pullin_check_catches_loss_at_bound(monkeypatch):
+    monkeypatch.setattr(dm, "NEAR_ERROR", 0)
+    with pytest.raises(AssertionError):
+        check_weak_pullin(weak_pullin())
