@@ -265,6 +265,19 @@ module trk_lock_tb;
     end
   end
 
+  // cycle of the last loss and the LOST states seen, sampled between edges
+  integer lost_cycle = 0;
+  integer lost_states = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && lc_lock_lost) begin
+      lost_cycle = cycle;
+    end
+    if (rst_n && lc_state == 3'd6) begin
+      lost_states = lost_states + 1;
+    end
+  end
+
   reg [15:0] pilot_words [0:255];
 
   function pilot_bit(input integer index);
@@ -333,6 +346,9 @@ module trk_lock_tb;
   integer prompt;
   integer half_chips;
   integer seed = 9;
+  integer lost_before;
+  integer dump_cycle;
+  integer count_loss_delay;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -495,6 +511,132 @@ module trk_lock_tb;
     cfg_run <= 1'b0;
     repeat (12) @(negedge clk);
     check(lc_state == 3'd0 && carrier_loads == 1, "one carrier clear on leaving SEARCH for IDLE");
+
+    // a pull-in drained by weak windows shows the count 0 that lost lock, until the next pull-in
+    cfg_run <= 1'b1;
+    repeat (3) @(negedge clk);
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd14000, 9'd35, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3 && lc_lock_count == 4'd8, "pull-in with lock count 8");
+    lost_before = lost;
+    lost_states = 0;
+    for (window = 0; window < 4; window = window + 1) begin
+      dump_cycle = cycle;
+      track_window(k % SYMBOLS, 100, 50, 1'b0, 16'd5000, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    count_loss_delay = lost_cycle - dump_cycle;
+    check(lost == lost_before + 1 && lost_states == 1 && lc_state == 3'd1, "pull-in lost at a lock count of 0");
+    check(lc_lock_count == 4'd0, "lock count 0 after a loss in pull-in");
+    dwell_result(32'd1000, 32'd100, 32'd200, 8'd10, 3'd1, 16'd640, 17'd15000, 9'd5, 1'b0);
+    repeat (200) @(negedge clk);
+    check(lc_state == 3'd1 && lc_lock_count == 4'd0, "lock count 0 held in search");
+
+    // from track, the count falls 15, 13, ..., 1 and then 0 at the losing window
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd16000, 9'd37, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3 && lc_lock_count == 4'd8, "next pull-in loads 8");
+    for (window = 0; window < 4; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    for (window = 0; window < 8 && lc_state == 3'd4; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    for (window = 0; window < 4; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd5 && lc_lock_count == 4'd15, "track with lock count 15");
+    lost_before = lost;
+    for (window = 0; window < 7; window = window + 1) begin
+      track_window(k % SYMBOLS, 100, 50, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd5 && lc_lock_count == 4'd1 && lost == lost_before, "track at lock count 1");
+    track_window(k % SYMBOLS, 100, 50, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    check(lost == lost_before + 1 && lc_state == 3'd1, "track lost from lock count 1");
+    check(lc_lock_count == 4'd0, "lock count 0 after a loss in track");
+    repeat (200) @(negedge clk);
+    check(lc_lock_count == 4'd0, "lock count 0 held after the loss in track");
+
+    // a strong envelope with a large FLL error ends pull-in in LOST at its 16th window. an
+    // invalid window and a run of three small errors count among the 16
+    cfg_run <= 1'b0;
+    repeat (3) @(negedge clk);
+    cfg_run <= 1'b1;
+    repeat (3) @(negedge clk);
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd18000, 9'd39, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3, "pull-in for the window bound");
+    lost_before = lost;
+    lost_states = 0;
+    starts = 0;
+    for (window = 1; window <= 15; window = window + 1) begin
+      if (window == 5) begin
+        track_window(k % SYMBOLS, 0, 0, 1'b1, 16'd0, 1'b0, 1'b0, 1'b0);
+      end else if (window >= 10 && window <= 12) begin
+        track_window(k % SYMBOLS, 3000, 2000, 1'b0, 16'd100, 1'b0, 1'b0, 1'b0);
+      end else begin
+        track_window(k % SYMBOLS, 3000, 2000, 1'b0, window % 2 ? 16'd2000 : -16'sd2000, 1'b0, 1'b0, 1'b0);
+      end
+      k = k + 1;
+      check(lc_state == 3'd3 && lost == lost_before, "pull-in kept through window 15 of the bound");
+    end
+    check(lc_lock_count == 4'd15, "strong windows fill the lock count in pull-in");
+    dump_cycle = cycle;
+    track_window(k % SYMBOLS, 3000, 2000, 1'b0, 16'd2000, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    check(lost == lost_before + 1 && lost_states == 1, "LOST at the 16th window of pull-in");
+    check(lost_cycle - dump_cycle == count_loss_delay, "loss at the 16th window's decision");
+    check(lc_state == 3'd1 && starts == 1 && lc_search_window == 9'd5 && !lc_tracking,
+          "search again at SEARCH_START after the window bound");
+    check(lc_lock_count == 4'd15, "lock count of the window that reached the bound");
+
+    // the handover at the 16th window's update wins over the bound
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd20000, 9'd41, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3 && lc_lock_count == 4'd8, "pull-in again, count of windows restarted");
+    lost_before = lost;
+    lost_states = 0;
+    for (window = 1; window <= 16; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 2000, 1'b0, window >= 13 ? 16'd100 : 16'd3000, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+      if (window < 16) begin
+        check(lc_state == 3'd3 && lost == lost_before, "pull-in kept before the handover");
+      end
+    end
+    check(lc_state == 3'd4 && !lc_fll_mode && lost == lost_before && lost_states == 0,
+          "pilot sync at the 16th window, no loss");
+    for (window = 0; window < 4; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check((lc_state == 3'd4 || lc_state == 3'd5) && lost == lost_before, "no loss after a handover at the bound");
+
+    // an early handover leaves the bound behind, and tracking goes on past 16 windows
+    cfg_run <= 1'b0;
+    repeat (3) @(negedge clk);
+    cfg_run <= 1'b1;
+    repeat (3) @(negedge clk);
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd22000, 9'd43, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3, "pull-in for an early handover");
+    lost_before = lost;
+    for (window = 1; window <= 24; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 0, 1'b0, window <= 2 ? 16'd3000 : 16'd100, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+      if (window == 6) begin
+        check(lc_state == 3'd4, "pilot sync after the sixth window");
+      end
+    end
+    check(lc_state == 3'd5 && lost == lost_before, "track 24 windows after the start of pull-in");
+
+    cfg_run <= 1'b0;
+    repeat (3) @(negedge clk);
+    check(lc_state == 3'd0, "idle at the end");
 
     $display("trk_lock: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
