@@ -564,8 +564,9 @@ module trk_lock_tb;
     repeat (200) @(negedge clk);
     check(lc_lock_count == 4'd0, "lock count 0 held after the loss in track");
 
-    // a strong envelope with a large FLL error ends pull-in in LOST at its 16th window. an
-    // invalid window and a run of three small errors count among the 16
+    // a strong envelope with FLL errors of an eighth of a turn or more ends pull-in in LOST at
+    // its 16th window. an invalid window and a run of three small errors count among the 16,
+    // and one near window at the end is not enough
     cfg_run <= 1'b0;
     repeat (3) @(negedge clk);
     cfg_run <= 1'b1;
@@ -582,7 +583,7 @@ module trk_lock_tb;
       end else if (window >= 10 && window <= 12) begin
         track_window(k % SYMBOLS, 3000, 2000, 1'b0, 16'd100, 1'b0, 1'b0, 1'b0);
       end else begin
-        track_window(k % SYMBOLS, 3000, 2000, 1'b0, window % 2 ? 16'd2000 : -16'sd2000, 1'b0, 1'b0, 1'b0);
+        track_window(k % SYMBOLS, 3000, 2000, 1'b0, window % 2 ? 16'd9000 : -16'sd9000, 1'b0, 1'b0, 1'b0);
       end
       k = k + 1;
       check(lc_state == 3'd3 && lost == lost_before, "pull-in kept through window 15 of the bound");
@@ -617,6 +618,28 @@ module trk_lock_tb;
       k = k + 1;
     end
     check((lc_state == 3'd4 || lc_state == 3'd5) && lost == lost_before, "no loss after a handover at the bound");
+
+    // FLL errors above FLL_THRESH but below an eighth of a turn in the last four windows hand
+    // over at the 16th window's decision
+    cfg_run <= 1'b0;
+    repeat (3) @(negedge clk);
+    cfg_run <= 1'b1;
+    repeat (3) @(negedge clk);
+    dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd21000, 9'd42, 1'b0);
+    repeat (10) @(negedge clk);
+    check(lc_state == 3'd3, "pull-in for a near handover");
+    lost_before = lost;
+    lost_states = 0;
+    for (window = 1; window <= 16; window = window + 1) begin
+      track_window(k % SYMBOLS, 3000, 2000, 1'b0, window <= 12 ? 16'd9000 : (window % 2 ? 16'd8000 : -16'sd8000),
+                   1'b0, 1'b0, 1'b0);
+      k = k + 1;
+      if (window < 16) begin
+        check(lc_state == 3'd3 && lost == lost_before, "pull-in kept before the near handover");
+      end
+    end
+    check(lc_state == 3'd4 && !lc_fll_mode && lost == lost_before && lost_states == 0,
+          "pilot sync at the 16th window after four near windows");
 
     // an early handover leaves the bound behind, and tracking goes on past 16 windows
     cfg_run <= 1'b0;
