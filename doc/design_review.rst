@@ -36,7 +36,8 @@ row.
        Costas loop's range over one window.
      - high
      - Pull-in uses a frequency-locked loop on the two half-window prompts
-       (range one bin) and hands over below ``FLL_THRESH``.
+       (range one bin) and hands over below ``FLL_THRESH``, or at its 16th
+       window when the last four errors are below an eighth of a turn.
      - ``pullin``: residuals of 0, +20 kHz and -27 kHz
    * - R4
      - The pilot pattern spans eight code periods; acquisition fixes time only
@@ -194,10 +195,14 @@ row.
        dwell's peak to the neighbouring bin in about 9% of acquisitions, so
        pull-in can start a whole bin off.
      - medium
-     - Not changed in the RTL: a start inside one bin locks, and one beyond
-       goes to LOST within 16 windows and searches again.
+     - Every pull-in hands over or enters LOST by its 16th window. A start
+       inside one bin hands over, and one beyond enters LOST in most runs and
+       searches again (specification, section Pull-in one bin off).
      - ``offbin``: 55 kHz off with residuals of +20 and -20 kHz (lock), and
-       79 kHz off (loss, reacquisition, lock)
+       79 kHz off (loss, reacquisition, lock); ``trk_lock_tb``: LOST at the
+       16th window and the handover after four near windows; the model's
+       tests: starts 1.11 bins off lost by the 16th window, a weak pull-in
+       handing over at it
    * - C9
      - A reset that lands inside an SPI word handover or a FIFO transfer
        between ``adc_clk`` and ``clk`` could leave a half-written word, a

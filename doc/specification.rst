@@ -304,7 +304,9 @@ verify dwells repeat the detected window.
 A dwell in which any decimated sample is invalid is discarded: its peak result
 is marked invalid, and the next dwell repeats the same window (step 128 chips
 at its boundary). An acquisition reset abandons the current dwell and starts a
-new dwell at the window that was being searched.
+new dwell at the window number w of the dwell that it cuts, or in VERIFY at the
+detected window. Lock control takes w from the matched filter at each dwell
+start in SEARCH.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -403,13 +405,13 @@ scenarios of 100 runs each).
    * - quantity
      - value
    * - false detections per dwell that holds noise only
-     - 89 of 1,124 (7.9%)
+     - 82 of 1,072 (7.6%)
    * - verify dwells whose peak is not in the nearest Doppler bin
-     - 36 of 400 (9%), from 1 of 100 at no residual to 25 of 100 at -27 kHz
+     - 35 of 400 (9%), from 1 of 100 at no residual to 25 of 100 at -27 kHz
    * - runs that locked in the end
      - 400 of 400
    * - runs that lost the signal once before locking
-     - 13 of 400
+     - 9 of 400
 
 A wrong bin comes from a data transition inside the filter span, which spreads
 the peak into the neighbouring bin. A false detection of a noise window costs
@@ -542,7 +544,10 @@ Lock control
    * - PULLIN
      - 3
      - code loop and FLL run
-     - PILOT_SYNC after four successive windows with \|f\| < ``FLL_THRESH``
+     - PILOT_SYNC after four successive windows with \|f\| < ``FLL_THRESH``;
+       at the 16th window of the pull-in, PILOT_SYNC if each of the last four
+       valid windows had \|f\| < 0x2000 (an eighth of a turn), and LOST
+       otherwise
    * - PILOT_SYNC
      - 4
      - Costas loop (decision-directed) runs, candidates counted
@@ -587,6 +592,10 @@ Lock detection runs in PULLIN, PILOT_SYNC and TRACK. A valid window is good when
 when tracking starts) adds 1 for a good window and subtracts 2 for a bad one,
 within its range. ``lock`` rises at the first window end in TRACK at which the lock count is 15,
 and falls on leaving TRACK. In PULLIN, PILOT_SYNC and TRACK a lock count of 0 goes to LOST.
+The windows of a pull-in are counted from its first dump, valid or invalid, and
+a loss at the 16th window comes at that window's decision, as a loss by the
+lock count does. The lock count keeps the value of the window that went to LOST
+until the next pull-in loads 8.
 ``LOCK_GAINED`` is set when ``lock`` rises and ``LOCK_LOST`` when LOST is
 entered. ``DETECT`` is set on every detection and ``DWELL_DONE`` at every
 valid dwell result.
@@ -597,17 +606,26 @@ Pull-in one bin off
 Pull-in starts from the Doppler bin of the last verify dwell, which can be the
 neighbour of the bin nearest the signal. The start error is then one bin
 (75 kHz at T = 96) minus the residual when the peak moved toward the residual,
-and one bin plus the residual when it moved away. The outcome depends only on
-whether the start error lies inside the FLL's range of one bin:
+and one bin plus the residual when it moved away. Inside the FLL's range of one
+bin the FLL pulls in as from the nearest bin, only over more windows. Beyond
+one bin the half-window angle wraps and the FLL drives the carrier away from
+the signal, where the prompt envelope of a strong signal can still pass
+``LOCK_THRESH`` through the sidelobes of the window. Such a pull-in ends at its
+16th window, because its last windows do not all have \|f\| below an eighth
+of a turn, and lock control enters LOST. The search then starts again at
+``SEARCH_START``.
 
-* Inside the range the FLL pulls in as from the nearest bin, only over more
-  windows, and the chip locks without a loss.
-* Beyond one bin the half-window angle wraps, the FLL drives the carrier away
-  from the signal, and the prompt envelope stays below ``LOCK_THRESH``. The
-  lock count falls by 2 in each bad window, so lock control enters LOST after
-  four bad windows in a row, and it must do so within 16 windows of the start
-  of pull-in. The search then starts again at ``SEARCH_START``, and the new
-  acquisition takes the time of a first one from that window.
+The reference model's pull-ins started at a chosen error
+(``model/pullin_starts.py --runs 20``, T = 96 and 160) give the outcome by
+signal. With a clean signal of amplitude 69 or 104, every start up to 0.85 bin
+hands over, and a start beyond one bin enters LOST by its 16th window in 15 to
+20 of 20 runs, the others pulling in on the signal or, in at most 2 of 20,
+handing over off it and losing lock later. At the statistics' signal (amplitude
+28 in noise of amplitude 80), starts up to 0.85 bin hand over in 18 to 20 of 20
+runs and a start 0.96 bin off in 9 (T = 96) and 14 (T = 160) of 20, the others
+losing lock once, and a start beyond one bin pulls in on the signal in up to 7
+of 20 runs and enters LOST by its 16th window in the rest. All but 5 of the
+1,200 runs lock within three searches.
 
 The testbench's ``offbin`` run checks three cases of the model: ``offbin_p20k``
 and ``offbin_m20k`` start 55 kHz off with residuals of +20 and -20 kHz and
@@ -1511,7 +1529,7 @@ Registers moved and registers left on clk
 unit                behind the  left on   left on ``clk``, with the reason
                     root gate   ``clk``
 ==================  ==========  ========  =====================================================
-lock control        262         0         none
+lock control        269         0         none
 code word SRAMs     2 x 64      2 x 1     ``read_pending``, the enable's own state
 pilot SRAM          16          1         ``read_pending``, the enable's own state
 code memory         42          0         none
@@ -1541,7 +1559,7 @@ Root enables
 unit            enable                                                                       timing
 ==============  ===========================================================================  =======================
 lock control    ``cfg_run ^ (state != IDLE) | state == LOST | take_result | scale_busy |``   state, step and scale
-                ``result_ready | cr_dump | step != STEP_IDLE | pl_update |``                 decodes, 14 flops,
+                ``result_ready | take_window | cr_dump | step != STEP_IDLE | pl_update |``   decodes, 14 flops,
                 ``smp_fifo_error | load_pending | carrier_clear | lc_search_start |``        about 4 levels
                 ``lc_search_return | lc_detect``
 SRAM wrappers   ``read_pending``, the read strobe (section Memories)                         one flop, no logic
@@ -1572,12 +1590,14 @@ Lock control
 ~~~~~~~~~~~~
 
 Every state change needs one of the terms: a detection or verify result needs
-``result_ready``, the pull-in exit ``pl_update``, a lost window and the end of
-pilot sync a step of the window machine, a FIFO error ``smp_fifo_error``, a
+``result_ready``, the pull-in exit ``pl_update``, a lost window, the end of a
+pull-in at its 16th window and the end of pilot sync a step of the window
+machine, a dwell start in SEARCH ``take_window`` (``mf_dwell_start`` in
+SEARCH, which moves ``lc_search_window``), a FIFO error ``smp_fifo_error``, a
 start or stop the ``cfg_run`` term and the return from LOST its own term.
 ``load_pending`` keeps the gate open until the first decimated sample of
-pull-in. Two groups hold under a valid bit. ``fll_run`` is cleared at the edge
-that enters pull-in, which lies in an open cycle, so a stale count after
+pull-in. Two groups hold under a valid bit. ``fll_run`` and ``near_run`` are
+cleared at the edge that enters pull-in, which lies in an open cycle, so a stale count after
 pull-in is never read. The pilot bit delay line is read only at
 ``pm_lc_rvalid``, which comes while the window machine is away from idle and
 more than four open cycles after it started, so the line has been refilled by
@@ -1712,6 +1732,7 @@ unit            term                     source unit           source reset
 ==============  =======================  ====================  =====================
 lock control    ``cfg_run``              register file         ``rst_core_n``
 lock control    ``ps_done``              peak search           ``rst_acq_n``
+lock control    ``mf_dwell_start``       matched filter        ``rst_acq_n``
 lock control    ``smp_fifo_error``       sample FIFO           ``rst_fe_n``
 lock control    ``cr_dump``              correlators           ``rst_trk_n``
 lock control    ``pl_update``            Costas loop           ``rst_trk_n``
