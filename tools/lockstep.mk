@@ -2,6 +2,7 @@
 # cycle by cycle, in Poppy
 LOCKSTEP_DIR  ?= $(BUILD)/lockstep
 LOCKSTEP_REF  ?= d42df0d
+LOCKSTEP_PATCH = tests/lockstep/repairs_1_1.patch
 LOCKSTEP_RTL  ?= rtl
 LOCKSTEP_ONLY ?=
 
@@ -19,9 +20,10 @@ LOCKSTEP_RUNS  = $(foreach side,reference checkout,$(addprefix $(LOCKSTEP_DIR)/$
 .PHONY: lockstep lockstep-runs lockstep-fault lockstep-latency lockstep-gate-mutants lockstep-gate-mutants-fault
 
 # The reference side is release 1.1's RTL, written into the build folder from git at run time with
-# git show, so the checkout's rtl/ can change under it. Both sides run the same bench, seed and
-# plusargs. The bench drives its inputs from what it reads on the outputs, so while the records
-# agree the two designs also see the same stimulus.
+# git show, so the checkout's rtl/ can change under it, and then patched with the lock control
+# repairs. A patch that is empty or does not apply exactly stops the target. Both sides run the same
+# bench, seed and plusargs. The bench drives its inputs from what it reads on the outputs, so while
+# the records agree the two designs also see the same stimulus.
 lockstep:
 	@rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)/reference $(LOCKSTEP_DIR)/checkout/rtl
 	@python3 scripts/lockstep_compare.py runs design.json $(LOCKSTEP_ONLY) > $(LOCKSTEP_DIR)/runs.tsv
@@ -30,10 +32,13 @@ lockstep:
 	  mkdir -p $(LOCKSTEP_DIR)/reference/$$(dirname $$file); \
 	  git show $(LOCKSTEP_REF):$$file > $(LOCKSTEP_DIR)/reference/$$file || exit 1; \
 	  echo $(abspath $(LOCKSTEP_DIR))/reference/$$file >> $(LOCKSTEP_DIR)/reference/rtl.f; done
+	@test -s $(LOCKSTEP_PATCH) && patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - \
+	  -d $(LOCKSTEP_DIR)/reference/rtl -i $(abspath $(LOCKSTEP_PATCH)) || \
+	  { echo "lockstep: $(LOCKSTEP_PATCH) does not apply to $(LOCKSTEP_REF)"; exit 1; }
 	@for file in $(RTL_FILES); do \
 	  cp $(LOCKSTEP_RTL)/$$(basename $$file) $(LOCKSTEP_DIR)/checkout/rtl/ || exit 1; \
 	  echo $(abspath $(LOCKSTEP_DIR))/checkout/rtl/$$(basename $$file) >> $(LOCKSTEP_DIR)/checkout/rtl.f; done
-	@echo "reference: $(LOCKSTEP_REF), checkout: $(LOCKSTEP_RTL), $$(wc -l < $(LOCKSTEP_DIR)/runs.tsv) runs"
+	@echo "reference: $(LOCKSTEP_REF) with $(LOCKSTEP_PATCH), checkout: $(LOCKSTEP_RTL), $$(wc -l < $(LOCKSTEP_DIR)/runs.tsv) runs"
 	@$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) lockstep-runs
 	@status=0; python3 scripts/lockstep_compare.py compare $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/compare.txt 2>&1 || status=1; \
 	  cat $(LOCKSTEP_DIR)/compare.txt; exit $$status
