@@ -135,9 +135,12 @@ clean:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/gds $(BUILD)/sim
 
 # Each unit with a root clock gate against the same unit of release 1.1, by induction from reset
-# (scripts/gating_proof.py, settings in tests/gating/units.yaml). The 1.1 RTL is written from git.
+# (scripts/gating_proof.py, settings in tests/gating/units.yaml). The 1.1 RTL is written from git
+# and patched with the lock control repairs, and a patch that is empty or does not apply exactly
+# stops the target.
 GATING_DIR   ?= $(BUILD)/gating
 GATING_REF   ?= d42df0d
+GATING_PATCH  = tests/lockstep/repairs_1_1.patch
 GATING_RTL   ?= rtl
 GATING_JOBS  ?= $(or $(filter-out 0,$(shell expr $(THREADS) / 2)),1)
 GATING_UNITS ?= $(shell python3 -c "import yaml; print(' '.join(yaml.safe_load(open('tests/gating/units.yaml'))))")
@@ -148,6 +151,9 @@ gating-rtl:
 	@rm -rf $(GATING_DIR)/rtl_1_1 $(GATING_DIR)/rtl && mkdir -p $(GATING_DIR)/rtl_1_1 $(GATING_DIR)/rtl
 	@for file in $$(git show $(GATING_REF):design.json | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))"); do \
 	  git show $(GATING_REF):$$file > $(GATING_DIR)/rtl_1_1/$$(basename $$file) || exit 1; done
+	@test -s $(GATING_PATCH) && patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - \
+	  -d $(GATING_DIR)/rtl_1_1 -i $(abspath $(GATING_PATCH)) || \
+	  { echo "gating: $(GATING_PATCH) does not apply to $(GATING_REF)"; exit 1; }
 	@cp $(GATING_RTL)/*.v $(GATING_DIR)/rtl/
 
 gating-proofs: gating-rtl
