@@ -35,9 +35,9 @@
   // The bit positions of the new release shift only while the root gate is
   // open, so bit_delay[k] (bits 15 - 4k down to 12 - 4k) is equal once the
   // root clock has risen at the last k + 1 edges in a row, and bit_delay[3]
-  // (arriving_bit) after four. fll_run is cleared at the first open edge after
-  // PULLIN ends rather than at the next edge, and only PULLIN reads it, so
-  // units.yaml compares it in PULLIN alone.
+  // (arriving_bit) after four. fll_run and near_run are cleared at the first
+  // open edge after PULLIN ends rather than at the next edge, and only PULLIN
+  // reads them, so units.yaml compares them in PULLIN alone.
   reg [2:0] unit_edges = 3'd0;
 
   wire [2:0] unit_edges_counted = (unit_edges == 3'd4) ? 3'd4 : unit_edges + 3'd1;
