@@ -35,6 +35,9 @@ module fact (
   input wire [8:0]  ps_window,
   input wire        ps_invalid,
 
+  input wire        mf_dwell_start,
+  input wire [8:0]  mf_dwell_window,
+
   input wire        cr_dump,
   input wire [18:0] cr_p_i,
   input wire [18:0] cr_p_q,
@@ -99,6 +102,8 @@ module fact (
     .ps_j0             (ps_j0),
     .ps_window         (ps_window),
     .ps_invalid        (ps_invalid),
+    .mf_dwell_start    (mf_dwell_start),
+    .mf_dwell_window   (mf_dwell_window),
     .lc_search_enable  (),
     .lc_search_window  (),
     .lc_search_return  (),
@@ -233,6 +238,8 @@ module fact (
       assume(ps_j0 == $past(ps_j0));
       assume(ps_window == $past(ps_window));
       assume(ps_invalid == $past(ps_invalid));
+      assume(mf_dwell_start == $past(mf_dwell_start));
+      assume(mf_dwell_window == $past(mf_dwell_window));
       assume(cr_p_i == $past(cr_p_i));
       assume(cr_p_q == $past(cr_p_q));
       assume(cr_p1_i == $past(cr_p1_i));
