@@ -4,10 +4,11 @@ Clock gating against release 1.1
 Release 1.2 put a root clock gate on every unit that ran on the free-running
 core clock. ``make gating-proofs`` proves each of those 20 units (24 gate
 instances, the SRAM wrappers counted once a size) equal to the same unit of
-release 1.1, commit d42df0d, from reset and by induction. The figures below
-are those of the continuous integration run of commit a920658 (``.ci/run`` on a
-clean clone with an empty home folder, ``make check THREADS=8``, 1,101 s in
-all), unless a row names another run.
+release 1.1, commit d42df0d, from reset and by induction. Release 1.1 is taken
+with the lock control repairs applied (section Reference with the lock control
+repairs). The figures below are those of the continuous integration run of
+commit a920658 (``.ci/run`` on a clean clone with an empty home folder, ``make
+check THREADS=8``, 1,101 s in all), unless a row or section names another run.
 
 Method
 ------
@@ -50,6 +51,99 @@ the group records below:
   sides wherever their operands are. That only adds behaviour, so the proof
   holds for the real operators; the Costas loop is also proved with its
   operators by the equivalence checker (below).
+
+Reference with the lock control repairs
+---------------------------------------
+
+``gating-rtl`` writes release 1.1's RTL from git into ``rtl_1_1`` and applies
+``tests/lockstep/repairs_1_1.patch`` to it with ``patch -p1`` and no fuzz. A
+patch that is empty or does not apply exactly stops the target. The patch
+makes the pull-in bound (``pullin_windows``, ``near_run``), the lock count of
+the losing window and the restart window of the acquisition reset
+(``mf_dwell_start``, ``mf_dwell_window``) in release 1.1's lock control,
+matched filter and core, register for register as in the RTL under test
+(``runs/lockstep.rst``, section Reference with the lock control repairs). Every
+target that reads ``rtl_1_1`` compares against it: the proofs and their
+faults, the facts, the register-by-register check and ``make
+gating-mutants``. Without the patch neither unit can be compared. The
+matched filter's proof stops at its new outputs (``output mf_dwell_start is
+new, and the proof compares outputs of both``), and lock control's release
+1.1 side fails to elaborate: ``scripts/gating_proof.py`` writes a unit's new
+inputs into the first parenthesis of the module header, which in lock control
+is the parameter list. That weakness of the script stays, and with the patch
+no input is new.
+
+With the repairs lock control pairs 48 registers (``pullin_windows`` and
+``near_run`` added) and the matched filter compares 14 outputs. ``near_run``
+is compared only in PULLIN, as ``fll_run`` is. It is cleared beside
+``fll_run`` whenever the state is not PULLIN, which the new side does at the
+first open edge of its root gate rather than at the next edge, and only
+PULLIN reads it. Compared at every step, the induction at depth 20 failed on
+``near_run`` (4 against 0 one edge after PULLIN ended with the gate closed)
+and PDR gave no answer in 1,200 s. With the condition the unit is proved at
+the same depth in 22 s. No assumption was added and no depth lowered. The fact
+``loop_update_in_window`` now drives lock control's two new inputs as free
+inputs that change only where clk rises. Left unconnected, they were tied to
+zero.
+
+Run with the files of commit 6f24c4f and ``THREADS=4``, each target on its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``make gating-proofs``
+     - 20 of 20 units proved, lock control at depth 20
+     - 383 s
+   * - ``make gating-proofs-fault``
+     - 20 of 20 faulty copies refuted, lock control's at step 5 on
+       ``lc_search_start``
+     - 238 s
+   * - ``make gating-facts``
+     - 13 of 13 facts proved
+     - 54 s
+   * - ``make gating-facts-fault``
+     - 13 of 13 faulty copies refuted
+     - 96 s
+   * - ``make gating-strict``
+     - 6 units proved register by register, 14 open as expected (lock
+       control INCONCLUSIVE, the matched filter NOT-EQUIVALENT)
+     - 124 s
+   * - ``make gating-strict-fault``
+     - the code NCO's copy refuted (NOT-EQUIVALENT)
+     - 2 s
+
+::
+
+   lock_control: 48 registers paired, 28 outputs; 1.1 registers without a namesake: none; new registers: none
+   lock_control: PASS, proved by induction (depth 20)
+   matched_filter: 179 registers paired, 14 outputs; 1.1 registers without a namesake: none; new registers: none
+   matched_filter: PASS, proved by induction (depth 6)
+   20 of 20 units proved
+
+The repair added ``take_window`` as the sixth term of lock control's root
+enable, so the mutants' names after it moved up by one: the enables without
+``pl_update``, ``carrier_clear`` and ``lc_search_return`` are now
+``without8``, ``without11`` and ``without13``. ``GATING_MUTANT_UNITS`` names
+them so. ``scripts/gating_mutants.py`` run on those four and the new enable
+without ``take_window`` (timeout 600 s, two jobs, 624 s in all) gives the
+same results as before for the same terms, and its lines replace the lock
+control rows of ``tests/gating/mutant_results.tsv``. The other rows are still
+those of the release 1.3 runs. ``make gating-mutants`` was not run in full.
+
+::
+
+   lock_control.u_unit_gate.without1: proved (17 s)
+   lock_control.u_unit_gate.without5: differs (5 s, step 7: if (started) assert(gold__lc_search_window == gate__lc_search_window);; variant updates: differs (5 s, step 7: if (started) assert(gold__lc_search_window == gate__lc_search_window);))
+   lock_control.u_unit_gate.without8: proved under updates (601 s, lock_control: UNDECIDED, no answer in 600 s; bounded check found no difference in steps 0 to 19 (10 clk cycles); variant updates: proved (12 s))
+   lock_control.u_unit_gate.without11: differs (5 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);; variant updates: differs (5 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);))
+   lock_control.u_unit_gate.without13: proved (17 s)
+
+The tables below this section are those of the earlier runs against release
+1.1 without the patch, on the RTL of their time.
 
 Results
 -------
@@ -420,9 +514,10 @@ correlators' one only by a later ``trk_code_tb`` case that reads its window
 registers. The three undecided are misses of this target, not passes: the
 matched filter's two are caught by unit bench cases, and lock control without
 ``pl_update`` was settled by nothing in that run. A later run of that mutant
-alone proves it equal under a proved fact (below), and its row in
-``tests/gating/mutant_results.tsv`` is that run's. The table file is therefore
-the 32-mutant run with that one row replaced, not the output of one run. The
+alone proves it equal under a proved fact (below). The lock control rows of
+``tests/gating/mutant_results.tsv`` are now those of the run with the repairs
+(section Reference with the lock control repairs), and the file is the
+32-mutant run with those rows replaced, not the output of one run. The
 first run of the 32, with a timeout of 600 s and three jobs, left the matched
 filter without ``fetch_busy`` undecided as well.
 

@@ -108,10 +108,10 @@ Registers compared under a condition
        Reads return only while the window steps hold the gate open, so the
        position of every returning read is equal.
    * - ``lock_control``
-     - ``fll_run``
+     - ``fll_run``, ``near_run``
      - ``state`` is PULLIN
-     - The new release clears the count at the first open edge after PULLIN
-       ends instead of the next edge, and only PULLIN reads it.
+     - The new release clears the counts at the first open edge after PULLIN
+       ends instead of the next edge, and only PULLIN reads them.
 
 Every output of ``code_memory`` other than the read data, and every output
 of ``lock_control``, is compared at every step. ``code_generator``, the unit
@@ -261,8 +261,9 @@ Open items
   entries of ``matched_filter`` and ``register_file``. A trial with that
   setting failed in both units, on ``request_count`` and ``reg_rdata``, and
   the cause of either failure was not traced, so the point is not settled.
-- It is not known whether a run from reset reaches the stale ``fll_run`` of
-  ``lock_control``. The proof shows only that no output depends on it.
+- It is not known whether a run from reset reaches the stale ``fll_run`` or
+  ``near_run`` of ``lock_control``. The proof shows only that no output
+  depends on them.
 - ``tests/gating/facts/cells.v`` models the kit's ``sg13g2_mux2_2`` for the
   fact proofs. A second model of that cell in ``tests/gating/cells.v`` would
   clash with it.

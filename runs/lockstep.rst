@@ -3,18 +3,24 @@ Lockstep comparison with release 1.1
 
 Release 1.2 adds clock gates to save power and must keep the behaviour of
 every pin of ``dmd_chip`` cycle for cycle as in release 1.1 (commit d42df0d).
-The equivalence proofs compare each netlist with the RTL it was built from, so
-they say nothing about the new RTL against the old. ``make lockstep`` makes
-that comparison in simulation. It runs the top-level testbench twice for each
-of its runs, once on release 1.1's RTL and once on the RTL under test, and
-compares the chip's outputs at every rising edge of ``clk``.
+The lock control repairs that followed release 1.4 change that behaviour on
+purpose, so the reference is release 1.1 with the same repairs applied as a
+patch. The equivalence proofs compare each netlist with the RTL it was built
+from, so they say nothing about the new RTL against the old. ``make
+lockstep`` makes that comparison in simulation. It runs the top-level
+testbench twice for each of its runs, once on the reference RTL and once on
+the RTL under test, and compares the chip's outputs at every rising edge of
+``clk``.
 
 Method
 ------
 
 The reference RTL is taken from git at run time: the target reads the file
-list of commit d42df0d's ``design.json`` and writes each file with ``git show
-d42df0d:FILE`` into ``build/lockstep/reference``. The RTL under test is
+list of commit d42df0d's ``design.json``, writes each file with ``git show
+d42df0d:FILE`` into ``build/lockstep/reference`` and applies
+``tests/lockstep/repairs_1_1.patch`` to its ``rtl`` folder with ``patch
+-p1`` and no fuzz. A patch that is empty or does not apply exactly stops the
+target with an error. The RTL under test is
 copied from ``rtl/`` into ``build/lockstep/checkout``, or from the folder
 that ``LOCKSTEP_RTL`` names. The runs are those of the bench list in
 ``design.json``, the list that sign-off runs, each with the same plusargs,
@@ -63,6 +69,134 @@ inputs as well.
 ``make lockstep-latency`` runs the same comparison on the ten runs of the
 latency checks, with ``tb/latency_checks.sv`` bound into both sides, and
 requires the three latency counts in each of the 20 logs.
+
+Reference with the lock control repairs
+---------------------------------------
+
+The RTL under test carries three lock control repairs that release 1.1 lacks,
+so the reference is release 1.1 with the same repairs made by hand in
+``tests/lockstep/repairs_1_1.patch``. The patch changes ``lock_control.v``,
+``matched_filter.v`` and ``dmd_core.v`` of commit d42df0d register for
+register as the RTL under test, without its clock gate terms and assertions.
+Its paths are relative to the folder that holds the RTL files, so the gating
+proofs' flat copy of release 1.1 takes the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - what the patch adds to release 1.1
+   * - pull-in bound
+     - ``pullin_windows`` (4 bits), cleared on entering PULLIN and counted at
+       the decide step of each PULLIN window. ``near_run`` (3 bits), beside
+       ``fll_run``, counting valid windows with \|f\| below 0x2000 up to 4. At
+       the decide step of the 16th window a pull-in still in PULLIN goes to
+       PILOT_SYNC with ``near_run`` at 4 and to LOST otherwise, after a lost
+       lock count, a FIFO error and the four-window handover.
+   * - lock count of the losing window
+     - ``lock_count`` takes ``count_next`` at every decide step, also in the
+       window that leaves tracking.
+   * - restart window of the acquisition reset
+     - matched filter outputs ``mf_dwell_start`` (one cycle after a dwell's
+       first segment starts) and ``mf_dwell_window``, connected in
+       ``dmd_core``. In SEARCH lock control loads ``lc_search_window`` from
+       them, below a search start and a detection.
+
+Run with the files of commit 6f24c4f and ``THREADS=4``. Without the patch
+(the target of commit a500eec, on the same RTL under test) six of the twelve
+runs differ, and release 1.1 fails the bench in ``workload`` and ``pullin``.
+With it every run is equal:
+
+.. list-table:: make lockstep, release 1.1 without and with the patch
+   :header-rows: 1
+
+   * - run
+     - without the patch
+     - with the patch, cycles equal
+   * - ``workload``
+     - differs at cycle 68203, ``spi_miso``, reference bench fails
+     - 148,237
+   * - ``spi``
+     - equal
+     - 230,324
+   * - ``resets``
+     - equal
+     - 938,889
+   * - ``pullin``
+     - differs at cycle 97379, ``spi_miso``, reference bench fails
+     - 626,093
+   * - ``offbin``
+     - differs at cycle 350146, ``spi_miso``
+     - 424,141
+   * - ``pilot``
+     - differs at cycle 735770, ``spi_miso``
+     - 919,309
+   * - ``fifo``
+     - differs at cycle 90234, ``spi_miso``
+     - 282,955
+   * - ``symreset``
+     - equal
+     - 395,912
+   * - ``invalidwin``
+     - equal
+     - 110,995
+   * - ``bist``
+     - equal
+     - 252,193
+   * - ``bist +sram_fault=u_ram_integ2``
+     - equal
+     - 5,335
+   * - ``contention``
+     - differs at cycle 67910, ``spi_miso``
+     - 149,710
+   * - total
+     - 6 equal, 6 failed
+     - 4,484,093, all equal
+
+::
+
+   reference: d42df0d with tests/lockstep/repairs_1_1.patch, checkout: rtl, 12 runs
+   12 runs, 4484093 cycles compared, 12 equal, 0 failed
+
+   workload                         simulator exit 1   BENCH PASS             68202  first difference at cycle 68203 (591997.700 ns), port spi_miso: reference 0, checkout 1; reference simulator exit 1
+   12 runs, 3343284 cycles compared, 6 equal, 6 failed
+
+The first two lines are the run with the patch, the last two the run without
+it. ``make lockstep`` took 144 s, ``make lockstep-latency`` 131 s (10 runs,
+4,248,434 cycles equal, 20 logs with three latency counts each) and ``make
+lockstep-fault`` 14 s. Both faults still fail the comparison on
+``workload``:
+
+::
+
+   symbol_bit_inverted: first difference at cycle 93828 (814422.700 ns), port sym_data[9:0]: reference 0000001101, checkout 0000001100; checkout simulator exit 1
+   enable_one_cycle_late: first difference at cycle 45162 (392001.820 ns), port spi_miso: reference 1, checkout 0; checkout simulator exit 1
+
+``make lockstep-gate-mutants`` runs its mutants through ``make lockstep``, so
+it compares with the patched reference. Its generator reads release 1.1 from
+git only to find the clock gates that are new, and the patch adds none. The
+RTL under test now gives 109 mutants, the new one being lock control's enable
+without ``take_window``. The target was not run in full. Run on that mutant
+alone (``LOCKSTEP_MUTANTS=lock_control.u_unit_gate.without5``, 145 s), it
+leaves it unsettled:
+
+::
+
+   lock_control.u_unit_gate.without5, enable without take_window: unsettled, no proof results (145 s)
+   1 mutants, 1 unsettled, 145 s
+
+Every pin stays equal in all twelve runs, and ``trk_lock_tb`` and
+``assert_start_tb`` pass on it. ``acq_restart_tb`` fails on it (``FAIL at
+cycle 52350: acquisition reset restarts at the cut dwell's window``, 22
+passed, 2 failed) and passes on the RTL under test, but the target runs only
+the benches that instantiate the mutated unit by name, and that bench
+instantiates ``dmd_core``. The gating proof finds the mutant different
+(``runs/gating.rst``). A full run of the target therefore fails on this
+mutant until a bench that the target runs catches it, and it stays listed
+as a miss.
+
+The tables below this section are those of the earlier runs against release
+1.1 without the patch, on the RTL of their time.
 
 Results
 -------
