@@ -84,9 +84,10 @@ lockstep-latency:
 
 # Mutants of every clock gate whose enable is new against release 1.1: the enable one cycle late,
 # and the enable without each of its OR terms. A mutant is settled when the comparison shows a
-# difference on LOCKSTEP_MUTANT_RUNS, when a unit bench that instantiates its unit fails on it, when
-# the comparison shows a difference on all the bench's runs, or when LOCKSTEP_MUTANT_PROOFS lists it
-# as proved, in that order. The target fails while any mutant is unsettled.
+# difference on LOCKSTEP_MUTANT_RUNS, when a unit bench that instantiates its unit or the core fails
+# on it, when the comparison shows a difference on all the bench's runs, or when
+# LOCKSTEP_MUTANT_PROOFS lists it as proved, in that order. The target fails while any mutant is
+# unsettled.
 LOCKSTEP_MUTANT_DIR    ?= $(BUILD)/lockstep-mutants
 LOCKSTEP_MUTANT_RUNS   ?= workload
 LOCKSTEP_MUTANTS       ?=
