@@ -176,24 +176,15 @@ lockstep-fault`` 14 s. Both faults still fail the comparison on
 it compares with the patched reference. Its generator reads release 1.1 from
 git only to find the clock gates that are new, and the patch adds none. The
 RTL under test now gives 109 mutants, the new one being lock control's enable
-without ``take_window``. The target was not run in full. Run on that mutant
-alone (``LOCKSTEP_MUTANTS=lock_control.u_unit_gate.without5``, 145 s), it
-leaves it unsettled:
+without ``take_window``. Every pin of that mutant stays equal in all twelve
+runs, and ``trk_lock_tb`` and ``assert_start_tb`` pass on it, but
+``acq_restart_tb``, which holds the whole core, fails on it. The target took
+only the benches that instantiate the mutated unit by name, so it now also
+takes every bench that instantiates ``dmd_core``. Run on that mutant alone
+(``LOCKSTEP_MUTANTS=lock_control.u_unit_gate.without5``), it is settled::
 
-::
-
-   lock_control.u_unit_gate.without5, enable without take_window: unsettled, no proof results (145 s)
-   1 mutants, 1 unsettled, 145 s
-
-Every pin stays equal in all twelve runs, and ``trk_lock_tb`` and
-``assert_start_tb`` pass on it. ``acq_restart_tb`` fails on it (``FAIL at
-cycle 52350: acquisition reset restarts at the cut dwell's window``, 22
-passed, 2 failed) and passes on the RTL under test, but the target runs only
-the benches that instantiate the mutated unit by name, and that bench
-instantiates ``dmd_core``. The gating proof finds the mutant different
-(``runs/gating.rst``). A full run of the target therefore fails on this
-mutant until a bench that the target runs catches it, and it stays listed
-as a miss.
+   lock_control.u_unit_gate.without5, enable without take_window: acq_restart_tb, cycle 52350, acquisition reset restarts at the cut dwell's window (7 s)
+   1 mutants, 0 unsettled, 8 s
 
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.

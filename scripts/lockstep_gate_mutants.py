@@ -114,8 +114,9 @@ def main():
                 name = f"{source.stem}.{match.group(1)}.{suffix}"
                 shutil.copytree(rtl, out / name)
                 (out / name / source.name).write_text(mutated)
+                # a bench of the whole core holds every unit
                 users = [bench.stem for bench in benches
-                         if re.search(rf"^\s*{source.stem}\b", bench.read_text(), re.M)]
+                         if re.search(rf"^\s*({source.stem}|dmd_core)\b", bench.read_text(), re.M)]
                 rows.append(f"{name}\t{change}\t{' '.join(users) or '-'}")
     if not rows:
         fail(f"no clock gate in {rtl} is new or changed against {arguments.reference}")
