@@ -135,6 +135,6 @@ reason = "board load of 10 pF on every output, inside the pad's delay tables (10
 # SRAM access power missing from the timer's figure, mean over each cell's instances;
 # written by scripts/sram_energy.py (make sram-energy), checked by make sram-energy-check
 [power]
-macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.000572
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.121291
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.004189
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.000911
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.193584
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.004398
