@@ -138,9 +138,8 @@ of its view in ``make views-faults``:
        pins on which sign-off ends the bounded paths from ``rst_n`` and
        ``spi_cs_n``, which the netlist leaves out.
 
-The figures of these checks for the release 1.4 layout (``make views`` on a
-copy of the build of the release run, a clean checkout of commit 6503d69,
-whose routed DEF and sign-off report it keeps) are:
+The figures of these checks for the release 1.5 layout (``make views`` on the
+build of the release run, a clean checkout of commit 2e1ebf7) are:
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +151,20 @@ whose routed DEF and sign-off report it keeps) are:
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
      - 74 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0097 ns (``sym_data[2]`` at slow); the scan
+       largest difference 0.0115 ns (``irq`` at typ); the scan
        outputs have clock-to-output arcs in ``shift`` only, since
        ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 52,781 nets, no driver without parasitics at slow, typ and fast
+     - 52,740 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check but the five scan outputs held low in
        ``func`` and ``bist``; the slacks of this check come from a session
        with every mode loaded and are not sign-off's
    * - against sign-off
      - every endpoint equal to sign-off's to 0.0001 ns in every mode:
-       worst setup +1.2855 ns in ``func`` and ``bist`` and +1.3553 ns in
-       ``shift`` at slow, worst hold +0.0918 ns and +0.0891 ns at fast;
-       22,834 endpoints in ``func`` at slow, 30,267 in ``shift``
+       worst setup +1.1988 ns in ``func`` and ``bist`` and +1.3738 ns in
+       ``shift`` at slow, worst hold +0.0984 ns and +0.0910 ns at fast;
+       22,858 endpoints in ``func`` at slow, 30,299 in ``shift``
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
 a removed pin, a fast view made from the slow one, a view of another mode,
@@ -340,23 +339,23 @@ flops of each domain follow each other in the order ``spi_sck``, ``adc_clk``,
    * - 0
      - 8
      - 15
-     - 1468
+     - 1471
    * - 1
      - 9
      - 16
-     - 1468
+     - 1471
    * - 2
      - 10
      - 18
-     - 1467
+     - 1471
    * - 3
      - 12
      - 19
-     - 1467
+     - 1470
    * - 4
      - 13
      - 20
-     - 1467
+     - 1470
 
 Chain 0 holds the three links between clock domains and starts at the
 falling-edge flop ``u_core.u_spi_slave.spi_miso``, which takes
@@ -369,10 +368,10 @@ A test program shifts at 25 MHz as follows:
 1. Hold ``bist_en`` at 0 and pull ``rst_n`` low. Set ``test_mode`` to 1 while
    ``rst_n`` is low, keep ``rst_n`` low for at least 70 ns after that, and
    leave it high.
-2. Set ``scan_en`` to 1 and apply 1468 rising edges of ``clk`` at 40 ns. Drive
+2. Set ``scan_en`` to 1 and apply 1471 rising edges of ``clk`` at 40 ns. Drive
    ``scan_in`` from 0 ns to 10 ns after each rising edge, and read
    ``scan_out`` in the last 10 ns before the next one. One load takes
-   58.72 us, and the chains unload while the next pattern loads.
+   58.84 us, and the chains unload while the next pattern loads.
 3. Set ``scan_en`` to 0 for the capture edges, still at 40 ns, and return to
    step 2.
 4. After the last unload, set ``scan_en`` to 0 and pull ``rst_n`` low. Set
@@ -434,8 +433,8 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release 1.3 run (``make signoff`` from
-a clean checkout of commit d9869b9), as written by the script. The SPEF that
+The tables below are the report of the release 1.5 run (``make signoff`` from
+a clean checkout of commit 2e1ebf7), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.
@@ -445,62 +444,62 @@ Flops that drive the SRAM inputs:
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    3.027    76     2.952  3.088  3.118  -0.061      6.337   0.473
-u_ram_code1   A_CLK       func   slow    2.976    76     2.952  3.088  3.118  -0.112      6.311   0.494
-u_ram_integ0  A_CLK       func   slow    2.925    167    3.041  3.099  3.150  -0.174      2.700   0.496
-u_ram_integ1  A_CLK       func   slow    2.948    167    3.041  3.099  3.150  -0.151      2.605   0.508
-u_ram_integ2  A_CLK       func   slow    2.918    167    3.041  3.100  3.150  -0.182      1.758   0.475
-u_ram_integ3  A_CLK       func   slow    2.963    167    3.041  3.099  3.150  -0.136      2.430   0.543
-u_ram_pilot   A_CLK       func   slow    2.946    27     3.041  3.120  3.177  -0.174      6.215   0.434
-u_ram_code0   A_CLK       func   fast    1.307    76     1.310  1.368  1.379  -0.061      7.546   0.232
-u_ram_code1   A_CLK       func   fast    1.289    76     1.310  1.368  1.379  -0.079      7.440   0.219
-u_ram_integ0  A_CLK       func   fast    1.256    167    1.334  1.353  1.367  -0.097      6.014   0.216
-u_ram_integ1  A_CLK       func   fast    1.271    167    1.334  1.352  1.367  -0.081      6.005   0.207
-u_ram_integ2  A_CLK       func   fast    1.253    167    1.334  1.353  1.367  -0.100      5.642   0.209
-u_ram_integ3  A_CLK       func   fast    1.272    167    1.334  1.352  1.367  -0.080      5.894   0.200
-u_ram_pilot   A_CLK       func   fast    1.277    27     1.327  1.380  1.419  -0.103      7.586   0.207
-u_ram_code0   A_CLK       shift  slow    3.027    76     2.952  3.088  3.118  -0.061      37.657  0.473
-u_ram_code1   A_CLK       shift  slow    2.976    76     2.952  3.088  3.118  -0.112      37.631  0.494
-u_ram_integ0  A_CLK       shift  slow    2.925    167    3.041  3.099  3.150  -0.174      34.020  0.496
-u_ram_integ1  A_CLK       shift  slow    2.948    167    3.041  3.099  3.150  -0.151      33.925  0.508
-u_ram_integ2  A_CLK       shift  slow    2.918    167    3.041  3.100  3.150  -0.182      33.078  0.475
-u_ram_integ3  A_CLK       shift  slow    2.963    167    3.041  3.099  3.150  -0.136      33.750  0.543
-u_ram_pilot   A_CLK       shift  slow    2.946    27     3.041  3.120  3.177  -0.174      37.535  0.434
-u_ram_code0   A_CLK       shift  fast    1.307    76     1.310  1.368  1.379  -0.061      38.866  0.232
-u_ram_code1   A_CLK       shift  fast    1.289    76     1.310  1.368  1.379  -0.079      38.760  0.219
-u_ram_integ0  A_CLK       shift  fast    1.256    167    1.334  1.353  1.367  -0.097      37.334  0.216
-u_ram_integ1  A_CLK       shift  fast    1.271    167    1.334  1.352  1.367  -0.081      37.325  0.207
-u_ram_integ2  A_CLK       shift  fast    1.253    167    1.334  1.353  1.367  -0.100      36.962  0.209
-u_ram_integ3  A_CLK       shift  fast    1.272    167    1.334  1.352  1.367  -0.080      37.214  0.200
-u_ram_pilot   A_CLK       shift  fast    1.277    27     1.327  1.380  1.419  -0.103      38.906  0.207
-u_ram_code0   A_CLK       bist   slow    3.027    76     2.952  3.088  3.118  -0.061      6.337   0.473
-u_ram_code0   A_BIST_CLK  bist   slow    3.027    14     3.167  3.168  3.170  -0.141      5.329   0.786
-u_ram_code1   A_CLK       bist   slow    2.976    76     2.952  3.088  3.118  -0.112      6.311   0.494
-u_ram_code1   A_BIST_CLK  bist   slow    2.976    14     3.167  3.168  3.170  -0.192      5.038   0.833
-u_ram_integ0  A_CLK       bist   slow    2.925    167    3.041  3.099  3.150  -0.174      2.700   0.496
-u_ram_integ0  A_BIST_CLK  bist   slow    2.925    14     3.167  3.168  3.170  -0.243      5.090   0.649
-u_ram_integ1  A_CLK       bist   slow    2.948    167    3.041  3.099  3.150  -0.151      2.605   0.508
-u_ram_integ1  A_BIST_CLK  bist   slow    2.948    14     3.167  3.168  3.170  -0.220      5.510   0.681
-u_ram_integ2  A_CLK       bist   slow    2.918    167    3.041  3.100  3.150  -0.182      1.758   0.475
-u_ram_integ2  A_BIST_CLK  bist   slow    2.918    14     3.167  3.168  3.170  -0.250      4.937   0.691
-u_ram_integ3  A_CLK       bist   slow    2.963    167    3.041  3.099  3.150  -0.136      2.430   0.543
-u_ram_integ3  A_BIST_CLK  bist   slow    2.963    14     3.167  3.168  3.170  -0.205      4.623   0.670
-u_ram_pilot   A_CLK       bist   slow    2.946    27     3.041  3.120  3.177  -0.174      6.215   0.434
-u_ram_pilot   A_BIST_CLK  bist   slow    2.946    13     3.167  3.168  3.170  -0.222      5.543   0.828
-u_ram_code0   A_CLK       bist   fast    1.307    76     1.310  1.368  1.379  -0.061      7.546   0.232
-u_ram_code0   A_BIST_CLK  bist   fast    1.307    14     1.379  1.381  1.383  -0.074      7.199   0.245
-u_ram_code1   A_CLK       bist   fast    1.289    76     1.310  1.368  1.379  -0.079      7.440   0.219
-u_ram_code1   A_BIST_CLK  bist   fast    1.289    14     1.379  1.381  1.383  -0.092      7.106   0.260
-u_ram_integ0  A_CLK       bist   fast    1.256    167    1.334  1.353  1.367  -0.097      6.014   0.216
-u_ram_integ0  A_BIST_CLK  bist   fast    1.256    14     1.379  1.381  1.383  -0.125      7.088   0.217
-u_ram_integ1  A_CLK       bist   fast    1.271    167    1.334  1.352  1.367  -0.081      6.005   0.207
-u_ram_integ1  A_BIST_CLK  bist   fast    1.271    14     1.379  1.381  1.383  -0.110      7.273   0.225
-u_ram_integ2  A_CLK       bist   fast    1.253    167    1.334  1.353  1.367  -0.100      5.642   0.209
-u_ram_integ2  A_BIST_CLK  bist   fast    1.254    14     1.379  1.381  1.383  -0.127      7.036   0.225
-u_ram_integ3  A_CLK       bist   fast    1.272    167    1.334  1.352  1.367  -0.080      5.894   0.200
-u_ram_integ3  A_BIST_CLK  bist   fast    1.272    14     1.379  1.381  1.383  -0.109      6.918   0.238
-u_ram_pilot   A_CLK       bist   fast    1.277    27     1.327  1.380  1.419  -0.103      7.586   0.207
-u_ram_pilot   A_BIST_CLK  bist   fast    1.277    13     1.379  1.381  1.383  -0.104      7.299   0.250
+u_ram_code0   A_CLK       func   slow    2.981    76     2.943  3.160  3.193  -0.179      6.207   0.536
+u_ram_code1   A_CLK       func   slow    2.981    76     2.943  3.160  3.193  -0.179      5.574   0.676
+u_ram_integ0  A_CLK       func   slow    2.939    167    2.979  3.039  3.074  -0.100      2.435   0.563
+u_ram_integ1  A_CLK       func   slow    2.921    167    3.005  3.044  3.074  -0.123      2.380   0.534
+u_ram_integ2  A_CLK       func   slow    3.011    167    2.977  3.038  3.074  -0.027      2.030   0.542
+u_ram_integ3  A_CLK       func   slow    2.919    167    3.005  3.044  3.074  -0.125      2.370   0.469
+u_ram_pilot   A_CLK       func   slow    2.988    27     2.887  3.000  3.078  -0.012      5.986   0.466
+u_ram_code0   A_CLK       func   fast    1.295    76     1.274  1.384  1.397  -0.089      7.524   0.233
+u_ram_code1   A_CLK       func   fast    1.315    76     1.274  1.384  1.397  -0.069      7.170   0.273
+u_ram_integ0  A_CLK       func   fast    1.248    167    1.304  1.314  1.331  -0.066      5.919   0.219
+u_ram_integ1  A_CLK       func   fast    1.244    167    1.304  1.317  1.350  -0.073      5.896   0.223
+u_ram_integ2  A_CLK       func   fast    1.276    167    1.304  1.314  1.331  -0.038      5.703   0.209
+u_ram_integ3  A_CLK       func   fast    1.243    167    1.304  1.317  1.351  -0.074      5.875   0.219
+u_ram_pilot   A_CLK       func   fast    1.280    27     1.256  1.316  1.358  -0.036      7.453   0.207
+u_ram_code0   A_CLK       shift  slow    2.981    76     2.943  3.160  3.193  -0.179      37.526  0.536
+u_ram_code1   A_CLK       shift  slow    2.981    76     2.943  3.160  3.193  -0.179      36.894  0.676
+u_ram_integ0  A_CLK       shift  slow    2.939    167    2.979  3.039  3.074  -0.100      33.755  0.563
+u_ram_integ1  A_CLK       shift  slow    2.921    167    3.005  3.044  3.074  -0.123      33.700  0.534
+u_ram_integ2  A_CLK       shift  slow    3.011    167    2.977  3.038  3.074  -0.027      33.350  0.542
+u_ram_integ3  A_CLK       shift  slow    2.919    167    3.005  3.044  3.074  -0.125      33.690  0.469
+u_ram_pilot   A_CLK       shift  slow    2.988    27     2.887  3.000  3.078  -0.012      37.306  0.466
+u_ram_code0   A_CLK       shift  fast    1.295    76     1.274  1.384  1.397  -0.089      38.844  0.233
+u_ram_code1   A_CLK       shift  fast    1.315    76     1.274  1.384  1.397  -0.069      38.490  0.273
+u_ram_integ0  A_CLK       shift  fast    1.248    167    1.304  1.314  1.331  -0.066      37.239  0.219
+u_ram_integ1  A_CLK       shift  fast    1.244    167    1.304  1.317  1.350  -0.073      37.216  0.223
+u_ram_integ2  A_CLK       shift  fast    1.276    167    1.304  1.314  1.331  -0.038      37.023  0.209
+u_ram_integ3  A_CLK       shift  fast    1.243    167    1.304  1.317  1.351  -0.074      37.195  0.219
+u_ram_pilot   A_CLK       shift  fast    1.280    27     1.256  1.316  1.358  -0.036      38.773  0.207
+u_ram_code0   A_CLK       bist   slow    2.981    76     2.943  3.160  3.193  -0.179      6.207   0.536
+u_ram_code0   A_BIST_CLK  bist   slow    2.981    14     3.015  3.016  3.018  -0.035      3.867   0.836
+u_ram_code1   A_CLK       bist   slow    2.981    76     2.943  3.160  3.193  -0.179      5.574   0.676
+u_ram_code1   A_BIST_CLK  bist   slow    2.981    14     3.015  3.016  3.018  -0.035      3.872   0.913
+u_ram_integ0  A_CLK       bist   slow    2.939    167    2.979  3.039  3.074  -0.100      2.435   0.563
+u_ram_integ0  A_BIST_CLK  bist   slow    2.940    14     3.015  3.016  3.018  -0.076      5.919   0.511
+u_ram_integ1  A_CLK       bist   slow    2.921    167    3.005  3.044  3.074  -0.123      2.380   0.534
+u_ram_integ1  A_BIST_CLK  bist   slow    2.921    14     3.015  3.016  3.018  -0.095      5.847   0.581
+u_ram_integ2  A_CLK       bist   slow    3.011    167    2.977  3.038  3.074  -0.027      2.030   0.542
+u_ram_integ2  A_BIST_CLK  bist   slow    3.011    14     3.015  3.016  3.018  -0.005      5.535   0.571
+u_ram_integ3  A_CLK       bist   slow    2.919    167    3.005  3.044  3.074  -0.125      2.370   0.469
+u_ram_integ3  A_BIST_CLK  bist   slow    2.919    14     3.015  3.016  3.018  -0.097      5.843   0.587
+u_ram_pilot   A_CLK       bist   slow    2.988    27     2.887  3.000  3.078  -0.012      5.986   0.466
+u_ram_pilot   A_BIST_CLK  bist   slow    2.988    13     3.015  3.016  3.018  -0.028      4.701   1.109
+u_ram_code0   A_CLK       bist   fast    1.295    76     1.274  1.384  1.397  -0.089      7.524   0.233
+u_ram_code0   A_BIST_CLK  bist   fast    1.295    14     1.294  1.296  1.297  -0.001      6.785   0.252
+u_ram_code1   A_CLK       bist   fast    1.315    76     1.274  1.384  1.397  -0.069      7.170   0.273
+u_ram_code1   A_BIST_CLK  bist   fast    1.315    14     1.294  1.296  1.297  0.019       6.807   0.277
+u_ram_integ0  A_CLK       bist   fast    1.248    167    1.304  1.314  1.331  -0.066      5.919   0.219
+u_ram_integ0  A_BIST_CLK  bist   fast    1.248    14     1.294  1.296  1.297  -0.048      7.428   0.195
+u_ram_integ1  A_CLK       bist   fast    1.244    167    1.304  1.317  1.350  -0.073      5.896   0.223
+u_ram_integ1  A_BIST_CLK  bist   fast    1.244    14     1.294  1.296  1.297  -0.052      7.447   0.230
+u_ram_integ2  A_CLK       bist   fast    1.276    167    1.304  1.314  1.331  -0.038      5.703   0.209
+u_ram_integ2  A_BIST_CLK  bist   fast    1.276    14     1.294  1.296  1.297  -0.020      7.228   0.208
+u_ram_integ3  A_CLK       bist   fast    1.243    167    1.304  1.317  1.351  -0.074      5.875   0.219
+u_ram_integ3  A_BIST_CLK  bist   fast    1.243    14     1.294  1.296  1.297  -0.053      7.445   0.233
+u_ram_pilot   A_CLK       bist   fast    1.280    27     1.256  1.316  1.358  -0.036      7.453   0.207
+u_ram_pilot   A_BIST_CLK  bist   fast    1.280    13     1.294  1.296  1.297  -0.016      6.953   0.309
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -508,67 +507,67 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    3.027    64     3.094  3.101  3.105  -0.074      1.301   6.053
-u_ram_code1   A_CLK  func   slow    2.976    64     3.127  3.136  3.143  -0.160      1.298   5.884
-u_ram_integ0  A_CLK  func   slow    2.925    32     3.060  3.062  3.063  -0.137      1.404   5.970
-u_ram_integ1  A_CLK  func   slow    2.948    32     3.148  3.149  3.150  -0.201      1.446   5.888
-u_ram_integ2  A_CLK  func   slow    2.918    32     3.126  3.127  3.128  -0.209      1.489   5.916
-u_ram_integ3  A_CLK  func   slow    2.963    32     3.110  3.112  3.113  -0.149      1.420   5.968
-u_ram_pilot   A_CLK  func   slow    2.946    16     3.045  3.050  3.053  -0.104      2.300   4.713
-u_ram_code0   A_CLK  func   fast    1.307    64     1.350  1.358  1.363  -0.051      5.821   2.169
-u_ram_code1   A_CLK  func   fast    1.289    64     1.377  1.386  1.393  -0.097      5.826   2.086
-u_ram_integ0  A_CLK  func   fast    1.256    32     1.336  1.338  1.339  -0.082      5.871   2.135
-u_ram_integ1  A_CLK  func   fast    1.271    32     1.365  1.366  1.367  -0.095      5.877   2.116
-u_ram_integ2  A_CLK  func   fast    1.253    32     1.359  1.361  1.363  -0.108      5.902   2.117
-u_ram_integ3  A_CLK  func   fast    1.272    32     1.352  1.354  1.355  -0.082      5.874   2.139
-u_ram_pilot   A_CLK  func   fast    1.277    16     1.332  1.339  1.343  -0.062      6.220   1.679
-u_ram_code0   A_CLK  shift  slow    3.027    64     3.094  3.101  3.105  -0.074      32.621  6.053
-u_ram_code1   A_CLK  shift  slow    2.976    64     3.127  3.136  3.143  -0.160      32.618  5.884
-u_ram_integ0  A_CLK  shift  slow    2.925    32     3.060  3.062  3.063  -0.137      32.724  5.970
-u_ram_integ1  A_CLK  shift  slow    2.948    32     3.148  3.149  3.150  -0.201      32.766  5.888
-u_ram_integ2  A_CLK  shift  slow    2.918    32     3.126  3.127  3.128  -0.209      32.809  5.916
-u_ram_integ3  A_CLK  shift  slow    2.963    32     3.110  3.112  3.113  -0.149      32.740  5.968
-u_ram_pilot   A_CLK  shift  slow    2.946    16     3.045  3.050  3.053  -0.104      33.620  4.713
-u_ram_code0   A_CLK  shift  fast    1.307    64     1.350  1.358  1.363  -0.051      37.141  2.169
-u_ram_code1   A_CLK  shift  fast    1.289    64     1.377  1.386  1.393  -0.097      37.146  2.086
-u_ram_integ0  A_CLK  shift  fast    1.256    32     1.336  1.338  1.339  -0.082      37.191  2.135
-u_ram_integ1  A_CLK  shift  fast    1.271    32     1.365  1.366  1.367  -0.095      37.197  2.116
-u_ram_integ2  A_CLK  shift  fast    1.253    32     1.359  1.361  1.363  -0.108      37.222  2.117
-u_ram_integ3  A_CLK  shift  fast    1.272    32     1.352  1.354  1.355  -0.082      37.194  2.139
-u_ram_pilot   A_CLK  shift  fast    1.277    16     1.332  1.339  1.343  -0.062      37.540  1.679
-u_ram_code0   A_CLK  bist   slow    3.027    64     3.094  3.101  3.105  -0.074      1.301   6.053
-u_ram_code1   A_CLK  bist   slow    2.976    64     3.127  3.136  3.143  -0.160      1.298   5.884
-u_ram_integ0  A_CLK  bist   slow    2.925    32     3.060  3.062  3.063  -0.137      1.404   5.970
-u_ram_integ1  A_CLK  bist   slow    2.948    32     3.148  3.149  3.150  -0.201      1.446   5.888
-u_ram_integ2  A_CLK  bist   slow    2.918    32     3.126  3.127  3.128  -0.209      1.489   5.916
-u_ram_integ3  A_CLK  bist   slow    2.963    32     3.110  3.112  3.113  -0.149      1.420   5.968
-u_ram_pilot   A_CLK  bist   slow    2.946    16     3.045  3.050  3.053  -0.104      2.300   4.713
-u_ram_code0   A_CLK  bist   fast    1.307    64     1.350  1.358  1.363  -0.051      5.821   2.169
-u_ram_code1   A_CLK  bist   fast    1.289    64     1.377  1.386  1.393  -0.097      5.826   2.086
-u_ram_integ0  A_CLK  bist   fast    1.256    32     1.336  1.338  1.339  -0.082      5.871   2.135
-u_ram_integ1  A_CLK  bist   fast    1.271    32     1.365  1.366  1.367  -0.095      5.877   2.116
-u_ram_integ2  A_CLK  bist   fast    1.253    32     1.359  1.361  1.363  -0.108      5.902   2.117
-u_ram_integ3  A_CLK  bist   fast    1.272    32     1.352  1.354  1.355  -0.082      5.874   2.139
-u_ram_pilot   A_CLK  bist   fast    1.277    16     1.332  1.339  1.343  -0.062      6.220   1.679
+u_ram_code0   A_CLK  func   slow    2.981    64     3.024  3.031  3.038  -0.050      1.254   6.051
+u_ram_code1   A_CLK  func   slow    2.981    64     3.075  3.081  3.089  -0.100      1.277   5.984
+u_ram_integ0  A_CLK  func   slow    2.939    32     3.070  3.072  3.074  -0.133      1.409   5.989
+u_ram_integ1  A_CLK  func   slow    2.921    32     3.030  3.031  3.034  -0.110      1.392   6.009
+u_ram_integ2  A_CLK  func   slow    3.011    32     3.057  3.059  3.061  -0.048      1.329   6.063
+u_ram_integ3  A_CLK  func   slow    2.919    32     3.033  3.034  3.035  -0.115      1.399   6.003
+u_ram_pilot   A_CLK  func   slow    2.988    16     3.130  3.132  3.134  -0.144      2.596   4.627
+u_ram_code0   A_CLK  func   fast    1.295    64     1.325  1.333  1.339  -0.038      5.799   2.172
+u_ram_code1   A_CLK  func   fast    1.315    64     1.345  1.351  1.358  -0.036      5.790   2.165
+u_ram_integ0  A_CLK  func   fast    1.248    32     1.320  1.322  1.324  -0.074      5.869   2.148
+u_ram_integ1  A_CLK  func   fast    1.244    32     1.304  1.305  1.306  -0.061      5.857   2.162
+u_ram_integ2  A_CLK  func   fast    1.276    32     1.311  1.313  1.315  -0.037      5.832   2.181
+u_ram_integ3  A_CLK  func   fast    1.243    32     1.304  1.306  1.307  -0.063      5.860   2.159
+u_ram_pilot   A_CLK  func   fast    1.280    16     1.337  1.340  1.342  -0.060      6.289   1.664
+u_ram_code0   A_CLK  shift  slow    2.981    64     3.024  3.031  3.038  -0.050      32.574  6.051
+u_ram_code1   A_CLK  shift  slow    2.981    64     3.075  3.081  3.089  -0.100      32.597  5.984
+u_ram_integ0  A_CLK  shift  slow    2.939    32     3.070  3.072  3.074  -0.133      32.729  5.989
+u_ram_integ1  A_CLK  shift  slow    2.921    32     3.030  3.031  3.034  -0.110      32.712  6.009
+u_ram_integ2  A_CLK  shift  slow    3.011    32     3.057  3.059  3.061  -0.048      32.649  6.063
+u_ram_integ3  A_CLK  shift  slow    2.919    32     3.033  3.034  3.035  -0.115      32.719  6.003
+u_ram_pilot   A_CLK  shift  slow    2.988    16     3.130  3.132  3.134  -0.144      33.916  4.627
+u_ram_code0   A_CLK  shift  fast    1.295    64     1.325  1.333  1.339  -0.038      37.119  2.172
+u_ram_code1   A_CLK  shift  fast    1.315    64     1.345  1.351  1.358  -0.036      37.110  2.165
+u_ram_integ0  A_CLK  shift  fast    1.248    32     1.320  1.322  1.324  -0.074      37.189  2.148
+u_ram_integ1  A_CLK  shift  fast    1.244    32     1.304  1.305  1.306  -0.061      37.177  2.162
+u_ram_integ2  A_CLK  shift  fast    1.276    32     1.311  1.313  1.315  -0.037      37.152  2.181
+u_ram_integ3  A_CLK  shift  fast    1.243    32     1.304  1.306  1.307  -0.063      37.180  2.159
+u_ram_pilot   A_CLK  shift  fast    1.280    16     1.337  1.340  1.342  -0.060      37.609  1.664
+u_ram_code0   A_CLK  bist   slow    2.981    64     3.024  3.031  3.038  -0.050      1.254   6.051
+u_ram_code1   A_CLK  bist   slow    2.981    64     3.075  3.081  3.089  -0.100      1.277   5.984
+u_ram_integ0  A_CLK  bist   slow    2.939    32     3.070  3.072  3.074  -0.133      1.409   5.989
+u_ram_integ1  A_CLK  bist   slow    2.921    32     3.030  3.031  3.034  -0.110      1.392   6.009
+u_ram_integ2  A_CLK  bist   slow    3.011    32     3.057  3.059  3.061  -0.048      1.329   6.063
+u_ram_integ3  A_CLK  bist   slow    2.919    32     3.033  3.034  3.035  -0.115      1.399   6.003
+u_ram_pilot   A_CLK  bist   slow    2.988    16     3.130  3.132  3.134  -0.144      2.596   4.627
+u_ram_code0   A_CLK  bist   fast    1.295    64     1.325  1.333  1.339  -0.038      5.799   2.172
+u_ram_code1   A_CLK  bist   fast    1.315    64     1.345  1.351  1.358  -0.036      5.790   2.165
+u_ram_integ0  A_CLK  bist   fast    1.248    32     1.320  1.322  1.324  -0.074      5.869   2.148
+u_ram_integ1  A_CLK  bist   fast    1.244    32     1.304  1.305  1.306  -0.061      5.857   2.162
+u_ram_integ2  A_CLK  bist   fast    1.276    32     1.311  1.313  1.315  -0.037      5.832   2.181
+u_ram_integ3  A_CLK  bist   fast    1.243    32     1.304  1.306  1.307  -0.063      5.860   2.159
+u_ram_pilot   A_CLK  bist   fast    1.280    16     1.337  1.340  1.342  -0.060      6.289   1.664
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
 -------------------------
 
-At the workload, release 1.3 draws 10.09 mW by sign-off, which adds the SRAM
+At the workload, release 1.5 draws 10.82 mW by sign-off, which adds the SRAM
 access power that the timer leaves out (``macro_mw`` of the sign-off
-configuration), and 8.73 mW by the flow's own report at the same corner
-(typical, 1.2 V and 25 C) and activity; 7.64 mW in the tracking state by the
-flow (``make power-report`` on the build of the release run). The pads take
-3.66 mW, most of it in the ``sym_clk`` output at its 10 pF load; the scan
+configuration), and 9.05 mW by the flow's own report at the same corner
+(typical, 1.2 V and 25 C) and activity; 7.49 mW in the tracking state by the
+flow (``make power-report`` on the build of the first signing run of release
+1.5, commit a500eec, whose layout is the release run's). The pads take
+3.64 mW, most of it in the ``sym_clk`` output at its 10 pF load; the scan
 outputs stay low outside ``test_mode``. The clock network with the flops'
-clock pins takes 3.66 mW in the flow's reading. Each unit with
+clock pins takes 3.76 mW in the flow's reading. Each unit with
 registers on the core clock stops them behind a root clock gate while it has
 nothing to do (the specification, section Clock gating), so an integrator who
 models the chip's current should expect it to follow the search: the
-acquisition units draw almost nothing in tracking. The figures and their
-breakdown by unit and clock gate of release 1.2, whose design release 1.3
-keeps, are in the power record of release 1.2.
+acquisition units draw almost nothing in tracking. The breakdown by unit and
+clock gate of release 1.2 is in the power record of release 1.2.
 
 The kit's SRAM models carry the access energy as internal power on the
 rising edge of A_CLK, in groups conditioned on A_MEN, A_WEN and A_REN. The
@@ -613,16 +612,18 @@ from a timer on this chip should use the table above with the access counts
 of the application, as the sign-off configuration does for the workload.
 
 With every SRAM at ten times the timer's figure, the flow's static analysis of
-VDD, with the kit's resistances, moves its worst drop from 0.691 to 0.711 mV
-(0.059% of the supply). Sign-off reads 0.704 mV on VDD and 0.499 mV on VSS.
-The drop stays far below the limit of 3% at either figure.
+VDD, with the kit's resistances, moves its worst drop from 0.749 to 0.790 mV
+(0.066% of the supply) on the same build. Sign-off reads 0.733 mV on VDD and
+0.654 mV on VSS in the release run. The drop stays far below the limit of 3% at
+either figure.
 
 Open items
 ----------
 
-The release run passes the sign-off command (SIGNOFF PASS), its release bars
-(``--release``, see the run record of the release) and every project check
-that ``make signoff`` runs, and the hand-off views pass their checks. What
+The release run passes the sign-off command (SIGNOFF PASS) and every project
+check that ``make signoff`` runs, and the hand-off views pass their checks
+(see the run record of the release). The sign-off command's release bars
+(``--release``) were last run on release 1.4. What
 the views and the checks leave to the integrator:
 
 - The Liberty views cannot hold the ``set_max_delay`` bounds of ``rst_n``,

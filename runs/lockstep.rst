@@ -186,6 +186,13 @@ takes every bench that instantiates ``dmd_core``. Run on that mutant alone
    lock_control.u_unit_gate.without5, enable without take_window: acq_restart_tb, cycle 52350, acquisition reset restarts at the cut dwell's window (7 s)
    1 mutants, 0 unsettled, 8 s
 
+``make lockstep-gate-mutants LOCKSTEP_MUTANT_PROOFS=tests/gating/mutant_results.tsv
+THREADS=6`` on commit 53a1b26 ran all 109 mutants in 1,857 s and passed
+(``109 mutants, 0 unsettled, 1857 s``): 70 settled by the comparison on
+``workload``, 32 by a unit bench, 2 by the comparison on all twelve runs and 5
+by a proof, one of them (lock control without ``pl_update``) under the fact
+``loop_update_in_window``.
+
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
 

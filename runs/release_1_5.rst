@@ -158,3 +158,122 @@ detection), not a reset before the first dwell has started, and not a reset
 while the previous dwell's result is on its way. The locked bench cannot set
 ``VERIFY_DWELLS`` 2, so the case of a start 0.96 bin off that hung the chip is
 checked in the model's tests, not in the top-level bench.
+
+Layout and sign-off
+-------------------
+
+The first signing run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit a500eec, gave SIGNOFF PASS (28 passed) and passed every
+project check but one: ``make sram-energy-check`` found the 512x32 and 256x16
+access power derived from the new workload run 37% above the configured
+``macro_mw``. The repaired pull-in ends within 16 windows, so the workload run
+locks sooner and lasts 148,237 cycles instead of 236,301, and the integration
+buffers' 4,614 writes and 2,048 reads of the search fall into a shorter run.
+``make sram-energy`` on that build wrote the ``[power]`` table anew (commit
+2e1ebf7)::
+
+   RM_IHPSG13_1P_256x16_c2_bm_bist: configured 0.000572 mW, derived 0.000911 mW (-37.2%), differs
+   RM_IHPSG13_1P_512x32_c2_bm_bist: configured 0.121291 mW, derived 0.193584 mW (-37.3%), differs
+   RM_IHPSG13_1P_512x64_c2_bm_bist: configured 0.004189 mW, derived 0.004398 mW (-4.8%), ok
+
+The signing run of release 1.5 is the same command from a clean clone of
+commit 2e1ebf7, 3,716 s in all. The placed DEF and the scan chain list
+equal those of the first run byte for byte. The sign-off command's summary::
+
+   PASS  slack        60 of 60 items passed, 187 s
+   PASS  power        5 of 5 items passed, 1438 s
+   PASS  lvs          23 of 23 items passed, 1465 s
+   PASS  ir           2 of 2 items passed, 1833 s
+   PASS  mutants      2 of 2 items passed, 2489 s
+   PASS  drc          3 of 3 items passed, 3121 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dmd_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The drc check ran the kit's extra rules with the main deck and density and
+ended 3,121 s into the run. Its only markers are again the 1,006 Pad.fR
+markers where the kit's bond pad meets the kit's I/O cell, which the command
+notes and does not count. ``make views THREADS=6`` on the build of the signing
+run passed every check in 466 s, every endpoint equal to sign-off's in every
+mode, and ``make views-faults`` saw each of its 10 faulty copies fail as it
+should in 166 s; the figures are in the integration notes, section Hand-off
+views.
+
+Release 1.4's figures come from its signing run of commit 6503d69, release
+1.5's from the signing run of commit 2e1ebf7. ``func`` and ``bist`` time
+alike, and the clock figures are the clock report's largest over the modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (6503d69)
+     - release 1.5 (2e1ebf7)
+   * - setup slack, ``func`` and ``bist``, slow, typ, fast
+     - +1.285, +3.285, +3.662 ns
+     - +1.199, +3.248, +3.633 ns
+   * - setup slack, ``shift``, slow, typ, fast
+     - +1.355, +4.476, +5.909 ns
+     - +1.374, +4.559, +6.194 ns
+   * - hold slack, ``func`` and ``bist``, slow, typ, fast
+     - +0.321, +0.170, +0.092 ns
+     - +0.314, +0.178, +0.098 ns
+   * - hold slack, ``shift``, slow, typ, fast
+     - +0.287, +0.160, +0.089 ns
+     - +0.230, +0.159, +0.091 ns
+   * - clock gate enables, least setup (slow) and hold (fast)
+     - +1.752, +0.298 ns
+     - +1.693, +0.320 ns
+   * - clock insertion (slow), skew at slow and fast
+     - 2.782 ns, 0.324 ns, 0.173 ns
+     - 2.782 ns, 0.342 ns, 0.175 ns
+   * - hold cells
+     - 1,753, 1.89% of the cell area
+     - 1,715, 1.94%
+   * - standard cells after synthesis, cell area
+     - 43,868, 943,838 um2
+     - 44,002, 936,105 um2
+   * - utilization at the floorplan, routed
+     - 51.99%, 56.49%
+     - 52.02%, 56.19%
+   * - wire length
+     - 2,372,310 um
+     - 2,376,465 um
+   * - workload run
+     - 236,301 cycles
+     - 148,237 cycles
+   * - power at the workload (sign-off)
+     - 10.084 mW
+     - 10.822 mW
+   * - registers, clock network, pads (sign-off)
+     - 2.330, 2.844, 3.661 mW
+     - 2.685, 2.824, 3.640 mW
+   * - static IR drop on VDD, VSS (sign-off)
+     - 0.054% (0.652 mV), 0.046% (0.549 mV)
+     - 0.061% (0.733 mV), 0.055% (0.654 mV)
+   * - least room to a density bound
+     - 3.19 points (Activ global)
+     - 3.15 points (Activ global)
+   * - flow against sign-off, rows more than 0.05 ns apart
+     - none of 60; ``spi_miso`` shift setup 0.055 ns apart, accepted
+     - none of 60; the same row 0.056 ns apart, accepted
+   * - mutants, all modules and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - drc check with the extra rules
+     - 863 rules, 4,655 s into the run
+     - 863 rules, 3,121 s into the run
+
+The power rises by 0.74 mW at an unchanged clock network. The workload run
+locks sooner, so a larger share of it is search, where the matched filter and
+the integration buffers run: the registers take 0.36 mW more, and the SRAM
+access power that the configuration adds rises by 0.29 mW with the
+re-derived ``macro_mw``. The flow's own report (``make power-report`` on the
+build of the first signing run, whose layout is the release run's, 99 s) reads
+9.05 mW at the workload and 7.49 mW in tracking, where release 1.3 read 7.64 mW;
+release 1.4 was not measured there. Setup slack at slow falls by 0.086 ns to
++1.199 ns, on a path from lock control's state register into the code NCO;
+hold in ``shift`` at slow falls by 0.057 ns, far from binding.
+
+``signoff lock`` from the working copy, where the specification's locked files
+are at hand, gives LOCK PASS with 5 of 5 locked files equal; the signing runs
+from a clone report the lock check as not applicable, as in every release.

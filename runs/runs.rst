@@ -247,9 +247,32 @@ follows the table in its own file.
      - none
      - 943,838
      - ``release_1_4.rst``
+   * - release 1.5, first signing run
+     - a500eec
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules;
+       SIGNOFF PASS, the SRAM access power check failed
+     - +1.199
+     - 0
+     - +0.091 (shift)
+     - 0
+     - none
+     - 936,105
+     - ``release_1_5.rst``
+   * - release 1.5
+     - 2e1ebf7
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules,
+       views
+     - +1.199
+     - 0
+     - +0.091 (shift)
+     - 0
+     - none
+     - 936,105
+     - ``release_1_5.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.4 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
-the release 1.4 run are in ``signoff.csv``, written by the sign-off command's
-``--record``; those of releases 1.3, 1.2 and 1.1 are in ``release_1_3.rst``,
-``release_1_2.rst`` and ``release_1_1.rst``.
+release 1.5 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
+the release 1.5 run are in ``signoff.csv``, written by the sign-off command's
+``--record``; those of releases 1.4, 1.3, 1.2 and 1.1 are in
+``release_1_4.rst``, ``release_1_3.rst``, ``release_1_2.rst`` and
+``release_1_1.rst``.
