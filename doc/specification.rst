@@ -610,10 +610,10 @@ and one bin plus the residual when it moved away. Inside the FLL's range of one
 bin the FLL pulls in as from the nearest bin, only over more windows. Beyond
 one bin the half-window angle wraps and the FLL drives the carrier away from
 the signal, where the prompt envelope of a strong signal can still pass
-``LOCK_THRESH`` through the sidelobes of the window. Such a pull-in ends at its
-16th window, because its last windows do not all have \|f\| below an eighth
-of a turn, and lock control enters LOST. The search then starts again at
-``SEARCH_START``.
+``LOCK_THRESH`` through the sidelobes of the window. Such a pull-in ends by its
+16th window: its last windows do not all have \|f\| below an eighth of a
+turn, so lock control enters LOST there if the lock count has not run out
+before. The search then starts again at ``SEARCH_START``.
 
 The reference model's pull-ins started at a chosen error
 (``model/pullin_starts.py --runs 20``, T = 96 and 160) give the outcome by
@@ -623,7 +623,7 @@ hands over, and a start beyond one bin enters LOST by its 16th window in 15 to
 handing over off it and losing lock later. At the statistics' signal (amplitude
 28 in noise of amplitude 80), starts up to 0.85 bin hand over in 18 to 20 of 20
 runs and a start 0.96 bin off in 9 (T = 96) and 14 (T = 160) of 20, the others
-losing lock once, and a start beyond one bin pulls in on the signal in up to 7
+losing lock first, and a start beyond one bin pulls in on the signal in up to 7
 of 20 runs and enters LOST by its 16th window in the rest. All but 5 of the
 1,200 runs lock within three searches.
 
