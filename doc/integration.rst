@@ -620,10 +620,9 @@ either figure.
 Open items
 ----------
 
-The release run passes the sign-off command (SIGNOFF PASS) and every project
-check that ``make signoff`` runs, and the hand-off views pass their checks
-(see the run record of the release). The sign-off command's release bars
-(``--release``) were last run on release 1.4. What
+The release run passes the sign-off command (SIGNOFF PASS), its release bars
+(``--release``, see the run record of the release) and every project check
+that ``make signoff`` runs, and the hand-off views pass their checks. What
 the views and the checks leave to the integrator:
 
 - The Liberty views cannot hold the ``set_max_delay`` bounds of ``rst_n``,

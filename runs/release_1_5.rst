@@ -198,6 +198,16 @@ mode, and ``make views-faults`` saw each of its 10 faulty copies fail as it
 should in 166 s; the figures are in the integration notes, section Hand-off
 views.
 
+``signoff run signoff/dmd_chip.toml -D build=build -j 6 --release --out
+build/signoff_release`` on the build of the same run, in 2,296 s::
+
+   SIGNOFF PASS dmd_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``record`` found all 18 figures within their tolerance of ``signoff.csv`` as
+the signing run wrote it. The release bars leave out the kit's extra DRC rules
+for a release of over 10,000 cells, and the run notes it; the signing run ran
+them on the same GDS.
+
 Release 1.4's figures come from its signing run of commit 6503d69, release
 1.5's from the signing run of commit 2e1ebf7. ``func`` and ``bist`` time
 alike, and the clock figures are the clock report's largest over the modes.

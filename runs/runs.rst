@@ -261,7 +261,7 @@ follows the table in its own file.
    * - release 1.5
      - 2e1ebf7
      - GDS, ``make signoff`` from a clean checkout with the extra DRC rules,
-       views
+       release bars, views
      - +1.199
      - 0
      - +0.091 (shift)
