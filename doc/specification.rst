@@ -304,9 +304,9 @@ verify dwells repeat the detected window.
 A dwell in which any decimated sample is invalid is discarded: its peak result
 is marked invalid, and the next dwell repeats the same window (step 128 chips
 at its boundary). An acquisition reset abandons the current dwell and starts a
-new dwell at the window number w of the dwell that it cuts, or in VERIFY at the
-detected window. Lock control takes w from the matched filter at each dwell
-start in SEARCH.
+new dwell at the window number w of the dwell that it cuts or, in VERIFY and
+in a dwell that started in VERIFY, at the detected window. Lock control takes
+w from the matched filter at each dwell start in SEARCH.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -611,9 +611,9 @@ bin the FLL pulls in as from the nearest bin, only over more windows. Beyond
 one bin the half-window angle wraps and the FLL drives the carrier away from
 the signal, where the prompt envelope of a strong signal can still pass
 ``LOCK_THRESH`` through the sidelobes of the window. Such a pull-in ends by its
-16th window: its last windows do not all have \|f\| below an eighth of a
-turn, so lock control enters LOST there if the lock count has not run out
-before. The search then starts again at ``SEARCH_START``.
+16th window, mostly in LOST; where its last angles are small, near two bins
+off or by chance, it hands over off the signal and lock detection ends it
+later. The search then starts again at ``SEARCH_START``.
 
 The reference model's pull-ins started at a chosen error
 (``model/pullin_starts.py --runs 20``, T = 96 and 160) give the outcome by
