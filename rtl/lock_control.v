@@ -293,6 +293,21 @@ module lock_control #(
   wire pullin_expired;
   wire sync_done = (step == STEP_CHOOSE) & (count == 4'd8);
 
+  // A FIFO error in tracking goes to LOST once every window that ended
+  // before its sample is decided. The strobe comes with the sample that the
+  // FIFO could not give; the dump of a window that the sample before it
+  // closes comes at most 12 cycles after the strobe (4 to the decimator's
+  // first sample of a pair, 4 to its output, 4 through the code NCO, the
+  // code generator and the correlators), so the error waits 12 cycles and
+  // then for the decision of a window whose steps have begun.
+  reg       error_pending;
+  reg [3:0] error_wait;
+  wire error_due = error_pending & (error_wait == 4'd0)
+                 & ~((step == STEP_IDLE) & cr_dump) & (step != STEP_PILOTS) & (step != STEP_SYMBOL);
+
+  // lock falls with the error itself
+  wire error_seen = error_pending | (smp_fifo_error & tracking);
+
   always @(*) begin
     state_next = state;
     case (state)
@@ -314,7 +329,7 @@ module lock_control #(
         end
       end
       PULLIN: begin
-        if (smp_fifo_error || window_lost) begin
+        if (error_due || window_lost) begin
           state_next = LOST;
         end else if (fll_done) begin
           state_next = PILOT_SYNC;
@@ -323,14 +338,14 @@ module lock_control #(
         end
       end
       PILOT_SYNC: begin
-        if (smp_fifo_error || window_lost) begin
+        if (error_due || window_lost) begin
           state_next = LOST;
         end else if (sync_done) begin
           state_next = TRACK;
         end
       end
       TRACK: begin
-        if (smp_fifo_error || window_lost) begin
+        if (error_due || window_lost) begin
           state_next = LOST;
         end
       end
@@ -352,10 +367,11 @@ module lock_control #(
 
   wire take_window = mf_dwell_start & (state == SEARCH);
 
-  // clock only for a state change, a dwell start or result, a window step or a pulse to end
+  // clock only for a state change, a dwell start or result, a window step, a
+  // FIFO error waiting or a pulse to end
   assign unit_enable = (cfg_run ^ (state != IDLE)) | (state == LOST)
                      | take_result | scale_busy | result_ready | take_window
-                     | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error
+                     | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error | error_pending
                      | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect;
 
   always @(posedge unit_clk or negedge rst_trk_n) begin
@@ -374,6 +390,8 @@ module lock_control #(
       verify_count <= 4'd0;
       fll_run <= 3'd0;
       near_run <= 3'd0;
+      error_pending <= 1'b0;
+      error_wait <= 4'd0;
     end else begin
       state <= state_next;
       carrier_clear <= entering & ((state_next == IDLE) | (state_next == LOST));
@@ -411,6 +429,16 @@ module lock_control #(
       end else if (pl_update && window_valid) begin
         fll_run <= fll_small ? fll_run + 3'd1 : 3'd0;
         near_run <= !fll_near ? 3'd0 : (near_run == 3'd4) ? near_run : near_run + 3'd1;
+      end
+
+      if (!tracking_next) begin
+        error_pending <= 1'b0;
+        error_wait <= 4'd0;
+      end else if (smp_fifo_error && tracking && !error_pending) begin
+        error_pending <= 1'b1;
+        error_wait <= 4'd12;
+      end else if (error_pending && error_wait != 4'd0) begin
+        error_wait <= error_wait - 4'd1;
       end
     end
   end
@@ -581,10 +609,16 @@ module lock_control #(
       lc_lock_gained <= 1'b0;
       lc_symbol_valid <= 1'b0;
 
-      // also for a window that leaves tracking, so that STATUS shows the
-      // count of the window that lost lock
+      // a window is decided in full also when it leaves tracking, so that
+      // STATUS shows the count of the window that lost lock and a data window
+      // dumped in TRACK gives its symbol
       if (step == STEP_DECIDE) begin
         lock_count <= count_next;
+        if (window_state == TRACK && window_valid && !window_pilot) begin
+          lc_symbol_valid <= 1'b1;
+          lc_symbol <= symbol_value;
+          lc_symbol_count <= lc_symbol_count + 16'd1;
+        end
       end
 
       if (!tracking_next) begin
@@ -627,15 +661,9 @@ module lock_control #(
             return_count <= 3'd0;
             track_next <= state == TRACK;
 
-            if (window_state == TRACK && state == TRACK && count_next == 4'd15 && !lc_lock) begin
+            if (window_state == TRACK && state == TRACK && count_next == 4'd15 && !lc_lock && !error_seen) begin
               lc_lock <= 1'b1;
               lc_lock_gained <= 1'b1;
-            end
-
-            if (window_state == TRACK && window_valid && !window_pilot) begin
-              lc_symbol_valid <= 1'b1;
-              lc_symbol <= symbol_value;
-              lc_symbol_count <= lc_symbol_count + 16'd1;
             end
 
             if (counted_pilot) begin
@@ -711,6 +739,10 @@ module lock_control #(
       if (state_next != TRACK) begin
         lc_lock <= 1'b0;
         lc_pilot_known <= 1'b0;
+      end
+
+      if (error_seen) begin
+        lc_lock <= 1'b0;
       end
     end
   end
