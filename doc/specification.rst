@@ -565,10 +565,13 @@ Entering LOST or IDLE clears ``carrier_adjust`` and ``freq_int`` and sets
 ``code_rate`` to 2\ :sup:`31`. The pilot candidate and polarity (``STATUS``
 bits 7:5 and 8) keep their values through LOST and SEARCH and are cleared when
 the next pull-in starts. Writing ``CONTROL.RUN`` with 0 returns to IDLE
-from any state. A FIFO error in
-PULLIN, PILOT_SYNC or TRACK goes to LOST, and in SEARCH or VERIFY discards the
-current dwell. The tracker reset returns lock control to IDLE; if ``RUN`` is
-still 1 it goes on to SEARCH at ``SEARCH_START``.
+from any state. A FIFO error in SEARCH or VERIFY discards the current dwell.
+In PULLIN, PILOT_SYNC or TRACK it clears ``lock`` at once and goes to LOST when
+every window that ended before its sample is decided, 13 cycles after
+``smp_fifo_error`` or at the decision of a window dumped within 12 cycles of
+it, so up to one window decision (33 cycles) later. The tracker reset returns
+lock control to IDLE; if ``RUN`` is still 1 it goes on to SEARCH at
+``SEARCH_START``.
 
 On leaving VERIFY (or SEARCH) for PULLIN the search stops, and at the next
 decimated strobe the code NCO is loaded from H of the last dwell result and
@@ -1529,7 +1532,7 @@ Registers moved and registers left on clk
 unit                behind the  left on   left on ``clk``, with the reason
                     root gate   ``clk``
 ==================  ==========  ========  =====================================================
-lock control        269         0         none
+lock control        274         0         none
 code word SRAMs     2 x 64      2 x 1     ``read_pending``, the enable's own state
 pilot SRAM          16          1         ``read_pending``, the enable's own state
 code memory         42          0         none
@@ -1559,9 +1562,9 @@ Root enables
 unit            enable                                                                       timing
 ==============  ===========================================================================  =======================
 lock control    ``cfg_run ^ (state != IDLE) | state == LOST | take_result | scale_busy |``   state, step and scale
-                ``result_ready | take_window | cr_dump | step != STEP_IDLE | pl_update |``   decodes, 14 flops,
-                ``smp_fifo_error | load_pending | carrier_clear | lc_search_start |``        about 4 levels
-                ``lc_search_return | lc_detect``
+                ``result_ready | take_window | cr_dump | step != STEP_IDLE | pl_update |``   decodes, 15 flops,
+                ``smp_fifo_error | error_pending | load_pending | carrier_clear |``          about 4 levels
+                ``lc_search_start | lc_search_return | lc_detect``
 SRAM wrappers   ``read_pending``, the read strobe (section Memories)                         one flop, no logic
 code memory     ``cg_code_req | mf_code_req | reg_code_req | code0_men | code1_men |``       3 levels
                 ``|trk_read | |mf_read | |host_read``
@@ -1593,7 +1596,8 @@ Every state change needs one of the terms: a detection or verify result needs
 ``result_ready``, the pull-in exit ``pl_update``, a lost window, the end of a
 pull-in at its 16th window and the end of pilot sync a step of the window
 machine, a dwell start in SEARCH ``take_window`` (``mf_dwell_start`` in
-SEARCH, which moves ``lc_search_window``), a FIFO error ``smp_fifo_error``, a
+SEARCH, which moves ``lc_search_window``), a FIFO error ``smp_fifo_error`` and
+then ``error_pending`` while it waits for the windows that ended before it, a
 start or stop the ``cfg_run`` term and the return from LOST its own term.
 ``load_pending`` keeps the gate open until the first decimated sample of
 pull-in. Two groups hold under a valid bit. ``fll_run`` and ``near_run`` are
