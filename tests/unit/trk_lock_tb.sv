@@ -240,8 +240,15 @@ module trk_lock_tb;
   reg carrier_loaded = 1'b0;
   integer carrier_loads = 0;
 
+  integer error_cycle = 0;
+  reg error_seen = 1'b0;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (rst_n && smp_fifo_error) begin
+      error_cycle = cycle;
+      error_seen = 1'b1;
+    end
     if (rst_n) begin
       detects = detects + lc_detect;
       returns = returns + lc_search_return;
@@ -270,6 +277,9 @@ module trk_lock_tb;
   // cycle of the last loss and the LOST states seen, sampled between edges
   integer lost_cycle = 0;
   integer lost_states = 0;
+  integer track_states = 0;
+  integer sync_states = 0;
+  integer lock_after_error = 0;
 
   always @(negedge clk) begin
     if (rst_n && lc_lock_lost) begin
@@ -277,6 +287,15 @@ module trk_lock_tb;
     end
     if (rst_n && lc_state == 3'd6) begin
       lost_states = lost_states + 1;
+    end
+    if (rst_n && lc_state == 3'd5) begin
+      track_states = track_states + 1;
+    end
+    if (rst_n && lc_state == 3'd4) begin
+      sync_states = sync_states + 1;
+    end
+    if (rst_n && error_seen && lock) begin
+      lock_after_error = lock_after_error + 1;
     end
   end
 
@@ -351,6 +370,129 @@ module trk_lock_tb;
   integer lost_before;
   integer dump_cycle;
   integer count_loss_delay;
+  integer offset;
+  integer variant;
+
+  // soft symbol at SYM_SHIFT 6
+  function [9:0] soft_symbol(input integer prompt_i, input negative);
+    integer value;
+    begin
+      value = (negative ? -prompt_i : prompt_i) >>> 6;
+      value = value > 511 ? 511 : (value < -512 ? -512 : value);
+      soft_symbol = value[9:0];
+    end
+  endfunction
+
+  // A FIFO error pulse and one window, the error offset cycles after the dump (negative: before
+  // it). As in the core, the dump and the loop update come only while lock control tracks.
+  integer symbols_before;
+  integer count_before;
+  integer gained_before;
+  integer track_lost_before;
+
+  task window_near_error(input integer symbol_k, input integer prompt_i, input integer prompt_q, input invalid,
+                         input [15:0] error, input integer error_offset, input with_window);
+    integer relative;
+    reg dumped;
+    begin
+      dumped = 1'b0;
+      error_seen = 1'b0;
+      lock_after_error = 0;
+      lost_states = 0;
+      track_states = 0;
+      sync_states = 0;
+      symbols_before = symbols_seen;
+      count_before = lc_symbol_count;
+      gained_before = gained;
+      track_lost_before = lost;
+      for (relative = error_offset < 0 ? error_offset : 0; relative <= 40; relative = relative + 1) begin
+        smp_fifo_error <= relative == error_offset;
+        cr_dump <= 1'b0;
+        pl_update <= 1'b0;
+        if (relative == 0 && with_window && lc_tracking) begin
+          cr_symbol <= symbol_k;
+          cr_p_i <= prompt_i;
+          cr_p_q <= prompt_q;
+          cr_invalid <= invalid;
+          cr_dump <= 1'b1;
+          dumped = 1'b1;
+        end
+        if (relative == 15 && dumped && lc_tracking) begin
+          pl_update <= 1'b1;
+          pl_error <= error;
+        end
+        @(negedge clk);
+      end
+      smp_fifo_error <= 1'b0;
+      cr_dump <= 1'b0;
+      pl_update <= 1'b0;
+      repeat (60) @(negedge clk);
+    end
+  endtask
+
+  // LOST 13 cycles after the error, or at the decision of a window dumped up to 12 cycles after
+  // it or still in its steps, 21 cycles after the dump
+  function integer lost_due(input integer error_offset, input with_window);
+    begin
+      lost_due = 13;
+      if (with_window && error_offset >= -12 && 21 - error_offset > 13) begin
+        lost_due = 21 - error_offset;
+      end
+    end
+  endfunction
+
+  integer step_window;
+
+  task start_pullin;
+    begin
+      cfg_run <= 1'b0;
+      repeat (3) @(negedge clk);
+      cfg_run <= 1'b1;
+      repeat (3) @(negedge clk);
+      dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd24000, 9'd44, 1'b0);
+      repeat (10) @(negedge clk);
+    end
+  endtask
+
+  // a new pull-in, its first first_weak windows below LOCK_THRESH, then pilot sync on the
+  // first pilot with the polarity asked for (SYNC_PILOTS is 1 here)
+  task enter_track(input negative, input integer first_weak);
+    begin
+      start_pullin;
+      for (step_window = 0; step_window < 4; step_window = step_window + 1) begin
+        track_window(k % SYMBOLS, step_window < first_weak ? 100 : 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      for (step_window = 0; step_window < 4 && lc_state == 3'd4; step_window = step_window + 1) begin
+        prompt = 3000;
+        if ((k % SYMBOLS) % SPACING == 0) begin
+          prompt = (pilot_bit((k % SYMBOLS) / SPACING) ^ negative) ? -3000 : 3000;
+        end
+        track_window(k % SYMBOLS, prompt, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+    end
+  endtask
+
+  // good windows in track up to a lock count of 15 and lock
+  task fill_lock;
+    begin
+      for (step_window = 0; step_window < 8 && !(lock && lc_lock_count == 4'd15); step_window = step_window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+    end
+  endtask
+
+  // the next window a data window (odd k) or a pilot
+  task align_window(input data);
+    begin
+      if (((k % SYMBOLS) % SPACING != 0) != data) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+    end
+  endtask
 
   initial begin
     repeat (4) @(negedge clk);
@@ -480,8 +622,9 @@ module trk_lock_tb;
     smp_fifo_error <= 1'b1;
     @(negedge clk);
     smp_fifo_error <= 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (20) @(negedge clk);
     check(lost == 2 && lc_state == 3'd1, "FIFO error in tracking goes to lost");
+    check(lost_cycle - error_cycle == 13, "LOST 13 cycles after a FIFO error in pull-in");
 
     // one counted pilot ties every candidate at |a_c| = 1, so the lowest candidate wins
     dwell_result(32'd100000, 32'd100, 32'd100, 8'd40, 3'd4, 16'd640, 17'd12000, 9'd33, 1'b0);
@@ -658,6 +801,140 @@ module trk_lock_tb;
       end
     end
     check(lc_state == 3'd5 && lost == lost_before, "track 24 windows after the start of pull-in");
+
+    // a data window in track whose own decision empties the lock count sends its symbol
+    enter_track(1'b1, 0);
+    fill_lock;
+    check(lc_state == 3'd5 && lock && lc_lock_count == 4'd15 && lc_polarity, "track with lock before a loss by the count");
+    align_window(1'b0);
+    for (window = 0; window < 7; window = window + 1) begin
+      track_window(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd5 && lc_lock_count == 4'd1 && (k % SYMBOLS) % SPACING != 0, "data window next at lock count 1");
+    lost_before = lost;
+    symbols_before = symbols_seen;
+    count_before = lc_symbol_count;
+    track_window(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    check(symbols_seen == symbols_before + 1 && last_symbol == soft_symbol(5000, 1'b1),
+          "symbol of the data window that empties the lock count");
+    check(lc_symbol_count == count_before + 1, "symbol count steps for the window that empties the lock count");
+    check(lost == lost_before + 1 && lc_state == 3'd1 && !lock && lc_lock_count == 4'd0,
+          "LOST with lock low and count 0 after a data window");
+
+    // a pilot window that empties the count sends nothing
+    enter_track(1'b0, 0);
+    fill_lock;
+    align_window(1'b1);
+    for (window = 0; window < 7; window = window + 1) begin
+      track_window(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+      k = k + 1;
+    end
+    check(lc_state == 3'd5 && lc_lock_count == 4'd1 && (k % SYMBOLS) % SPACING == 0, "pilot window next at lock count 1");
+    lost_before = lost;
+    symbols_before = symbols_seen;
+    count_before = lc_symbol_count;
+    track_window(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, 1'b0, 1'b0, 1'b0);
+    k = k + 1;
+    check(symbols_seen == symbols_before && lc_symbol_count == count_before, "no symbol from the pilot window that empties the count");
+    check(lost == lost_before + 1 && lc_state == 3'd1 && lc_lock_count == 4'd0, "LOST with count 0 after a pilot window");
+
+    // a FIFO error near the dump of a data window in track: the window is decided in full, a good
+    // one at 15 and a bad one at 13, lock falls at the error, and LOST follows the decision
+    for (offset = -12; offset <= 20; offset = offset + 1) begin
+      for (variant = 0; variant < 2; variant = variant + 1) begin
+        enter_track(offset < 0, 0);
+        fill_lock;
+        align_window(1'b1);
+        window_near_error(k % SYMBOLS, 5000, variant ? 4000 : 100, 1'b0, 16'd10, offset, 1'b1);
+        k = k + 1;
+        if (variant == 0) begin
+          $display("FIFO error %0d cycles after a dump: LOST %0d cycles after the error", offset, lost_cycle - error_cycle);
+        end
+        check(symbols_seen == symbols_before + 1 && last_symbol == soft_symbol(5000, offset < 0),
+              "symbol of a data window dumped near a FIFO error");
+        check(lc_symbol_count == count_before + 1, "symbol count of a data window dumped near a FIFO error");
+        check(lost == track_lost_before + 1 && lost_states == 1 && lc_state == 3'd1, "one LOST after a FIFO error in track");
+        check(lost_cycle - error_cycle == lost_due(offset, 1'b1), "LOST at the decision of a window dumped near a FIFO error");
+        check(lc_lock_count == (variant ? 4'd13 : 4'd15), "lock count of a window dumped near a FIFO error");
+        check(lock_after_error == 0 && !lock, "lock low from the FIFO error on");
+      end
+    end
+
+    // an invalid window dumped near the error sends nothing and leaves the count
+    for (offset = -12; offset <= 12; offset = offset + 12) begin
+      enter_track(1'b0, 0);
+      fill_lock;
+      align_window(1'b1);
+      window_near_error(k % SYMBOLS, 5000, 100, 1'b1, 16'd10, offset, 1'b1);
+      k = k + 1;
+      check(symbols_seen == symbols_before && lc_symbol_count == count_before && lc_lock_count == 4'd15,
+            "nothing from an invalid window near a FIFO error");
+      check(lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1),
+            "LOST at the decision of an invalid window near a FIFO error");
+    end
+
+    // a window that brings the count to 15 while the error waits raises no lock
+    for (offset = -12; offset <= 20; offset = offset + 8) begin
+      enter_track(1'b0, 1);
+      for (window = 0; window < 8 && lc_lock_count < 4'd14; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd5 && !lock && lc_lock_count == 4'd14, "track without lock at a count of 14");
+      align_window(1'b1);
+      window_near_error(k % SYMBOLS, 3000, 0, 1'b0, 16'd10, offset, 1'b1);
+      k = k + 1;
+      check(lock_after_error == 0 && gained == gained_before, "no lock gained while a FIFO error waits");
+      check(lc_lock_count == 4'd15 && lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1),
+            "count 15 from the window decided while an error waits, then LOST");
+    end
+
+    // in pull-in, a bad window whose loop update hands over is decided, and LOST follows
+    for (offset = -12; offset <= 12; offset = offset + 8) begin
+      start_pullin;
+      for (window = 0; window < 3; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd3 && lc_lock_count == 4'd11, "pull-in at a count of 11 after three small errors");
+      window_near_error(k % SYMBOLS, 100, 0, 1'b0, 16'd0, offset, 1'b1);
+      k = k + 1;
+      $display("FIFO error %0d cycles after a dump in pull-in: LOST %0d cycles after the error, %0d cycles in pilot sync",
+               offset, lost_cycle - error_cycle, sync_states);
+      check(lost == track_lost_before + 1 && lost_states == 1 && lc_state == 3'd1 && track_states == 0,
+            "LOST after a FIFO error in pull-in with a window in flight");
+      check(lost_cycle - error_cycle == lost_due(offset, 1'b1) && lc_lock_count == 4'd9 && symbols_seen == symbols_before,
+            "pull-in window decided before LOST");
+    end
+
+    // in pilot sync, the pilot that would end it is decided, and LOST follows instead of track
+    for (offset = -12; offset <= 20; offset = offset + 8) begin
+      start_pullin;
+      for (window = 0; window < 4; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd4, "pilot sync for a FIFO error");
+      align_window(1'b0);
+      expected_count = lc_lock_count;
+      window_near_error(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, offset, 1'b1);
+      k = k + 1;
+      check(lost == track_lost_before + 1 && lc_state == 3'd1 && track_states == 0,
+            "LOST after a FIFO error in pilot sync, no track");
+      check(lost_cycle - error_cycle == lost_due(offset, 1'b1) && lc_lock_count == expected_count - 2
+            && symbols_seen == symbols_before, "pilot decided before LOST in pilot sync");
+    end
+
+    // no window in flight: LOST 13 cycles after the error, nothing sent
+    enter_track(1'b0, 0);
+    fill_lock;
+    check(lc_state == 3'd5 && lock, "track with lock before a lone FIFO error");
+    window_near_error(k % SYMBOLS, 0, 0, 1'b0, 16'd0, 0, 1'b0);
+    check(lost == track_lost_before + 1 && lost_cycle - error_cycle == 13, "LOST 13 cycles after a lone FIFO error in track");
+    check(symbols_seen == symbols_before && lc_symbol_count == count_before && lc_lock_count == 4'd15
+          && lock_after_error == 0, "nothing sent and lock low after a lone FIFO error");
 
     cfg_run <= 1'b0;
     repeat (3) @(negedge clk);
