@@ -299,13 +299,13 @@ module lock_control #(
   // closes comes at most 12 cycles after the strobe (4 to the decimator's
   // first sample of a pair, 4 to its output, 4 through the code NCO, the
   // code generator and the correlators), so the error waits 12 cycles and
-  // then for the decision of a window whose steps have begun.
+  // then for a decide step or the idle step. No pilot read is out at either,
+  // so none returns after the root gate has closed.
   reg       error_pending;
   reg [3:0] error_wait;
-  wire error_due = error_pending & (error_wait == 4'd0)
-                 & ~((step == STEP_IDLE) & cr_dump) & (step != STEP_PILOTS) & (step != STEP_SYMBOL);
+  wire error_due = error_pending & (error_wait == 4'd0) & ((step == STEP_IDLE) | (step == STEP_DECIDE));
 
-  // lock falls with the error itself
+  // lock falls with the error itself, and no handover starts while it waits
   wire error_seen = error_pending | (smp_fifo_error & tracking);
 
   always @(*) begin
@@ -331,16 +331,16 @@ module lock_control #(
       PULLIN: begin
         if (error_due || window_lost) begin
           state_next = LOST;
-        end else if (fll_done) begin
+        end else if (fll_done && !error_seen) begin
           state_next = PILOT_SYNC;
-        end else if (pullin_expired) begin
+        end else if (pullin_expired && !error_seen) begin
           state_next = (near_run == 3'd4) ? PILOT_SYNC : LOST;
         end
       end
       PILOT_SYNC: begin
         if (error_due || window_lost) begin
           state_next = LOST;
-        end else if (sync_done) begin
+        end else if (sync_done && !error_seen) begin
           state_next = TRACK;
         end
       end
