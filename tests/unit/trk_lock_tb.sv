@@ -430,13 +430,26 @@ module trk_lock_tb;
     end
   endtask
 
-  // LOST 13 cycles after the error, or at the decision of a window dumped up to 12 cycles after
-  // it or still in its steps, 21 cycles after the dump
-  function integer lost_due(input integer error_offset, input with_window);
+  // The window machine decides 21 cycles after the dump and is idle again after one predict
+  // step, 4 cycles more with the next window's pilot bit read in track, 12 more with the eight
+  // candidate reads of a sync pilot, and 9 more again for the candidate choice.
+  localparam IDLE_PLAIN = 23;
+  localparam IDLE_READ = 27;
+  localparam IDLE_SYNC = 35;
+  localparam IDLE_CHOICE = 44;
+  localparam IDLE_CHOICE_READ = 48;
+
+  // LOST 13 cycles after the error if the machine is idle then, at the decision of a window
+  // dumped up to 12 cycles after the error, or else when the machine is idle again
+  function integer lost_due(input integer error_offset, input with_window, input integer idle);
     begin
       lost_due = 13;
-      if (with_window && error_offset >= -12 && 21 - error_offset > 13) begin
-        lost_due = 21 - error_offset;
+      if (with_window && error_offset >= -12) begin
+        if (21 - error_offset >= 13) begin
+          lost_due = 21 - error_offset;
+        end else if (idle - error_offset > 13) begin
+          lost_due = idle - error_offset;
+        end
       end
     end
   endfunction
@@ -856,7 +869,7 @@ module trk_lock_tb;
               "symbol of a data window dumped near a FIFO error");
         check(lc_symbol_count == count_before + 1, "symbol count of a data window dumped near a FIFO error");
         check(lost == track_lost_before + 1 && lost_states == 1 && lc_state == 3'd1, "one LOST after a FIFO error in track");
-        check(lost_cycle - error_cycle == lost_due(offset, 1'b1), "LOST at the decision of a window dumped near a FIFO error");
+        check(lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_READ), "LOST at the decision of a window dumped near a FIFO error");
         check(lc_lock_count == (variant ? 4'd13 : 4'd15), "lock count of a window dumped near a FIFO error");
         check(lock_after_error == 0 && !lock, "lock low from the FIFO error on");
       end
@@ -871,7 +884,7 @@ module trk_lock_tb;
       k = k + 1;
       check(symbols_seen == symbols_before && lc_symbol_count == count_before && lc_lock_count == 4'd15,
             "nothing from an invalid window near a FIFO error");
-      check(lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1),
+      check(lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_READ),
             "LOST at the decision of an invalid window near a FIFO error");
     end
 
@@ -887,7 +900,7 @@ module trk_lock_tb;
       window_near_error(k % SYMBOLS, 3000, 0, 1'b0, 16'd10, offset, 1'b1);
       k = k + 1;
       check(lock_after_error == 0 && gained == gained_before, "no lock gained while a FIFO error waits");
-      check(lc_lock_count == 4'd15 && lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1),
+      check(lc_lock_count == 4'd15 && lost == track_lost_before + 1 && lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_READ),
             "count 15 from the window decided while an error waits, then LOST");
     end
 
@@ -905,7 +918,7 @@ module trk_lock_tb;
                offset, lost_cycle - error_cycle, sync_states);
       check(lost == track_lost_before + 1 && lost_states == 1 && lc_state == 3'd1 && track_states == 0,
             "LOST after a FIFO error in pull-in with a window in flight");
-      check(lost_cycle - error_cycle == lost_due(offset, 1'b1) && lc_lock_count == 4'd9 && symbols_seen == symbols_before,
+      check(lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_PLAIN) && lc_lock_count == 4'd9 && symbols_seen == symbols_before,
             "pull-in window decided before LOST");
     end
 
@@ -923,7 +936,7 @@ module trk_lock_tb;
       k = k + 1;
       check(lost == track_lost_before + 1 && lc_state == 3'd1 && track_states == 0,
             "LOST after a FIFO error in pilot sync, no track");
-      check(lost_cycle - error_cycle == lost_due(offset, 1'b1) && lc_lock_count == expected_count - 2
+      check(lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_CHOICE) && lc_lock_count == expected_count - 2
             && symbols_seen == symbols_before, "pilot decided before LOST in pilot sync");
     end
 

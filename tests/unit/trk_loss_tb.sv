@@ -351,7 +351,9 @@ module trk_loss_tb;
   // ended before the error's sample when its dump comes at most 12 cycles after the error: the
   // first sample after a window reaches its decimated strobe 8 cycles after its own strobe, and
   // the dump follows 4 cycles later. The dump is taken from the code phase, because a lock
-  // control that left tracking at the error would not see it.
+  // control that left tracking at the error would not see it. Lock control decides a window 21
+  // cycles after its dump and is idle again 2 cycles later, or 6 when it reads the next window's
+  // pilot bit.
   integer stop_delay = 40;
   integer offsets_seen [0:52];
   reg [15:0] status;
@@ -364,6 +366,7 @@ module trk_loss_tb;
     integer symbols_before;
     integer offset;
     integer due;
+    integer idle;
     reg     decided;
     reg     dumped;
     integer prompt_i;
@@ -408,8 +411,11 @@ module trk_loss_tb;
       prompt_i = dump_p_i;
       prompt_q = dump_p_q;
       due = error_edge + 13;
-      if (decided && window_dump + 21 > due) begin
+      idle = window_dump + ((k + 1) % SYMBOLS % SPACING == 0 ? 27 : 23);
+      if (decided && window_dump + 21 >= due) begin
         due = window_dump + 21;
+      end else if (decided && idle > due) begin
+        due = idle;
       end
       if (offset >= -24 && offset <= 28) begin
         offsets_seen[offset + 24] = 1;
