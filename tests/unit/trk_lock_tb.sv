@@ -35,6 +35,7 @@ module trk_lock_tb;
   reg  [3:0]  cfg_verify_dwells = 4'd1;
   reg  [8:0]  cfg_search_start = 9'd5;
   reg  [7:0]  cfg_sync_pilots = 8'd8;
+  reg  [4:0]  cfg_pilot_spacing = 5'd2;
   reg         smp_fifo_error = 1'b0;
   reg         dec_valid = 1'b0;
   reg  [16:0] dec_index = 17'd0;
@@ -100,7 +101,7 @@ module trk_lock_tb;
     .cfg_dwell_segs    (8'd2),
     .cfg_acq_thresh    (8'd96),
     .cfg_search_start  (cfg_search_start),
-    .cfg_pilot_spacing (5'd2),
+    .cfg_pilot_spacing (cfg_pilot_spacing),
     .cfg_verify_dwells (cfg_verify_dwells),
     .cfg_fll_thresh    (16'd1024),
     .cfg_lock_thresh   (16'd256),
@@ -242,6 +243,8 @@ module trk_lock_tb;
 
   integer error_cycle = 0;
   reg error_seen = 1'b0;
+  integer pilot_returns = 0;
+  integer last_return = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -270,6 +273,10 @@ module trk_lock_tb;
       if (lc_symbol_valid) begin
         symbols_seen = symbols_seen + 1;
         last_symbol = lc_symbol;
+      end
+      if (pm_lc_rvalid) begin
+        pilot_returns = pilot_returns + 1;
+        last_return = cycle;
       end
     end
   end
@@ -389,6 +396,7 @@ module trk_lock_tb;
   integer count_before;
   integer gained_before;
   integer track_lost_before;
+  integer returns_before;
 
   task window_near_error(input integer symbol_k, input integer prompt_i, input integer prompt_q, input invalid,
                          input [15:0] error, input integer error_offset, input with_window);
@@ -405,6 +413,7 @@ module trk_lock_tb;
       count_before = lc_symbol_count;
       gained_before = gained;
       track_lost_before = lost;
+      returns_before = pilot_returns;
       for (relative = error_offset < 0 ? error_offset : 0; relative <= 40; relative = relative + 1) begin
         smp_fifo_error <= relative == error_offset;
         cr_dump <= 1'b0;
@@ -453,6 +462,49 @@ module trk_lock_tb;
       end
     end
   endfunction
+
+  // every pilot bit read after the window returns before LOST, none when LOST comes at the decision
+  task check_reads(input integer error_offset, input integer reads, input [511:0] label);
+    begin
+      if (error_offset >= -12 && 21 - error_offset >= 13) begin
+        reads = 0;
+      end
+      check(pilot_returns - returns_before == reads && (reads == 0 || last_return < lost_cycle), label);
+    end
+  endtask
+
+  // delays from the error to LOST by situation, seen and due
+  integer longest [0:6];
+  integer longest_offset [0:6];
+  integer longest_due [0:6];
+  integer expected_delay;
+  integer situation;
+
+  function [319:0] situation_name(input integer number);
+    case (number)
+      0: situation_name = "data window in track";
+      1: situation_name = "pilot window in track";
+      2: situation_name = "sync pilot";
+      3: situation_name = "last sync pilot";
+      4: situation_name = "last sync pilot, pilot bit read next";
+      5: situation_name = "fourth small FLL error in pull-in";
+      default: situation_name = "16th window of pull-in";
+    endcase
+  endfunction
+
+  task note_delay(input integer number, input integer error_offset, input integer due);
+    begin
+      $display("FIFO error %0d cycles after a dump, %0s: LOST %0d cycles after the error", error_offset,
+               situation_name(number), lost_cycle - error_cycle);
+      if (lost_cycle - error_cycle > longest[number]) begin
+        longest[number] = lost_cycle - error_cycle;
+        longest_offset[number] = error_offset;
+      end
+      if (due > longest_due[number]) begin
+        longest_due[number] = due;
+      end
+    end
+  endtask
 
   integer step_window;
 
@@ -508,6 +560,11 @@ module trk_lock_tb;
   endtask
 
   initial begin
+    for (situation = 0; situation < 7; situation = situation + 1) begin
+      longest[situation] = 0;
+      longest_offset[situation] = 0;
+      longest_due[situation] = 0;
+    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     for (index = 0; index < 256; index = index + 1) begin
@@ -863,8 +920,9 @@ module trk_lock_tb;
         window_near_error(k % SYMBOLS, 5000, variant ? 4000 : 100, 1'b0, 16'd10, offset, 1'b1);
         k = k + 1;
         if (variant == 0) begin
-          $display("FIFO error %0d cycles after a dump: LOST %0d cycles after the error", offset, lost_cycle - error_cycle);
+          note_delay(0, offset, lost_due(offset, 1'b1, IDLE_READ));
         end
+        check_reads(offset, 1, "next pilot bit returned before LOST in track");
         check(symbols_seen == symbols_before + 1 && last_symbol == soft_symbol(5000, offset < 0),
               "symbol of a data window dumped near a FIFO error");
         check(lc_symbol_count == count_before + 1, "symbol count of a data window dumped near a FIFO error");
@@ -888,6 +946,21 @@ module trk_lock_tb;
             "LOST at the decision of an invalid window near a FIFO error");
     end
 
+    // a pilot window in track near the error gives its count and no symbol, and reads nothing after it
+    for (offset = -12; offset <= 20; offset = offset + 1) begin
+      enter_track(1'b0, 0);
+      fill_lock;
+      align_window(1'b0);
+      window_near_error(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, offset, 1'b1);
+      k = k + 1;
+      expected_delay = lost_due(offset, 1'b1, IDLE_PLAIN);
+      note_delay(1, offset, expected_delay);
+      check(symbols_seen == symbols_before && lc_symbol_count == count_before && lc_lock_count == 4'd13,
+            "pilot window near a FIFO error counted without a symbol");
+      check(lost == track_lost_before + 1 && lost_states == 1 && lost_cycle - error_cycle == expected_delay
+            && pilot_returns == returns_before, "LOST after a FIFO error near a pilot window in track");
+    end
+
     // a window that brings the count to 15 while the error waits raises no lock
     for (offset = -12; offset <= 20; offset = offset + 8) begin
       enter_track(1'b0, 1);
@@ -904,8 +977,9 @@ module trk_lock_tb;
             "count 15 from the window decided while an error waits, then LOST");
     end
 
-    // in pull-in, a bad window whose loop update hands over is decided, and LOST follows
-    for (offset = -12; offset <= 12; offset = offset + 8) begin
+    // in pull-in, a bad window whose loop update would hand over is decided, and LOST follows
+    // without pilot sync. From 16 cycles after the dump the update comes first and hands over.
+    for (offset = -12; offset <= 15; offset = offset + 1) begin
       start_pullin;
       for (window = 0; window < 3; window = window + 1) begin
         track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
@@ -914,16 +988,56 @@ module trk_lock_tb;
       check(lc_state == 3'd3 && lc_lock_count == 4'd11, "pull-in at a count of 11 after three small errors");
       window_near_error(k % SYMBOLS, 100, 0, 1'b0, 16'd0, offset, 1'b1);
       k = k + 1;
-      $display("FIFO error %0d cycles after a dump in pull-in: LOST %0d cycles after the error, %0d cycles in pilot sync",
-               offset, lost_cycle - error_cycle, sync_states);
+      expected_delay = lost_due(offset, 1'b1, IDLE_PLAIN);
+      note_delay(5, offset, expected_delay);
       check(lost == track_lost_before + 1 && lost_states == 1 && lc_state == 3'd1 && track_states == 0,
             "LOST after a FIFO error in pull-in with a window in flight");
-      check(lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_PLAIN) && lc_lock_count == 4'd9 && symbols_seen == symbols_before,
+      check(lost_cycle - error_cycle == expected_delay && lc_lock_count == 4'd9 && symbols_seen == symbols_before,
             "pull-in window decided before LOST");
+      check(sync_states == 0 && lost == track_lost_before + 1 && lost_cycle - error_cycle == expected_delay,
+            "pull-in kept until LOST while a FIFO error waits");
     end
 
+    // at the 16th window of a pull-in, near FLL errors hand over, but not while an error waits
+    for (offset = -12; offset <= 21; offset = offset + 1) begin
+      start_pullin;
+      for (window = 1; window <= 15; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 2000, 1'b0, window <= 12 ? 16'd9000 : (window % 2 ? 16'd8000 : -16'sd8000),
+                     1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd3 && lc_lock_count == 4'd15, "pull-in at its 16th window after near errors");
+      window_near_error(k % SYMBOLS, 3000, 2000, 1'b0, -16'sd8000, offset, 1'b1);
+      k = k + 1;
+      expected_delay = lost_due(offset, 1'b1, IDLE_PLAIN);
+      note_delay(6, offset, expected_delay);
+      check(sync_states == 0 && lost_states == 1 && lost == track_lost_before + 1 && lost_cycle - error_cycle == expected_delay,
+            "pull-in kept until LOST at its 16th window while an error waits");
+    end
+
+    // in pilot sync, an ordinary pilot is decided and read for its candidates before LOST
+    cfg_sync_pilots <= 8'd2;
+    for (offset = -12; offset <= 28; offset = offset + 1) begin
+      start_pullin;
+      for (window = 0; window < 4; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd4, "pilot sync for a FIFO error");
+      align_window(1'b0);
+      expected_count = lc_lock_count;
+      window_near_error(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, offset, 1'b1);
+      k = k + 1;
+      expected_delay = lost_due(offset, 1'b1, IDLE_SYNC);
+      note_delay(2, offset, expected_delay);
+      check(lost == track_lost_before + 1 && lost_states == 1 && track_states == 0 && lost_cycle - error_cycle == expected_delay
+            && lc_lock_count == expected_count - 2, "sync pilot decided before LOST");
+      check_reads(offset, 8, "candidate reads returned before LOST in pilot sync");
+    end
+    cfg_sync_pilots <= 8'd1;
+
     // in pilot sync, the pilot that would end it is decided, and LOST follows instead of track
-    for (offset = -12; offset <= 20; offset = offset + 8) begin
+    for (offset = -12; offset <= 36; offset = offset + 1) begin
       start_pullin;
       for (window = 0; window < 4; window = window + 1) begin
         track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
@@ -936,9 +1050,38 @@ module trk_lock_tb;
       k = k + 1;
       check(lost == track_lost_before + 1 && lc_state == 3'd1 && track_states == 0,
             "LOST after a FIFO error in pilot sync, no track");
-      check(lost_cycle - error_cycle == lost_due(offset, 1'b1, IDLE_CHOICE) && lc_lock_count == expected_count - 2
+      expected_delay = lost_due(offset, 1'b1, IDLE_CHOICE);
+      note_delay(3, offset, expected_delay);
+      check(lost_cycle - error_cycle == expected_delay && lc_lock_count == expected_count - 2
             && symbols_seen == symbols_before, "pilot decided before LOST in pilot sync");
+      check(track_states == 0 && lost_states == 1 && lost == track_lost_before + 1 && lost_cycle - error_cycle == expected_delay,
+            "pilot sync kept until LOST after the last sync pilot");
+      check_reads(offset, 8, "candidate reads returned before LOST in pilot sync");
     end
+
+    // Every window is a pilot at a spacing of 1, so the last sync pilot at the end of the period
+    // is followed by the next window's pilot bit read, the longest wait of the window machine.
+    cfg_pilot_spacing <= 5'd1;
+    for (offset = -12; offset <= 36; offset = offset + 1) begin
+      k = k - k % SYMBOLS + SYMBOLS + 3;
+      start_pullin;
+      for (window = 0; window < 4; window = window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      check(lc_state == 3'd4 && k % SYMBOLS == SYMBOLS - 1, "pilot sync at the last window of the period");
+      expected_count = lc_lock_count;
+      window_near_error(k % SYMBOLS, 5000, 4000, 1'b0, 16'd10, offset, 1'b1);
+      k = k + 1;
+      expected_delay = lost_due(offset, 1'b1, IDLE_CHOICE_READ);
+      note_delay(4, offset, expected_delay);
+      check(lost_cycle - error_cycle == expected_delay && lc_lock_count == expected_count - 2
+            && symbols_seen == symbols_before, "pilot decided before LOST in pilot sync");
+      check(track_states == 0 && lost_states == 1 && lost == track_lost_before + 1 && lost_cycle - error_cycle == expected_delay,
+            "pilot sync kept until LOST after the last sync pilot");
+      check_reads(offset, 9, "candidate reads and the next pilot bit returned before LOST");
+    end
+    cfg_pilot_spacing <= 5'd2;
 
     // no window in flight: LOST 13 cycles after the error, nothing sent
     enter_track(1'b0, 0);
@@ -948,6 +1091,19 @@ module trk_lock_tb;
     check(lost == track_lost_before + 1 && lost_cycle - error_cycle == 13, "LOST 13 cycles after a lone FIFO error in track");
     check(symbols_seen == symbols_before && lc_symbol_count == count_before && lc_lock_count == 4'd15
           && lock_after_error == 0, "nothing sent and lock low after a lone FIFO error");
+
+    expected_delay = 0;
+    offset = 0;
+    for (situation = 0; situation < 7; situation = situation + 1) begin
+      $display("longest delay from a FIFO error to LOST, %0s: %0d cycles, the error %0d cycles after the dump",
+               situation_name(situation), longest[situation], longest_offset[situation]);
+      check(longest[situation] == longest_due[situation], "longest delay from a FIFO error to LOST");
+      if (longest[situation] > expected_delay) begin
+        expected_delay = longest[situation];
+        offset = situation;
+      end
+    end
+    $display("longest delay from a FIFO error to LOST: %0d cycles, %0s", expected_delay, situation_name(offset));
 
     cfg_run <= 1'b0;
     repeat (3) @(negedge clk);

@@ -231,6 +231,8 @@ module trk_loss_tb;
   integer lost_edge = 0;
   integer losses = 0;
   integer strobe_edge = 0;
+  integer pilot_returns = 0;
+  integer return_edge = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -251,6 +253,10 @@ module trk_loss_tb;
     if (u_core.lc_lock_lost) begin
       lost_edge = cycle - 1;
       losses = losses + 1;
+    end
+    if (u_core.pm_lc_rvalid) begin
+      pilot_returns = pilot_returns + 1;
+      return_edge = cycle;
     end
   end
 
@@ -364,6 +370,8 @@ module trk_loss_tb;
     integer stop_edge;
     integer count_before;
     integer symbols_before;
+    integer returns_before;
+    integer reads;
     integer offset;
     integer due;
     integer idle;
@@ -389,6 +397,7 @@ module trk_loss_tb;
       count_before = u_core.lc_lock_count;
       symbols_before = port_symbols;
       reg_read(SYMBOL_COUNT, count_read);
+      returns_before = pilot_returns;
 
       wait_until(window_dump + target - stop_delay - 1);
       adc_hold = 1'b1;
@@ -424,6 +433,9 @@ module trk_loss_tb;
                offset, k, lost_edge - error_edge, decided ? "decided" : "touched");
       check(losses == 1 && lost_edge == due, "LOST after the underflow at the window's decision");
       check(!decided || dumped, "dump of the window that ended before the error");
+      reads = (decided && due != window_dump + 21 && (k + 1) % SYMBOLS % SPACING == 0) ? 1 : 0;
+      check(pilot_returns - returns_before == reads && (reads == 0 || return_edge < lost_edge),
+            "next pilot bit returned before LOST after the underflow");
       check(!dumped || !dump_invalid, "window before the error valid");
       check(!dumped || good_window(prompt_i, prompt_q) == !bad, "window good with the signal and bad without");
 
