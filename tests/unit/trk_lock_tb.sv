@@ -18,14 +18,28 @@ module trk_lock_tb;
 
   integer cycle = 0;
 
+  // the first 30 failures are shown, and after them the first of every other message
+  reg [511:0] failed_labels [0:63];
+  integer failed_kinds = 0;
+
   task check(input condition, input [511:0] label);
+    integer kind;
+    reg known;
     begin
       if (condition) begin
         passed = passed + 1;
       end else begin
         failed = failed + 1;
-        if (failed < 30) begin
+        known = 1'b0;
+        for (kind = 0; kind < failed_kinds; kind = kind + 1) begin
+          known = known | (failed_labels[kind] == label);
+        end
+        if (failed < 30 || !known) begin
           $display("FAIL at cycle %0d: %0s", cycle, label);
+        end
+        if (!known && failed_kinds < 64) begin
+          failed_labels[failed_kinds] = label;
+          failed_kinds = failed_kinds + 1;
         end
       end
     end
