@@ -143,9 +143,12 @@ row.
        invalid.
      - medium
      - The sample timeline never stops, so a front-end reset does not move
-       the code phase; a FIFO error in tracking goes to LOST (lock cleared,
-       no symbols) and reacquires, and in search discards the dwell.
-     - ``fifo``: error during tracking
+       the code phase; a FIFO error in tracking clears lock, goes to LOST
+       once the windows that ended before it are decided (the windows it
+       touches send nothing) and reacquires, and in search discards the
+       dwell.
+     - ``fifo``: error during tracking; ``trk_lock_tb`` and ``trk_loss_tb``:
+       errors around a window's dump
    * - C5
      - After ``rst_n`` in the middle of an SPI transfer the rest of the
        transfer could write registers.

@@ -567,11 +567,11 @@ bits 7:5 and 8) keep their values through LOST and SEARCH and are cleared when
 the next pull-in starts. Writing ``CONTROL.RUN`` with 0 returns to IDLE
 from any state. A FIFO error in SEARCH or VERIFY discards the current dwell.
 In PULLIN, PILOT_SYNC or TRACK it clears ``lock`` at once and goes to LOST when
-every window that ended before its sample is decided, 13 cycles after
-``smp_fifo_error`` or at the decision of a window dumped within 12 cycles of
-it, so up to one window decision (33 cycles) later. The tracker reset returns
-lock control to IDLE; if ``RUN`` is still 1 it goes on to SEARCH at
-``SEARCH_START``.
+every window that ended before its sample is decided and the window machine has
+finished its pilot reads, so up to one window decision later, 13 to 39 cycles
+after ``smp_fifo_error``, and no handover to PILOT_SYNC or TRACK starts in
+between. The tracker reset returns lock control to IDLE; if ``RUN`` is still 1
+it goes on to SEARCH at ``SEARCH_START``.
 
 On leaving VERIFY (or SEARCH) for PULLIN the search stops, and at the next
 decimated strobe the code NCO is loaded from H of the last dwell result and
