@@ -73,7 +73,7 @@ requires the three latency counts in each of the 20 logs.
 Reference with the lock control repairs
 ---------------------------------------
 
-The RTL under test carries three lock control repairs that release 1.1 lacks,
+The RTL under test carries four lock control repairs that release 1.1 lacks,
 so the reference is release 1.1 with the same repairs made by hand in
 ``tests/lockstep/repairs_1_1.patch``. The patch changes ``lock_control.v``,
 ``matched_filter.v`` and ``dmd_core.v`` of commit d42df0d register for
@@ -101,6 +101,13 @@ proofs' flat copy of release 1.1 takes the same file.
        first segment starts) and ``mf_dwell_window``, connected in
        ``dmd_core``. In SEARCH lock control loads ``lc_search_window`` from
        them, below a search start and a detection.
+   * - FIFO error wait and the decision of a window that leaves tracking
+     - ``error_pending`` and ``error_wait`` (4 bits), set to 12 by a FIFO
+       error in tracking, counted down and cleared when the next state is
+       not a tracking state. ``error_due`` replaces ``smp_fifo_error`` in the
+       moves of PULLIN, PILOT_SYNC and TRACK to LOST, and ``error_seen``
+       clears ``lc_lock`` and holds back its rise. The symbol and
+       ``SYMBOL_COUNT`` step of the decide step move beside ``lock_count``.
 
 Run with the files of commit 6f24c4f and ``THREADS=4``. Without the patch
 (the target of commit a500eec, on the same RTL under test) six of the twelve
@@ -192,6 +199,52 @@ THREADS=6`` on commit 53a1b26 ran all 109 mutants in 1,857 s and passed
 ``workload``, 32 by a unit bench, 2 by the comparison on all twelve runs and 5
 by a proof, one of them (lock control without ``pl_update``) under the fact
 ``loop_update_in_window``.
+
+FIFO error wait
+~~~~~~~~~~~~~~~
+
+The fourth repair is made in the patch in the same text as in the RTL under
+test, less the ``error_pending`` term of the root enable, because release 1.1
+has no clock gates. The patch is written with ``diff -u`` from a copy of
+release 1.1's three files and applies without fuzz or offset.
+
+Run on the RTL of commit 37d6be7 with ``THREADS=4``, first with the patch of
+the three earlier repairs and then with the fourth added. Only the ``fifo``
+run saw the repair. Its overflow in TRACK at 1,446,327 ns goes to LOST at
+least 12 cycles later in the RTL under test, and after the restart the bench
+logs a detection in window 0 rather than 5. ``spi_miso`` differed first at
+cycle 174533, ``irq`` at 175234, and ``lock``, ``sym_valid`` and ``sym_data``
+from cycle 262719 on. Both benches passed.
+
+.. list-table:: make lockstep on commit 37d6be7, before and after the fourth repair
+   :header-rows: 1
+
+   * - patch
+     - result
+     - time
+   * - three repairs
+     - 11 equal, ``fifo`` differs at cycle 174533 (1515914.260 ns),
+       ``spi_miso``: reference 0, checkout 1
+     - 105 s
+   * - four repairs
+     - 12 equal, 4,494,333 cycles, ``fifo`` 293,195 of them
+     - 109 s
+
+::
+
+   fifo                             BENCH PASS         BENCH PASS            293195  equal
+   12 runs, 4494333 cycles compared, 12 equal, 0 failed
+
+The new term of lock control's root enable shifts the names of the mutants
+of the terms after it by one: ``without10`` is now the enable without
+``error_pending``, and ``load_pending``, ``carrier_clear``,
+``lc_search_start`` and ``lc_search_return`` are ``without11`` to
+``without14``. The lock control rows of ``tests/gating/mutant_results.tsv``
+and ``GATING_MUTANT_UNITS`` still carry the numbers of the earlier RTL, and
+``make lockstep-gate-mutants`` was not run on this RTL. The comparison on
+``fifo`` alone catches ``without10`` at cycle 166846 on ``spi_miso``, and
+the bench fails on that copy (``IRQ_STATUS 0001 after a FIFO error in TRACK,
+expected FIFO_ERR and LOCK_LOST``).
 
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
