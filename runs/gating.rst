@@ -59,8 +59,9 @@ Reference with the lock control repairs
 ``tests/lockstep/repairs_1_1.patch`` to it with ``patch -p1`` and no fuzz. A
 patch that is empty or does not apply exactly stops the target. The patch
 makes the pull-in bound (``pullin_windows``, ``near_run``), the lock count of
-the losing window and the restart window of the acquisition reset
-(``mf_dwell_start``, ``mf_dwell_window``) in release 1.1's lock control,
+the losing window, the restart window of the acquisition reset
+(``mf_dwell_start``, ``mf_dwell_window``) and the FIFO error wait
+(``error_pending``, ``error_wait``) in release 1.1's lock control,
 matched filter and core, register for register as in the RTL under test
 (``runs/lockstep.rst``, section Reference with the lock control repairs). Every
 target that reads ``rtl_1_1`` compares against it: the proofs and their
@@ -141,6 +142,58 @@ those of the release 1.3 runs. ``make gating-mutants`` was not run in full.
    lock_control.u_unit_gate.without8: proved under updates (601 s, lock_control: UNDECIDED, no answer in 600 s; bounded check found no difference in steps 0 to 19 (10 clk cycles); variant updates: proved (12 s))
    lock_control.u_unit_gate.without11: differs (5 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);; variant updates: differs (5 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);))
    lock_control.u_unit_gate.without13: proved (17 s)
+
+With the FIFO error wait in the patch lock control pairs 50 registers, and
+``error_pending`` and ``error_wait`` are compared at every step. The proofs,
+facts and register-by-register check pass as they stand, with no change to
+a script, a setting or a fact. Lock control's induction at depth 20 closed
+in 14 s, and ``loop_update_in_window``, which reads lock control's step
+machine, was proved at its depth of 6.
+
+Run on the RTL of commit 37d6be7 with the patch of commit 5be4c2c and
+``THREADS=4``, each target on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``make gating-proofs``
+     - 20 of 20 units proved, lock control at depth 20 with 50 registers
+       paired
+     - 288 s
+   * - ``make gating-proofs-fault``
+     - 20 of 20 faulty copies refuted, lock control's at step 5 on
+       ``lc_search_start``
+     - 201 s
+   * - ``make gating-facts``
+     - 13 of 13 facts proved
+     - 42 s
+   * - ``make gating-facts-fault``
+     - 13 of 13 faulty copies refuted
+     - 119 s
+   * - ``make gating-strict``
+     - 6 units proved register by register, 14 open as expected (lock
+       control INCONCLUSIVE, a difference that rests on an open bit of
+       release 1.1's ``divide_bit``)
+     - 65 s
+   * - ``make gating-strict-fault``
+     - the code NCO's copy refuted (NOT-EQUIVALENT)
+     - 2 s
+
+::
+
+   lock_control: 50 registers paired, 28 outputs; 1.1 registers without a namesake: none; new registers: none
+   lock_control: PASS, proved by induction (depth 20)
+   20 of 20 units proved
+
+The induction proof does not settle lock control's enable without
+``error_pending`` (``without10``). Run on that copy it gave no answer in
+1,200 s, and the bounded check found no difference in its 10 cycles, which
+are too few to reach tracking from reset. The comparison with release 1.1
+on ``fifo`` catches that mutant. ``make gating-mutants`` was not run, and
+its lock control names are those of the RTL before ``error_pending``.
 
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
