@@ -181,8 +181,8 @@ gating-proofs-fault: gating-rtl
 GATING_MUTANT_UNITS ?= doppler_combiner integrator matched_filter peak_search \
   code_generator.u_unit_gate.without2 code_generator.u_unit_gate.without3 code_generator.u_unit_gate.without4 \
   code_memory.u_unit_gate.without3 code_memory.u_unit_gate.without4 correlators.u_unit_gate.without3 \
-  lock_control.u_unit_gate.without1 lock_control.u_unit_gate.without8 lock_control.u_unit_gate.without11 \
-  lock_control.u_unit_gate.without13 memory_bist.u_unit_gate.without2 pilot_memory.u_unit_gate.without2 \
+  lock_control.u_unit_gate.without1 lock_control.u_unit_gate.without8 lock_control.u_unit_gate.without12 \
+  lock_control.u_unit_gate.without14 memory_bist.u_unit_gate.without2 pilot_memory.u_unit_gate.without2 \
   register_file.u_unit_gate.without8
 # the matched filter's mutants need more than the proofs' 600 s to reach their first difference
 GATING_MUTANT_TIMEOUT ?= 1200
