@@ -188,12 +188,29 @@ Run on the RTL of commit 37d6be7 with the patch of commit 5be4c2c and
    lock_control: PASS, proved by induction (depth 20)
    20 of 20 units proved
 
+The amended wait (the patch of commit e3587d7, on the RTL of commit 10195f7)
+was run again with ``THREADS=6``, each target on its own, and every target
+passed: ``gating-proofs`` 20 of 20 (lock control by induction at depth 20,
+304 s), ``gating-proofs-fault`` 20 of 20 refuted (111 s), ``gating-facts`` 13
+of 13 (39 s), ``gating-facts-fault`` 13 of 13 refuted (150 s),
+``gating-strict`` 6 units register by register (65 s) and
+``gating-strict-fault`` (2 s).
+
 The induction proof does not settle lock control's enable without
-``error_pending`` (``without10``). Run on that copy it gave no answer in
-1,200 s, and the bounded check found no difference in its 10 cycles, which
-are too few to reach tracking from reset. The comparison with release 1.1
-on ``fifo`` catches that mutant. ``make gating-mutants`` was not run, and
-its lock control names are those of the RTL before ``error_pending``.
+``error_pending`` (``without10``). ``make gating-mutants`` on lock control's
+``without1``, ``without8``, ``without10``, ``without12`` and ``without14``
+(``THREADS=8``, 2,405 s, the names of the RTL with ``error_pending``) gave::
+
+   lock_control.u_unit_gate.without1: proved (18 s)
+   lock_control.u_unit_gate.without8: proved under updates (1202 s, lock_control: UNDECIDED, no answer in 1200 s; bounded check found no difference in steps 0 to 19 (10 clk cycles); variant updates: proved (14 s))
+   lock_control.u_unit_gate.without10: undecided under updates (1201 s, lock_control: UNDECIDED, no answer in 1200 s; bounded check found no difference in steps 0 to 19 (10 clk cycles); variant updates: undecided (1201 s, ...))
+   lock_control.u_unit_gate.without12: differs (5 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);; variant updates: differs (6 s, ...))
+   lock_control.u_unit_gate.without14: proved (21 s)
+
+The bounded check's 10 cycles are too few to reach tracking from reset.
+``without10`` stays out of ``GATING_MUTANT_UNITS`` and is settled by
+``trk_lock_tb`` (``runs/lockstep.rst``); the other four give the results that
+``tests/gating/mutant_results.tsv`` holds for them under their new names.
 
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.

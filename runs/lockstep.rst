@@ -104,10 +104,12 @@ proofs' flat copy of release 1.1 takes the same file.
    * - FIFO error wait and the decision of a window that leaves tracking
      - ``error_pending`` and ``error_wait`` (4 bits), set to 12 by a FIFO
        error in tracking, counted down and cleared when the next state is
-       not a tracking state. ``error_due`` replaces ``smp_fifo_error`` in the
+       not a tracking state. ``error_due`` (the wait over, the window
+       machine idle or at a decide step) replaces ``smp_fifo_error`` in the
        moves of PULLIN, PILOT_SYNC and TRACK to LOST, and ``error_seen``
-       clears ``lc_lock`` and holds back its rise. The symbol and
-       ``SYMBOL_COUNT`` step of the decide step move beside ``lock_count``.
+       clears ``lc_lock``, holds back its rise and blocks the handovers to
+       PILOT_SYNC and TRACK. The symbol and ``SYMBOL_COUNT`` step of the
+       decide step move beside ``lock_count``.
 
 Run with the files of commit 6f24c4f and ``THREADS=4``. Without the patch
 (the target of commit a500eec, on the same RTL under test) six of the twelve
@@ -208,43 +210,52 @@ test, less the ``error_pending`` term of the root enable, because release 1.1
 has no clock gates. The patch is written with ``diff -u`` from a copy of
 release 1.1's three files and applies without fuzz or offset.
 
-Run on the RTL of commit 37d6be7 with ``THREADS=4``, first with the patch of
-the three earlier repairs and then with the fourth added. Only the ``fifo``
-run saw the repair. Its overflow in TRACK at 1,446,327 ns goes to LOST at
-least 12 cycles later in the RTL under test, and after the restart the bench
-logs a detection in window 0 rather than 5. ``spi_miso`` differed first at
-cycle 174533, ``irq`` at 175234, and ``lock``, ``sym_valid`` and ``sym_data``
-from cycle 262719 on. Both benches passed.
+The patch took the first form of the repair (commit 5be4c2c) and then the
+amended wait (commit e3587d7). Run on the RTL of commit 37d6be7 with
+``THREADS=4``, first with the patch of the three earlier repairs and then with
+the first form added, only the ``fifo`` run saw the repair. Its overflow in
+TRACK goes to LOST at least 12 cycles later in the RTL under test, and after
+the restart the bench logs a detection in window 0 rather than 5.
+``spi_miso`` differed first at cycle 174533, ``irq`` at 175234, and ``lock``,
+``sym_valid`` and ``sym_data`` from cycle 262719 on. Both benches passed.
 
-.. list-table:: make lockstep on commit 37d6be7, before and after the fourth repair
+.. list-table:: make lockstep before and after the fourth repair
    :header-rows: 1
 
-   * - patch
+   * - patch, RTL under test
      - result
      - time
-   * - three repairs
+   * - three repairs, 37d6be7
      - 11 equal, ``fifo`` differs at cycle 174533 (1515914.260 ns),
        ``spi_miso``: reference 0, checkout 1
      - 105 s
-   * - four repairs
+   * - four repairs (first form), 37d6be7
      - 12 equal, 4,494,333 cycles, ``fifo`` 293,195 of them
      - 109 s
+   * - four repairs (amended), files of e3587d7, ``THREADS=8``
+     - 12 equal, 4,494,333 cycles
+     - 61 s
 
 ::
 
    fifo                             BENCH PASS         BENCH PASS            293195  equal
    12 runs, 4494333 cycles compared, 12 equal, 0 failed
 
-The new term of lock control's root enable shifts the names of the mutants
-of the terms after it by one: ``without10`` is now the enable without
+The new term of lock control's root enable moves the names of the mutants of
+the terms after it up by one: ``without10`` is the enable without
 ``error_pending``, and ``load_pending``, ``carrier_clear``,
-``lc_search_start`` and ``lc_search_return`` are ``without11`` to
-``without14``. The lock control rows of ``tests/gating/mutant_results.tsv``
-and ``GATING_MUTANT_UNITS`` still carry the numbers of the earlier RTL, and
-``make lockstep-gate-mutants`` was not run on this RTL. The comparison on
-``fifo`` alone catches ``without10`` at cycle 166846 on ``spi_miso``, and
-the bench fails on that copy (``IRQ_STATUS 0001 after a FIFO error in TRACK,
-expected FIFO_ERR and LOCK_LOST``).
+``lc_search_start``, ``lc_search_return`` and ``lc_detect`` are ``without11``
+to ``without15``. ``GATING_MUTANT_UNITS`` and the lock control rows of
+``tests/gating/mutant_results.tsv`` follow (commit fccd179), and ``make
+gating-mutants`` on lock control's five listed or new mutants gave the same
+results under the new names (``runs/gating.rst``). ``make
+lockstep-gate-mutants LOCKSTEP_MUTANT_PROOFS=tests/gating/mutant_results.tsv
+THREADS=4`` on the files of that commit ran all 110 mutants in 1,832 s and
+passed (``110 mutants, 0 unsettled, 1832 s``): 70 settled by the comparison on
+``workload``, 33 by a unit bench, 2 by the comparison on all twelve runs and 5
+by a proof. The new mutant is settled by the lock control bench::
+
+   lock_control.u_unit_gate.without10, enable without error_pending: trk_lock_tb, cycle 6679, FIFO error in tracking goes to lost (8 s)
 
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
