@@ -138,8 +138,8 @@ of its view in ``make views-faults``:
        pins on which sign-off ends the bounded paths from ``rst_n`` and
        ``spi_cs_n``, which the netlist leaves out.
 
-The figures of these checks for the release 1.5 layout (``make views`` on the
-build of the release run, a clean checkout of commit 2e1ebf7) are:
+The figures of these checks for the release 1.6 layout (``make views`` on the
+build of the release run, a clean checkout of commit 10195f7) are:
 
 .. list-table::
    :header-rows: 1
@@ -151,20 +151,20 @@ build of the release run, a clean checkout of commit 2e1ebf7) are:
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
      - 74 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0115 ns (``irq`` at typ); the scan
+       largest difference 0.0092 ns (``sym_data[2]`` at slow); the scan
        outputs have clock-to-output arcs in ``shift`` only, since
        ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 52,740 nets, no driver without parasitics at slow, typ and fast
+     - 52,859 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check but the five scan outputs held low in
        ``func`` and ``bist``; the slacks of this check come from a session
        with every mode loaded and are not sign-off's
    * - against sign-off
      - every endpoint equal to sign-off's to 0.0001 ns in every mode:
-       worst setup +1.1988 ns in ``func`` and ``bist`` and +1.3738 ns in
-       ``shift`` at slow, worst hold +0.0984 ns and +0.0910 ns at fast;
-       22,858 endpoints in ``func`` at slow, 30,299 in ``shift``
+       worst setup +1.2626 ns in ``func`` and ``bist`` and +1.4700 ns in
+       ``shift`` at slow, worst hold +0.1043 ns and +0.0926 ns at fast;
+       22,873 endpoints in ``func`` at slow, 30,319 in ``shift``
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
 a removed pin, a fast view made from the slow one, a view of another mode,
@@ -339,23 +339,23 @@ flops of each domain follow each other in the order ``spi_sck``, ``adc_clk``,
    * - 0
      - 8
      - 15
-     - 1471
+     - 1472
    * - 1
      - 9
      - 16
-     - 1471
+     - 1472
    * - 2
      - 10
      - 18
-     - 1471
+     - 1472
    * - 3
      - 12
      - 19
-     - 1470
+     - 1471
    * - 4
      - 13
      - 20
-     - 1470
+     - 1471
 
 Chain 0 holds the three links between clock domains and starts at the
 falling-edge flop ``u_core.u_spi_slave.spi_miso``, which takes
@@ -368,10 +368,10 @@ A test program shifts at 25 MHz as follows:
 1. Hold ``bist_en`` at 0 and pull ``rst_n`` low. Set ``test_mode`` to 1 while
    ``rst_n`` is low, keep ``rst_n`` low for at least 70 ns after that, and
    leave it high.
-2. Set ``scan_en`` to 1 and apply 1471 rising edges of ``clk`` at 40 ns. Drive
+2. Set ``scan_en`` to 1 and apply 1472 rising edges of ``clk`` at 40 ns. Drive
    ``scan_in`` from 0 ns to 10 ns after each rising edge, and read
    ``scan_out`` in the last 10 ns before the next one. One load takes
-   58.84 us, and the chains unload while the next pattern loads.
+   58.88 us, and the chains unload while the next pattern loads.
 3. Set ``scan_en`` to 0 for the capture edges, still at 40 ns, and return to
    step 2.
 4. After the last unload, set ``scan_en`` to 0 and pull ``rst_n`` low. Set
@@ -433,8 +433,8 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release 1.5 run (``make signoff`` from
-a clean checkout of commit 2e1ebf7), as written by the script. The SPEF that
+The tables below are the report of the release 1.6 run (``make signoff`` from
+a clean checkout of commit 10195f7), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.
@@ -444,62 +444,62 @@ Flops that drive the SRAM inputs:
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    2.981    76     2.943  3.160  3.193  -0.179      6.207   0.536
-u_ram_code1   A_CLK       func   slow    2.981    76     2.943  3.160  3.193  -0.179      5.574   0.676
-u_ram_integ0  A_CLK       func   slow    2.939    167    2.979  3.039  3.074  -0.100      2.435   0.563
-u_ram_integ1  A_CLK       func   slow    2.921    167    3.005  3.044  3.074  -0.123      2.380   0.534
-u_ram_integ2  A_CLK       func   slow    3.011    167    2.977  3.038  3.074  -0.027      2.030   0.542
-u_ram_integ3  A_CLK       func   slow    2.919    167    3.005  3.044  3.074  -0.125      2.370   0.469
-u_ram_pilot   A_CLK       func   slow    2.988    27     2.887  3.000  3.078  -0.012      5.986   0.466
-u_ram_code0   A_CLK       func   fast    1.295    76     1.274  1.384  1.397  -0.089      7.524   0.233
-u_ram_code1   A_CLK       func   fast    1.315    76     1.274  1.384  1.397  -0.069      7.170   0.273
-u_ram_integ0  A_CLK       func   fast    1.248    167    1.304  1.314  1.331  -0.066      5.919   0.219
-u_ram_integ1  A_CLK       func   fast    1.244    167    1.304  1.317  1.350  -0.073      5.896   0.223
-u_ram_integ2  A_CLK       func   fast    1.276    167    1.304  1.314  1.331  -0.038      5.703   0.209
-u_ram_integ3  A_CLK       func   fast    1.243    167    1.304  1.317  1.351  -0.074      5.875   0.219
-u_ram_pilot   A_CLK       func   fast    1.280    27     1.256  1.316  1.358  -0.036      7.453   0.207
-u_ram_code0   A_CLK       shift  slow    2.981    76     2.943  3.160  3.193  -0.179      37.526  0.536
-u_ram_code1   A_CLK       shift  slow    2.981    76     2.943  3.160  3.193  -0.179      36.894  0.676
-u_ram_integ0  A_CLK       shift  slow    2.939    167    2.979  3.039  3.074  -0.100      33.755  0.563
-u_ram_integ1  A_CLK       shift  slow    2.921    167    3.005  3.044  3.074  -0.123      33.700  0.534
-u_ram_integ2  A_CLK       shift  slow    3.011    167    2.977  3.038  3.074  -0.027      33.350  0.542
-u_ram_integ3  A_CLK       shift  slow    2.919    167    3.005  3.044  3.074  -0.125      33.690  0.469
-u_ram_pilot   A_CLK       shift  slow    2.988    27     2.887  3.000  3.078  -0.012      37.306  0.466
-u_ram_code0   A_CLK       shift  fast    1.295    76     1.274  1.384  1.397  -0.089      38.844  0.233
-u_ram_code1   A_CLK       shift  fast    1.315    76     1.274  1.384  1.397  -0.069      38.490  0.273
-u_ram_integ0  A_CLK       shift  fast    1.248    167    1.304  1.314  1.331  -0.066      37.239  0.219
-u_ram_integ1  A_CLK       shift  fast    1.244    167    1.304  1.317  1.350  -0.073      37.216  0.223
-u_ram_integ2  A_CLK       shift  fast    1.276    167    1.304  1.314  1.331  -0.038      37.023  0.209
-u_ram_integ3  A_CLK       shift  fast    1.243    167    1.304  1.317  1.351  -0.074      37.195  0.219
-u_ram_pilot   A_CLK       shift  fast    1.280    27     1.256  1.316  1.358  -0.036      38.773  0.207
-u_ram_code0   A_CLK       bist   slow    2.981    76     2.943  3.160  3.193  -0.179      6.207   0.536
-u_ram_code0   A_BIST_CLK  bist   slow    2.981    14     3.015  3.016  3.018  -0.035      3.867   0.836
-u_ram_code1   A_CLK       bist   slow    2.981    76     2.943  3.160  3.193  -0.179      5.574   0.676
-u_ram_code1   A_BIST_CLK  bist   slow    2.981    14     3.015  3.016  3.018  -0.035      3.872   0.913
-u_ram_integ0  A_CLK       bist   slow    2.939    167    2.979  3.039  3.074  -0.100      2.435   0.563
-u_ram_integ0  A_BIST_CLK  bist   slow    2.940    14     3.015  3.016  3.018  -0.076      5.919   0.511
-u_ram_integ1  A_CLK       bist   slow    2.921    167    3.005  3.044  3.074  -0.123      2.380   0.534
-u_ram_integ1  A_BIST_CLK  bist   slow    2.921    14     3.015  3.016  3.018  -0.095      5.847   0.581
-u_ram_integ2  A_CLK       bist   slow    3.011    167    2.977  3.038  3.074  -0.027      2.030   0.542
-u_ram_integ2  A_BIST_CLK  bist   slow    3.011    14     3.015  3.016  3.018  -0.005      5.535   0.571
-u_ram_integ3  A_CLK       bist   slow    2.919    167    3.005  3.044  3.074  -0.125      2.370   0.469
-u_ram_integ3  A_BIST_CLK  bist   slow    2.919    14     3.015  3.016  3.018  -0.097      5.843   0.587
-u_ram_pilot   A_CLK       bist   slow    2.988    27     2.887  3.000  3.078  -0.012      5.986   0.466
-u_ram_pilot   A_BIST_CLK  bist   slow    2.988    13     3.015  3.016  3.018  -0.028      4.701   1.109
-u_ram_code0   A_CLK       bist   fast    1.295    76     1.274  1.384  1.397  -0.089      7.524   0.233
-u_ram_code0   A_BIST_CLK  bist   fast    1.295    14     1.294  1.296  1.297  -0.001      6.785   0.252
-u_ram_code1   A_CLK       bist   fast    1.315    76     1.274  1.384  1.397  -0.069      7.170   0.273
-u_ram_code1   A_BIST_CLK  bist   fast    1.315    14     1.294  1.296  1.297  0.019       6.807   0.277
-u_ram_integ0  A_CLK       bist   fast    1.248    167    1.304  1.314  1.331  -0.066      5.919   0.219
-u_ram_integ0  A_BIST_CLK  bist   fast    1.248    14     1.294  1.296  1.297  -0.048      7.428   0.195
-u_ram_integ1  A_CLK       bist   fast    1.244    167    1.304  1.317  1.350  -0.073      5.896   0.223
-u_ram_integ1  A_BIST_CLK  bist   fast    1.244    14     1.294  1.296  1.297  -0.052      7.447   0.230
-u_ram_integ2  A_CLK       bist   fast    1.276    167    1.304  1.314  1.331  -0.038      5.703   0.209
-u_ram_integ2  A_BIST_CLK  bist   fast    1.276    14     1.294  1.296  1.297  -0.020      7.228   0.208
-u_ram_integ3  A_CLK       bist   fast    1.243    167    1.304  1.317  1.351  -0.074      5.875   0.219
-u_ram_integ3  A_BIST_CLK  bist   fast    1.243    14     1.294  1.296  1.297  -0.053      7.445   0.233
-u_ram_pilot   A_CLK       bist   fast    1.280    27     1.256  1.316  1.358  -0.036      7.453   0.207
-u_ram_pilot   A_BIST_CLK  bist   fast    1.280    13     1.294  1.296  1.297  -0.016      6.953   0.309
+u_ram_code0   A_CLK       func   slow    3.078    76     3.108  3.217  3.244  -0.139      6.399   0.490
+u_ram_code1   A_CLK       func   slow    3.072    76     3.108  3.217  3.244  -0.145      6.225   0.511
+u_ram_integ0  A_CLK       func   slow    2.999    167    3.084  3.141  3.197  -0.142      1.937   0.494
+u_ram_integ1  A_CLK       func   slow    2.986    167    3.084  3.139  3.188  -0.153      2.015   0.493
+u_ram_integ2  A_CLK       func   slow    3.000    167    3.084  3.141  3.196  -0.141      1.916   0.528
+u_ram_integ3  A_CLK       func   slow    2.952    167    3.084  3.139  3.188  -0.187      2.117   0.456
+u_ram_pilot   A_CLK       func   slow    3.027    27     2.961  3.054  3.108  -0.027      6.282   0.465
+u_ram_code0   A_CLK       func   fast    1.328    76     1.356  1.401  1.414  -0.073      7.575   0.214
+u_ram_code1   A_CLK       func   fast    1.315    76     1.356  1.401  1.414  -0.086      7.524   0.217
+u_ram_integ0  A_CLK       func   fast    1.292    167    1.332  1.370  1.409  -0.078      5.800   0.210
+u_ram_integ1  A_CLK       func   fast    1.282    167    1.332  1.369  1.395  -0.087      5.800   0.216
+u_ram_integ2  A_CLK       func   fast    1.294    167    1.332  1.370  1.409  -0.076      5.793   0.215
+u_ram_integ3  A_CLK       func   fast    1.260    167    1.332  1.369  1.395  -0.109      5.820   0.210
+u_ram_pilot   A_CLK       func   fast    1.305    27     1.303  1.354  1.385  -0.049      7.578   0.212
+u_ram_code0   A_CLK       shift  slow    3.078    76     3.108  3.217  3.244  -0.139      37.719  0.490
+u_ram_code1   A_CLK       shift  slow    3.072    76     3.108  3.217  3.244  -0.145      37.545  0.511
+u_ram_integ0  A_CLK       shift  slow    2.999    167    3.084  3.141  3.197  -0.142      33.257  0.494
+u_ram_integ1  A_CLK       shift  slow    2.986    167    3.084  3.139  3.188  -0.153      33.335  0.493
+u_ram_integ2  A_CLK       shift  slow    3.000    167    3.084  3.141  3.196  -0.141      33.236  0.528
+u_ram_integ3  A_CLK       shift  slow    2.952    167    3.084  3.139  3.188  -0.187      33.436  0.456
+u_ram_pilot   A_CLK       shift  slow    3.027    27     2.961  3.054  3.108  -0.027      37.602  0.465
+u_ram_code0   A_CLK       shift  fast    1.328    76     1.356  1.401  1.414  -0.073      38.895  0.214
+u_ram_code1   A_CLK       shift  fast    1.315    76     1.356  1.401  1.414  -0.086      38.844  0.217
+u_ram_integ0  A_CLK       shift  fast    1.292    167    1.332  1.370  1.409  -0.078      37.120  0.210
+u_ram_integ1  A_CLK       shift  fast    1.282    167    1.332  1.369  1.395  -0.087      37.120  0.216
+u_ram_integ2  A_CLK       shift  fast    1.294    167    1.332  1.370  1.409  -0.076      37.113  0.215
+u_ram_integ3  A_CLK       shift  fast    1.260    167    1.332  1.369  1.395  -0.109      37.140  0.210
+u_ram_pilot   A_CLK       shift  fast    1.305    27     1.303  1.354  1.385  -0.049      38.898  0.212
+u_ram_code0   A_CLK       bist   slow    3.078    76     3.108  3.217  3.244  -0.139      6.399   0.490
+u_ram_code0   A_BIST_CLK  bist   slow    3.078    14     3.121  3.125  3.127  -0.047      3.562   1.173
+u_ram_code1   A_CLK       bist   slow    3.072    76     3.108  3.217  3.244  -0.145      6.225   0.511
+u_ram_code1   A_BIST_CLK  bist   slow    3.072    14     3.121  3.125  3.127  -0.053      4.041   1.181
+u_ram_integ0  A_CLK       bist   slow    2.999    167    3.084  3.141  3.197  -0.142      1.937   0.494
+u_ram_integ0  A_BIST_CLK  bist   slow    3.000    14     3.121  3.125  3.127  -0.125      6.388   0.533
+u_ram_integ1  A_CLK       bist   slow    2.986    167    3.084  3.139  3.188  -0.153      2.015   0.493
+u_ram_integ1  A_BIST_CLK  bist   slow    2.986    14     3.121  3.125  3.127  -0.139      6.038   0.550
+u_ram_integ2  A_CLK       bist   slow    3.000    167    3.084  3.141  3.196  -0.141      1.916   0.528
+u_ram_integ2  A_BIST_CLK  bist   slow    3.000    14     3.121  3.125  3.127  -0.125      5.316   0.538
+u_ram_integ3  A_CLK       bist   slow    2.952    167    3.084  3.139  3.188  -0.187      2.117   0.456
+u_ram_integ3  A_BIST_CLK  bist   slow    2.952    14     3.121  3.125  3.127  -0.173      6.042   0.539
+u_ram_pilot   A_CLK       bist   slow    3.027    27     2.961  3.054  3.108  -0.027      6.282   0.465
+u_ram_pilot   A_BIST_CLK  bist   slow    3.027    13     3.121  3.124  3.127  -0.097      4.407   1.621
+u_ram_code0   A_CLK       bist   fast    1.328    76     1.356  1.401  1.414  -0.073      7.575   0.214
+u_ram_code0   A_BIST_CLK  bist   fast    1.329    14     1.353  1.357  1.360  -0.028      6.496   0.368
+u_ram_code1   A_CLK       bist   fast    1.315    76     1.356  1.401  1.414  -0.086      7.524   0.217
+u_ram_code1   A_BIST_CLK  bist   fast    1.315    14     1.353  1.357  1.360  -0.042      6.663   0.381
+u_ram_integ0  A_CLK       bist   fast    1.292    167    1.332  1.370  1.409  -0.078      5.800   0.210
+u_ram_integ0  A_BIST_CLK  bist   fast    1.292    14     1.353  1.357  1.360  -0.065      7.533   0.221
+u_ram_integ1  A_CLK       bist   fast    1.282    167    1.332  1.369  1.395  -0.087      5.800   0.216
+u_ram_integ1  A_BIST_CLK  bist   fast    1.282    14     1.353  1.357  1.360  -0.075      7.387   0.224
+u_ram_integ2  A_CLK       bist   fast    1.294    167    1.332  1.370  1.409  -0.076      5.793   0.215
+u_ram_integ2  A_BIST_CLK  bist   fast    1.294    14     1.353  1.357  1.360  -0.063      7.135   0.222
+u_ram_integ3  A_CLK       bist   fast    1.260    167    1.332  1.369  1.395  -0.109      5.820   0.210
+u_ram_integ3  A_BIST_CLK  bist   fast    1.260    14     1.353  1.357  1.360  -0.097      7.378   0.221
+u_ram_pilot   A_CLK       bist   fast    1.305    27     1.303  1.354  1.385  -0.049      7.578   0.212
+u_ram_pilot   A_BIST_CLK  bist   fast    1.305    13     1.353  1.357  1.360  -0.052      6.932   0.512
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -507,62 +507,61 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    2.981    64     3.024  3.031  3.038  -0.050      1.254   6.051
-u_ram_code1   A_CLK  func   slow    2.981    64     3.075  3.081  3.089  -0.100      1.277   5.984
-u_ram_integ0  A_CLK  func   slow    2.939    32     3.070  3.072  3.074  -0.133      1.409   5.989
-u_ram_integ1  A_CLK  func   slow    2.921    32     3.030  3.031  3.034  -0.110      1.392   6.009
-u_ram_integ2  A_CLK  func   slow    3.011    32     3.057  3.059  3.061  -0.048      1.329   6.063
-u_ram_integ3  A_CLK  func   slow    2.919    32     3.033  3.034  3.035  -0.115      1.399   6.003
-u_ram_pilot   A_CLK  func   slow    2.988    16     3.130  3.132  3.134  -0.144      2.596   4.627
-u_ram_code0   A_CLK  func   fast    1.295    64     1.325  1.333  1.339  -0.038      5.799   2.172
-u_ram_code1   A_CLK  func   fast    1.315    64     1.345  1.351  1.358  -0.036      5.790   2.165
-u_ram_integ0  A_CLK  func   fast    1.248    32     1.320  1.322  1.324  -0.074      5.869   2.148
-u_ram_integ1  A_CLK  func   fast    1.244    32     1.304  1.305  1.306  -0.061      5.857   2.162
-u_ram_integ2  A_CLK  func   fast    1.276    32     1.311  1.313  1.315  -0.037      5.832   2.181
-u_ram_integ3  A_CLK  func   fast    1.243    32     1.304  1.306  1.307  -0.063      5.860   2.159
-u_ram_pilot   A_CLK  func   fast    1.280    16     1.337  1.340  1.342  -0.060      6.289   1.664
-u_ram_code0   A_CLK  shift  slow    2.981    64     3.024  3.031  3.038  -0.050      32.574  6.051
-u_ram_code1   A_CLK  shift  slow    2.981    64     3.075  3.081  3.089  -0.100      32.597  5.984
-u_ram_integ0  A_CLK  shift  slow    2.939    32     3.070  3.072  3.074  -0.133      32.729  5.989
-u_ram_integ1  A_CLK  shift  slow    2.921    32     3.030  3.031  3.034  -0.110      32.712  6.009
-u_ram_integ2  A_CLK  shift  slow    3.011    32     3.057  3.059  3.061  -0.048      32.649  6.063
-u_ram_integ3  A_CLK  shift  slow    2.919    32     3.033  3.034  3.035  -0.115      32.719  6.003
-u_ram_pilot   A_CLK  shift  slow    2.988    16     3.130  3.132  3.134  -0.144      33.916  4.627
-u_ram_code0   A_CLK  shift  fast    1.295    64     1.325  1.333  1.339  -0.038      37.119  2.172
-u_ram_code1   A_CLK  shift  fast    1.315    64     1.345  1.351  1.358  -0.036      37.110  2.165
-u_ram_integ0  A_CLK  shift  fast    1.248    32     1.320  1.322  1.324  -0.074      37.189  2.148
-u_ram_integ1  A_CLK  shift  fast    1.244    32     1.304  1.305  1.306  -0.061      37.177  2.162
-u_ram_integ2  A_CLK  shift  fast    1.276    32     1.311  1.313  1.315  -0.037      37.152  2.181
-u_ram_integ3  A_CLK  shift  fast    1.243    32     1.304  1.306  1.307  -0.063      37.180  2.159
-u_ram_pilot   A_CLK  shift  fast    1.280    16     1.337  1.340  1.342  -0.060      37.609  1.664
-u_ram_code0   A_CLK  bist   slow    2.981    64     3.024  3.031  3.038  -0.050      1.254   6.051
-u_ram_code1   A_CLK  bist   slow    2.981    64     3.075  3.081  3.089  -0.100      1.277   5.984
-u_ram_integ0  A_CLK  bist   slow    2.939    32     3.070  3.072  3.074  -0.133      1.409   5.989
-u_ram_integ1  A_CLK  bist   slow    2.921    32     3.030  3.031  3.034  -0.110      1.392   6.009
-u_ram_integ2  A_CLK  bist   slow    3.011    32     3.057  3.059  3.061  -0.048      1.329   6.063
-u_ram_integ3  A_CLK  bist   slow    2.919    32     3.033  3.034  3.035  -0.115      1.399   6.003
-u_ram_pilot   A_CLK  bist   slow    2.988    16     3.130  3.132  3.134  -0.144      2.596   4.627
-u_ram_code0   A_CLK  bist   fast    1.295    64     1.325  1.333  1.339  -0.038      5.799   2.172
-u_ram_code1   A_CLK  bist   fast    1.315    64     1.345  1.351  1.358  -0.036      5.790   2.165
-u_ram_integ0  A_CLK  bist   fast    1.248    32     1.320  1.322  1.324  -0.074      5.869   2.148
-u_ram_integ1  A_CLK  bist   fast    1.244    32     1.304  1.305  1.306  -0.061      5.857   2.162
-u_ram_integ2  A_CLK  bist   fast    1.276    32     1.311  1.313  1.315  -0.037      5.832   2.181
-u_ram_integ3  A_CLK  bist   fast    1.243    32     1.304  1.306  1.307  -0.063      5.860   2.159
-u_ram_pilot   A_CLK  bist   fast    1.280    16     1.337  1.340  1.342  -0.060      6.289   1.664
+u_ram_code0   A_CLK  func   slow    3.078    64     3.163  3.170  3.179  -0.092      1.303   6.022
+u_ram_code1   A_CLK  func   slow    3.072    64     3.133  3.141  3.150  -0.069      1.283   6.045
+u_ram_integ0  A_CLK  func   slow    2.999    32     3.143  3.144  3.145  -0.145      1.421   5.965
+u_ram_integ1  A_CLK  func   slow    2.986    32     3.133  3.134  3.136  -0.148      1.428   5.972
+u_ram_integ2  A_CLK  func   slow    3.000    32     3.185  3.187  3.188  -0.187      1.447   5.906
+u_ram_integ3  A_CLK  func   slow    2.952    32     3.084  3.086  3.087  -0.134      1.422   5.986
+u_ram_pilot   A_CLK  func   slow    3.027    16     3.157  3.158  3.160  -0.131      2.320   4.684
+u_ram_code0   A_CLK  func   fast    1.328    64     1.375  1.381  1.388  -0.053      5.820   2.162
+u_ram_code1   A_CLK  func   fast    1.315    64     1.355  1.363  1.369  -0.048      5.815   2.169
+u_ram_integ0  A_CLK  func   fast    1.292    32     1.369  1.371  1.373  -0.079      5.872   2.139
+u_ram_integ1  A_CLK  func   fast    1.282    32     1.363  1.364  1.366  -0.082      5.878   2.140
+u_ram_integ2  A_CLK  func   fast    1.294    32     1.387  1.389  1.392  -0.095      5.879   2.115
+u_ram_integ3  A_CLK  func   fast    1.260    32     1.332  1.334  1.335  -0.074      5.872   2.148
+u_ram_pilot   A_CLK  func   fast    1.305    16     1.376  1.377  1.378  -0.072      6.230   1.671
+u_ram_code0   A_CLK  shift  slow    3.078    64     3.163  3.170  3.179  -0.092      32.623  6.022
+u_ram_code1   A_CLK  shift  slow    3.072    64     3.133  3.141  3.150  -0.069      32.603  6.045
+u_ram_integ0  A_CLK  shift  slow    2.999    32     3.143  3.144  3.145  -0.145      32.741  5.965
+u_ram_integ1  A_CLK  shift  slow    2.986    32     3.133  3.134  3.136  -0.148      32.748  5.972
+u_ram_integ2  A_CLK  shift  slow    3.000    32     3.185  3.187  3.188  -0.187      32.767  5.906
+u_ram_integ3  A_CLK  shift  slow    2.952    32     3.084  3.086  3.087  -0.134      32.742  5.986
+u_ram_pilot   A_CLK  shift  slow    3.027    16     3.157  3.158  3.160  -0.131      33.640  4.684
+u_ram_code0   A_CLK  shift  fast    1.328    64     1.375  1.381  1.388  -0.053      37.140  2.162
+u_ram_code1   A_CLK  shift  fast    1.315    64     1.355  1.363  1.369  -0.048      37.135  2.169
+u_ram_integ0  A_CLK  shift  fast    1.292    32     1.369  1.371  1.373  -0.079      37.192  2.139
+u_ram_integ1  A_CLK  shift  fast    1.282    32     1.363  1.364  1.366  -0.082      37.198  2.140
+u_ram_integ2  A_CLK  shift  fast    1.294    32     1.387  1.389  1.392  -0.095      37.199  2.115
+u_ram_integ3  A_CLK  shift  fast    1.260    32     1.332  1.334  1.335  -0.074      37.192  2.148
+u_ram_pilot   A_CLK  shift  fast    1.305    16     1.376  1.377  1.378  -0.072      37.550  1.671
+u_ram_code0   A_CLK  bist   slow    3.078    64     3.163  3.170  3.179  -0.092      1.303   6.022
+u_ram_code1   A_CLK  bist   slow    3.072    64     3.133  3.141  3.150  -0.069      1.283   6.045
+u_ram_integ0  A_CLK  bist   slow    2.999    32     3.143  3.144  3.145  -0.145      1.421   5.965
+u_ram_integ1  A_CLK  bist   slow    2.986    32     3.133  3.134  3.136  -0.148      1.428   5.972
+u_ram_integ2  A_CLK  bist   slow    3.000    32     3.185  3.187  3.188  -0.187      1.447   5.906
+u_ram_integ3  A_CLK  bist   slow    2.952    32     3.084  3.086  3.087  -0.134      1.422   5.986
+u_ram_pilot   A_CLK  bist   slow    3.027    16     3.157  3.158  3.160  -0.131      2.320   4.684
+u_ram_code0   A_CLK  bist   fast    1.328    64     1.375  1.381  1.388  -0.053      5.820   2.162
+u_ram_code1   A_CLK  bist   fast    1.315    64     1.355  1.363  1.369  -0.048      5.815   2.169
+u_ram_integ0  A_CLK  bist   fast    1.292    32     1.369  1.371  1.373  -0.079      5.872   2.139
+u_ram_integ1  A_CLK  bist   fast    1.282    32     1.363  1.364  1.366  -0.082      5.878   2.140
+u_ram_integ2  A_CLK  bist   fast    1.294    32     1.387  1.389  1.392  -0.095      5.879   2.115
+u_ram_integ3  A_CLK  bist   fast    1.260    32     1.332  1.334  1.335  -0.074      5.872   2.148
+u_ram_pilot   A_CLK  bist   fast    1.305    16     1.376  1.377  1.378  -0.072      6.230   1.671
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
 -------------------------
 
-At the workload, release 1.5 draws 10.82 mW by sign-off, which adds the SRAM
+At the workload, release 1.6 draws 11.07 mW by sign-off, which adds the SRAM
 access power that the timer leaves out (``macro_mw`` of the sign-off
-configuration), and 9.05 mW by the flow's own report at the same corner
-(typical, 1.2 V and 25 C) and activity; 7.49 mW in the tracking state by the
-flow (``make power-report`` on the build of the first signing run of release
-1.5, commit a500eec, whose layout is the release run's). The pads take
-3.64 mW, most of it in the ``sym_clk`` output at its 10 pF load; the scan
-outputs stay low outside ``test_mode``. The clock network with the flops'
-clock pins takes 3.76 mW in the flow's reading. Each unit with
+configuration), and 9.29 mW by the flow's own report at the same corner
+(typical, 1.2 V and 25 C) and activity; 7.61 mW in the tracking state by the
+flow (``make power-report`` on the build of the release run, commit 10195f7).
+The pads take 3.64 mW, most of it in the ``sym_clk`` output at its 10 pF
+load; the scan outputs stay low outside ``test_mode``. The clock network with
+the flops' clock pins takes 3.98 mW in the flow's reading. Each unit with
 registers on the core clock stops them behind a root clock gate while it has
 nothing to do (the specification, section Clock gating), so an integrator who
 models the chip's current should expect it to follow the search: the
