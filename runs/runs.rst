@@ -269,10 +269,32 @@ follows the table in its own file.
      - none
      - 936,105
      - ``release_1_5.rst``
+   * - release 1.6, first signing run
+     - 37d6be7
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules;
+       stopped in the drc check after the RTL was amended
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_1_6.rst``
+   * - release 1.6
+     - 10195f7
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules,
+       release bars, views
+     - +1.263
+     - 0
+     - +0.093 (shift)
+     - 0
+     - none
+     - 940,502
+     - ``release_1_6.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.5 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
-the release 1.5 run are in ``signoff.csv``, written by the sign-off command's
-``--record``; those of releases 1.4, 1.3, 1.2 and 1.1 are in
-``release_1_4.rst``, ``release_1_3.rst``, ``release_1_2.rst`` and
-``release_1_1.rst``.
+release 1.6 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
+the release 1.6 run are in ``signoff.csv``, written by the sign-off command's
+``--record``; those of releases 1.5, 1.4, 1.3, 1.2 and 1.1 are in
+``release_1_5.rst``, ``release_1_4.rst``, ``release_1_3.rst``,
+``release_1_2.rst`` and ``release_1_1.rst``.
