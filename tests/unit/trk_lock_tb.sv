@@ -19,10 +19,10 @@ module trk_lock_tb;
   integer cycle = 0;
 
   // the first 30 failures are shown, and after them the first of every other message
-  reg [511:0] failed_labels [0:63];
+  reg [1023:0] failed_labels [0:63];
   integer failed_kinds = 0;
 
-  task check(input condition, input [511:0] label);
+  task check(input condition, input [1023:0] label);
     integer kind;
     reg known;
     begin
@@ -259,6 +259,7 @@ module trk_lock_tb;
   reg error_seen = 1'b0;
   integer pilot_returns = 0;
   integer last_return = 0;
+  integer closed_returns = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -291,6 +292,7 @@ module trk_lock_tb;
       if (pm_lc_rvalid) begin
         pilot_returns = pilot_returns + 1;
         last_return = cycle;
+        closed_returns = closed_returns + !u_lock.unit_enable;
       end
     end
   end
@@ -393,6 +395,9 @@ module trk_lock_tb;
   integer count_loss_delay;
   integer offset;
   integer variant;
+  integer stop_cycle;
+  integer sweep_request;
+  integer sweep_end;
 
   // soft symbol at SYM_SHIFT 6
   function [9:0] soft_symbol(input integer prompt_i, input negative);
@@ -570,6 +575,126 @@ module trk_lock_tb;
         track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
         k = k + 1;
       end
+    end
+  endtask
+
+  // a new pilot sync with a counted pilot window next
+  task reach_sync_pilot;
+    begin
+      start_pullin;
+      for (step_window = 0; step_window < 4; step_window = step_window + 1) begin
+        track_window(k % SYMBOLS, 3000, 0, 1'b0, 16'd0, 1'b0, 1'b0, 1'b0);
+        k = k + 1;
+      end
+      align_window(1'b0);
+      check(lc_state == 3'd4 && (k % SYMBOLS) % SPACING == 0, "pilot sync at a pilot window before RUN = 0");
+    end
+  endtask
+
+  // track with lock, the next window a data window whose decision reads the pilot bit after it
+  task reach_track_read;
+    begin
+      enter_track(1'b0, 0);
+      fill_lock;
+      align_window(1'b1);
+      check(lc_state == 3'd5 && lock && (k % SYMBOLS) % SPACING != 0, "track at a data window before a pilot for RUN = 0");
+    end
+  endtask
+
+  // One window with RUN written 0 from stop cycles after the dump on, or never when stop is
+  // negative. A value sampled at relative cycle r is the one that the edge ending cycle r acts
+  // on, so whatever the stop edge sets is seen from stop + 1 on.
+  integer first_request;
+  integer last_pilot_return;
+  integer pilot_requests;
+  integer run_returns;
+  integer busy_after_stop;
+  integer lock_after_stop;
+  integer known_after_stop;
+  integer symbols_after_stop;
+  integer closed_before;
+
+  task window_run_stop(input integer symbol_k, input integer prompt_i, input integer prompt_q, input integer stop);
+    integer relative;
+    reg dumped;
+    begin
+      dumped = 1'b0;
+      first_request = -1;
+      last_pilot_return = -1;
+      pilot_requests = 0;
+      run_returns = 0;
+      busy_after_stop = 0;
+      lock_after_stop = 0;
+      known_after_stop = 0;
+      symbols_after_stop = 0;
+      symbols_before = symbols_seen;
+      gained_before = gained;
+      track_lost_before = lost;
+      closed_before = closed_returns;
+      carrier_loads = 0;
+      for (relative = 0; relative <= 60; relative = relative + 1) begin
+        if (lc_pilot_req) begin
+          first_request = first_request < 0 ? relative : first_request;
+          pilot_requests = pilot_requests + 1;
+        end
+        if (pm_lc_rvalid) begin
+          last_pilot_return = relative;
+          run_returns = run_returns + 1;
+        end
+        if (stop >= 0 && relative > stop) begin
+          busy_after_stop = busy_after_stop + (lc_state != 3'd0);
+          lock_after_stop = lock_after_stop + (lock || lc_lock);
+          known_after_stop = known_after_stop + lc_pilot_known;
+        end
+        // a window decided at the stop edge still gives its symbol
+        if (stop >= 0 && relative > stop + 1) begin
+          symbols_after_stop = symbols_after_stop + lc_symbol_valid;
+        end
+        cfg_run <= stop < 0 || relative < stop;
+        cr_dump <= 1'b0;
+        pl_update <= 1'b0;
+        if (relative == 0 && lc_tracking) begin
+          cr_symbol <= symbol_k;
+          cr_p_i <= prompt_i;
+          cr_p_q <= prompt_q;
+          cr_invalid <= 1'b0;
+          cr_dump <= 1'b1;
+          dumped = 1'b1;
+        end
+        if (relative == 15 && dumped && lc_tracking) begin
+          pl_update <= 1'b1;
+          pl_error <= 16'd10;
+        end
+        @(negedge clk);
+      end
+      cr_dump <= 1'b0;
+      pl_update <= 1'b0;
+    end
+  endtask
+
+  // what RUN = 0 leaves behind, labelled by its cycle from the first request
+  reg [1023:0] stop_label;
+  reg [511:0] stop_place;
+
+  task check_run_stop(input integer stop, input integer request, input [127:0] situation);
+    begin
+      if (stop >= request) begin
+        $sformat(stop_place, "RUN = 0 at request +%0d, %0s", stop - request, situation);
+      end else begin
+        $sformat(stop_place, "RUN = 0 at request -%0d, %0s", request - stop, situation);
+      end
+      $sformat(stop_label, "pilot return with the root gate open, %0s", stop_place);
+      check(closed_returns == closed_before, stop_label);
+      $sformat(stop_label, "idle from the write on, %0s", stop_place);
+      check(busy_after_stop == 0 && lc_state == 3'd0 && !lc_tracking, stop_label);
+      $sformat(stop_label, "lock low from the write on, %0s", stop_place);
+      check(lock_after_stop == 0 && !lock, stop_label);
+      $sformat(stop_label, "no symbol or lock pulse after the write, %0s", stop_place);
+      check(symbols_after_stop == 0 && gained == gained_before && lost == track_lost_before, stop_label);
+      $sformat(stop_label, "one carrier clear, %0s", stop_place);
+      check(carrier_loads == 1 && carrier_value == 32'd0, stop_label);
+      $sformat(stop_label, "no pilot bit taken, %0s", stop_place);
+      check(known_after_stop == 0 && !lc_pilot_known, stop_label);
     end
   endtask
 
@@ -1118,6 +1243,44 @@ module trk_lock_tb;
       end
     end
     $display("longest delay from a FIFO error to LOST: %0d cycles, %0s", expected_delay, situation_name(offset));
+
+    // RUN = 0 in each cycle from before a window's first pilot request to after its last return,
+    // on a counted sync pilot (eight candidate reads) and in track on the read of the next
+    // window's pilot bit. A run without the write gives the cycles of the reads.
+    cfg_sync_pilots <= 8'd2;
+    reach_sync_pilot;
+    window_run_stop(k % SYMBOLS, 5000, 4000, -1);
+    k = k + 1;
+    $display("sync pilot: requests %0d to %0d cycles after the dump, returns up to %0d", first_request,
+             first_request + pilot_requests - 1, last_pilot_return);
+    check(pilot_requests == 8 && run_returns == 8 && closed_returns == closed_before,
+          "eight candidate reads of a sync pilot without RUN = 0");
+    sweep_request = first_request;
+    sweep_end = last_pilot_return + 2;
+    for (stop_cycle = sweep_request - 2; stop_cycle <= sweep_end; stop_cycle = stop_cycle + 1) begin
+      reach_sync_pilot;
+      window_run_stop(k % SYMBOLS, 5000, 4000, stop_cycle);
+      k = k + 1;
+      check_run_stop(stop_cycle, sweep_request, "pilot sync");
+    end
+    cfg_sync_pilots <= 8'd1;
+
+    reach_track_read;
+    window_run_stop(k % SYMBOLS, 5000, 100, -1);
+    k = k + 1;
+    $display("next pilot bit in track: request %0d cycles after the dump, return at %0d", first_request,
+             last_pilot_return);
+    check(pilot_requests == 1 && run_returns == 1 && lc_pilot_known && closed_returns == closed_before,
+          "next pilot bit read in track without RUN = 0");
+    sweep_request = first_request;
+    sweep_end = last_pilot_return + 2;
+    for (stop_cycle = sweep_request - 2; stop_cycle <= sweep_end; stop_cycle = stop_cycle + 1) begin
+      reach_track_read;
+      window_run_stop(k % SYMBOLS, 5000, 100, stop_cycle);
+      k = k + 1;
+      check_run_stop(stop_cycle, sweep_request, "track");
+    end
+    check(closed_returns == 0, "pilot return with the root gate open, whole bench");
 
     cfg_run <= 1'b0;
     repeat (3) @(negedge clk);
