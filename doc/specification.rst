@@ -1564,7 +1564,7 @@ unit            enable                                                          
 lock control    ``cfg_run ^ (state != IDLE) | state == LOST | take_result | scale_busy |``   state, step and scale
                 ``result_ready | take_window | cr_dump | step != STEP_IDLE | pl_update |``   decodes, 15 flops,
                 ``smp_fifo_error | error_pending | load_pending | carrier_clear |``          about 4 levels
-                ``lc_search_start | lc_search_return | lc_detect``
+                ``lc_search_start | lc_search_return | lc_detect | pm_lc_rvalid``
 SRAM wrappers   ``read_pending``, the read strobe (section Memories)                         one flop, no logic
 code memory     ``cg_code_req | mf_code_req | reg_code_req | code0_men | code1_men |``       3 levels
                 ``|trk_read | |mf_read | |host_read``
@@ -1602,10 +1602,12 @@ start or stop the ``cfg_run`` term and the return from LOST its own term.
 ``load_pending`` keeps the gate open until the first decimated sample of
 pull-in. Two groups hold under a valid bit. ``fll_run`` and ``near_run`` are
 cleared at the edge that enters pull-in, which lies in an open cycle, so a stale count after
-pull-in is never read. The pilot bit delay line is read only at
-``pm_lc_rvalid``, which comes while the window machine is away from idle and
-more than four open cycles after it started, so the line has been refilled by
-then.
+pull-in is never read. The pilot bit delay line is read only at a return in
+the steps SYNC and PREDICT, more than four open cycles after the window machine
+started, so the line has been refilled by then. A return can also come with the
+window machine idle, when RUN = 0 or a tracker reset ends the steps while reads
+are out. Nothing takes that bit, and the ``pm_lc_rvalid`` term opens the gate
+for it, so that the gate is open for every return.
 
 Every registered one-cycle output must fall at the edge after it is set, and
 every one is set in a cycle after which the gate is open:
@@ -1625,8 +1627,9 @@ output                  set at                                open in the next c
 ======================  ====================================  =====================================
 
 ``lc_code_load`` and ``lc_carrier_load`` are decoded from ``load_pending`` and
-``carrier_clear`` and are not registered. ``pm_lc_rvalid`` arrives only while
-the step machine waits for it. Two assertions cover this at every edge: the
+``carrier_clear`` and are not registered. ``pm_lc_rvalid`` is a term of its
+own, because a return can come after the steps that asked for it have ended.
+Two assertions cover this at every edge: the
 gate is open for every state change and every returning pilot bit, and the
 gate is open while any output of the table is high.
 
@@ -1738,6 +1741,7 @@ lock control    ``cfg_run``              register file         ``rst_core_n``
 lock control    ``ps_done``              peak search           ``rst_acq_n``
 lock control    ``mf_dwell_start``       matched filter        ``rst_acq_n``
 lock control    ``smp_fifo_error``       sample FIFO           ``rst_fe_n``
+lock control    ``pm_lc_rvalid``         pilot memory          ``rst_core_n``
 lock control    ``cr_dump``              correlators           ``rst_trk_n``
 lock control    ``pl_update``            Costas loop           ``rst_trk_n``
 code memory     ``cg_code_req``          code generator        ``rst_trk_n``

@@ -300,7 +300,7 @@ module lock_control #(
   // first sample of a pair, 4 to its output, 4 through the code NCO, the
   // code generator and the correlators), so the error waits 12 cycles and
   // then for a decide step or the idle step. No pilot read is out at either,
-  // so none returns after the root gate has closed.
+  // so LOST never cuts a read short.
   reg       error_pending;
   reg [3:0] error_wait;
   wire error_due = error_pending & (error_wait == 4'd0) & ((step == STEP_IDLE) | (step == STEP_DECIDE));
@@ -368,11 +368,13 @@ module lock_control #(
   wire take_window = mf_dwell_start & (state == SEARCH);
 
   // clock only for a state change, a dwell start or result, a window step, a
-  // FIFO error waiting or a pulse to end
+  // FIFO error waiting, a pulse to end or a returning pilot bit. RUN = 0 can
+  // end the window steps with reads out, so a bit can return after every other
+  // term has fallen
   assign unit_enable = (cfg_run ^ (state != IDLE)) | (state == LOST)
                      | take_result | scale_busy | result_ready | take_window
                      | cr_dump | (step != STEP_IDLE) | pl_update | smp_fifo_error | error_pending
-                     | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect;
+                     | load_pending | carrier_clear | lc_search_start | lc_search_return | lc_detect | pm_lc_rvalid;
 
   always @(posedge unit_clk or negedge rst_trk_n) begin
     if (!rst_trk_n) begin
