@@ -292,7 +292,8 @@ module trk_lock_tb;
       if (pm_lc_rvalid) begin
         pilot_returns = pilot_returns + 1;
         last_return = cycle;
-        closed_returns = closed_returns + !u_lock.unit_enable;
+        // read at the gate's pin, because the gate can receive less than unit_enable
+        closed_returns = closed_returns + !u_lock.u_unit_gate.enable;
       end
     end
   end
