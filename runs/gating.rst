@@ -212,6 +212,34 @@ The bounded check's 10 cycles are too few to reach tracking from reset.
 ``trk_lock_tb`` (``runs/lockstep.rst``); the other four give the results that
 ``tests/gating/mutant_results.tsv`` holds for them under their new names.
 
+Release 1.7's repair (commit a1a17b8) adds ``pm_lc_rvalid`` to lock control's
+root enable and changes no register, so the patch takes nothing from it.
+Run on a clean clone of commit 93d6e4d with ``THREADS=4``, one target after
+another, every target passed: ``gating-proofs`` 20 of 20 (lock control with 50
+registers paired, by induction at depth 20; 261 s), ``gating-proofs-fault`` 20
+of 20 refuted (144 s), ``gating-facts`` 13 of 13 (42 s),
+``gating-facts-fault`` 13 of 13 refuted (118 s), ``gating-strict`` 6 units
+register by register, lock control INCONCLUSIVE as before (70 s), and
+``gating-strict-fault`` (2 s).
+
+The new term is the last of the enable, so the names of lock control's other
+mutants stay. ``make gating-mutants`` on ``without1``, ``without8``,
+``without12``, ``without14`` and the new ``without16`` (``THREADS=10``,
+1,215 s, on a working copy with the RTL of commit a1a17b8 whose comments were
+still worded differently) gave::
+
+   lock_control.u_unit_gate.without1: proved (15 s)
+   lock_control.u_unit_gate.without8: proved under updates (1201 s, lock_control: UNDECIDED, no answer in 1200 s; bounded check found no difference in steps 0 to 19 (10 clk cycles); variant updates: proved (14 s))
+   lock_control.u_unit_gate.without12: differs (3 s, step 7: if (started) assert(gold__lc_carrier_load == gate__lc_carrier_load);; variant updates: differs (4 s, ...))
+   lock_control.u_unit_gate.without14: proved (15 s)
+   lock_control.u_unit_gate.without16: proved (15 s)
+
+``without16`` is proved equal, because nothing takes a pilot bit that returns
+with the window steps idle. It stays out of ``GATING_MUTANT_UNITS`` and is
+settled by ``trk_lock_tb``, which judges every return by the gate's enable pin
+(``runs/lockstep.rst``). The other four give the results that
+``tests/gating/mutant_results.tsv`` holds for them.
+
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
 

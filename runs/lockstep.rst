@@ -257,6 +257,31 @@ by a proof. The new mutant is settled by the lock control bench::
 
    lock_control.u_unit_gate.without10, enable without error_pending: trk_lock_tb, cycle 6679, FIFO error in tracking goes to lost (8 s)
 
+Pilot returns after RUN = 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's repair (commit a1a17b8) adds ``pm_lc_rvalid`` to lock control's
+root enable and changes no register and no output, so the patch takes nothing
+from it, since release 1.1 has no clock gates. ``make lockstep THREADS=2`` on
+the files of commit 93d6e4d gave 12 of 12 runs equal over 4,494,333 cycles in
+201 s.
+
+The new term is the last of the enable, so no other mutant changes its name.
+Its mutant, ``without16``, keeps every pin equal in all twelve runs and is
+proved equal to release 1.1 (``runs/gating.rst``), because nothing takes a bit
+that returns with the window steps idle. The first form of the lock control
+bench's RUN = 0 case (commit 8632355) read the enable wire, which the mutant
+leaves whole, and the target left the mutant unsettled (``proof not listed``,
+219 s). The case now reads the enable pin of the clock gate (commit 93d6e4d).
+``make lockstep-gate-mutants
+LOCKSTEP_MUTANT_PROOFS=tests/gating/mutant_results.tsv THREADS=4`` on the
+files of that commit ran all 111 mutants in 1,850 s and passed (``111
+mutants, 0 unsettled, 1850 s``): 70 settled by the comparison on
+``workload``, 34 by a unit bench, 2 by the comparison on all twelve runs and 5
+by a proof. The new mutant::
+
+   lock_control.u_unit_gate.without16, enable without pm_lc_rvalid: trk_lock_tb, cycle 299101, pilot return with the root gate open, RUN = 0 at request +0, pilot sync (7 s)
+
 The tables below this section are those of the earlier runs against release
 1.1 without the patch, on the RTL of their time.
 
