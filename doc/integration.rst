@@ -138,8 +138,8 @@ of its view in ``make views-faults``:
        pins on which sign-off ends the bounded paths from ``rst_n`` and
        ``spi_cs_n``, which the netlist leaves out.
 
-The figures of these checks for the release 1.6 layout (``make views`` on the
-build of the release run, a clean checkout of commit 10195f7) are:
+The figures of these checks for the release 1.7 layout (``make views`` on the
+build of the release run, a clean checkout of commit a1a17b8) are:
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +151,19 @@ build of the release run, a clean checkout of commit 10195f7) are:
        obstructions that the abstract writer gives, none
    * - timing, every mode and corner
      - 74 port paths compared in ``func`` and ``bist``, 102 in ``shift``,
-       largest difference 0.0092 ns (``sym_data[2]`` at slow); the scan
+       largest difference 0.0081 ns (``irq`` at slow); the scan
        outputs have clock-to-output arcs in ``shift`` only, since
        ``test_mode`` holds them low in ``func`` and ``bist``
    * - parasitics
-     - 52,859 nets, no driver without parasitics at slow, typ and fast
+     - 52,813 nets, no driver without parasitics at slow, typ and fast
    * - constraints
      - no output without a check but the five scan outputs held low in
        ``func`` and ``bist``; the slacks of this check come from a session
        with every mode loaded and are not sign-off's
    * - against sign-off
      - every endpoint equal to sign-off's to 0.0001 ns in every mode:
-       worst setup +1.2626 ns in ``func`` and ``bist`` and +1.4700 ns in
-       ``shift`` at slow, worst hold +0.1043 ns and +0.0926 ns at fast;
+       worst setup +1.2847 ns in ``func`` and ``bist`` and +1.3029 ns in
+       ``shift`` at slow, worst hold +0.0935 ns and +0.0875 ns at fast;
        22,873 endpoints in ``func`` at slow, 30,319 in ``shift``
 
 Each check fails on its faulty copy in ``make views-faults`` (covered pins,
@@ -433,8 +433,8 @@ negative numbers. ``make clock-report`` measures the same tree from the pad
 pin of ``clk`` without derates, so its arrivals are lower by the pad delay and
 the derate.
 
-The tables below are the report of the release 1.6 run (``make signoff`` from
-a clean checkout of commit 10195f7), as written by the script. The SPEF that
+The tables below are the report of the release 1.7 run (``make signoff`` from
+a clean checkout of commit a1a17b8), as written by the script. The SPEF that
 it reads is the flow's extraction at each corner, as sign-off extracts and
 scales it, with the port nets at their pin loads, so the arrivals count the
 ``clk`` pad from the pin load alone.
@@ -444,62 +444,62 @@ Flops that drive the SRAM inputs:
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin         mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK       func   slow    3.078    76     3.108  3.217  3.244  -0.139      6.399   0.490
-u_ram_code1   A_CLK       func   slow    3.072    76     3.108  3.217  3.244  -0.145      6.225   0.511
-u_ram_integ0  A_CLK       func   slow    2.999    167    3.084  3.141  3.197  -0.142      1.937   0.494
-u_ram_integ1  A_CLK       func   slow    2.986    167    3.084  3.139  3.188  -0.153      2.015   0.493
-u_ram_integ2  A_CLK       func   slow    3.000    167    3.084  3.141  3.196  -0.141      1.916   0.528
-u_ram_integ3  A_CLK       func   slow    2.952    167    3.084  3.139  3.188  -0.187      2.117   0.456
-u_ram_pilot   A_CLK       func   slow    3.027    27     2.961  3.054  3.108  -0.027      6.282   0.465
-u_ram_code0   A_CLK       func   fast    1.328    76     1.356  1.401  1.414  -0.073      7.575   0.214
-u_ram_code1   A_CLK       func   fast    1.315    76     1.356  1.401  1.414  -0.086      7.524   0.217
-u_ram_integ0  A_CLK       func   fast    1.292    167    1.332  1.370  1.409  -0.078      5.800   0.210
-u_ram_integ1  A_CLK       func   fast    1.282    167    1.332  1.369  1.395  -0.087      5.800   0.216
-u_ram_integ2  A_CLK       func   fast    1.294    167    1.332  1.370  1.409  -0.076      5.793   0.215
-u_ram_integ3  A_CLK       func   fast    1.260    167    1.332  1.369  1.395  -0.109      5.820   0.210
-u_ram_pilot   A_CLK       func   fast    1.305    27     1.303  1.354  1.385  -0.049      7.578   0.212
-u_ram_code0   A_CLK       shift  slow    3.078    76     3.108  3.217  3.244  -0.139      37.719  0.490
-u_ram_code1   A_CLK       shift  slow    3.072    76     3.108  3.217  3.244  -0.145      37.545  0.511
-u_ram_integ0  A_CLK       shift  slow    2.999    167    3.084  3.141  3.197  -0.142      33.257  0.494
-u_ram_integ1  A_CLK       shift  slow    2.986    167    3.084  3.139  3.188  -0.153      33.335  0.493
-u_ram_integ2  A_CLK       shift  slow    3.000    167    3.084  3.141  3.196  -0.141      33.236  0.528
-u_ram_integ3  A_CLK       shift  slow    2.952    167    3.084  3.139  3.188  -0.187      33.436  0.456
-u_ram_pilot   A_CLK       shift  slow    3.027    27     2.961  3.054  3.108  -0.027      37.602  0.465
-u_ram_code0   A_CLK       shift  fast    1.328    76     1.356  1.401  1.414  -0.073      38.895  0.214
-u_ram_code1   A_CLK       shift  fast    1.315    76     1.356  1.401  1.414  -0.086      38.844  0.217
-u_ram_integ0  A_CLK       shift  fast    1.292    167    1.332  1.370  1.409  -0.078      37.120  0.210
-u_ram_integ1  A_CLK       shift  fast    1.282    167    1.332  1.369  1.395  -0.087      37.120  0.216
-u_ram_integ2  A_CLK       shift  fast    1.294    167    1.332  1.370  1.409  -0.076      37.113  0.215
-u_ram_integ3  A_CLK       shift  fast    1.260    167    1.332  1.369  1.395  -0.109      37.140  0.210
-u_ram_pilot   A_CLK       shift  fast    1.305    27     1.303  1.354  1.385  -0.049      38.898  0.212
-u_ram_code0   A_CLK       bist   slow    3.078    76     3.108  3.217  3.244  -0.139      6.399   0.490
-u_ram_code0   A_BIST_CLK  bist   slow    3.078    14     3.121  3.125  3.127  -0.047      3.562   1.173
-u_ram_code1   A_CLK       bist   slow    3.072    76     3.108  3.217  3.244  -0.145      6.225   0.511
-u_ram_code1   A_BIST_CLK  bist   slow    3.072    14     3.121  3.125  3.127  -0.053      4.041   1.181
-u_ram_integ0  A_CLK       bist   slow    2.999    167    3.084  3.141  3.197  -0.142      1.937   0.494
-u_ram_integ0  A_BIST_CLK  bist   slow    3.000    14     3.121  3.125  3.127  -0.125      6.388   0.533
-u_ram_integ1  A_CLK       bist   slow    2.986    167    3.084  3.139  3.188  -0.153      2.015   0.493
-u_ram_integ1  A_BIST_CLK  bist   slow    2.986    14     3.121  3.125  3.127  -0.139      6.038   0.550
-u_ram_integ2  A_CLK       bist   slow    3.000    167    3.084  3.141  3.196  -0.141      1.916   0.528
-u_ram_integ2  A_BIST_CLK  bist   slow    3.000    14     3.121  3.125  3.127  -0.125      5.316   0.538
-u_ram_integ3  A_CLK       bist   slow    2.952    167    3.084  3.139  3.188  -0.187      2.117   0.456
-u_ram_integ3  A_BIST_CLK  bist   slow    2.952    14     3.121  3.125  3.127  -0.173      6.042   0.539
-u_ram_pilot   A_CLK       bist   slow    3.027    27     2.961  3.054  3.108  -0.027      6.282   0.465
-u_ram_pilot   A_BIST_CLK  bist   slow    3.027    13     3.121  3.124  3.127  -0.097      4.407   1.621
-u_ram_code0   A_CLK       bist   fast    1.328    76     1.356  1.401  1.414  -0.073      7.575   0.214
-u_ram_code0   A_BIST_CLK  bist   fast    1.329    14     1.353  1.357  1.360  -0.028      6.496   0.368
-u_ram_code1   A_CLK       bist   fast    1.315    76     1.356  1.401  1.414  -0.086      7.524   0.217
-u_ram_code1   A_BIST_CLK  bist   fast    1.315    14     1.353  1.357  1.360  -0.042      6.663   0.381
-u_ram_integ0  A_CLK       bist   fast    1.292    167    1.332  1.370  1.409  -0.078      5.800   0.210
-u_ram_integ0  A_BIST_CLK  bist   fast    1.292    14     1.353  1.357  1.360  -0.065      7.533   0.221
-u_ram_integ1  A_CLK       bist   fast    1.282    167    1.332  1.369  1.395  -0.087      5.800   0.216
-u_ram_integ1  A_BIST_CLK  bist   fast    1.282    14     1.353  1.357  1.360  -0.075      7.387   0.224
-u_ram_integ2  A_CLK       bist   fast    1.294    167    1.332  1.370  1.409  -0.076      5.793   0.215
-u_ram_integ2  A_BIST_CLK  bist   fast    1.294    14     1.353  1.357  1.360  -0.063      7.135   0.222
-u_ram_integ3  A_CLK       bist   fast    1.260    167    1.332  1.369  1.395  -0.109      5.820   0.210
-u_ram_integ3  A_BIST_CLK  bist   fast    1.260    14     1.353  1.357  1.360  -0.097      7.378   0.221
-u_ram_pilot   A_CLK       bist   fast    1.305    27     1.303  1.354  1.385  -0.049      7.578   0.212
-u_ram_pilot   A_BIST_CLK  bist   fast    1.305    13     1.353  1.357  1.360  -0.052      6.932   0.512
+u_ram_code0   A_CLK       func   slow    2.982    76     3.138  3.262  3.295  -0.280      6.657   0.333
+u_ram_code1   A_CLK       func   slow    3.085    76     3.038  3.255  3.295  -0.170      6.649   0.312
+u_ram_integ0  A_CLK       func   slow    2.909    167    3.000  3.078  3.137  -0.169      1.669   0.593
+u_ram_integ1  A_CLK       func   slow    2.897    167    3.001  3.079  3.137  -0.182      2.193   0.527
+u_ram_integ2  A_CLK       func   slow    2.953    167    2.999  3.078  3.137  -0.125      2.233   0.555
+u_ram_integ3  A_CLK       func   slow    2.895    167    3.001  3.079  3.137  -0.184      2.213   0.546
+u_ram_pilot   A_CLK       func   slow    3.040    27     2.987  3.059  3.109  -0.019      5.884   0.529
+u_ram_code0   A_CLK       func   fast    1.297    76     1.451  1.501  1.516  -0.204      7.581   0.215
+u_ram_code1   A_CLK       func   fast    1.341    76     1.385  1.497  1.516  -0.156      7.609   0.207
+u_ram_integ0  A_CLK       func   fast    1.240    167    1.310  1.335  1.359  -0.095      5.636   0.217
+u_ram_integ1  A_CLK       func   fast    1.239    167    1.312  1.336  1.359  -0.097      5.833   0.204
+u_ram_integ2  A_CLK       func   fast    1.265    167    1.310  1.335  1.359  -0.070      5.898   0.207
+u_ram_integ3  A_CLK       func   fast    1.238    167    1.312  1.335  1.359  -0.097      5.884   0.212
+u_ram_pilot   A_CLK       func   fast    1.317    27     1.314  1.357  1.387  -0.040      7.452   0.234
+u_ram_code0   A_CLK       shift  slow    2.982    76     3.138  3.262  3.295  -0.280      37.977  0.333
+u_ram_code1   A_CLK       shift  slow    3.085    76     3.038  3.255  3.295  -0.170      37.969  0.312
+u_ram_integ0  A_CLK       shift  slow    2.909    167    3.000  3.078  3.137  -0.169      32.989  0.593
+u_ram_integ1  A_CLK       shift  slow    2.897    167    3.001  3.079  3.137  -0.182      33.513  0.527
+u_ram_integ2  A_CLK       shift  slow    2.953    167    2.999  3.078  3.137  -0.125      33.553  0.555
+u_ram_integ3  A_CLK       shift  slow    2.895    167    3.001  3.079  3.137  -0.184      33.533  0.546
+u_ram_pilot   A_CLK       shift  slow    3.040    27     2.987  3.059  3.109  -0.019      37.204  0.529
+u_ram_code0   A_CLK       shift  fast    1.297    76     1.451  1.501  1.516  -0.204      38.901  0.215
+u_ram_code1   A_CLK       shift  fast    1.341    76     1.385  1.497  1.516  -0.156      38.929  0.207
+u_ram_integ0  A_CLK       shift  fast    1.240    167    1.310  1.335  1.359  -0.095      36.956  0.217
+u_ram_integ1  A_CLK       shift  fast    1.239    167    1.312  1.336  1.359  -0.097      37.153  0.204
+u_ram_integ2  A_CLK       shift  fast    1.265    167    1.310  1.335  1.359  -0.070      37.218  0.207
+u_ram_integ3  A_CLK       shift  fast    1.238    167    1.312  1.335  1.359  -0.097      37.204  0.212
+u_ram_pilot   A_CLK       shift  fast    1.317    27     1.314  1.357  1.387  -0.040      38.772  0.234
+u_ram_code0   A_CLK       bist   slow    2.982    76     3.138  3.262  3.295  -0.280      6.657   0.333
+u_ram_code0   A_BIST_CLK  bist   slow    2.982    14     3.092  3.093  3.094  -0.111      3.246   0.754
+u_ram_code1   A_CLK       bist   slow    3.085    76     3.038  3.255  3.295  -0.170      6.649   0.312
+u_ram_code1   A_BIST_CLK  bist   slow    3.085    14     3.092  3.093  3.094  -0.008      3.298   0.838
+u_ram_integ0  A_CLK       bist   slow    2.909    167    3.000  3.078  3.137  -0.169      1.669   0.593
+u_ram_integ0  A_BIST_CLK  bist   slow    2.909    14     3.092  3.093  3.094  -0.184      4.774   0.599
+u_ram_integ1  A_CLK       bist   slow    2.897    167    3.001  3.079  3.137  -0.182      2.193   0.527
+u_ram_integ1  A_BIST_CLK  bist   slow    2.897    14     3.092  3.093  3.094  -0.196      5.617   0.649
+u_ram_integ2  A_CLK       bist   slow    2.953    167    2.999  3.078  3.137  -0.125      2.233   0.555
+u_ram_integ2  A_BIST_CLK  bist   slow    2.952    14     3.092  3.093  3.094  -0.141      5.568   0.627
+u_ram_integ3  A_CLK       bist   slow    2.895    167    3.001  3.079  3.137  -0.184      2.213   0.546
+u_ram_integ3  A_BIST_CLK  bist   slow    2.894    14     3.092  3.093  3.094  -0.199      5.527   0.588
+u_ram_pilot   A_CLK       bist   slow    3.040    27     2.987  3.059  3.109  -0.019      5.884   0.529
+u_ram_pilot   A_BIST_CLK  bist   slow    3.040    13     3.092  3.093  3.093  -0.053      4.508   0.791
+u_ram_code0   A_CLK       bist   fast    1.297    76     1.451  1.501  1.516  -0.204      7.581   0.215
+u_ram_code0   A_BIST_CLK  bist   fast    1.297    14     1.338  1.340  1.341  -0.043      6.415   0.246
+u_ram_code1   A_CLK       bist   fast    1.341    76     1.385  1.497  1.516  -0.156      7.609   0.207
+u_ram_code1   A_BIST_CLK  bist   fast    1.341    14     1.338  1.340  1.341  0.001       6.437   0.247
+u_ram_integ0  A_CLK       bist   fast    1.240    167    1.310  1.335  1.359  -0.095      5.636   0.217
+u_ram_integ0  A_BIST_CLK  bist   fast    1.240    14     1.338  1.340  1.341  -0.100      6.981   0.226
+u_ram_integ1  A_CLK       bist   fast    1.239    167    1.312  1.336  1.359  -0.097      5.833   0.204
+u_ram_integ1  A_BIST_CLK  bist   fast    1.239    14     1.338  1.340  1.341  -0.101      7.330   0.223
+u_ram_integ2  A_CLK       bist   fast    1.265    167    1.310  1.335  1.359  -0.070      5.898   0.207
+u_ram_integ2  A_BIST_CLK  bist   fast    1.265    14     1.338  1.340  1.341  -0.075      7.315   0.234
+u_ram_integ3  A_CLK       bist   fast    1.238    167    1.312  1.335  1.359  -0.097      5.884   0.212
+u_ram_integ3  A_BIST_CLK  bist   fast    1.238    14     1.338  1.340  1.341  -0.102      7.230   0.209
+u_ram_pilot   A_CLK       bist   fast    1.317    27     1.314  1.357  1.387  -0.040      7.452   0.234
+u_ram_pilot   A_BIST_CLK  bist   fast    1.317    13     1.338  1.339  1.341  -0.022      6.918   0.280
 ============  ==========  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Flops behind A_DOUT:
@@ -507,61 +507,61 @@ Flops behind A_DOUT:
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 SRAM          pin    mode   corner  arrival  flops  min    mean   max    difference  setup   hold
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
-u_ram_code0   A_CLK  func   slow    3.078    64     3.163  3.170  3.179  -0.092      1.303   6.022
-u_ram_code1   A_CLK  func   slow    3.072    64     3.133  3.141  3.150  -0.069      1.283   6.045
-u_ram_integ0  A_CLK  func   slow    2.999    32     3.143  3.144  3.145  -0.145      1.421   5.965
-u_ram_integ1  A_CLK  func   slow    2.986    32     3.133  3.134  3.136  -0.148      1.428   5.972
-u_ram_integ2  A_CLK  func   slow    3.000    32     3.185  3.187  3.188  -0.187      1.447   5.906
-u_ram_integ3  A_CLK  func   slow    2.952    32     3.084  3.086  3.087  -0.134      1.422   5.986
-u_ram_pilot   A_CLK  func   slow    3.027    16     3.157  3.158  3.160  -0.131      2.320   4.684
-u_ram_code0   A_CLK  func   fast    1.328    64     1.375  1.381  1.388  -0.053      5.820   2.162
-u_ram_code1   A_CLK  func   fast    1.315    64     1.355  1.363  1.369  -0.048      5.815   2.169
-u_ram_integ0  A_CLK  func   fast    1.292    32     1.369  1.371  1.373  -0.079      5.872   2.139
-u_ram_integ1  A_CLK  func   fast    1.282    32     1.363  1.364  1.366  -0.082      5.878   2.140
-u_ram_integ2  A_CLK  func   fast    1.294    32     1.387  1.389  1.392  -0.095      5.879   2.115
-u_ram_integ3  A_CLK  func   fast    1.260    32     1.332  1.334  1.335  -0.074      5.872   2.148
-u_ram_pilot   A_CLK  func   fast    1.305    16     1.376  1.377  1.378  -0.072      6.230   1.671
-u_ram_code0   A_CLK  shift  slow    3.078    64     3.163  3.170  3.179  -0.092      32.623  6.022
-u_ram_code1   A_CLK  shift  slow    3.072    64     3.133  3.141  3.150  -0.069      32.603  6.045
-u_ram_integ0  A_CLK  shift  slow    2.999    32     3.143  3.144  3.145  -0.145      32.741  5.965
-u_ram_integ1  A_CLK  shift  slow    2.986    32     3.133  3.134  3.136  -0.148      32.748  5.972
-u_ram_integ2  A_CLK  shift  slow    3.000    32     3.185  3.187  3.188  -0.187      32.767  5.906
-u_ram_integ3  A_CLK  shift  slow    2.952    32     3.084  3.086  3.087  -0.134      32.742  5.986
-u_ram_pilot   A_CLK  shift  slow    3.027    16     3.157  3.158  3.160  -0.131      33.640  4.684
-u_ram_code0   A_CLK  shift  fast    1.328    64     1.375  1.381  1.388  -0.053      37.140  2.162
-u_ram_code1   A_CLK  shift  fast    1.315    64     1.355  1.363  1.369  -0.048      37.135  2.169
-u_ram_integ0  A_CLK  shift  fast    1.292    32     1.369  1.371  1.373  -0.079      37.192  2.139
-u_ram_integ1  A_CLK  shift  fast    1.282    32     1.363  1.364  1.366  -0.082      37.198  2.140
-u_ram_integ2  A_CLK  shift  fast    1.294    32     1.387  1.389  1.392  -0.095      37.199  2.115
-u_ram_integ3  A_CLK  shift  fast    1.260    32     1.332  1.334  1.335  -0.074      37.192  2.148
-u_ram_pilot   A_CLK  shift  fast    1.305    16     1.376  1.377  1.378  -0.072      37.550  1.671
-u_ram_code0   A_CLK  bist   slow    3.078    64     3.163  3.170  3.179  -0.092      1.303   6.022
-u_ram_code1   A_CLK  bist   slow    3.072    64     3.133  3.141  3.150  -0.069      1.283   6.045
-u_ram_integ0  A_CLK  bist   slow    2.999    32     3.143  3.144  3.145  -0.145      1.421   5.965
-u_ram_integ1  A_CLK  bist   slow    2.986    32     3.133  3.134  3.136  -0.148      1.428   5.972
-u_ram_integ2  A_CLK  bist   slow    3.000    32     3.185  3.187  3.188  -0.187      1.447   5.906
-u_ram_integ3  A_CLK  bist   slow    2.952    32     3.084  3.086  3.087  -0.134      1.422   5.986
-u_ram_pilot   A_CLK  bist   slow    3.027    16     3.157  3.158  3.160  -0.131      2.320   4.684
-u_ram_code0   A_CLK  bist   fast    1.328    64     1.375  1.381  1.388  -0.053      5.820   2.162
-u_ram_code1   A_CLK  bist   fast    1.315    64     1.355  1.363  1.369  -0.048      5.815   2.169
-u_ram_integ0  A_CLK  bist   fast    1.292    32     1.369  1.371  1.373  -0.079      5.872   2.139
-u_ram_integ1  A_CLK  bist   fast    1.282    32     1.363  1.364  1.366  -0.082      5.878   2.140
-u_ram_integ2  A_CLK  bist   fast    1.294    32     1.387  1.389  1.392  -0.095      5.879   2.115
-u_ram_integ3  A_CLK  bist   fast    1.260    32     1.332  1.334  1.335  -0.074      5.872   2.148
-u_ram_pilot   A_CLK  bist   fast    1.305    16     1.376  1.377  1.378  -0.072      6.230   1.671
+u_ram_code0   A_CLK  func   slow    2.982    64     3.154  3.159  3.163  -0.177      1.403   5.958
+u_ram_code1   A_CLK  func   slow    3.085    64     3.160  3.170  3.176  -0.085      1.284   6.010
+u_ram_integ0  A_CLK  func   slow    2.909    32     3.128  3.132  3.137  -0.223      1.501   5.898
+u_ram_integ1  A_CLK  func   slow    2.897    32     3.100  3.104  3.106  -0.207      1.494   5.921
+u_ram_integ2  A_CLK  func   slow    2.953    32     3.094  3.095  3.096  -0.142      1.429   5.975
+u_ram_integ3  A_CLK  func   slow    2.895    32     3.069  3.071  3.073  -0.176      1.471   5.949
+u_ram_pilot   A_CLK  func   slow    3.040    16     3.131  3.131  3.132  -0.091      2.306   4.734
+u_ram_code0   A_CLK  func   fast    1.297    64     1.386  1.392  1.397  -0.095      5.865   2.129
+u_ram_code1   A_CLK  func   fast    1.341    64     1.387  1.398  1.404  -0.057      5.814   2.150
+u_ram_integ0  A_CLK  func   fast    1.240    32     1.349  1.354  1.359  -0.114      5.906   2.106
+u_ram_integ1  A_CLK  func   fast    1.239    32     1.338  1.343  1.345  -0.104      5.899   2.122
+u_ram_integ2  A_CLK  func   fast    1.265    32     1.340  1.342  1.344  -0.077      5.875   2.145
+u_ram_integ3  A_CLK  func   fast    1.238    32     1.326  1.328  1.329  -0.090      5.890   2.135
+u_ram_pilot   A_CLK  func   fast    1.317    16     1.368  1.369  1.370  -0.052      6.218   1.696
+u_ram_code0   A_CLK  shift  slow    2.982    64     3.154  3.159  3.163  -0.177      32.723  5.958
+u_ram_code1   A_CLK  shift  slow    3.085    64     3.160  3.170  3.176  -0.085      32.604  6.010
+u_ram_integ0  A_CLK  shift  slow    2.909    32     3.128  3.132  3.137  -0.223      32.821  5.898
+u_ram_integ1  A_CLK  shift  slow    2.897    32     3.100  3.104  3.106  -0.207      32.814  5.921
+u_ram_integ2  A_CLK  shift  slow    2.953    32     3.094  3.095  3.096  -0.142      32.749  5.975
+u_ram_integ3  A_CLK  shift  slow    2.895    32     3.069  3.071  3.073  -0.176      32.791  5.949
+u_ram_pilot   A_CLK  shift  slow    3.040    16     3.131  3.131  3.132  -0.091      33.626  4.734
+u_ram_code0   A_CLK  shift  fast    1.297    64     1.386  1.392  1.397  -0.095      37.185  2.129
+u_ram_code1   A_CLK  shift  fast    1.341    64     1.387  1.398  1.404  -0.057      37.134  2.150
+u_ram_integ0  A_CLK  shift  fast    1.240    32     1.349  1.354  1.359  -0.114      37.226  2.106
+u_ram_integ1  A_CLK  shift  fast    1.239    32     1.338  1.343  1.345  -0.104      37.219  2.122
+u_ram_integ2  A_CLK  shift  fast    1.265    32     1.340  1.342  1.344  -0.077      37.195  2.145
+u_ram_integ3  A_CLK  shift  fast    1.238    32     1.326  1.328  1.329  -0.090      37.210  2.135
+u_ram_pilot   A_CLK  shift  fast    1.317    16     1.368  1.369  1.370  -0.052      37.538  1.696
+u_ram_code0   A_CLK  bist   slow    2.982    64     3.154  3.159  3.163  -0.177      1.403   5.958
+u_ram_code1   A_CLK  bist   slow    3.085    64     3.160  3.170  3.176  -0.085      1.284   6.010
+u_ram_integ0  A_CLK  bist   slow    2.909    32     3.128  3.132  3.137  -0.223      1.501   5.898
+u_ram_integ1  A_CLK  bist   slow    2.897    32     3.100  3.104  3.106  -0.207      1.494   5.921
+u_ram_integ2  A_CLK  bist   slow    2.953    32     3.094  3.095  3.096  -0.142      1.429   5.975
+u_ram_integ3  A_CLK  bist   slow    2.895    32     3.069  3.071  3.073  -0.176      1.471   5.949
+u_ram_pilot   A_CLK  bist   slow    3.040    16     3.131  3.131  3.132  -0.091      2.306   4.734
+u_ram_code0   A_CLK  bist   fast    1.297    64     1.386  1.392  1.397  -0.095      5.865   2.129
+u_ram_code1   A_CLK  bist   fast    1.341    64     1.387  1.398  1.404  -0.057      5.814   2.150
+u_ram_integ0  A_CLK  bist   fast    1.240    32     1.349  1.354  1.359  -0.114      5.906   2.106
+u_ram_integ1  A_CLK  bist   fast    1.239    32     1.338  1.343  1.345  -0.104      5.899   2.122
+u_ram_integ2  A_CLK  bist   fast    1.265    32     1.340  1.342  1.344  -0.077      5.875   2.145
+u_ram_integ3  A_CLK  bist   fast    1.238    32     1.326  1.328  1.329  -0.090      5.890   2.135
+u_ram_pilot   A_CLK  bist   fast    1.317    16     1.368  1.369  1.370  -0.052      6.218   1.696
 ============  =====  =====  ======  =======  =====  =====  =====  =====  ==========  ======  =====
 
 Power and the SRAM models
 -------------------------
 
-At the workload, release 1.6 draws 11.07 mW by sign-off, which adds the SRAM
+At the workload, release 1.7 draws 10.92 mW by sign-off, which adds the SRAM
 access power that the timer leaves out (``macro_mw`` of the sign-off
-configuration), and 9.29 mW by the flow's own report at the same corner
-(typical, 1.2 V and 25 C) and activity; 7.61 mW in the tracking state by the
-flow (``make power-report`` on the build of the release run, commit 10195f7).
+configuration), and 9.15 mW by the flow's own report at the same corner
+(typical, 1.2 V and 25 C) and activity; 7.58 mW in the tracking state by the
+flow (``make power-report`` on the build of the release run, commit a1a17b8).
 The pads take 3.64 mW, most of it in the ``sym_clk`` output at its 10 pF
 load; the scan outputs stay low outside ``test_mode``. The clock network with
-the flops' clock pins takes 3.98 mW in the flow's reading. Each unit with
+the flops' clock pins takes 3.86 mW in the flow's reading. Each unit with
 registers on the core clock stops them behind a root clock gate while it has
 nothing to do (the specification, section Clock gating), so an integrator who
 models the chip's current should expect it to follow the search: the
@@ -611,9 +611,9 @@ from a timer on this chip should use the table above with the access counts
 of the application, as the sign-off configuration does for the workload.
 
 With every SRAM at ten times the timer's figure, the flow's static analysis of
-VDD, with the kit's resistances, moves its worst drop from 0.749 to 0.790 mV
-(0.066% of the supply) on the same build. Sign-off reads 0.733 mV on VDD and
-0.654 mV on VSS in the release run. The drop stays far below the limit of 3% at
+VDD, with the kit's resistances, moves its worst drop from 0.703 to 0.743 mV
+(0.062% of the supply) on the same build. Sign-off reads 0.749 mV on VDD and
+0.604 mV on VSS in the release run. The drop stays far below the limit of 3% at
 either figure.
 
 Open items
