@@ -604,8 +604,9 @@ none.
 A power tool that weighs each condition by the product of the pins' duties
 treats A_MEN, A_WEN and A_REN as independent. The wrappers raise A_WEN or
 A_REN only with A_MEN, so such a tool counts far too few accesses. At the
-workload each integration buffer shows 7.7 uW in the timer, where its own
-energies at its access rate give 131.4 uW. While the search runs, the four
+workload each integration buffer shows 15.6 uW in the timer, where its own
+energies at its access rate give 209.3 uW (``make sram-energy-check`` in the
+release run). While the search runs, the four
 buffers together draw about 6.7 mW. An integrator who takes the SRAMs' power
 from a timer on this chip should use the table above with the access counts
 of the application, as the sign-off configuration does for the workload.
@@ -635,7 +636,7 @@ the views and the checks leave to the integrator:
   give ``A_BIST_CLK`` no arc to ``A_DOUT``; the SRAM layout is a black box in
   DRC and LVS.
 - The kit's SRAM power models, read by a timer with independent pin duties,
-  understate the integration buffers' access energy about seventeen times at
+  understate the integration buffers' access energy about thirteen times at
   the workload (section Power and the SRAM models); the sign-off
   configuration adds the difference as a fixed figure per macro, derived for
   the workload.
