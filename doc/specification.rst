@@ -1627,11 +1627,9 @@ output                  set at                                open in the next c
 ======================  ====================================  =====================================
 
 ``lc_code_load`` and ``lc_carrier_load`` are decoded from ``load_pending`` and
-``carrier_clear`` and are not registered. ``pm_lc_rvalid`` is a term of its
-own, because a return can come after the steps that asked for it have ended.
-Two assertions cover this at every edge: the
-gate is open for every state change and every returning pilot bit, and the
-gate is open while any output of the table is high.
+``carrier_clear`` and are not registered. Two assertions cover this at every
+edge: the gate is open for every state change and every returning pilot bit,
+and the gate is open while any output of the table is high.
 
 The ``pl_update`` term never opens the gate alone. An update comes 15 cycles
 after its dump, in the step SYMBOL of the window that the dump started, or in

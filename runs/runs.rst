@@ -291,10 +291,21 @@ follows the table in its own file.
      - none
      - 940,502
      - ``release_1_6.rst``
+   * - release 1.7
+     - a1a17b8
+     - GDS, ``make signoff`` from a clean checkout with the extra DRC rules,
+       release bars, views
+     - +1.285
+     - 0
+     - +0.087 (shift)
+     - 0
+     - none
+     - 941,871
+     - ``release_1_7.rst``
 
 The layout picture ``layout.png`` is drawn from ``build/pnr/final.def`` of the
-release 1.6 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
-the release 1.6 run are in ``signoff.csv``, written by the sign-off command's
-``--record``; those of releases 1.5, 1.4, 1.3, 1.2 and 1.1 are in
-``release_1_5.rst``, ``release_1_4.rst``, ``release_1_3.rst``,
-``release_1_2.rst`` and ``release_1_1.rst``.
+release 1.7 run by ``flow/image.tcl`` (OpenROAD) at 560 pixels. The figures of
+the release 1.7 run are in ``signoff.csv``, written by the sign-off command's
+``--record``; those of releases 1.6, 1.5, 1.4, 1.3, 1.2 and 1.1 are in
+``release_1_6.rst``, ``release_1_5.rst``, ``release_1_4.rst``,
+``release_1_3.rst``, ``release_1_2.rst`` and ``release_1_1.rst``.
